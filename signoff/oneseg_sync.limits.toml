@@ -109,3 +109,13 @@ max    = 432
 [[goal]]
 figure = "bench_max_estimate_latency_cycles"
 max    = 20
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# die 1,892.16 x 1,183.14 um: a 1.6:1 core at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 2238640
+max    = 2238740
