@@ -161,22 +161,26 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb flow/merge_gds.py
 # ==================================================================
 
 HANDOFF       := $(BUILD)/handoff
+HANDOFF_LOGS   = $(HANDOFF)/logs
+NOMINAL_SPEF   = $(HANDOFF)/parasitics/$(DESIGN)_nominal.spef
 VIEW_SDC      := $(HANDOFF)/$(DESIGN)_func_views.sdc
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
                  $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
                  $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(DESIGN).gds
 
-# These sessions run beside sign-off at six threads. The setting is
-# private, so that the stages' keys, which hold the command, keep theirs.
-$(HANDOFF_VIEWS) $(HANDOFF)/handoff.key: private LAYOUT_THREADS = 6
+# These sessions run beside sign-off at six threads. The settings are
+# private, so that the stages' keys, which hold the command, keep theirs,
+# and the logs stay beside the views.
+$(HANDOFF_VIEWS) $(NOMINAL_SPEF) $(HANDOFF)/handoff.key: private LAYOUT_THREADS = 6
+$(HANDOFF_VIEWS) $(NOMINAL_SPEF) $(HANDOFF)/handoff.key: private LOGS = $(HANDOFF_LOGS)
 
 # The views read the routed database as it stands and never rebuild it,
 # so a fresh checkout runs make finish first.
 $(HANDOFF)/handoff.key: FORCE
 	@test -f $(RESULTS)/final.odb || { echo "no routed database: run make finish first"; exit 1; }
-	$(call content_key,$(LAYOUT),$(RESULTS)/final.odb flow/settings.tcl flow/handoff.tcl $(FUNC_SDC))
+	$(call content_key,$(LAYOUT),$(RESULTS)/final.odb $(RESULTS)/final.def flow/settings.tcl flow/handoff.tcl $(FUNC_SDC))
 
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(HANDOFF)/handoff.key
 	$(call logged,handoff_abstract,env FLOW_INPUT_DB=$(RESULTS)/final.odb FLOW_HANDOFF=$(HANDOFF) \
@@ -188,15 +192,28 @@ $(VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-# One session per corner
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/handoff.key $(VIEW_SDC)
+# OpenROAD extracts the nominal wires once, from the DEF as sign-off does
+$(NOMINAL_SPEF): $(HANDOFF)/handoff.key
+	@mkdir -p $(@D)
+	$(call logged,handoff_extract,env FLOW_EXTRACT=1 FLOW_INPUT_DEF=$(RESULTS)/final.def FLOW_HANDOFF=$(HANDOFF) \
+	    FLOW_SPEF=$@ openroad -no_splash -threads $(LAYOUT_THREADS) -exit flow/handoff.tcl)
+
+# One session per corner, which scales the wires to the corner
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/handoff.key $(VIEW_SDC) $(NOMINAL_SPEF)
 	$(call logged,handoff_$*,env FLOW_CORNER=$* FLOW_INPUT_DB=$(RESULTS)/final.odb FLOW_HANDOFF=$(HANDOFF) \
-	    FLOW_VIEW_SDC=$(VIEW_SDC) $(LAYOUT) flow/handoff.tcl)
-	@grep "_wns_ns" $(LOGS)/handoff_$*.log
+	    FLOW_VIEW_SDC=$(VIEW_SDC) FLOW_NOMINAL_SPEF=$(NOMINAL_SPEF) $(LAYOUT) flow/handoff.tcl)
+	@grep "_wns_ns" $(HANDOFF_LOGS)/handoff_$*.log
 
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# make gds writes the GDS from the database. Depending on it here would
+# rebuild the layout, so a GDS older than the database stops the copy.
+$(HANDOFF)/$(DESIGN).gds: FORCE
+	@test $(RESULTS)/final.gds -nt $(RESULTS)/final.odb || { echo "no GDS of the routed database: run make gds first"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(RESULTS)/final.gds $@ || cp $(RESULTS)/final.gds $@
 
 # ==================================================================
 # Reports by stage and mode

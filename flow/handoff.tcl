@@ -12,6 +12,31 @@ set srams       {RM_IHPSG13_1P_256x64_c2_bm_bist
 set handoff     $::env(FLOW_HANDOFF)
 
 # ==================================================================
+# Nominal parasitics
+# ==================================================================
+
+# OpenROAD extracts from the DEF with the rules and engine of sign-off.
+# The router's own extraction differs from it net by net, and gave the
+# fft_ready output path more slack than the sign-off parasitics do.
+if {[info exists ::env(FLOW_EXTRACT)]} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach sram $srams {
+        set lef $platform/lef/$sram.lef
+        if {![file exists $lef]} {
+            set lef $sram_folder/lef/$sram.lef
+        }
+        read_lef $lef
+    }
+    read_def $::env(FLOW_INPUT_DEF)
+
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/$rc_rules_file
+    write_spef $::env(FLOW_SPEF)
+    exit
+}
+
+# ==================================================================
 # Abstract and netlist
 # ==================================================================
 
@@ -45,10 +70,34 @@ read_db $::env(FLOW_INPUT_DB)
 read_sdc $::env(FLOW_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Parasitics
-extract_parasitics -ext_model_file $platform/$rc_rules_file
-write_spef $handoff/${design_name}_$corner.spef
-read_spef -corner $corner $handoff/${design_name}_$corner.spef
+# scan_en is left free, as in the flow, so that the model carries its
+# setup and hold like every other input. scan_mode stays at 0, because
+# freeing it reroutes rst_n to every register's reset.
+unset_case_analysis [get_ports scan_en]
+
+# ==================================================================
+# Parasitics of the corner
+# ==================================================================
+
+# The extraction is nominal. The sign-off's slow and fast corners take
+# 1.12 and 0.88 times the nominal wire capacitance, so the corner's SPEF
+# carries that factor in its capacitance unit, which SPEF readers apply
+# to every value in the file. Resistance stays nominal, as in sign-off.
+set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
+set spef $handoff/${design_name}_$corner.spef
+
+set channel [open $::env(FLOW_NOMINAL_SPEF) r]
+set text [read $channel]
+close $channel
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_scale PF" text]} {
+    error "$::env(FLOW_NOMINAL_SPEF): no line *C_UNIT 1 PF to scale"
+}
+set channel [open $spef w]
+puts -nonewline $channel $text
+close $channel
+unset text
+
+read_spef -corner $corner $spef
 
 # Slack in the log, to compare with the final reports
 puts [format "setup_wns_ns %.3f" [worst_slack -max -corner $corner]]
