@@ -3,12 +3,18 @@
 # ------------------------------------------------------------
 
 from .cordic import cordic_angle
-from .fixed import sat
+from .fixed import rsh, sat, to_signed, to_unsigned
 
 LOCK_COUNT = 3
 SLIP_COUNT = 4
 TOLERANCE_FLOOR = 4
 TOLERANCE_DIVISOR = 16
+
+# Block sums in delay memory 1
+BLOCK_SPAN = 32
+MEMORY_WORDS = 256
+SUM_SHIFT = 12
+SUM_WIDTH = 16
 
 
 def lock_tolerance(guard):
@@ -20,11 +26,35 @@ def circular_distance(a, b, period):
     return min(difference, period - difference)
 
 
+def block_length(size, guard):
+    # A delay line longer than one memory (mode 3) leaves no room for sums
+    if size > MEMORY_WORDS or guard >= BLOCK_SPAN:
+        return 1
+    return BLOCK_SPAN // guard
+
+
+def phase_step(size, guard):
+    if block_length(size, guard) > 1 and size + guard > MEMORY_WORDS:
+        return 2
+    return 1
+
+
+def pack_sum(value):
+    return (to_unsigned(value[1], SUM_WIDTH) << SUM_WIDTH) | to_unsigned(value[0], SUM_WIDTH)
+
+
+def unpack_sum(word):
+    return (to_signed(word, SUM_WIDTH), to_signed(word >> SUM_WIDTH, SUM_WIDTH))
+
+
 class PrefixCorrelator:
 
     def __init__(self):
         self.size = 512
         self.guard = 128
+
+        # Delay memory 1 holds the block sums; no clear touches it
+        self.memory = [0] * MEMORY_WORDS
         self.clear()
 
     def configure(self, size, guard):
@@ -40,19 +70,34 @@ class PrefixCorrelator:
     def tolerance(self):
         return lock_tolerance(self.guard)
 
+    @property
+    def block_periods(self):
+        return block_length(self.size, self.guard)
+
+    @property
+    def phase_step(self):
+        return phase_step(self.size, self.guard)
+
+    @property
+    def one_stray(self):
+        return self.size > MEMORY_WORDS
+
     def near(self, a, b):
         return circular_distance(a, b, self.period) <= self.tolerance
 
     def clear(self):
         self.n = 0
+        self.blocks = 0
         self.delay = [(0, 0)] * self.size
         self.window = [(0, 0)] * self.guard
         self.sum = (0, 0)
         self.best = -1
         self.candidate = 0
         self.peak = (0, 0)
+        self.held_value = (0, 0)
         self.previous = None
         self.count = 0
+        self.miss = False
         self.slips = 0
         self.locked = False
         self.held = 0
@@ -78,45 +123,80 @@ class PrefixCorrelator:
         old = self.window[n % guard] if n >= guard else (0, 0)
         self.window[n % guard] = (pr, pi)
         self.sum = (self.sum[0] + pr - old[0], self.sum[1] + pi - old[1])
-        metric = abs(self.sum[0]) + abs(self.sum[1])
 
-        # peak search from the second period on
+        # block sums and peak search from the second period on
         period = size + guard
-        t = n % period
+        index, t = divmod(n, period)
         slipped = False
-        if n >= period:
-            if t == 0 or metric > self.best:
-                self.best = metric
-                self.candidate = t
-                self.peak = self.sum
-            if t == period - 1:
-                slipped = self._period_end()
+        if index >= 1:
+            blocks = self.block_periods
+            stage = (index - 1) % blocks
+            step = self.phase_step
+            value = None
+            if blocks == 1:
+                value = self.sum
+            elif t % step == 0:
+                value = self._accumulate(t // step, stage)
+            if stage == blocks - 1:
+                if value is not None:
+                    self._search(t, value)
+                if t == period - 1:
+                    slipped = self.decide(self.candidate, self.peak, self.held_value)
 
         self.n = n + 1
         return slipped
 
-    def _period_end(self):
-        candidate = self.candidate
-        self.frequency = cordic_angle(self.peak[0], self.peak[1])
+    def _accumulate(self, address, stage):
+        # The first period of a block writes without reading
+        previous = unpack_sum(self.memory[address]) if stage > 0 else (0, 0)
+        value = (sat(previous[0] + rsh(self.sum[0], SUM_SHIFT), SUM_WIDTH),
+                 sat(previous[1] + rsh(self.sum[1], SUM_SHIFT), SUM_WIDTH))
+        self.memory[address] = pack_sum(value)
+        return value
+
+    def _search(self, t, value):
+        metric = abs(value[0]) + abs(value[1])
+        if t == 0 or metric > self.best:
+            self.best = metric
+            self.candidate = t
+            self.peak = value
+        if t == self.held:
+            self.held_value = value
+
+    def _hunt(self, candidate):
+        # Mode 3 alone passes over one stray candidate while unlocked
+        if self.previous is not None and self.near(candidate, self.previous):
+            self.count += 1
+        elif self.previous is not None and self.one_stray and not self.miss:
+            self.miss = True
+            return
+        else:
+            self.count = 0
+        self.miss = False
+        self.previous = candidate
+
+    def decide(self, candidate, peak, held_value):
+        """Lock decision at the end of a block, from its candidate, the value
+        at the candidate and the value at the held timing. Returns True when
+        the slip flag is raised."""
+        self.blocks += 1
         slipped = False
 
         if self.locked:
+            value = held_value
             if not self.near(candidate, self.held):
                 self.slips += 1
-                if self.slips >= SLIP_COUNT:
-                    slipped = True
+                slipped = self.slips >= SLIP_COUNT
             else:
                 self.slips = 0
         else:
-            if self.previous is not None and self.near(candidate, self.previous):
-                self.count += 1
-            else:
-                self.count = 0
-            self.previous = candidate
+            value = peak
+            self._hunt(candidate)
             if self.count >= LOCK_COUNT:
                 self.locked = True
                 self.held = candidate
                 self.slips = 0
 
+        self.frequency = cordic_angle(value[0], value[1])
         self.timing = self.held if self.locked else candidate
         return slipped

@@ -2,15 +2,19 @@
 # test_correlator.py: symbol timing, frequency offset and lock
 # ------------------------------------------------------------
 
+import random
+
 import pytest
 
 from model.channel import Path, Signal
-from model.correlator import PrefixCorrelator
+from model.cordic import cordic_angle
+from model.correlator import PrefixCorrelator, circular_distance, pack_sum
+from model.fixed import rsh
 from model.tables import FFT_SIZE, guard_length
 
 # Mode 3, guard 1/4, single path, 25 dB SNR, 9 periods per stream. Measured
-# over 30 streams: timing candidate within 3 samples in 90% of the periods,
-# frequency within 140 LSB (2^16 per carrier spacing) in 90%, at most 270.
+# over 30 streams: timing candidate within 3 samples in 93% of the periods,
+# frequency within 120 LSB (2^16 per carrier spacing) in 90%, at most 270.
 TIMING_TOLERANCE = 3
 TIMING_SHARE = 0.8
 FREQUENCY_TOLERANCE = 400
@@ -64,46 +68,168 @@ def test_timing_check_rejects_a_shifted_stream():
                for c in shifted) < TIMING_SHARE * len(shifted)
 
 
-def test_first_search_period_starts_after_one_full_period():
+def decide_all(correlator, candidates):
+    return [correlator.decide(candidate, (1000, 0), (1000, 0)) for candidate in candidates]
+
+
+def test_first_block_ends_after_one_period_and_a_block():
+    # mode 1 at guard 1/16: blocks of 4 periods
     correlator = PrefixCorrelator()
-    correlator.configure(128, 4)
-    for _ in range(2 * 132 - 1):
-        correlator.sample(100, 100)
-        assert correlator.status() == (0, 0, 0)
+    correlator.configure(128, 8)
+    period = 136
+    for n in range(5 * period - 1):
+        correlator.sample(100, -100 if n % 3 else 100)
+        assert correlator.status() == (0, 0, 0) and correlator.blocks == 0
     correlator.sample(100, 100)
-    assert correlator.status()[1] == 0
-    assert correlator.n == 264
+    assert correlator.blocks == 1 and correlator.n == 5 * period
 
 
 def test_lock_needs_four_agreeing_candidates_and_holds_timing():
     correlator = PrefixCorrelator()
     correlator.configure(128, 4)
-    correlator.n = 132
     for candidate in (40, 41, 40):
-        correlator.candidate = candidate
-        correlator._period_end()
+        correlator.decide(candidate, (1000, 0), (1000, 0))
         assert not correlator.locked
-    correlator.candidate = 39
-    correlator._period_end()
+    correlator.decide(39, (1000, 0), (1000, 0))
     assert correlator.locked and correlator.timing == 39
 
-    # slips: four periods away set the flag and keep the lock
+    # slips: four blocks away set the flag and keep the lock
     for i, candidate in enumerate((60, 61, 62, 63)):
-        correlator.candidate = candidate
-        slipped = correlator._period_end()
+        slipped = correlator.decide(candidate, (1000, 0), (1000, 0))
         assert slipped == (i == 3)
         assert correlator.locked and correlator.timing == 39
 
 
-def test_slip_counter_restarts_on_an_agreeing_period():
+def test_slip_counter_restarts_on_an_agreeing_block():
     correlator = PrefixCorrelator()
     correlator.configure(128, 4)
-    for candidate in (10, 10, 10, 10):
-        correlator.candidate = candidate
-        correlator._period_end()
-    for candidate in (50, 50, 50, 11, 50, 50, 50):
-        correlator.candidate = candidate
-        assert not correlator._period_end()
+    decide_all(correlator, (10, 10, 10, 10))
+    assert not any(decide_all(correlator, (50, 50, 50, 11, 50, 50, 50)))
+
+
+def test_peak_across_the_period_boundary_locks():
+    correlator = PrefixCorrelator()
+    correlator.configure(128, 4)
+    decide_all(correlator, (130, 0, 131))
+    assert not correlator.locked
+    decide_all(correlator, (2,))
+    assert correlator.locked and correlator.timing == 2
+
+
+def test_mode_3_passes_over_one_stray_candidate():
+    correlator = PrefixCorrelator()
+    correlator.configure(512, 16)
+    decide_all(correlator, (100, 102, 300, 101))
+    assert not correlator.locked and correlator.count == 2
+    decide_all(correlator, (99,))
+    assert correlator.locked and correlator.timing == 99
+
+
+def test_mode_3_restarts_after_two_stray_candidates():
+    correlator = PrefixCorrelator()
+    correlator.configure(512, 16)
+    decide_all(correlator, (100, 102, 103, 300, 400))
+    assert correlator.count == 0 and correlator.previous == 400
+    decide_all(correlator, (401, 402, 400))
+    assert correlator.locked and correlator.timing == 400
+
+
+def test_modes_1_and_2_pass_over_no_stray_candidate():
+    for size, guard in ((128, 32), (256, 16)):
+        correlator = PrefixCorrelator()
+        correlator.configure(size, guard)
+        decide_all(correlator, (100, 102, 103, 20, 101, 100))
+        assert not correlator.locked and correlator.count == 1
+
+
+def test_frequency_while_locked_comes_from_the_held_timing():
+    correlator = PrefixCorrelator()
+    correlator.configure(256, 64)
+    for candidate in (40, 41, 40, 42):
+        correlator.decide(candidate, (1000, 1000), (0, 1000))
+    assert correlator.locked and correlator.frequency == cordic_angle(1000, 1000)
+    correlator.decide(200, (1000, 1000), (0, 1000))
+    assert correlator.status() == (1, 42, cordic_angle(0, 1000))
+
+
+def periodic(size, guard, periods, seed=0):
+    """QPSK samples whose every period repeats its last N samples as its
+    prefix, without noise."""
+    rng = random.Random(seed)
+    stream = []
+    for _ in range(periods):
+        useful = [(rng.choice((-600, 600)), rng.choice((-600, 600))) for _ in range(size)]
+        stream += useful[-guard:] + useful
+    return stream
+
+
+@pytest.mark.parametrize("size, guard", [(128, 4), (128, 32), (256, 8), (256, 64), (512, 64)])
+def test_earliest_lock_ends_block_4(size, guard):
+    correlator = PrefixCorrelator()
+    correlator.configure(size, guard)
+    period = size + guard
+    blocks = correlator.block_periods
+    for n, (re, im) in enumerate(periodic(size, guard, 2 + 4 * blocks)):
+        correlator.sample(re, im)
+        assert correlator.locked == (n >= (1 + 4 * blocks) * period - 1)
+
+    # the peak is the last sample of the useful part or a phase beside it
+    assert circular_distance(correlator.timing, period - 1, period) <= 1
+
+
+def test_block_sums_saturate_in_delay_memory_1():
+    # mode 1 at guard 1/32: S = 4 * (2^23 - 1) at every phase, 8192 per period
+    correlator = PrefixCorrelator()
+    correlator.configure(128, 4)
+    period = 132
+    for n in range(17 * period):
+        correlator.sample(-2048, -2048)
+        if n % period == period - 1 and n >= 2 * period - 1:
+            stage = (n // period - 1) % 8
+            word = pack_sum((min(8192 * (stage + 1), 32767), 0))
+            assert correlator.memory[:period] == [word] * period, n // period
+    assert word == 0x00007FFF
+
+
+def test_block_sums_of_mode_2_take_even_phases():
+    # mode 2 at guard 1/32: x turns by -90 degrees every N samples, so
+    # p = (0, -1500^2) and S = (0, -8 * 1500^2) at every phase
+    correlator = PrefixCorrelator()
+    correlator.configure(256, 8)
+    correlator.memory = [0x5A5A5A5A] * 256
+    turns = ((1500, 0), (0, -1500), (-1500, 0), (0, 1500))
+    period = 264
+    for n in range(5 * period):
+        correlator.sample(*turns[(n // 256) % 4])
+    value = rsh(-8 * 1500 * 1500, 12)
+    assert value == -4395
+    assert correlator.memory[:132] == [pack_sum((0, 4 * value))] * 132
+    assert correlator.memory[132:] == [0x5A5A5A5A] * 124
+    assert pack_sum((0, 4 * value)) == ((4 * value) & 0xFFFF) << 16
+    assert correlator.timing == 0 and correlator.frequency == cordic_angle(0, 4 * value)
+
+
+@pytest.mark.parametrize("size, guard", [(128, 8), (256, 16)])
+def test_memory_contents_before_a_block_do_not_matter(size, guard):
+    stream = periodic(size, guard, 30, seed=3)
+    rng = random.Random(5)
+    results = []
+    for fill in ([0] * 256, [rng.getrandbits(32) for _ in range(256)]):
+        correlator = PrefixCorrelator()
+        correlator.memory = list(fill)
+        correlator.configure(size, guard)
+        statuses = []
+        for n, (re, im) in enumerate(stream):
+            correlator.sample(re + (n % 7) - 3, im)
+            statuses.append(correlator.status())
+        results.append(statuses)
+        assert correlator.locked
+
+        # a clear leaves the memory as it is
+        memory = list(correlator.memory)
+        correlator.configure(size, guard)
+        assert correlator.memory == memory and correlator.status() == (0, 0, 0)
+    assert results[0] == results[1]
 
 
 def test_product_saturates_before_the_window():
