@@ -49,8 +49,8 @@ Module                      Function                                    Memories
 ``estimate_output``         east link buffer and credit return          none
 ``sample_input``            sample link register, one sample in two     none
                             cycles
-``prefix_correlator``       cyclic-prefix correlation, peak search,     delay line 0, 1, window
-                            lock, fractional frequency
+``prefix_correlator``       cyclic-prefix correlation, block sums,      delay 0, delay 1 (block sums
+                            peak search, lock, fractional frequency     in modes 1 and 2), window
 ``angle_cordic``            vectoring CORDIC angle (two instances)      none
 ``phase_slope``             symbol-to-symbol TMCC/AC1 products, common  none (flip-flop bank)
                             phase and phase slope
@@ -99,6 +99,7 @@ RATE_GAIN g
 Reciprocal                  18       s5.12     int / 2^12, 2048 to 65536
 Delayed product p           24 + 24  integer   saturated to 24 bits signed
 Running sum S               33 + 33  integer   exact
+Block sum A                 16 + 16  integer   saturated to 16 bits signed
 Angle, sync_frequency,      16       integer   2^16 = 2 pi (one carrier spacing
 alpha, beta                                    for sync_frequency)
 PI integrator               24       integer   signed
@@ -136,6 +137,7 @@ doppler_tracker          rho = u * rm                        rs(12, 18) each
 frequency_interpolator   (2a + b) * 43691, (a + 2b) * 43691  rs(17, 18) each
 prefix_correlator        p = x * conj(x[n-N])                sat(24) each, once
 prefix_correlator        S, metric                           exact
+prefix_correlator        block sum A' + rsh(S, 12)           sat(16) each
 angle_cordic             shifted x and y per iteration       rsh
 angle_cordic             z                                   modulo 2^16
 phase_slope              z = Y(s) * conj(Y(s-1))             sat(24) each
@@ -416,80 +418,172 @@ n mod G. For every sample::
     d      = x[n-N]                     (0 for n < N)
     p[n]   = (sat(xr*dr + xi*di, 24), sat(xi*dr - xr*di, 24))
     S[n]   = S[n-1] + p[n] - p[n-G]     (p[n-G] = 0 for n < G), 33 bits exact
-    M[n]   = |S_re| + |S_im|
     t      = n mod (N + G)
 
-The period is P = N + G. The search periods are the periods whose first
-sample has n >= P, that is every period from the second on. In each search
-period the candidate T is the first t with the largest M, and S at that t is
-kept. At the end of the period the angle of that S, from ``angle_cordic``,
-becomes ``sync_frequency`` (2^16 is one carrier spacing). The peak marks the
-last sample of a symbol's useful part, so the sample at t = T + 1 starts the
-next guard interval.
-
-4.2 Lock and status
-===================
-
-Lock is decided at the end of every search period from the candidate T. Two
-peak phases T and T' agree when their distance around the period,
-``min(|T - T'|, P - |T - T'|)``, is at most the tolerance W = max(4, G/16).
-W is 4 samples everywhere except mode 3 at guard 1/4, where it is 8.
-
-* While unlocked, a counter increments when T agrees with the previous
-  candidate and returns to 0 otherwise. The first candidate after a clear
-  has no predecessor and leaves the counter at 0.
-* When the counter reaches 3 (four agreeing candidates), ``sync_locked``
-  rises and T_lock = T is held.
-* While locked, T_lock never moves. A slip counter counts consecutive
-  periods whose T does not agree with T_lock and returns to 0 after an
-  agreeing period. When it reaches 4, ``sync_error[3]`` is set and the lock
-  stays. Every further slipping period sets it again.
-* Only a reacquire, or a mode or guard change, clears the lock. The clear
-  returns every correlator register to its reset value, including the status
-  outputs (locked 0, timing 0, frequency 0).
-
-The lock detector takes the distance in three pipeline stages after the
-period's end (difference, wrap, comparison with W and P - W).
-
-``sync_timing`` is T_lock while locked and the latest candidate otherwise.
-``sync_locked``, ``sync_timing`` and ``sync_frequency`` change together, at
-most once per search period, when the angle is ready. ``sync_symbol_start``
-is a one-cycle pulse for every sample accepted with t = T_lock while
-``sync_locked`` is high.
-
-The metric is not normalized, so on OFDM data the candidate jitters by 3 to
-4 samples from period to period, even without noise. A first rule that
-asked for four candidates within 1 sample by plain difference therefore
-rarely locked, and never on a peak at the period boundary. W was chosen on
-the reference model's random streams. Each stream has a main path and an
-echo of 0.4 at a random phase and a delay up to G/2, a random start, a
-frequency offset up to 0.45 carrier spacings and QPSK at 30 dB. Floors of 1
-and 2 samples leave mode 2 at guard 1/16 at 9 of 12 streams or fewer unless
-W = G/4, which raises the false locks on noise at guard 1/4 to 7 in 40
-windows. max(4, G/16) is the smallest rule that locks 11 or 12 of 12 streams
-in modes 2 and 3 at guards 1/16 to 1/4. The model's lock-rate test
-(tests/model/test_lock_rate.py) prints the whole comparison. The results of
-the chosen rule are listed below, as the streams of 12 that lock within nine
-periods and the noise windows of 40 (100 periods each, no signal) that lock.
+The period is P = N + G and t is the phase of the sample. The search periods
+are the periods whose first sample has n >= P, that is every period from the
+second on. They are grouped into blocks of B consecutive periods, so that
+block j (j = 0, 1, ...) holds search periods 1 + jB to jB + B counted from
+the clear. B = 32/G in modes 1 and 2 while G < 32, and B = 1 otherwise, so
+that B x G = 32 in every block of more than one period. The block lengths
+are listed below.
 
 ======  ===========  ===========  ===========  ===========
 Mode    Guard 1/32   Guard 1/16   Guard 1/8    Guard 1/4
 ======  ===========  ===========  ===========  ===========
-1       0, 3         0, 1         12, 0        12, 1
-2       1, 0         11, 0        11, 1        12, 0
-3       10, 0        12, 1        12, 0        12, 0
+1       8            4            2            1
+2       4            2            1            1
+3       1            1            1            1
 ======  ===========  ===========  ===========  ===========
 
-No tolerance locks mode 1 at guards 1/32 and 1/16 or mode 2 at guard 1/32
-reliably, because with a window of 4 or 8 samples the largest metric of a
-period falls on data rather than on the prefix in 40 to 75% of the periods.
-The floor of 4 costs 3 false locks in 40 noise windows in mode 1 at guard
-1/32, where no rule locks. Every testbench case locks all the same, because
-the case generator keeps the first seed, counted from a fixed start, whose
-stream locks.
+With B = 1 the value V at phase t is S[n] itself. With B > 1 it is the block
+sum A[t], formed in every period i = 0 to B-1 of the block and kept in delay
+memory 1::
+
+    A[t] = (sat(A'_re + rsh(S_re[n], 12), 16), sat(A'_im + rsh(S_im[n], 12), 16))
+    A'   = (0, 0) for i = 0, otherwise the word stored at t in period i-1
+
+The delay line of modes 1 and 2 (N <= 256) lies wholly in delay memory 0, so
+delay memory 1 is free for the block sums. Its word is {A_im[15:0],
+A_re[15:0]} at address t in mode 1 (P <= 160). In mode 2 the period (264 or
+272 samples) exceeds the 256 words, so only the even phases are stored, at
+address t/2, and only they are searched. The timing then has a resolution
+of 2 samples, against the tolerance of 4 in section 4.2. Mode 3 has no block
+sums. Its delay line of 512 samples fills both delay memories, and the
+window memory's read of p[n-G] and write of p[n] already take both access
+slots of a sample at one sample in two cycles, so no memory is free.
+
+The first period of a block writes A[t] without reading, so no clear or reset
+touches delay memory 1 and no word is read before the block has written it.
+While B > 1 the memory takes one write per stored sample, and one read
+except in a block's first period. It is not used otherwise.
+
+The shift of 12 serves every block length because B x G = 32. At an input
+RMS of r times full scale the peak of A is about 32 x (2048 r)^2 / 2^12 =
+2^15 r^2, which is 2,949 at r = 0.3, so only an input near full scale
+saturates A.
+
+The candidate is searched in the last period of every block. The metric is
+``M = |V_re| + |V_im|`` at every stored phase, exact (34 bits for S and 17
+bits for A). The candidate T is the first stored phase with the largest M,
+and V at T is kept. The peak marks the last sample of a symbol's useful
+part, so the sample at t = T + 1 starts the next guard interval.
+
+At the end of every block ``angle_cordic`` takes the angle of one value,
+which becomes ``sync_frequency`` (2^16 is one carrier spacing). While the
+correlator is unlocked this is V at the candidate T. While it is locked it is
+V at t = T_lock in the block's last period, and never the candidate's value,
+so a block whose peak falls on data does not move the frequency. The block
+that locks takes V at T, which is then T_lock.
+
+4.2 Lock and status
+===================
+
+Lock is decided at the end of every block from its candidate T. Two phases T
+and T' agree when their distance around the period,
+``min(|T - T'|, P - |T - T'|)``, is at most the tolerance W = max(4, G/16).
+W is 4 samples everywhere except mode 3 at guard 1/4, where it is 8. It
+covers the jitter of the candidate on OFDM data, 3 to 4 samples from period
+to period in blocks of one period, because the metric is not normalized.
+
+* In modes 1 and 2, while unlocked, a counter increments when T agrees with
+  the previous candidate and returns to 0 otherwise. The first candidate
+  after a clear has no predecessor and leaves the counter at 0.
+* In mode 3, while unlocked, one stray candidate is passed over. The first
+  candidate after a clear sets the hypothesis H = T, the counter to 0 and
+  the miss flag to 0. A later T that agrees with H increments the counter
+  and sets H = T and the miss flag to 0. A T that does not agree sets the
+  miss flag and keeps H and the counter if the flag was 0, and otherwise
+  sets H = T, the counter to 0 and the flag to 0.
+* When the counter reaches 3, ``sync_locked`` rises and T_lock = T is held.
+* While locked, T_lock never moves. A slip counter counts consecutive
+  blocks whose T does not agree with T_lock and returns to 0 after an
+  agreeing block. When it reaches 4, ``sync_error[3]`` is set and the lock
+  stays. Every further slipping block sets it again.
+* Only a reacquire, or a mode or guard change, clears the lock. The clear
+  returns every correlator register to its reset value, including the
+  block index and the status outputs (locked 0, timing 0, frequency 0).
+
+Mode 3 alone passes over a stray candidate, because there a random
+agreement at W = 4 has a chance of only 9/P (below 2%) per pair of
+candidates. The same rule in modes 1 and 2 raises the false locks of the
+lock study below to 2 in 40 noise windows in mode 1 at guard 1/4, and the
+lock-rate test checks that figure. The lock detector takes the distance in
+three pipeline stages after the block's end (difference, wrap, comparison
+with W and P - W).
+
+``sync_timing`` is T_lock while locked and the latest candidate otherwise.
+``sync_locked``, ``sync_timing`` and ``sync_frequency`` change together, at
+most once per block, when the angle is ready. ``sync_symbol_start`` is a
+one-cycle pulse for every sample accepted with t = T_lock while
+``sync_locked`` is high, so once per period.
+
+A lock needs four candidates, so it comes at the end of block 3 at the
+earliest, 1 + 4B periods after the clear. The lock time is 1 + 8B periods
+after the clear (eight blocks). It is listed below as periods times the
+period P in samples.
+
+======  ===========  ===========  ===========  ===========
+Mode    Guard 1/32   Guard 1/16   Guard 1/8    Guard 1/4
+======  ===========  ===========  ===========  ===========
+1       65 x 132     33 x 136     17 x 144     9 x 160
+2       33 x 264     17 x 272     9 x 288      9 x 320
+3       9 x 528      9 x 544      9 x 576      9 x 640
+======  ===========  ===========  ===========  ===========
+
+The lock rate is promised on the streams of the reference model's lock
+study (tests/model/test_lock_rate.py). Each stream has a main path and an
+echo of 0.4 at a random phase and a delay up to G/2, a random start, a
+frequency offset up to 0.45 carrier spacings and QPSK at a data SNR of
+30 dB, and lasts 1 + 16B periods. The 12 streams of each mode and guard
+and the 40 noise windows (100 periods each of Gaussian noise at an RMS of
+0.3 of full scale, each from a clear) have fixed seeds counted from a fixed
+start. At 30 dB at least 11 of the 12 streams lock within the lock time at
+every mode and guard, and at most 1 of the 40 noise windows locks. The same
+streams at 10 dB are given for information and are not promised.
+
+The results of the model's lock-rate test are listed below as the streams
+of 12 that lock within the lock time, the latest lock in periods after the
+clear, the largest spread of ``sync_frequency`` while locked (LSB, from the
+stream's mean over its locked blocks) and the noise windows of 40 that lock.
+
+======  ======  ====  ======  ======  ======  ======  ======  ======
+Mode    Guard   B     30 dB                   10 dB           Noise
+------  ------  ----  ----------------------  --------------  ------
+                      Locked  Latest  Spread  Locked  Spread  Locked
+======  ======  ====  ======  ======  ======  ======  ======  ======
+1       1/32    8     12      33      1,975   12      2,340   0
+1       1/16    4     12      17      1,481   12      1,723   0
+1       1/8     2     12      9       825     12      1,702   0
+1       1/4     1     12      6       1,087   12      1,758   1
+2       1/32    4     12      21      2,419   12      2,851   0
+2       1/16    2     12      11      2,617   12      3,573   0
+2       1/8     1     11      8       1,067   11      2,606   1
+2       1/4     1     12      6       705     11      1,125   0
+3       1/32    1     11      9       3,817   10      5,284   0
+3       1/16    1     12      7       1,085   12      2,597   0
+3       1/8     1     12      7       410     12      1,151   0
+3       1/4     1     12      6       223     12      883     0
+======  ======  ====  ======  ======  ======  ======  ======  ======
+
+At 30 dB the stream that misses in mode 2 at guard 1/8 locks in period 13.
+The one in mode 3 at guard 1/32 gives two stray candidates in a row and
+does not lock within its 17 periods. The former search over one period at
+every guard locks on fewer than 11 of the same 12 streams in mode 1 at
+guard 1/32, and the test checks that as well.
+
+While locked, ``sync_frequency`` stays within 2,048 LSB of its mean in mode
+1, 3,072 LSB in mode 2 and 4,096 LSB in mode 3, at 30 dB on the streams of
+the lock study. The bounds are the largest spreads of the table per mode,
+rounded up to a multiple of 512. The spread comes mostly from streams whose
+T_lock is 1 to 5 samples off the ideal peak (and in mode 2 at B > 1 from the
+even phases), so that a few products of the window fall on data. A
+candidate on data can take any angle, and the model's test shows that a
+strong burst on data away from T_lock moves the candidate's angle beyond the
+bound while ``sync_frequency`` stays within it.
 
 A clear is applied only after every sample accepted before it has left the
-correlator pipeline and the period's angle is out. ``sample_ready`` stays low
+correlator pipeline and the block's angle is out. ``sample_ready`` stays low
 meanwhile, so every sample belongs wholly to one setting.
 
 4.3 CORDIC angle
@@ -659,8 +753,9 @@ Reset clears every control flip-flop, so every valid output and every ready
 output is low while ``rst_n`` is low and for the two cycles of the
 synchronizer. Data registers without a reset are qualified by a valid bit
 that reset clears. The SRAMs keep unknown data. The tracker's valid flags,
-the correlator's fill flags and the phase-slope flag mask it, so no SRAM word
-is used before it has been written. The configuration registers return to
+the correlator's fill flags and the phase-slope flag mask it, and a block's
+first period writes the block sums without reading them, so no SRAM word is
+used before it has been written. The configuration registers return to
 their reset values (interface description, section 4.2) and
 ``carrier_input`` returns to UNCONFIGURED, so carriers are discarded until a
 complete packet has been accepted and then until the next ``fft_first``.
@@ -731,7 +826,10 @@ Instance                        Macro                        Size (um)          
 u_doppler_tracker/              RM_IHPSG13_1P_256x64         784.48 x 118.78      one read and one write every
 u_state_memory_0, _1            _c2_bm_bist                                       3 cycles of a burst
 u_prefix_correlator/            RM_IHPSG13_1P_256x32         416.64 x 118.78      read x[n-N] in stage 0, write x[n]
-u_delay_memory_0, _1            _c2_bm_bist                                       in stage 1
+u_delay_memory_0                _c2_bm_bist                                       in stage 1
+u_prefix_correlator/            RM_IHPSG13_1P_256x32         416.64 x 118.78      mode 3: as delay memory 0. Modes 1
+u_delay_memory_1                _c2_bm_bist                                       and 2 at B > 1: read A' and write A
+                                                                                  of the block sums (section 4.1)
 u_prefix_correlator/            RM_IHPSG13_1P_256x48         596.48 x 118.78      read p[n-G] in stage 4, write p[n]
 u_window_memory                 _c2_bm_bist                                       in stage 5
 ==============================  ===========================  ===================  ====================================
@@ -795,12 +893,12 @@ Core        1,868.16         1,168.02         2,182,048
 ================
 
 The three correlator SRAMs form a strip flush with the north-west corner of
-the core, west to east (delay line 0, delay line 1, window), in R0 so that
-their pins face the correlator logic below. Neighbouring macros keep both
-halos between them, so the strip is 2 x 416.64 + 596.48 + 2 x 20 = 1,469.8 um
-long. The two tracker SRAMs form a strip flush with the south core edge in
-MX so that their pins face up, one at each end. Between them lies the gap
-for the clock, reset and scan pins::
+the core, west to east (delay memory 0, delay memory 1, window memory), in
+R0 so that their pins face the correlator logic below. Neighbouring macros
+keep both halos between them, so the strip is 2 x 416.64 + 596.48 + 2 x 20 =
+1,469.8 um long. The two tracker SRAMs form a strip flush with the south
+core edge in MX so that their pins face up, one at each end. Between them
+lies the gap for the clock, reset and scan pins::
 
     gap = W - (2 x 784.48 + 2 x 10)  =  W - 1,589 um
 
