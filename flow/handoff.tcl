@@ -103,5 +103,67 @@ read_spef -corner $corner $spef
 puts [format "setup_wns_ns %.3f" [worst_slack -max -corner $corner]]
 puts [format "hold_wns_ns  %.3f" [worst_slack -min -corner $corner]]
 
-write_timing_model -corner $corner -library_name ${design_name}_$corner \
-    $handoff/${design_name}_$corner.lib
+set model $handoff/${design_name}_$corner.lib
+write_timing_model -corner $corner -library_name ${design_name}_$corner $model
+
+# ==================================================================
+# Guard band
+# ==================================================================
+
+# The model is written by the router's timer and sign-off times with
+# another, and the two differ by a few ps at some ports. The slow model's
+# setup and late clock-to-output and the fast model's hold and early
+# clock-to-output are moved by the guard against the chip, so that neither
+# model is faster, or gives more hold, than sign-off.
+set guard_ns 0.005
+set guarded [dict get {
+    slow {setup_rising {rise_constraint fall_constraint} late {cell_rise cell_fall}}
+    fast {hold_rising {rise_constraint fall_constraint} early {cell_rise cell_fall}}
+} $corner]
+
+set channel [open $model r]
+set lines [split [read $channel] \n]
+close $channel
+
+set output {}
+set timing_type ""
+set early 0
+set table ""
+foreach line $lines {
+    if {[regexp {^\s*timing\(\) \{} $line]} {
+        set timing_type ""
+        set early 0
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> timing_type]} {
+    } elseif {[regexp {^\s*sdf_cond : } $line]} {
+        set early 1
+    } elseif {[regexp {^\s*(\w+)\([^)]*\) \{} $line -> table]} {
+    } elseif {[regexp {^\s*\}} $line]} {
+        set table ""
+    } elseif {[regexp {^\s*(values\(|")} $line]} {
+        set offset 0.0
+        if {$timing_type eq [lindex $guarded 0] && $table in [lindex $guarded 1]} {
+            set offset $guard_ns
+        } elseif {$timing_type eq "rising_edge" && $table in [lindex $guarded 3]
+                  && $early == ([lindex $guarded 2] eq "early")} {
+            set offset [expr {$corner eq "slow" ? $guard_ns : -$guard_ns}]
+        }
+        if {$offset != 0.0} {
+            set moved ""
+            set start 0
+            foreach {whole fraction exponent} [regexp -all -inline -indices -- {-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?} $line] {
+                lassign $whole first last
+                append moved [string range $line $start [expr {$first - 1}]]
+                append moved [format %.5f [expr {[string range $line $first $last] + $offset}]]
+                set start [expr {$last + 1}]
+            }
+            set line $moved[string range $line $start end]
+        }
+    }
+    lappend output $line
+}
+
+set note [dict get {slow "setup and late clock-to-output" fast "hold and early clock-to-output"} $corner]
+set output [linsert $output 2 "  /* $note moved by $guard_ns ns against the chip */"]
+set channel [open $model w]
+puts -nonewline $channel [join $output \n]
+close $channel
