@@ -1133,13 +1133,16 @@ inserts before offering it (0 is back to back). A stall run may add more.
 The expected outputs depend only on the order of the input words, never on
 their cycle timing. ``est_out.hex`` lists every carrier of every complete
 burst in order. ``corr_out.hex`` lists the correction words in order, and a
-burst's word follows its last carrier. ``sync_out.hex`` holds the sequence of
-distinct successive values of ``sync_locked``, ``sync_timing`` and
+burst's word follows its last carrier. ``sync_out.hex`` holds the sequence
+of distinct successive values of ``sync_locked``, ``sync_timing`` and
 ``sync_frequency``, beginning with the value after reset (all 0). A
 correlator clear adds an entry of 0 unless the status was 0 already. The
 model never sets ``sync_error[2]``, so every case assumes that
 ``corr_ready`` is never low for two whole bursts. The generator sends the
-pilot value on carrier 0 in every symbol.
+pilot value on carrier 0 in every symbol. Every case takes its own fixed
+seed, and after every correlator clear its sample stream lasts at least the
+lock time of section 4.2. A stream that does not lock within it is kept, and
+the case list names it as a miss.
 
 The model merges the two input streams by their nominal acceptance cycle.
 The first transfer on either link is at cycle 4, a word is offered its gap

@@ -9,6 +9,7 @@ LOCK_COUNT = 3
 SLIP_COUNT = 4
 TOLERANCE_FLOOR = 4
 TOLERANCE_DIVISOR = 16
+LOCK_TIME_BLOCKS = 8
 
 # Block sums in delay memory 1
 BLOCK_SPAN = 32
@@ -31,6 +32,11 @@ def block_length(size, guard):
     if size > MEMORY_WORDS or guard >= BLOCK_SPAN:
         return 1
     return BLOCK_SPAN // guard
+
+
+def lock_time(size, guard):
+    """Periods from a clear within which a lock is promised."""
+    return 1 + LOCK_TIME_BLOCKS * block_length(size, guard)
 
 
 def phase_step(size, guard):

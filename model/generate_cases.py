@@ -13,7 +13,7 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from model.channel import Path, Signal
-from model.correlator import PrefixCorrelator
+from model.correlator import lock_time
 from model.oneseg_model import (
     FIRST_CYCLE, SAMPLE_SPACING, encode_fft, encode_sample, write_outputs,
 )
@@ -36,7 +36,6 @@ ADDRESS_RESERVED = 7
 
 QUIET_GAP = 255
 CLEAR_MARGIN = 96
-LOCK_TRIALS = 40
 
 FADE = 32
 FADE_PERIODS = 3
@@ -149,22 +148,19 @@ def finish(name, fft, samples, out_dir):
     return model
 
 
-def locking_samples(mode, guard, seed, count, start, modify=None,
-                    **settings):
-    """Samples from the first seed at or after `seed` whose stream locks the
-    correlator, so that every case sees a lock. Short streams at short
-    guards still miss a lock on some seeds."""
-    for trial in range(seed, seed + LOCK_TRIALS):
-        signal = Signal(mode, guard, seed=trial, **settings)
-        stream = signal.samples(count, start=start)
-        if modify:
-            modify(stream)
-        correlator = PrefixCorrelator()
-        correlator.configure(FFT_SIZE[mode], guard_length(mode, guard))
-        for re, im in stream:
-            correlator.sample(re, im)
-        if correlator.locked:
-            return stream
+def lock_samples(mode, guard):
+    """Samples from a clear to the end of the lock time."""
+    size = FFT_SIZE[mode]
+    guard_samples = guard_length(mode, guard)
+    return lock_time(size, guard_samples) * (size + guard_samples)
+
+
+def case_samples(mode, guard, seed, count, start, modify=None, **settings):
+    """Samples of the case's own seed, at least as many as the lock time
+    takes. A stream that does not lock is kept and listed as a miss."""
+    if count < lock_samples(mode, guard):
+        raise ValueError("%d samples end before the lock time of mode %d, guard %d"
+                         % (count, mode, guard))
     stream = Signal(mode, guard, seed=seed, **settings).samples(count, start=start)
     if modify:
         modify(stream)
@@ -188,9 +184,9 @@ def case_workload(out_dir):
     for s in range(8):
         fft.burst(signal.burst(s))
 
-    stream = locking_samples(3, 3, 102, 5760, 210,
-                             paths=paths, frequency_offset=0.06,
-                             snr_db=25.0, modulation="16qam")
+    stream = case_samples(3, 3, 102, lock_samples(3, 3), 210,
+                          paths=paths, frequency_offset=0.06,
+                          snr_db=25.0, modulation="16qam")
     samples = SampleStream()
     samples.add(stream, gap=1)
     return finish("workload", fft, samples, out_dir)
@@ -208,9 +204,9 @@ def case_mode(out_dir, name, mode, guard, bursts, sample_count, seed,
     for s in range(bursts):
         fft.burst(signal.burst(s))
 
-    stream = locking_samples(mode, guard, seed + 1, sample_count, start,
-                             paths=paths, frequency_offset=-offset,
-                             snr_db=28.0)
+    stream = case_samples(mode, guard, seed + 1, sample_count, start,
+                          paths=paths, frequency_offset=-offset,
+                          snr_db=28.0)
     samples = SampleStream()
     samples.add(stream, gap=3, first_gap=QUIET_GAP)
     return finish(name, fft, samples, out_dir)
@@ -265,9 +261,9 @@ def case_packets(out_dir):
     fft.packet([(ADDRESS_SYMBOL, 1), (ADDRESS_NOISE, 0x0300)], gap=30)
     fft.burst(signal.burst(7))
 
-    stream = locking_samples(mode, guard, 302, 3600, 100,
-                             paths=[Path(0.0, 1.0, 30.0)],
-                             frequency_offset=0.15, snr_db=28.0)
+    stream = case_samples(mode, guard, 302, lock_samples(mode, guard), 100,
+                          paths=[Path(0.0, 1.0, 30.0)],
+                          frequency_offset=0.15, snr_db=28.0)
     samples = SampleStream()
     samples.add(stream, gap=1, first_gap=QUIET_GAP)
     return finish("packets", fft, samples, out_dir)
@@ -284,9 +280,9 @@ def case_changes(out_dir):
                     snr_db=30.0)
     for s in range(3):
         fft.burst(signal.burst(s))
-    stream = locking_samples(2, 1, 402, 1768, 60,
-                             paths=paths, frequency_offset=0.12,
-                             snr_db=28.0)
+    stream = case_samples(2, 1, 402, lock_samples(2, 1), 60,
+                          paths=paths, frequency_offset=0.12,
+                          snr_db=28.0)
     samples.add(stream, gap=3, first_gap=QUIET_GAP)
 
     # guard change to 1/8
@@ -296,9 +292,9 @@ def case_changes(out_dir):
                     snr_db=30.0, first_phase=3)
     for s in range(2):
         fft.burst(signal.burst(s))
-    stream = locking_samples(2, 2, 404, 1872, 150,
-                             paths=paths, frequency_offset=-0.2,
-                             snr_db=28.0)
+    stream = case_samples(2, 2, 404, lock_samples(2, 2), 150,
+                          paths=paths, frequency_offset=-0.2,
+                          snr_db=28.0)
     samples.add(stream, gap=3, first_gap=QUIET_GAP)
 
     # mode change to 1, symbol phase from the packet
@@ -308,18 +304,18 @@ def case_changes(out_dir):
                     snr_db=30.0, first_phase=2)
     for s in range(3):
         fft.burst(signal.burst(s))
-    stream = locking_samples(1, 2, 406, 1008, 30,
-                             paths=paths, frequency_offset=0.3,
-                             snr_db=28.0)
+    stream = case_samples(1, 2, 406, lock_samples(1, 2), 30,
+                          paths=paths, frequency_offset=0.3,
+                          snr_db=28.0)
     samples.add(stream, gap=3, first_gap=QUIET_GAP)
 
     # reacquire
     packet_at(fft, [(ADDRESS_CONTROL, 1)], samples.quiet_midpoint())
     for s in range(3, 6):
         fft.burst(signal.burst(s))
-    stream = locking_samples(1, 2, 407, 1008, 90,
-                             paths=paths, frequency_offset=0.3,
-                             snr_db=28.0)
+    stream = case_samples(1, 2, 407, lock_samples(1, 2), 90,
+                          paths=paths, frequency_offset=0.3,
+                          snr_db=28.0)
     samples.add(stream, gap=3, first_gap=QUIET_GAP)
     return finish("changes", fft, samples, out_dir)
 
@@ -351,9 +347,9 @@ def case_fullscale(out_dir):
         burst[178] = corners[(s + 3) % 4]
         fft.burst(burst)
 
-    stream = locking_samples(mode, guard, 502, 2000, 40, modify=saturating_pairs,
-                             paths=paths, snr_db=30.0, amplitude=1.2,
-                             frequency_offset=-0.05)
+    stream = case_samples(mode, guard, 502, lock_samples(mode, guard), 40,
+                          modify=saturating_pairs, paths=paths, snr_db=30.0,
+                          amplitude=1.2, frequency_offset=-0.05)
     samples = SampleStream()
     samples.add(stream, gap=1, first_gap=QUIET_GAP)
     return finish("fullscale", fft, samples, out_dir)
@@ -368,13 +364,14 @@ def case_doppler80(out_dir):
     for s in range(10):
         fft.burst(signal.burst(s))
 
-    stream = locking_samples(3, 0, 602, 3200, 300,
-                             paths=paths, frequency_offset=0.08,
-                             snr_db=28.0)
+    stream = case_samples(3, 0, 602, lock_samples(3, 0), 300,
+                          paths=paths, frequency_offset=0.08,
+                          snr_db=28.0)
 
     # the stream again from a point 176 samples off its symbol timing, so
     # the lock holds through the last 4 periods and the slip flag rises
-    stream += stream[384:3184]
+    restart = (len(stream) - 176) % 528
+    stream += stream[restart:restart + 2800]
     samples = SampleStream()
     samples.add(stream, gap=1, first_gap=QUIET_GAP)
     return finish("doppler80", fft, samples, out_dir)
@@ -441,9 +438,9 @@ def case_reset_a(out_dir):
     fft.packet(default_settings(2, 1) + [(ADDRESS_LOOP_GAINS, 0x6341)])
     for s in range(6):
         fft.burst(signal.burst(s))
-    stream = locking_samples(2, 1, 702, 2400, 20,
-                             paths=paths, frequency_offset=0.1,
-                             snr_db=28.0)
+    stream = case_samples(2, 1, 702, lock_samples(2, 1), 20,
+                          paths=paths, frequency_offset=0.1,
+                          snr_db=28.0)
     samples = SampleStream()
     samples.add(stream, gap=1, first_gap=QUIET_GAP)
     return finish("reset_a", fft, samples, out_dir)
@@ -467,9 +464,9 @@ def case_reset_b(out_dir):
     fft.packet(default_settings(3, 3))
     for s in range(4):
         fft.burst(signal.burst(s))
-    stream = locking_samples(3, 3, 802, 3600, 500,
-                             paths=paths, frequency_offset=-0.1,
-                             snr_db=28.0)
+    stream = case_samples(3, 3, 802, lock_samples(3, 3), 500,
+                          paths=paths, frequency_offset=-0.1,
+                          snr_db=28.0)
     samples = SampleStream()
     samples.add(stream, gap=1, first_gap=0)
     return finish("reset_b", fft, samples, out_dir)
@@ -479,13 +476,13 @@ def all_cases(out_dir):
     return {
         "workload": case_workload(out_dir),
         # small noise settings, so the gain floor is in use
-        "m1g0": case_mode(out_dir, "m1g0", 1, 0, 10, 1600, 111, 80.0, 0.05, 50,
+        "m1g0": case_mode(out_dir, "m1g0", 1, 0, 10, lock_samples(1, 0), 111, 80.0, 0.05, 50,
                           [(ADDRESS_NOISE, 0x0040), (ADDRESS_PROCESS, 0x0100)]),
         # weak carriers, so the magnitude floor is in use
-        "m2g1": case_mode(out_dir, "m2g1", 2, 1, 10, 2400, 121, 80.0, -0.1, 100,
+        "m2g1": case_mode(out_dir, "m2g1", 2, 1, 10, lock_samples(2, 1), 121, 80.0, -0.1, 100,
                           amplitude=0.12),
         # largest settings, so the covariance saturates
-        "m3g2": case_mode(out_dir, "m3g2", 3, 2, 8, 4200, 131, 80.0, 0.2, 400,
+        "m3g2": case_mode(out_dir, "m3g2", 3, 2, 8, lock_samples(3, 2), 131, 80.0, 0.2, 400,
                           [(ADDRESS_NOISE, 0xFFFF), (ADDRESS_PROCESS, 0xFFFF),
                            (ADDRESS_RATE_GAIN, 0xFFFF), (ADDRESS_LOOP_GAINS, 0x0000)]),
         "packets": case_packets(out_dir),

@@ -7,14 +7,19 @@ import os
 
 import pytest
 
-from model.correlator import PrefixCorrelator
+from model import oneseg_model
+from model.correlator import PrefixCorrelator, lock_time
 from model.generate_cases import CASES_DIR, all_cases
-from model.oneseg_model import check_case, decode_sample, read_hex
+from model.oneseg_model import check_case, decode_sample, read_hex, run_streams
 
 CASES = ("workload", "m1g0", "m2g1", "m3g2", "packets", "changes",
          "fullscale", "doppler80", "reset_a", "reset_b", "jumps")
 FILES = ("fft_in.hex", "sample_in.hex", "est_out.hex", "corr_out.hex",
          "sync_out.hex", "counts.hex")
+
+# Sample streams that end the lock time unlocked, as (case, stream index);
+# the case list names each of them
+MISSES = ()
 
 
 @pytest.fixture(scope="module")
@@ -75,10 +80,47 @@ def test_counts_and_formats(case):
 
 
 def test_case_sizes_fit_the_bench_budget():
+    # changes needs four lock times, 12,112 samples
     for case in CASES:
         counts = read_hex(os.path.join(CASES_DIR, case, "counts.hex"))
-        assert counts[1] <= 6000
+        assert counts[1] <= 12500
         assert counts[2] <= 10 * 432
+
+
+class SegmentCorrelator(PrefixCorrelator):
+    """Counts the samples after every clear and notes the first lock."""
+
+    segments = []
+
+    def configure(self, size, guard):
+        super().configure(size, guard)
+        self.segments.append({"size": size, "guard": guard, "samples": 0, "lock": None})
+
+    def sample(self, re, im):
+        slipped = super().sample(re, im)
+        segment = self.segments[-1]
+        segment["samples"] += 1
+        if self.locked and segment["lock"] is None:
+            segment["lock"] = segment["samples"]
+        return slipped
+
+
+def test_every_sample_stream_lasts_the_lock_time(monkeypatch):
+    monkeypatch.setattr(oneseg_model, "PrefixCorrelator", SegmentCorrelator)
+    misses = []
+    for case in CASES:
+        folder = os.path.join(CASES_DIR, case)
+        SegmentCorrelator.segments = []
+        run_streams(read_hex(os.path.join(folder, "fft_in.hex")),
+                    read_hex(os.path.join(folder, "sample_in.hex")))
+        streams = [segment for segment in SegmentCorrelator.segments if segment["samples"]]
+        for index, segment in enumerate(streams):
+            size, guard = segment["size"], segment["guard"]
+            lock_samples = lock_time(size, guard) * (size + guard)
+            assert segment["samples"] >= lock_samples, (case, index)
+            if segment["lock"] is None or segment["lock"] > lock_samples:
+                misses.append((case, index))
+    assert tuple(misses) == MISSES
 
 
 def test_reset_b_discards_the_traffic_before_its_packet():

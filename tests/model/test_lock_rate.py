@@ -11,7 +11,8 @@ import numpy as np
 from model.channel import Path, Signal
 from model.cordic import cordic_angle
 from model.correlator import (
-    SUM_SHIFT, SUM_WIDTH, PrefixCorrelator, block_length, lock_tolerance, phase_step,
+    LOCK_TIME_BLOCKS, SUM_SHIFT, SUM_WIDTH, PrefixCorrelator, block_length, lock_time,
+    lock_tolerance, phase_step,
 )
 from model.tables import FFT_SIZE, guard_length
 
@@ -23,8 +24,7 @@ NOISE_WINDOWS = 40
 FALSE_LOCKS = 1
 SNRS = (30.0, 10.0)
 
-# Blocks within the lock time, and blocks of every study stream
-LOCK_BLOCKS = 8
+# Blocks of every study stream
 STUDY_BLOCKS = 16
 
 # sync_frequency while locked, largest distance from its mean (LSB): the
@@ -33,9 +33,7 @@ FREQUENCY_BOUND = {1: 2048, 2: 3072, 3: 4096}
 
 
 def lock_periods(mode, guard):
-    """Periods after a clear within which a lock is promised."""
-    size = FFT_SIZE[mode]
-    return 1 + LOCK_BLOCKS * block_length(size, guard_length(mode, guard))
+    return lock_time(FFT_SIZE[mode], guard_length(mode, guard))
 
 
 def study_stream(mode, guard, index, periods, snr_db=30.0):
@@ -173,7 +171,7 @@ def study_pair(mode, guard, snr_db, blocks=None):
         stream = study_stream(mode, guard, index, 1 + STUDY_BLOCKS * length, snr_db)
         _, statuses = replay(mode, guard, *block_values(stream, size, guard_samples, blocks))
         block = lock_block(statuses)
-        locks.append(None if block is None or block >= LOCK_BLOCKS
+        locks.append(None if block is None or block >= LOCK_TIME_BLOCKS
                      else 1 + (block + 1) * length)
         spreads.append(frequency_spread(statuses))
     return locks, spreads
