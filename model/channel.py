@@ -29,6 +29,55 @@ class Path:
         self.gain = gain
         self.doppler = doppler
 
+    def spectrum(self, offsets, size, seconds):
+        return (self.gain
+                * np.exp(-2j * math.pi * offsets * self.delay / size)
+                * np.exp(2j * math.pi * self.doppler * seconds))
+
+
+class FadingPath:
+    """Rayleigh-fading path with the Jakes (U-shaped) Doppler spectrum.
+
+    The path gain is a sum of equal sinusoids at the maximum Doppler times
+    cos(a), with the angles a spread evenly around the circle from a random
+    start and with random phases, both drawn from the path's own seed.
+    """
+
+    def __init__(self, delay=0.0, power=1.0, doppler=80.0, seed=0,
+                 sinusoids=32):
+        rng = np.random.default_rng(seed)
+        angles = (2 * math.pi * np.arange(sinusoids)
+                  + rng.uniform(-math.pi, math.pi)) / sinusoids
+        self.delay = delay
+        self.power = power
+        self.doppler = doppler
+        self.shifts = doppler * np.cos(angles)
+        self.phases = rng.uniform(-math.pi, math.pi, sinusoids)
+        self.scale = math.sqrt(power / sinusoids)
+
+    def gain_at(self, seconds):
+        return self.scale * np.sum(np.exp(1j * (2 * math.pi * self.shifts
+                                                * seconds + self.phases)))
+
+    def spectrum(self, offsets, size, seconds):
+        return (self.gain_at(seconds)
+                * np.exp(-2j * math.pi * offsets * self.delay / size))
+
+
+# COST 207 typical urban (TU6), delays in microseconds and powers in dB
+TYPICAL_URBAN = ((0.0, -3.0), (0.2, 0.0), (0.5, -2.0), (1.6, -6.0),
+                 (2.3, -8.0), (5.0, -10.0))
+
+
+def fading_profile(mode, doppler, seed, taps=TYPICAL_URBAN):
+    """Independent fading paths of a profile, scaled to unit total power."""
+    sample_seconds = USEFUL_SECONDS[mode] / FFT_SIZE[mode]
+    powers = np.array([10.0 ** (level / 10.0) for _, level in taps])
+    powers = powers / powers.sum()
+    return [FadingPath(delay * 1e-6 / sample_seconds, power, doppler,
+                       seed=(seed, index))
+            for index, ((delay, _), power) in enumerate(zip(taps, powers))]
+
 
 class Signal:
     """Transmitted symbols of segment 0 and the channel they pass through.
@@ -100,10 +149,7 @@ class Signal:
         seconds = s * self.symbol_seconds
         response = np.zeros(self.carriers, dtype=complex)
         for path in self.paths:
-            response += (path.gain
-                         * np.exp(-2j * math.pi * self.offsets * path.delay
-                                  / self.size)
-                         * np.exp(2j * math.pi * path.doppler * seconds))
+            response += path.spectrum(self.offsets, self.size, seconds)
         rotation = 2 * math.pi * s * self.period / self.size
         response *= np.exp(1j * rotation * self.frequency_offset)
         response *= np.exp(1j * rotation * self.offsets
