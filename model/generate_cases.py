@@ -325,9 +325,22 @@ def saturating_pairs(stream):
     for n in range(700, 720):
         stream[n] = (-2048, -2048)
         stream[n - 256] = (-2048, -2048)
+
+    # the lowest real part, -2^23 + 4096
     for n in range(900, 910):
         stream[n] = (2047, -2048)
         stream[n - 256] = (-2048, 2047)
+
+    # real parts -2^23 + 63488, 65536 and 67584, on both sides of bit 16
+    for n, delayed_im in zip(range(1100, 1106), (2018, 2018, 2017, 2017, 2016, 2016)):
+        stream[n] = (2047, -2048)
+        stream[n - 256] = (-2048, delayed_im)
+
+    # imaginary parts at their limits of +-(2^23 - 2048)
+    delayed = [(-2048, 2047), (-2048, 2047), (2047, -2048), (2047, -2048)]
+    for n, pair in zip(range(1300, 1304), delayed):
+        stream[n] = (-2048, -2048)
+        stream[n - 256] = pair
 
 
 def case_fullscale(out_dir):

@@ -177,3 +177,32 @@ def test_doppler80_ends_in_a_timing_slip():
     assert results[-1][0] and results[-1][3] >= 4
     counts = read_hex(os.path.join(CASES_DIR, "doppler80", "counts.hex"))
     assert (counts[5] >> 8) & 15 == 8
+
+
+def delayed_products(case, size):
+    words = read_hex(os.path.join(CASES_DIR, case, "sample_in.hex"))
+    samples = [decode_sample(word)[1:] for word in words]
+    return [(xr * dr + xi * di, xi * dr - xr * di)
+            for (xr, xi), (dr, di) in zip(samples[size:], samples)]
+
+
+def test_fullscale_takes_the_delayed_product_to_its_limits():
+    # the only packet comes before the samples, so sample n meets n - N
+    words = read_hex(os.path.join(CASES_DIR, "fullscale", "fft_in.hex"))
+    packet = [i for i, word in enumerate(words) if (word >> 24) & 1]
+    assert packet == list(range(len(packet)))
+
+    real, imaginary = zip(*delayed_products("fullscale", 256))
+    top = 1 << 23
+
+    # 2^23 saturates, the lowest real part does not
+    assert max(real) == top
+    assert min(real) == -top + 4096
+
+    # real parts within 2^17 of -2^23, with bit 16 clear and set
+    offsets = {value + top for value in real if value < -top + (1 << 17)}
+    assert {offset >> 16 & 1 for offset in offsets} == {0, 1}
+
+    # the imaginary part reaches +-(2^23 - 2048) and never saturates
+    assert max(imaginary) == top - 2048
+    assert min(imaginary) == -(top - 2048)
