@@ -216,6 +216,68 @@ $(HANDOFF)/$(DESIGN).gds: FORCE
 	@cmp -s $(RESULTS)/final.gds $@ || cp $(RESULTS)/final.gds $@
 
 # ==================================================================
+# Hand-off check
+# ==================================================================
+
+.PHONY: handoff-check handoff-check-test handoff-check-run
+
+PYTHON_EXE    ?= python3
+HANDOFF_CHECK  = $(HANDOFF)_check
+HANDOFF_BAD    = $(HANDOFF)_broken
+SIGNOFF_FULL  := build/signoff/full
+
+# The views read into a chip-level test top, the routed layout timed flat
+# with sign-off's parasitics, and the two held against each other, the
+# layout, the GDS, sign-off and the interface budgets
+define handoff_check
+	@mkdir -p $(2)
+	$(PYTHON_EXE) scripts/handoff_check.py top --lef $(1)/$(DESIGN).lef --design $(DESIGN) --verilog $(2)/top.v
+	$(call logged_in,$(2),flat,env CHECK_STEP=flat CHECK_HANDOFF=$(1) CHECK_WORK=$(2) CHECK_DB=$(RESULTS)/final.odb \
+	    CHECK_SLOW_SPEF=$(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef \
+	    CHECK_FAST_SPEF=$(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef $(LAYOUT) flow/handoff_check.tcl)
+	$(call logged_in,$(2),top,env CHECK_STEP=top CHECK_HANDOFF=$(1) CHECK_WORK=$(2) $(LAYOUT) flow/handoff_check.tcl)
+	@$(PYTHON_EXE) scripts/handoff_check.py check --design $(DESIGN) --handoff $(1) --work $(2) \
+	    --def $(RESULTS)/final.def --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+	    $(foreach lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEFS),--cell-lef $(lef)) \
+	    --map $(PLATFORM)/sg13g2.map --settings flow/settings.tcl --constraints constraints \
+	    --signoff $(SIGNOFF_FULL) > $(2)/report.txt; status=$$?; cat $(2)/report.txt; exit $$status
+endef
+
+# A layout tool session whose log is kept in the check's folder
+define logged_in
+	@echo "$(3)"
+	@$(3) > $(1)/$(2).log 2>&1 || { tail -40 $(1)/$(2).log; exit 1; }
+endef
+
+handoff-check: handoff
+	$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK))
+
+# The check must fail on a copy of the views with fft_valid moved to the
+# east edge of the abstract, and with the fast model standing in for the
+# slow one under the slow corner's name, voltage and temperature.
+handoff-check-test: handoff
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	for view in $(notdir $(HANDOFF_VIEWS)) $(DESIGN).gds; do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_BAD)/$$view; done
+	rm $(HANDOFF_BAD)/$(DESIGN).lef $(HANDOFF_BAD)/$(DESIGN)_slow.lib
+	awk '$$1 == "SIZE" { width = $$2 } $$1 == "PIN" && $$2 == "fft_valid" { moved = 1 } \
+	     moved && $$1 == "RECT" { $$0 = sprintf("        RECT  %.2f %s %.2f %s ;", width - 0.72, $$3, width, $$5) } \
+	     $$1 == "END" && $$2 == "fft_valid" { moved = 0 } { print }' \
+	    $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_BAD)/$(DESIGN).lef
+	sed -e 's/$(DESIGN)_fast/$(DESIGN)_slow/' -e 's/nom_temperature : -40.0;/nom_temperature : 125.0;/' \
+	    -e 's/nom_voltage : 1.32;/nom_voltage : 1.08;/' -e 's/"VDD", 1.32/"VDD", 1.08/' \
+	    $(HANDOFF)/$(DESIGN)_fast.lib > $(HANDOFF_BAD)/$(DESIGN)_slow.lib
+	@if $(MAKE) --no-print-directory handoff-check-run HANDOFF_RUN=$(HANDOFF_BAD) > $(HANDOFF_BAD)/check.txt 2>&1; then \
+	    cat $(HANDOFF_BAD)/check.txt; echo "the hand-off check passed broken views"; exit 1; fi
+	@grep -q "^FAIL pin fft_valid is on the east edge, the plan puts it west" $(HANDOFF_BAD)/check.txt
+	@grep -q "^FAIL .*: the slow model gives .* setup slack, sign-off" $(HANDOFF_BAD)/check.txt
+	@grep "^FAIL" $(HANDOFF_BAD)/check.txt | head -8
+	@tail -1 $(HANDOFF_BAD)/check.txt
+	@echo "handoff-check-test: the broken views failed as they should"
+
+handoff-check-run:
+	$(call handoff_check,$(HANDOFF_RUN),$(HANDOFF_RUN)_check)
+
+# ==================================================================
 # Reports by stage and mode
 # ==================================================================
 
