@@ -261,7 +261,11 @@ prediction. H[m] is the position's estimate for the burst::
     mg  = max(rs(hp_re^2 + hp_im^2, 16, 18), 4096)
     rho = rs(u * recip(mg), 12, 18)                per component, e / hp
     t   = cmul(w, rho)
-    w'  = sat(w + rs(g * t, 16, 18), 18)           per component
+    a   = rs(w_re^2 + w_im^2, 16, 18)
+    s   = 65536 if 36864 <= a <= 65536, otherwise rs(196608 - a, 1, 18)
+    wb  = rs(s * w, 16, 18)                        per component
+    w'  = sat(wb + rs(g * t, 16, 18), 18)          per component
+    w'  = (65536, 0) if |w'_im| > w'_re
     h <- h',  P <- P',  w <- w',  H[m] = h'
 
 An invalid position at a pilot is initialised with h = y, w = 1.0 (65536, 0),
@@ -275,6 +279,17 @@ each interval's midpoint), refines it by a Newton step on its own multiplier
 and rounds it back. A final correction on the remainder 2^29 + x - 2xr
 chooses between r - 1, r and r + 1, which makes the result exact.
 
+The rate w is a damped rotation, and its squared magnitude a is held
+between 36864 and 65536 (|w| from 0.75 to 1.0). Inside that band s = 1.0,
+wb = w exactly and the update is w + g t. A rate outside the band is first
+scaled by s = (3 - a) / 2, one Newton step toward |w| = 1.0. A magnitude
+below 1.0 lets a position predict the decorrelation of a fading channel,
+and the lower bound keeps the rate from collapsing. A w' that turns by more
+than 45 degrees per symbol is replaced by 1.0, the rate of a new position.
+Such a rate turns by more than 180 degrees between two pilots of the
+position, where the pilots cannot tell it from a rate 90 degrees per symbol
+away. The band and the restart act on w alone, and h' and P' are as before.
+
 The reset values of NOISE, PROCESS and RATE_GAIN (R = 2^-7, q = 2^-6,
 g = 0.15) give a steady-state gain of about 0.90 for the channel. A position
 is measured once every four symbols, so its phase may turn by up to 180
@@ -282,33 +297,96 @@ degrees between two pilots. That is 99 Hz of Doppler in mode 3 at guard 1/4
 and 120 Hz at guard 1/32. At 80 Hz and guard 1/4 the phase turns by 145
 degrees between pilots.
 
-The reference model gives the tracking error below, in mode 3 at a
-data-carrier SNR of 25 dB with data at an RMS of 0.3 of full scale, as the
-RMS error of every carrier's estimate against the true channel times 4/3,
-relative to the channel power. The error is taken over bursts 60 to 99 on
-one path and 100 to 139 on two. The
-model's tests (tests/model/test_tracker.py) hold it to -24 dB.
+The fading channel is the COST 207 typical urban profile (TU6). It has six
+independent Rayleigh paths at 0, 0.2, 0.5, 1.6, 2.3 and 5.0 us with powers
+of -3, 0, -2, -6, -8 and -10 dB, scaled to unit total power. Each path is a
+sum of 32 sinusoids at 80 Hz times the cosine of angles spread evenly
+around the circle, with random phases, which gives the Jakes spectrum. A
+mode-3 sample lasts 0.123 us, so the last path lies at 40.6 samples, 16% of
+the guard at 1/32 (256 samples). The tracker fills every third carrier, so
+its grid resolves a delay spread of up to N/3 = 2731 samples (336 us) in
+mode 3. The linear interpolation of section 3.5 is the tighter limit. From
+its weights alone, the error for one echo at delay d relative to the echo's
+power is -42 dB at d = 128, -30 dB at d = 256 and -22 dB at d = 400
+samples. TU6 lies well within both.
 
-===============================================  ======================================
-Channel                                          Error (dB), guard 1/32, 1/16, 1/8, 1/4
-===============================================  ======================================
-one path at 80 Hz                                -27.7 at every guard
-two paths (0.9 and 0.4j at 7 samples), 80 Hz     -27.7, -27.7, -27.7, -25.5
-the same with RATE_GAIN = 0                      -1.4 to -0.4
-a static echo beside an 80 Hz path               -10 to -9
-===============================================  ======================================
+The reference model gives the tracking error below, in mode 3 at a
+data-carrier SNR of 25 dB (10 dB where stated) with data at an RMS of 0.3
+of full scale, as the RMS error of every carrier's estimate against the
+true channel times 4/3, relative to the channel power. The error is taken
+over bursts 60 to 99 on one path and 100 to 139 on two. A fading run lasts
+1100 symbols, and its error is taken over symbols 100 to 1099 and over its
+worst 100 consecutive symbols, each relative to the channel power of the
+same symbols. A recovery run changes the channel from TU6 fading to one
+path after 400 symbols and takes the error over symbols 100 to 199 after
+the change. Every run has its own fixed seed. The model's tests
+(tests/model/test_tracker.py and tests/model/test_fading.py) hold the
+steady channels and the recovery to -24 dB, the static echo to -6 dB, and
+the fading runs to -2 dB over the whole run and 0 dB over every 100
+symbols.
+
+=================================================  ======================================
+Channel                                            Error (dB), guard 1/32, 1/16, 1/8, 1/4
+=================================================  ======================================
+one path at +80 Hz or -80 Hz                       -27.7 to -27.6 at every guard
+two paths (0.9 and 0.4j at 7 samples), 80 Hz       -27.7, -27.7, -27.6, -27.7
+one path at 80 Hz with RATE_GAIN = 0               -1.4, -1.2, -0.9, -0.4
+0.9 at 80 Hz beside a static 0.4j at 7 samples     -8.0, -7.9, -7.6, -7.1
+TU6 fading at 25 dB, whole run                     -3.9, -3.7, -3.5, -3.1
+TU6 fading at 25 dB, worst 100 symbols             -3.3, -2.9, -2.9, -2.3
+TU6 fading at 10 dB, whole run                     -3.7, -3.5, -3.2, -2.9
+TU6 fading at 10 dB, worst 100 symbols             -3.2, -2.8, -2.7, -2.3
+one path at +80 Hz after TU6 fading                -27.6, -27.6, -27.7, -27.8
+one path at -80 Hz after TU6 fading                -27.7, -27.6, -27.7, -26.6
+=================================================  ======================================
 
 A static echo beside a moving path gives every position two rotations, which
-one rate per position cannot follow. Acquisition from w = 1.0 reaches -20 dB
-after about 28 symbols at guard 1/32 and 48 symbols at guard 1/4.
+one rate per position cannot follow. From w = 1.0 the per-symbol error on
+one path stays below -20 dB from symbol 27, 27, 23 and 31 at guard 1/32,
+1/16, 1/8 and 1/4.
+
+On TU6 at 80 Hz the tracker is limited by its structure and hardly by
+noise. A position is measured once every four symbols, and over four
+symbols the Jakes correlation J0(2 pi f T) falls to 0.17 at guard 1/32 and
+-0.07 at guard 1/4. One rate cannot follow the channel from one pilot to the
+next, and the three estimates after a pilot are predictions from that
+pilot. The best such prediction, the pilot times the correlation at each
+lag, gives -4.7, -4.5, -4.2 and -3.7 dB without noise, and the tracker is
+0.7 to 0.8 dB above it. Doing better needs interpolation in time toward the
+next pilot of the position, and with it four symbols of delay, which is
+outside this structure and latency.
+
+The band and the restart of the rate were added for the fading channel.
+With the plain update w' = w + g t, the rate of a position took up the
+decorrelation between pilots, and its magnitude fell far below 1.0. At a
+pilot, hp was then a small fraction of the channel, so the magnitude floor
+scaled the rate step down by |hp|^2 / 0.0625 and the rate loop all but
+stopped. Its phase was free to pass 45 degrees per symbol and settle 90
+degrees per symbol away from the true rate once the channel was steady
+again. The same runs with the plain update and with the present one gave
+the figures below.
+
+============================================  ==============  ==============
+Run (guard 1/32 to 1/4)                       plain update    present update
+============================================  ==============  ==============
+TU6 fading at 25 dB, whole run                -3.7 to -2.4    -3.9 to -3.1
+TU6 fading at 25 dB, worst 100 symbols        -3.4 to -2.0    -3.3 to -2.3
+TU6 fading at 10 dB, whole run                -3.5 to -2.4    -3.7 to -2.9
+TU6 fading at 10 dB, worst 100 symbols        -3.3 to -2.1    -3.2 to -2.3
+one path at +-80 Hz after TU6 fading          -16.3 to -2.2   -27.8 to -26.6
+two paths (0.9 and 0.4j at 7 samples)         -27.7 to -25.5  -27.7 to -27.6
+symbols to -20 dB on one path                 27 to 47        23 to 31
+============================================  ==============  ==============
 
 The two floors of 4096 (0.0625) bound the divisions. The gain floor limits k
 to Pp / 4096 while Pp + R is below 4096, which a small NOISE and PROCESS can
 cause. With the reset values Pp + R is above 4096 at every pilot after a
 position's first. With NOISE and PROCESS both at 0x0080 the gain floor holds
-k down so far that the model no longer follows 80 Hz. The magnitude floor scales down the rate step of a position
-whose channel magnitude is below 0.25, so such a position pulls in more
-slowly.
+k down so far that the model no longer follows 80 Hz. The magnitude floor
+scales down the rate step of a position whose channel magnitude is below
+0.25, so such a position pulls in more slowly. The rate band keeps |w|^4 at
+0.32 or above, so a pilot's prediction stays within 10 dB of the position's
+last estimate, and the floor acts only where the channel itself is weak.
 
 Note that k stays within [0, 1.0] and P stays at or above 0 only for
 NOISE >= 31. For smaller R the rounding of the reciprocal lets k exceed 1.0

@@ -7,6 +7,8 @@ from .fixed import cmul, recip, rs, sat
 ONE = 65536
 GAIN_FLOOR = 4096
 MAGNITUDE_FLOOR = 4096
+RATE_FLOOR = 36864
+THREE = 3 * ONE
 THIRD = 43691
 
 
@@ -67,8 +69,21 @@ class DopplerTracker:
         inverse = recip(magnitude)
         rho = (rs(u[0] * inverse, 12, 18), rs(u[1] * inverse, 12, 18))
         t = cmul(state.w, rho)
-        w_new = (sat(state.w[0] + rs(rate_gain * t[0], 16, 18), 18),
-                 sat(state.w[1] + rs(rate_gain * t[1], 16, 18), 18))
+
+        # rate magnitude held within [0.75, 1.0] by one Newton step
+        w = state.w
+        square = rs(w[0] * w[0] + w[1] * w[1], 16, 18)
+        scale = ONE
+        if not RATE_FLOOR <= square <= ONE:
+            scale = rs(THREE - square, 1, 18)
+        base = (rs(scale * w[0], 16, 18), rs(scale * w[1], 16, 18))
+        w_new = (sat(base[0] + rs(rate_gain * t[0], 16, 18), 18),
+                 sat(base[1] + rs(rate_gain * t[1], 16, 18), 18))
+
+        # A rotation beyond 45 degrees per symbol aliases at the pilot
+        # spacing of four symbols, so the rate restarts from 1.0.
+        if abs(w_new[1]) > w_new[0]:
+            w_new = (ONE, 0)
 
         state.h = h_new
         state.w = w_new

@@ -12,16 +12,20 @@ from model.generate_cases import (
     ADDRESS_RATE_GAIN, FftStream, default_settings, seeded,
 )
 from model.oneseg_model import OnesegModel, decode_fft
+from model.fixed import cmul
 from model.tables import CARRIERS, KIND_UNUSABLE
 from model.tracker import DopplerTracker, interpolate
 
 # Tracking bound: RMS error of every carrier's estimate after acquisition
 # against the true channel (times the pilot amplitude), relative to the
-# channel power, mode 3, data-carrier SNR 25 dB. Measured -27 to -28 dB,
-# and -25 dB with the echo at guard 1/4, where the weaker positions take
-# longer to pull in.
+# channel power, mode 3, data-carrier SNR 25 dB. Measured -27.6 to
+# -27.8 dB.
 TRACKING_BOUND_DB = -24.0
 TRACKING_SNR_DB = 25.0
+
+# A static echo beside a moving path is a listed limit of one rate per
+# position (measured -8.0 to -7.1 dB), held so that it gets no worse.
+STATIC_ECHO_BOUND_DB = -6.0
 
 
 def run_bursts(signal, mode, guard, bursts, extra_fields=()):
@@ -66,6 +70,12 @@ def test_tracker_follows_80_hz_single_path(guard, doppler):
 def test_tracker_follows_80_hz_with_echo(guard):
     paths = [Path(0.0, 0.9, 80.0), Path(7.0, 0.4j, 80.0)]
     assert tracking_error_db(guard, paths, 140, 100) <= TRACKING_BOUND_DB
+
+
+@pytest.mark.parametrize("guard", [0, 1, 2, 3])
+def test_static_echo_beside_an_80_hz_path(guard):
+    paths = [Path(0.0, 0.9, 80.0), Path(7.0, 0.4j, 0.0)]
+    assert tracking_error_db(guard, paths, 140, 100) <= STATIC_ECHO_BOUND_DB
 
 
 def test_tracking_bound_rejects_a_tracker_without_rate():
@@ -163,6 +173,34 @@ def test_prediction_rotates_by_the_rate():
     tracker.states[0].w = (0, 65536)
     assert tracker.step(0, False, None, 512, 1024, 9830) == (0, 32768)
     assert tracker.states[0].p == 512 + 1024
+
+
+def rate_after_exact_pilot(w, h=(32768, 0)):
+    tracker = DopplerTracker(1)
+    tracker.step(0, True, h, 512, 1024, 9830)
+    tracker.states[0].w = w
+    tracker.step(0, True, cmul(h, w), 512, 1024, 9830)
+    return tracker.states[0].w
+
+
+def test_rate_inside_the_band_is_kept():
+    assert rate_after_exact_pilot((52429, 0)) == (52429, 0)
+    assert rate_after_exact_pilot((46341, -46341)) == (46341, -46341)
+
+
+def test_small_rate_takes_a_newton_step_up():
+    # |w|^2 = 0.25, so w' = 0.5 (3 - 0.25) / 2
+    assert rate_after_exact_pilot((32768, 0)) == (45056, 0)
+
+
+def test_rate_above_one_takes_a_newton_step_down():
+    # round(70000 (3 - 1.1409) / 2) = 65070
+    assert rate_after_exact_pilot((70000, 0)) == (65070, 0)
+
+
+def test_rate_beyond_45_degrees_restarts_at_one():
+    assert rate_after_exact_pilot((42125, 50203)) == (65536, 0)
+    assert rate_after_exact_pilot((-40000, 20000)) == (65536, 0)
 
 
 def test_clear_drops_every_position():
