@@ -24,6 +24,9 @@ module oneseg_sync_tb;
     localparam int CLEAR_DELAY     = 2;
     localparam int HISTORY         = 8;
     localparam int ERROR_LIMIT     = 10;
+    localparam int SCAN_PULSES     = 6;
+    localparam int SCAN_LIMIT      = 4000;
+    localparam int SCAN_HOLD       = 40;
 
     // Framing roles of FFT words
     localparam int ROLE_DISCARD    = 0;
@@ -137,6 +140,7 @@ module oneseg_sync_tb;
     bit    workload_run;
     bit    cut_run;
     bit    random_start;
+    bit    scan_run;
 
     longint cycle;
     int     errors;
@@ -232,6 +236,9 @@ module oneseg_sync_tb;
     // Progress
     longint last_progress;
     bit     cut_done;
+
+    // Scan-mode replay
+    int scan_accepted [SCAN_LIMIT + 1];
 
     // ------------------------------------------------------------
     // Helpers
@@ -935,6 +942,153 @@ module oneseg_sync_tb;
     endtask
 
     // ------------------------------------------------------------
+    // Scan-mode reset pulses
+    // ------------------------------------------------------------
+
+    // In scan mode rst_n reaches every flip-flop directly, so a pulse that
+    // falls and rises between two clock edges must clear all of them. The
+    // first replay finds the edge of the first correction word, and each
+    // later one cuts the same traffic with a pulse a few edges before it,
+    // while the step is in flight. Estimates are not judged, because scan
+    // mode holds the SRAMs off.
+    function automatic bit reset_outputs();
+        return {fft_ready, sample_ready, est_valid, est_carrier_re, est_carrier_im, est_channel_re,
+                est_channel_im, est_index, est_first, est_kind, corr_valid, corr_frequency, corr_timing,
+                sync_locked, sync_symbol_start, sync_timing, sync_frequency, sync_error} === '0 &&
+               sync_mode === 2'd3 && sync_guard === 2'd3;
+    endfunction
+
+    function automatic bit quiet_outputs();
+        return {est_valid, est_carrier_re, est_carrier_im, est_channel_re, est_channel_im, est_index,
+                est_first, est_kind, corr_valid, corr_frequency, corr_timing, sync_locked,
+                sync_symbol_start, sync_timing, sync_frequency, sync_error} === '0 &&
+               sync_mode === 2'd3 && sync_guard === 2'd3;
+    endfunction
+
+    task automatic scan_pass(input int pulse_edge, output int word_edge);
+        int          index;
+        int          gap;
+        bit          accepted;
+        int          released;
+        logic [35:0] word;
+
+        index = 0;
+        while (index < fft_count && !fft_words[index][24])
+            index++;
+        gap       = (index < fft_count) ? int'(fft_words[index][33:26]) : 0;
+        accepted  = 1'b0;
+        released  = -1;
+        word_edge = -1;
+
+        // Reset in scan mode
+        fft_valid    = 1'b0;
+        sample_valid = 1'b0;
+        est_ready    = 1'b1;
+        corr_ready   = 1'b1;
+        scan_mode    = 1'b1;
+        rst_n        = 1'b0;
+        repeat (RESET_CYCLES) begin
+            @(negedge clk);
+            cycle++;
+        end
+        rst_n = 1'b1;
+
+        for (int rising = 1; rising <= SCAN_LIMIT; rising++) begin
+            @(negedge clk);
+            cycle++;
+
+            // Transfer at the edge just passed
+            if (accepted) begin
+                index++;
+                if (index < fft_count)
+                    gap = int'(fft_words[index][33:26]);
+            end
+            if (corr_valid === 1'b1 && word_edge < 0)
+                word_edge = rising;
+
+            // After a pulse every output but the readies keeps its reset value
+            if (released >= 0) begin
+                if (!quiet_outputs())
+                    fail($sformatf("outputs left their reset values %0d edges after a scan-mode reset pulse: est_valid %b corr_valid %b frequency %0d timing %0d locked %b error %b",
+                                   rising - released, est_valid, corr_valid, $signed(corr_frequency),
+                                   $signed(corr_timing), sync_locked, sync_error));
+                if (rising - released >= SCAN_HOLD)
+                    return;
+            end else if (pulse_edge <= 0) begin
+                scan_accepted[rising] = index;
+                if (word_edge > 0)
+                    return;
+            end
+
+            // FFT link
+            fft_valid = 1'b0;
+            {fft_first, fft_config, fft_re, fft_im} = 26'(next_random());
+            if (released < 0 && index < fft_count) begin
+                if (gap > 0) begin
+                    gap--;
+                end else begin
+                    word       = fft_words[index];
+                    fft_valid  = 1'b1;
+                    fft_first  = word[25];
+                    fft_config = word[24];
+                    fft_re     = word[23:12];
+                    fft_im     = word[11:0];
+                end
+            end
+            accepted = fft_valid && fft_ready === 1'b1;
+
+            // Pulse between this falling edge and the next rising one
+            if (rising == pulse_edge) begin
+                if (index != scan_accepted[rising])
+                    fail($sformatf("scan-mode replay diverged: %0d FFT words accepted at edge %0d, %0d in the first replay",
+                                   index, rising, scan_accepted[rising]));
+                fft_valid = 1'b0;
+                accepted  = 1'b0;
+                #(period_ns / 8.0);
+                rst_n = 1'b0;
+                #(period_ns / 8.0);
+                if (!reset_outputs())
+                    fail($sformatf("outputs not at their reset values while rst_n is low in scan mode: fft_ready %b sample_ready %b est_valid %b corr_valid %b locked %b timing %0d frequency %0d error %b mode %0d guard %0d",
+                                   fft_ready, sample_ready, est_valid, corr_valid, sync_locked, sync_timing,
+                                   $signed(sync_frequency), sync_error, sync_mode, sync_guard));
+                rst_n    = 1'b1;
+                released = rising;
+            end
+        end
+
+        if (pulse_edge <= 0)
+            fail($sformatf("no correction word within %0d edges of the scan-mode replay", SCAN_LIMIT));
+        else
+            fail($sformatf("scan-mode replay did not reach its pulse at edge %0d", pulse_edge));
+    endtask
+
+    task automatic scan_reset_phase();
+        int word_edge;
+        int unused_edge;
+
+        scan_pass(0, word_edge);
+        if (word_edge <= SCAN_PULSES) begin
+            if (word_edge > 0)
+                fail($sformatf("scan-mode replay gives its correction word at edge %0d, too early for %0d pulses",
+                               word_edge, SCAN_PULSES));
+            return;
+        end
+        $display("[%0t] cycle %0d: scan-mode replay gives its first correction word at edge %0d, pulses at the %0d edges before it",
+                 $time, cycle, word_edge, SCAN_PULSES);
+        for (int k = 1; k <= SCAN_PULSES; k++)
+            scan_pass(word_edge - k, unused_edge);
+
+        // Back to functional mode under reset
+        rst_n     = 1'b0;
+        scan_mode = 1'b0;
+        repeat (RESET_CYCLES) begin
+            @(negedge clk);
+            cycle++;
+        end
+        rst_n = 1'b1;
+    endtask
+
+    // ------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------
 
@@ -1020,6 +1174,7 @@ module oneseg_sync_tb;
         workload_run = (test_name == "workload");
         cut_run      = (test_name == "reset_traffic");
         random_start = (test_name == "reset_min");
+        scan_run     = (test_name == "reset_traffic");
         case (test_name)
             "stalls":        case_name = "workload";
             "reset_traffic": case_name = "reset_a";
@@ -1064,6 +1219,8 @@ module oneseg_sync_tb;
             step();
 
         final_checks();
+        if (scan_run && errors == 0)
+            scan_reset_phase();
         finish_run();
     end
 
