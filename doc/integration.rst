@@ -16,172 +16,381 @@ kit SRAMs inside. It uses Metal1 to Metal5 for signals and TopMetal1 for its
 supply straps, and it leaves TopMetal2 to the chip. The ports, links and
 registers are specified in the interface description.
 
-The macro is not signed off yet. The figures below come from the floorplan
-and placement of run r02b and from run r03 that followed it on
-the same netlist. The outline was fixed at RTL freeze (RTL of commit
-6de1958) to a die of 1,892.16 x 1,183.14 um.
+The layout of run r05 is signed off. Run r05 is ``make signoff`` from a
+clean checkout of commit 887edb0 (RTL of commit 6de1958), and its whole
+sign-off gave SIGNOFF PASS. Every figure in these notes is of that layout.
+A figure from the sign-off names run r05. A figure that the hand-off targets
+measured names the target, which was run on the r05 database. The open
+findings of the design review will change the RTL, so the macro will be
+rebuilt and signed off again, and these figures will be renewed from the
+new run.
 
-======================
-2 Outline and Pins
-======================
+=========================
+2 Outline and Placement
+=========================
 
-The outline of the trial floorplan is listed below. Coordinates are in um
+The outline is fixed at RTL freeze. Its figures are listed below, in um
 from the lower-left corner of the die.
 
-==================  ==========================  ============================
-Item                Size (um)                   Position (um)
-==================  ==========================  ============================
-Die                 1,892.16 x 1,183.14         (0, 0)
-Core                1,868.16 x 1,168.02         (12.0, 7.56)
-North SRAM strip    1,469.76 x 118.78           west end of the core's top
-South SRAM strip    two of 784.48 x 118.78      both ends of the core's foot
-==================  ==========================  ============================
+==========  ======================  ==============  ===============
+Item        Size (um)               Area (um2)      Position (um)
+==========  ======================  ==============  ===============
+Die         1,892.16 x 1,183.14     2,238,690       (0, 0)
+Core        1,868.16 x 1,168.02     2,182,048       (12.0, 7.56)
+==========  ======================  ==============  ===============
 
-Every signal pin is on the die edge. The pins lie within the segments
-listed below, which keep clear of the SRAM strips and their halos.
+The macro is placed in R0 only. The LEF states no symmetry, and every view
+and check was made in R0. A mirrored or turned macro would put the links on
+other edges than their neighbours and their budgets assume.
 
-=======  ==============================  =====  ========  ==========================
-Edge     Ports                           Pins   Layer     Segment (um)
-=======  ==============================  =====  ========  ==========================
-West     ``fft_*``, ``sample_*``         54     Metal3    y = 136.34 to 1,046.80
-East     ``est_*``                       76     Metal3    y = 136.34 to 1,046.80
-North    ``corr_*``, ``sync_*``          70     Metal2    x = 1,491.76 to 1,890.16
-South    ``clk``, ``rst_n``, ``scan_*``  20     Metal2    x = 806.48 to 1,085.68
-=======  ==============================  =====  ========  ==========================
+The macro's Metal1 to Metal5 tracks lie at 0.48 um in x and 0.42 um in y
+from its origin, and every pin is centred on them. The chip uses the same
+track pitches and places the origin on a multiple of 0.48 um in x and
+0.42 um in y of its own track origin, so that the pins stay on its tracks.
+``make handoff-check`` places the macro at (40.32, 40.32) um in a test die
+on that grid.
 
-The FFT and the front-end decimator should be placed west of the macro, the
-equalizer east of it and the front end's correction inputs north of it, so
-that the links keep the short wires that their budgets assume. The clock
-and reset arrive from the south.
+===========================
+3 Keep-Out and Routing
+===========================
 
-===========
-3 Supply
-===========
+The LEF obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over
+the whole outline. The chip routes no signal through the outline below
+TopMetal2, and it enters every pin from outside the edge on the pin's own
+layer. The macro's cells stand 12.0 um inside the west and east edges and
+7.56 um inside the north and south edges.
 
-The supply pins are the vertical TopMetal1 straps of VDD and VSS, 2.2 um
-wide at a pitch of 75.6 um over the whole core. The chip connects its
-TopMetal2 grid to them by vias and must not route signals on TopMetal1 over
-the macro. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are tied to
-VDD and VSS inside the macro, so the macro has one supply pair.
+TopMetal2 over the macro carries the chip's supply grid. The macro was
+extracted with nothing above TopMetal1, so a chip signal on TopMetal2 over
+the outline adds coupling that the timing views do not hold. Such wires
+should be kept off the outline, or their coupling counted in the chip's
+timing of the macro.
 
-The static IR drop limit is 3% of 1.2 V per rail (36 mV) at the cells, and
-the chip's drop from its pads to the macro's TopMetal1 pins adds to the
-macro's own. The macro takes 0.5% (6 mV) per rail, measured from its
-TopMetal1 pins taken as ideal sources, so the chip must hold its drop at
-the macro's pins to 2.5% (30 mV) per rail. Run r03 measured 1.12 mV on VDD
-and 0.81 mV on VSS inside the macro.
+``make handoff-check`` kept 40.32 um around the outline free of cells and
+routed every signal pin from the test die's edge on Metal2 to Metal5, with
+no violation. A narrower keep-out was not checked.
 
 ==========
-4 Clock
+4 Pins
 ==========
 
-``clk`` is the only clock, and its pin is in the south segment. The chip
-balances its clock tree to the ``clk`` pin, and every port budget counts
-from the edge at that pin. Inside the macro the tree reaches the port
-flip-flops with the insertion delay listed below, from run r03.
+Every signal pin is a 0.20 x 0.72 um rectangle at the die edge, on the
+layer of its edge. The edges and the spans of the pin centres are listed
+below, as ``make handoff-check`` read them from the LEF on the r05
+database. The segments are those that the specification gives for the
+pins (section 10.3), which keep clear of the SRAM strips and their halos.
 
-=========  ===========  ==========  ==========  ===========
-Corner     Mean (ns)    Min (ns)    Max (ns)    Registers
-=========  ===========  ==========  ==========  ===========
-slow       1.402        1.359       1.444       287
-fast       0.550        0.532       0.575       287
-=========  ===========  ==========  ==========  ===========
+=======  ==============================  =====  ========  ========================  ========================
+Edge     Ports                           Pins   Layer     Segment (um)              Pin centres (um)
+=======  ==============================  =====  ========  ========================  ========================
+West     ``fft_*``, ``sample_*``         54     Metal3    y = 136.34 to 1,046.80    y = 692.58 to 1,031.94
+East     ``est_*``                       76     Metal3    y = 136.34 to 1,046.80    y = 252.42 to 796.74
+North    ``corr_*``, ``sync_*``          70     Metal2    x = 1,491.76 to 1,890.16  x = 1,492.32 to 1,773.60
+South    ``clk``, ``rst_n``, ``scan_*``  20     Metal2    x = 806.48 to 1,085.68    x = 807.84 to 1,085.28
+=======  ==============================  =====  ========  ========================  ========================
 
-The chip must not count the macro's insertion delay again when it balances
-its own tree. The macro's internal paths already absorb it (specification,
-section 12.2).
+The exact position of every pin is in the LEF and will move when the
+macro is rebuilt. The FFT and the front-end decimator should be placed west
+of the macro, the equalizer east of it and the front end's correction
+inputs north of it, so that the links keep the short wires that their
+budgets assume. The clock and reset arrive from the south.
+
+===========
+5 Supply
+===========
+
+The supply pins are the vertical TopMetal1 straps of VDD and VSS. The LEF
+holds the figures below, as ``make handoff-check`` read them on the r05
+database.
+
+======  ======  ===========  ===========  ===================  ======================
+Net     Straps  Width (um)   Pitch (um)   First strap, x (um)  Extent in y (um)
+======  ======  ===========  ===========  ===================  ======================
+VSS     25      2.2          75.6         24.50                6.93 to 1,175.80
+VDD     25      2.2          75.6         62.30                7.34 to 1,176.21
+======  ======  ===========  ===========  ===================  ======================
+
+VDD and VSS straps alternate 37.8 um apart. The chip's TopMetal2 grid runs
+horizontally over the macro and lands on every strap with TopVia2 vias,
+which a macro grid of the chip's own power-grid step makes with a
+TopMetal1 to TopMetal2 connection alone. ``make handoff-check`` built such a
+grid of 10 um TopMetal2 stripes at a pitch of 60 um, which joined all 50
+straps with 975 vias and left no supply shape open. The SRAMs' ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins are tied to VDD and VSS inside the macro,
+so the macro has one supply pair.
+
+The static IR drop limit is 3% of 1.2 V per rail (36 mV) at the cells.
+The macro takes 0.5% (6 mV) per rail, measured from its TopMetal1 pins
+taken as ideal sources, so the chip must hold its drop from the pads to the
+macro's straps to 2.5% (30 mV) per rail. Run r05 measured 1.12 mV (0.094%)
+on VDD and 0.81 mV (0.068%) on VSS inside the macro, at 62.1 mW in the
+workload. Note that the sign-off holds the macro's drop to the whole 3%,
+so the 0.5% share rests on this budget and the recorded figures.
+
+==========
+6 Clock
+==========
+
+``clk`` is the only clock, and its pin is at x = 1,030.56 um on the south
+edge. Every port budget counts from the rising edge at that pin. The chip
+balances its tree so that the edge reaches the macro's ``clk`` pin at the
+same time as the registers of the FFT, the front end and the equalizer. The
+macro's insertion delay is held in the timing models' port arcs, so the
+chip must not subtract it from the pin's arrival a second time (the
+specification, section 12.2). A tree builder that reads the models' clock
+tree tables as a latency to balance must be kept from doing so for this
+pin.
+
+The models give the clock pin a ``min_clock_tree_path`` and a
+``max_clock_tree_path`` table, which span the earliest to the latest clock
+pin inside, the SRAMs included, without the 5% derates. Their values at the
+slew that an ``sg13g2_buf_4`` driver gives the pin are listed below, from
+``make handoff-check`` on the r05 database, beside the mean arrival at the
+287 port registers and the port registers' largest distance from it in run
+r05.
+
+=======  ============  ===========  ===========  ===============  ===============
+Corner   Slew at pin   Model min    Model max    Port registers,  Port registers,
+         (ns)          (ns)         (ns)         r05 mean (ns)    from mean (ns)
+=======  ============  ===========  ===========  ===============  ===============
+slow     0.084         1.145        1.545        1.452            0.062
+fast     0.035         0.490        0.687        0.638            0.046
+=======  ============  ===========  ===========  ===============  ===============
+
+The clock pin presents 13 fF. The models' minimum period is 7.152 ns at the
+slow corner and 3.022 ns at the fast corner, against the 7.27 ns period.
 
 =================
-5 Port Timing
+7 Port Timing
 =================
+
+7.1 Budgets
+===========
 
 The external delays that the chip must meet are those of the interface
-description, section 2. They are counted from the rising edge at the macro's
-``clk`` pin. An input must be stable at its pin by its input delay after
-the edge, and an output is stable at its pin by the output delay before the
-next edge. The minimum input and output delays are 0 ns. The macro pads its
-input paths for hold against an input that changes right at the edge, and
-the chip must check the hold of its own receivers against an output that
-can change right after the edge.
+description, section 2, at the 7.27 ns period. An input must be stable at
+its pin by its input delay after the edge at ``clk``, and an output is
+stable at its pin by the output delay before the next edge. The minimum
+input and output delays are 0 ns. The budgets are listed below.
 
-The macro was timed with every input driven by ``sg13g2_buf_4`` and every
-port loaded with 25 fF. A chip driver weaker than ``sg13g2_buf_4`` or a
+===========================  ===========  ============
+Ports                        Input (ns)   Output (ns)
+===========================  ===========  ============
+``fft_*``                    4.73         4.73
+``sample_*``                 2.90         2.90
+``est_*``                    3.30         3.30
+``corr_*``, ``sync_*``       3.60         3.60
+``scan_en``, ``scan_in``,    3.60         3.60
+``scan_out``
+===========================  ===========  ============
+
+The macro was timed with every input driven by ``sg13g2_buf_4``, every port
+loaded with 25 fF, a setup uncertainty of 0.22 ns, a hold uncertainty of
+0.05 ns and derates of 5%. A chip driver weaker than ``sg13g2_buf_4`` or a
 longer wire to the pin moves the macro's side of the budget and must be
 counted in the chip's share. The FFT link is the tight one, with 4.73 ns of
 the 7.27 ns period outside the macro.
 
-==========
-6 Reset
-==========
+7.2 Timing views
+================
+
+The SPEF of each corner is extracted from the final DEF by OpenROAD's
+extractor with the platform's nominal rules, as the sign-off extracts. The
+sign-off's slow corner takes 1.12 times and its fast corner 0.88 times the
+nominal wire capacitance, and resistance stays nominal. Each corner's SPEF
+therefore carries its factor in the capacitance unit (``*C_UNIT 1.12 PF``
+and ``*C_UNIT 0.88 PF``), which every SPEF reader applies to each value.
+``make handoff-check`` found both files equal to the sign-off's SPEF of run
+r05 apart from the date, with 433.7 pF of wire at the slow corner and
+340.8 pF at the fast corner.
+
+Each Liberty model is written from its corner's SPEF in a session that
+loads that corner alone, with the functional constraints less
+``set_driving_cell`` and with ``scan_en`` free. The models come from the
+router's timer while the sign-off times with OpenROAD's, and the two
+differ by a few ps at some ports. Without a guard, the models of the r05
+database gave 1.3 ps more setup slack than the sign-off at ``scan_in[7]``
+(slow) and 1.1 ps more hold slack at ``sync_guard[0]`` (fast), through the
+test top of ``make handoff-check``. The slow model's setup and late
+clock-to-output, and the fast model's hold and early clock-to-output, are
+therefore moved by a guard of 5 ps against the chip. Each model says so in a
+comment.
+
+7.3 Slack through the models
+============================
+
+The worst slack of each port group through the models, with the budgets
+above and the macro's clock edge at its pin, is listed below beside the
+sign-off's. The figures come from ``make handoff-check`` on the r05
+database. The sign-off column is the slack of run r05 at the ports where an
+endpoint's worst path starts or ends, and ``-`` marks a group with no such
+port. Flat timing of the routed database with the sign-off's parasitics
+covers every port. It agreed with the sign-off within 1 ps at every output,
+and it can be lower at an input, whose recorded slack is that of an
+endpoint's worst path.
+
+=========================  ======  ==========  ==========  ==========  ==========
+Ports                      Budget  Setup,      Setup,      Hold,       Hold,
+                           (ns)    slow model  slow r05    fast model  fast r05
+=========================  ======  ==========  ==========  ==========  ==========
+``fft_*`` inputs           4.73    +0.282      +0.286      +0.190      +0.196
+``fft_ready``              4.73    +0.104      +0.109      +0.819      +0.825
+``sample_*`` inputs        2.90    +1.017      +1.024      +0.184      +0.190
+``sample_ready``           2.90    +1.515      +1.523      +0.923      +0.927
+``est_ready``              3.30    +0.126      +0.131      +0.274      +0.288
+``est_*`` outputs          3.30    +1.426      +1.434      +0.752      +0.756
+``corr_ready``             3.60    +0.681      +0.686      +0.215      +0.221
+``corr_*``, ``sync_*``     3.60    +0.280      +0.287      +0.743      +0.747
+outputs
+``scan_en``                3.60    +0.271      -           +0.220      -
+``scan_in``                3.60    +1.533      +1.537      +0.238      +0.244
+``scan_out``               3.60    +0.589      +0.596      +0.812      +0.816
+``rst_n``                  3.67    +2.750      +2.951      -           -
+=========================  ======  ==========  ==========  ==========  ==========
+
+Every port meets its budget through both models, and at every compared
+port the slow model's setup slack and the fast model's hold slack are
+smaller than the sign-off's. The fast model's setup slack is at least
++1.350 ns and the slow model's hold slack at least +0.627 ns.
+
+``scan_en`` is held at 0 in the sign-off's functional mode, so its figures
+come from the models and the flat timing alone. ``scan_mode`` has no arc in
+either model, because freeing it in the functional mode reroutes ``rst_n``
+to every register's reset. It is a static mode input, which the chip sets
+only with the clock stopped and holds at 0 in function.
+
+The 3.67 ns of ``rst_n`` is a bound from the pin to the reset synchronizer
+without credit for clock latency (section 8). The models carry it as a
+setup arc at the synchronizer, which credits the clock latency like every
+other arc. The model figure in the table is therefore the slack against
+the bound less the model's latest clock tree arrival. A chip that bounds
+``rst_n`` the same way must subtract that arrival as well.
+
+The shift mode has no model. Its constraints are handed over, and run r05
+met them flat with +18.608 ns of setup at the slow corner and +0.062 ns of
+hold at the fast corner.
+
+===========
+8 Reset
+===========
 
 ``rst_n`` asserts asynchronously and is released through the macro's own
 two-stage synchronizer. It must stay low for at least 4 rising edges of
-``clk`` while the clock runs (interface description, section 6). The wire
-from the pin to the synchronizer is bounded to 3.67 ns inside the macro,
-and removal is not checked at the pin because the synchronizer resolves a
-release near the edge. The chip must reset the FFT, the front end and the
-equalizer together with the macro, because a transfer in progress is lost
-(specification, section 7).
+``clk`` while the clock runs (interface description, section 6). Every
+ready and valid output is low while ``rst_n`` is low and for the two edges
+of the synchronizer after it rises. The first transfer on the FFT or sample
+link can take place at the fifth rising edge after ``rst_n`` rises, and a
+word offered earlier waits and is not lost.
+
+A reset of the macro alone, while its neighbours keep running, loses every
+carrier, estimate, sample and correction word accepted and not yet
+delivered, and the status outputs return to their reset values
+(specification, section 7). Every ready and valid output falls as
+``rst_n`` falls, so a neighbour that samples near that moment can see an
+incomplete handshake. A reset of a neighbour alone is not seen by the
+macro, and an FFT that restarts in the middle of a burst has its next words
+taken as the rest of that burst. The chip must therefore reset the FFT, the
+front end and the equalizer together with the macro.
+
+The wire from the pin to the synchronizer is bounded to 3.67 ns inside the
+macro, with no credit for clock latency, and removal is not checked at the
+pin because the synchronizer's second stage resolves a release next to the
+edge. The chip treats ``rst_n`` as asynchronous.
 
 =========
-7 Scan
+9 Scan
 =========
 
 The macro has full scan in eight chains from ``scan_in[k]`` to
-``scan_out[k]``, of 956 or 957 flip-flops each. The chains shift at 25 MHz
-with ``scan_mode`` and ``scan_en`` both at 1 (specification, section 8). The
-chip must hold ``scan_mode`` and ``scan_en`` at 0 in function, because the
-functional timing of the macro is closed only for that case. In scan mode
-``scan_mode`` holds every SRAM enable off and drives the internal reset
-straight from ``rst_n``, so the tester controls it. The SRAMs are outside
-the chains and their BIST inputs are tied off inside the macro, so scan
-does not test them.
+``scan_out[k]``. The 7,654 flip-flops form chains of 957 flip-flops,
+except chains 0 and 5, which have 956. The chains are stitched by location
+after the first global placement, and no chain ends on the first stage of
+the reset synchronizer. The test-mode inputs are listed below.
+
+=============  ========  =========  ================================================
+Input          Shift     Function   Effect at 1
+=============  ========  =========  ================================================
+``scan_mode``  1         0          holds every SRAM enable off and drives every
+                                    register's reset straight from ``rst_n``
+``scan_en``    1         0          selects the scan input of every flip-flop and
+                                    enables every clock gate
+=============  ========  =========  ================================================
+
+The chains shift at 25 MHz (40 ns) with both inputs at 1. The chip must
+hold both at 0 in function, because the functional timing of the macro is
+closed only for that case. In scan mode the tester controls the reset of
+every register through ``rst_n``. ``make scan-shift`` flushed every chain
+through the routed netlist in run r05.
+
+Scan does not test the SRAMs, which are outside the chains with their
+enables held off and their BIST inputs tied off inside the macro. The SRAM
+read data and the paths into the SRAMs are therefore untested by scan, and
+so is the release path of the reset synchronizer, which scan mode bypasses.
+No capture mode is timed, no test patterns were generated and no fault
+coverage was measured.
+
+==============================
+10 Fill and Metal Density
+==============================
+
+The macro's rows hold filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
+and no decap cells, and the macro has no metal fill. Inside the outline the
+layout uses Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and TopMetal2 is
+empty.
+
+TopMetal2 over the macro is the chip's, and the chip's fill covers it there.
+Below TopMetal2 the chip's fill leaves the outline alone, because fill
+there would add capacitance that the macro's parasitics and models do not
+hold. The kit's density rules were not run on the macro alone (run r05 did
+not check density), so the chip's density run on the merged GDS is the
+first one over the macro's layers. A shortfall inside the outline must be
+met by fill inside the macro and a new extraction and timing of it.
 
 =====================
-8 Hand-Off Views
+11 Hand-Off Views
 =====================
 
-The views for the chip and their state are listed below. The Makefile builds
-the ones marked as built from a clean checkout.
+The views for the chip are listed below. ``make handoff`` writes them into
+``build/flow/handoff/`` from the routed database as it stands, and
+``make signoff`` ends with it. A clean checkout runs ``make finish`` and
+``make gds`` first.
 
-==================  ==========================================  ==============
-View                Content                                     State
-==================  ==========================================  ==============
-GDS                 final layout with the kit's cells and       built
-                    SRAMs merged in (``make gds``)
-Netlist             routed Verilog without fill cells           built
-                    (``make finish``)
-DEF                 routed layout (``make finish``)             built
-SDC                 functional and shift-mode constraints of    in repository
-                    the macro
-LEF                 abstract: size, 220 signal pins on their    built
-                    edges, 25 TopMetal1 straps per supply,
-                    whole-die obstructions on Metal1 to
-                    TopMetal1 (``make handoff``)
-Liberty             timing model, slow and fast corners, each   built
-                    written in a session with only its corner
-                    loaded (``make handoff``)
-SPEF                extracted parasitics of each corner         built
-                    (``make handoff``)
-==================  ==========================================  ==============
+===============================  ========================================================
+File                             Content
+===============================  ========================================================
+``oneseg_sync.gds``              final layout with the kit's cells and SRAMs merged in,
+                                 written by ``make gds`` and copied
+``oneseg_sync.lef``              abstract: outline, 220 signal pins on their edges, 25
+                                 TopMetal1 straps for each supply, obstructions on Metal1
+                                 to TopMetal1 over the whole outline
+``oneseg_sync.v``                routed netlist without filler cells
+``oneseg_sync_slow.lib``,        timing model of the slow (1.08 V, 125 C) and fast
+``oneseg_sync_fast.lib``         (1.32 V, -40 C) corner, each from a session with its
+                                 corner alone
+``oneseg_sync_slow.spef``,       extracted parasitics of each corner
+``oneseg_sync_fast.spef``
+``oneseg_sync_func.sdc``,        functional and shift-mode constraints of the macro,
+``oneseg_sync_shift.sdc``        copies of the committed ones
+===============================  ========================================================
 
-The views of ``make handoff`` are written into ``build/flow/handoff/``. The
-two SPEF files are both extracted with the platform's nominal rules, since
-the router has no RC scaling, so the slow timing model is slightly
-optimistic against the sign-off's maximum RC (about 1.12 times the wire
-capacitance). The ``rst_n`` arc of the models comes from its maximum-delay
-bound, and the chip must treat ``rst_n`` as asynchronous. The scan inputs
-have no arcs, because the functional mode holds them by case analysis, and
-no shift-mode model is written. No chip-level design has read these views
-yet.
+``make handoff`` took 18 s on the r05 database at 4 threads.
+``make handoff-check`` reads the technology LEF, the macro's LEF and both
+models into a chip-level test top and checks the following, in 7 s:
 
-===========
-9 Status
-===========
+* the LEF's size, pins, edges, layers, straps and obstructions against the
+  routed database, its DEF and the GDS, and the GDS's pin labels and drawn
+  cells;
+* the netlist and both SPEF files against the layout and the sign-off;
+* the models' arcs at every port and their clock tree tables;
+* every port's slack through the models against its budget, flat timing
+  and the sign-off;
+* the test top's TopMetal2 grid on every strap and its routes to every pin.
 
-Run r03 has no router or antenna violation. The whole sign-off of its
-layout, recorded as run r04, gave SIGNOFF PASS: setup +0.109 ns at the slow
-corner and hold +0.044 ns at the fast corner with extracted parasitics and
-5% derates, DRC and LVS clean and a static drop of 1.12 mV. The open
-findings of the design review (section 4 there) are the next work and
-would change the RTL.
+Each check fails when its input is missing or cannot be read.
+``make handoff-check-test`` runs it on copies of the views with ``fft_valid``
+moved to the east edge and the fast model standing in for the slow one, and
+requires both faults to fail it.
+
+The views were not checked in any orientation but R0, with chip fill
+inside the outline, with chip wires over it, or in a real chip-level
+timing run with the chip's own parasitics.
