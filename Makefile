@@ -271,7 +271,7 @@ handoff-check-test: handoff
 	@grep -q "^FAIL pin fft_valid is on the east edge, the plan puts it west" $(HANDOFF_BAD)/check.txt
 	@grep -q "^FAIL .*: the slow model gives .* setup slack, sign-off" $(HANDOFF_BAD)/check.txt
 	@grep "^FAIL" $(HANDOFF_BAD)/check.txt | head -8
-	@tail -1 $(HANDOFF_BAD)/check.txt
+	@grep "^handoff check:" $(HANDOFF_BAD)/check.txt
 	@echo "handoff-check-test: the broken views failed as they should"
 
 handoff-check-run:

@@ -172,7 +172,7 @@ place_macro -macro_name u_macro -location [list $margin_um $margin_um] -orientat
 $instance setPlacementStatus FIRM
 
 # A TopMetal2 grid of the chip's own joins the macro's TopMetal1 pins by
-# vias alone, as the integration notes ask of the chip
+# vias alone
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -334,8 +334,7 @@ def read_liberty(path):
     if tokens[0] != "library" or tokens[1] != "(":
         raise ValueError(f"{path}: not a Liberty library")
     root = Group("root", [])
-    parse_body_tokens = tokens + ["}"]
-    tokens = parse_body_tokens
+    tokens.append("}")
     parse_body(root)
     return root.children("library")[0]
 
@@ -417,15 +416,13 @@ def spef_header(path):
 
 
 def spef_body_equal(first, second):
-    """Whether two SPEF files agree from their design flow line on."""
+    """Whether two SPEF files agree from their design flow line on, past the date."""
     def body(path):
-        with open(path, "rb") as handle:
-            data = handle.read()
+        data = Path(path).read_bytes()
         start = data.find(b"*DESIGN_FLOW")
         if start < 0:
             raise ValueError(f"{path}: no *DESIGN_FLOW line")
-        unit = re.search(rb"^\*C_UNIT .*$", data, re.M)
-        return data[start:], unit.group(0) if unit else None
+        return data[start:]
     return body(first) == body(second)
 
 
@@ -673,14 +670,10 @@ def sha256(path):
 
 def check(arguments):
     failures = Failures()
-    design = arguments.design
     handoff = Path(arguments.handoff)
-    work = Path(arguments.work)
-    signoff = Path(arguments.signoff)
-    views = {suffix: handoff / f"{design}{suffix}" for suffix in
+    views = {suffix: handoff / f"{arguments.design}{suffix}" for suffix in
              (".lef", ".v", ".gds", "_slow.lib", "_fast.lib", "_slow.spef", "_fast.spef", "_func.sdc", "_shift.sdc")}
 
-    # Views and the sign-off they are held against
     print("== views")
     for suffix, path in views.items():
         present = path.is_file() and path.stat().st_size > 0
@@ -689,38 +682,60 @@ def check(arguments):
     if failures.lines:
         return failures
 
-    report = json.loads((signoff / "report.json").read_text())
+    report = json.loads((Path(arguments.signoff) / "report.json").read_text())
     layout_hash = report["inputs"].get(arguments.def_file)
-    failures.check(layout_hash == sha256(arguments.def_file),
-                   f"sign-off in {signoff} is not of {arguments.def_file}")
-    failures.check(report["verdict"] == "PASS", f"sign-off in {signoff} gave {report['verdict']}")
-    print(f"sign-off {signoff}: {report['verdict']}, of this DEF: {layout_hash == sha256(arguments.def_file)}")
-
+    same_layout = layout_hash == sha256(arguments.def_file)
+    failures.check(same_layout, f"sign-off in {arguments.signoff} is not of {arguments.def_file}")
+    failures.check(report["verdict"] == "PASS", f"sign-off in {arguments.signoff} gave {report['verdict']}")
+    print(f"sign-off {arguments.signoff}: {report['verdict']}, of this DEF: {same_layout}")
     for mode in ("func", "shift"):
-        same = views[f"_{mode}.sdc"].read_bytes() == (Path(arguments.constraints) / f"{design}_{mode}.sdc").read_bytes()
-        failures.check(same, f"{views[f'_{mode}.sdc']} differs from the {mode} constraints")
+        committed = Path(arguments.constraints) / f"{arguments.design}_{mode}.sdc"
+        failures.check(views[f"_{mode}.sdc"].read_bytes() == committed.read_bytes(),
+                       f"{views[f'_{mode}.sdc']} differs from {committed}")
 
-    # Abstract against the routed layout
     print("\n== abstract")
+    layers, macro, layout, settings = check_abstract(arguments, views, failures)
+    print("\n== GDS")
+    check_gds(arguments, views[".gds"], arguments.design, macro, layout, failures)
+    print("\n== netlist")
+    check_netlist(arguments, views, macro, layout, settings, failures)
+    print("\n== parasitics")
+    check_parasitics(arguments, views, report, failures)
+    print("\n== timing models")
+    timing = check_models(arguments, views, macro, report, failures)
+    print("\n== port timing")
+    check_port_timing(arguments, timing, macro, failures)
+    print("\n== chip-level test")
+    check_physical(read_table(Path(arguments.work) / "physical.tsv", 1), macro, failures)
+    return failures
+
+
+def signal_pins(macro):
+    return {name: pin["direction"] for name, pin in macro["pins"].items() if pin["use"] == "SIGNAL"}
+
+
+def check_abstract(arguments, views, failures):
+    """The LEF against the DEF, the database, the pin plan and the grid settings."""
     layers, _ = read_lef(arguments.tech_lef)
-    lef_macros = read_lef(views[".lef"])[1]
-    failures.check(design in lef_macros, f"{views['.lef']} has no macro {design}")
-    macro = lef_macros[design]
+    macros = read_lef(views[".lef"])[1]
+    if not failures.check(arguments.design in macros, f"{views['.lef']} has no macro {arguments.design}"):
+        raise SystemExit(f"FAIL {views['.lef']} has no macro {arguments.design}")
+    macro = macros[arguments.design]
     layout = read_def(arguments.def_file)
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     dbu = layout["dbu"]
-    failures.check(layout["dbu"] == 1000, f"{arguments.def_file}: {dbu} units a micron, the LEF reader takes 1000")
+    failures.check(dbu == 1000, f"{arguments.def_file}: {dbu} units a micron, the LEF reader takes 1000")
     failures.check(die[:2] == (0, 0), f"{arguments.def_file}: die does not start at the origin")
     failures.check(macro["class"] == "BLOCK", f"LEF class is {macro['class']}, not BLOCK")
     failures.check(macro["size"] == (width, height),
                    f"LEF size {macro['size']} differs from the die {width} x {height}")
     print(f"size {macro['size'][0] / dbu:.2f} x {macro['size'][1] / dbu:.2f} um, die {width / dbu:.2f} x {height / dbu:.2f} um")
 
-    # The database that sign-off did not read holds the same outline and pins
+    # The database holds the same outline and pins as its DEF
     database = defaultdict(list)
     database_die = None
-    for fields in read_table(work / "database.tsv", 5):
+    for fields in read_table(Path(arguments.work) / "database.tsv", 5):
         if fields[0] == "die":
             database_die = tuple(int(value) for value in fields[1:5])
         else:
@@ -731,9 +746,9 @@ def check(arguments):
                    "the database's pin shapes differ from its DEF's")
     print(f"database and DEF agree on the outline and {len(database)} pins")
 
+    # Signal pins on their edges and layers
     failures.check(set(macro["pins"]) == set(layout["pins"]),
                    "LEF and DEF pins differ: " + " ".join(sorted(set(macro["pins"]) ^ set(layout["pins"]))))
-    signal_ports = {name: pin["direction"] for name, pin in macro["pins"].items() if pin["use"] == "SIGNAL"}
     spans = defaultdict(list)
     for name, pin in sorted(macro["pins"].items()):
         placed = layout["pins"].get(name)
@@ -762,7 +777,7 @@ def check(arguments):
             layer_names = sorted({layer for _, layer in spans[edge]})
             print(f"{edge:6s}  {len(centres):4d}  {'/'.join(layer_names):7s}  {min(centres) / dbu:.2f} to {max(centres) / dbu:.2f}")
 
-    # Supply straps
+    # Supply straps at the grid's width and pitch
     settings = read_settings(arguments.settings)
     strap_width = round(float(settings.eval("set topmetal1_width_um")) * dbu)
     strap_pitch = round(float(settings.eval("set topmetal1_pitch_um")) * dbu)
@@ -778,9 +793,9 @@ def check(arguments):
         failures.check(widths == {strap_width}, f"{net} straps are {sorted(widths)} wide, the grid's are {strap_width}")
         failures.check(pitches == {strap_pitch}, f"{net} straps stand {sorted(pitches)} apart, the grid's pitch is {strap_pitch}")
         print(f"{net}: {len(lefts)} {SUPPLY_LAYER} straps, {min(widths) / dbu:.2f} um wide, "
-              f"pitch {min(pitches) / dbu:.2f} um, first at x = {lefts[0] / dbu:.2f} um")
+              f"pitch {min(pitches, default=0) / dbu:.2f} um, first at x = {lefts[0] / dbu:.2f} um")
 
-    # Obstructions up to the supply layer, the chip's layer left free
+    # Obstructions up to the supply layer, the chip's layers left free
     below = layers[:layers.index(SUPPLY_LAYER) + 1]
     above = layers[layers.index(SUPPLY_LAYER) + 1:]
     failures.check(sorted(macro["obstructions"]) == sorted(below),
@@ -791,51 +806,52 @@ def check(arguments):
     failures.check(not used_above and not set(macro["obstructions"]) & set(above),
                    f"the LEF uses {', '.join(above)}: {' '.join(used_above)}")
     print(f"obstructions on {', '.join(sorted(macro['obstructions'], key=layers.index))}; nothing on {', '.join(above)}")
+    return layers, macro, layout, settings
 
-    # GDS: outline, pin shapes and labels, and the drawn cells
-    print("\n== GDS")
-    check_gds(arguments, views[".gds"], design, macro, layout, failures)
 
-    # Netlist without fill
-    print("\n== netlist")
+def check_netlist(arguments, views, macro, layout, settings, failures):
     fill_patterns = settings.splitlist(settings.eval("set fill_cells"))
-    ports, masters = read_netlist(views[".v"], design)
-    failures.check(ports == {name: direction.lower() for name, direction in signal_ports.items()},
+
+    def is_fill(master):
+        return any(fnmatch.fnmatchcase(master, pattern) for pattern in fill_patterns)
+
+    ports, masters = read_netlist(views[".v"], arguments.design)
+    failures.check(ports == {name: direction.lower() for name, direction in signal_pins(macro).items()},
                    "netlist ports differ from the LEF's signal pins")
-    fill = {master for master in masters if any(fnmatch.fnmatchcase(master, pattern) for pattern in fill_patterns)}
-    failures.check(not fill, f"netlist holds fill cells: {' '.join(sorted(fill))}")
-    placed = sum(count for master, count in layout["masters"].items()
-                 if not any(fnmatch.fnmatchcase(master, pattern) for pattern in fill_patterns))
+    fill = sorted(master for master in masters if is_fill(master))
+    failures.check(not fill, f"netlist holds fill cells: {' '.join(fill)}")
+    placed = sum(count for master, count in layout["masters"].items() if not is_fill(master))
     failures.check(sum(masters.values()) == placed,
                    f"netlist has {sum(masters.values())} instances, the DEF {placed} besides fill")
     print(f"{len(ports)} ports, {sum(masters.values())} instances, DEF {placed} besides "
           f"{sum(layout['masters'].values()) - placed} fill cells")
 
-    # Parasitics against sign-off's
-    print("\n== parasitics")
+
+def check_parasitics(arguments, views, report, failures):
     for corner, facts in CORNERS.items():
         own = views[f"_{corner}.spef"]
-        theirs = signoff / "parasitics" / f"{facts['signoff']}.spef"
+        theirs = Path(arguments.signoff) / "parasitics" / f"{facts['signoff']}.spef"
         header = spef_header(own)
         same = spef_body_equal(own, theirs)
         total = spef_capacitance(own)
         recorded = report["figures"].get(f"wire_capacitance_{facts['signoff']}_pf")
-        failures.check(header.get("*DESIGN") == f'"{design}"', f"{own}: design {header.get('*DESIGN')}")
+        failures.check(header.get("*DESIGN") == f'"{arguments.design}"', f"{own}: design {header.get('*DESIGN')}")
         failures.check(same, f"{own} differs from sign-off's {theirs}")
         failures.check(recorded is not None and abs(total - recorded) <= 1e-6 * recorded,
                        f"{own}: {total:.3f} pF of wire, sign-off recorded {recorded}")
-        print(f"{corner}: C_UNIT {header.get('*C_UNIT')}, {total:.1f} pF of wire (sign-off {recorded:.1f}), "
+        print(f"{corner}: C_UNIT {header.get('*C_UNIT')}, {total:.1f} pF of wire (sign-off {recorded}), "
               f"{'equal to' if same else 'DIFFERENT from'} sign-off's SPEF")
 
-    # Models: pins, arcs and clock
-    print("\n== timing models")
-    constraints = read_sdc(views["_func.sdc"], signal_ports)
+
+def check_models(arguments, views, macro, report, failures):
+    """Pins and arcs of both models, their clock tree, and the budgets in the constraints."""
+    work = Path(arguments.work)
+    ports = signal_pins(macro)
+    constraints = read_sdc(views["_func.sdc"], ports)
     slacks, constants = port_slacks(work / "timing.tsv")
-    flat, _ = port_slacks(work / "flat.tsv")
     held = {port for port, value in constants.items() if value in ("0", "1")}
-    physical = read_table(work / "physical.tsv", 1)
     clock_pin = {fields[1]: (float(fields[2]), float(fields[3]) - constraints["period"])
-                 for fields in physical if fields[0] == "clock"}
+                 for fields in read_table(work / "physical.tsv", 1) if fields[0] == "clock"}
     insertion = {}
     for corner, facts in CORNERS.items():
         library = read_liberty(views[f"_{corner}.lib"])
@@ -844,30 +860,31 @@ def check(arguments):
                        f"{corner} model is at {library.attributes.get('nom_voltage')} V, "
                        f"{library.attributes.get('nom_temperature')} C")
         cells = {cell.name: cell for cell in library.children("cell")}
-        if not failures.check(design in cells, f"{corner} model has no cell {design}"):
+        if not failures.check(arguments.design in cells, f"{corner} model has no cell {arguments.design}"):
             continue
-        pins = liberty_pins(cells[design])
-        failures.check({name for name in pins} == set(signal_ports),
-                       f"{corner} model pins differ from the LEF's: {' '.join(sorted(set(pins) ^ set(signal_ports)))}")
-        for name, direction in sorted(signal_ports.items()):
+        pins = liberty_pins(cells[arguments.design])
+        failures.check(set(pins) == set(ports),
+                       f"{corner} model pins differ from the LEF's: {' '.join(sorted(set(pins) ^ set(ports)))}")
+        for name, direction in sorted(ports.items()):
             pin = pins.get(name)
             if pin is None:
                 continue
             failures.check(pin.attributes.get("direction", "").upper() == direction,
                            f"{corner} model: {name} is {pin.attributes.get('direction')}")
+            if name == "clk" or name in held:
+                continue
             kinds = defaultdict(int)
             for timing in pin.children("timing"):
                 if timing.attributes.get("related_pin") == "clk":
                     kinds[timing.attributes.get("timing_type")] += 1
-            if name == "clk" or name in held:
-                continue
             if direction == "INPUT":
-                wanted = ["setup_rising"] if name in constraints["false_hold"] else ["setup_rising", "hold_rising"]
-                for kind in wanted:
-                    failures.check(kinds.get(kind, 0) >= 1 or (kind == "setup_rising" and kinds.get("recovery_rising")),
-                                   f"{corner} model: input {name} has no {kind} arc")
+                failures.check(kinds["setup_rising"] or kinds["recovery_rising"],
+                               f"{corner} model: input {name} has no setup_rising arc")
+                failures.check(kinds["hold_rising"] or name in constraints["false_hold"],
+                               f"{corner} model: input {name} has no hold_rising arc")
             else:
-                failures.check(kinds.get("rising_edge", 0) >= 1, f"{corner} model: output {name} has no clock-to-output arc")
+                failures.check(kinds["rising_edge"], f"{corner} model: output {name} has no clock-to-output arc")
+
         clock = pins.get("clk")
         arcs = {timing.attributes.get("timing_type"): timing for timing in clock.children("timing")} if clock else {}
         for kind in ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"):
@@ -893,32 +910,39 @@ def check(arguments):
         mean = report["figures"].get(f"clock_arrival_clk_func_{CORNERS[corner]['signoff']}_ns")
         print(f"{corner:6s}  {slew:8.4f}  {arrival:11.4f}  {early:8.3f}  {late:8.3f}  {mean:.3f}")
 
-    # Budgets of the interface description in the constraints
+    # The interface description's budgets stand in the constraints
     failures.check(constraints["period"] == INTERFACE_PERIOD_NS,
                    f"clock period {constraints['period']} ns, the interface's is {INTERFACE_PERIOD_NS}")
-    for name, direction in sorted(signal_ports.items()):
-        budget = next((entry for entry in INTERFACE_BUDGETS if fnmatch.fnmatchcase(name, entry[0])), None)
-        wanted = budget[1] if direction == "INPUT" else budget[2]
+    for name, direction in sorted(ports.items()):
         if name in held or name == "clk":
             continue
+        budget = next(entry for entry in INTERFACE_BUDGETS if fnmatch.fnmatchcase(name, entry[0]))
+        wanted = budget[1] if direction == "INPUT" else budget[2]
         if name in constraints["max_delay"]:
             failures.check(abs(constraints["max_delay"][name] - (INTERFACE_PERIOD_NS - wanted)) < 1e-9,
-                           f"{name}: bound {constraints['max_delay'][name]} ns, the interface leaves {INTERFACE_PERIOD_NS - wanted:.2f}")
+                           f"{name}: bound {constraints['max_delay'][name]} ns, the interface leaves "
+                           f"{INTERFACE_PERIOD_NS - wanted:.2f}")
             continue
         given = constraints["input" if direction == "INPUT" else "output"].get(name, {})
         failures.check(given.get("max") == wanted and given.get("min") == 0.0,
                        f"{name}: constraints give {given}, the interface's budget is {wanted} ns")
+    return {"constraints": constraints, "slacks": slacks, "held": held, "insertion": insertion}
 
-    # Port slack through the models, against budget, flat timing and sign-off
-    print("\n== port timing")
-    recorded = {corner: signoff_port_slacks(signoff / "timing" / "func" / facts["signoff"] / "sta.tsv")
+
+def check_port_timing(arguments, timing, macro, failures):
+    """Each port's slack through the models against its budget, flat timing and sign-off."""
+    constraints, slacks, held, insertion = (timing[key] for key in ("constraints", "slacks", "held", "insertion"))
+    ports = signal_pins(macro)
+    flat, _ = port_slacks(Path(arguments.work) / "flat.tsv")
+    recorded = {corner: signoff_port_slacks(Path(arguments.signoff) / "timing" / "func" / facts["signoff"] / "sta.tsv")
                 for corner, facts in CORNERS.items()}
-    for port in signal_ports:
-        if port != "clk":
-            for corner in CORNERS:
-                for side in ("setup", "hold"):
+    for port in ports:
+        for corner in CORNERS:
+            for side in ("setup", "hold"):
+                if port != "clk":
                     failures.check((port, corner, side) in slacks and (port, corner, side) in flat,
                                    f"{port}: the layout tool gave no {corner} {side} figure")
+
     bounds = {"slow": "setup", "fast": "hold"}
     compared = defaultdict(int)
     for (port, corner, side), slack in sorted(slacks.items()):
@@ -932,12 +956,12 @@ def check(arguments):
         failures.check(slack >= 0, f"{port}: {side} slack {slack:+.4f} ns at the {corner} corner misses the budget")
         if bounds[corner] != side:
             continue
-        # A bound without clock latency credits none, and the model holds
-        # the latency in its arcs: take off the latest clock arrival inside.
+        # A bound without clock latency credits none, while the model's
+        # arc holds it: the latest clock arrival inside comes off.
         if port in constraints["max_delay"]:
             slack -= insertion[corner][3] if corner in insertion else math.inf
         reference = flat.get((port, corner, side))
-        if failures.check(reference is not None, f"{port}: no flat {side} figure at the {corner} corner"):
+        if reference is not None:
             failures.check(slack <= reference,
                            f"{port}: the {corner} model gives {slack:+.4f} ns {side} slack, flat timing {reference:+.4f}")
             compared["flat"] += 1
@@ -947,12 +971,7 @@ def check(arguments):
                                             f"sign-off {theirs:+.4f}")
             compared["sign-off"] += 1
     print(f"compared with flat timing at {compared['flat']} port figures, with sign-off's at {compared['sign-off']}")
-    print_port_table(slacks, flat, recorded, constraints, signal_ports, held, insertion)
-
-    # Chip-level placement, supply and wires
-    print("\n== chip-level test")
-    check_physical(physical, macro, failures)
-    return failures
+    print_port_table(slacks, flat, recorded, constraints, ports, held, insertion)
 
 
 def print_port_table(slacks, flat, recorded, constraints, signal_ports, held, insertion):
