@@ -373,7 +373,7 @@ File                             Content
 ``oneseg_sync_shift.sdc``        copies of the committed ones
 ===============================  ========================================================
 
-``make handoff`` took 18 s on the r05 database at 4 threads.
+``make handoff`` took 24 s on the r05 database at 4 threads.
 ``make handoff-check`` reads the technology LEF, the macro's LEF and both
 models into a chip-level test top and checks the following, in 7 s:
 
