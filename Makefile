@@ -357,6 +357,55 @@ ci:
 model-tests:
 	python3 -m pytest -q tests/model
 
+# Register-file read, write and bypass paths on the routed layout, with
+# sign-off's parasitics: setup at the slow corner, hold at the fast one
+.PHONY: regfile-paths regfile-paths-test
+
+REGFILE_WORK   ?= build/regfile_dev
+SIGNOFF_OUT    := build/signoff/full
+REGFILE_CHECK   = python3 scripts/regfile_paths.py --work $(1) --signoff $(SIGNOFF_OUT)/timing/func
+
+regfile-paths regfile-paths-test: private LAYOUT_THREADS = 4
+
+define regfile_session
+	@rm -f $(1)/paths_$(2).tsv $(1)/paths_$(2).rpt $(1)/constraints_$(2).sdc
+	@mkdir -p $(1)
+	env REGFILE_CORNER=$(2) REGFILE_DB=$(RESULTS)/final.odb REGFILE_SDC=$(3) REGFILE_OUT=$(1) \
+	    REGFILE_SPEF=$(SIGNOFF_OUT)/parasitics/$(4).spef \
+	    $(LAYOUT) scripts/regfile_paths.tcl > $(1)/$(2).log 2>&1 || { tail -40 $(1)/$(2).log; exit 1; }
+endef
+
+regfile-paths:
+	@test -f $(RESULTS)/final.odb || { echo "no routed database: run make finish first"; exit 1; }
+	@test -d $(SIGNOFF_OUT)/parasitics || { echo "no sign-off parasitics: run make signoff first"; exit 1; }
+	$(call regfile_session,$(REGFILE_WORK),slow,$(FUNC_SDC),slow_1p08V_125C)
+	$(call regfile_session,$(REGFILE_WORK),fast,$(FUNC_SDC),fast_1p32V_m40C)
+	$(call REGFILE_CHECK,$(REGFILE_WORK))
+
+# The check must fail on constraints with a multicycle path into the
+# read registers, a false path into the entries and 5 ns of setup
+# uncertainty
+REGFILE_BAD = $(REGFILE_WORK)/bad
+
+regfile-paths-test:
+	@test -f $(RESULTS)/final.odb || { echo "no routed database: run make finish first"; exit 1; }
+	@test -d $(SIGNOFF_OUT)/parasitics || { echo "no sign-off parasitics: run make signoff first"; exit 1; }
+	@mkdir -p $(REGFILE_BAD)
+	{ cat $(FUNC_SDC); \
+	  echo 'set_multicycle_path 2 -setup -to [get_cells u_doppler_tracker.u_register_file.read_data*]'; \
+	  echo 'set_false_path -to [get_cells u_doppler_tracker.u_register_file.g_entry*.value*]'; \
+	  echo 'set_clock_uncertainty -setup 5.0 [get_clocks clk]'; } > $(REGFILE_BAD)/bad.sdc
+	$(call regfile_session,$(REGFILE_BAD),slow,$(REGFILE_BAD)/bad.sdc,slow_1p08V_125C)
+	$(call regfile_session,$(REGFILE_BAD),fast,$(REGFILE_BAD)/bad.sdc,fast_1p32V_m40C)
+	@if $(call REGFILE_CHECK,$(REGFILE_BAD)) > $(REGFILE_BAD)/check.txt; then \
+	    echo "the register-file check passed bad constraints"; exit 1; fi
+	@grep -q "^FAIL read: .* paths with an exception" $(REGFILE_BAD)/check.txt
+	@grep -q "^FAIL write: [0-9]* of [0-9]* endpoints timed" $(REGFILE_BAD)/check.txt
+	@grep -q "^FAIL slow: exception names u_doppler_tracker.u_register_file" $(REGFILE_BAD)/check.txt
+	@grep -q "^FAIL operand: setup slack -" $(REGFILE_BAD)/check.txt
+	@grep "^FAIL" $(REGFILE_BAD)/check.txt | cut -c1-160
+	@echo "regfile-paths-test: the bad constraints failed as they should"
+
 # Testbench at the smallest and largest register-file depths
 depth-regression:
 	python3 scripts/regfile_depth.py 16 32 --threads $(TOOL_THREADS) --work build/regfile_depth
