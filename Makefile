@@ -298,17 +298,24 @@ $(REPORTS)/%_shift.summary.txt: $(REPORTS)/%.report.key
 # Checks and picture
 # ==================================================================
 
+# The complex multiplier and the reciprocal unit lie beyond the adjacency
+# bound. They stay listed as misses, and the check fails once either
+# comes within the bound, so that the list is kept true.
+ADJACENCY_MISSES = u_doppler_tracker.u_complex_multiplier u_doppler_tracker.u_reciprocal_unit
+
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(NETLIST) \
                   --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-                  $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+                  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+                  $(foreach unit,$(ADJACENCY_MISSES),--adjacency-miss $(unit))
 
 check-floorplan: $(RESULTS)/place.odb
 	$(CHECK_FLOORPLAN) --def $(RESULTS)/place.def
 
 # The check must fail on a copy of the placed layout with the east
 # tracker SRAM unmirrored, the west one stripped of its halo and the
-# clock pin moved off the south edge.
-check-floorplan-test: $(RESULTS)/place.odb
+# clock pin moved off the south edge, and on one with the register file
+# moved away from the execution units.
+check-floorplan-test: $(RESULTS)/place.odb check-adjacency-test
 	sed -e '/u_state_memory_1[^ ]* RM_IHPSG13/s/ FS / N /' \
 	    -e '/u_state_memory_0[^ ]* RM_IHPSG13/s/ + HALO [0-9 ]*;/ ;/' \
 	    -e '/^    - clk + NET clk /,/PLACED/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 500000 )/' \
@@ -320,6 +327,22 @@ check-floorplan-test: $(RESULTS)/place.odb
 	@grep -q "pin clk .* south stretch" $(BUILD)/bad_floorplan.txt
 	@grep "^FAIL" $(BUILD)/bad_floorplan.txt
 	@echo "check-floorplan-test: the bad layout failed as it should"
+
+.PHONY: check-adjacency-test
+
+# The register file, its fence and its buffers 70 rows (264.6 um) north,
+# which leaves both MACs beyond the bound and breaks no other rule
+check-adjacency-test: $(RESULTS)/place.odb
+	@mkdir -p $(REGFILE_WORK)
+	awk -v shift=264600 -f scripts/move_register_file.awk $(RESULTS)/place.def $(RESULTS)/place.def \
+	    > $(REGFILE_WORK)/bad_adjacency.def
+	@if $(CHECK_FLOORPLAN) --def $(REGFILE_WORK)/bad_adjacency.def > $(REGFILE_WORK)/bad_adjacency.txt; then \
+	    echo "the floorplan check passed a register file away from the execution units"; exit 1; fi
+	@grep -q "u_mac_unit_0 is .* over" $(REGFILE_WORK)/bad_adjacency.txt
+	@grep -q "u_mac_unit_1 is .* over" $(REGFILE_WORK)/bad_adjacency.txt
+	@test "$$(grep -c '^FAIL' $(REGFILE_WORK)/bad_adjacency.txt)" -eq 2
+	@grep "^adjacency\|^FAIL" $(REGFILE_WORK)/bad_adjacency.txt
+	@echo "check-adjacency-test: the moved register file failed as it should"
 
 # The whole sign-off on a layout rebuilt from the sources
 # The whole sign-off, then the own checks of what it does not measure

@@ -14,6 +14,12 @@ from collections import defaultdict
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
+# Execution units beside the register file, and the specification's
+# bound on the gap between their cells and the register file's
+EXECUTION_UNITS = ["u_doppler_tracker.u_mac_unit_0", "u_doppler_tracker.u_mac_unit_1",
+                   "u_doppler_tracker.u_complex_multiplier", "u_doppler_tracker.u_reciprocal_unit"]
+ADJACENCY_BOUND_UM = 147.0
+
 
 class Failures:
     def __init__(self):
@@ -166,6 +172,21 @@ def placed_box(component, masters, dbu):
     return [x, y, x + round(width * dbu), y + round(height * dbu)]
 
 
+def bounding_box(names, layout, masters, dbu):
+    boxes = [placed_box(layout["components"][name], masters, dbu) for name in names]
+    if not boxes:
+        return None
+    return [min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes)]
+
+
+def box_gap(first, second):
+    """Shortest rectilinear wire between two boxes, 0 where they overlap."""
+    dx = max(0, second[0] - first[2], first[0] - second[2])
+    dy = max(0, second[1] - first[3], first[1] - second[3])
+    return dx + dy
+
+
 # ==================================================================
 # Checks
 # ==================================================================
@@ -176,6 +197,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--adjacency-miss", action="append", default=[], metavar="UNIT",
+                        help="execution unit known to lie beyond the adjacency bound")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -421,12 +444,39 @@ def main():
         failures.check(not outside, f"{len(outside)} register file cells lie outside the fence")
         failures.check(len(group["members"]) > 0, "the register file fence holds no cell")
 
+    # Register file against the execution units
+    placed = [name for name, c in layout["components"].items() if name in cells]
+    file_cells = [name for name in placed if fnmatch.fnmatchcase(name, settings["register_file_cells"])]
+    file_box = bounding_box(file_cells, layout, masters, dbu)
+    failures.check(file_box is not None, "no placed register file cell")
+    unknown = [name for name in args.adjacency_miss if name not in EXECUTION_UNITS]
+    failures.check(not unknown, f"listed adjacency misses {unknown} are no execution units")
+    adjacency = []
+    for unit in EXECUTION_UNITS:
+        unit_box = bounding_box([name for name in placed if name.startswith(unit + ".")], layout, masters, dbu)
+        if not failures.check(unit_box is not None, f"no placed cell of {unit}") or file_box is None:
+            continue
+        distance = um(box_gap(file_box, unit_box))
+        listed = unit in args.adjacency_miss
+        adjacency.append((unit, distance, listed))
+        if listed:
+            failures.check(distance > ADJACENCY_BOUND_UM, f"{unit} is {distance:.1f} um from the register file, "
+                                                     f"within {ADJACENCY_BOUND_UM:.0f} um, but listed as a miss")
+        else:
+            failures.check(distance <= ADJACENCY_BOUND_UM, f"{unit} is {distance:.1f} um from the register file, "
+                                                      f"over {ADJACENCY_BOUND_UM:.0f} um")
+
     print(f"core_um             {core_width:.2f} x {core_height:.2f}")
     print(f"die_um              {um(die[2]):.2f} x {um(die[3]):.2f}")
     print(f"start_utilization   {start_utilization:.3f}")
     print(f"placed_utilization  {placed_utilization:.3f}")
     print(f"south_gap_um        {gap:.1f}" if gap is not None else "south_gap_um        none")
     print(f"scan_chains         {lengths}")
+    if file_box is not None:
+        print("register_file_um    " + " ".join(f"{um(value):.2f}" for value in file_box))
+    for unit, distance, listed in adjacency:
+        state = "listed miss" if listed else ("within" if distance <= ADJACENCY_BOUND_UM else "over")
+        print(f"adjacency_um        {distance:7.1f}  {state:12s}{unit}  (bound {ADJACENCY_BOUND_UM:.0f})")
     for line in failures.lines:
         print(f"FAIL {line}")
     print("floorplan check: " + ("failed" if failures.lines else "passed"))
