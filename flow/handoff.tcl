@@ -129,6 +129,7 @@ set output {}
 set timing_type ""
 set early 0
 set table ""
+set moved_lines {checks 0 delays 0}
 foreach line $lines {
     if {[regexp {^\s*timing\(\) \{} $line]} {
         set timing_type ""
@@ -143,9 +144,11 @@ foreach line $lines {
         set offset 0.0
         if {$timing_type eq [lindex $guarded 0] && $table in [lindex $guarded 1]} {
             set offset $guard_ns
+            dict incr moved_lines checks
         } elseif {$timing_type eq "rising_edge" && $table in [lindex $guarded 3]
                   && $early == ([lindex $guarded 2] eq "early")} {
             set offset [expr {$corner eq "slow" ? $guard_ns : -$guard_ns}]
+            dict incr moved_lines delays
         }
         if {$offset != 0.0} {
             set moved ""
@@ -161,6 +164,14 @@ foreach line $lines {
     }
     lappend output $line
 }
+
+# A model whose tables were not found would go out unguarded
+dict for {kind count} $moved_lines {
+    if {$count == 0} {
+        error "$model: no $kind found to move by the guard"
+    }
+}
+puts "guard: [dict get $moved_lines checks] check and [dict get $moved_lines delays] delay table lines moved"
 
 set note [dict get {slow "setup and late clock-to-output" fast "hold and early clock-to-output"} $corner]
 set output [linsert $output 2 "  /* $note moved by $guard_ns ns against the chip */"]
