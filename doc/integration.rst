@@ -180,9 +180,12 @@ Ports                        Input (ns)   Output (ns)
 ``sample_*``                 2.90         2.90
 ``est_*``                    3.30         3.30
 ``corr_*``, ``sync_*``       3.60         3.60
-``scan_en``, ``scan_in``,    3.60         3.60
-``scan_out``
+``scan_*``                   3.60         3.60
 ===========================  ===========  ============
+
+``rst_n`` is bounded to the 3.67 ns that a 3.60 ns budget leaves of the
+period (section 8). In the shift mode every port has 16.0 ns of the 40 ns
+period.
 
 The macro was timed with every input driven by ``sg13g2_buf_4``, every port
 loaded with 25 fF, a setup uncertainty of 0.22 ns, a hold uncertainty of
@@ -223,30 +226,29 @@ The worst slack of each port group through the models, with the budgets
 above and the macro's clock edge at its pin, is listed below beside the
 sign-off's. The figures come from ``make handoff-check`` on the r05
 database. The sign-off column is the slack of run r05 at the ports where an
-endpoint's worst path starts or ends, and ``-`` marks a group with no such
-port. Flat timing of the routed database with the sign-off's parasitics
-covers every port. It agreed with the sign-off within 1 ps at every output,
-and it can be lower at an input, whose recorded slack is that of an
-endpoint's worst path.
+endpoint's worst path starts or ends, and none marks a group without such a
+port or without the check. Flat timing of the routed database with the
+sign-off's parasitics covers every port. It agreed with the sign-off within
+1 ps at every output, and it can be lower at an input, whose recorded slack
+is that of an endpoint's worst path.
 
-=========================  ======  ==========  ==========  ==========  ==========
-Ports                      Budget  Setup,      Setup,      Hold,       Hold,
-                           (ns)    slow model  slow r05    fast model  fast r05
-=========================  ======  ==========  ==========  ==========  ==========
-``fft_*`` inputs           4.73    +0.282      +0.286      +0.190      +0.196
-``fft_ready``              4.73    +0.104      +0.109      +0.819      +0.825
-``sample_*`` inputs        2.90    +1.017      +1.024      +0.184      +0.190
-``sample_ready``           2.90    +1.515      +1.523      +0.923      +0.927
-``est_ready``              3.30    +0.126      +0.131      +0.274      +0.288
-``est_*`` outputs          3.30    +1.426      +1.434      +0.752      +0.756
-``corr_ready``             3.60    +0.681      +0.686      +0.215      +0.221
-``corr_*``, ``sync_*``     3.60    +0.280      +0.287      +0.743      +0.747
-outputs
-``scan_en``                3.60    +0.271      -           +0.220      -
-``scan_in``                3.60    +1.533      +1.537      +0.238      +0.244
-``scan_out``               3.60    +0.589      +0.596      +0.812      +0.816
-``rst_n``                  3.67    +2.750      +2.951      -           -
-=========================  ======  ==========  ==========  ==========  ==========
+=================================  ======  ==========  ==========  ==========  ==========
+Ports                              Budget  Setup,      Setup,      Hold,       Hold,
+                                   (ns)    slow model  slow r05    fast model  fast r05
+=================================  ======  ==========  ==========  ==========  ==========
+``fft_*`` inputs                   4.73    +0.282      +0.286      +0.190      +0.196
+``fft_ready``                      4.73    +0.104      +0.109      +0.819      +0.825
+``sample_*`` inputs                2.90    +1.017      +1.024      +0.184      +0.190
+``sample_ready``                   2.90    +1.515      +1.523      +0.923      +0.927
+``est_ready``                      3.30    +0.126      +0.131      +0.274      +0.288
+``est_*`` outputs                  3.30    +1.426      +1.434      +0.752      +0.756
+``corr_ready``                     3.60    +0.681      +0.686      +0.215      +0.221
+``corr_*``, ``sync_*`` outputs     3.60    +0.280      +0.287      +0.743      +0.747
+``scan_en``                        3.60    +0.271      none        +0.220      none
+``scan_in``                        3.60    +1.533      +1.537      +0.238      +0.244
+``scan_out``                       3.60    +0.589      +0.596      +0.812      +0.816
+``rst_n``                          3.67    +2.750      +2.951      none        none
+=================================  ======  ==========  ==========  ==========  ==========
 
 Every port meets its budget through both models, and at every compared
 port the slow model's setup slack and the fast model's hold slack are
@@ -353,25 +355,26 @@ met by fill inside the macro and a new extraction and timing of it.
 The views for the chip are listed below. ``make handoff`` writes them into
 ``build/flow/handoff/`` from the routed database as it stands, and
 ``make signoff`` ends with it. A clean checkout runs ``make finish`` and
-``make gds`` first.
+``make gds`` first. Each timing model comes from a session with its corner
+alone, and the folder also keeps the logs, the nominal SPEF and the
+constraints that the models were written from.
 
-===============================  ========================================================
-File                             Content
-===============================  ========================================================
-``oneseg_sync.gds``              final layout with the kit's cells and SRAMs merged in,
-                                 written by ``make gds`` and copied
-``oneseg_sync.lef``              abstract: outline, 220 signal pins on their edges, 25
-                                 TopMetal1 straps for each supply, obstructions on Metal1
-                                 to TopMetal1 over the whole outline
-``oneseg_sync.v``                routed netlist without filler cells
-``oneseg_sync_slow.lib``,        timing model of the slow (1.08 V, 125 C) and fast
-``oneseg_sync_fast.lib``         (1.32 V, -40 C) corner, each from a session with its
-                                 corner alone
-``oneseg_sync_slow.spef``,       extracted parasitics of each corner
-``oneseg_sync_fast.spef``
-``oneseg_sync_func.sdc``,        functional and shift-mode constraints of the macro,
-``oneseg_sync_shift.sdc``        copies of the committed ones
-===============================  ========================================================
+===========================  ========================================================
+File                         Content
+===========================  ========================================================
+``oneseg_sync.gds``          final layout with the kit's cells and SRAMs merged in,
+                             written by ``make gds`` and copied
+``oneseg_sync.lef``          abstract with the outline, 220 signal pins on their
+                             edges, 25 TopMetal1 straps for each supply and
+                             obstructions on Metal1 to TopMetal1 over the outline
+``oneseg_sync.v``            routed netlist without filler cells
+``oneseg_sync_slow.lib``     timing model of the slow corner (1.08 V, 125 C)
+``oneseg_sync_fast.lib``     timing model of the fast corner (1.32 V, -40 C)
+``oneseg_sync_slow.spef``    parasitics of the slow corner
+``oneseg_sync_fast.spef``    parasitics of the fast corner
+``oneseg_sync_func.sdc``     functional constraints, a copy of the committed ones
+``oneseg_sync_shift.sdc``    shift-mode constraints, a copy of the committed ones
+===========================  ========================================================
 
 ``make handoff`` took 24 s on the r05 database at 4 threads.
 ``make handoff-check`` reads the technology LEF, the macro's LEF and both
