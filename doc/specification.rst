@@ -430,6 +430,31 @@ written in cycle t is read in cycle t+1 with no stall. The multiply-accumulate
 units are 18 x 18 with a 48-bit accumulator, and the complex multiplier is
 18 x 18 with four real products.
 
+The two multiply-accumulate units run the products of a pilot update in the
+cycles below, counted from the cycle in which the pilot's carrier is taken
+(cycle 1). A product started in cycle c is in the accumulator in cycle
+c + 3, and two products in consecutive cycles accumulate into one sum.
+
+=======  ===================  ===================
+Cycle    Unit 0               Unit 1
+=======  ===================  ===================
+1, 2     Re(conj(hp) e)       Im(conj(hp) e)
+3        k e_re               k e_im
+4        k Pp                 idle
+5        u_re rm              u_im rm
+6, 7     w_re^2 + w_im^2      idle
+8, 9     Re(w rho)            Im(w rho)
+10       idle                 idle
+11       s w_re               s w_im
+12       g t_re               g t_im
+=======  ===================  ===================
+
+The band factor s is registered in cycle 10 and s w in cycle 14. In cycle
+15 the sum wb + rs(g t) and the 45-degree test give w', which enters the
+write-back queue of memory 1. The schedule ends in its 12th cycle, so two
+pilots 12 cycles apart never share a unit. The rate band changes neither
+TRACKER_DELAY nor the state memory layout.
+
 The tracker state of position m is held at address m of the two 256 x 64
 state memories, in the layout below. The unused bits are written as 0.
 

@@ -38,8 +38,10 @@ module doppler_tracker #(
     localparam int ADDRESS_BITS  = $clog2(REGFILE_ENTRIES);
     localparam int POSITIONS     = 144;
 
-    localparam logic signed [17:0] UNITY = 18'sd65536;
-    localparam logic signed [17:0] FLOOR = 18'sd4096;
+    localparam logic signed [17:0] UNITY      = 18'sd65536;
+    localparam logic signed [17:0] FLOOR      = 18'sd4096;
+    localparam logic signed [17:0] RATE_FLOOR = 18'sd36864;
+    localparam logic signed [19:0] THREE      = 20'sd196608;
 
     function automatic logic signed [17:0] saturate(input logic signed [19:0] value);
         if (value > 20'sd131071) begin
@@ -419,6 +421,8 @@ module doppler_tracker #(
     logic signed [17:0] rho_re;
     logic signed [17:0] rho_im;
     logic signed [17:0] rate_gain;
+    logic signed [17:0] rate_square;
+    logic signed [17:0] rate_scale;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -432,6 +436,9 @@ module doppler_tracker #(
 
     logic signed [47:0] accumulator_0;
     logic signed [47:0] accumulator_1;
+
+    // Band of the rate: s = 1.0 for |w|^2 in [0.5625, 1.0], else (3 - |w|^2) / 2
+    assign rate_square = round_saturate(accumulator_0, 16);
 
     always_ff @(posedge clk) begin
         if (update) begin
@@ -450,9 +457,18 @@ module doppler_tracker #(
             rho_im <= round_saturate(accumulator_1, 12);
         end
         if (post_at[9]) begin
-            late_rate_re  <= post_rate_re;
-            late_rate_im  <= post_rate_im;
             late_position <= post_position;
+        end
+        if (post_at[10]) begin
+            if (rate_square >= RATE_FLOOR && rate_square <= UNITY) begin
+                rate_scale <= UNITY;
+            end else begin
+                rate_scale <= round_saturate(48'(THREE - 20'(rate_square)), 1);
+            end
+        end
+        if (post_at[14]) begin
+            late_rate_re <= round_saturate(accumulator_0, 16);
+            late_rate_im <= round_saturate(accumulator_1, 16);
         end
     end
 
@@ -515,6 +531,18 @@ module doppler_tracker #(
                 mac_a_1 = round_saturate(accumulator_1, 16);
                 mac_b_1 = post_inverse;
             end
+            // |w|^2
+            post_at[6]: begin
+                mac_start_1 = 1'b0;
+                mac_a_0     = post_rate_re;
+                mac_b_0     = post_rate_re;
+            end
+            post_at[7]: begin
+                mac_start_1    = 1'b0;
+                mac_accumulate = 1'b1;
+                mac_a_0        = post_rate_im;
+                mac_b_0        = post_rate_im;
+            end
             // t = w rho
             post_at[8]: begin
                 mac_a_0 = post_rate_re;
@@ -529,6 +557,13 @@ module doppler_tracker #(
                 mac_b_0        = rho_im;
                 mac_a_1        = post_rate_im;
                 mac_b_1        = rho_re;
+            end
+            // s w
+            post_at[11]: begin
+                mac_a_0 = rate_scale;
+                mac_b_0 = post_rate_re;
+                mac_a_1 = rate_scale;
+                mac_b_1 = post_rate_im;
             end
             // g t
             post_at[12]: begin
@@ -633,10 +668,19 @@ module doppler_tracker #(
     logic signed [17:0] power_update;
     logic signed [17:0] rate_update_re;
     logic signed [17:0] rate_update_im;
+    logic signed [18:0] rate_lead;
+    logic signed [18:0] rate_lag;
+    logic               rate_restart;
 
     assign power_update   = saturate(20'(post_power) - 20'(round_saturate(accumulator_0, 16)));
     assign rate_update_re = saturate(20'(late_rate_re) + 20'(round_saturate(accumulator_0, 16)));
     assign rate_update_im = saturate(20'(late_rate_im) + 20'(round_saturate(accumulator_1, 16)));
+
+    // A rate past 45 degrees per symbol restarts at 1.0. |im| > re is taken
+    // as re - im < 0 or re + im < 0, two sums side by side.
+    assign rate_lead    = 19'(rate_update_re) - 19'(rate_update_im);
+    assign rate_lag     = 19'(rate_update_re) + 19'(rate_update_im);
+    assign rate_restart = rate_lead < 0 || rate_lag < 0;
 
     logic [1:0]       push_early;
     logic [1:0]       push_late;
@@ -661,7 +705,8 @@ module doppler_tracker #(
         early_data[1]    = {28'd0, 18'd0, UNITY};
         push_late[1]     = post_at[15];
         late_address[1]  = late_position;
-        late_data[1]     = {28'd0, rate_update_im, rate_update_re};
+        late_data[1]     = rate_restart ? {28'd0, 18'd0, UNITY}
+                                        : {28'd0, rate_update_im, rate_update_re};
     end
 
     for (genvar q = 0; q < 2; q++) begin : g_queue
@@ -718,6 +763,7 @@ module doppler_tracker #(
         $past(reset_n) && take |-> in_pilot == head_pilot);
 
     schedule_alone: assert property (@(posedge clk) disable iff (!reset_n)
-        $past(reset_n) |-> $onehot0({post_at[12], post_at[9], post_at[8], post_at[5], post_at[4], post_at[3], post_at[2], post_at[1]}));
+        $past(reset_n) |-> $onehot0({post_at[12], post_at[11], post_at[9], post_at[8], post_at[7], post_at[6],
+                                     post_at[5], post_at[4], post_at[3], post_at[2], post_at[1]}));
 
 endmodule
