@@ -343,7 +343,7 @@ one path at -80 Hz after TU6 fading                -27.7, -27.6, -27.7, -26.6
 A static echo beside a moving path gives every position two rotations, which
 one rate per position cannot follow. From w = 1.0 the per-symbol error on
 one path stays below -20 dB from symbol 27, 27, 23 and 31 at guard 1/32,
-1/16, 1/8 and 1/4.
+1/16, 1/8 and 1/4, and the tests hold it from symbol 40.
 
 On TU6 at 80 Hz the tracker is limited by its structure and hardly by
 noise. A position is measured once every four symbols, and over four

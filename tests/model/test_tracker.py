@@ -27,6 +27,11 @@ TRACKING_SNR_DB = 25.0
 # position (measured -8.0 to -7.1 dB), held so that it gets no worse.
 STATIC_ECHO_BOUND_DB = -6.0
 
+# Acquisition: the per-symbol error on one path stays below -20 dB from
+# this symbol on (measured 23 to 31)
+ACQUISITION_SYMBOLS = 40
+ACQUISITION_BOUND_DB = -20.0
+
 
 def run_bursts(signal, mode, guard, bursts, extra_fields=()):
     fft = FftStream(seeded(1))
@@ -64,6 +69,22 @@ def tracking_error_db(guard, paths, bursts=100, settled=60, extra_fields=(),
 @pytest.mark.parametrize("doppler", [80.0, -80.0])
 def test_tracker_follows_80_hz_single_path(guard, doppler):
     assert tracking_error_db(guard, [Path(0.0, 1.0, doppler)]) <= TRACKING_BOUND_DB
+
+
+@pytest.mark.parametrize("guard", [0, 1, 2, 3])
+@pytest.mark.parametrize("doppler", [80.0, -80.0])
+def test_tracker_acquires_80_hz_from_unit_rate(guard, doppler):
+    signal = Signal(3, guard, seed=5, paths=[Path(0.0, 1.0, doppler)],
+                    snr_db=TRACKING_SNR_DB)
+    model = run_bursts(signal, 3, guard, 100)
+    count = CARRIERS[3]
+    limit = 10.0 ** (ACQUISITION_BOUND_DB / 10.0)
+    for s in range(ACQUISITION_SYMBOLS, 100):
+        truth = signal.amplitude * 4.0 / 3.0 * signal.response(s)
+        words = model.estimates[s * count:(s + 1) * count]
+        error = sum(abs(complex(*word[2]) / 65536 - value) ** 2
+                    for word, value in zip(words, truth))
+        assert error <= limit * sum(abs(truth) ** 2)
 
 
 @pytest.mark.parametrize("guard", [0, 3])
