@@ -430,6 +430,41 @@ written in cycle t is read in cycle t+1 with no stall. The multiply-accumulate
 units are 18 x 18 with a 48-bit accumulator, and the complex multiplier is
 18 x 18 with four real products.
 
+The file is built from standard cells. Its 576 storage bits are scan
+flip-flops, each entry has its own clock gate (``sg13g2_slgcp_1``) enabled
+from the write registers, and the read multiplexers, the bypass selection,
+the write registers and the operand registers are logic cells in one region
+(section 10.4). Synthesis keeps 126 operand-register bits, because nothing
+reads the upper half of read port 3. The operand registers feed the two
+MACs, and the complex multiplier and the reciprocal unit write their
+results through the write registers. Every read, write and bypass path is a
+single-cycle check of ``clk`` in the functional mode with no timing
+exception, and the functional constraints hold path exceptions only from
+``rst_n``. The worst slack of each path class in run r05 is listed in the
+following table. The paths were timed by ``make regfile-paths`` on the
+routed layout with the sign-off's parasitics, setup at the slow corner and
+hold at the fast corner.
+
+=============  ==========================  ==========================  =========  =========  =========
+Paths          From                        To                          Endpoints  Setup      Hold
+                                                                                  (ns)       (ns)
+=============  ==========================  ==========================  =========  =========  =========
+read           entries                     operand registers           126        +4.138     +0.245
+read address   sequencer registers         operand registers           126        +0.550     +0.563
+bypass         write registers             operand registers           126        +1.492     +0.395
+write          write registers             entries and their clock     592        +1.250     +0.213
+                                           gates
+operand        operand registers           MAC operand registers       72         +0.312     +0.341
+result         multiplier and reciprocal   write registers             36         +4.883     +0.349
+               results
+=============  ==========================  ==========================  =========  =========  =========
+
+The sign-off's timing of run r05 gives the same worst slack at these
+endpoints within 1.6 ps at the slow corner. At the fast corner the router's
+timer reads up to 16 ps less hold slack at six entry inputs, where it times
+one arc of an ``sg13g2_a22oi_1`` at 0.034 ns against the sign-off's
+0.049 ns.
+
 The two multiply-accumulate units run the products of a pilot update in the
 cycles below, counted from the cycle in which the pilot's carrier is taken
 (cycle 1). A product started in cycle c is in the accumulator in cycle
@@ -1046,18 +1081,63 @@ each.
 10.4 Register-file region
 =========================
 
-The register file is one exclusive region at the centre of the logic band,
-directly beside the execution units, with the operand registers on their
-shared border. The fence is a square sized from the cells of
-``u_register_file`` after the scan swap at a fill factor of 0.60. At 16
-entries the
-576 storage bits as scan flip-flops (``sg13g2_sdfrbpq_1``, 63.5 um2) take
-about 37,000 um2. The four 16-to-1 read multiplexers of 36 bits add about
-29,000 um2 and the bypass and clock gates about 6,000 um2, so the estimate is
-about 72,000 um2 of cells and a fence of 120,000 um2. The fence of run r02b
-holds 4,172 cells with buffers, about 81,600 um2, in
-369.1 x 370.4 um (136,700 um2), so the estimate was 12% low. The read paths
-into the operand registers met setup with +0.574 ns in that run.
+The register file is one exclusive region at the centre of the logic band.
+The fence is a square sized from the cells of ``u_register_file`` after the
+scan swap at a fill factor of 0.60. At 16 entries the 576 storage bits as
+scan flip-flops (``sg13g2_sdfrbpq_1``, 63.5 um2) take about 37,000 um2. The
+four 16-to-1 read multiplexers of 36 bits add about 29,000 um2 and the
+bypass and clock gates about 6,000 um2, so the estimate is about 72,000 um2
+of cells and a fence of 120,000 um2. The fence of run r02b holds 4,172 cells
+with buffers, about 81,600 um2, in 369.1 x 370.4 um (136,700 um2), so the
+estimate was 12% low. The routed timing of the file's paths is given in
+section 3.4.
+
+The execution units (the two MACs, the complex multiplier and the
+reciprocal unit) must border the region. The floorplan check measures, for
+each unit, the rectilinear gap between the bounding box of the register
+file's cells and that of the unit's cells, and holds it to 147 um.
+
+Timing bounds the gap only loosely. The worst read path of run r05, from an
+entry to an operand register, spends 2.68 ns with the derates on the
+entry's clock-to-output, four gates of read multiplexer and the register's
+setup, and has +4.138 ns at the slow corner. An unrepeated wire after the
+multiplexer's last gate (``sg13g2_nand4_1``, about 4.3 ns/pF at the slow
+corner) at the slow corner's 0.19 fF/um reaches the 0.3 pF capacitance
+limit at about 1,500 um, where it adds about 1.9 ns. The read path would
+therefore allow nearly any placement in the 1,868 x 910.5 um logic band,
+and the bound comes from the region layout instead. A unit borders the
+region when no other unit's worth of logic fits between them. The four
+units hold 188,210 um2 of cells in the placed layout of run r05, which take
+303,600 um2 at the placement density of 0.62. Packed round the fence, they
+fill a ring of width w::
+
+    (369.1 + 2w) (370.4 + 2w) - 136,700 = 303,600,  so  w = 147 um
+
+The gaps in the placed layout of run r05 are listed in the following table.
+The routed layout differs by under 4 um.
+
+========================  ===========  ========  ====================
+Unit                      Cells        Gap       Against 147 um
+                          (um2)        (um)
+========================  ===========  ========  ====================
+``u_mac_unit_0``          28,011       0.0       borders
+``u_mac_unit_1``          27,503       56.7      borders
+``u_complex_multiplier``  84,099       255.8     beyond, listed miss
+``u_reciprocal_unit``     48,597       243.4     beyond, listed miss
+========================  ===========  ========  ====================
+
+The MACs lie against the fence's south edge, and 101 of the 126 operand
+registers lie within 100 um of that edge, so the read data reach the MACs
+across the shared border. The complex multiplier and the reciprocal unit
+lie at the west end of the band, with the tracker sequencer, the pilot
+extractor and the configuration and carrier-input registers between them
+and the fence. The region therefore borders the MACs but not these two
+units, against the customer's requirement that it borders the execution
+units. Their only paths into the file carry results into the write
+registers, with +4.883 ns of setup slack, so the distance costs no timing.
+The floorplan check lists the two units as misses and fails if either comes
+within the bound, so that the list stays true. Placing them beside the
+fence needs regions of their own in the floorplan.
 
 =======================================
 11 Power Grid and IR Drop
@@ -1119,37 +1199,51 @@ follow. The count stays below the sign-off key.
 
 Every port budget counts from the clock edge at the clock pin. The time left
 inside the block is the period less the external delay and the setup
-uncertainty of 0.22 ns. An input path has that time plus the clock
-insertion delay to its port flip-flop, for the wire and the flip-flop's
-setup. An output path has that time less the insertion delay, for the
-flip-flop's clock-to-output and the wire to the pin. The insertion delay of
-run r03 is listed in the integration notes, section 4. The budgets
-with its slow-corner mean of 1.402 ns are derived in the following table.
+uncertainty of 0.22 ns. The constraints derate every cell and net delay by
+5%, late (x 1.05) on the data path and the launching clock path and early
+(x 0.95) on the capturing clock path, and the sign-off times with them. An
+input path has the inside time plus the early insertion delay to its port
+flip-flop (0.95 L), for its wire and cells at 1.05 times their delay and
+for the flip-flop's setup. An output path has the inside time less the late
+insertion delay (1.05 L), for the flip-flop's clock-to-output and the wire
+to the pin, also at 1.05 times their delay. L is the sign-off's mean clock
+arrival at the 287 port flip-flops without the derates, 1.452 ns at the
+slow corner in run r05 (integration notes, section 6). The budgets are
+derived with it in the following table, where the input path is the inside
+time plus 1.379 ns and the output path the inside time less 1.525 ns.
 
 ========================  ===========  ===========  ===========  ===========
 Link                      External     Inside       Input path   Output path
                           (ns)         (ns)         (ns)         (ns)
 ========================  ===========  ===========  ===========  ===========
-``fft_*``                 4.73         2.32         3.72         0.92
-``sample_*``              2.90         4.15         5.55         2.75
-``est_*``                 3.30         3.75         5.15         2.35
-``corr_*``, ``sync_*``    3.60         3.45         4.85         2.05
-shift mode, every port    16.0         23.78        25.18        22.38
+``fft_*``                 4.73         2.32         3.70         0.80
+``sample_*``              2.90         4.15         5.53         2.63
+``est_*``                 3.30         3.75         5.13         2.23
+``corr_*``, ``sync_*``    3.60         3.45         4.83         1.93
+shift mode, every port    16.0         23.78        25.16        22.26
 ========================  ===========  ===========  ===========  ===========
 
-The minimum input delay is 0 ns, so at the fast corner every input path
-needs hold padding of about the insertion delay to its port flip-flop.
+The derates take 0.073 ns from each budget against an underated one at the
+same insertion delay, and the path's own delays may take the budget divided
+by 1.05. The minimum input delay is 0 ns, so at the fast corner every input
+path needs hold padding of about the insertion delay to its port flip-flop.
 
 The FFT link is the tight one (7.27 - 4.73 - 0.22 = 2.32 ns). ``fft_ready``
 comes straight from a flip-flop placed at its pin, with a twin flip-flop
 driving the internal loads, and its clock branch may be early within the
-500 ps window. After clock-tree synthesis its output path had +0.07 ns.
+500 ps window. In the sign-off of run r05 that flip-flop's clock arrives at
+1.465 ns (1.538 ns late), and its clock-to-output, two inverters and the
+output buffer take 0.672 ns with the derate, so the output path has::
+
+    2.32 - 1.538 - 0.672 = +0.109 ns
+
+This is the worst functional setup path of run r05 at the slow corner.
 ``est_ready`` and ``corr_ready`` drive only the load enable of the port
 register and the read pointer of the buffer. The pointer also selects the
 next word into the port register, so ``est_ready`` passes the buffer's read
-multiplexer. That is the worst functional setup path of run r03
-(+0.097 ns at the slow corner), and about 2.3 ns of it are hold-padding
-cells for the fast corner. The worst FFT input path has +0.200 ns.
+multiplexer. That path has +0.131 ns in run r05, and 2.29 ns of it are
+hold-padding cells for the fast corner. The worst FFT input path has
++0.286 ns.
 
 12.3 SRAM read path
 ===================
