@@ -280,15 +280,16 @@ and rounds it back. A final correction on the remainder 2^29 + x - 2xr
 chooses between r - 1, r and r + 1, which makes the result exact.
 
 The rate w is a damped rotation, and its squared magnitude a is held
-between 36864 and 65536 (|w| from 0.75 to 1.0). Inside that band s = 1.0,
-wb = w exactly and the update is w + g t. A rate outside the band is first
-scaled by s = (3 - a) / 2, one Newton step toward |w| = 1.0. A magnitude
-below 1.0 lets a position predict the decorrelation of a fading channel,
-and the lower bound keeps the rate from collapsing. A w' that turns by more
-than 45 degrees per symbol is replaced by 1.0, the rate of a new position.
-Such a rate turns by more than 180 degrees between two pilots of the
-position, where the pilots cannot tell it from a rate 90 degrees per symbol
-away. The band and the restart act on w alone, and h' and P' are as before.
+between 36864 and 65536 (a magnitude of 0.75 to 1.0). Inside that band
+s = 1.0, wb = w exactly and the update is w + g t. A rate outside the band
+is first scaled by s = (3 - a) / 2, one Newton step toward a magnitude of
+1.0. A magnitude below 1.0 lets a position predict the decorrelation of a
+fading channel, and the lower bound keeps the rate from collapsing. A w'
+that turns by more than 45 degrees per symbol is replaced by 1.0, the rate
+of a new position. Such a rate turns by more than 180 degrees between two
+pilots of the position, where the pilots cannot tell it from a rate 90
+degrees per symbol away. The band and the restart act on w alone, and h'
+and P' are as before.
 
 The reset values of NOISE, PROCESS and RATE_GAIN (R = 2^-7, q = 2^-6,
 g = 0.15) give a steady-state gain of about 0.90 for the channel. A position
@@ -356,15 +357,15 @@ lag, gives -4.7, -4.5, -4.2 and -3.7 dB without noise, and the tracker is
 next pilot of the position, and with it four symbols of delay, which is
 outside this structure and latency.
 
-The band and the restart of the rate were added for the fading channel.
-With the plain update w' = w + g t, the rate of a position took up the
+The band and the restart of the rate were added for the fading channel. With
+the plain update w' = w + g t, the rate of a position took up the
 decorrelation between pilots, and its magnitude fell far below 1.0. At a
 pilot, hp was then a small fraction of the channel, so the magnitude floor
-scaled the rate step down by |hp|^2 / 0.0625 and the rate loop all but
-stopped. Its phase was free to pass 45 degrees per symbol and settle 90
-degrees per symbol away from the true rate once the channel was steady
-again. The same runs with the plain update and with the present one gave
-the figures below.
+scaled the rate step down by the squared magnitude of hp over 0.0625, and
+the rate loop all but stopped. Its phase was free to pass 45 degrees per
+symbol and settle 90 degrees per symbol away from the true rate once the
+channel was steady again. The same runs with the plain update and with the
+present one gave the figures below.
 
 ============================================  ==============  ==============
 Run (guard 1/32 to 1/4)                       plain update    present update
@@ -384,9 +385,10 @@ cause. With the reset values Pp + R is above 4096 at every pilot after a
 position's first. With NOISE and PROCESS both at 0x0080 the gain floor holds
 k down so far that the model no longer follows 80 Hz. The magnitude floor
 scales down the rate step of a position whose channel magnitude is below
-0.25, so such a position pulls in more slowly. The rate band keeps |w|^4 at
-0.32 or above, so a pilot's prediction stays within 10 dB of the position's
-last estimate, and the floor acts only where the channel itself is weak.
+0.25, so such a position pulls in more slowly. The rate band keeps the
+fourth power of the rate's magnitude at 0.32 or above, so a pilot's
+prediction stays within 10 dB of the position's last estimate, and the floor
+acts only where the channel itself is weak.
 
 Note that k stays within [0, 1.0] and P stays at or above 0 only for
 NOISE >= 31. For smaller R the rounding of the reciprocal lets k exceed 1.0
