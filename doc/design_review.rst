@@ -319,3 +319,90 @@ the next work.
      - minor
      - Fixed.
      - None (a figure).
+
+================================================
+5 Survivors of the Mutant Check
+================================================
+
+The mutant check of the whole sign-off left one survivor of the draw over
+all modules (22) and four of the control draw (95, 97, 104 and 107). Each
+was worked through from the RTL and simulated beside the unmutated RTL over
+every bench run and 20 more stall and random-start seeds, with every output
+compared after every rising edge. Mutant 95 changes the outputs in scan mode and now
+has a test. The other four change no output under any input with
+``scan_en`` low, in either value of ``scan_mode``. The check could not
+prove this within its limits, so they stay survivors in its count. The
+survivors are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 46 24
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Test or verdict
+   * - 95
+     - ``u_phase_slope.error_valid`` has no reset.
+     - In functional mode the reset synchronizer holds the internal reset
+       for at least two edges, at which ``error_valid`` takes the reset
+       value of ``finish``, so no unit leaves reset with it high. In scan
+       mode ``rst_n`` reaches the flip-flops directly. A pulse between two
+       edges while ``error_valid`` is high leaves it high, both loops step,
+       and a correction word appears three edges later.
+     - Caught by ``+test=reset_traffic``. After its checks the run replays
+       the first packet and bursts of reset_b in scan mode, finds the edge
+       of the first correction word, and cuts the traffic with a pulse at
+       each of the six edges before it. Every output must then keep its
+       reset value.
+   * - 22
+     - Bit 16 of the real part of the delayed product is inverted at the
+       compare with -2^23 in its saturation.
+     - None. A 25-bit value is below -2^23 exactly when its bits 24 and 23
+       are 1 and 0, so inverting bit 16 never changes the compare. The
+       real part also never comes below -2^23 + 4096.
+     - Equivalent. The fullscale case still takes the product to its
+       limits (real part 2^23, which saturates, -2^23 + 4096, and real
+       parts near -2^23 with bit 16 clear and set, imaginary part
+       +-(2^23 - 2048)). A model test (test_cases.py) holds the stored
+       case to them.
+   * - 97
+     - ``~in_burst`` is stuck at 1 in the tracker sequencer's restart.
+     - None. Configuration and clears change only at a packet's LAST
+       word, which is not accepted in a burst. Inside a burst only the
+       symbol phase changes, when the framing takes carrier K-1, two
+       cycles before the tracker sees it. The extra restart therefore comes
+       at the last position's take at the earliest and loads the same
+       settings that the restart at carrier K-1 loads again two cycles
+       later. It can cancel only steps still in flight. A pilot is read at
+       most 3 cycles after the take of the second pilot before it, 24
+       carriers earlier, so its last step (the reciprocal of the
+       magnitude, step 19) lands at least 2 cycles before its own take. The
+       next burst's prefetch that the extra restart lets start reads the
+       state memory at most once and is flushed before its first write.
+       The readiness flags that the restart clears feed only assertions.
+     - Equivalent. The assertion ``inverse_in_time`` fails on this mutant
+       in every run with a burst of symbol phase 3, but the mutant check
+       simulates without assertions.
+   * - 104
+     - The ``post_at[4]`` step starts multiply-accumulator 1.
+     - None. The unit then multiplies 0 by 0, and ``accumulator_1`` holds 0
+       instead of k * e_im in the one cycle of ``post_at[7]``. It is read at
+       ``post_at[5]``, 6, 8, 12 and 15 of its own pilot only, and pilots
+       are at least 12 cycles apart. The next start overwrites the unit's
+       operand and product registers.
+     - Equivalent. The start loads only registers that nothing reads.
+   * - 107
+     - ``head_valid`` is stuck at 1 in ``predict_only``.
+     - None. A position without a valid flag that is not a pilot writes
+       {Pp, hp} of its unwritten state to state memory 0. Such state is
+       never used, because the flag is set only by a first pilot, which
+       writes both state words before the position is read again. The
+       write-back queue takes one word per position that is not a pilot,
+       as in every burst whose positions are all valid.
+     - Equivalent. With ``scan_mode`` high the SRAMs are off and the write
+       does not take place.
+
+The mutant check of the testbench of commit 03c5493, run on the RTL and
+cases of commit dc864f4, catches 29 of 30 mutants over all modules and 17
+of 20 in control logic, against 29 and 16 before and the bars of 26 and 14.
