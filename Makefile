@@ -298,10 +298,9 @@ $(REPORTS)/%_shift.summary.txt: $(REPORTS)/%.report.key
 # Checks and picture
 # ==================================================================
 
-# The complex multiplier and the reciprocal unit lie beyond the adjacency
-# bound. They stay listed as misses, and the check fails once either
-# comes within the bound, so that the list is kept true.
-ADJACENCY_MISSES = u_doppler_tracker.u_complex_multiplier u_doppler_tracker.u_reciprocal_unit
+# Units listed here may lie beyond the adjacency bound; the check fails
+# once a listed unit comes within it, so that the list is kept true
+ADJACENCY_MISSES =
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(NETLIST) \
                   --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \

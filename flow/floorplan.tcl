@@ -215,6 +215,45 @@ foreach inst $fence_cells {
 }
 
 # ==================================================================
+# Execution unit fence
+# ==================================================================
+
+# The complex multiplier and the reciprocal unit, which the placer would
+# pull toward the west state memory, take the rows beside the register
+# file's west edge. The two MACs border its south edge unaided.
+set unit_cells {}
+set unit_area  0.0
+foreach inst [$block getInsts] {
+    foreach pattern $execution_unit_cells {
+        if {[string match $pattern [$inst getName]]} {
+            lappend unit_cells $inst
+            set master [$inst getMaster]
+            set unit_area [expr {$unit_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            break
+        }
+    }
+}
+if {[llength $unit_cells] == 0} {
+    error "no cell matches the execution unit patterns $execution_unit_cells"
+}
+
+set unit_width [snap [expr {$unit_area / $execution_unit_fill / $fence_height}] $site_width]
+set unit_x2    $fence_x1
+set unit_x1    [expr {$unit_x2 - $unit_width}]
+if {$unit_x1 < $core_left} {
+    error [format "execution unit fence of %.1f um does not fit west of the register file" $unit_width]
+}
+
+set unit_region [odb::dbRegion_create $block execution_units]
+$unit_region setRegionType EXCLUSIVE
+odb::dbBox_create $unit_region [expr {round($unit_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}] \
+                               [expr {round($unit_x2 * $dbu)}] [expr {round($fence_y2 * $dbu)}]
+set unit_group [odb::dbGroup_create $unit_region execution_units]
+foreach inst $unit_cells {
+    $unit_group addInst $inst
+}
+
+# ==================================================================
 # Pins
 # ==================================================================
 
@@ -241,6 +280,8 @@ puts $summary [format "south_gap_um       %.2f" $south_gap]
 puts $summary [format "north_strip_east   %.2f" $north_strip_east]
 puts $summary [format "fence_um           %.2f %.2f %.2f %.2f" $fence_x1 $fence_y1 $fence_x2 $fence_y2]
 puts $summary [format "fence_cells        %d" [llength $fence_cells]]
+puts $summary [format "unit_fence_um      %.2f %.2f %.2f %.2f" $unit_x1 $fence_y1 $unit_x2 $fence_y2]
+puts $summary [format "unit_fence_cells   %d" [llength $unit_cells]]
 puts $summary [format "channel_blockages  %d" $channel_count]
 close $summary
 

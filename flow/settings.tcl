@@ -38,6 +38,8 @@ set south_orientation    MX
 
 set register_file_cells  *u_doppler_tracker.u_register_file.*
 set register_file_fill   0.60
+set execution_unit_cells {*u_doppler_tracker.u_complex_multiplier.* *u_doppler_tracker.u_reciprocal_unit.*}
+set execution_unit_fill  0.55
 
 set signal_layers        Metal2-Metal5
 set top_signal_layer     Metal5
