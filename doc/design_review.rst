@@ -328,11 +328,13 @@ The mutant check of the whole sign-off left one survivor of the draw over
 all modules (22) and four of the control draw (95, 97, 104 and 107). Each
 was worked through from the RTL and simulated beside the unmutated RTL over
 every bench run and 20 more stall and random-start seeds, with every output
-compared after every rising edge. Mutant 95 changes the outputs in scan mode and now
-has a test. The other four change no output under any input with
-``scan_en`` low, in either value of ``scan_mode``. The check could not
+compared after every rising edge. Mutant 95 changes the outputs in scan
+mode and now has a test. The other four change no output under any input
+with ``scan_en`` low, in either value of ``scan_mode``. The check could not
 prove this within its limits, so they stay survivors in its count. The
-survivors are listed in the following table.
+survivors are listed in the following table, numbered as in the whole
+sign-off's list. With the tracker RTL of commit ec70582 the check draws the
+same five, and the start of multiply-accumulator 1 becomes number 106.
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +390,9 @@ survivors are listed in the following table.
      - The ``post_at[4]`` step starts multiply-accumulator 1.
      - None. The unit then multiplies 0 by 0, and ``accumulator_1`` holds 0
        instead of k * e_im in the one cycle of ``post_at[7]``. It is read at
-       ``post_at[5]``, 6, 8, 12 and 15 of its own pilot only, and pilots
-       are at least 12 cycles apart. The next start overwrites the unit's
-       operand and product registers.
+       ``post_at[5]``, 6, 8, 12, 14 and 15 of its own pilot only, and
+       pilots are at least 12 cycles apart. The next start overwrites the
+       unit's operand and product registers.
      - Equivalent. The start loads only registers that nothing reads.
    * - 107
      - ``head_valid`` is stuck at 1 in ``predict_only``.
@@ -403,6 +405,8 @@ survivors are listed in the following table.
      - Equivalent. With ``scan_mode`` high the SRAMs are off and the write
        does not take place.
 
-The mutant check of the testbench of commit 03c5493, run on the RTL and
-cases of commit dc864f4, catches 29 of 30 mutants over all modules and 17
-of 20 in control logic, against 29 and 16 before and the bars of 26 and 14.
+The mutant check was run with the testbench of commit 03c5493 on the RTL
+and cases of commit dc864f4, and again on the RTL of commit 100ddbe with the
+same cases and the m3g2 estimates of commit ec70582. Both runs catch 29 of
+30 mutants over all modules and 17 of 20 in control logic, against 29 and
+16 before and the bars of 26 and 14.
