@@ -61,6 +61,10 @@ class PrefixCorrelator:
 
         # Delay memory 1 holds the block sums; no clear touches it
         self.memory = [0] * MEMORY_WORDS
+
+        # Samples taken since reset, and those that started a symbol
+        self.taken = 0
+        self.symbol_starts = []
         self.clear()
 
     def configure(self, size, guard):
@@ -109,6 +113,7 @@ class PrefixCorrelator:
         self.held = 0
         self.timing = 0
         self.frequency = 0
+        self.symbol_start = False
 
     def status(self):
         return (int(self.locked), self.timing, self.frequency)
@@ -130,9 +135,16 @@ class PrefixCorrelator:
         self.window[n % guard] = (pr, pi)
         self.sum = (self.sum[0] + pr - old[0], self.sum[1] + pi - old[1])
 
-        # block sums and peak search from the second period on
+        # A symbol starts one sample after the held peak. The lock counts
+        # from the sample after the block that decided it.
         period = size + guard
         index, t = divmod(n, period)
+        self.symbol_start = self.locked and t == (self.held + 1) % period
+        if self.symbol_start:
+            self.symbol_starts.append(self.taken)
+        self.taken += 1
+
+        # block sums and peak search from the second period on
         slipped = False
         if index >= 1:
             blocks = self.block_periods

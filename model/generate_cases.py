@@ -15,7 +15,7 @@ if __package__ in (None, ""):
 from model.channel import Path, Signal
 from model.correlator import lock_time
 from model.oneseg_model import (
-    FIRST_CYCLE, SAMPLE_SPACING, encode_fft, encode_sample, write_outputs,
+    FIRST_CYCLE, SAMPLE_SPACING, encode_fft, encode_sample, write_hex, write_outputs,
 )
 from model.tables import (
     CARRIERS, FFT_SIZE, RESET_LOOP_GAINS, RESET_NOISE, RESET_PROCESS, RESET_RATE_GAIN,
@@ -24,6 +24,7 @@ from model.tables import (
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                          "tests", "cases")
+STARTS_FILE = "start_out.hex"
 
 ADDRESS_MODE_GUARD = 0
 ADDRESS_SYMBOL = 1
@@ -144,6 +145,7 @@ def finish(name, fft, samples, out_dir):
     os.makedirs(case_dir, exist_ok=True)
     model, clears, sample_cycles = write_outputs(case_dir, fft.words,
                                                  samples.words)
+    write_hex(os.path.join(case_dir, STARTS_FILE), model.correlator.symbol_starts, 8)
     check_spacing(name, clears, sample_cycles)
     return model
 
@@ -514,8 +516,9 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
     for name, model in all_cases(arguments.out).items():
         print("%-10s estimates %5d  corrections %3d  sync values %3d  "
-              "error %x" % (name, len(model.estimates), len(model.corrections),
-                            len(model.sync_values), model.error))
+              "symbol starts %3d  error %x"
+              % (name, len(model.estimates), len(model.corrections), len(model.sync_values),
+                 len(model.correlator.symbol_starts), model.error))
     return 0
 
 

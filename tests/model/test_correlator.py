@@ -2,6 +2,7 @@
 # test_correlator.py: symbol timing, frequency offset and lock
 # ------------------------------------------------------------
 
+import os
 import random
 
 import pytest
@@ -10,6 +11,8 @@ from model.channel import Path, Signal
 from model.cordic import cordic_angle
 from model.correlator import PrefixCorrelator, circular_distance, pack_sum
 from model.fixed import rsh
+from model.generate_cases import CASES_DIR, STARTS_FILE
+from model.oneseg_model import read_hex, run_streams
 from model.tables import FFT_SIZE, guard_length
 
 # Mode 3, guard 1/4, single path, 25 dB SNR, 9 periods per stream. Measured
@@ -175,6 +178,57 @@ def test_earliest_lock_ends_block_4(size, guard):
 
     # the peak is the last sample of the useful part or a phase beside it
     assert circular_distance(correlator.timing, period - 1, period) <= 1
+
+
+@pytest.mark.parametrize("size, guard", [(128, 4), (256, 16), (512, 128)])
+def test_symbol_starts_follow_the_locking_block(size, guard):
+    correlator = PrefixCorrelator()
+    correlator.configure(size, guard)
+    period = size + guard
+    stream = periodic(size, guard, 4 + 4 * correlator.block_periods)
+    last = None
+    for n, (re, im) in enumerate(stream):
+        correlator.sample(re, im)
+        if correlator.locked and last is None:
+            last = n
+
+    # every sample after the locking block's last one whose phase follows
+    # T_lock, and no other
+    phase = (correlator.timing + 1) % period
+    expected = [n for n in range(last + 1, len(stream)) if n % period == phase]
+    assert correlator.symbol_starts == expected
+    assert len(expected) >= 3
+
+
+def test_symbol_starts_count_samples_across_clears():
+    correlator = PrefixCorrelator()
+    correlator.configure(128, 32)
+    first = periodic(128, 32, 8)
+    for re, im in first:
+        correlator.sample(re, im)
+    before = list(correlator.symbol_starts)
+    assert before and correlator.locked
+
+    # the clear drops the lock, and the count of samples goes on
+    correlator.configure(128, 32)
+    for re, im in first:
+        correlator.sample(re, im)
+    assert correlator.symbol_starts == before + [n + len(first) for n in before]
+
+
+CASE_FOLDERS = sorted(entry for entry in os.listdir(CASES_DIR)
+                      if os.path.isdir(os.path.join(CASES_DIR, entry)))
+
+
+@pytest.mark.parametrize("case", CASE_FOLDERS)
+def test_stored_symbol_starts_match_a_replay(case):
+    folder = os.path.join(CASES_DIR, case)
+    model, _, _ = run_streams(read_hex(os.path.join(folder, "fft_in.hex")),
+                              read_hex(os.path.join(folder, "sample_in.hex")))
+    with open(os.path.join(folder, STARTS_FILE)) as handle:
+        lines = handle.read().splitlines()
+    assert all(len(line) == 8 for line in lines)
+    assert [int(line, 16) for line in lines] == model.correlator.symbol_starts
 
 
 def test_block_sums_saturate_in_delay_memory_1():
