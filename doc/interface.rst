@@ -72,7 +72,7 @@ Port                   Dir   Bits   Description
 ``corr_frequency``     out   16     carrier-frequency loop output, signed, LSB 2 pi / 2^16 per symbol
 ``corr_timing``        out   16     sampling-clock loop output, signed, LSB 2 pi / 2^16 per 256 carriers
 ``sync_locked``        out   1      symbol timing locked
-``sync_symbol_start``  out   1      one-cycle pulse per symbol while locked
+``sync_symbol_start``  out   1      one-cycle pulse at the start of each symbol while locked
 ``sync_timing``        out   10     peak phase in the symbol period, 0 to N+G-1
 ``sync_mode``          out   2      active mode, 1 to 3
 ``sync_guard``         out   2      active guard code, 0 to 3
@@ -198,12 +198,24 @@ entries full, is dropped and sets ``sync_error[2]``.
 ==================
 
 ``sync_locked``, ``sync_timing`` and ``sync_frequency`` change together, at
-most once per search period of N + G samples, and return to 0 on every
-correlator clear. A checker must compare the sequence of distinct successive
-values of the three, not their cycle timing. ``sync_symbol_start`` is loaded
-at the first edge after the transfer of each sample whose phase in the
-symbol period equals the held timing, while ``sync_locked`` is high, and is
-high for that one cycle.
+most once per block of B periods of N + G samples (specification, section
+4.1), and return to 0 on every correlator clear. A checker must compare the
+sequence of distinct successive values of the three, not their cycle timing.
+
+``sync_symbol_start`` marks every sample whose phase in the symbol period is
+one after the held timing, (T_lock + 1) mod (N + G), which is the first
+sample of a guard interval. It marks only samples accepted after the last
+sample of the block that locked, and none after a correlator clear until
+the next lock. For such a sample it is loaded at the 13th edge (D = 13)
+after the edge that accepts the sample, and is high for that one cycle::
+
+    edge                 a        a+1   ...   a+12   a+13   a+14
+    sample transfer      marked   -     ...   -      -      -
+    sync_symbol_start    0        0     ...   0      1      0
+
+The pulses therefore depend only on the order of the samples. They can come
+before ``sync_locked`` rises, which waits for the locking block's angle.
+
 ``sync_mode`` and ``sync_guard`` follow the configuration registers and
 change only at a packet's LAST word.
 
@@ -305,9 +317,9 @@ Bit    Name                 Set when                                          Da
                             at an index above 0                               next carrier
 2      correction lost      a correction word finds both buffer entries       word dropped
                             full
-3      timing slip          the fourth consecutive search period whose        lock is held
-                            peak is more than W from T_lock ends while
-                            locked, and every further such period
+3      timing slip          the fourth consecutive block whose candidate      lock is held
+                            does not agree with T_lock, and every further
+                            one
 =====  ===================  ================================================  ===============
 
 ==========================

@@ -552,8 +552,9 @@ reordered when ``est_ready`` falls. Section 12 derives the depth.
 A sample counter n counts accepted samples from the last clear (reset, a
 mode or guard change, or a reacquire). The delay line keeps the last N
 samples at address n mod N, split over the two 256 x 32 delay memories by
-the address MSB, and the window memory keeps the last G products at address
-n mod G. For every sample::
+bit 8 of n mod N, which is 0 in modes 1 and 2, with bits 7:0 as the word
+address. The window memory keeps the last G products at address n mod G.
+For every sample::
 
     d      = x[n-N]                     (0 for n < N)
     p[n]   = (sat(xr*dr + xi*di, 24), sat(xi*dr - xr*di, 24))
@@ -595,8 +596,9 @@ slots of a sample at one sample in two cycles, so no memory is free.
 
 The first period of a block writes A[t] without reading, so no clear or reset
 touches delay memory 1 and no word is read before the block has written it.
-While B > 1 the memory takes one write per stored sample, and one read
-except in a block's first period. It is not used otherwise.
+While B > 1 the memory takes one write per stored sample, and one read for
+every stored sample outside a block's first period. It is not used
+otherwise.
 
 The shift of 12 serves every block length because B x G = 32. At an input
 RMS of r times full scale the peak of A is about 32 x (2048 r)^2 / 2^12 =
@@ -615,6 +617,34 @@ correlator is unlocked this is V at the candidate T. While it is locked it is
 V at t = T_lock in the block's last period, and never the candidate's value,
 so a block whose peak falls on data does not move the frequency. The block
 that locks takes V at T, which is then T_lock.
+
+The stages of the correlator are listed below. Stage 0 is the cycle after
+the edge that accepts the sample, and a sample moves one stage a cycle.
+
+=======  ======================================================================
+Stage    Work
+=======  ======================================================================
+0        read x[n-N]
+1        write x[n]
+2        xr*dr + xi*di
+3        xi*dr - xr*di, saturate the real part
+4        saturate the imaginary part, read p[n-G]
+5        write p[n]
+6        S[n]
+7        A[t] from A' and rsh(S[n], 12), V registered, read the next stored A'
+8        write A[t], metric M
+9        compare M with the largest so far, take V at t = T_lock
+10       block end: the angle unit starts, offset of the candidate
+11       offset wrapped into one period
+12       distance compared with W and P - W, lock decision, pulse decision
+=======  ======================================================================
+
+A' is read one stored sample ahead. A stored sample reads the word of the
+next stored phase in stage 7 and writes its own A in stage 8. A read of its
+own A' in stage 7 would reach the pin register only at the end of stage 8,
+too late for that write. The pin register then holds A' until the next
+stored sample uses it in its own stage 7, because no other read of the
+memory comes between.
 
 4.2 Lock and status
 ===================
@@ -635,28 +665,37 @@ to period in blocks of one period, because the metric is not normalized.
   and sets H = T and the miss flag to 0. A T that does not agree sets the
   miss flag and keeps H and the counter if the flag was 0, and otherwise
   sets H = T, the counter to 0 and the flag to 0.
-* When the counter reaches 3, ``sync_locked`` rises and T_lock = T is held.
+* When the counter reaches 3, the correlator locks and holds T_lock = T.
+  ``sync_locked`` follows when the block's angle is ready.
 * While locked, T_lock never moves. A slip counter counts consecutive
   blocks whose T does not agree with T_lock and returns to 0 after an
   agreeing block. When it reaches 4, ``sync_error[3]`` is set and the lock
   stays. Every further slipping block sets it again.
 * Only a reacquire, or a mode or guard change, clears the lock. The clear
-  returns every correlator register to its reset value, including the
-  block index and the status outputs (locked 0, timing 0, frequency 0).
+  returns the correlator's counters, flags and status outputs to their
+  reset values (locked 0, timing 0, frequency 0), the block index
+  included. Its data registers are overwritten before they are used again.
 
-Mode 3 alone passes over a stray candidate, because there a random
-agreement at W = 4 has a chance of only 9/P (below 2%) per pair of
-candidates. The same rule in modes 1 and 2 raises the false locks of the
-lock study below to 2 in 40 noise windows in mode 1 at guard 1/4, and the
-lock-rate test checks that figure. The lock detector takes the distance in
-three pipeline stages after the block's end (difference, wrap, comparison
-with W and P - W).
+Mode 3 alone passes over a stray candidate, because only its long periods
+make a random agreement of two candidates rare, with a chance of (2W+1)/P
+that is at most 2.7% there (guard 1/4, 17/640) and up to 6.8% in mode 1.
+The lock detector takes the distance in three pipeline stages after the
+block's end (difference, wrap, comparison with W and P - W).
 
 ``sync_timing`` is T_lock while locked and the latest candidate otherwise.
 ``sync_locked``, ``sync_timing`` and ``sync_frequency`` change together, at
-most once per block, when the angle is ready. ``sync_symbol_start`` is a
-one-cycle pulse for every sample accepted with t = T_lock while
-``sync_locked`` is high, so once per period.
+most once per block, when the angle is ready.
+
+``sync_symbol_start`` is a one-cycle pulse for every sample with
+t = (T_lock + 1) mod P, the first sample of a guard interval, that is
+accepted after the last sample of the block whose decision locked. It is
+loaded at the 13th edge (D = 13) after the edge that accepts the sample. The decision is
+registered at the end of stage 12 of the block's last sample, and the pulse
+of a sample is decided in its own stage 12 from that lock flag, not from
+``sync_locked``. The last sample of the block therefore sees the flag clear,
+and the next sample, accepted two or more edges later, sees it set, so the
+pulses depend only on the order of the samples. A clear drops the flag with
+the lock.
 
 A lock needs four candidates, so it comes at the end of block 3 at the
 earliest, 1 + 4B periods after the clear. The lock time is 1 + 8B periods
@@ -685,7 +724,8 @@ streams at 10 dB are given for information and are not promised.
 The results of the model's lock-rate test are listed below as the streams
 of 12 that lock within the lock time, the latest lock in periods after the
 clear, the largest spread of ``sync_frequency`` while locked (LSB, from the
-stream's mean over its locked blocks) and the noise windows of 40 that lock.
+stream's circular mean over its locked blocks) and the noise windows of 40
+that lock.
 
 ======  ======  ====  ======  ======  ======  ======  ======  ======
 Mode    Guard   B     30 dB                   10 dB           Noise
@@ -707,15 +747,21 @@ Mode    Guard   B     30 dB                   10 dB           Noise
 ======  ======  ====  ======  ======  ======  ======  ======  ======
 
 At 30 dB the stream that misses in mode 2 at guard 1/8 locks in period 13.
-The one in mode 3 at guard 1/32 gives two stray candidates in a row and
-does not lock within its 17 periods. The former search over one period at
-every guard locks on fewer than 11 of the same 12 streams in mode 1 at
-guard 1/32, and the test checks that as well.
+The one that misses in mode 3 at guard 1/32 has the candidates 284, 285, 84,
+456, 285, 408, 285 and 285 in its eight blocks. Each pair of disagreeing
+candidates restarts the hunt (84 and 456, then 285 and 408, then the last
+two), so the counter is 0 at the end of the lock time.
+
+The lock bar has its own negative test. The same 12 streams of mode 1 at
+guard 1/32, searched in blocks of one period, lock fewer than 11 times, and
+the lock-rate test checks that they fail the bar.
 
 While locked, ``sync_frequency`` stays within 2,048 LSB of its mean in mode
 1, 3,072 LSB in mode 2 and 4,096 LSB in mode 3, at 30 dB on the streams of
-the lock study. The bounds are the largest spreads of the table per mode,
-rounded up to a multiple of 512. The spread comes mostly from streams whose
+the lock study. The mean and the distance from it are taken modulo 2^16
+(circular), because offsets up to 0.45 carrier spacings lie close to the
+wrap of ``sync_frequency``. The bounds are the largest spreads of the table
+per mode, rounded up to a multiple of 512. The spread comes mostly from streams whose
 T_lock is 1 to 5 samples off the ideal peak (and in mode 2 at B > 1 from the
 even phases), so that a few products of the window fall on data. A
 candidate on data can take any angle, and the model's test shows that a
@@ -968,17 +1014,21 @@ u_state_memory_0, _1            _c2_bm_bist                                     
 u_prefix_correlator/            RM_IHPSG13_1P_256x32         416.64 x 118.78      read x[n-N] in stage 0, write x[n]
 u_delay_memory_0                _c2_bm_bist                                       in stage 1
 u_prefix_correlator/            RM_IHPSG13_1P_256x32         416.64 x 118.78      mode 3: as delay memory 0. Modes 1
-u_delay_memory_1                _c2_bm_bist                                       and 2 at B > 1: read A' and write A
-                                                                                  of the block sums (section 4.1)
+u_delay_memory_1                _c2_bm_bist                                       and 2 at B > 1: read A' of the next
+                                                                                  stored phase in stage 7, write A in
+                                                                                  stage 8 (section 4.1)
 u_prefix_correlator/            RM_IHPSG13_1P_256x48         596.48 x 118.78      read p[n-G] in stage 4, write p[n]
 u_window_memory                 _c2_bm_bist                                       in stage 5
 ==============================  ===========================  ===================  ====================================
 
 A sample enters the correlator pipeline in stage 0 and moves one stage a
-cycle. Each read and write pair uses one address, and the read returns the
-old word. Samples are at least two cycles apart, so the accesses of one
-sample never meet another sample's access. The SRAM area is
-2 x 93,180.5 + 2 x 49,488.5 + 70,849.9 = 356,188 um2.
+cycle. Each read and write pair of delay memory 0 and the window memory
+uses one address, and the read returns the old word. The block sums read
+the next stored phase, one address ahead of the write. Every sample's
+write comes exactly one stage after its read, and samples are at least two
+cycles apart, so the accesses of one sample never meet another sample's
+access at any spacing. The SRAM area is 2 x 93,180.5 + 2 x 49,488.5 +
+70,849.9 = 356,188 um2.
 
 ==============
 10 Floorplan
@@ -1321,6 +1371,9 @@ File               Digits  Fields, MSB first
 ``counts.hex``     8       six lines: the line counts of the five files above,
                            then the final status {20'b0, error[3:0], 2'b0,
                            mode[1:0], 2'b0, guard[1:0]}
+``start_out.hex``  8       index of a sample that ``sync_symbol_start`` marks,
+                           0 for the first line of ``sample_in.hex``, one line
+                           per pulse in increasing order
 =================  ======  ====================================================
 
 The gap of an input word is the number of idle cycles that the testbench
@@ -1335,13 +1388,14 @@ burst in order. ``corr_out.hex`` lists the correction words in order, and a
 burst's word follows its last carrier. ``sync_out.hex`` holds the sequence
 of distinct successive values of ``sync_locked``, ``sync_timing`` and
 ``sync_frequency``, beginning with the value after reset (all 0). A
-correlator clear adds an entry of 0 unless the status was 0 already. The
-model never sets ``sync_error[2]``, so every case assumes that
-``corr_ready`` is never low for two whole bursts. The generator sends the
-pilot value on carrier 0 in every symbol. Every case takes its own fixed
-seed, and after every correlator clear its sample stream lasts at least the
-lock time of section 4.2. A stream that does not lock within it is kept, and
-the case list names it as a miss.
+correlator clear adds an entry of 0 unless the status was 0 already.
+``start_out.hex`` lists the samples whose pulse section 4.2 defines, and its
+line count is the number of pulses. The model never sets ``sync_error[2]``,
+so every case assumes that ``corr_ready`` is never low for two whole bursts.
+The generator sends the pilot value on carrier 0 in every symbol. Every case
+takes its own fixed seed, and after every correlator clear its sample stream
+lasts at least the lock time of section 4.2. A stream that does not lock
+within it is kept, and the case list names it as a miss.
 
 The model merges the two input streams by their nominal acceptance cycle.
 The first transfer on either link is at cycle 4, a word is offered its gap

@@ -113,14 +113,10 @@ def block_values(x, size, guard, blocks=None):
     return values[0], values[1], np.arange(0, period, step)
 
 
-class StrayEverywhere(PrefixCorrelator):
-    one_stray = True
-
-
-def replay(mode, guard, value_re, value_im, phases, detector=PrefixCorrelator):
+def replay(mode, guard, value_re, value_im, phases):
     """Candidates and statuses at every block end, through the model's own
     lock detector."""
-    correlator = detector()
+    correlator = PrefixCorrelator()
     correlator.configure(FFT_SIZE[mode], guard_length(mode, guard))
     step = phases[1] - phases[0]
     found = np.argmax(np.abs(value_re) + np.abs(value_im), axis=-1)
@@ -178,12 +174,12 @@ def study_pair(mode, guard, snr_db, blocks=None):
 
 
 @functools.lru_cache(maxsize=None)
-def noise_locks(mode, guard, detector=PrefixCorrelator):
+def noise_locks(mode, guard):
     """Noise windows that lock anywhere in their 100 periods."""
     size = FFT_SIZE[mode]
     guard_samples = guard_length(mode, guard)
     value_re, value_im, phases = block_values(noise_windows(mode, guard), size, guard_samples)
-    return sum(lock_block(replay(mode, guard, value_re[w], value_im[w], phases, detector)[1])
+    return sum(lock_block(replay(mode, guard, value_re[w], value_im[w], phases)[1])
                is not None for w in range(NOISE_WINDOWS))
 
 
@@ -343,14 +339,11 @@ def test_frequency_while_locked_ignores_a_peak_on_data():
         assert seen == len(struck)
 
 
-def test_one_period_metric_fails_the_lock_rate():
-    # The former search (B = 1 at every guard) on the same streams
+def test_lock_bar_fails_on_a_search_of_single_periods():
+    # The bar's own negative test: the same streams of mode 1 at guard
+    # 1/32 searched in blocks of one period must fail it
     locks, _ = study_pair(1, 0, 30.0, blocks=1)
     assert sum(period is not None for period in locks) < RELIABLE
-
-
-def test_one_stray_rule_in_mode_1_fails_the_noise_bar():
-    assert noise_locks(1, 3, StrayEverywhere) == 2 > FALSE_LOCKS
 
 
 def test_print_the_study(capsys):
