@@ -23,6 +23,8 @@ module prefix_correlator (
 
     localparam int SUM_WIDTH    = 33;
     localparam int METRIC_WIDTH = 34;
+    localparam int BLOCK_WIDTH  = 16;
+    localparam int BLOCK_SHIFT  = 12;
 
     function automatic logic signed [23:0] saturate_24(input logic signed [24:0] value);
         if (value > 25'sh07fffff)
@@ -32,12 +34,20 @@ module prefix_correlator (
         return value[23:0];
     endfunction
 
+    function automatic logic signed [15:0] saturate_16(input logic signed [21:0] value);
+        if (value > 22'sh007fff)
+            return 16'sh7fff;
+        if (value < -22'sh008000)
+            return 16'sh8000;
+        return value[15:0];
+    endfunction
+
     // ------------------------------------------------------------
     // Geometry and restart
     // ------------------------------------------------------------
 
     // A clear waits until every sample taken before it has left the
-    // pipeline and its period result is out. The sample link is held
+    // pipeline and its block result is out. The sample link is held
     // meanwhile, so each sample belongs wholly to one setting.
     logic       clear_pending;
     logic       pipeline_busy;
@@ -48,13 +58,22 @@ module prefix_correlator (
     logic [9:0] period_length;
     logic [9:0] wrap_limit;
     logic [3:0] tolerance;
+    logic [2:0] block_last;
+    logic       block_sums;
+    logic       even_phases;
+    logic [7:0] address_last;
+    logic       one_stray;
     logic [9:0] fft_size;
     logic [7:0] guard_length;
     logic [3:0] tolerance_next;
+    logic [2:0] block_last_next;
+    logic [9:0] period_next;
 
     assign sample_hold = clear | clear_pending;
     assign restart     = clear_pending & ~pipeline_busy;
 
+    // Blocks of 32 / G periods while the delay line leaves delay memory 1
+    // free (modes 1 and 2) and G < 32
     always_comb begin
         case (cfg_mode)
             2'd1:    fft_size = 10'd128;
@@ -63,6 +82,15 @@ module prefix_correlator (
         endcase
         guard_length = 8'(fft_size >> (3'd5 - {1'b0, cfg_guard}));
         tolerance_next = (guard_length[7:4] > 4'd4) ? guard_length[7:4] : 4'd4;
+        period_next = fft_size + 10'(guard_length);
+        case ({cfg_mode, cfg_guard})
+            4'b01_00: block_last_next = 3'd7;
+            4'b01_01: block_last_next = 3'd3;
+            4'b01_10: block_last_next = 3'd1;
+            4'b10_00: block_last_next = 3'd3;
+            4'b10_01: block_last_next = 3'd1;
+            default:  block_last_next = 3'd0;
+        endcase
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -74,14 +102,24 @@ module prefix_correlator (
             period_length <= 10'd640;
             tolerance     <= 4'd8;
             wrap_limit    <= 10'd632;
+            block_last    <= 3'd0;
+            block_sums    <= 1'b0;
+            even_phases   <= 1'b0;
+            address_last  <= 8'd0;
+            one_stray     <= 1'b1;
         end else if (restart) begin
             clear_pending <= 1'b0;
             delay_last    <= 9'(fft_size - 10'd1);
             window_last   <= 7'(guard_length - 8'd1);
-            period_last   <= fft_size + 10'(guard_length) - 10'd1;
-            period_length <= fft_size + 10'(guard_length);
+            period_last   <= period_next - 10'd1;
+            period_length <= period_next;
             tolerance     <= tolerance_next;
-            wrap_limit    <= fft_size + 10'(guard_length) - 10'(tolerance_next);
+            wrap_limit    <= period_next - 10'(tolerance_next);
+            block_last    <= block_last_next;
+            block_sums    <= block_last_next != 3'd0;
+            even_phases   <= (cfg_mode == 2'd2) & (block_last_next != 3'd0);
+            address_last  <= (cfg_mode == 2'd2) ? 8'(period_next[9:1] - 9'd1) : 8'(period_next - 10'd1);
+            one_stray     <= (cfg_mode != 2'd1) & (cfg_mode != 2'd2);
         end else if (clear) begin
             clear_pending <= 1'b1;
         end
@@ -94,40 +132,37 @@ module prefix_correlator (
     // A sample enters in stage 0 with word_valid and moves one stage a
     // cycle. Samples are at least two cycles apart, which every stage
     // below relies on to hold its operands for two cycles.
-    logic valid_s1, valid_s2, valid_s3, valid_s4, valid_s5, valid_s6, valid_s7, valid_s8;
+    logic valid_s1, valid_s2, valid_s3, valid_s4, valid_s5, valid_s6;
+    logic valid_s7, valid_s8, valid_s9, valid_s10, valid_s11, valid_s12;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            valid_s1 <= 1'b0;
-            valid_s2 <= 1'b0;
-            valid_s3 <= 1'b0;
-            valid_s4 <= 1'b0;
-            valid_s5 <= 1'b0;
-            valid_s6 <= 1'b0;
-            valid_s7 <= 1'b0;
-            valid_s8 <= 1'b0;
+            valid_s1  <= 1'b0;
+            valid_s2  <= 1'b0;
+            valid_s3  <= 1'b0;
+            valid_s4  <= 1'b0;
+            valid_s5  <= 1'b0;
+            valid_s6  <= 1'b0;
+            valid_s7  <= 1'b0;
+            valid_s8  <= 1'b0;
+            valid_s9  <= 1'b0;
+            valid_s10 <= 1'b0;
+            valid_s11 <= 1'b0;
+            valid_s12 <= 1'b0;
         end else begin
-            valid_s1 <= word_valid;
-            valid_s2 <= valid_s1;
-            valid_s3 <= valid_s2;
-            valid_s4 <= valid_s3;
-            valid_s5 <= valid_s4;
-            valid_s6 <= valid_s5;
-            valid_s7 <= valid_s6;
-            valid_s8 <= valid_s7;
+            valid_s1  <= word_valid;
+            valid_s2  <= valid_s1;
+            valid_s3  <= valid_s2;
+            valid_s4  <= valid_s3;
+            valid_s5  <= valid_s4;
+            valid_s6  <= valid_s5;
+            valid_s7  <= valid_s6;
+            valid_s8  <= valid_s7;
+            valid_s9  <= valid_s8;
+            valid_s10 <= valid_s9;
+            valid_s11 <= valid_s10;
+            valid_s12 <= valid_s11;
         end
-    end
-
-    // Phase of the sample entering, for the symbol-start pulse
-    logic [9:0] entry_phase;
-
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n)
-            entry_phase <= '0;
-        else if (restart)
-            entry_phase <= '0;
-        else if (word_valid)
-            entry_phase <= (entry_phase == period_last) ? 10'd0 : entry_phase + 10'd1;
     end
 
     // ------------------------------------------------------------
@@ -135,16 +170,16 @@ module prefix_correlator (
     // ------------------------------------------------------------
 
     // Read x[n-N] in stage 0 and write x[n] in stage 1, both at the same
-    // address, which advances after the write
+    // address, which advances after the write. Only mode 3 reaches delay
+    // memory 1, which holds the block sums in modes 1 and 2.
     logic [8:0]  delay_address;
     logic        delay_filled;
     logic        delay_select_0;
-    logic        delay_select_1;
     logic [31:0] delay_read_0;
     logic [31:0] delay_read_1;
     logic [23:0] delay_data_0;
-    logic [23:0] delay_data_1;
-    logic [15:0] unused_delay_bits;
+    logic [31:0] delay_data_1;
+    logic [7:0]  unused_delay_bits;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -164,7 +199,6 @@ module prefix_correlator (
     end
 
     assign delay_select_0 = (word_valid | valid_s1) & ~delay_address[8];
-    assign delay_select_1 = (word_valid | valid_s1) &  delay_address[8];
 
     sram_single_port #(.WORDS(256), .BITS(32)) u_delay_memory_0 (
         .clk        (clk),
@@ -176,24 +210,14 @@ module prefix_correlator (
         .read_data  (delay_read_0)
     );
 
-    sram_single_port #(.WORDS(256), .BITS(32)) u_delay_memory_1 (
-        .clk        (clk),
-        .scan_mode  (scan_mode),
-        .select     (delay_select_1),
-        .write      (valid_s1),
-        .address    (delay_address[7:0]),
-        .write_data ({8'd0, word_im, word_re}),
-        .read_data  (delay_read_1)
-    );
-
     // Read registers at the pins, nothing in front. The memory holds its
     // output until the next read, so they still hold x[n-N] in stage 3.
     always_ff @(posedge clk) begin
         delay_data_0 <= delay_read_0[23:0];
-        delay_data_1 <= delay_read_1[23:0];
+        delay_data_1 <= delay_read_1;
     end
 
-    assign unused_delay_bits = {delay_read_1[31:24], delay_read_0[31:24]};
+    assign unused_delay_bits = delay_read_0[31:24];
 
     // ------------------------------------------------------------
     // Delayed product
@@ -222,7 +246,7 @@ module prefix_correlator (
     end
 
     assign delayed = !delay_filled_s2 ? 24'd0
-                   : delay_bank_s2    ? delay_data_1
+                   : delay_bank_s2    ? delay_data_1[23:0]
                    :                    delay_data_0;
     assign x_re    = sample_s2[11:0];
     assign x_im    = sample_s2[23:12];
@@ -296,12 +320,11 @@ module prefix_correlator (
     end
 
     // ------------------------------------------------------------
-    // Running sum and metric
+    // Running sum
     // ------------------------------------------------------------
 
-    logic signed [23:0]             old_re, old_im;
-    logic signed [SUM_WIDTH-1:0]    sum_re, sum_im;
-    logic        [METRIC_WIDTH-1:0] metric_s8;
+    logic signed [23:0]          old_re, old_im;
+    logic signed [SUM_WIDTH-1:0] sum_re, sum_im;
 
     assign old_re = window_filled_s6 ? window_data[23:0]  : 24'd0;
     assign old_im = window_filled_s6 ? window_data[47:24] : 24'd0;
@@ -319,51 +342,185 @@ module prefix_correlator (
         end
     end
 
-    // Absolute values as inverted bits plus a carry each
-    logic [METRIC_WIDTH-1:0] magnitude_re, magnitude_im;
-
-    assign magnitude_re = METRIC_WIDTH'(sum_re ^ {SUM_WIDTH{sum_re[SUM_WIDTH-1]}});
-    assign magnitude_im = METRIC_WIDTH'(sum_im ^ {SUM_WIDTH{sum_im[SUM_WIDTH-1]}});
-
-    always_ff @(posedge clk) begin
-        metric_s8 <= magnitude_re + magnitude_im
-                   + METRIC_WIDTH'(sum_re[SUM_WIDTH-1]) + METRIC_WIDTH'(sum_im[SUM_WIDTH-1]);
-    end
-
     // ------------------------------------------------------------
-    // Peak search
+    // Phase and block position
     // ------------------------------------------------------------
 
-    // The phase counter here follows the sample in stage 8. The sum
-    // register still holds that sample's value, because the next sample
-    // updates it no earlier than the end of this cycle.
-    logic [9:0]                  search_phase;
-    logic                        searching;
-    logic [METRIC_WIDTH-1:0]     best_metric;
-    logic [9:0]                  best_phase;
-    logic signed [SUM_WIDTH-1:0] best_re, best_im;
-    logic                        take_peak;
-    logic                        period_end;
+    // These follow the sample in stages 7 and 8 and advance at the end of
+    // stage 8. The search starts with the second period, and block_period
+    // counts the periods of a block.
+    logic [9:0] phase;
+    logic       searching;
+    logic [2:0] block_period;
+    logic       first_period;
+    logic       last_period;
+    logic       period_end;
+    logic       stored;
 
-    assign take_peak = valid_s8 & searching
-                     & ((search_phase == 10'd0) | (metric_s8 > best_metric));
+    assign first_period = block_period == 3'd0;
+    assign last_period  = block_period == block_last;
+    assign period_end   = phase == period_last;
+    assign stored       = ~even_phases | ~phase[0];
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            search_phase <= '0;
+            phase        <= '0;
             searching    <= 1'b0;
+            block_period <= '0;
         end else if (restart) begin
-            search_phase <= '0;
+            phase        <= '0;
             searching    <= 1'b0;
+            block_period <= '0;
         end else if (valid_s8) begin
-            if (search_phase == period_last) begin
-                search_phase <= '0;
-                searching    <= 1'b1;
+            if (period_end) begin
+                phase     <= '0;
+                searching <= 1'b1;
+                if (searching)
+                    block_period <= last_period ? 3'd0 : block_period + 3'd1;
             end else begin
-                search_phase <= search_phase + 10'd1;
+                phase <= phase + 10'd1;
             end
         end
     end
+
+    // ------------------------------------------------------------
+    // Block sums
+    // ------------------------------------------------------------
+
+    // Delay memory 1 holds A at the stored phase's address. A stored
+    // sample reads A' of the next stored phase in stage 7, so that the
+    // word waits in the pin register for that sample's stage 7, and
+    // writes its own A in stage 8. The read and the write, one cycle
+    // apart, never meet another sample's access.
+    logic [7:0]                  sum_address;
+    logic [7:0]                  next_address;
+    logic                        next_in_period;
+    logic                        sum_read;
+    logic                        sum_write;
+    logic                        memory_1_select;
+    logic                        memory_1_write;
+    logic [7:0]                  memory_1_address;
+    logic [31:0]                 memory_1_data;
+    logic signed [15:0]          prior_re, prior_im;
+    logic signed [20:0]          scaled_re, scaled_im;
+    logic                        round_re, round_im;
+    logic signed [21:0]          block_wide_re, block_wide_im;
+    logic signed [15:0]          block_re, block_im;
+    logic signed [SUM_WIDTH-1:0] value_re, value_im;
+
+    assign sum_address    = even_phases ? phase[8:1] : phase[7:0];
+    assign next_in_period = sum_address != address_last;
+    assign next_address   = next_in_period ? sum_address + 8'd1 : 8'd0;
+    assign sum_write      = block_sums & searching & stored;
+
+    // The next stored sample reads nothing in a block's first period
+    assign sum_read = sum_write & (next_in_period ? ~first_period : ~last_period);
+
+    // The first period of a block writes without reading
+    assign prior_re = first_period ? 16'sd0 : delay_data_1[15:0];
+    assign prior_im = first_period ? 16'sd0 : delay_data_1[31:16];
+
+    // rsh(S, 12), ties away from zero, with the increment as a carry
+    assign scaled_re = sum_re[SUM_WIDTH-1:BLOCK_SHIFT];
+    assign scaled_im = sum_im[SUM_WIDTH-1:BLOCK_SHIFT];
+    assign round_re  = sum_re[BLOCK_SHIFT-1] & (~sum_re[SUM_WIDTH-1] | (sum_re[BLOCK_SHIFT-2:0] != '0));
+    assign round_im  = sum_im[BLOCK_SHIFT-1] & (~sum_im[SUM_WIDTH-1] | (sum_im[BLOCK_SHIFT-2:0] != '0));
+
+    assign block_wide_re = 22'(prior_re) + 22'(scaled_re) + 22'(round_re);
+    assign block_wide_im = 22'(prior_im) + 22'(scaled_im) + 22'(round_im);
+    assign block_re      = saturate_16(block_wide_re);
+    assign block_im      = saturate_16(block_wide_im);
+
+    // V, the value searched, is S itself in blocks of one period. It is
+    // loaded every cycle: the sum, the pin register and the position hold
+    // through stage 8, so V holds the sample's value through stage 9.
+    always_ff @(posedge clk) begin
+        value_re <= block_sums ? SUM_WIDTH'(block_re) : sum_re;
+        value_im <= block_sums ? SUM_WIDTH'(block_im) : sum_im;
+    end
+
+    assign memory_1_select  = block_sums ? (valid_s7 & sum_read) | (valid_s8 & sum_write)
+                                         : (word_valid | valid_s1) & delay_address[8];
+    assign memory_1_write   = block_sums ? valid_s8 : valid_s1;
+    assign memory_1_address = !block_sums ? delay_address[7:0]
+                            : valid_s8    ? sum_address
+                            :               next_address;
+    assign memory_1_data    = block_sums ? {value_im[BLOCK_WIDTH-1:0], value_re[BLOCK_WIDTH-1:0]}
+                                         : {8'd0, word_im, word_re};
+
+    sram_single_port #(.WORDS(256), .BITS(32)) u_delay_memory_1 (
+        .clk        (clk),
+        .scan_mode  (scan_mode),
+        .select     (memory_1_select),
+        .write      (memory_1_write),
+        .address    (memory_1_address),
+        .write_data (memory_1_data),
+        .read_data  (delay_read_1)
+    );
+
+    // ------------------------------------------------------------
+    // Metric
+    // ------------------------------------------------------------
+
+    // Phase and flags of the sample in stage 8, held through stage 10
+    logic [9:0]              phase_s9;
+    logic                    search_s9;
+    logic                    search_start_s9;
+    logic                    block_end_s9;
+    logic [METRIC_WIDTH-1:0] magnitude_re, magnitude_im;
+    logic [METRIC_WIDTH-1:0] metric_s9;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            search_s9       <= 1'b0;
+            search_start_s9 <= 1'b0;
+            block_end_s9    <= 1'b0;
+        end else if (restart) begin
+            search_s9       <= 1'b0;
+            search_start_s9 <= 1'b0;
+            block_end_s9    <= 1'b0;
+        end else if (valid_s8) begin
+            search_s9       <= searching & last_period & stored;
+            search_start_s9 <= phase == 10'd0;
+            block_end_s9    <= searching & last_period & period_end;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (valid_s8)
+            phase_s9 <= phase;
+    end
+
+    // Absolute values as inverted bits plus a carry each
+    assign magnitude_re = METRIC_WIDTH'(value_re ^ {SUM_WIDTH{value_re[SUM_WIDTH-1]}});
+    assign magnitude_im = METRIC_WIDTH'(value_im ^ {SUM_WIDTH{value_im[SUM_WIDTH-1]}});
+
+    always_ff @(posedge clk) begin
+        metric_s9 <= magnitude_re + magnitude_im
+                   + METRIC_WIDTH'(value_re[SUM_WIDTH-1]) + METRIC_WIDTH'(value_im[SUM_WIDTH-1]);
+    end
+
+    // ------------------------------------------------------------
+    // Candidate search
+    // ------------------------------------------------------------
+
+    // Compare in stage 9. While locked the peak value registers take V at
+    // the held timing instead of the candidate's, which is what the angle
+    // unit then needs, and the candidate keeps only its phase.
+    logic [METRIC_WIDTH-1:0]     best_metric;
+    logic [9:0]                  best_phase;
+    logic signed [SUM_WIDTH-1:0] best_re, best_im;
+    logic [9:0]                  held_timing;
+    logic                        locked;
+    logic                        take_peak;
+    logic                        take_held;
+    logic                        take_value;
+    logic                        block_end;
+    logic [9:0]                  phase_s11;
+
+    assign take_peak  = valid_s9 & search_s9 & (search_start_s9 | (metric_s9 > best_metric));
+    assign take_held  = valid_s9 & search_s9 & (phase_s9 == held_timing);
+    assign take_value = locked ? take_held : take_peak;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -371,77 +528,93 @@ module prefix_correlator (
             best_phase  <= '0;
             best_re     <= '0;
             best_im     <= '0;
-            period_end  <= 1'b0;
+            block_end   <= 1'b0;
         end else begin
-            period_end <= valid_s8 & searching & (search_phase == period_last);
+            block_end <= valid_s9 & block_end_s9;
             if (take_peak) begin
-                best_metric <= metric_s8;
-                best_phase  <= search_phase;
-                best_re     <= sum_re;
-                best_im     <= sum_im;
+                best_metric <= metric_s9;
+                best_phase  <= phase_s9;
+            end
+            if (take_value) begin
+                best_re <= value_re;
+                best_im <= value_im;
             end
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (valid_s10)
+            phase_s11 <= phase_s9;
+    end
+
     // ------------------------------------------------------------
-    // Frequency of the peak
+    // Frequency
     // ------------------------------------------------------------
 
     // The angle unit loads the peak registers in the cycle after the
-    // period's last sample. The next sample can replace them only at the
+    // block's last sample. The next sample can replace them only at the
     // end of the cycle after that.
     logic        cordic_busy;
     logic        cordic_done;
-    logic [15:0] peak_angle;
+    logic [15:0] block_angle;
 
     angle_cordic #(.INPUT_WIDTH(SUM_WIDTH)) u_angle_cordic (
         .clk     (clk),
         .reset_n (reset_n),
-        .start   (period_end),
+        .start   (block_end),
         .x_in    (best_re),
         .y_in    (best_im),
         .busy    (cordic_busy),
         .done    (cordic_done),
-        .angle   (peak_angle)
+        .angle   (block_angle)
     );
 
     // ------------------------------------------------------------
     // Lock detector
     // ------------------------------------------------------------
 
-    // Peak phases are compared around the period, so a peak that straddles
-    // the period boundary still agrees with itself. Offset, wrap and compare
-    // take one stage each after the period end. The angle unit takes 17
-    // cycles, so the status outputs already see the new lock state.
-    logic        locked;
+    // The candidate is compared with T_lock while locked and with the
+    // previous candidate otherwise, around the period, so a peak that
+    // straddles the period boundary still agrees with itself. Offset,
+    // wrap and compare take one stage each after the block end. The
+    // angle unit takes 17 cycles, so the status outputs already see the
+    // new lock state.
     logic [1:0]  lock_count;
     logic [2:0]  slip_count;
-    logic [9:0]  lock_timing;
+    logic        miss;
     logic [9:0]  previous_timing;
     logic        previous_valid;
-    logic [9:0]  candidate_timing;
+    logic [9:0]  pulse_phase;
+    logic [9:0]  reference;
     logic        offset_ready;
     logic        distance_ready;
-    logic [10:0] previous_offset;
-    logic [10:0] lock_offset;
-    logic [9:0]  previous_distance;
-    logic [9:0]  lock_distance;
-    logic        near_previous;
-    logic        near_lock;
+    logic [10:0] offset;
+    logic [9:0]  distance;
+    logic        near;
 
-    // Offsets
+    assign reference = locked ? held_timing : previous_timing;
+
+    // Offset. While unlocked the held timing follows the candidate, so
+    // that a lock finds it, and the value at it, already in place.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            offset_ready     <= 1'b0;
-            candidate_timing <= '0;
-            previous_offset  <= '0;
-            lock_offset      <= '0;
+            offset_ready <= 1'b0;
+            offset       <= '0;
+            held_timing  <= '0;
+            pulse_phase  <= 10'd1;
+        end else if (restart) begin
+            offset_ready <= 1'b0;
+            offset       <= '0;
+            held_timing  <= '0;
+            pulse_phase  <= 10'd1;
         end else begin
-            offset_ready <= period_end;
-            if (period_end) begin
-                candidate_timing <= best_phase;
-                previous_offset  <= {1'b0, best_phase} - {1'b0, previous_timing};
-                lock_offset      <= {1'b0, best_phase} - {1'b0, lock_timing};
+            offset_ready <= block_end;
+            if (block_end) begin
+                offset <= {1'b0, best_phase} - {1'b0, reference};
+                if (!locked) begin
+                    held_timing <= best_phase;
+                    pulse_phase <= (best_phase == period_last) ? 10'd0 : best_phase + 10'd1;
+                end
             end
         end
     end
@@ -449,57 +622,53 @@ module prefix_correlator (
     // Wrap into one period
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            distance_ready    <= 1'b0;
-            previous_distance <= '0;
-            lock_distance     <= '0;
+            distance_ready <= 1'b0;
+            distance       <= '0;
         end else begin
             distance_ready <= offset_ready;
-            if (offset_ready) begin
-                previous_distance <= previous_offset[10] ? previous_offset[9:0] + period_length
-                                                         : previous_offset[9:0];
-                lock_distance     <= lock_offset[10] ? lock_offset[9:0] + period_length
-                                                     : lock_offset[9:0];
-            end
+            if (offset_ready)
+                distance <= offset[10] ? offset[9:0] + period_length : offset[9:0];
         end
     end
 
-    assign pipeline_busy = word_valid | valid_s1 | valid_s2 | valid_s3 | valid_s4
-                         | valid_s5 | valid_s6 | valid_s7 | valid_s8 | period_end
-                         | offset_ready | distance_ready | cordic_busy | cordic_done;
-
-    // Compare
-    assign near_previous = previous_valid
-                         & ((previous_distance <= 10'(tolerance)) | (previous_distance >= wrap_limit));
-    assign near_lock     = (lock_distance <= 10'(tolerance)) | (lock_distance >= wrap_limit);
+    // Compare and decide. Mode 3 passes over one stray candidate while
+    // unlocked.
+    assign near = (distance <= 10'(tolerance)) | (distance >= wrap_limit);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             locked          <= 1'b0;
             lock_count      <= '0;
             slip_count      <= '0;
-            lock_timing     <= '0;
+            miss            <= 1'b0;
             previous_timing <= '0;
             previous_valid  <= 1'b0;
         end else if (restart) begin
             locked          <= 1'b0;
             lock_count      <= '0;
             slip_count      <= '0;
+            miss            <= 1'b0;
+            previous_timing <= '0;
             previous_valid  <= 1'b0;
         end else if (distance_ready) begin
             if (!locked) begin
-                previous_timing <= candidate_timing;
-                previous_valid  <= 1'b1;
-                if (near_previous) begin
-                    lock_count <= lock_count + 2'd1;
+                if (previous_valid & near) begin
+                    lock_count      <= lock_count + 2'd1;
+                    miss            <= 1'b0;
+                    previous_timing <= held_timing;
                     if (lock_count == 2'd2) begin
-                        locked      <= 1'b1;
-                        lock_timing <= candidate_timing;
-                        slip_count  <= '0;
+                        locked     <= 1'b1;
+                        slip_count <= '0;
                     end
+                end else if (previous_valid & one_stray & ~miss) begin
+                    miss <= 1'b1;
                 end else begin
-                    lock_count <= '0;
+                    lock_count      <= '0;
+                    miss            <= 1'b0;
+                    previous_timing <= held_timing;
+                    previous_valid  <= 1'b1;
                 end
-            end else if (near_lock) begin
+            end else if (near) begin
                 slip_count <= '0;
             end else if (slip_count != 3'd4) begin
                 slip_count <= slip_count + 3'd1;
@@ -511,10 +680,31 @@ module prefix_correlator (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n)
             timing_slip <= 1'b0;
-        else if (distance_ready & locked & ~near_lock & (slip_count >= 3'd3))
+        else if (distance_ready & locked & ~near & (slip_count >= 3'd3))
             timing_slip <= 1'b1;
         else if (clear_error)
             timing_slip <= 1'b0;
+    end
+
+    // Nothing left in flight for a clear
+    assign pipeline_busy = word_valid | valid_s1 | valid_s2 | valid_s3 | valid_s4 | valid_s5
+                         | valid_s6 | valid_s7 | valid_s8 | valid_s9 | valid_s10 | valid_s11
+                         | valid_s12 | block_end | offset_ready | distance_ready
+                         | cordic_busy | cordic_done;
+
+    // ------------------------------------------------------------
+    // Symbol start
+    // ------------------------------------------------------------
+
+    // The pulse is decided in stage 12 from the lock flag, not from
+    // sync_locked. A block's decision sets the flag at the end of its last
+    // sample's stage 12, so that sample sees it clear and the next one, two
+    // or more cycles later, sees it set.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            sync_symbol_start <= 1'b0;
+        else
+            sync_symbol_start <= valid_s12 & locked & (phase_s11 == pulse_phase);
     end
 
     // ------------------------------------------------------------
@@ -524,21 +714,17 @@ module prefix_correlator (
     // Lock, timing and frequency change together when the angle is ready
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            sync_locked       <= 1'b0;
-            sync_timing       <= '0;
-            sync_frequency    <= '0;
-            sync_symbol_start <= 1'b0;
-        end else begin
-            sync_symbol_start <= word_valid & sync_locked & (entry_phase == lock_timing);
-            if (restart) begin
-                sync_locked    <= 1'b0;
-                sync_timing    <= '0;
-                sync_frequency <= '0;
-            end else if (cordic_done) begin
-                sync_locked    <= locked;
-                sync_timing    <= locked ? lock_timing : candidate_timing;
-                sync_frequency <= peak_angle;
-            end
+            sync_locked    <= 1'b0;
+            sync_timing    <= '0;
+            sync_frequency <= '0;
+        end else if (restart) begin
+            sync_locked    <= 1'b0;
+            sync_timing    <= '0;
+            sync_frequency <= '0;
+        end else if (cordic_done) begin
+            sync_locked    <= locked;
+            sync_timing    <= held_timing;
+            sync_frequency <= block_angle;
         end
     end
 

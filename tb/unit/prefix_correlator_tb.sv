@@ -8,6 +8,9 @@ module prefix_correlator_tb;
 
     localparam int CAPACITY       = 65536;
     localparam int STATUS_LIMIT   = 1024;
+    localparam int START_LIMIT    = 4096;
+    localparam int START_DELAY    = 13;
+    localparam int DUE_SLOTS      = 32;
     localparam int DRAIN_CYCLES   = 200;
 
     logic        clk = 1'b0;
@@ -70,7 +73,8 @@ module prefix_correlator_tb;
 
     logic [27:0] inputs   [CAPACITY];
     logic [27:0] statuses [STATUS_LIMIT];
-    logic [31:0] counts   [3];
+    logic [31:0] starts   [START_LIMIT];
+    logic [31:0] counts   [4];
     string       prefix;
     int          seed;
     int          expect_starts = 0;
@@ -88,13 +92,11 @@ module prefix_correlator_tb;
     // ------------------------------------------------------------
 
     int          accepted = 0;
-    int          segment_start = 0;
-    int          segment_period = 640;
     int          status_index = 1;
     int          starts_seen = 0;
-    logic [9:0]  transfer_phase = '0;
-    logic        transfer_seen = 1'b0;
-    logic        start_due = 1'b0;
+    int          start_index = 0;
+    longint      edges = 0;
+    bit          start_due [DUE_SLOTS];
     logic [27:0] last_status = '0;
     logic        ready_seen = 1'b0;
     logic        accepted_last = 1'b0;
@@ -122,24 +124,27 @@ module prefix_correlator_tb;
                 last_status = status;
             end
 
-            // Symbol start one edge after the transfer of a sample at the
-            // held phase, judged by the status seen in that cycle
-            if (sync_symbol_start != start_due)
-                fail($sformatf("symbol start %0d, expected %0d", sync_symbol_start, start_due));
+            // Symbol start START_DELAY edges after the transfer of each
+            // listed sample, and at no other edge
+            if (sync_symbol_start !== start_due[edges % DUE_SLOTS])
+                fail($sformatf("symbol start %b at edge %0d, expected %0d", sync_symbol_start,
+                               edges, start_due[edges % DUE_SLOTS]));
             if (sync_symbol_start)
                 starts_seen++;
-            start_due = transfer_seen && sync_locked && (transfer_phase == sync_timing);
-            transfer_seen = 1'b0;
+            start_due[edges % DUE_SLOTS] = 1'b0;
         end
     end
 
     // Transfers are counted on the edge that takes them
     always @(posedge clk) begin
+        edges++;
         if (reset_n && sample_valid && sample_ready) begin
-            transfer_phase = 10'((accepted - segment_start) % segment_period);
-            transfer_seen  = 1'b1;
+            if (start_index < int'(counts[3]) && accepted == int'(starts[start_index])) begin
+                start_due[(edges + START_DELAY) % DUE_SLOTS] = 1'b1;
+                start_index++;
+            end
             accepted++;
-            accepted_last  = 1'b1;
+            accepted_last = 1'b1;
         end
     end
 
@@ -157,6 +162,7 @@ module prefix_correlator_tb;
         $readmemh({prefix, "_counts.hex"}, counts);
         $readmemh({prefix, "_in.hex"}, inputs);
         $readmemh({prefix, "_status.hex"}, statuses);
+        $readmemh({prefix, "_starts.hex"}, starts);
 
         repeat (4) @(posedge clk);
         #2 reset_n = 1'b1;
@@ -169,11 +175,6 @@ module prefix_correlator_tb;
                 cfg_guard   = inputs[i][1:0];
                 clear       = inputs[i][4];
                 clear_error = inputs[i][5];
-                if (clear) begin
-                    segment_start  = accepted;
-                    segment_period = (128 << (cfg_mode - 1))
-                                   + ((128 << (cfg_mode - 1)) >> (5 - cfg_guard));
-                end
                 @(posedge clk);
                 #2;
                 clear       = 1'b0;
@@ -204,6 +205,8 @@ module prefix_correlator_tb;
             fail($sformatf("%0d status values seen, %0d expected", status_index, counts[1]));
         if (expect_starts != 0 && starts_seen == 0)
             fail("no symbol start seen");
+        if (starts_seen != int'(counts[3]))
+            fail($sformatf("%0d symbol starts seen, %0d expected", starts_seen, counts[3]));
         if (timing_slip != counts[2][0])
             fail($sformatf("slip flag %0d, expected %0d", timing_slip, counts[2][0]));
 

@@ -71,7 +71,7 @@ for c in $cases; do
     run "slope_$c" ./slope/sim +prefix="cases/${c}_slope" +seed="$seed"
 done
 
-# The correlator bench must reject a wrong expectation
+# The correlator bench must reject a wrong status
 mkdir -p wrong
 cp vectors/correlator_* wrong/
 sed -i '20s/^./f/' wrong/correlator_status.hex
@@ -81,6 +81,23 @@ if ./correlator/sim +prefix=wrong/correlator +seed="$seed" > wrong.out 2>&1; the
 else
     passed=$((passed + 1))
     echo "correlator bench rejects a wrong status"
+fi
+
+# The correlator bench must reject a symbol start one sample late
+mkdir -p late
+cp vectors/correlator_* late/
+python3 - vectors/correlator_starts.hex > late/correlator_starts.hex <<'LATE'
+import sys
+lines = open(sys.argv[1]).read().split()
+lines[4] = "%08x" % (int(lines[4], 16) + 1)
+print("\n".join(lines))
+LATE
+if ./correlator/sim +prefix=late/correlator +seed="$seed" > late.out 2>&1; then
+    failed=$((failed + 1))
+    echo "FAIL correlator bench accepted a late symbol start"
+else
+    passed=$((passed + 1))
+    echo "correlator bench rejects a late symbol start"
 fi
 
 # The phase-slope bench must catch a queue overflow on bunched slots

@@ -5,8 +5,8 @@
 """Replay a testbench case through the reference model and write the
 time-domain unit-bench files for it: the sample stream with the clears in
 model order for the correlator bench, and the slot carriers, settings and
-loop outputs for the phase-slope bench. The expected status sequence and
-correction words are the case's own files."""
+loop outputs for the phase-slope bench. The expected status sequence,
+symbol starts and correction words are the case's own files."""
 
 import argparse
 import os
@@ -136,12 +136,15 @@ def main():
         words = oneseg_model.read_hex(os.path.join(case_dir, "corr_out.hex"))
         final = oneseg_model.read_hex(os.path.join(case_dir, "counts.hex"))[5]
         slip = (final >> 11) & 1
+        starts = oneseg_model.read_hex(os.path.join(case_dir, "start_out.hex"))
 
         write_lines(prefix + "_in.hex", recorder.samples)
         write_lines(prefix + "_status.hex", [hex_word(v, 28) for v in statuses])
+        write_lines(prefix + "_starts.hex", [hex_word(v, 32) for v in starts] or ["00000000"])
         write_lines(prefix + "_counts.hex", [hex_word(len(recorder.samples), 32),
                                              hex_word(len(statuses), 32),
-                                             hex_word(slip, 32)])
+                                             hex_word(slip, 32),
+                                             hex_word(len(starts), 32)])
 
         write_lines(prefix + "_slope_events.hex", recorder.events)
         write_lines(prefix + "_slope_errors.hex", recorder.errors or ["00000000"])

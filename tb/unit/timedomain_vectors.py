@@ -115,21 +115,31 @@ class Correlator:
 
     def __init__(self, mode, guard):
         self.slip = False
+        self.taken = 0
+        self.starts = []
+        self.memory = [(0, 0)] * 256
         self.configure(mode, guard)
 
     def configure(self, mode, guard):
         self.size = FFT_SIZE[mode]
         self.guard = guard_length(mode, guard)
         self.tolerance = max(4, self.guard // 16)
+        # Blocks of 32 / G periods summed in delay memory 1 in modes 1
+        # and 2, on even phases where the period exceeds 256 words
+        self.blocks = 32 // self.guard if mode != 3 and self.guard < 32 else 1
+        self.step = 2 if self.blocks > 1 and self.size + self.guard > 256 else 1
+        self.one_stray = mode == 3
         self.n = 0
         self.delay = {}
         self.window = {}
         self.sum = (0, 0)
         self.best = None
         self.best_phase = 0
-        self.best_sum = (0, 0)
+        self.best_value = (0, 0)
+        self.held_value = (0, 0)
         self.previous = None
         self.count = 0
+        self.miss = False
         self.slips = 0
         self.locked = False
         self.held = 0
@@ -138,7 +148,12 @@ class Correlator:
     def sample(self, xr, xi):
         size, guard, n = self.size, self.guard, self.n
         period = size + guard
-        phase = n % period
+        index, phase = divmod(n, period)
+
+        # Pulse one sample after the held peak, once a block has locked
+        if self.locked and phase == (self.held + 1) % period:
+            self.starts.append(self.taken)
+        self.taken += 1
 
         dr, di = self.delay.get(n % size, (0, 0)) if n >= size else (0, 0)
         self.delay[n % size] = (xr, xi)
@@ -147,25 +162,37 @@ class Correlator:
         old = self.window.get(n % guard, (0, 0)) if n >= guard else (0, 0)
         self.window[n % guard] = (pr, pi)
         self.sum = (self.sum[0] + pr - old[0], self.sum[1] + pi - old[1])
-        metric = abs(self.sum[0]) + abs(self.sum[1])
 
-        if n >= period:
-            if phase == 0 or metric > self.best:
-                self.best = metric
-                self.best_phase = phase
-                self.best_sum = self.sum
-            if phase == period - 1:
-                self.period_end()
+        if index >= 1 and phase % self.step == 0:
+            stage = (index - 1) % self.blocks
+            if self.blocks == 1:
+                value = self.sum
+            else:
+                address = phase // self.step
+                prior = self.memory[address] if stage > 0 else (0, 0)
+                value = (sat(prior[0] + rsh(self.sum[0], 12), 16),
+                         sat(prior[1] + rsh(self.sum[1], 12), 16))
+                self.memory[address] = value
+            if stage == self.blocks - 1:
+                metric = abs(value[0]) + abs(value[1])
+                if phase == 0 or metric > self.best:
+                    self.best = metric
+                    self.best_phase = phase
+                    self.best_value = value
+                if phase == self.held:
+                    self.held_value = value
+        if index >= 1 and (index - 1) % self.blocks == self.blocks - 1 and phase == period - 1:
+            self.block_end()
         self.n = n + 1
 
     def near(self, a, b):
         distance = abs(a - b)
         return min(distance, self.size + self.guard - distance) <= self.tolerance
 
-    def period_end(self):
+    def block_end(self):
         candidate = self.best_phase
-        frequency = cordic_angle(*self.best_sum)
         if self.locked:
+            frequency = cordic_angle(*self.held_value)
             if not self.near(candidate, self.held):
                 self.slips += 1
                 if self.slips >= 4:
@@ -173,11 +200,17 @@ class Correlator:
             else:
                 self.slips = 0
         else:
+            frequency = cordic_angle(*self.best_value)
             if self.previous is not None and self.near(candidate, self.previous):
                 self.count += 1
+                self.miss = False
+                self.previous = candidate
+            elif self.previous is not None and self.one_stray and not self.miss:
+                self.miss = True
             else:
                 self.count = 0
-            self.previous = candidate
+                self.miss = False
+                self.previous = candidate
             if self.count >= 3:
                 self.locked = True
                 self.held = candidate
@@ -241,17 +274,19 @@ def prefix_stream(mode, guard, symbols, offset, amplitude, rng, shifts, silent=0
 
 def correlator_segments(rng, kind):
     """(mode, guard, samples) of each segment. The first set has a timing
-    jump that must raise the slip flag. The wrap set moves sharp peaks by
-    set amounts around the tolerance and across the period boundary, and
-    must leave the flag clear."""
+    jump that must raise the slip flag, and blocks of 4 periods in modes 1
+    and 2, which the testbench cases lack. The wrap set moves sharp peaks
+    by set amounts around the tolerance and across the period boundary,
+    and must leave the flag clear."""
     if kind == "wrap":
         # mode 3, guard 1/4 (tolerance 8): peaks 633, 639, 0, 1 lock at 1,
         # then 7 and 635 for four periods each
         pattern = {2: 6, 3: 2, 5: 6, 9: 628}
         first = prefix_stream(3, 3, 14, 0.17, 900.0, rng, pattern)
-        # mode 2, guard 1/16 (tolerance 4): peaks 150, 150, then 10
-        # earlier, so the lock waits for four agreeing peaks at 140
-        second = prefix_stream(2, 1, 10, -0.08, 700.0, rng, {3: -10}, silent=10)
+        # mode 2, guard 1/16 (blocks of two periods on even phases,
+        # tolerance 4): candidates 150, then 10 earlier from the second
+        # block on, so the lock waits for four agreeing candidates at 140
+        second = prefix_stream(2, 1, 12, -0.08, 700.0, rng, {3: -10}, silent=10)
         # the first pattern again, after a clear rather than the reset
         third = prefix_stream(3, 3, 14, -0.29, 900.0, rng, pattern)
         return [(3, 3, first[6:]), (2, 1, second[121:]), (3, 3, third[6:])]
@@ -260,6 +295,8 @@ def correlator_segments(rng, kind):
         (3, 2, 8, -0.31, 600.0, 0.05, None, 333),
         (1, 3, 34, 0.12, 700.0, 0.0, (20, 40), 50),
         (2, 1, 12, 0.05, 500.0, 0.03, None, 0),
+        (2, 0, 36, -0.21, 500.0, 0.03, None, 100),
+        (1, 1, 36, 0.34, 600.0, 0.03, None, 20),
     ]
     if kind == "full":
         segments = [
@@ -298,7 +335,8 @@ def correlator_case(rng, kind):
             lines.append(hex_word((a & 0xFFF) << 12 | (b & 0xFFF), 28))
     status_lines = [hex_word(locked << 26 | timing << 16 | (frequency & 0xFFFF), 28)
                     for locked, timing, frequency in statuses]
-    return lines, status_lines, int(correlator.slip)
+    start_lines = [hex_word(index, 32) for index in correlator.starts]
+    return lines, status_lines, int(correlator.slip), start_lines
 
 
 # ------------------------------------------------------------
@@ -410,12 +448,13 @@ def main():
 
     for name, kind in (("correlator", "ofdm"), ("correlator_full", "full"),
                        ("correlator_wrap", "wrap")):
-        samples, statuses, slip = correlator_case(rng, kind)
+        samples, statuses, slip, starts = correlator_case(rng, kind)
         write_lines(os.path.join(args.out, name + "_in.hex"), samples)
         write_lines(os.path.join(args.out, name + "_status.hex"), statuses)
+        write_lines(os.path.join(args.out, name + "_starts.hex"), starts or ["00000000"])
         write_lines(os.path.join(args.out, name + "_counts.hex"),
                     [hex_word(len(samples), 32), hex_word(len(statuses), 32),
-                     hex_word(slip, 32)])
+                     hex_word(slip, 32), hex_word(len(starts), 32)])
 
     events, errors, words = phase_slope_case(rng, 100)
     write_lines(os.path.join(args.out, "slope_events.hex"), events)
