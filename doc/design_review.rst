@@ -16,9 +16,12 @@ through it (ordinary operation, limits, errors and mode changes, and the
 budgets) and reported only faults they could show with a failing case. The
 plan was then fixed. A second reading of the plan in the same way gave the
 cases of section 3, which led to changes to the tracker's state, to the
-timing of packets and to the behaviour after reset and lock. Those changes,
-and the later change of the correlator's lock rule, have not yet had an
-independent review of their own.
+timing of packets and to the behaviour after reset and lock. A reading of
+the revised specification gave the cases of section 4. The correlator's
+block search (T1, T2) and the tracker's rate band and restart (T4) changed
+the architecture again, and each changed section was read once more by a
+reader who had no part in it, before its RTL was released (sections 6
+and 7).
 
 Each finding below gives the failing case, its severity, the fix or the
 reason for none, and the bench run or check that covers it. Bench runs are
@@ -256,20 +259,28 @@ the next work.
        periods when the window holds 4 to 8 samples. The case generator
        keeps the first seed that locks, so the bench cases do not show it.
      - serious
-     - Open. Planned: pick the peak from a running average of the metric
-       per phase across periods, held in delay memory 1, which modes 1 and
-       2 never address.
-     - The lock study of the model's tests (``tests/model``), which holds
-       only modes 2 and 3 at guards 1/16 to 1/4 to a lock rate.
+     - Fixed. In modes 1 and 2 the correlation S is summed per phase over
+       blocks of B = 32/G periods (G < 32) in delay memory 1, and the
+       candidate is taken from the block sums once per block. Mode 3, with
+       no free memory, passes over one stray candidate. The lock time is
+       1 + 8B periods. Every case takes its fixed seed.
+     - The lock-rate test of the model's tests, which asserts at least 11
+       of 12 streams locked within the lock time at every mode and guard
+       and at most 1 of 40 noise windows, and fails on the former
+       one-period search. ``+test=m1g0`` (B = 8) and the mode 2 guard 1/32
+       phase of the bench (B = 4), bit-exact.
    * - T2
      - While locked, a period whose candidate disagrees with the held
        timing still sets ``sync_frequency`` from the sum at that candidate,
        which can lie on data and give any value within half a carrier
        spacing while ``sync_locked`` is high.
      - serious
-     - Open. Planned: while locked, take the angle of the sum at the held
-       timing, in the RTL and the model.
-     - No test yet.
+     - Fixed. While locked, the angle is taken of the value at
+       t = T_lock in the block's last period, in the RTL and the model.
+     - The model's correlator test (a strong burst on data away from
+       T_lock moves the candidate's angle beyond the bound while the
+       frequency stays within it), and the bench phase with such bursts
+       on a locked stream, bit-exact.
    * - T3
      - A packet between bursts after the tracker has prefetched the next
        burst would predict the prefetched positions twice if their
@@ -301,11 +312,10 @@ the next work.
      - The derivation of the port budgets leaves out the 5% derates, and
        two slack figures for the ``fft_ready`` output path disagree.
      - minor
-     - Open in the documents. The sign-off timing of run r03 applies the
-       5% derates early and late on cells and nets (its constraint check
-       requires them), so its slack of +0.109 ns at ``fft_ready`` includes
-       them. The specification's table is still to be derived with them.
-     - Sign-off timing of run r03.
+     - Fixed in the specification's port-budget section: each budget is
+       derived with the derates on the insertion delay, and ``fft_ready``
+       has one figure, the sign-off's worst functional setup path.
+     - Sign-off timing of the run named in the README's target table.
    * - T7
      - The correction words had no stated units, so the loop poles could
        not be checked against a front end's gain.
@@ -410,3 +420,95 @@ and cases of commit dc864f4, and again on the RTL of commit 100ddbe with the
 same cases and the m3g2 estimates of commit ec70582. Both runs catch 29 of
 30 mutants over all modules and 17 of 20 in control logic, against 29 and
 16 before and the bars of 26 and 14.
+
+================================================
+6 Findings on the Correlator's Block Search
+================================================
+
+The rewritten sections on the cyclic-prefix correlator and its lock were
+read, with the customer's requirements and the sections they depend on, by
+a reader who had no part in them, before the RTL was changed. The findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The interface description counted slips and status updates per
+       search period, the specification per block. In mode 1 at guard
+       1/32 (B = 8) a lock at period 33 followed by missing candidates
+       sets ``sync_error[3]`` at period 65 by one and at period 37 by the
+       other.
+     - serious
+     - Fixed in the interface description: slips and status updates are
+       counted per block, as in the specification.
+     - ``+test=doppler80`` (slip flag after four blocks), bit-exact.
+   * - U2
+     - ``sync_symbol_start`` was qualified by ``sync_locked``, which rises
+       when the angle is ready about 30 cycles after the block's end. At
+       one sample in two cycles the samples of the next period up to
+       T_lock arrive before it, so whether a pulse comes depended on the
+       sample spacing, not on the order of inputs. No case file held the
+       pulses.
+     - serious
+     - Fixed. An internal lock flag is set by the lock decision, and the
+       pulse comes a fixed D = 13 edges after the acceptance of every
+       sample at the pulse phase that follows the locking block. The case
+       generator writes the pulse sample indices (``start_out.hex``).
+     - Every bench run checks every pulse against ``start_out.hex`` in
+       every cycle. The time-domain unit bench checks them at 13 edges and
+       rejects a pulse one sample late.
+   * - U3
+     - Delay memory 1 had no access stages. With a read in stage 2 and a
+       write in stage 6, samples at cycles 0 and 4 collide at cycle 6 on
+       the single-port macro.
+     - minor
+     - Fixed. The stage table gives the read of the next stored phase's
+       word in stage 7 and the write in stage 8, one stage apart, so no
+       two samples' accesses meet at any spacing.
+     - The time-domain unit bench with random sample spacing, and every
+       bench run with B > 1.
+   * - U4
+     - "Split by the address MSB" read as bit 7 in mode 2 would put half
+       the mode 2 delay line in delay memory 1.
+     - minor
+     - Fixed: split by bit 8 of n mod N, with bits 7:0 as the address.
+     - ``+test=m2g1`` and the mode 2 guard 1/32 phase.
+   * - U5
+     - The frequency bound took a plain mean, which fails at offsets near
+       half a carrier spacing where the angle wraps.
+     - minor
+     - Fixed: the mean and the distance are circular.
+     - The model's lock-rate test.
+   * - U6
+     - The stated cause of the one mode 3 guard 1/32 miss did not follow
+       from the one-stray rule.
+     - minor
+     - Fixed: the specification gives the stream's candidate sequence.
+     - The model's lock-rate test.
+   * - U7
+     - The chance of a random agreement was given as 9/P, wrong at mode 3
+       guard 1/4 where W = 8.
+     - minor
+     - Fixed: (2W + 1)/P, 2.7% at mode 3 guard 1/4.
+     - None (a figure).
+   * - U8
+     - The pulse came at t = T_lock, the last useful sample, one sample
+       before a symbol starts.
+     - minor
+     - Fixed: the pulse phase is (T_lock + 1) mod P.
+     - As U2.
+   * - U9
+     - The lock-rate test also checked alternative rules that the block
+       does not use.
+     - minor
+     - Fixed: the check of the one-stray rule in modes 1 and 2 is gone.
+       The former one-period search stays only as the lock bar's own
+       negative test, which must fail.
+     - The model's lock-rate test.
