@@ -448,7 +448,8 @@ are listed in the following table.
      - serious
      - Fixed in the interface description: slips and status updates are
        counted per block, as in the specification.
-     - ``+test=doppler80`` (slip flag after four blocks), bit-exact.
+     - ``+test=doppler80`` (slip flag after four blocks of one period),
+       bit-exact. No bench case slips with B > 1.
    * - U2
      - ``sync_symbol_start`` was qualified by ``sync_locked``, which rises
        when the angle is ready about 30 cycles after the block's end. At
