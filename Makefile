@@ -27,7 +27,7 @@ CLOCK_SCRIPTS     := $(SETUP_SCRIPTS) flow/clock.tcl
 ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl
 FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
-.PHONY: all synth floorplan place cts route finish gds handoff picture signoff check-floorplan check-floorplan-test signoff-early ci-flow ci \
+.PHONY: all synth floorplan place cts route finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
         model-tests bench-four-state depth-regression equivalence signoff-record port-clock \
         tool-versions clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -345,9 +345,20 @@ check-adjacency-test: $(RESULTS)/place.odb
 
 # The whole sign-off on a layout rebuilt from the sources
 # The whole sign-off, then the own checks of what it does not measure
+# The project's own checks of what the sign-off does not measure, each
+# on the routed layout and the sign-off's parasitics, with the tests that
+# show the routed-layout checks failing on broken inputs
+OWN_CHECKS = check-floorplan scan-shift four-state port-clock regfile-paths regfile-paths-test \
+             handoff handoff-check handoff-check-test
+
 signoff: gds finish
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full
-	$(MAKE) check-floorplan scan-shift four-state port-clock handoff
+	$(MAKE) $(OWN_CHECKS)
+
+# The same at the sign-off command's release bars, in a folder of its own
+signoff-release: gds finish
+	signoff run signoff/$(DESIGN).toml --release --out build/signoff/release
+	$(MAKE) $(OWN_CHECKS) SIGNOFF_FULL=build/signoff/release SIGNOFF_OUT=build/signoff/release
 
 # The same run, renewing the recorded figures in runs/signoff.csv
 signoff-record: gds finish
