@@ -8,6 +8,7 @@ ONE = 65536
 GAIN_FLOOR = 4096
 MAGNITUDE_FLOOR = 4096
 RATE_FLOOR = 36864
+RESTART_FLOOR = 16384
 THREE = 3 * ONE
 THIRD = 43691
 
@@ -81,8 +82,9 @@ class DopplerTracker:
                  sat(base[1] + rs(rate_gain * t[1], 16, 18), 18))
 
         # A rotation beyond 45 degrees per symbol aliases at the pilot
-        # spacing of four symbols, so the rate restarts from 1.0.
-        if abs(w_new[1]) > w_new[0]:
+        # spacing of four symbols, and a rate with a real part below 0.25
+        # climbs back slowly, or never from 0, so either restarts from 1.0.
+        if w_new[0] < RESTART_FLOOR or abs(w_new[1]) > w_new[0]:
             w_new = (ONE, 0)
 
         state.h = h_new

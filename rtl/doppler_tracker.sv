@@ -38,10 +38,11 @@ module doppler_tracker #(
     localparam int ADDRESS_BITS  = $clog2(REGFILE_ENTRIES);
     localparam int POSITIONS     = 144;
 
-    localparam logic signed [17:0] UNITY      = 18'sd65536;
-    localparam logic signed [17:0] FLOOR      = 18'sd4096;
-    localparam logic signed [17:0] RATE_FLOOR = 18'sd36864;
-    localparam logic signed [19:0] THREE      = 20'sd196608;
+    localparam logic signed [17:0] UNITY         = 18'sd65536;
+    localparam logic signed [17:0] FLOOR         = 18'sd4096;
+    localparam logic signed [17:0] RATE_FLOOR    = 18'sd36864;
+    localparam logic signed [17:0] RESTART_FLOOR = 18'sd16384;
+    localparam logic signed [19:0] THREE         = 20'sd196608;
 
     function automatic logic signed [17:0] saturate(input logic signed [19:0] value);
         if (value > 20'sd131071) begin
@@ -676,11 +677,13 @@ module doppler_tracker #(
     assign rate_update_re = saturate(20'(late_rate_re) + 20'(round_saturate(accumulator_0, 16)));
     assign rate_update_im = saturate(20'(late_rate_im) + 20'(round_saturate(accumulator_1, 16)));
 
-    // A rate past 45 degrees per symbol restarts at 1.0. |im| > re is taken
-    // as re - im < 0 or re + im < 0, two sums side by side.
+    // A rate past 45 degrees per symbol, or with a real part below 0.25,
+    // restarts at 1.0. |im| > re is taken as re - im < 0 or re + im < 0,
+    // two 19-bit sums side by side, so im = -2^17 does not wrap. The real
+    // part's test is a few gates beside them.
     assign rate_lead    = 19'(rate_update_re) - 19'(rate_update_im);
     assign rate_lag     = 19'(rate_update_re) + 19'(rate_update_im);
-    assign rate_restart = rate_lead < 0 || rate_lag < 0;
+    assign rate_restart = rate_update_re < RESTART_FLOOR || rate_lead < 0 || rate_lag < 0;
 
     logic [1:0]       push_early;
     logic [1:0]       push_late;

@@ -41,6 +41,7 @@ class Case:
         self.phase = 0
         self.pending_gap = CONFIG_GAP
         self.symbol = 0
+        self.fading = {}
 
     def configure(self, mode=None, noise=None, process=None, gain=None, clear=False):
         if mode is not None:
@@ -68,6 +69,16 @@ class Case:
             return (self.random.randint(-131072, 131071), self.random.randint(-131072, 131071))
         if style == "zero":
             return (0, 0)
+        if style == "fading":
+            return self.fading_value(m)
+
+        # With RATE_GAIN = 0x8000 a position's second pilot gives w' = 0,
+        # 768, 16384 and 16382 LSB for m mod 4 = 0 to 3, on both sides of
+        # the restart below 0.25
+        if style == "rise":
+            return (16384 if m % 4 < 2 else 32768, 0)
+        if style == "fall":
+            return ((-16384, -16000, -16384, -16385)[m % 4], 0)
         amplitude = 0.55 + 0.3 * math.cos(0.07 * m)
         angle = 0.9 * m / 7.0 + 2 * math.pi * 80e-4 * self.symbol * 3
         noise = 0.04 if style == "channel" else 0.3
@@ -76,6 +87,17 @@ class Case:
             sample = amplitude * part + self.random.gauss(0, noise)
             word = max(-2048, min(2047, int(round(sample * 2048 * 0.75))))
             values.append(word * 32)
+        return tuple(values)
+
+    def fading_value(self, m):
+        # A Gaussian channel per position that decorrelates between its
+        # pilots, which drives the rate's magnitude below the band
+        old = self.fading.get(m, complex(0.4, 0.0))
+        new = 0.3 * old + 0.95 * complex(self.random.gauss(0, 0.28), self.random.gauss(0, 0.28))
+        self.fading[m] = new
+        values = []
+        for part in (new.real, new.imag):
+            values.append(max(-2048, min(2047, int(round(part * 2048)))) * 32)
         return tuple(values)
 
     def burst(self, style="channel", gaps=0, next_phase=None):
@@ -148,6 +170,26 @@ def build(seed):
     case.configure(mode=3)
     for _ in range(6):
         case.burst(style="channel")
+
+    # fading
+    for _ in range(9):
+        case.burst()
+    for _ in range(40):
+        case.burst(style="fading", gaps=5)
+    for _ in range(12):
+        case.burst()
+
+    # zero and near-zero rates
+    case.configure(gain=0x8000, clear=True)
+    for _ in range(4):
+        case.burst(style="rise")
+    for _ in range(4):
+        case.burst(style="fall")
+    for _ in range(8):
+        case.burst()
+    case.configure(gain=0x2666)
+    for _ in range(4):
+        case.burst()
     return case
 
 

@@ -224,6 +224,31 @@ def test_rate_beyond_45_degrees_restarts_at_one():
     assert rate_after_exact_pilot((-40000, 20000)) == (65536, 0)
 
 
+def rate_after_second_pilot(first, second, gain=0x8000):
+    tracker = DopplerTracker(1)
+    tracker.step(0, True, first, 512, 1024, gain)
+    for _ in range(3):
+        tracker.step(0, False, None, 512, 1024, gain)
+    tracker.step(0, True, second, 512, 1024, gain)
+    return tracker.states[0].w
+
+
+def test_zero_rate_restarts_at_one():
+    # e = -0.5 on hp = 0.25 gives rho = -2.0 and w' = 1.0 - 0.5 * 2.0 = 0,
+    # which the 45-degree test alone leaves at 0 for good
+    assert rate_after_second_pilot((16384, 0), (-16384, 0)) == (65536, 0)
+
+
+def test_rate_near_zero_restarts_at_one():
+    # w' would be 768 LSB
+    assert rate_after_second_pilot((16384, 0), (-16000, 0)) == (65536, 0)
+
+
+def test_rate_restarts_below_a_real_part_of_one_quarter():
+    assert rate_after_second_pilot((32768, 0), (-16384, 0)) == (16384, 0)
+    assert rate_after_second_pilot((32768, 0), (-16385, 0)) == (65536, 0)
+
+
 def test_clear_drops_every_position():
     tracker = DopplerTracker(3)
     for m in range(3):
