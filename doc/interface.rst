@@ -255,7 +255,7 @@ Addr   Name        Bits       Field                                        Reset
 1      SYMBOL      [1:0]      symbol phase s of the next burst             0
 2      NOISE       [15:0]     measurement noise R, at least 0x001F         0x0200
 3      PROCESS     [15:0]     process noise q                              0x0400
-4      RATE_GAIN   [15:0]     rate gain g                                  0x2666
+4      RATE_GAIN   [15:0]     rate gain g, 0x1E00 to 0x4F00                0x2666
 5      LOOP_GAINS  [3:0]      frequency kp shift                           2
                    [7:4]      frequency ki shift                           5
                    [11:8]     timing kp shift                              3
@@ -264,6 +264,15 @@ Addr   Name        Bits       Field                                        Reset
                    [1]        clear ``sync_error``, one-shot               0
 7      reserved               ignored, a LAST word here ends the packet
 =====  ==========  =========  ===========================================  ========
+
+The operating range of RATE_GAIN holds at the reset NOISE and PROCESS
+(specification, section 3.3). Below it the rate pulls in more slowly, so an
+80 Hz channel is acquired after symbol 40, and 0 leaves the rate at 1.0.
+Above it noise on the rate raises the tracking error above the
+specification's bound, and from about 0x6666 on the rate restarts at 1.0
+again and again, which leaves the error of a tracker without rate. Every
+value is accepted, and the block and the reference model agree at every
+value.
 
 4.3 Packet rules
 ================

@@ -97,6 +97,8 @@ Covariance P, gain k        18       s2.16     int / 2^16
 NOISE R, PROCESS q,         16       u0.16     int / 2^16, zero-extended to 18
 RATE_GAIN g
 Reciprocal                  18       s5.12     int / 2^12, 2048 to 65536
+Squared rate magnitude a    18       s2.16     int / 2^16, 0 to 131071
+Band factor s               18       s2.16     int / 2^16, 32769 to 98304
 Delayed product p           24 + 24  integer   saturated to 24 bits signed
 Running sum S               33 + 33  integer   exact
 Block sum A                 16 + 16  integer   saturated to 16 bits signed
@@ -134,6 +136,10 @@ doppler_tracker          k * e, k * Pp, g * t                rs(16, 18) each
 doppler_tracker          h', P', w' sums                     sat(18) each
 doppler_tracker          magnitude hp_re^2 + hp_im^2         rs(16, 18), then floor 4096
 doppler_tracker          rho = u * rm                        rs(12, 18) each
+doppler_tracker          rate magnitude a = w_re^2 + w_im^2  rs(16, 18)
+doppler_tracker          band factor s = (196608 - a) / 2    rs(1, 18)
+doppler_tracker          wb = s * w                          rs(16, 18) each
+doppler_tracker          restart test on w'                  exact, on 19 bits
 frequency_interpolator   (2a + b) * 43691, (a + 2b) * 43691  rs(17, 18) each
 prefix_correlator        p = x * conj(x[n-N])                sat(24) each, once
 prefix_correlator        S, metric                           exact
@@ -265,7 +271,7 @@ prediction. H[m] is the position's estimate for the burst::
     s   = 65536 if 36864 <= a <= 65536, otherwise rs(196608 - a, 1, 18)
     wb  = rs(s * w, 16, 18)                        per component
     w'  = sat(wb + rs(g * t, 16, 18), 18)          per component
-    w'  = (65536, 0) if |w'_im| > w'_re
+    w'  = (65536, 0) if w'_re < 16384 or |w'_im| > w'_re
     h <- h',  P <- P',  w <- w',  H[m] = h'
 
 An invalid position at a pilot is initialised with h = y, w = 1.0 (65536, 0),
@@ -279,17 +285,38 @@ each interval's midpoint), refines it by a Newton step on its own multiplier
 and rounds it back. A final correction on the remainder 2^29 + x - 2xr
 chooses between r - 1, r and r + 1, which makes the result exact.
 
-The rate w is a damped rotation, and its squared magnitude a is held
-between 36864 and 65536 (a magnitude of 0.75 to 1.0). Inside that band
-s = 1.0, wb = w exactly and the update is w + g t. A rate outside the band
+The rate w is a damped rotation. A rate whose squared magnitude a lies
+outside 36864 to 65536 (a magnitude of 0.75 to 1.0) when its pilot arrives
 is first scaled by s = (3 - a) / 2, one Newton step toward a magnitude of
-1.0. A magnitude below 1.0 lets a position predict the decorrelation of a
-fading channel, and the lower bound keeps the rate from collapsing. A w'
-that turns by more than 45 degrees per symbol is replaced by 1.0, the rate
-of a new position. Such a rate turns by more than 180 degrees between two
-pilots of the position, where the pilots cannot tell it from a rate 90
-degrees per symbol away. The band and the restart act on w alone, and h'
-and P' are as before.
+1.0. Inside that band s = 1.0, wb = w exactly and the update is w + g t. A
+magnitude below 1.0 lets a position predict the decorrelation of a fading
+channel, and the Newton step pulls a rate that has left the band back
+toward it. The band and the restart act on w alone, and h' and P' are as
+before.
+
+A w' that turns by more than 45 degrees per symbol is replaced by 1.0, the
+rate of a new position. Such a rate turns by more than 180 degrees between
+two pilots of the position, where the pilots cannot tell it from a rate 90
+degrees per symbol away. A w' whose real part is below 0.25 is replaced by
+1.0 as well. A rate of exactly 0 would otherwise never recover, because hp,
+u, t and wb are then 0 at every later pilot and the position's estimates
+stay 0. A rate near 0 grows by at most a factor of 1.5 per pilot. The
+real part of the stored rate stayed at 0.38 or above in every fading and
+recovery run of the tracking table, so this test does not act in normal
+tracking. The 45-degree test is made exactly on 19 bits, as
+w'_re - w'_im < 0 or w'_re + w'_im < 0, so w'_im = -131072, which a large g
+can reach, does not wrap.
+
+The band acts on the rate that a pilot reads, before g t is added, so a
+stored rate can lie outside the band until the position's next pilot. Up
+to rounding w' = w (s + g rho), and each component of rho is at least -2,
+so one pilot can lower a rate from inside the band to a magnitude of
+0.75 (1 - 2g), which is 0.525 with the reset gain. A run of such pilots
+takes it no lower than about 0.38 at that gain, and at a larger gain only
+the restart below 0.25 bounds it. The fading runs stored magnitudes from
+0.53 to 1.33. A rate of 0.525 makes the next pilot's prediction h' w^4
+22 dB weaker than h', so the magnitude floor then scales down that pilot's
+rate step even where the channel is strong.
 
 The reset values of NOISE, PROCESS and RATE_GAIN (R = 2^-7, q = 2^-6,
 g = 0.15) give a steady-state gain of about 0.90 for the channel. A position
@@ -298,18 +325,61 @@ degrees between two pilots. That is 99 Hz of Doppler in mode 3 at guard 1/4
 and 120 Hz at guard 1/32. At 80 Hz and guard 1/4 the phase turns by 145
 degrees between pilots.
 
+For small errors the channel and rate updates of a position form a loop
+with one step per pilot. A rate error of delta per symbol and a relative
+channel error epsilon left by the last pilot give rho = -(epsilon + 4 delta)
+at the next pilot, so delta' = (1 - 4g) delta - g epsilon and
+epsilon' = (1 - k)(epsilon + 4 delta). The poles of this loop solve
+z^2 - (2 - k - 4g) z + (1 - k) = 0, and the loop is stable for
+0 < g < 1 - k/2, which is 0.55 at k = 0.90. Both poles lie at the smallest
+radius, sqrt(1 - k) = 0.32, for g from (1 - sqrt(1 - k))^2 / 4 = 0.117 to
+(1 + sqrt(1 - k))^2 / 4 = 0.43. Below that range one pole rises toward 1,
+to about 1 - 4g/k for a small g, and acquisition slows. From w = 1.0 the first pilot leaves the
+rate at about 4g times the true turn per symbol, which must stay below the
+45-degree restart, so g must be below 45 / (4 x 36.3) = 0.31 at 80 Hz and
+guard 1/4. The operating range of RATE_GAIN at the reset NOISE and PROCESS
+is therefore 0x1E00 to 0x4F00 (0.117 to 0.309). For other values of NOISE
+and PROCESS the lower end follows from their k by the same formula.
+
+The model's figures at the ends of this range and outside it are listed
+in the following table. They come from the single-path runs of the
+tracking table (one path at +80 Hz and -80 Hz, every guard) with RATE_GAIN
+set. Acquisition is given as the symbol from which the per-symbol error
+stays below -20 dB.
+
+=================  =====================  ===========================
+RATE_GAIN          Tracking error (dB)    Below -20 dB from symbol
+=================  =====================  ===========================
+0x1999 (0.100)     -28.4 to -28.3         34 to 43
+0x1E00 (0.117)     -28.2 to -28.1         31 to 37
+0x2666 (0.150)     -27.7 to -27.6         23 to 31
+0x4F00 (0.309)     -25.0 to -24.6         15 to 23
+0x5999 (0.350)     -23.6 to -23.1         16 to 34
+0x6666 (0.400)     -19.6 to -10.2         after 99
+0x8000 (0.500)     -1.4 to -0.4           after 99
+=================  =====================  ===========================
+
+The model's first steps are smaller than the linear ones, so at 0x5999 it
+still acquires, but noise on the rate then raises the error above the
+tracking bound. From 0x6666 on the rate passes the restart tests again and
+again, and at 0x8000 the error is that of a tracker without rate.
+
 The fading channel is the COST 207 typical urban profile (TU6). It has six
 independent Rayleigh paths at 0, 0.2, 0.5, 1.6, 2.3 and 5.0 us with powers
 of -3, 0, -2, -6, -8 and -10 dB, scaled to unit total power. Each path is a
 sum of 32 sinusoids at 80 Hz times the cosine of angles spread evenly
-around the circle, with random phases, which gives the Jakes spectrum. A
-mode-3 sample lasts 0.123 us, so the last path lies at 40.6 samples, 16% of
-the guard at 1/32 (256 samples). The tracker fills every third carrier, so
-its grid resolves a delay spread of up to N/3 = 2731 samples (336 us) in
-mode 3. The linear interpolation of section 3.5 is the tighter limit. From
-its weights alone, the error for one echo at delay d relative to the echo's
-power is -42 dB at d = 128, -30 dB at d = 256 and -22 dB at d = 400
-samples. TU6 lies well within both.
+around the circle, with random phases, which gives the Jakes spectrum.
+Every echo delay in this section is given in the block's own samples. A
+mode-3 symbol holds N = 512 of them in 1,008 us, so a sample lasts
+1.969 us, and the TU6 paths lie at 0, 0.10, 0.25, 0.81, 1.17 and
+2.54 samples. The last one lies at 16% of the guard at 1/32 (16 samples).
+The echo of the two-path and static-echo channels lies at 7 samples
+(13.8 us). The tracker fills every third carrier, so its grid resolves a
+delay spread of up to N/3 = 170.7 samples (336 us) in mode 3. The linear
+interpolation of section 3.5 is the tighter limit. From its weights alone,
+the error for one echo at delay d relative to the echo's power is -42 dB
+at d = 8, -30 dB at d = 16 and -22 dB at d = 25 samples. It is -44 dB at
+7 samples and -62 dB at 2.54 samples, so TU6 lies well within both limits.
 
 The reference model gives the tracking error below, in mode 3 at a
 data-carrier SNR of 25 dB (10 dB where stated) with data at an RMS of 0.3
@@ -324,7 +394,7 @@ the change. Every run has its own fixed seed. The model's tests
 (tests/model/test_tracker.py and tests/model/test_fading.py) hold the
 steady channels and the recovery to -24 dB, the static echo to -6 dB, and
 the fading runs to -2 dB over the whole run and 0 dB over every 100
-symbols.
+symbols. The figures below come from the runs of ``make model-tests``.
 
 =================================================  ======================================
 Channel                                            Error (dB), guard 1/32, 1/16, 1/8, 1/4
@@ -353,7 +423,7 @@ symbols the Jakes correlation J0(2 pi f T) falls to 0.17 at guard 1/32 and
 next, and the three estimates after a pilot are predictions from that
 pilot. The best such prediction, the pilot times the correlation at each
 lag, gives -4.7, -4.5, -4.2 and -3.7 dB without noise, and the tracker is
-0.7 to 0.8 dB above it. Doing better needs interpolation in time toward the
+0.6 to 0.8 dB above it. Doing better needs interpolation in time toward the
 next pilot of the position, and with it four symbols of delay, which is
 outside this structure and latency.
 
@@ -384,11 +454,8 @@ to Pp / 4096 while Pp + R is below 4096, which a small NOISE and PROCESS can
 cause. With the reset values Pp + R is above 4096 at every pilot after a
 position's first. With NOISE and PROCESS both at 0x0080 the gain floor holds
 k down so far that the model no longer follows 80 Hz. The magnitude floor
-scales down the rate step of a position whose channel magnitude is below
-0.25, so such a position pulls in more slowly. The rate band keeps the
-fourth power of the rate's magnitude at 0.32 or above, so a pilot's
-prediction stays within 10 dB of the position's last estimate, and the floor
-acts only where the channel itself is weak.
+scales down the rate step of a position whose prediction has a magnitude
+below 0.25, so such a position pulls in more slowly.
 
 Note that k stays within [0, 1.0] and P stays at or above 0 only for
 NOISE >= 31. For smaller R the rounding of the reciprocal lets k exceed 1.0
@@ -467,10 +534,34 @@ timer reads up to 16 ps less hold slack at six entry inputs, where it times
 one arc of an ``sg13g2_a22oi_1`` at 0.034 ns against the sign-off's
 0.049 ns.
 
-The two multiply-accumulate units run the products of a pilot update in the
-cycles below, counted from the cycle in which the pilot's carrier is taken
-(cycle 1). A product started in cycle c is in the accumulator in cycle
-c + 3, and two products in consecutive cycles accumulate into one sum.
+The prefetch of a pilot position in slot j runs the steps below, counted
+from its state-memory read (step 0) in the first cycle of a frame. The
+complex multiplier and the reciprocal unit take every prefetch product,
+and each result is written to the register file in the step given. The
+multiplier starts hp in step 3, the squared magnitude of hp in step 7 and
+the gain in step 11, one in each cycle of a frame, so the pilot's products
+never meet the prediction of another position. A position without a pilot
+runs only step 3 and writes hp and Pp to its two ring entries in step 6.
+
+======  ========================  ===============  ===========================
+Step    Complex multiplier        Reciprocal unit  Register file write
+======  ========================  ===============  ===========================
+3       hp = cmul(h, w)           recip(d)
+4                                                  w to entry 4j
+6                                                  hp to entry 4j+1
+7       conj(hp) hp
+10                                recip(mg)
+11      k = Pp recip(d)
+14                                                 {k, Pp} to entry 4j+2
+19                                                 rm to entry 4j+3
+======  ========================  ===============  ===========================
+
+The two multiply-accumulate units take no part in the prefetch. They run
+the products of a pilot update in the cycles below, counted from the cycle
+in which the pilot's carrier is taken (cycle 1). A product started in cycle
+c is in the accumulator in cycle c + 3. Only the two products of a row that
+spans two cycles (1 and 2, 6 and 7, 8 and 9) accumulate into one sum. Every
+other product starts a new sum, so wb and rs(g t) are rounded separately.
 
 =======  ===================  ===================
 Cycle    Unit 0               Unit 1
@@ -487,10 +578,21 @@ Cycle    Unit 0               Unit 1
 =======  ===================  ===================
 
 The band factor s is registered in cycle 10 and s w in cycle 14. In cycle
-15 the sum wb + rs(g t) and the 45-degree test give w', which enters the
-write-back queue of memory 1. The schedule ends in its 12th cycle, so two
-pilots 12 cycles apart never share a unit. The rate band changes neither
-TRACKER_DELAY nor the state memory layout.
+15 the sum wb + rs(g t) and the restart tests give w', which enters the
+write-back queue of memory 1. The real-part test is one compare with 16384
+beside the two 19-bit sums of the 45-degree test, so it stays in cycle 15.
+The schedule ends in its 12th cycle, so two pilots 12 cycles apart never
+share a unit. The rate band changes neither TRACKER_DELAY nor the state
+memory layout.
+
+The two pilot slots are used in turn. The pilot in slot j copies w, hp, k
+and Pp into its own registers in cycle 1 and reads rm from entry 4j+3 in
+cycle 4, for its product in cycle 5. Slot j is released when the pilot's
+carrier is taken, so the prefetch of the next pilot for slot j can read
+the state memory from cycle 2 on. Its first write, w to entry 4j in its
+step 4, is then presented in cycle 6 at the earliest and its rm write in
+cycle 21, so no entry of slot j is written before the last read of the
+pilot that held it.
 
 The tracker state of position m is held at address m of the two 256 x 64
 state memories, in the layout below. The unused bits are written as 0.

@@ -16,9 +16,9 @@ from test_tracker import TRACKING_BOUND_DB, run_bursts
 
 # Fading bounds: mode 3, TU6 profile with an 80 Hz maximum Doppler, errors
 # after the first 100 symbols as in the tracking table. The whole run must
-# stay within 2 dB of the best prediction from a position's last pilot
-# alone (-3.7 dB at guard 1/4), and no 100-symbol segment may be worse than
-# the channel's own power.
+# stay at -2 dB or below, 1.7 dB above the best prediction from a
+# position's last pilot alone at guard 1/4 (-3.7 dB), and no 100-symbol
+# segment may be worse than the channel's own power.
 FADING_DOPPLER = 80.0
 FADING_BURSTS = 1100
 FADING_SETTLED = 100
@@ -121,6 +121,13 @@ def test_fading_path_has_the_jakes_correlation(lag):
         path = FadingPath(doppler=FADING_DOPPLER, seed=seed)
         total += np.mean(np.exp(2j * math.pi * path.shifts * lag)).real
     assert abs(total / 200 - bessel_j0(2 * math.pi * FADING_DOPPLER * lag)) < 0.02
+
+
+def test_fading_profile_is_in_the_block_samples():
+    # 512-point samples of 1.969 us in mode 3, not the full band's 0.123 us
+    delays = [path.delay for path in fading_profile(3, FADING_DOPPLER, 1)]
+    expected = [0.0, 0.1016, 0.2540, 0.8127, 1.1683, 2.5397]
+    assert all(abs(d - e) < 1e-3 for d, e in zip(delays, expected))
 
 
 def test_fading_profile_has_unit_power_within_the_guard():

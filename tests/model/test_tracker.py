@@ -32,6 +32,13 @@ STATIC_ECHO_BOUND_DB = -6.0
 ACQUISITION_SYMBOLS = 40
 ACQUISITION_BOUND_DB = -20.0
 
+# RATE_GAIN operating range at the reset NOISE and PROCESS, where the
+# channel's steady-state gain is k = 0.90. The lower end, (1 - sqrt(1 - k))^2
+# / 4 = 0.117, puts both poles of the rate loop at sqrt(1 - k), and the upper
+# end, 45 / (4 * 36.3) = 0.31, keeps the first correction from 1.0 at 80 Hz
+# and guard 1/4 below the 45-degree restart.
+RATE_GAIN_RANGE = (0x1E00, 0x4F00)
+
 
 def run_bursts(signal, mode, guard, bursts, extra_fields=()):
     fft = FftStream(seeded(1))
@@ -103,6 +110,49 @@ def test_tracking_bound_rejects_a_tracker_without_rate():
     paths = [Path(0.0, 1.0, 80.0)]
     error = tracking_error_db(3, paths, extra_fields=[(ADDRESS_RATE_GAIN, 0)])
     assert error > TRACKING_BOUND_DB
+
+
+# Rate gain range
+def late_acquisition(guard, doppler, gain):
+    """Last symbol from ACQUISITION_SYMBOLS on above the acquisition bound, or None."""
+    signal = Signal(3, guard, seed=5, paths=[Path(0.0, 1.0, doppler)],
+                    snr_db=TRACKING_SNR_DB)
+    model = run_bursts(signal, 3, guard, 100, [(ADDRESS_RATE_GAIN, gain)])
+    count = CARRIERS[3]
+    limit = 10.0 ** (ACQUISITION_BOUND_DB / 10.0)
+    late = None
+    for s in range(ACQUISITION_SYMBOLS, 100):
+        truth = signal.amplitude * 4.0 / 3.0 * signal.response(s)
+        words = model.estimates[s * count:(s + 1) * count]
+        error = sum(abs(complex(*word[2]) / 65536 - value) ** 2
+                    for word, value in zip(words, truth))
+        if error > limit * sum(abs(truth) ** 2):
+            late = s
+    return late
+
+
+@pytest.mark.parametrize("gain", RATE_GAIN_RANGE)
+@pytest.mark.parametrize("guard", [0, 1, 2, 3])
+@pytest.mark.parametrize("doppler", [80.0, -80.0])
+def test_rate_gain_range_meets_the_tracking_bounds(gain, guard, doppler):
+    fields = [(ADDRESS_RATE_GAIN, gain)]
+    paths = [Path(0.0, 1.0, doppler)]
+    assert tracking_error_db(guard, paths, extra_fields=fields) <= TRACKING_BOUND_DB
+    assert late_acquisition(guard, doppler, gain) is None
+
+
+def test_rate_gain_below_the_range_acquires_late():
+    # 0x1999 (0.10) leaves one pole of the rate loop at 0.5
+    assert any(late_acquisition(guard, 80.0, 0x1999) is not None
+               for guard in range(4))
+
+
+def test_rate_gain_above_the_range_misses_the_tracking_bound():
+    # 0x5999 (0.35) overshoots toward the restart and lets noise into the rate
+    fields = [(ADDRESS_RATE_GAIN, 0x5999)]
+    errors = [tracking_error_db(guard, [Path(0.0, 1.0, 80.0)], extra_fields=fields)
+              for guard in range(4)]
+    assert max(errors) > TRACKING_BOUND_DB
 
 
 # Interpolator
