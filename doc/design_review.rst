@@ -297,10 +297,15 @@ the next work.
        because each position holds one rotation rate. A fading channel with
        a Doppler spread has not been evaluated.
      - serious for fading channels
-     - Open. One rate per position is the customer's tracker structure;
-       the limit is recorded in the specification's tracking-error table
-       for the customer to accept, and a fading case is the next model run.
-     - The model's tracking-error tests.
+     - Evaluated and fixed where unstable. On a TU6 Rayleigh channel with
+       80 Hz Jakes Doppler the rate estimate did not recover after deep
+       fades. A band on the rate's magnitude and a restart of the rate
+       (section 3.3 of the specification) fixed that. The tracking error
+       on TU6 stays near -3 dB, a limit of one rate per position with
+       pilots four symbols apart, and is listed in the README.
+     - The model's fading and tracker tests (whole-run, worst 100-symbol
+       and recovery bounds), the tracker unit bench with a fading stimulus,
+       and ``+test=m3g2``, bit-exact.
    * - T5
      - The macro took the whole 36 mV drop limit per rail, which leaves the
        chip 0 mV, although the drops of the two levels add.
@@ -513,3 +518,73 @@ are listed in the following table.
        The former one-period search stays only as the lock bar's own
        negative test, which must fail.
      - The model's lock-rate test.
+
+================================================
+7 Findings on the Tracker's Rate Band
+================================================
+
+The changed sections on the tracker's update and schedule, with the fading
+channel in the tracking-error table, were read in the same way before the
+changed RTL was released. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A rate of exactly zero was never restarted. With RATE_GAIN 0x8000,
+       w = 1.0, h = 0.25 and a pilot of -0.25, the update gives w' = 0, and
+       every later prediction of the position is 0 until a reacquire.
+     - serious
+     - Fixed. The rate restarts at 1.0 when its real part is below 0.25
+       as well as past 45 degrees per symbol. RATE_GAIN has an operating
+       range of 0x1E00 to 0x4F00 in the interface description.
+     - Model tests of the zero rate, a small rate and the boundary, which
+       fail on the former rule, and the tracker unit bench's vectors at
+       RATE_GAIN 0x8000 at 16, 24 and 32 entries.
+   * - V2
+     - The text claimed that the band holds the stored rate within 0.75 to
+       1.0, but the band acts before the update, so one pilot can store a
+       rate of 0.525.
+     - minor
+     - Fixed in the text: the band corrects the rate at its next pilot.
+     - The tracker unit bench's fading stimulus (stored rates down to
+       0.56).
+   * - V3
+     - The fading paragraph gave delays in full-band samples (0.123 us)
+       rather than the block's (1.969 us in mode 3).
+     - serious for verification
+     - Fixed in the text. The model already used block samples, and a
+       test now pins the profile's delays.
+     - The model's fading test.
+   * - V4
+     - The text said that any two products in consecutive cycles
+       accumulate, which would round s w and g t as one sum.
+     - minor
+     - Fixed: only the listed row pairs accumulate.
+     - Bit-exact tracker unit bench and bench runs.
+   * - V5
+     - The rounding table lacked the band's new rounding points and the
+       width of the restart test.
+     - minor
+     - Fixed: the rows and the 19-bit test are given.
+     - As V4.
+   * - V6
+     - A gap to the best prediction was given as 0.7 to 0.8 dB where the
+       table gives 0.6 to 0.8 dB.
+     - minor
+     - Fixed.
+     - None (a figure).
+   * - V7
+     - The schedule did not give the prefetch products or the release of
+       a pilot slot, so a reuse of entry 4j could not be checked.
+     - minor
+     - Fixed: a prefetch table is added. A pilot copies its slot into its
+       own registers in cycle 1, so the slot is free from cycle 2, and the
+       next prefetch's first write to it comes in cycle 6.
+     - The tracker unit bench at 16 and 32 entries.
