@@ -12,6 +12,7 @@ module oneseg_sync_tb;
     localparam int EST_CAPACITY    = 65536;
     localparam int CORR_CAPACITY   = 4096;
     localparam int SYNC_CAPACITY   = 4096;
+    localparam int START_CAPACITY  = 4096;
 
     localparam int LATENCY_LIMIT   = 20;
     localparam int SYMBOL_CARRIERS = 432;
@@ -20,9 +21,10 @@ module oneseg_sync_tb;
     localparam int START_RESET     = 8;
     localparam int WATCHDOG_CYCLES = 20000;
     localparam int DRAIN_CYCLES    = 1000;
-    localparam int PULSE_DELAY     = 1;
+    localparam int PULSE_DELAY     = 13;
+    localparam int PULSE_QUEUE     = 16;
     localparam int CLEAR_DELAY     = 2;
-    localparam int HISTORY         = 8;
+    localparam int LOCK_BLOCKS     = 8;
     localparam int ERROR_LIMIT     = 10;
     localparam int SCAN_PULSES     = 6;
     localparam int SCAN_LIMIT      = 4000;
@@ -168,7 +170,8 @@ module oneseg_sync_tb;
     int fft_burst    [FFT_CAPACITY];
     int fft_size     [FFT_CAPACITY];
     bit fft_clear    [FFT_CAPACITY];
-    int fft_period   [FFT_CAPACITY];
+    int fft_mode     [FFT_CAPACITY];
+    int fft_guard    [FFT_CAPACITY];
     int burst_total;
 
     // Link progress
@@ -213,21 +216,40 @@ module oneseg_sync_tb;
     longint settle_origin;
     int  settle_word;
 
-    // Sample and pulse bookkeeping
+    // Sample and clear bookkeeping
     longint      last_sample_cycle;
     bit          have_sample;
     int          clear_ordinal;
-    int          active_period;
     bit          clear_pending;
     longint      clear_due;
-    int          pending_period;
+    int          pending_mode;
+    int          pending_guard;
+
+    // Symbol-start pulses: the listed samples, and the pulses due
+    int          start_words  [START_CAPACITY];
+    int          start_count;
+    int          start_next;
+    longint      pulse_due    [PULSE_QUEUE];
+    int          pulse_sample [PULSE_QUEUE];
+    int          pulse_head;
+    int          pulse_fill;
     int          pulses_seen;
-    int          pulses_expected;
-    bit          sample_at     [HISTORY];
-    int          phase_at      [HISTORY];
-    logic        locked_at     [HISTORY];
-    logic [9:0]  timing_at     [HISTORY];
-    bit          judged_at     [HISTORY];
+    int          pulses_listed;
+
+    // Sample stream since the last clear or reset
+    int          stream_number;
+    int          stream_mode;
+    int          stream_guard;
+    int          stream_lock;
+    logic        locked_before;
+    int          stream_pulses;
+    int          first_pulse;
+    int          last_pulse;
+    bit          timing_known;
+    logic [9:0]  held_timing;
+    int          frequency_count;
+    int          frequencies  [SYNC_CAPACITY];
+    bit          bound_run;
 
     // Stall state
     int est_stall;
@@ -272,6 +294,26 @@ module oneseg_sync_tb;
         int size;
         size = 64 << ((mode == 2'd0) ? 3 : mode);
         return size + (size >> (5 - guard));
+    endfunction
+
+    // Periods per search block: 32 / G while the delay line leaves delay
+    // memory 1 free (modes 1 and 2) and G < 32
+    function automatic int block_periods(input int mode, input int guard);
+        int size;
+        int guard_samples;
+        size          = 64 << mode;
+        guard_samples = size >> (5 - guard);
+        return (mode != 3 && guard_samples < 32) ? 32 / guard_samples : 1;
+    endfunction
+
+    // The specification's bound on sync_frequency while locked, in LSB
+    // from its circular mean
+    function automatic int frequency_bound(input int mode);
+        case (mode)
+            1:       return 2048;
+            2:       return 3072;
+            default: return 4096;
+        endcase
     endfunction
 
     function automatic string est_text(input logic [73:0] word);
@@ -382,9 +424,58 @@ module oneseg_sync_tb;
             finish_run();
         end
 
+        load_starts(folder);
         frame_case(name);
-        $display("[%0t] case %s: %0d FFT words, %0d samples, %0d estimates, %0d corrections, %0d status values",
-                 $time, name, fft_count, sample_count, est_expected, corr_expected, sync_expected);
+        $display("[%0t] case %s: %0d FFT words, %0d samples, %0d estimates, %0d corrections, %0d status values, %0d symbol starts",
+                 $time, name, fft_count, sample_count, est_expected, corr_expected, sync_expected, start_count);
+    endtask
+
+    function automatic bit hex_text(input string text);
+        for (int i = 0; i < text.len(); i++)
+            if (!(text[i] inside {["0":"9"], ["a":"f"], ["A":"F"]}))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // start_out.hex has no line count in counts.hex, so it is read line
+    // by line and every line is checked
+    task automatic load_starts(input string folder);
+        int    handle;
+        int    line_number;
+        string line;
+
+        handle = $fopen({folder, "start_out.hex"}, "r");
+        if (handle == 0) begin
+            fail($sformatf("%sstart_out.hex is missing", folder));
+            finish_run();
+        end
+        start_count = 0;
+        line_number = 0;
+        while (!$feof(handle)) begin
+            line = "";
+            if ($fgets(line, handle) == 0)
+                break;
+            line_number++;
+            if (line.len() > 0 && line[line.len() - 1] == "\n")
+                line = line.substr(0, line.len() - 2);
+            if (line.len() != 8 || !hex_text(line)) begin
+                fail($sformatf("%sstart_out.hex line %0d is malformed: \"%s\"", folder, line_number, line));
+                finish_run();
+            end
+            if (start_count == START_CAPACITY) begin
+                fail($sformatf("%sstart_out.hex has more than %0d lines", folder, START_CAPACITY));
+                finish_run();
+            end
+            start_words[start_count] = line.atohex();
+            if (start_words[start_count] >= sample_count ||
+                (start_count > 0 && start_words[start_count] <= start_words[start_count - 1])) begin
+                fail($sformatf("%sstart_out.hex line %0d: sample %0d is not above the previous line and below the %0d samples",
+                               folder, line_number, start_words[start_count], sample_count));
+                finish_run();
+            end
+            start_count++;
+        end
+        $fclose(handle);
     endtask
 
     // Burst framing of the FFT words, so that every estimate can be paired
@@ -423,7 +514,8 @@ module oneseg_sync_tb;
             fft_burst[i]    = -1;
             fft_size[i]     = 0;
             fft_clear[i]    = 1'b0;
-            fft_period[i]   = 0;
+            fft_mode[i]     = 0;
+            fft_guard[i]    = 0;
 
             if (word[24]) begin
                 if (state == 2) begin
@@ -447,7 +539,8 @@ module oneseg_sync_tb;
                         end
                         fft_clear[i]  = new_mode != mode || new_guard != guard ||
                                         (staged_control && control_data[0]);
-                        fft_period[i] = symbol_period(2'(new_mode), 2'(new_guard));
+                        fft_mode[i]   = new_mode;
+                        fft_guard[i]  = new_guard;
                         mode          = new_mode;
                         guard         = new_guard;
                         staged_mode_guard = 1'b0;
@@ -516,12 +609,12 @@ module oneseg_sync_tb;
         settle_active         = 1'b0;
         have_sample           = 1'b0;
         clear_ordinal         = 0;
-        active_period         = symbol_period(2'd3, 2'd3);
         clear_pending         = 1'b0;
-        for (int i = 0; i < HISTORY; i++) begin
-            sample_at[i] = 1'b0;
-            judged_at[i] = 1'b0;
-        end
+        start_next            = 0;
+        pulse_head            = 0;
+        pulse_fill            = 0;
+        stream_number         = 0;
+        open_stream(3, 3);
     endtask
 
     function automatic int extra_fft_gap();
@@ -579,7 +672,8 @@ module oneseg_sync_tb;
         if (role == ROLE_PACKET_END && fft_clear[fft_index]) begin
             clear_pending  = 1'b1;
             clear_due      = cycle + CLEAR_DELAY;
-            pending_period = fft_period[fft_index];
+            pending_mode   = fft_mode[fft_index];
+            pending_guard  = fft_guard[fft_index];
         end
 
         if (role == ROLE_BURST_END || role == ROLE_PACKET_END) begin
@@ -599,8 +693,19 @@ module oneseg_sync_tb;
                            cycle - last_sample_cycle));
         have_sample       = 1'b1;
         last_sample_cycle = cycle;
-        sample_at[cycle % HISTORY] = 1'b1;
-        phase_at[cycle % HISTORY]  = (sample_index - clear_ordinal) % active_period;
+
+        // A listed sample's pulse is due PULSE_DELAY edges after this one
+        if (start_next < start_count && sample_index == start_words[start_next]) begin
+            if (pulse_fill == PULSE_QUEUE) begin
+                fail($sformatf("more than %0d symbol-start pulses due at once", PULSE_QUEUE));
+                finish_run();
+            end
+            pulse_due[(pulse_head + pulse_fill) % PULSE_QUEUE]    = cycle + PULSE_DELAY;
+            pulse_sample[(pulse_head + pulse_fill) % PULSE_QUEUE] = sample_index;
+            pulse_fill++;
+            start_next++;
+            note_pulse_phase(sample_index - clear_ordinal);
+        end
 
         sample_index++;
         if (sample_index < sample_count)
@@ -645,6 +750,7 @@ module oneseg_sync_tb;
         if (sync_count > 0 && value === sync_last)
             return;
         sync_last = value;
+        note_status(value);
         if (sync_count >= sync_expected)
             fail($sformatf("extra status value %0d: %s", sync_count, sync_text(value)));
         else if (value !== sync_words[sync_count][26:0])
@@ -654,40 +760,163 @@ module oneseg_sync_tb;
         last_progress = cycle;
     endtask
 
-    // The pulse for a sample is loaded at the edge after its transfer. It is
-    // judged only where the lock and the held timing were steady from the
-    // edge before the transfer to the pulse, because the lock may rise or
-    // fall while a sample is in the correlator pipeline.
-    task automatic check_pulse();
-        longint transfer_edge;
-        bit     steady;
-        bit     expected;
-        int     slot;
+    // ------------------------------------------------------------
+    // Sample streams
+    // ------------------------------------------------------------
 
-        if (sync_symbol_start === 1'b1)
-            pulses_seen++;
-        transfer_edge = cycle - PULSE_DELAY;
-        if (transfer_edge < 1)
+    task automatic open_stream(input int mode, input int guard);
+        stream_number++;
+        stream_mode     = mode;
+        stream_guard    = guard;
+        stream_lock     = -1;
+        stream_pulses   = 0;
+        first_pulse     = -1;
+        last_pulse      = -1;
+        timing_known    = 1'b0;
+        frequency_count = 0;
+    endtask
+
+    // Listed samples of one stream must lie one period apart
+    task automatic note_pulse_phase(input int offset);
+        int period;
+        period = symbol_period(2'(stream_mode), 2'(stream_guard));
+        if (stream_pulses > 0 && offset - last_pulse != period)
+            fail($sformatf("stream %0d: listed samples %0d and %0d after the clear are not one period (%0d) apart",
+                           stream_number, last_pulse, offset, period));
+        if (stream_pulses == 0)
+            first_pulse = offset;
+        last_pulse = offset;
+        stream_pulses++;
+    endtask
+
+    task automatic note_status(input logic [26:0] value);
+        if (value[26] !== 1'b1)
             return;
-
-        steady = 1'b1;
-        for (longint e = transfer_edge - 1; e <= cycle; e++) begin
-            slot = int'(e % HISTORY);
-            if (!judged_at[slot] || locked_at[slot] !== locked_at[cycle % HISTORY] ||
-                timing_at[slot] !== timing_at[cycle % HISTORY])
-                steady = 1'b0;
+        if (timing_known && value[25:16] !== held_timing)
+            fail($sformatf("stream %0d: sync_timing moved from %0d to %0d while locked",
+                           stream_number, held_timing, value[25:16]));
+        held_timing  = value[25:16];
+        timing_known = 1'b1;
+        if (frequency_count < SYNC_CAPACITY) begin
+            frequencies[frequency_count] = int'($signed(value[15:0]));
+            frequency_count++;
         end
-        if (!steady)
-            return;
+    endtask
 
-        slot     = int'(transfer_edge % HISTORY);
-        expected = sync_locked === 1'b1 && sample_at[slot] && phase_at[slot] == int'(sync_timing);
-        if (expected)
-            pulses_expected++;
-        if (sync_symbol_start !== expected)
-            fail($sformatf("sync_symbol_start %b, expected %0d: %s at edge %0d, phase %0d, locked %b, timing %0d, period %0d",
-                           sync_symbol_start, expected, sample_at[slot] ? "sample accepted" : "no sample",
-                           transfer_edge, sample_at[slot] ? phase_at[slot] : -1, sync_locked, sync_timing, active_period));
+    // Largest distance of the locked status values' frequencies from their
+    // circular mean
+    task automatic frequency_spread(output real mean, output real worst);
+        real radians;
+        real sum_cos;
+        real sum_sin;
+        real distance;
+        radians = 2.0 * 3.141592653589793 / 65536.0;
+        sum_cos = 0.0;
+        sum_sin = 0.0;
+        for (int i = 0; i < frequency_count; i++) begin
+            sum_cos += $cos(frequencies[i] * radians);
+            sum_sin += $sin(frequencies[i] * radians);
+        end
+        mean  = $atan2(sum_sin, sum_cos) / radians;
+        worst = 0.0;
+        for (int i = 0; i < frequency_count; i++) begin
+            distance = frequencies[i] - mean;
+            distance = distance - 65536.0 * $floor((distance + 32768.0) / 65536.0);
+            if (distance < 0.0)
+                distance = -distance;
+            if (distance > worst)
+                worst = distance;
+        end
+    endtask
+
+    // At a clear and at the end of a run: the lock within the lock time at
+    // a block's end, the pulses at (T_lock + 1) mod P from the sample after
+    // the locking block to the stream's end, and the frequency bound
+    task automatic close_stream(input bit cut);
+        int    samples;
+        int    period;
+        int    blocks;
+        int    lock_time;
+        int    lock_period;
+        int    first_due;
+        real   mean;
+        real   worst;
+        string text;
+
+        samples = sample_index - clear_ordinal;
+        if (samples == 0) begin
+            stream_number--;
+            return;
+        end
+        period      = symbol_period(2'(stream_mode), 2'(stream_guard));
+        blocks      = block_periods(stream_mode, stream_guard);
+        lock_time   = 1 + LOCK_BLOCKS * blocks;
+        lock_period = (stream_lock < 0) ? -1 : stream_lock / period;
+        text = $sformatf("stream %0d, mode %0d, guard 1/%0d, B = %0d: %0d samples (%0d periods)",
+                         stream_number, stream_mode, 32 >> stream_guard, blocks, samples, samples / period);
+        if (cut) begin
+            $display("[%0t] %s, cut by the reset", $time, text);
+            return;
+        end
+
+        if (samples < lock_time * period)
+            fail($sformatf("%s, shorter than the lock time of %0d periods", text, lock_time));
+        if (lock_period < 0 || lock_period > lock_time)
+            fail($sformatf("%s, no lock within the lock time of %0d periods (lock after %0d samples)",
+                           text, lock_time, stream_lock));
+        else if ((lock_period - 1) % blocks != 0)
+            fail($sformatf("%s, lock at period %0d, which ends no block", text, lock_period));
+
+        if (lock_period >= 0 && timing_known) begin
+            first_due = lock_period * period + (int'(held_timing) + 1) % period;
+            if (first_due < samples && (stream_pulses == 0 || first_pulse != first_due))
+                fail($sformatf("%s, first listed pulse at sample %0d after the clear, %0d expected from T_lock %0d and the lock at period %0d",
+                               text, first_pulse, first_due, held_timing, lock_period));
+            else if (first_due < samples && last_pulse < samples - period)
+                fail($sformatf("%s, the listed pulses stop at sample %0d after the clear", text, last_pulse));
+            else if (first_due >= samples && stream_pulses > 0)
+                fail($sformatf("%s, pulses listed with no sample at the pulse phase after the locking block", text));
+        end else if (stream_pulses > 0) begin
+            fail($sformatf("%s, pulses listed in a stream that never shows sync_locked", text));
+        end
+
+        if (frequency_count > 0) begin
+            frequency_spread(mean, worst);
+            text = $sformatf("%s, locked at period %0d of the lock time %0d, T_lock %0d, %0d pulses, frequency within %0d LSB of its mean %0d",
+                             text, lock_period, lock_time, held_timing, stream_pulses, $rtoi(worst + 0.5),
+                             $rtoi(mean + ((mean < 0.0) ? -0.5 : 0.5)));
+            if (bound_run && worst > real'(frequency_bound(stream_mode)))
+                fail($sformatf("%s, beyond the bound of %0d LSB", text, frequency_bound(stream_mode)));
+            if (bound_run)
+                text = $sformatf("%s (bound %0d)", text, frequency_bound(stream_mode));
+            else
+                text = $sformatf("%s (bound %0d, not held in this run)", text, frequency_bound(stream_mode));
+        end
+        $display("[%0t] %s", $time, text);
+    endtask
+
+    // Every listed sample gives exactly one pulse, PULSE_DELAY edges after
+    // the edge that accepts it, and no other edge has one.
+    task automatic check_pulse();
+        bit due;
+        due = pulse_fill > 0 && pulse_due[pulse_head] == cycle;
+        if (sync_symbol_start === 1'b1) begin
+            pulses_seen++;
+            if (!due)
+                fail($sformatf("sync_symbol_start high at edge %0d with no listed sample accepted %0d edges before (next listed sample %0d, %0d samples accepted)",
+                               cycle, PULSE_DELAY,
+                               (pulse_fill > 0) ? pulse_sample[pulse_head]
+                                                : (start_next < start_count) ? start_words[start_next] : -1,
+                               sample_index));
+        end else if (due) begin
+            fail($sformatf("sync_symbol_start %b at edge %0d, expected the pulse of sample %0d, accepted at edge %0d",
+                           sync_symbol_start, cycle, pulse_sample[pulse_head], cycle - PULSE_DELAY));
+        end
+        if (due) begin
+            pulse_head = (pulse_head + 1) % PULSE_QUEUE;
+            pulse_fill--;
+            pulses_listed++;
+        end
     endtask
 
     // ------------------------------------------------------------
@@ -706,16 +935,15 @@ module oneseg_sync_tb;
         status_now = {sync_locked, sync_timing, sync_frequency};
 
         // Transfers of the last edge
-        sample_at[cycle % HISTORY] = 1'b0;
-        judged_at[cycle % HISTORY] = 1'b0;
         if (sample_taken) begin
             accept_sample();
             last_progress = cycle;
         end
         if (clear_pending && cycle >= clear_due) begin
             clear_pending = 1'b0;
+            close_stream(1'b0);
             clear_ordinal = sample_index;
-            active_period = pending_period;
+            open_stream(pending_mode, pending_guard);
         end
         if (fft_taken) begin
             accept_fft();
@@ -784,11 +1012,11 @@ module oneseg_sync_tb;
 
         // Status sequence
         record_status(status_now);
+        if (sync_locked === 1'b1 && locked_before !== 1'b1 && stream_lock < 0)
+            stream_lock = sample_index - clear_ordinal;
+        locked_before = sync_locked;
 
         // Symbol start pulses
-        locked_at[cycle % HISTORY] = sync_locked;
-        timing_at[cycle % HISTORY] = sync_timing;
-        judged_at[cycle % HISTORY] = judging && rst_n && release_age > 2;
         check_pulse();
     endtask
 
@@ -934,6 +1162,7 @@ module oneseg_sync_tb;
                  $time, cycle, fft_index, fft_position[fft_index - 1] + 1, fft_burst[fft_index - 1],
                  sample_index, est_count, corr_count);
         cut_done = 1'b1;
+        close_stream(1'b1);
         load_case("reset_b");
         restart_links();
         offer_at_release = 1'b1;
@@ -1093,7 +1322,8 @@ module oneseg_sync_tb;
     // ------------------------------------------------------------
 
     task automatic finish_run();
-        $display("[%0t] symbol starts: %0d seen, %0d expected where the lock was steady", $time, pulses_seen, pulses_expected);
+        $display("[%0t] symbol starts: %0d seen, %0d listed pulses due, %0d listed in the case", $time,
+                 pulses_seen, pulses_listed, start_count);
         $display("FIGURE cycles %0d", cycle);
         if (!stall_run && worst_latency >= 0)
             $display("FIGURE estimate_latency_cycles %0d", worst_latency);
@@ -1115,6 +1345,10 @@ module oneseg_sync_tb;
             fail($sformatf("%0d correction words received, %0d expected", corr_count, corr_expected));
         if (sync_count != sync_expected)
             fail($sformatf("%0d status values seen, %0d expected", sync_count, sync_expected));
+        if (start_next != start_count || pulse_fill != 0)
+            fail($sformatf("%0d of the %0d listed samples accepted, %0d pulses still due",
+                           start_next, start_count, pulse_fill));
+        close_stream(1'b0);
         if (sync_error !== final_error || sync_mode !== final_mode || sync_guard !== final_guard)
             fail($sformatf("final sync_error %b mode %0d guard %0d, expected sync_error %b mode %0d guard %0d",
                            sync_error, sync_mode, sync_guard, final_error, final_mode, final_guard));
@@ -1157,7 +1391,8 @@ module oneseg_sync_tb;
         est_stall           = 0;
         corr_stall          = 0;
         pulses_seen         = 0;
-        pulses_expected     = 0;
+        pulses_listed       = 0;
+        locked_before       = 1'b0;
         last_progress       = 0;
         offer_at_release    = 1'b0;
 
@@ -1175,6 +1410,10 @@ module oneseg_sync_tb;
         cut_run      = (test_name == "reset_traffic");
         random_start = (test_name == "reset_min");
         scan_run     = (test_name == "reset_traffic");
+
+        // doppler80 and jumps move the symbol timing under a held lock, so
+        // T_lock lies on data for some blocks and the frequency is free
+        bound_run    = !(test_name inside {"doppler80", "jumps"});
         case (test_name)
             "stalls":        case_name = "workload";
             "reset_traffic": case_name = "reset_a";
