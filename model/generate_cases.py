@@ -13,7 +13,7 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from model.channel import Path, Signal
-from model.correlator import lock_time
+from model.correlator import block_length, lock_time
 from model.oneseg_model import (
     FIRST_CYCLE, SAMPLE_SPACING, encode_fft, encode_sample, write_hex, write_outputs,
 )
@@ -42,6 +42,13 @@ FADE = 32
 FADE_PERIODS = 3
 JUMP = 110
 JUMP_MARGIN = 1000
+
+# Second stream of the m1g0 case: seed, start and the blocks with bursts
+# on data. It starts one period into its signal, where the model's lock
+# lands on the last phase and not on phase 0 beside it.
+GUARD_1_16_SEED = 113
+GUARD_1_16_START = 136
+STRIKE_BLOCKS = (5, 6)
 
 
 def mode_guard(mode, guard):
@@ -195,7 +202,7 @@ def case_workload(out_dir):
 
 
 def case_mode(out_dir, name, mode, guard, bursts, sample_count, seed,
-              doppler, offset, start, settings=(), amplitude=0.3):
+              doppler, offset, start, settings=(), amplitude=0.3, follow=None):
     paths = [Path(0.0, 1.0, doppler), Path(2.0, 0.3 - 0.2j, doppler)]
     signal = Signal(mode, guard, seed=seed, paths=paths,
                     frequency_offset=offset, clock_offset=10.0,
@@ -211,7 +218,59 @@ def case_mode(out_dir, name, mode, guard, bursts, sample_count, seed,
                           snr_db=28.0)
     samples = SampleStream()
     samples.add(stream, gap=3, first_gap=QUIET_GAP)
+    if follow:
+        follow(fft, samples)
     return finish(name, fft, samples, out_dir)
+
+
+def guard_change(fft, samples, mode, guard, stream):
+    """A guard change in a pause of the samples, then a stream at the new
+    guard."""
+    packet_at(fft, [(ADDRESS_MODE_GUARD, mode_guard(mode, guard))],
+              samples.quiet_midpoint())
+    samples.add(stream, gap=3, first_gap=QUIET_GAP)
+
+
+def strike_data(stream, size, guard, phase, periods, turn, seed):
+    """Strong bursts one FFT length apart, the later one turned by `turn`
+    (2^16 per circle), so that the block sums peak at `phase` on data in
+    each of the given periods."""
+    rng = seeded(seed)
+    rotation = np.exp(2j * np.pi * turn / 65536)
+    for k in periods:
+        end = k * (size + guard) + phase
+        for n in range(end - guard + 1, end + 1):
+            burst = complex(*(int(v) for v in rng.choice((-1000, 1000), 2)))
+            turned = burst * rotation
+            stream[n - size] = (int(burst.real), int(burst.imag))
+            stream[n] = (int(round(turned.real)), int(round(turned.imag)))
+
+
+def m1g0_guard_1_16(fft, samples):
+    # The stream starts on a symbol, so T_lock is the last phase and the
+    # pulse phase wraps to 0. The struck blocks peak half a period from it,
+    # a quarter turn off the stream's angle.
+    mode, guard = 1, 1
+    size, guard_samples = FFT_SIZE[mode], guard_length(mode, guard)
+    blocks = block_length(size, guard_samples)
+    offset = -0.05
+    stream = case_samples(mode, guard, GUARD_1_16_SEED, lock_samples(mode, guard),
+                          GUARD_1_16_START, paths=[Path(0.0, 1.0, 80.0)],
+                          frequency_offset=offset, snr_db=28.0)
+    phase = (size + guard_samples) // 2 - 1
+    periods = [1 + block * blocks + stage for block in STRIKE_BLOCKS
+               for stage in range(blocks)]
+    strike_data(stream, size, guard_samples, phase, periods,
+                round(offset * 65536) + 16384, GUARD_1_16_SEED)
+    guard_change(fft, samples, mode, guard, stream)
+
+
+def m2g1_guard_1_32(fft, samples):
+    mode, guard = 2, 0
+    stream = case_samples(mode, guard, 123, lock_samples(mode, guard), 150,
+                          paths=[Path(0.0, 1.0, 80.0), Path(2.0, 0.3 - 0.2j, 80.0)],
+                          frequency_offset=0.1, snr_db=28.0)
+    guard_change(fft, samples, mode, guard, stream)
 
 
 def case_packets(out_dir):
@@ -492,10 +551,11 @@ def all_cases(out_dir):
         "workload": case_workload(out_dir),
         # small noise settings, so the gain floor is in use
         "m1g0": case_mode(out_dir, "m1g0", 1, 0, 10, lock_samples(1, 0), 111, 80.0, 0.05, 50,
-                          [(ADDRESS_NOISE, 0x0040), (ADDRESS_PROCESS, 0x0100)]),
+                          [(ADDRESS_NOISE, 0x0040), (ADDRESS_PROCESS, 0x0100)],
+                          follow=m1g0_guard_1_16),
         # weak carriers, so the magnitude floor is in use
         "m2g1": case_mode(out_dir, "m2g1", 2, 1, 10, lock_samples(2, 1), 121, 80.0, -0.1, 100,
-                          amplitude=0.12),
+                          amplitude=0.12, follow=m2g1_guard_1_32),
         # largest settings, so the covariance saturates
         "m3g2": case_mode(out_dir, "m3g2", 3, 2, 8, lock_samples(3, 2), 131, 80.0, 0.2, 400,
                           [(ADDRESS_NOISE, 0xFFFF), (ADDRESS_PROCESS, 0xFFFF),

@@ -3,13 +3,18 @@
 # ------------------------------------------------------------
 
 import filecmp
+import math
 import os
 
+import numpy as np
 import pytest
 
+from test_lock_rate import FREQUENCY_BOUND, wrapped
+
 from model import oneseg_model
-from model.correlator import PrefixCorrelator, lock_time
-from model.generate_cases import CASES_DIR, all_cases
+from model.cordic import cordic_angle
+from model.correlator import PrefixCorrelator, block_length, circular_distance, lock_time
+from model.generate_cases import CASES_DIR, STRIKE_BLOCKS, all_cases
 from model.oneseg_model import check_case, decode_sample, read_hex, run_streams
 
 CASES = ("workload", "m1g0", "m2g1", "m3g2", "packets", "changes",
@@ -80,10 +85,12 @@ def test_counts_and_formats(case):
 
 
 def test_case_sizes_fit_the_bench_budget():
-    # changes needs four lock times, 12,112 samples
+    # m2g1 holds the lock times of guard 1/16 and 1/32 in mode 2, 4,624
+    # and 8,712 samples, and m1g0 those of guard 1/32 and 1/16 in mode 1,
+    # 8,580 and 4,488
     for case in CASES:
         counts = read_hex(os.path.join(CASES_DIR, case, "counts.hex"))
-        assert counts[1] <= 12500
+        assert counts[1] <= 13500
         assert counts[2] <= 10 * 432
 
 
@@ -103,6 +110,72 @@ class SegmentCorrelator(PrefixCorrelator):
         if self.locked and segment["lock"] is None:
             segment["lock"] = segment["samples"]
         return slipped
+
+
+class BlockCorrelator(SegmentCorrelator):
+    """Also notes every block's decision: lock, held timing, candidate,
+    frequency and the angle of the candidate's value."""
+
+    def configure(self, size, guard):
+        super().configure(size, guard)
+        self.segments[-1]["blocks"] = []
+
+    def decide(self, candidate, peak, held_value):
+        slipped = super().decide(candidate, peak, held_value)
+        self.segments[-1]["blocks"].append({
+            "locked": self.locked, "held": self.held, "candidate": candidate,
+            "frequency": self.frequency, "angle": cordic_angle(*peak), "slipped": slipped})
+        return slipped
+
+
+def case_streams(monkeypatch, case):
+    monkeypatch.setattr(oneseg_model, "PrefixCorrelator", BlockCorrelator)
+    BlockCorrelator.segments = []
+    folder = os.path.join(CASES_DIR, case)
+    run_streams(read_hex(os.path.join(folder, "fft_in.hex")),
+                read_hex(os.path.join(folder, "sample_in.hex")))
+    return [segment for segment in BlockCorrelator.segments if segment["samples"]]
+
+
+def test_cases_search_every_block_length_of_modes_1_and_2(monkeypatch):
+    found = set()
+    for case in CASES:
+        for segment in case_streams(monkeypatch, case):
+            found.add((segment["size"], segment["guard"]))
+    assert {(128, 4), (128, 8), (128, 16), (256, 8), (256, 16)} <= found
+    assert [block_length(*pair) for pair in ((128, 4), (128, 8), (256, 8))] == [8, 4, 4]
+
+
+def test_m1g0_locks_on_the_last_phase_at_guard_1_16(monkeypatch):
+    # the pulse phase then wraps to 0
+    segment = case_streams(monkeypatch, "m1g0")[1]
+    assert (segment["size"], segment["guard"]) == (128, 8)
+    period = 136
+    lock = next(block for block in segment["blocks"] if block["locked"])
+    assert lock["held"] == period - 1
+    assert segment["lock"] == (1 + 4 * 4) * period
+
+
+def test_m1g0_bursts_on_data_leave_the_frequency_held(monkeypatch):
+    segment = case_streams(monkeypatch, "m1g0")[1]
+    blocks = segment["blocks"]
+    held = blocks[-1]["held"]
+    locked = [block["frequency"] for block in blocks if block["locked"]]
+    mean = np.angle(np.mean(np.exp(2j * math.pi * np.array(locked) / 65536))) * 65536 / (2 * math.pi)
+
+    # the lock comes before the struck blocks and holds its timing
+    assert blocks[min(STRIKE_BLOCKS) - 1]["locked"]
+    assert all(block["held"] == held and not block["slipped"]
+               for block in blocks if block["locked"])
+    assert max(abs(wrapped(value - mean)) for value in locked) <= FREQUENCY_BOUND[1]
+
+    # in the struck blocks the candidate lies on data, and its angle, which
+    # the former rule reported, is beyond the bound
+    for index in STRIKE_BLOCKS:
+        block = blocks[index]
+        assert circular_distance(block["candidate"], held, 136) > 4
+        assert abs(wrapped(block["angle"] - mean)) > FREQUENCY_BOUND[1]
+        assert abs(wrapped(block["frequency"] - mean)) <= FREQUENCY_BOUND[1]
 
 
 def test_every_sample_stream_lasts_the_lock_time(monkeypatch):
