@@ -92,8 +92,10 @@ set clock_max_skew_ns    0.25
 set small_clock_sinks    10
 set clock_leaf_buffer    sg13g2_buf_4
 # The flow's wires are nominal and sign-off's slow corner takes 1.12
-# times their capacitance, so setup repair keeps 50 ps for that.
-set setup_margin_ns      0.05
+# times their capacitance. The FFT and estimate port paths also carry the
+# hold delay cells of their zero minimum input delay, and with 50 ps of
+# margin they ended within 0.09 ns, so setup repair keeps 250 ps.
+set setup_margin_ns      0.25
 
 # Hold into the SRAM inputs needs margin at the fast corner
 set hold_margin_ns       0.1
