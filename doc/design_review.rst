@@ -267,8 +267,10 @@ the next work.
      - The lock-rate test of the model's tests, which asserts at least 11
        of 12 streams locked within the lock time at every mode and guard
        and at most 1 of 40 noise windows, and fails on the former
-       one-period search. ``+test=m1g0`` (B = 8) and the mode 2 guard 1/32
-       phase of the bench (B = 4), bit-exact.
+       one-period search. ``+test=m1g0`` (guard 1/32, B = 8, then guard
+       1/16, B = 4) and ``+test=m2g1`` (guard 1/16, B = 2, then guard 1/32,
+       B = 4), bit-exact, where the bench fails a stream that has not
+       locked within 1 + 8B periods.
    * - T2
      - While locked, a period whose candidate disagrees with the held
        timing still sets ``sync_frequency`` from the sum at that candidate,
@@ -279,8 +281,10 @@ the next work.
        t = T_lock in the block's last period, in the RTL and the model.
      - The model's correlator test (a strong burst on data away from
        T_lock moves the candidate's angle beyond the bound while the
-       frequency stays within it), and the bench phase with such bursts
-       on a locked stream, bit-exact.
+       frequency stays within it), and ``+test=m1g0``, whose guard 1/16
+       stream carries such bursts in two locked blocks, bit-exact, with
+       ``sync_frequency`` held to the bound by the bench. A model test
+       shows the candidate's angle beyond the bound in those blocks.
    * - T3
      - A packet between bursts after the tracker has prefetched the next
        burst would predict the prefetched positions twice if their
@@ -426,6 +430,48 @@ same cases and the m3g2 estimates of commit ec70582. Both runs catch 29 of
 30 mutants over all modules and 17 of 20 in control logic, against 29 and
 16 before and the bars of 26 and 14.
 
+The block search changed the correlator's RTL (commit ce098f3), so the
+check was run again on commit 35289ea, with the tracker RTL of commit
+f1e5c5d and the testbench that checks every symbol-start pulse. It catches
+29 of 30 mutants over all modules and 17 of 20 in control logic. Its draw
+holds 13 mutants in ``prefix_correlator``, of which 10 are caught, 2 are
+proved equivalent and one survives. That survivor is mutant 22 above, drawn
+again from the unchanged saturation. The three survivors of the control
+draw are mutants 97, 106 and 107 above, in expressions that the tracker's
+later change (the restart below a real part of 0.25) does not touch. The
+survivors are listed in the following table, numbered as in that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 46 24
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Test or verdict
+   * - 21
+     - As mutant 22: bit 16 of the delayed product is inverted at the
+       compare with -2^23 in the saturation of the real part.
+     - None. The saturation with and without the inversion was compared
+       over all 2^25 inputs by a SAT proof of their miter in Yosys, which
+       found no difference. The same proof with bit 23 inverted finds one.
+     - Equivalent, as mutant 22.
+   * - 96
+     - As mutant 97: ``~in_burst`` is stuck at 1 in the tracker
+       sequencer's restart.
+     - None, as mutant 97. The sequencer is unchanged since commit 6de1958.
+     - Equivalent, as mutant 97.
+   * - 106
+     - The ``post_at[4]`` step starts multiply-accumulator 1, as
+       mutant 104.
+     - None, as mutant 104. The tracker's later change adds a compare of
+       the rate's real part, which comes from ``accumulator_0``.
+     - Equivalent, as mutant 104.
+   * - 107
+     - ``head_valid`` is stuck at 1 in ``predict_only``.
+     - None, as mutant 107 above.
+     - Equivalent, as mutant 107 above.
+
 ================================================
 6 Findings on the Correlator's Block Search
 ================================================
@@ -485,7 +531,8 @@ are listed in the following table.
        the mode 2 delay line in delay memory 1.
      - minor
      - Fixed: split by bit 8 of n mod N, with bits 7:0 as the address.
-     - ``+test=m2g1`` and the mode 2 guard 1/32 phase.
+     - ``+test=m2g1``, whose streams at guards 1/16 and 1/32 keep the
+       whole delay line in delay memory 0.
    * - U5
      - The frequency bound took a plain mean, which fails at offsets near
        half a carrier spacing where the angle wraps.
