@@ -304,8 +304,11 @@ reacquire                tracker valid flags, phase-slope flag and both PI
 clear error              ``sync_error`` cleared
 =======================  ===========================================================
 
-A correlator clear returns the sample counter, running sum, fill state, peak
-search, lock and slip counters and the status outputs to their reset values.
+A correlator clear returns the sample counter, running sum, fill state,
+block index, peak search, lock and slip counters, internal lock flag and
+the status outputs to their reset values. It does not touch delay memory 1,
+whose block sums are written without a read in the first period of every
+block.
 Every packet is followed by the settle time of section 3.2, which lets every
 clear act before the tracker prefetches the next burst's first positions.
 
