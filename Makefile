@@ -351,17 +351,17 @@ check-adjacency-test: $(RESULTS)/place.odb
 OWN_CHECKS = check-floorplan scan-shift four-state port-clock regfile-paths regfile-paths-test \
              handoff handoff-check handoff-check-test
 
-signoff: gds finish
+signoff: synth gds finish
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full
 	$(MAKE) $(OWN_CHECKS)
 
 # The same at the sign-off command's release bars, in a folder of its own
-signoff-release: gds finish
+signoff-release: synth gds finish
 	signoff run signoff/$(DESIGN).toml --release --out build/signoff/release
 	$(MAKE) $(OWN_CHECKS) SIGNOFF_FULL=build/signoff/release SIGNOFF_OUT=build/signoff/release
 
 # The same run, renewing the recorded figures in runs/signoff.csv
-signoff-record: gds finish
+signoff-record: synth gds finish
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full
 
 port-clock: $(RESULTS)/final.odb
