@@ -111,11 +111,12 @@ write_timing_model -corner $corner -library_name ${design_name}_$corner $model
 # ==================================================================
 
 # The model is written by the router's timer and sign-off times with
-# another, and the two differ by a few ps at some ports. The slow model's
-# setup and late clock-to-output and the fast model's hold and early
-# clock-to-output are moved by the guard against the chip, so that neither
-# model is faster, or gives more hold, than sign-off.
-set guard_ns 0.005
+# another, and the two differ by a few ps at some ports (up to 9 ps of
+# hold at the FFT inputs of the rebuilt layout, where 5 ps fell short).
+# The slow model's setup and late clock-to-output and the fast model's
+# hold and early clock-to-output are moved by the guard against the chip,
+# so that neither model is faster, or gives more hold, than sign-off.
+set guard_ns 0.015
 set guarded [dict get {
     slow {setup_rising {rise_constraint fall_constraint} late {cell_rise cell_fall}}
     fast {hold_rising {rise_constraint fall_constraint} early {cell_rise cell_fall}}
