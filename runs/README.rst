@@ -21,9 +21,13 @@ r02b   placement, 16 entries     6de1958     +0.331  0.000   -0.284  n/a       n
 r03    routed, whole sign-off    8b7c2c5     +0.109  0.000   +0.044  0         0      50,399       ``r03_first_full_pass``
 r04    recorded sign-off, PASS   8b7c2c5     +0.109  0.000   +0.044  0         0      50,399       ``r04_recorded_signoff``
 r05    clean make signoff, PASS  887edb0     +0.109  0.000   +0.044  0         0      50,399       ``r05_clean_signoff``
+r06    recorded sign-off, PASS   854b19f     +0.148  0.000   +0.040  0         0      51,565       ``r06_rebuild``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
 ties, as the synthesis log prints them. The r02b figure is the count by unit
 with synthesis buffers and ties left out, and the r03 figure is the sign-off's
 logic cell count. The r03 slack is the sign-off's, with extracted parasitics.
+From r06 on the RTL is that of commit f1e5c5d, with the correlator's block
+search and the tracker's rate band, and ``r05_regfile`` records the
+register-file paths and adjacency of run r05's layout.

@@ -15,38 +15,43 @@ per scattered-pilot position, with a frequency interpolator, puts a channel
 estimate beside every carrier. The block holds five kit SRAMs and a 16-entry
 standard-cell register file with four read and two write ports.
 
-![Routed layout, run r03](runs/r03_routed.png)
+![Routed layout, run r06](runs/r06_routed.png)
 
-The macro is **signed off**: `make signoff` from a clean checkout of commit
-887edb0 gave SIGNOFF PASS with every check, the recorded figures included,
-and the project's own checks passed (run r05). The RTL is frozen at commit
-6de1958. Serious findings of an independent reading of the revised
-specification are still open and will change the RTL (see below).
+The macro is **signed off**: the whole sign-off of the rebuilt design gave
+SIGNOFF PASS with every check in run r06 (`make signoff-record`, commit
+854b19f), and the project's own checks passed on the same database. The RTL
+is frozen at commit f1e5c5d. It carries the fixes of the design review's
+serious findings on the correlator (T1, T2) and the tracker (T4), each read
+again independently before its RTL was released (design review, sections 6
+and 7).
 
 ## Targets and results
 
 The table gives every target of the customer's requirements against the
-measured figure of the whole sign-off of run r05 (`make signoff` from a
-clean checkout of commit 887edb0, RTL of commit 6de1958), whose figures
-equal those of runs r03 and r04, unless another run is named.
+measured figure of the whole sign-off of run r06 (commit 854b19f, RTL of
+commit f1e5c5d), unless another run is named.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | r05, bench workload |
-| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | r05, bench |
-| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | r05, bench and gatesim |
+| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | r06, bench workload |
+| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst), RTL and routed netlist | r06, bench and gatesim |
+| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | r06, bench and gatesim |
+| Modes 1 to 3 at all four guard ratios | lock in every mode and guard | at least 11 of 12 study streams lock within 1 + 8B periods at every pair, 1 of 40 noise windows at most | model lock-rate test |
 | Register-file depth | 16 to 32, one carrier per cycle | 16; 32 also passes | depth regression |
-| Setup, slow corner, OCV, 0.22 ns uncertainty | met at 7.27 ns | +0.109 ns | r05 |
-| Hold, fast corner, 0.05 ns uncertainty | met | +0.044 ns | r05 |
-| Scan shift at 25 MHz | setup and hold met | +18.61 ns setup, +0.062 ns hold | r05 |
-| FFT link, 4.73 ns in and out | met | +0.109 ns at `fft_ready` | r05 |
-| Port registers' clock window | 500 ps of the mean | 62 ps | r05 |
-| Outline | 1.6:1 at 53% starting utilization, fixed at RTL freeze | die 1,892.16 x 1,183.14 um (2,238,690 um2), core 1,868.16 x 1,168.02 um, 53.0% | r02b, r05 |
-| Pin edges | FFT and sample west, estimates east, corrections and status north, clock, reset and scan south | held by the floorplan check | r05 |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 with Metal1 pin access, TopMetal2 unused | r05 |
-| Static IR drop | at most 3% per rail | 0.094% (VDD), 0.068% (VSS) | r05 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | r05 |
-| Cells | about 32,000 | 50,399 logic cells | r05 |
+| Register-file read, write and bypass | one cycle, no exception, both corners | read +4.368, bypass +1.250, write +1.500 ns setup; +0.165, +0.251, +0.241 ns hold; no exception | r06, `make regfile-paths` |
+| Register file borders the execution units | one region beside them | 0.0 to 75.6 um from the two MACs, the complex multiplier and the reciprocal unit, against 147 um | r06, floorplan check |
+| Setup, slow corner, OCV, 0.22 ns uncertainty | met at 7.27 ns | +0.148 ns | r06 |
+| Hold, fast corner, 0.05 ns uncertainty | met | +0.040 ns | r06 |
+| Scan shift at 25 MHz | setup and hold met | +17.39 ns setup, +0.079 ns hold | r06 |
+| FFT link, 4.73 ns in and out | met | +0.189 ns in, +0.166 ns at `fft_ready` | r06 |
+| Sample input 2.9 ns, estimates 3.3 ns, corrections 3.6 ns | met | +0.939, +0.216 (`est_ready`), +0.277 ns | r06 |
+| Port registers' clock window | 500 ps of the mean | 79 ps | r06 |
+| Outline | 1.6:1 at 53% starting utilization, fixed at RTL freeze | die 1,892.16 x 1,183.14 um (2,238,690 um2), core 1,868.16 x 1,168.02 um; 53.5% at the frozen RTL | r06 |
+| Pin edges | FFT and sample west, estimates east, corrections and status north, clock, reset and scan south | held by the floorplan check and the hand-off read-in | r06 |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 with Metal1 pin access, TopMetal2 unused | r06 |
+| Static IR drop | at most 3% per rail (0.5% for the macro) | 0.113% (VDD), 0.130% (VSS) | r06 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | r06 |
+| Cells | about 32,000 | 51,565 logic cells | r06 |
 
 ## Closed and open
 
@@ -54,34 +59,53 @@ Closed:
 
 - Specification, interface, design review and integration notes in `doc/`,
   and a bit-exact Python reference model in `model/` with its tests.
-- The full RTL in `rtl/`, frozen at commit 6de1958. It passes the
+- The full RTL in `rtl/`, frozen at commit f1e5c5d. It passes the
   self-checking testbench (twelve runs) bit-exact with both bench goals
-  met, the mutant check (29 of 30, control 16 of 20) and coverage (98.9%
-  of lines, 98.3% of branches).
+  met, the mutant check (29 of 30, control 17 of 20) and coverage (98.8%
+  of lines, 98.5% of branches).
+- Design review findings T1 and T2: the correlator sums the correlation
+  per phase over blocks of B periods in modes 1 and 2 and passes over one
+  stray candidate in mode 3, so that every mode and guard meets the lock
+  bar, and the frequency while locked is taken at the held timing.
+- Finding T4: the tracker was evaluated on a TU6 Rayleigh channel at 80 Hz,
+  its rate recovered poorly after deep fades, and a band on the rate's
+  magnitude with a restart fixed that (recovery to -27.6 dB).
+- Requirements 4 and 7 on the routed layout at both corners, and the
+  register file's adjacency to all four execution units.
 - Synthesis, floorplan, scan, placement, clock tree, routing and GDS, and
   the whole sign-off in both modes at the three corners: SIGNOFF PASS in
-  runs r04 and r05, the latter from a clean checkout.
-- The hand-off views: GDS, DEF, netlist, SDC, and from `make handoff` the
-  abstract LEF, Liberty models of the slow and fast corners and SPEF.
-- The outline, fixed at RTL freeze to the figures above.
+  run r06.
+- The hand-off views from `make handoff` (GDS, abstract LEF, netlist,
+  Liberty models of the slow and fast corners, SPEF of both corners at the
+  sign-off's capacitance, SDC of both modes), read in as the chip would by
+  `make handoff-check`.
 
 Open:
 
+- Run r06 is not from a clean checkout, and the release at the sign-off
+  command's release bars has not been run.
+- On the TU6 fading channel at 80 Hz the tracker reaches only -3.9 to
+  -3.1 dB over a whole run and -3.3 to -2.3 dB over its worst 100 symbols
+  at 25 dB (specification, section 3.3). One rate per position cannot
+  follow a channel whose correlation over the four symbols between pilots
+  is 0.17 or less, and better needs interpolation in time. A static echo
+  beside an 80 Hz path is tracked to -8.0 to -7.1 dB for the same reason.
+- While locked, `sync_frequency` spreads by up to 3,817 LSB of its mean
+  (mode 3, guard 1/32) on the lock study's streams, within the bounds of
+  2,048, 3,072 and 4,096 LSB that the specification states per mode. At
+  10 dB, mode 3 at guard 1/32 locks 10 of 12 streams, which is not
+  promised.
+- The testbench checks the locked frequency against bursts on data in
+  mode 1 only, and no bench case slips with blocks of more than one period.
+- Four mutants of the sign-off's draw change no output (design review,
+  section 5) but stay survivors in its count.
 - The cell count is 1.6 times the plan's estimate. The complex multiplier,
   the estimate output buffer and the phase-slope estimator are the largest
-  overruns (runs r01 and r02).
-- Findings of an independent reading of the revised specification (design
-  review, section 4): the correlator cannot lock reliably at guard 1/32 in
-  modes 1 and 2 and at guard 1/16 in mode 1, where the guard window holds
-  only 4 to 8 samples, and the generator keeps only locking seeds (T1);
-  while locked, `sync_frequency` can follow a candidate on data (T2); one
-  rotation rate per position tracks a static echo beside an 80 Hz path to
-  only -10 dB, and no fading channel has been evaluated (T4); the port
-  budget derivation lacks the derates (T6).
-- The metal density rules were not run, and both SPEF files of the
-  hand-off views use the nominal RC rules (integration notes, section 8).
-- 394 of 24,198 compare points of the sign-off's RTL comparison rest on
-  random cycles, not on a proof.
+  overruns (specification, section 12.1).
+- Hold at the fast corner is 4 ps below run r05's +0.044 ns (run r06).
+- The metal density rules were not run on the macro alone, the kit SRAMs
+  are black boxes in DRC and LVS, and 398 of 24,516 compare points of the
+  sign-off's RTL comparison rest on random cycles, not on a proof.
 
 ## Using the repository
 
@@ -90,16 +114,23 @@ The test command that CI runs is:
     make ci
 
 It runs the sign-off command's source checks (`lock`, `design`, `bench`,
-`coverage`, `mutants`), the reference model's tests, every testbench case
-in the four-state simulator, the testbench at 16 and 32 register-file
-entries, the flow through placement with its floorplan
-checks, the equivalence proof of the placed netlist and the early
-constraint check on the placed layout, with the scan shift and four-state
-simulations. `make signoff` rebuilds everything from a clean checkout to GDS,
-runs the whole sign-off and then the project's own checks of the targets
-that the sign-off does not measure (floorplan, scan chains, four-state
-outputs after reset, port-register clock window). The block is one flat
-level, so there is no hierarchy to time flat.
+`coverage`, `mutants`), the reference model's tests with the correlator's
+lock-rate study and its bar, every testbench case in the four-state
+simulator, the testbench at 16 and 32 register-file entries, the flow
+through placement with its floorplan checks, the equivalence proof of the
+placed netlist and the early constraint check on the placed layout, with
+the scan shift and four-state simulations. It took about 10 minutes in a
+fresh clone.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the
+whole sign-off and then the project's own checks of the targets that the
+sign-off does not measure: the floorplan and adjacency check, the scan
+chains, the four-state outputs after reset, the port-register clock window,
+the register-file paths at both corners, and the hand-off views with their
+read-in (`make handoff`, `make handoff-check`), each routed-layout check
+with its broken-input test. `make signoff-release` does the same at the
+sign-off command's release bars. The block is one flat level, so there is
+no hierarchy to time flat.
 
 | Folder | Contents |
 |---|---|
