@@ -331,13 +331,15 @@ the next work.
      - minor
      - Fixed: the interface gives the LSB of both words, and the
        specification states that the poles assume unit front-end gain.
-     - None (a statement).
+     - Every bench run compares both correction words bit-exact against
+       the model whose loops the stated LSB describe.
    * - T8
      - The Doppler limit at guard 1/32 was given as 121 Hz; 0.5 over four
        symbols of 1,039.5 us is 120 Hz.
      - minor
      - Fixed.
-     - None (a figure).
+     - The model's table test of the Doppler limit (120 Hz at guard 1/32,
+       99 Hz at guard 1/4), which fails on 121 Hz.
 
 ================================================
 5 Survivors of the Mutant Check
@@ -550,7 +552,7 @@ are listed in the following table.
        guard 1/4 where W = 8.
      - minor
      - Fixed: (2W + 1)/P, 2.7% at mode 3 guard 1/4.
-     - None (a figure).
+     - The model's table test of the chance at every mode 3 guard.
    * - U8
      - The pulse came at t = T_lock, the last useful sample, one sample
        before a symbol starts.
@@ -626,7 +628,8 @@ changed RTL was released. The findings are listed in the following table.
        table gives 0.6 to 0.8 dB.
      - minor
      - Fixed.
-     - None (a figure).
+     - The model's fading test, whose whole-run errors at 25 dB the
+       figure compares with the best prediction from the last pilot.
    * - V7
      - The schedule did not give the prefetch products or the release of
        a pilot slot, so a reuse of entry 4j could not be checked.

@@ -99,3 +99,28 @@ def test_reset_values_fit_their_fields():
 def _roots(a, b, c):
     disc = complex(b * b - 4 * a * c) ** 0.5
     return ((-b + disc) / (2 * a), (-b - disc) / (2 * a))
+
+
+# ------------------------------------------------------------
+# Figures stated in the specification
+# ------------------------------------------------------------
+
+USEFUL_SYMBOL_S = 1008e-6
+
+
+@pytest.mark.parametrize("guard, doppler_hz", [(0, 120), (3, 99)])
+def test_doppler_limit_of_half_a_turn_between_pilots(guard, doppler_hz):
+    size = tables.FFT_SIZE[3]
+    symbol = USEFUL_SYMBOL_S * (size + tables.guard_length(3, guard)) / size
+    assert round(0.5 / (4 * symbol)) == doppler_hz
+
+
+def test_random_agreement_in_mode_3_stays_under_the_stated_chance():
+    from model.correlator import lock_tolerance
+    size = tables.FFT_SIZE[3]
+    chances = []
+    for guard in range(4):
+        guard_samples = tables.guard_length(3, guard)
+        chances.append((2 * lock_tolerance(guard_samples) + 1) / (size + guard_samples))
+    assert max(chances[:3]) < 0.02
+    assert round(100 * chances[3], 1) == 2.7
