@@ -16,14 +16,13 @@ kit SRAMs inside. It uses Metal1 to Metal5 for signals and TopMetal1 for its
 supply straps, and it leaves TopMetal2 to the chip. The ports, links and
 registers are specified in the interface description.
 
-The layout of run r05 is signed off. Run r05 is ``make signoff`` from a
-clean checkout of commit 887edb0 (RTL of commit 6de1958), and its whole
-sign-off gave SIGNOFF PASS. Every figure in these notes is of that layout.
-A figure from the sign-off names run r05. A figure that the hand-off targets
-measured names the target, which was run on the r05 database. The open
-findings of the design review will change the RTL, so the macro will be
-rebuilt and signed off again, and these figures will be renewed from the
-new run.
+The layout of run r06 is signed off. Run r06 is ``make signoff-record`` on
+the tree of commit 3427b9d (RTL of commit f1e5c5d), and its whole sign-off
+gave SIGNOFF PASS. The hand-off targets were then run on the same database.
+Every figure in these notes is of that layout. A figure from the sign-off
+names run r06, and a figure that a hand-off target measured names the
+target, which was run on the r06 database. A release run from a clean
+checkout is to follow and will renew these figures where they change.
 
 =========================
 2 Outline and Placement
@@ -76,21 +75,22 @@ no violation. A narrower keep-out was not checked.
 
 Every signal pin is a 0.20 x 0.72 um rectangle at the die edge, on the
 layer of its edge. The edges and the spans of the pin centres are listed
-below, as ``make handoff-check`` read them from the LEF on the r05
+below, as ``make handoff-check`` read them from the LEF on the r06
 database. The segments are those that the specification gives for the
 pins (section 10.3), which keep clear of the SRAM strips and their halos.
 
 =======  ==============================  =====  ========  ========================  ========================
 Edge     Ports                           Pins   Layer     Segment (um)              Pin centres (um)
 =======  ==============================  =====  ========  ========================  ========================
-West     ``fft_*``, ``sample_*``         54     Metal3    y = 136.34 to 1,046.80    y = 692.58 to 1,031.94
-East     ``est_*``                       76     Metal3    y = 136.34 to 1,046.80    y = 252.42 to 796.74
-North    ``corr_*``, ``sync_*``          70     Metal2    x = 1,491.76 to 1,890.16  x = 1,492.32 to 1,773.60
+West     ``fft_*``, ``sample_*``         54     Metal3    y = 136.34 to 1,046.80    y = 854.70 to 1,025.22
+East     ``est_*``                       76     Metal3    y = 136.34 to 1,046.80    y = 233.10 to 842.94
+North    ``corr_*``, ``sync_*``          70     Metal2    x = 1,491.76 to 1,890.16  x = 1,492.32 to 1,620.96
 South    ``clk``, ``rst_n``, ``scan_*``  20     Metal2    x = 806.48 to 1,085.68    x = 807.84 to 1,085.28
 =======  ==============================  =====  ========  ========================  ========================
 
-The exact position of every pin is in the LEF and will move when the
-macro is rebuilt. The FFT and the front-end decimator should be placed west
+The exact position of every pin is in the LEF. The pins moved within their
+segments when the macro was rebuilt for run r06, and they can move again at
+a later rebuild. The FFT and the front-end decimator should be placed west
 of the macro, the equalizer east of it and the front end's correction
 inputs north of it, so that the links keep the short wires that their
 budgets assume. The clock and reset arrive from the south.
@@ -100,7 +100,7 @@ budgets assume. The clock and reset arrive from the south.
 ===========
 
 The supply pins are the vertical TopMetal1 straps of VDD and VSS. The LEF
-holds the figures below, as ``make handoff-check`` read them on the r05
+holds the figures below, as ``make handoff-check`` read them on the r06
 database.
 
 ======  ======  ===========  ===========  ===================  ======================
@@ -122,8 +122,8 @@ so the macro has one supply pair.
 The static IR drop limit is 3% of 1.2 V per rail (36 mV) at the cells.
 The macro takes 0.5% (6 mV) per rail, measured from its TopMetal1 pins
 taken as ideal sources, so the chip must hold its drop from the pads to the
-macro's straps to 2.5% (30 mV) per rail. Run r05 measured 1.12 mV (0.094%)
-on VDD and 0.81 mV (0.068%) on VSS inside the macro, at 62.1 mW in the
+macro's straps to 2.5% (30 mV) per rail. Run r06 measured 1.36 mV (0.113%)
+on VDD and 1.56 mV (0.130%) on VSS inside the macro, at 62.8 mW in the
 workload. Note that the sign-off holds the macro's drop to the whole 3%,
 so the 0.5% share rests on this budget and the recorded figures.
 
@@ -131,7 +131,7 @@ so the 0.5% share rests on this budget and the recorded figures.
 6 Clock
 ==========
 
-``clk`` is the only clock, and its pin is at x = 1,030.56 um on the south
+``clk`` is the only clock, and its pin is at x = 1,056.48 um on the south
 edge. Every port budget counts from the rising edge at that pin. The chip
 balances its tree so that the edge reaches the macro's ``clk`` pin at the
 same time as the registers of the FFT, the front end and the equalizer. The
@@ -145,20 +145,21 @@ The models give the clock pin a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` table, which span the earliest to the latest clock
 pin inside, the SRAMs included, without the 5% derates. Their values at the
 slew that an ``sg13g2_buf_4`` driver gives the pin are listed below, from
-``make handoff-check`` on the r05 database, beside the mean arrival at the
+``make handoff-check`` on the r06 database, beside the mean arrival at the
 287 port registers and the port registers' largest distance from it in run
-r05.
+r06.
 
 =======  ============  ===========  ===========  ===============  ===============
 Corner   Slew at pin   Model min    Model max    Port registers,  Port registers,
-         (ns)          (ns)         (ns)         r05 mean (ns)    from mean (ns)
+         (ns)          (ns)         (ns)         r06 mean (ns)    from mean (ns)
 =======  ============  ===========  ===========  ===============  ===============
-slow     0.084         1.145        1.545        1.452            0.062
-fast     0.035         0.490        0.687        0.638            0.046
+slow     0.091         1.073        1.501        1.414            0.079
+fast     0.040         0.461        0.636        0.609            0.040
 =======  ============  ===========  ===========  ===============  ===============
 
-The clock pin presents 13 fF. The models' minimum period is 7.152 ns at the
-slow corner and 3.022 ns at the fast corner, against the 7.27 ns period.
+The clock pin presents 18 fF in the slow model and 20 fF in the fast one.
+The models' minimum period is 7.122 ns at the slow corner and 3.003 ns at
+the fast corner, against the 7.27 ns period.
 
 =================
 7 Port Timing
@@ -204,56 +205,59 @@ nominal wire capacitance, and resistance stays nominal. Each corner's SPEF
 therefore carries its factor in the capacitance unit (``*C_UNIT 1.12 PF``
 and ``*C_UNIT 0.88 PF``), which every SPEF reader applies to each value.
 ``make handoff-check`` found both files equal to the sign-off's SPEF of run
-r05 apart from the date, with 433.7 pF of wire at the slow corner and
-340.8 pF at the fast corner.
+r06, with 485.8 pF of wire at the slow corner and 381.7 pF at the fast
+corner.
 
 Each Liberty model is written from its corner's SPEF in a session that
 loads that corner alone, with the functional constraints less
 ``set_driving_cell`` and with ``scan_en`` free. The models come from the
 router's timer while the sign-off times with OpenROAD's, and the two
-differ by a few ps at some ports. Without a guard, the models of the r05
-database gave 1.3 ps more setup slack than the sign-off at ``scan_in[7]``
-(slow) and 1.1 ps more hold slack at ``sync_guard[0]`` (fast), through the
-test top of ``make handoff-check``. The slow model's setup and late
+differ by a few ps at some ports. On the r06 database the fast model with
+a guard of 5 ps still gave up to 3.7 ps more hold slack than flat timing at
+``fft_re[4]``, ``fft_re[6]`` and ``fft_re[10]``, so the two timers differ by
+up to 9 ps of hold at the FFT inputs. The slow model's setup and late
 clock-to-output, and the fast model's hold and early clock-to-output, are
-therefore moved by a guard of 5 ps against the chip. Each model says so in a
-comment.
+therefore moved by a guard of 15 ps against the chip. With it neither model
+is faster, or gives more hold, than the sign-off and flat timing at any
+port. Each model says so in a comment.
 
 7.3 Slack through the models
 ============================
 
 The worst slack of each port group through the models, with the budgets
-above and the macro's clock edge at its pin, is listed below beside the
-sign-off's. The figures come from ``make handoff-check`` on the r05
-database. The sign-off column is the slack of run r05 at the ports where an
-endpoint's worst path starts or ends, and none marks a group without such a
-port or without the check. Flat timing of the routed database with the
-sign-off's parasitics covers every port. It agreed with the sign-off within
-1 ps at every output, and it can be lower at an input, whose recorded slack
-is that of an endpoint's worst path.
+above and the macro's clock edge at its pin, is listed below beside flat
+timing and the sign-off. The figures come from ``make handoff-check`` on
+the r06 database. Flat timing is that of the routed database with the
+sign-off's parasitics, and it covers every port. The sign-off column is the
+slack of run r06 at the ports where an endpoint's worst path starts or
+ends, and none marks a group without such a port or without the check.
+Setup is at the slow corner and hold at the fast corner, in ns. Flat timing
+agreed with the sign-off within 1 ps in every group.
 
-=================================  ======  ==========  ==========  ==========  ==========
-Ports                              Budget  Setup,      Setup,      Hold,       Hold,
-                                   (ns)    slow model  slow r05    fast model  fast r05
-=================================  ======  ==========  ==========  ==========  ==========
-``fft_*`` inputs                   4.73    +0.282      +0.286      +0.190      +0.196
-``fft_ready``                      4.73    +0.104      +0.109      +0.819      +0.825
-``sample_*`` inputs                2.90    +1.017      +1.024      +0.184      +0.190
-``sample_ready``                   2.90    +1.515      +1.523      +0.923      +0.927
-``est_ready``                      3.30    +0.126      +0.131      +0.274      +0.288
-``est_*`` outputs                  3.30    +1.426      +1.434      +0.752      +0.756
-``corr_ready``                     3.60    +0.681      +0.686      +0.215      +0.221
-``corr_*``, ``sync_*`` outputs     3.60    +0.280      +0.287      +0.743      +0.747
-``scan_en``                        3.60    +0.271      none        +0.220      none
-``scan_in``                        3.60    +1.533      +1.537      +0.238      +0.244
-``scan_out``                       3.60    +0.589      +0.596      +0.812      +0.816
-``rst_n``                          3.67    +2.750      +2.951      none        none
-=================================  ======  ==========  ==========  ==========  ==========
+=================================  ======  ========  ========  ========  ========  ========  ========
+Ports                              Budget  Setup,    Setup,    Setup,    Hold,     Hold,     Hold,
+                                   (ns)    model     flat      r06       model     flat      r06
+=================================  ======  ========  ========  ========  ========  ========  ========
+``fft_*`` inputs                   4.73    +0.175    +0.189    +0.189    +0.223    +0.239    +0.239
+``fft_ready``                      4.73    +0.150    +0.166    +0.166    +0.767    +0.782    +0.782
+``sample_*`` inputs                2.90    +0.924    +0.939    +0.939    +0.225    +0.241    +0.241
+``sample_ready``                   2.90    +1.983    +2.001    +2.002    +0.755    +0.769    +0.769
+``est_ready``                      3.30    +0.202    +0.216    +0.216    +0.263    +0.279    +0.279
+``est_*`` outputs                  3.30    +1.445    +1.464    +1.464    +0.743    +0.756    +0.756
+``corr_ready``                     3.60    +0.531    +0.545    +0.545    +0.249    +0.265    +0.265
+``corr_*``, ``sync_*`` outputs     3.60    +0.259    +0.277    +0.277    +0.712    +0.726    +0.726
+``scan_en``                        3.60    +0.190    +0.204    none      +0.204    +0.220    none
+``scan_in``                        3.60    +1.648    +1.662    +1.661    +0.241    +0.257    +0.257
+``scan_out``                       3.60    +0.699    +0.717    +0.718    +0.753    +0.766    +0.766
+``rst_n``                          3.67    +2.958    +3.187    +3.187    none      none      none
+=================================  ======  ========  ========  ========  ========  ========  ========
 
-Every port meets its budget through both models, and at every compared
-port the slow model's setup slack and the fast model's hold slack are
-smaller than the sign-off's. The fast model's setup slack is at least
-+1.350 ns and the slow model's hold slack at least +0.627 ns.
+Every port meets its budget through both models. The check compared 435
+port figures with flat timing and 389 with the sign-off, and at none of
+them is the slow model's setup slack or the fast model's hold slack larger.
+Apart from ``rst_n``, the group worsts through the models lie 13 to 19 ps
+below flat timing. The fast model's setup slack is at least +1.399 ns and
+the slow model's hold slack at least +0.694 ns.
 
 ``scan_en`` is held at 0 in the sign-off's functional mode, so its figures
 come from the models and the flat timing alone. ``scan_mode`` has no arc in
@@ -268,8 +272,8 @@ other arc. The model figure in the table is therefore the slack against
 the bound less the model's latest clock tree arrival. A chip that bounds
 ``rst_n`` the same way must subtract that arrival as well.
 
-The shift mode has no model. Its constraints are handed over, and run r05
-met them flat with +18.608 ns of setup at the slow corner and +0.062 ns of
+The shift mode has no model. Its constraints are handed over, and run r06
+met them flat with +17.394 ns of setup at the slow corner and +0.079 ns of
 hold at the fast corner.
 
 ===========
@@ -304,10 +308,10 @@ edge. The chip treats ``rst_n`` as asynchronous.
 =========
 
 The macro has full scan in eight chains from ``scan_in[k]`` to
-``scan_out[k]``. The 7,654 flip-flops form chains of 957 flip-flops,
-except chains 0 and 5, which have 956. The chains are stitched by location
-after the first global placement, and no chain ends on the first stage of
-the reset synchronizer. The test-mode inputs are listed below.
+``scan_out[k]``. The 7,760 flip-flops form chains of 970 flip-flops,
+except chain 0, which has 969, and chain 3, which has 971. The chains are
+stitched by location after the first global placement, and no chain ends on
+the first stage of the reset synchronizer. The test-mode inputs are listed below.
 
 =============  ========  =========  ================================================
 Input          Shift     Function   Effect at 1
@@ -322,7 +326,7 @@ The chains shift at 25 MHz (40 ns) with both inputs at 1. The chip must
 hold both at 0 in function, because the functional timing of the macro is
 closed only for that case. In scan mode the tester controls the reset of
 every register through ``rst_n``. ``make scan-shift`` flushed every chain
-through the routed netlist in run r05.
+through the routed netlist of run r06.
 
 Scan does not test the SRAMs, which are outside the chains with their
 enables held off and their BIST inputs tied off inside the macro. The SRAM
@@ -343,7 +347,7 @@ empty.
 TopMetal2 over the macro is the chip's, and the chip's fill covers it there.
 Below TopMetal2 the chip's fill leaves the outline alone, because fill
 there would add capacitance that the macro's parasitics and models do not
-hold. The kit's density rules were not run on the macro alone (run r05 did
+hold. The kit's density rules were not run on the macro alone (run r06 did
 not check density), so the chip's density run on the merged GDS is the
 first one over the macro's layers. A shortfall inside the outline must be
 met by fill inside the macro and a new extraction and timing of it.
@@ -353,11 +357,15 @@ met by fill inside the macro and a new extraction and timing of it.
 =====================
 
 The views for the chip are listed below. ``make handoff`` writes them into
-``build/flow/handoff/`` from the routed database as it stands, and
-``make signoff`` ends with it. A clean checkout runs ``make finish`` and
-``make gds`` first. Each timing model comes from a session with its corner
-alone, and the folder also keeps the logs, the nominal SPEF and the
-constraints that the models were written from.
+``build/flow/handoff/`` from the routed database as it stands. A clean
+checkout runs ``make finish`` and ``make gds`` first. ``make signoff`` ends
+with the project's own checks, among them ``make handoff``,
+``make handoff-check`` and ``make handoff-check-test``. Run r06 recorded the
+sign-off alone, so these three were run after it on the r06 database with
+the guard of 15 ps. The check confirmed that the sign-off's PASS is of the
+DEF that the views come from. Each timing model comes from a session with
+its corner alone, and the folder also keeps the logs, the nominal SPEF and
+the constraints that the models were written from.
 
 ===========================  ========================================================
 File                         Content
@@ -376,9 +384,8 @@ File                         Content
 ``oneseg_sync_shift.sdc``    shift-mode constraints, a copy of the committed ones
 ===========================  ========================================================
 
-``make handoff`` took 24 s on the r05 database at 4 threads.
 ``make handoff-check`` reads the technology LEF, the macro's LEF and both
-models into a chip-level test top and checks the following, in 7 s:
+models into a chip-level test top and checks the following:
 
 * the LEF's size, pins, edges, layers, straps and obstructions against the
   routed database, its DEF and the GDS, and the GDS's pin labels and drawn
@@ -392,7 +399,8 @@ models into a chip-level test top and checks the following, in 7 s:
 Each check fails when its input is missing or cannot be read.
 ``make handoff-check-test`` runs it on copies of the views with ``fft_valid``
 moved to the east edge and the fast model standing in for the slow one, and
-requires both faults to fail it.
+requires both faults to fail it. On the r06 database the broken views
+failed it with 417 findings.
 
 The views were not checked in any orientation but R0, with chip fill
 inside the outline, with chip wires over it, or in a real chip-level
