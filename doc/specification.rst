@@ -13,9 +13,9 @@ oneseg_sync Design Specification
 oneseg_sync is the OFDM synchronizer and Doppler-tracking channel estimator
 of a handheld ISDB-T one-segment receiver. It is a flat hard macro in IHP
 SG13G2 with one clock of 137.5 MHz (7.27 ns) and five single-port SRAMs.
-The plan allowed about 32,000 standard cells, and the placed netlist has
-50,457 (run r02b, section 12.1). It takes time-domain samples from the front-end
-decimator and the carriers of the FFT (2 x 12 bits) in modes 1 to 3 at all
+The plan allowed about 32,000 standard cells, and the netlist of run r06
+has 51,565 without synthesis buffers and ties (section 12.1). It takes
+time-domain samples from the front-end decimator and the carriers of the FFT (2 x 12 bits) in modes 1 to 3 at all
 four guard ratios. It returns frequency and sampling-clock correction words
 and the sync status to the front end, and passes every carrier on to the
 equalizer with a channel estimate beside it.
@@ -1324,28 +1324,28 @@ held only by this budget and the recorded figures.
 Cells are counted by unit without synthesis buffers and ties, at every
 synthesis. The sign-off size key is 64,000 cells, twice the planned 32,000,
 because synthesis settings alone move the count by half. The planned count
-and the count of the run r02b netlist are listed below.
+and the count of the run r06 netlist are listed below.
 
 =================================================================  =======  ========
-Unit                                                               Plan     r02b
+Unit                                                               Plan     r06
 =================================================================  =======  ========
-Carrier input, configuration, sample input                         1,700    1,171
-Cyclic-prefix correlator with its CORDIC                           5,000    6,331
-Phase-slope estimator with its CORDIC, correction loops            4,500    7,440
-Pilot extractor                                                    800      508
-Register file (planned at 24 x 36, built at 16 x 36)               5,000    3,648
-Sequencer, MACs, complex multiplier, reciprocal unit, state regs   11,500   22,811
-Frequency interpolator                                             1,500    2,944
-Estimate output buffer                                             2,000    5,498
-Top level and reset synchronizer                                   0        106
-Total                                                              32,000   50,457
+Carrier input, configuration, sample input                         1,700    1,193
+Cyclic-prefix correlator with its CORDIC                           5,000    6,882
+Phase-slope estimator with its CORDIC, correction loops            4,500    7,637
+Pilot extractor                                                    800      514
+Register file (planned at 24 x 36, built at 16 x 36)               5,000    3,630
+Sequencer, MACs, complex multiplier, reciprocal unit, state regs   11,500   23,136
+Frequency interpolator                                             1,500    2,917
+Estimate output buffer                                             2,000    5,558
+Top level and reset synchronizer                                   0        98
+Total                                                              32,000   51,565
 =================================================================  =======  ========
 
-The netlist is 1.6 times the plan, and 53,189 cells with the 2,732 synthesis
+The netlist is 1.6 times the plan, and 54,232 cells with the 2,667 synthesis
 buffers and ties. The tracker arithmetic is the largest overrun. Its
-complex multiplier alone has 7,444 cells, the reciprocal unit 3,496 and the
-two MACs 4,395. The estimate buffer of 18 x 74 bits with its read
-multiplexer and the phase-slope estimator (3,957 cells without its CORDIC)
+complex multiplier alone has 7,428 cells, the reciprocal unit 3,481 and the
+two MACs 4,543. The estimate buffer of 18 x 74 bits with its read
+multiplexer and the phase-slope estimator (4,315 cells without its CORDIC)
 follow. The count stays below the sign-off key.
 
 12.2 Port timing inside the block
