@@ -509,7 +509,7 @@ MACs, and the complex multiplier and the reciprocal unit write their
 results through the write registers. Every read, write and bypass path is a
 single-cycle check of ``clk`` in the functional mode with no timing
 exception, and the functional constraints hold path exceptions only from
-``rst_n``. The worst slack of each path class in run r05 is listed in the
+``rst_n``. The worst slack of each path class in run r06 is listed in the
 following table. The paths were timed by ``make regfile-paths`` on the
 routed layout with the sign-off's parasitics, setup at the slow corner and
 hold at the fast corner.
@@ -518,21 +518,20 @@ hold at the fast corner.
 Paths          From                        To                          Endpoints  Setup      Hold
                                                                                   (ns)       (ns)
 =============  ==========================  ==========================  =========  =========  =========
-read           entries                     operand registers           126        +4.138     +0.245
-read address   sequencer registers         operand registers           126        +0.550     +0.563
-bypass         write registers             operand registers           126        +1.492     +0.395
-write          write registers             entries and their clock     592        +1.250     +0.213
+read           entries                     operand registers           126        +4.368     +0.165
+read address   sequencer registers         operand registers           126        +0.877     +0.551
+bypass         write registers             operand registers           126        +1.250     +0.251
+write          write registers             entries and their clock     592        +1.500     +0.241
                                            gates
-operand        operand registers           MAC operand registers       72         +0.312     +0.341
-result         multiplier and reciprocal   write registers             36         +4.883     +0.349
+operand        operand registers           MAC operand registers       72         +0.461     +0.475
+result         multiplier and reciprocal   write registers             36         +4.077     +0.336
                results
 =============  ==========================  ==========================  =========  =========  =========
 
-The sign-off's timing of run r05 gives the same worst slack at these
-endpoints within 1.6 ps at the slow corner. At the fast corner the router's
-timer reads up to 16 ps less hold slack at six entry inputs, where it times
-one arc of an ``sg13g2_a22oi_1`` at 0.034 ns against the sign-off's
-0.049 ns.
+The sign-off's timing of run r06 gives the same worst slack at these
+endpoints within 2.4 ps at the slow corner. At the fast corner the router's
+timer reads up to 16.6 ps less hold slack than the sign-off, at an input of
+entry 14.
 
 The prefetch of a pilot position in slot j runs the steps below, counted
 from its state-memory read (step 0) in the first cycle of a frame. The
