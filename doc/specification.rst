@@ -1138,13 +1138,13 @@ access at any spacing. The SRAM area is 2 x 93,180.5 + 2 x 49,488.5 +
 10.1 Outline
 ============
 
-The core is a rectangle of 1.6:1 (width to height) at 53% starting
+The core is a rectangle of 1.6:1 (width to height) sized for 53% starting
 utilization, holding the synthesized cell area plus 356,188 um2 of SRAM. The
 width is snapped to the 0.48 um site and the height to the 3.78 um row. The
 die adds 12.0 um on the west and east and 7.56 um (two rows) on the south and
-north. Until RTL freeze the floorplan script derived the outline from the
-netlist it was given. At RTL freeze the outline was fixed from the frozen
-netlist, and the flow settings now give the core size directly.
+north. Until the first RTL freeze the floorplan script derived the outline
+from the netlist it was given. At that freeze the outline was fixed from the
+frozen netlist, and the flow settings now give the core size directly.
 
 The plan sized the outline for 32,000 cells at an average of 18.75 um2
 (600,000 um2). The placed netlist of run r02b has 53,189 cells with
@@ -1167,11 +1167,11 @@ Cell area         Core area     Core W x H        Rows    South gap   Utilizatio
 
 The floorplan of run r02b agrees with the last row. Its core is
 1,868.16 x 1,168.02 um, its die 1,892.16 x 1,183.14 um and its starting
-utilization 52.97%. After clock-tree synthesis, repair and scan the routed
-run r03 fills 60.9% of the core.
+utilization 52.97%.
 
-The outline is fixed at RTL freeze (RTL of commit 6de1958) to the figures of
-the following table. The die area is the outline's locked figure.
+The outline was fixed at the first RTL freeze (RTL of commit 6de1958) to the
+figures of the following table. The die area is the outline's locked
+figure.
 
 ==========  ===============  ===============  ==============
 Outline     Width (um)       Height (um)      Area (um2)
@@ -1179,6 +1179,13 @@ Outline     Width (um)       Height (um)      Area (um2)
 Die         1,892.16         1,183.14         2,238,690
 Core        1,868.16         1,168.02         2,182,048
 ==========  ===============  ===============  ==============
+
+The RTL changed after that freeze and is frozen again at commit f1e5c5d.
+The outline stayed fixed, so the starting utilization follows the netlist.
+It is reported by the floorplan check and is not restored by resizing the
+die. The netlist of run r06 starts at 53.5%, its placement fills 60.4% of
+the core, and after clock-tree synthesis, repair and routing the layout
+fills 61.7%.
 
 10.2 SRAM strips
 ================
@@ -1198,8 +1205,8 @@ about 523,000 um2 of cells at 53%. Below that the south strip is re-planned
 (one tracker SRAM turned R90 against the east edge below the ``est_`` pins)
 and this section records why. The floorplan script stops below the floor.
 At the fixed outline the gap is 279.2 um. Every macro keeps a 10 um halo,
-and a channel narrower than 20 um takes a placement blockage. The trial
-floorplan needs none.
+and a channel narrower than 20 um takes a placement blockage. The floorplan
+of run r06 needs none.
 
 No signal crosses a strip. Metal1 to Metal4 are blocked over the SRAMs, and
 Metal5 carries only horizontal wires and power there. The logic band between
