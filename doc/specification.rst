@@ -1247,9 +1247,9 @@ scan swap at a fill factor of 0.60. At 16 entries the 576 storage bits as
 scan flip-flops (``sg13g2_sdfrbpq_1``, 63.5 um2) take about 37,000 um2. The
 four 16-to-1 read multiplexers of 36 bits add about 29,000 um2 and the
 bypass and clock gates about 6,000 um2, so the estimate is about 72,000 um2
-of cells and a fence of 120,000 um2. The fence of run r02b holds 4,172 cells
-with buffers, about 81,600 um2, in 369.1 x 370.4 um (136,700 um2), so the
-estimate was 12% low. The routed timing of the file's paths is given in
+of cells and a fence of 120,000 um2. The fence of run r06 holds 4,177 cells
+with buffers, about 81,200 um2, in 368.16 x 370.44 um (136,400 um2), so the
+estimate was 11% low. The routed timing of the file's paths is given in
 section 3.4.
 
 The execution units (the two MACs, the complex multiplier and the
@@ -1257,47 +1257,50 @@ reciprocal unit) must border the region. The floorplan check measures, for
 each unit, the rectilinear gap between the bounding box of the register
 file's cells and that of the unit's cells, and holds it to 147 um.
 
-Timing bounds the gap only loosely. The worst read path of run r05, from an
-entry to an operand register, spends 2.68 ns with the derates on the
-entry's clock-to-output, four gates of read multiplexer and the register's
-setup, and has +4.138 ns at the slow corner. An unrepeated wire after the
+Timing bounds the gap only loosely. The worst read path of run r06, from an
+entry to an operand register, spends 2.57 ns with the derates on the
+entry's clock-to-output, three gates of read multiplexer and the register's
+setup, and has +4.368 ns at the slow corner. An unrepeated wire after the
 multiplexer's last gate (``sg13g2_nand4_1``, about 4.3 ns/pF at the slow
 corner) at the slow corner's 0.19 fF/um reaches the 0.3 pF capacitance
 limit at about 1,500 um, where it adds about 1.9 ns. The read path would
 therefore allow nearly any placement in the 1,868 x 910.5 um logic band,
 and the bound comes from the region layout instead. A unit borders the
 region when no other unit's worth of logic fits between them. The four
-units hold 188,210 um2 of cells in the placed layout of run r05, which take
-303,600 um2 at the placement density of 0.62. Packed round the fence, they
+units hold 188,300 um2 of cells in the placed layout of run r06, which take
+303,700 um2 at the placement density of 0.62. Packed round the fence, they
 fill a ring of width w::
 
-    (369.1 + 2w) (370.4 + 2w) - 136,700 = 303,600,  so  w = 147 um
+    (368.2 + 2w) (370.4 + 2w) - 136,400 = 303,700,  so  w = 147 um
 
-The gaps in the placed layout of run r05 are listed in the following table.
-The routed layout differs by under 4 um.
+Left to the placer, the complex multiplier and the reciprocal unit settle
+at the west end of the band near the west state memory, beyond the bound.
+They therefore take a second exclusive fence, of the register file's
+height, which abuts the file's fence on its west edge. Its width is the
+area of their cells at a fill of 0.55 divided by that height, snapped to
+the site. In run r06 it spans x = 98.88 to 761.76 um and y = 404.46 to 774.90 um
+(662.88 x 370.44 um) and holds 11,151 cells, about 135,000 um2. The two
+MACs are not fenced. The placer puts them south of the two fences, where
+``u_mac_unit_1`` reaches the file's south-west corner.
+
+The gaps in the placed layout of run r06 are listed in the following table.
+The check reads the placed layout, and the routed one was not measured.
 
 ========================  ===========  ========  ====================
 Unit                      Cells        Gap       Against 147 um
                           (um2)        (um)
 ========================  ===========  ========  ====================
-``u_mac_unit_0``          28,011       0.0       borders
-``u_mac_unit_1``          27,503       56.7      borders
-``u_complex_multiplier``  84,099       255.8     beyond, listed miss
-``u_reciprocal_unit``     48,597       243.4     beyond, listed miss
+``u_mac_unit_0``          28,693       75.6      borders
+``u_mac_unit_1``          27,826       0.0       borders
+``u_complex_multiplier``  83,223       0.0       borders
+``u_reciprocal_unit``     48,581       75.4      borders
 ========================  ===========  ========  ====================
 
-The MACs lie against the fence's south edge, and 101 of the 126 operand
-registers lie within 100 um of that edge, so the read data reach the MACs
-across the shared border. The complex multiplier and the reciprocal unit
-lie at the west end of the band, with the tracker sequencer, the pilot
-extractor and the configuration and carrier-input registers between them
-and the fence. The region therefore borders the MACs but not these two
-units, against the customer's requirement that it borders the execution
-units. Their only paths into the file carry results into the write
-registers, with +4.883 ns of setup slack, so the distance costs no timing.
-The floorplan check lists the two units as misses and fails if either comes
-within the bound, so that the list stays true. Placing them beside the
-fence needs regions of their own in the floorplan.
+All four units lie within the bound, so the check lists no miss and fails
+if any unit moves beyond it. The complex multiplier reaches the file's west
+edge, and the reciprocal unit lies beside it in the same fence. The results
+of both reach the write registers with +4.077 ns of setup slack, and the
+operand registers reach the MACs with +0.461 ns (section 3.4).
 
 =======================================
 11 Power Grid and IR Drop
