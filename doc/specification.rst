@@ -1370,23 +1370,23 @@ flip-flop (0.95 L), for its wire and cells at 1.05 times their delay and
 for the flip-flop's setup. An output path has the inside time less the late
 insertion delay (1.05 L), for the flip-flop's clock-to-output and the wire
 to the pin, also at 1.05 times their delay. L is the sign-off's mean clock
-arrival at the 287 port flip-flops without the derates, 1.452 ns at the
-slow corner in run r05 (integration notes, section 6). The budgets are
+arrival at the 287 port flip-flops without the derates, 1.414 ns at the
+slow corner in run r06 (integration notes, section 6). The budgets are
 derived with it in the following table, where the input path is the inside
-time plus 1.379 ns and the output path the inside time less 1.525 ns.
+time plus 1.343 ns and the output path the inside time less 1.485 ns.
 
 ========================  ===========  ===========  ===========  ===========
 Link                      External     Inside       Input path   Output path
                           (ns)         (ns)         (ns)         (ns)
 ========================  ===========  ===========  ===========  ===========
-``fft_*``                 4.73         2.32         3.70         0.80
-``sample_*``              2.90         4.15         5.53         2.63
-``est_*``                 3.30         3.75         5.13         2.23
-``corr_*``, ``sync_*``    3.60         3.45         4.83         1.93
-shift mode, every port    16.0         23.78        25.16        22.26
+``fft_*``                 4.73         2.32         3.66         0.84
+``sample_*``              2.90         4.15         5.49         2.67
+``est_*``                 3.30         3.75         5.09         2.27
+``corr_*``, ``sync_*``    3.60         3.45         4.79         1.97
+shift mode, every port    16.0         23.78        25.12        22.30
 ========================  ===========  ===========  ===========  ===========
 
-The derates take 0.073 ns from each budget against an underated one at the
+The derates take 0.071 ns from each budget against an underated one at the
 same insertion delay, and the path's own delays may take the budget divided
 by 1.05. The minimum input delay is 0 ns, so at the fast corner every input
 path needs hold padding of about the insertion delay to its port flip-flop.
@@ -1394,19 +1394,19 @@ path needs hold padding of about the insertion delay to its port flip-flop.
 The FFT link is the tight one (7.27 - 4.73 - 0.22 = 2.32 ns). ``fft_ready``
 comes straight from a flip-flop placed at its pin, with a twin flip-flop
 driving the internal loads, and its clock branch may be early within the
-500 ps window. In the sign-off of run r05 that flip-flop's clock arrives at
-1.465 ns (1.538 ns late), and its clock-to-output, two inverters and the
-output buffer take 0.672 ns with the derate, so the output path has::
+500 ps window. In the sign-off of run r06 that flip-flop's clock arrives at
+1.401 ns (1.471 ns late), and its clock-to-output, two inverters and the
+output buffer take 0.683 ns with the derate, so the output path has::
 
-    2.32 - 1.538 - 0.672 = +0.109 ns
+    2.32 - 1.471 - 0.683 = +0.166 ns
 
-This is the worst functional setup path of run r05 at the slow corner.
-``est_ready`` and ``corr_ready`` drive only the load enable of the port
+This is the worst port path of run r06 at the slow corner, and only one
+endpoint inside MAC 1 has less (+0.148 ns). ``est_ready`` and ``corr_ready`` drive only the load enable of the port
 register and the read pointer of the buffer. The pointer also selects the
 next word into the port register, so ``est_ready`` passes the buffer's read
-multiplexer. That path has +0.131 ns in run r05, and 2.29 ns of it are
-hold-padding cells for the fast corner. The worst FFT input path has
-+0.286 ns.
+multiplexer. That path has +0.216 ns in run r06, and about 2.7 ns of it
+are hold-padding cells for the fast corner. The worst FFT input path has
++0.189 ns.
 
 12.3 SRAM read path
 ===================
