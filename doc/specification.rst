@@ -15,10 +15,11 @@ of a handheld ISDB-T one-segment receiver. It is a flat hard macro in IHP
 SG13G2 with one clock of 137.5 MHz (7.27 ns) and five single-port SRAMs.
 The plan allowed about 32,000 standard cells, and the netlist of run r06
 has 51,565 without synthesis buffers and ties (section 12.1). It takes
-time-domain samples from the front-end decimator and the carriers of the FFT (2 x 12 bits) in modes 1 to 3 at all
-four guard ratios. It returns frequency and sampling-clock correction words
-and the sync status to the front end, and passes every carrier on to the
-equalizer with a channel estimate beside it.
+time-domain samples from the front-end decimator and the carriers of the
+FFT (2 x 12 bits) in modes 1 to 3 at all four guard ratios. It returns
+frequency and sampling-clock correction words and the sync status to the
+front end, and passes every carrier on to the equalizer with a channel
+estimate beside it.
 
 Two streams run through the block. The time-domain stream enters on the west
 edge, is correlated against its own copy one FFT length earlier, and leaves
@@ -1076,10 +1077,11 @@ this block together.
 ``clk`` is the only clock. Its tree starts at the south centre pin and keeps
 the kit's fanout limit of 8. The arrival at every port flip-flop stays within
 500 ps of the mean, and the ``fft_ready`` flip-flop may be clocked early
-within that window. In run r03 the port flip-flops are clocked
-within 0.05 ns of their mean (integration notes, section 4). Clock gates come only from ``clock_gate`` (an
-``sg13g2_slgcp_1`` with ``scan_en`` as test enable): one per register-file
-entry and one per enabled group of pipeline registers.
+within that window. In run r06 the port flip-flops are clocked within
+0.079 ns of their mean at the slow corner (integration notes, section 6).
+Clock gates come only from ``clock_gate`` (an ``sg13g2_slgcp_1`` with
+``scan_en`` as test enable): one per register-file entry and one per enabled
+group of pipeline registers.
 
 The block has two modes, set by case analysis on the scan pins.
 
@@ -1092,7 +1094,7 @@ shift   1            1         40 ns     scan shift at 25 MHz
 
 Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``, balanced
 by length and stitched by location after the first global placement. The
-7,654 flip-flops of the 16-entry netlist form chains of 956 or 957. The
+7,760 flip-flops of the netlist of run r06 form chains of 969 to 971. The
 flip-flops are replaced by scan flip-flops after the floorplan, so
 ``scan_out`` is tied low in the RTL. No chain ends on the first stage of the
 reset synchronizer, and the SRAMs are outside the chains. ``scan_mode``
@@ -1278,9 +1280,9 @@ at the west end of the band near the west state memory, beyond the bound.
 They therefore take a second exclusive fence, of the register file's
 height, which abuts the file's fence on its west edge. Its width is the
 area of their cells at a fill of 0.55 divided by that height, snapped to
-the site. In run r06 it spans x = 98.88 to 761.76 um and y = 404.46 to 774.90 um
-(662.88 x 370.44 um) and holds 11,151 cells, about 135,000 um2. The two
-MACs are not fenced. The placer puts them south of the two fences, where
+the site. In run r06 it spans x = 98.88 to 761.76 um and y = 404.46 to
+774.90 um (662.88 x 370.44 um) and holds 11,151 cells, about 135,000 um2.
+The two MACs are not fenced. The placer puts them south of the two fences, where
 ``u_mac_unit_1`` reaches the file's south-west corner.
 
 The gaps in the placed layout of run r06 are listed in the following table.
@@ -1318,8 +1320,8 @@ The static drop limit is 3% of the 1.2 V supply per rail, 36 mV on VDD and
 TopMetal1 pins adds to the macro's own drop from those pins, so the limit is
 shared between the two levels. The macro takes 0.5% (6 mV) per rail,
 measured from its TopMetal1 pins taken as ideal sources, and leaves 2.5%
-(30 mV) to the chip's grid up to those pins. Run r03 measured 1.12 mV
-(0.094%) on VDD and 0.81 mV (0.068%) on VSS, within the macro's share. The
+(30 mV) to the chip's grid up to those pins. Run r06 measured 1.36 mV
+(0.113%) on VDD and 1.56 mV (0.130%) on VSS, within the macro's share. The
 sign-off check holds the macro's drop to the whole 3%, so the 0.5% share is
 held only by this budget and the recorded figures.
 
@@ -1421,10 +1423,9 @@ leaves::
 
 before the 5% late derate on the macro (0.28 ns) and the wire, so about
 1.0 ns of slack remains. This figure rests on the kit's Liberty model of the
-macro and is an estimate. The placement of run r02b gave the SRAM read data
-+0.421 ns with ideal clocks. In run r03, with extracted wires and
-propagated clocks, no functional path has less than +0.097 ns at the slow
-corner, so the read paths meet with at least that. Setup at the
+macro and is an estimate. In run r06, with extracted wires and propagated
+clocks, no functional path has less than +0.148 ns at the slow corner, so
+the read paths meet with at least that. Setup at the
 macro inputs is small or negative, but hold at ``A_DIN`` and ``A_BM``
 reaches 1.25 ns and at ``A_ADDR`` 1.38 ns at the slow corner, so the input
 side needs hold padding. If the read path misses, the SRAM clock can be
