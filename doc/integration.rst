@@ -17,7 +17,7 @@ supply straps, and it leaves TopMetal2 to the chip. The ports, links and
 registers are specified in the interface description.
 
 The layout of run r06 is signed off. Run r06 is ``make signoff-record`` on
-the tree of commit 3427b9d (RTL of commit f1e5c5d), and its whole sign-off
+the tree of commit 854b19f (RTL of commit f1e5c5d), and its whole sign-off
 gave SIGNOFF PASS. The hand-off targets were then run on the same database.
 Every figure in these notes is of that layout. A figure from the sign-off
 names run r06, and a figure that a hand-off target measured names the

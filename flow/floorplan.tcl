@@ -220,7 +220,7 @@ foreach inst $fence_cells {
 
 # The complex multiplier and the reciprocal unit, which the placer would
 # pull toward the west state memory, take the rows beside the register
-# file's west edge. The two MACs border its south edge unaided.
+# file's west edge. The two MACs settle south of both fences unaided.
 set unit_cells {}
 set unit_area  0.0
 foreach inst [$block getInsts] {
