@@ -22,6 +22,7 @@ r03    routed, whole sign-off    8b7c2c5     +0.109  0.000   +0.044  0         0
 r04    recorded sign-off, PASS   8b7c2c5     +0.109  0.000   +0.044  0         0      50,399       ``r04_recorded_signoff``
 r05    clean make signoff, PASS  887edb0     +0.109  0.000   +0.044  0         0      50,399       ``r05_clean_signoff``
 r06    recorded sign-off, PASS   854b19f     +0.148  0.000   +0.040  0         0      51,565       ``r06_rebuild``
+r07    clean make signoff, PASS  25fa626     +0.148  0.000   +0.040  0         0      51,565       ``r07_clean_signoff``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
