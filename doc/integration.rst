@@ -16,13 +16,17 @@ kit SRAMs inside. It uses Metal1 to Metal5 for signals and TopMetal1 for its
 supply straps, and it leaves TopMetal2 to the chip. The ports, links and
 registers are specified in the interface description.
 
-The layout of run r06 is signed off. Run r06 is ``make signoff-record`` on
-the tree of commit 854b19f (RTL of commit f1e5c5d), and its whole sign-off
-gave SIGNOFF PASS. The hand-off targets were then run on the same database.
-Every figure in these notes is of that layout. A figure from the sign-off
-names run r06, and a figure that a hand-off target measured names the
-target, which was run on the r06 database. A release run from a clean
-checkout is to follow and will renew these figures where they change.
+The macro is released as version 1.0 at commit b737524 (tag ``v1.0``, RTL
+of commit f1e5c5d). From a clean checkout of that commit, ``make signoff``
+and ``make signoff-release`` both gave SIGNOFF PASS, the latter at the
+sign-off command's release bars, and every hand-off target passed after
+each (run r08). The released layout is the same as that of run r06
+(``make signoff-record`` on the tree of commit 854b19f), whose figures
+these notes give: runs r07 and r08 rebuilt it from clean checkouts, gave
+the same slack, drop, clock and cell figures, and passed the record check
+against run r06 on all 18 of its figures. A figure from the
+sign-off names run r06, and a figure that a hand-off target measured names
+the target, which was run on the r06 database.
 
 =========================
 2 Outline and Placement

@@ -23,6 +23,7 @@ r04    recorded sign-off, PASS   8b7c2c5     +0.109  0.000   +0.044  0         0
 r05    clean make signoff, PASS  887edb0     +0.109  0.000   +0.044  0         0      50,399       ``r05_clean_signoff``
 r06    recorded sign-off, PASS   854b19f     +0.148  0.000   +0.040  0         0      51,565       ``r06_rebuild``
 r07    clean make signoff, PASS  25fa626     +0.148  0.000   +0.040  0         0      51,565       ``r07_clean_signoff``
+r08    release 1.0, PASS         b737524     +0.148  0.000   +0.040  0         0      51,565       ``r08_release``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and

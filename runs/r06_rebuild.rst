@@ -62,23 +62,23 @@ The verdict of the whole sign-off is below::
 
 The figures against those of run r05 are listed below.
 
-=================================  ============  ============
-Figure                             r05           r06
-=================================  ============  ============
-Setup slack, slow (ns)             +0.109        +0.148
-Hold slack, fast (ns)              +0.044        +0.040
-Shift setup, hold (ns)             +18.61, +0.062  +17.39, +0.079
-Static drop, VDD and VSS           0.094%, 0.068%  0.113%, 0.130%
-Port-register clock window (ps)    62            79
-Clock latency, slow (ns)           1.452         1.414
-Logic cells                        50,399        51,565
-Starting utilization               53.0%         53.5%
-Utilization after routing          60.9%         61.7%
-Power, workload (mW)               62.1          62.8
-Coverage, lines and branches       98.9%, 98.3%  98.8%, 98.5%
-Mutants, all and control           29/30, 16/20  29/30, 17/20
-DRC, LVS, antennas, router         0, clean, 0, 0  0, clean, 0, 0
-=================================  ============  ============
+=================================  ================  ================
+Figure                             r05               r06
+=================================  ================  ================
+Setup slack, slow (ns)             +0.109            +0.148
+Hold slack, fast (ns)              +0.044            +0.040
+Shift setup, hold (ns)             +18.61, +0.062    +17.39, +0.079
+Static drop, VDD and VSS           0.094%, 0.068%    0.113%, 0.130%
+Port-register clock window (ps)    62                79
+Clock latency, slow (ns)           1.452             1.414
+Logic cells                        50,399            51,565
+Starting utilization               53.0%             53.5%
+Utilization after routing          60.9%             61.7%
+Power, workload (mW)               62.1              62.8
+Coverage, lines and branches       98.9%, 98.3%      98.8%, 98.5%
+Mutants, all and control           29/30, 16/20      29/30, 17/20
+DRC, LVS, antennas, router         0, clean, 0, 0    0, clean, 0, 0
+=================================  ================  ================
 
 Hold at the fast corner is 4 ps below run r05. Its worst path runs from a
 write-back queue register into state memory 0's data input, and the one

@@ -17,41 +17,43 @@ standard-cell register file with four read and two write ports.
 
 ![Routed layout, run r06](runs/r06_routed.png)
 
-The macro is **signed off**: the whole sign-off of the rebuilt design gave
-SIGNOFF PASS with every check in run r06 (`make signoff-record`, commit
-854b19f), and the project's own checks passed on the same database. The RTL
-is frozen at commit f1e5c5d. It carries the fixes of the design review's
-serious findings on the correlator (T1, T2) and the tracker (T4), each read
+The macro is **released as version 1.0** at commit b737524 (tag `v1.0`).
+From a clean checkout of that commit, `make signoff` and `make
+signoff-release` both gave SIGNOFF PASS, the latter at the sign-off
+command's release bars, and the project's own checks passed after each
+(run r08). The RTL is frozen at commit f1e5c5d. It carries the fixes of
+the design review's serious findings on the correlator (T1, T2) and the tracker (T4), each read
 again independently before its RTL was released (design review, sections 6
 and 7).
 
 ## Targets and results
 
 The table gives every target of the customer's requirements against the
-measured figure of the whole sign-off of run r06 (commit 854b19f, RTL of
-commit f1e5c5d), unless another run is named.
+measured figure of the release run r08 (clean checkout of commit b737524,
+RTL of commit f1e5c5d), including the project's own checks that followed
+it. Its figures equal those of runs r06 and r07.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | r06, bench workload |
-| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst), RTL and routed netlist | r06, bench and gatesim |
-| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | r06, bench and gatesim |
+| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | r08, bench workload |
+| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst), RTL and routed netlist | r08, bench and gatesim |
+| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | r08, bench and gatesim |
 | Modes 1 to 3 at all four guard ratios | lock in every mode and guard | at least 11 of 12 study streams lock within 1 + 8B periods at every pair, 1 of 40 noise windows at most | model lock-rate test |
 | Register-file depth | 16 to 32, one carrier per cycle | 16; 32 also passes | depth regression |
-| Register-file read, write and bypass | one cycle, no exception, both corners | read +4.368, bypass +1.250, write +1.500 ns setup; +0.165, +0.251, +0.241 ns hold; no exception | r06, `make regfile-paths` |
-| Register file borders the execution units | one region beside them | 0.0 to 75.6 um from the two MACs, the complex multiplier and the reciprocal unit, against 147 um | r06, floorplan check |
-| Setup, slow corner, OCV, 0.22 ns uncertainty | met at 7.27 ns | +0.148 ns | r06 |
-| Hold, fast corner, 0.05 ns uncertainty | met | +0.040 ns | r06 |
-| Scan shift at 25 MHz | setup and hold met | +17.39 ns setup, +0.079 ns hold | r06 |
-| FFT link, 4.73 ns in and out | met | +0.189 ns in, +0.166 ns at `fft_ready` | r06 |
-| Sample input 2.9 ns, estimates 3.3 ns, corrections 3.6 ns | met | +0.939, +0.216 (`est_ready`), +0.277 ns | r06 |
-| Port registers' clock window | 500 ps of the mean | 79 ps | r06 |
-| Outline | 1.6:1 at 53% starting utilization, fixed at RTL freeze | die 1,892.16 x 1,183.14 um (2,238,690 um2), core 1,868.16 x 1,168.02 um; 53.5% at the frozen RTL | r06 |
-| Pin edges | FFT and sample west, estimates east, corrections and status north, clock, reset and scan south | held by the floorplan check and the hand-off read-in | r06 |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 with Metal1 pin access, TopMetal2 unused | r06 |
-| Static IR drop | at most 3% per rail (0.5% for the macro) | 0.113% (VDD), 0.130% (VSS) | r06 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | r06 |
-| Cells | about 32,000 | 51,565 logic cells | r06 |
+| Register-file read, write and bypass | one cycle, no exception, both corners | read +4.368, bypass +1.250, write +1.500 ns setup; +0.165, +0.251, +0.241 ns hold; no exception | r08, `make regfile-paths` |
+| Register file borders the execution units | one region beside them | 0.0 to 75.6 um from the two MACs, the complex multiplier and the reciprocal unit, against 147 um | r08, floorplan check |
+| Setup, slow corner, OCV, 0.22 ns uncertainty | met at 7.27 ns | +0.148 ns | r08 |
+| Hold, fast corner, 0.05 ns uncertainty | met | +0.040 ns | r08 |
+| Scan shift at 25 MHz | setup and hold met | +17.39 ns setup, +0.079 ns hold | r08 |
+| FFT link, 4.73 ns in and out | met | +0.189 ns in, +0.166 ns at `fft_ready` | r08 |
+| Sample input 2.9 ns, estimates 3.3 ns, corrections 3.6 ns | met | +0.939, +0.216 (`est_ready`), +0.277 ns | r08 |
+| Port registers' clock window | 500 ps of the mean | 79 ps | r08 |
+| Outline | 1.6:1 at 53% starting utilization, fixed at RTL freeze | die 1,892.16 x 1,183.14 um (2,238,690 um2), core 1,868.16 x 1,168.02 um; 53.5% at the frozen RTL | r08 |
+| Pin edges | FFT and sample west, estimates east, corrections and status north, clock, reset and scan south | held by the floorplan check and the hand-off read-in | r08 |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 with Metal1 pin access, TopMetal2 unused | r08 |
+| Static IR drop | at most 3% per rail (0.5% for the macro) | 0.113% (VDD), 0.130% (VSS) | r08 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | r08 |
+| Cells | about 32,000 | 51,565 logic cells | r08 |
 
 ## Closed and open
 
@@ -74,7 +76,8 @@ Closed:
   register file's adjacency to all four execution units.
 - Synthesis, floorplan, scan, placement, clock tree, routing and GDS, and
   the whole sign-off in both modes at the three corners: SIGNOFF PASS in
-  run r06.
+  runs r06 and r07, and in the release run r08 from a clean checkout at
+  both the plain and the release bars.
 - The hand-off views from `make handoff` (GDS, abstract LEF, netlist,
   Liberty models of the slow and fast corners, SPEF of both corners at the
   sign-off's capacitance, SDC of both modes), read in as the chip would by
@@ -82,8 +85,6 @@ Closed:
 
 Open:
 
-- Run r06 is not from a clean checkout, and the release at the sign-off
-  command's release bars has not been run.
 - On the TU6 fading channel at 80 Hz the tracker reaches only -3.9 to
   -3.1 dB over a whole run and -3.3 to -2.3 dB over its worst 100 symbols
   at 25 dB (specification, section 3.3). One rate per position cannot
@@ -102,7 +103,12 @@ Open:
 - The cell count is 1.6 times the plan's estimate. The complex multiplier,
   the estimate output buffer and the phase-slope estimator are the largest
   overruns (specification, section 12.1).
-- Hold at the fast corner is 4 ps below run r05's +0.044 ns (run r06).
+- Hold at the fast corner is 4 ps below run r05's +0.044 ns (runs r06 to
+  r08). The worst path enters state memory 0's data input, and a larger
+  hold margin in repair cost more setup than it gave (run r06).
+- The release run leaves out the kit's extra DRC rules, as the sign-off
+  command does for a release of over 10,000 cells; the plain run of the
+  release commit ran them clean.
 - The metal density rules were not run on the macro alone, the kit SRAMs
   are black boxes in DRC and LVS, and 398 of 24,516 compare points of the
   sign-off's RTL comparison rest on random cycles, not on a proof.
