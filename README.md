@@ -106,6 +106,8 @@ Open:
 - Hold at the fast corner is 4 ps below run r05's +0.044 ns (runs r06 to
   r08). The worst path enters state memory 0's data input, and a larger
   hold margin in repair cost more setup than it gave (run r06).
+- `scan_mode` has no arc in the Liberty models: it is a static input that
+  the chip sets only with the clock stopped (integration notes, section 7.3).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
   command does for a release of over 10,000 cells; the plain run of the
   release commit ran them clean.
