@@ -3,6 +3,7 @@
 # ------------------------------------------------------------
 
 import argparse
+import contextlib
 import os
 import sys
 
@@ -12,8 +13,9 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     __package__ = "model"
 
-from model.channel import Path, Signal
-from model.correlator import block_length, lock_time
+from model import oneseg_model
+from model.channel import Path, Signal, fading_profile
+from model.correlator import PrefixCorrelator, block_length, lock_time, phase_step
 from model.oneseg_model import (
     FIRST_CYCLE, SAMPLE_SPACING, encode_fft, encode_sample, write_hex, write_outputs,
 )
@@ -25,6 +27,7 @@ from model.tables import (
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                          "tests", "cases")
 STARTS_FILE = "start_out.hex"
+SLIPS_FILE = "slip_out.hex"
 
 ADDRESS_MODE_GUARD = 0
 ADDRESS_SYMBOL = 1
@@ -49,6 +52,30 @@ JUMP_MARGIN = 1000
 GUARD_1_16_SEED = 113
 GUARD_1_16_START = 136
 STRIKE_BLOCKS = (5, 6)
+
+# Later streams with bursts on data: m2g1 at guard 1/32, m3g2 at guard 1/16
+GUARD_1_32_SEED = 123
+MODE_3_STRIKE_SEED = 133
+
+# Slipping stream of the jumps case, mode 1 at guard 1/16 (B = 4): lock at
+# block 3, three blocks away and back, then away for good from block 8.
+# The slip flag rises at the end of block 11, the error clear comes in the
+# middle of block 12, and block 12 raises the flag again.
+SLIP_SEED = 911
+SLIP_MODE = 1
+SLIP_GUARD = 1
+SLIP_JUMP = 68
+SLIP_EDITS = ((16, SLIP_JUMP), (28, -SLIP_JUMP), (32, SLIP_JUMP))
+SLIP_PERIODS = 53
+SLIP_CLEAR_PERIOD = 50
+
+# TU6 case: mode 3, guard 1/8, Rayleigh paths at 80 Hz
+TU6_SEED = 1001
+TU6_MODE = 3
+TU6_GUARD = 2
+TU6_BURSTS = 48
+DEEP_FADE_DB = 15.0
+DEEP_FADE_SYMBOLS = 3
 
 
 def mode_guard(mode, guard):
@@ -147,12 +174,40 @@ def check_spacing(name, clears, samples):
                                % (name, clear, after[0]))
 
 
+class SlipRecorder(PrefixCorrelator):
+    """Notes every sample whose block decision raises the slip flag."""
+
+    def __init__(self):
+        self.slip_samples = []
+        super().__init__()
+
+    def sample(self, xr, xi):
+        slipped = super().sample(xr, xi)
+        if slipped:
+            self.slip_samples.append(self.taken - 1)
+        return slipped
+
+
+@contextlib.contextmanager
+def recording_slips():
+    # The model builds its own correlator, so the recorder stands in for
+    # the class while one case is played.
+    original = oneseg_model.PrefixCorrelator
+    oneseg_model.PrefixCorrelator = SlipRecorder
+    try:
+        yield
+    finally:
+        oneseg_model.PrefixCorrelator = original
+
+
 def finish(name, fft, samples, out_dir):
     case_dir = os.path.join(out_dir, name)
     os.makedirs(case_dir, exist_ok=True)
-    model, clears, sample_cycles = write_outputs(case_dir, fft.words,
-                                                 samples.words)
+    with recording_slips():
+        model, clears, sample_cycles = write_outputs(case_dir, fft.words,
+                                                     samples.words)
     write_hex(os.path.join(case_dir, STARTS_FILE), model.correlator.symbol_starts, 8)
+    write_hex(os.path.join(case_dir, SLIPS_FILE), model.correlator.slip_samples, 8)
     check_spacing(name, clears, sample_cycles)
     return model
 
@@ -246,30 +301,51 @@ def strike_data(stream, size, guard, phase, periods, turn, seed):
             stream[n] = (int(round(turned.real)), int(round(turned.imag)))
 
 
+def strike_blocks(stream, mode, guard, start, offset, seed):
+    """Bursts on data in STRIKE_BLOCKS, half a period from the stream's
+    peak and a quarter turn off its angle."""
+    size, guard_samples = FFT_SIZE[mode], guard_length(mode, guard)
+    period = size + guard_samples
+    blocks = block_length(size, guard_samples)
+    peak = (period - start - 1) % period
+    phase = (peak + period // 2) % period
+    phase -= phase % phase_step(size, guard_samples)
+    periods = [1 + block * blocks + stage for block in STRIKE_BLOCKS
+               for stage in range(blocks)]
+    strike_data(stream, size, guard_samples, phase, periods,
+                round(offset * 65536) + 16384, seed)
+
+
 def m1g0_guard_1_16(fft, samples):
     # The stream starts on a symbol, so T_lock is the last phase and the
-    # pulse phase wraps to 0. The struck blocks peak half a period from it,
-    # a quarter turn off the stream's angle.
+    # pulse phase wraps to 0
     mode, guard = 1, 1
-    size, guard_samples = FFT_SIZE[mode], guard_length(mode, guard)
-    blocks = block_length(size, guard_samples)
     offset = -0.05
     stream = case_samples(mode, guard, GUARD_1_16_SEED, lock_samples(mode, guard),
                           GUARD_1_16_START, paths=[Path(0.0, 1.0, 80.0)],
                           frequency_offset=offset, snr_db=28.0)
-    phase = (size + guard_samples) // 2 - 1
-    periods = [1 + block * blocks + stage for block in STRIKE_BLOCKS
-               for stage in range(blocks)]
-    strike_data(stream, size, guard_samples, phase, periods,
-                round(offset * 65536) + 16384, GUARD_1_16_SEED)
+    strike_blocks(stream, mode, guard, GUARD_1_16_START, offset, GUARD_1_16_SEED)
     guard_change(fft, samples, mode, guard, stream)
 
 
 def m2g1_guard_1_32(fft, samples):
+    # only even phases are searched here, and the bursts end on one
     mode, guard = 2, 0
-    stream = case_samples(mode, guard, 123, lock_samples(mode, guard), 150,
+    start, offset = 150, 0.1
+    stream = case_samples(mode, guard, GUARD_1_32_SEED, lock_samples(mode, guard), start,
                           paths=[Path(0.0, 1.0, 80.0), Path(2.0, 0.3 - 0.2j, 80.0)],
-                          frequency_offset=0.1, snr_db=28.0)
+                          frequency_offset=offset, snr_db=28.0)
+    strike_blocks(stream, mode, guard, start, offset, GUARD_1_32_SEED)
+    guard_change(fft, samples, mode, guard, stream)
+
+
+def m3g2_guard_1_16(fft, samples):
+    mode, guard = 3, 1
+    start, offset = 300, -0.15
+    stream = case_samples(mode, guard, MODE_3_STRIKE_SEED, lock_samples(mode, guard), start,
+                          paths=[Path(0.0, 1.0, 80.0)], frequency_offset=offset,
+                          snr_db=28.0)
+    strike_blocks(stream, mode, guard, start, offset, MODE_3_STRIKE_SEED)
     guard_change(fft, samples, mode, guard, stream)
 
 
@@ -451,7 +527,7 @@ def case_doppler80(out_dir):
     return finish("doppler80", fft, samples, out_dir)
 
 
-def timing_jumps(signal, start, count, edits):
+def timing_jumps(signal, start, count, edits, fade_periods=FADE_PERIODS):
     """Samples whose symbol timing moves. Each edit (k, shift) acts just
     after the correlation peak of period k, where a positive shift repeats
     the last samples and a negative one skips samples."""
@@ -461,7 +537,7 @@ def timing_jumps(signal, start, count, edits):
 
     # faded start
     stream = [(int(round(re / FADE)), int(round(im / FADE)))
-              for re, im in source[:FADE_PERIODS * period]]
+              for re, im in source[:fade_periods * period]]
     position = len(stream)
 
     offset = 0
@@ -501,7 +577,71 @@ def case_jumps(out_dir):
                           100, 6000, edits)
     samples = SampleStream()
     samples.add(stream, gap=0, first_gap=QUIET_GAP)
+    jumps_slip(fft, samples)
     return finish("jumps", fft, samples, out_dir)
+
+
+def jumps_slip(fft, samples):
+    mode, guard = SLIP_MODE, SLIP_GUARD
+    size, guard_samples = FFT_SIZE[mode], guard_length(mode, guard)
+    period = size + guard_samples
+    count = SLIP_PERIODS * period
+    if count < lock_samples(mode, guard):
+        raise ValueError("the slipping stream ends before its lock time")
+
+    # The stream starts on a symbol, so T_lock is the last phase and the
+    # edits after periods 16 and 32 fall on block ends. The return after
+    # period 28 comes 68 samples into period 29, whose block still peaks at
+    # T_lock.
+    signal = Signal(mode, guard, seed=SLIP_SEED, paths=[Path(0.0, 1.0, 40.0)],
+                    frequency_offset=0.15, snr_db=30.0)
+    stream = timing_jumps(signal, 0, count, SLIP_EDITS, fade_periods=0)
+
+    # mode change, then the error clear half a period into its block
+    packet_at(fft, [(ADDRESS_MODE_GUARD, mode_guard(mode, guard))],
+              samples.quiet_midpoint())
+    split = SLIP_CLEAR_PERIOD * period + period // 2
+    samples.add(stream[:split], gap=3, first_gap=QUIET_GAP)
+    packet_at(fft, [(ADDRESS_CONTROL, 2)], samples.last + 2)
+    samples.add(stream[split:], gap=3)
+
+
+def deep_fade_symbols(signal, bursts):
+    """Symbols in which some tracker position's channel power lies
+    DEEP_FADE_DB or more below that position's mean over the bursts."""
+    positions = np.arange(0, signal.carriers, 3)
+    power = np.array([np.abs(signal.response(s)[positions]) ** 2
+                      for s in range(bursts)])
+    floor = power.mean(axis=0) * 10.0 ** (-DEEP_FADE_DB / 10.0)
+    return [s for s in range(bursts) if np.any(power[s] < floor)]
+
+
+def tu6_signal():
+    return Signal(TU6_MODE, TU6_GUARD, seed=TU6_SEED,
+                  paths=fading_profile(TU6_MODE, 80.0, TU6_SEED),
+                  frequency_offset=0.02, snr_db=25.0)
+
+
+def case_tu6(out_dir):
+    mode, guard = TU6_MODE, TU6_GUARD
+    signal = tu6_signal()
+    fades = deep_fade_symbols(signal, TU6_BURSTS)
+    print("tu6: %d of %d symbols hold a position %.0f dB below its mean"
+          % (len(fades), TU6_BURSTS, DEEP_FADE_DB))
+    if len(fades) < DEEP_FADE_SYMBOLS:
+        raise RuntimeError("tu6: %d deep-fade symbols, at least %d needed"
+                           % (len(fades), DEEP_FADE_SYMBOLS))
+
+    fft = FftStream(seeded(TU6_SEED))
+    fft.packet(default_settings(mode, guard) + [(ADDRESS_SYMBOL, 0)])
+    for s in range(TU6_BURSTS):
+        fft.burst(signal.burst(s))
+
+    stream = case_samples(mode, guard, TU6_SEED + 1, lock_samples(mode, guard), 200,
+                          paths=signal.paths, frequency_offset=0.08, snr_db=25.0)
+    samples = SampleStream()
+    samples.add(stream, gap=3, first_gap=QUIET_GAP)
+    return finish("tu6", fft, samples, out_dir)
 
 
 def case_reset_a(out_dir):
@@ -559,7 +699,8 @@ def all_cases(out_dir):
         # largest settings, so the covariance saturates
         "m3g2": case_mode(out_dir, "m3g2", 3, 2, 8, lock_samples(3, 2), 131, 80.0, 0.2, 400,
                           [(ADDRESS_NOISE, 0xFFFF), (ADDRESS_PROCESS, 0xFFFF),
-                           (ADDRESS_RATE_GAIN, 0xFFFF), (ADDRESS_LOOP_GAINS, 0x0000)]),
+                           (ADDRESS_RATE_GAIN, 0xFFFF), (ADDRESS_LOOP_GAINS, 0x0000)],
+                          follow=m3g2_guard_1_16),
         "packets": case_packets(out_dir),
         "changes": case_changes(out_dir),
         "fullscale": case_fullscale(out_dir),
@@ -567,6 +708,7 @@ def all_cases(out_dir):
         "reset_a": case_reset_a(out_dir),
         "reset_b": case_reset_b(out_dir),
         "jumps": case_jumps(out_dir),
+        "tu6": case_tu6(out_dir),
     }
 
 

@@ -13,6 +13,8 @@ module oneseg_sync_tb;
     localparam int CORR_CAPACITY   = 4096;
     localparam int SYNC_CAPACITY   = 4096;
     localparam int START_CAPACITY  = 4096;
+    localparam int SLIP_CAPACITY   = 256;
+    localparam int CHAIN_LIMIT     = 2;
 
     localparam int LATENCY_LIMIT   = 20;
     localparam int SYMBOL_CARRIERS = 432;
@@ -29,6 +31,14 @@ module oneseg_sync_tb;
     localparam int SCAN_PULSES     = 6;
     localparam int SCAN_LIMIT      = 4000;
     localparam int SCAN_HOLD       = 40;
+
+    // Slip flag: the edge at which a block's decision registers after its
+    // last sample, the two cycles the flag may take after it, and the last
+    // edge at which an error clear's LAST word may still leave it set (the
+    // strobe acts a cycle after the word leaves its port register)
+    localparam int SLIP_DECISION     = 13;
+    localparam int FLAG_SLACK        = 2;
+    localparam int ERROR_CLEAR_LIMIT = 4;
 
     // Framing roles of FFT words
     localparam int ROLE_DISCARD    = 0;
@@ -136,7 +146,8 @@ module oneseg_sync_tb;
     // ------------------------------------------------------------
 
     string test_name;
-    string case_name;
+    string case_chain [CHAIN_LIMIT];
+    int    chain_length;
     int    seed;
     bit    stall_run;
     bit    workload_run;
@@ -170,6 +181,7 @@ module oneseg_sync_tb;
     int fft_burst    [FFT_CAPACITY];
     int fft_size     [FFT_CAPACITY];
     bit fft_clear    [FFT_CAPACITY];
+    bit fft_error_clear [FFT_CAPACITY];
     int fft_mode     [FFT_CAPACITY];
     int fft_guard    [FFT_CAPACITY];
     int burst_total;
@@ -235,6 +247,17 @@ module oneseg_sync_tb;
     int          pulse_fill;
     int          pulses_seen;
     int          pulses_listed;
+
+    // Slip flag: the listed samples whose block raises it, and the window
+    // in which sync_error[3] may change after a slip or an error clear
+    int          slip_words   [SLIP_CAPACITY];
+    int          slip_count;
+    int          slip_next;
+    logic        slip_flag;
+    bit          flag_window;
+    longint      flag_from;
+    longint      flag_until;
+    logic        flag_target;
 
     // Sample stream since the last clear or reset
     int          stream_number;
@@ -424,10 +447,15 @@ module oneseg_sync_tb;
             finish_run();
         end
 
-        load_starts(folder);
+        load_sample_list(folder, 1'b0);
+        load_sample_list(folder, 1'b1);
         frame_case(name);
-        $display("[%0t] case %s: %0d FFT words, %0d samples, %0d estimates, %0d corrections, %0d status values, %0d symbol starts",
-                 $time, name, fft_count, sample_count, est_expected, corr_expected, sync_expected, start_count);
+
+        // doppler80 and jumps move the symbol timing under a held lock, so
+        // T_lock lies on data for some blocks and the frequency is free
+        bound_run = !(name inside {"doppler80", "jumps"});
+        $display("[%0t] case %s: %0d FFT words, %0d samples, %0d estimates, %0d corrections, %0d status values, %0d symbol starts, %0d slip decisions",
+                 $time, name, fft_count, sample_count, est_expected, corr_expected, sync_expected, start_count, slip_count);
     endtask
 
     function automatic bit hex_text(input string text);
@@ -437,20 +465,28 @@ module oneseg_sync_tb;
         return 1'b1;
     endfunction
 
-    // start_out.hex has no line count in counts.hex, so it is read line
-    // by line and every line is checked
-    task automatic load_starts(input string folder);
+    // start_out.hex and slip_out.hex have no line count in counts.hex, so
+    // they are read line by line and every line is checked
+    task automatic load_sample_list(input string folder, input bit slips);
         int    handle;
         int    line_number;
+        int    count;
+        int    capacity;
+        int    value;
+        int    previous;
+        string file;
         string line;
 
-        handle = $fopen({folder, "start_out.hex"}, "r");
+        file     = slips ? "slip_out.hex" : "start_out.hex";
+        capacity = slips ? SLIP_CAPACITY : START_CAPACITY;
+        handle   = $fopen({folder, file}, "r");
         if (handle == 0) begin
-            fail($sformatf("%sstart_out.hex is missing", folder));
+            fail($sformatf("%s%s is missing", folder, file));
             finish_run();
         end
-        start_count = 0;
+        count       = 0;
         line_number = 0;
+        previous    = -1;
         while (!$feof(handle)) begin
             line = "";
             if ($fgets(line, handle) == 0)
@@ -459,23 +495,31 @@ module oneseg_sync_tb;
             if (line.len() > 0 && line[line.len() - 1] == "\n")
                 line = line.substr(0, line.len() - 2);
             if (line.len() != 8 || !hex_text(line)) begin
-                fail($sformatf("%sstart_out.hex line %0d is malformed: \"%s\"", folder, line_number, line));
+                fail($sformatf("%s%s line %0d is malformed: \"%s\"", folder, file, line_number, line));
                 finish_run();
             end
-            if (start_count == START_CAPACITY) begin
-                fail($sformatf("%sstart_out.hex has more than %0d lines", folder, START_CAPACITY));
+            if (count == capacity) begin
+                fail($sformatf("%s%s has more than %0d lines", folder, file, capacity));
                 finish_run();
             end
-            start_words[start_count] = line.atohex();
-            if (start_words[start_count] >= sample_count ||
-                (start_count > 0 && start_words[start_count] <= start_words[start_count - 1])) begin
-                fail($sformatf("%sstart_out.hex line %0d: sample %0d is not above the previous line and below the %0d samples",
-                               folder, line_number, start_words[start_count], sample_count));
+            value = line.atohex();
+            if (value >= sample_count || value <= previous) begin
+                fail($sformatf("%s%s line %0d: sample %0d is not above the previous line and below the %0d samples",
+                               folder, file, line_number, value, sample_count));
                 finish_run();
             end
-            start_count++;
+            if (slips)
+                slip_words[count] = value;
+            else
+                start_words[count] = value;
+            previous = value;
+            count++;
         end
         $fclose(handle);
+        if (slips)
+            slip_count = count;
+        else
+            start_count = count;
     endtask
 
     // Burst framing of the FFT words, so that every estimate can be paired
@@ -514,6 +558,7 @@ module oneseg_sync_tb;
             fft_burst[i]    = -1;
             fft_size[i]     = 0;
             fft_clear[i]    = 1'b0;
+            fft_error_clear[i] = 1'b0;
             fft_mode[i]     = 0;
             fft_guard[i]    = 0;
 
@@ -539,6 +584,7 @@ module oneseg_sync_tb;
                         end
                         fft_clear[i]  = new_mode != mode || new_guard != guard ||
                                         (staged_control && control_data[0]);
+                        fft_error_clear[i] = staged_control && control_data[1];
                         fft_mode[i]   = new_mode;
                         fft_guard[i]  = new_guard;
                         mode          = new_mode;
@@ -611,6 +657,9 @@ module oneseg_sync_tb;
         clear_ordinal         = 0;
         clear_pending         = 1'b0;
         start_next            = 0;
+        slip_next             = 0;
+        slip_flag             = 1'b0;
+        flag_window           = 1'b0;
         pulse_head            = 0;
         pulse_fill            = 0;
         stream_number         = 0;
@@ -676,6 +725,9 @@ module oneseg_sync_tb;
             pending_guard  = fft_guard[fft_index];
         end
 
+        if (role == ROLE_PACKET_END && fft_error_clear[fft_index])
+            open_flag_window(cycle + 1, cycle + ERROR_CLEAR_LIMIT, 1'b0);
+
         if (role == ROLE_BURST_END || role == ROLE_PACKET_END) begin
             settle_active = 1'b1;
             settle_origin = cycle;
@@ -705,6 +757,13 @@ module oneseg_sync_tb;
             pulse_fill++;
             start_next++;
             note_pulse_phase(sample_index - clear_ordinal);
+        end
+
+        // A listed slip sample's block decision registers at the 13th edge
+        // after this one, and the flag follows within two cycles
+        if (slip_next < slip_count && sample_index == slip_words[slip_next]) begin
+            open_flag_window(cycle + SLIP_DECISION, cycle + SLIP_DECISION + FLAG_SLACK, 1'b1);
+            slip_next++;
         end
 
         sample_index++;
@@ -895,6 +954,48 @@ module oneseg_sync_tb;
         $display("[%0t] %s", $time, text);
     endtask
 
+    // Two events that meet are merged, and the later one decides
+    task automatic open_flag_window(input longint first_edge, input longint last_edge, input logic target);
+        if (flag_window) begin
+            if (flag_from < first_edge)
+                first_edge = flag_from;
+            if (flag_until > last_edge) begin
+                last_edge = flag_until;
+                target = flag_target;
+            end
+        end
+        flag_window = 1'b1;
+        flag_from   = first_edge;
+        flag_until  = last_edge;
+        flag_target = target;
+    endtask
+
+    // sync_error[3] holds its expected value at every edge outside a
+    // window, and takes the window's target by its last edge
+    task automatic check_slip_flag();
+        if (!rst_n) begin
+            slip_flag   = 1'b0;
+            flag_window = 1'b0;
+            return;
+        end
+        if (flag_window && cycle > flag_until) begin
+            slip_flag   = flag_target;
+            flag_window = 1'b0;
+        end
+        if (flag_window && cycle >= flag_from)
+            return;
+        if (sync_error[3] !== slip_flag) begin
+            if (slip_flag === 1'b1)
+                fail($sformatf("sync_error[3] %b at edge %0d, expected set since the slip decision of a listed sample",
+                               sync_error[3], cycle));
+            else
+                fail($sformatf("sync_error[3] %b at edge %0d with no listed slip decision due (next listed slip sample %0d, %0d samples accepted)",
+                               sync_error[3], cycle,
+                               (slip_next < slip_count) ? slip_words[slip_next] : -1, sample_index));
+            slip_flag = sync_error[3];
+        end
+    endtask
+
     // Every listed sample gives exactly one pulse, PULSE_DELAY edges after
     // the edge that accepts it, and no other edge has one.
     task automatic check_pulse();
@@ -1016,8 +1117,9 @@ module oneseg_sync_tb;
             stream_lock = sample_index - clear_ordinal;
         locked_before = sync_locked;
 
-        // Symbol start pulses
+        // Symbol start pulses and the slip flag
         check_pulse();
+        check_slip_flag();
     endtask
 
     // ------------------------------------------------------------
@@ -1322,7 +1424,7 @@ module oneseg_sync_tb;
     // ------------------------------------------------------------
 
     task automatic finish_run();
-        $display("[%0t] symbol starts: %0d seen, %0d listed pulses due, %0d listed in the case", $time,
+        $display("[%0t] symbol starts: %0d seen, %0d listed pulses due, %0d listed in the last case", $time,
                  pulses_seen, pulses_listed, start_count);
         $display("FIGURE cycles %0d", cycle);
         if (!stall_run && worst_latency >= 0)
@@ -1366,6 +1468,30 @@ module oneseg_sync_tb;
     // ------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------
+
+    task automatic play_case();
+        while (fft_index < fft_count || sample_index < sample_count ||
+               est_count < est_expected || corr_count < corr_expected || reset_countdown > 0 || !rst_n)
+            step();
+        if (cut_run && !cut_done)
+            fail("reset_a ended before the mid-traffic reset point");
+
+        // Drain
+        repeat (DRAIN_CYCLES)
+            step();
+
+        final_checks();
+    endtask
+
+    // The reset falls at the coming edge, so drive() runs again for it
+    task automatic next_case(input string name);
+        $display("[%0t] cycle %0d: reset, then case %s", $time, cycle, name);
+        load_case(name);
+        restart_links();
+        reset_countdown = START_RESET;
+        last_progress   = cycle;
+        drive();
+    endtask
 
     initial begin
         rst_n        = 1'b0;
@@ -1411,23 +1537,28 @@ module oneseg_sync_tb;
         random_start = (test_name == "reset_min");
         scan_run     = (test_name == "reset_traffic");
 
-        // doppler80 and jumps move the symbol timing under a held lock, so
-        // T_lock lies on data for some blocks and the frequency is free
-        bound_run    = !(test_name inside {"doppler80", "jumps"});
+        // The sign-off takes twelve runs at most, so the doppler80 run also
+        // plays tu6, after a reset of its own
+        chain_length  = 1;
+        case_chain[0] = test_name;
         case (test_name)
-            "stalls":        case_name = "workload";
-            "reset_traffic": case_name = "reset_a";
-            "reset_min":     case_name = "reset_b";
-            "workload", "m1g0", "m2g1", "m3g2", "packets", "changes", "fullscale", "doppler80", "jumps":
-                             case_name = test_name;
+            "stalls":        case_chain[0] = "workload";
+            "reset_traffic": case_chain[0] = "reset_a";
+            "reset_min":     case_chain[0] = "reset_b";
+            "doppler80": begin
+                case_chain[1] = "tu6";
+                chain_length  = 2;
+            end
+            "workload", "m1g0", "m2g1", "m3g2", "packets", "changes", "fullscale", "jumps", "tu6": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run();
             end
         endcase
-        $display("[%0t] test %s, case %s, seed %0d, clock period %0.3f ns", $time, test_name, case_name, seed, period_ns);
+        $display("[%0t] test %s, case %s%s, seed %0d, clock period %0.3f ns", $time, test_name, case_chain[0],
+                 (chain_length > 1) ? {" then ", case_chain[1]} : "", seed, period_ns);
 
-        load_case(case_name);
+        load_case(case_chain[0]);
         restart_links();
 
         // Random state before the first reset
@@ -1446,18 +1577,11 @@ module oneseg_sync_tb;
         end
         last_progress = cycle;
 
-        // Play
-        while (fft_index < fft_count || sample_index < sample_count ||
-               est_count < est_expected || corr_count < corr_expected || reset_countdown > 0 || !rst_n)
-            step();
-        if (cut_run && !cut_done)
-            fail("reset_a ended before the mid-traffic reset point");
-
-        // Drain
-        repeat (DRAIN_CYCLES)
-            step();
-
-        final_checks();
+        for (int part = 0; part < chain_length; part++) begin
+            if (part > 0)
+                next_case(case_chain[part]);
+            play_case();
+        end
         if (scan_run && errors == 0)
             scan_reset_phase();
         finish_run();

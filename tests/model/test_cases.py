@@ -14,13 +14,25 @@ from test_lock_rate import FREQUENCY_BOUND, wrapped
 from model import oneseg_model
 from model.cordic import cordic_angle
 from model.correlator import PrefixCorrelator, block_length, circular_distance, lock_time
-from model.generate_cases import CASES_DIR, STRIKE_BLOCKS, all_cases
+from model.generate_cases import (
+    CASES_DIR, DEEP_FADE_SYMBOLS, SLIP_CLEAR_PERIOD, SLIPS_FILE, STARTS_FILE, STRIKE_BLOCKS,
+    TU6_BURSTS, SlipRecorder, all_cases, deep_fade_symbols, tu6_signal,
+)
 from model.oneseg_model import check_case, decode_sample, read_hex, run_streams
 
 CASES = ("workload", "m1g0", "m2g1", "m3g2", "packets", "changes",
-         "fullscale", "doppler80", "reset_a", "reset_b", "jumps")
+         "fullscale", "doppler80", "reset_a", "reset_b", "jumps", "tu6")
 FILES = ("fft_in.hex", "sample_in.hex", "est_out.hex", "corr_out.hex",
          "sync_out.hex", "counts.hex")
+GENERATED = FILES + (STARTS_FILE, SLIPS_FILE)
+
+# Streams with bursts on data after their lock, as (case, stream index)
+STRUCK = (("m1g0", 1), ("m2g1", 1), ("m3g2", 1))
+MODE_OF_SIZE = {128: 1, 256: 2, 512: 3}
+
+# Estimates per case: ten mode-3 bursts, and 48 for tu6, which the bench
+# plays in the doppler80 run
+ESTIMATE_BUDGET = {"tu6": 60 * 432}
 
 # Sample streams that end the lock time unlocked, as (case, stream index);
 # the case list names each of them
@@ -36,7 +48,7 @@ def regenerated(tmp_path_factory):
 
 @pytest.mark.parametrize("case", CASES)
 def test_regenerating_gives_identical_files(regenerated, case):
-    for name in FILES:
+    for name in GENERATED:
         stored = os.path.join(CASES_DIR, case, name)
         fresh = os.path.join(regenerated, case, name)
         assert filecmp.cmp(stored, fresh, shallow=False), name
@@ -91,7 +103,7 @@ def test_case_sizes_fit_the_bench_budget():
     for case in CASES:
         counts = read_hex(os.path.join(CASES_DIR, case, "counts.hex"))
         assert counts[1] <= 13500
-        assert counts[2] <= 10 * 432
+        assert counts[2] <= ESTIMATE_BUDGET.get(case, 10 * 432)
 
 
 class SegmentCorrelator(PrefixCorrelator):
@@ -156,8 +168,12 @@ def test_m1g0_locks_on_the_last_phase_at_guard_1_16(monkeypatch):
     assert segment["lock"] == (1 + 4 * 4) * period
 
 
-def test_m1g0_bursts_on_data_leave_the_frequency_held(monkeypatch):
-    segment = case_streams(monkeypatch, "m1g0")[1]
+@pytest.mark.parametrize("case, index", STRUCK)
+def test_bursts_on_data_leave_the_frequency_held(monkeypatch, case, index):
+    segment = case_streams(monkeypatch, case)[index]
+    period = segment["size"] + segment["guard"]
+    bound = FREQUENCY_BOUND[MODE_OF_SIZE[segment["size"]]]
+    tolerance = max(4, segment["guard"] // 16)
     blocks = segment["blocks"]
     held = blocks[-1]["held"]
     locked = [block["frequency"] for block in blocks if block["locked"]]
@@ -167,15 +183,15 @@ def test_m1g0_bursts_on_data_leave_the_frequency_held(monkeypatch):
     assert blocks[min(STRIKE_BLOCKS) - 1]["locked"]
     assert all(block["held"] == held and not block["slipped"]
                for block in blocks if block["locked"])
-    assert max(abs(wrapped(value - mean)) for value in locked) <= FREQUENCY_BOUND[1]
+    assert max(abs(wrapped(value - mean)) for value in locked) <= bound
 
     # in the struck blocks the candidate lies on data, and its angle, which
     # the former rule reported, is beyond the bound
-    for index in STRIKE_BLOCKS:
-        block = blocks[index]
-        assert circular_distance(block["candidate"], held, 136) > 4
-        assert abs(wrapped(block["angle"] - mean)) > FREQUENCY_BOUND[1]
-        assert abs(wrapped(block["frequency"] - mean)) <= FREQUENCY_BOUND[1]
+    for number in STRIKE_BLOCKS:
+        block = blocks[number]
+        assert circular_distance(block["candidate"], held, period) > tolerance
+        assert abs(wrapped(block["angle"] - mean)) > bound
+        assert abs(wrapped(block["frequency"] - mean)) <= bound
 
 
 def test_every_sample_stream_lasts_the_lock_time(monkeypatch):
@@ -215,8 +231,8 @@ def test_reset_b_discards_the_traffic_before_its_packet():
     assert estimate & 0xFFFFFF == ((words[start] & 0xFFF) << 12) | ((words[start] >> 12) & 0xFFF)
 
 
-def period_results(case, size, guard):
-    words = read_hex(os.path.join(CASES_DIR, case, "sample_in.hex"))
+def period_results(case, size, guard, count=None):
+    words = read_hex(os.path.join(CASES_DIR, case, "sample_in.hex"))[:count]
     correlator = PrefixCorrelator()
     correlator.configure(size, guard)
     results = []
@@ -230,7 +246,7 @@ def period_results(case, size, guard):
 
 
 def test_jumps_holds_its_lock_through_the_timing_steps():
-    period, tolerance, results = period_results("jumps", 256, 32)
+    period, tolerance, results = period_results("jumps", 256, 32, count=6000)
     locked = [k for k, result in enumerate(results) if result[0]]
     held = results[locked[0]][1]
     offsets = [(candidate - held + period // 2) % period - period // 2
@@ -245,11 +261,74 @@ def test_jumps_holds_its_lock_through_the_timing_steps():
     assert max(slips for _, _, _, slips in results) == 3
 
 
+def test_jumps_slips_by_blocks_of_four_periods(monkeypatch):
+    segment = case_streams(monkeypatch, "jumps")[1]
+    assert (segment["size"], segment["guard"]) == (128, 8)
+    assert block_length(128, 8) == 4
+    blocks = segment["blocks"]
+    held = blocks[3]["held"]
+    away = [circular_distance(block["candidate"], held, 136) > 4 for block in blocks]
+
+    # lock at block 3, three blocks (12 periods) away and back with no
+    # slip, then away from block 8, which raises the flag at block 11
+    assert [block["locked"] for block in blocks] == [False] * 3 + [True] * 10
+    assert away[4:] == [True] * 3 + [False] + [True] * 5
+    assert [number for number, block in enumerate(blocks) if block["slipped"]] == [11, 12]
+    assert all(block["held"] == held for block in blocks[3:])
+
+
+def test_jumps_clears_the_slip_flag_between_its_slipping_blocks(monkeypatch):
+    folder = os.path.join(CASES_DIR, "jumps")
+    slips = read_hex(os.path.join(folder, SLIPS_FILE))
+    first_stream = 6000
+    assert [sample - first_stream for sample in slips] == [49 * 136 - 1, 53 * 136 - 1]
+
+    # error bits after every sample
+    errors = []
+    sample = oneseg_model.OnesegModel.sample
+
+    def noting(self, re, im):
+        sample(self, re, im)
+        errors.append(self.error)
+
+    monkeypatch.setattr(oneseg_model.OnesegModel, "sample", noting)
+    run_streams(read_hex(os.path.join(folder, "fft_in.hex")),
+                read_hex(os.path.join(folder, "sample_in.hex")))
+
+    # set by the first listed block, cleared half a period or more from
+    # either, and set again by the second
+    cleared = next(n for n in range(slips[0], len(errors)) if errors[n] == 0)
+    assert errors[slips[0] - 1] == 0 and errors[slips[0]] == 8
+    assert slips[0] + 68 <= cleared <= slips[1] - 68
+    assert errors[slips[1] - 1] == 0 and errors[slips[1]] == 8
+    assert first_stream + SLIP_CLEAR_PERIOD * 136 <= cleared < first_stream + (SLIP_CLEAR_PERIOD + 1) * 136
+
+
 def test_doppler80_ends_in_a_timing_slip():
     period, tolerance, results = period_results("doppler80", 512, 16)
     assert results[-1][0] and results[-1][3] >= 4
     counts = read_hex(os.path.join(CASES_DIR, "doppler80", "counts.hex"))
     assert (counts[5] >> 8) & 15 == 8
+
+
+@pytest.mark.parametrize("case", CASES)
+def test_stored_slips_match_a_replay(monkeypatch, case):
+    monkeypatch.setattr(oneseg_model, "PrefixCorrelator", SlipRecorder)
+    folder = os.path.join(CASES_DIR, case)
+    model, _, _ = run_streams(read_hex(os.path.join(folder, "fft_in.hex")),
+                              read_hex(os.path.join(folder, "sample_in.hex")))
+    with open(os.path.join(folder, SLIPS_FILE)) as handle:
+        lines = handle.read().splitlines()
+    assert all(len(line) == 8 for line in lines)
+    assert [int(line, 16) for line in lines] == model.correlator.slip_samples
+    assert bool(lines) == (case in ("doppler80", "jumps"))
+
+
+def test_tu6_passes_several_deep_fades():
+    fades = deep_fade_symbols(tu6_signal(), TU6_BURSTS)
+    assert len(fades) >= DEEP_FADE_SYMBOLS
+    counts = read_hex(os.path.join(CASES_DIR, "tu6", "counts.hex"))
+    assert counts[2] == TU6_BURSTS * 432
 
 
 def delayed_products(case, size):
