@@ -638,3 +638,41 @@ changed RTL was released. The findings are listed in the following table.
        own registers in cycle 1, so the slot is free from cycle 2, and the
        next prefetch's first write to it comes in cycle 6.
      - The tracker unit bench at 16 and 32 entries.
+
+8 Findings on the Tracker's Second Observation
+================================================
+
+Release 1.0 followed TU6 Rayleigh fading at 80 Hz in mode 3 only to -3.9
+to -3.1 dB over a run and -3.3 to -2.3 dB over its worst 100 symbols at
+25 dB, and section 3.3 stated that better tracking needed interpolation in
+time, with four symbols of delay, outside the structure and the latency.
+That did not hold: at a position without a pilot the same symbol's pilots,
+one every 12 carriers, lie beside it, and the TU6 delay spread lies far
+inside what that spacing resolves. The finding and its fix are listed
+first (W0). The changed sections 3.3 to 3.6 were then read once more, with
+the customer's requirements, by a reader who had no part in them, before
+the RTL was changed; those findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W0
+     - Mode 3, TU6 at 80 Hz, 25 dB, every guard: the estimate between a
+       position's pilots is a prediction in time alone, and the error is
+       -4.6 to -3.0 dB over the run at data RMS 0.1 to 0.6 (model's
+       tracking study, release 1.0 estimates). An estimate whose error is
+       half the channel's power does not serve an equalizer.
+     - serious
+     - Fixed in the model, section 3.3 and the RTL: the nearest pilot
+       below in the same symbol is a second observation, weighted by a
+       level taken from the pilots' relative innovation. Section 3.3's
+       claim is corrected. TU6 at 25 dB is now -19.5 to -13.0 dB.
+     - The model's tracking study (its TU6 bars fail on release 1.0's
+       estimates), and the bench's tu6 case, bit-exact over 48 bursts
+       with fourteen symbols in deep fades.

@@ -256,7 +256,8 @@ prediction. H[m] is the position's estimate for the burst::
     hp  = cmul(h, w)                               every valid position
     Pp  = sat(P + q, 18)
 
-    not a pilot:  h <- hp,  P <- Pp,  w unchanged,  H[m] = hp
+    not a pilot:  h <- hp,  P <- Pp,  w unchanged,  H[m] = hp or the
+                  second observation's estimate below
 
     pilot:
     e   = (sat(y_re - hp_re, 18), sat(y_im - hp_im, 18))
@@ -343,7 +344,9 @@ is therefore 0x1E00 to 0x4F00 (0.117 to 0.309). For other values of NOISE
 and PROCESS the lower end follows from their k by the same formula.
 
 The model's figures at the ends of this range and outside it are listed
-in the following table. They come from the single-path runs of the
+in the following table. They judge the rate loop, so they are taken from
+the prediction alone, without the second observation below, which changes
+no state of a position and would hide a slow or noisy rate. They come from the single-path runs of the
 tracking table (one path at +80 Hz and -80 Hz, every guard) with RATE_GAIN
 set. Acquisition is given as the symbol from which the per-symbol error
 stays below -20 dB.
@@ -382,51 +385,178 @@ the error for one echo at delay d relative to the echo's power is -42 dB
 at d = 8, -30 dB at d = 16 and -22 dB at d = 25 samples. It is -44 dB at
 7 samples and -62 dB at 2.54 samples, so TU6 lies well within both limits.
 
-The reference model gives the tracking error below, in mode 3 at a
-data-carrier SNR of 25 dB (10 dB where stated) with data at an RMS of 0.3
-of full scale, as the RMS error of every carrier's estimate against the
-true channel times 4/3, relative to the channel power. The error is taken
-over bursts 60 to 99 on one path and 100 to 139 on two. A fading run lasts
-1100 symbols, and its error is taken over symbols 100 to 1099 and over its
-worst 100 consecutive symbols, each relative to the channel power of the
-same symbols. A recovery run changes the channel from TU6 fading to one
-path after 400 symbols and takes the error over symbols 100 to 199 after
-the change. Every run has its own fixed seed. The model's tests
-(tests/model/test_tracker.py and tests/model/test_fading.py) hold the
-steady channels and the recovery to -24 dB, the static echo to -6 dB, and
-the fading runs to -2 dB over the whole run and 0 dB over every 100
-symbols. The figures below come from the runs of ``make model-tests``.
-
-=================================================  ======================================
-Channel                                            Error (dB), guard 1/32, 1/16, 1/8, 1/4
-=================================================  ======================================
-one path at +80 Hz or -80 Hz                       -27.7 to -27.6 at every guard
-two paths (0.9 and 0.4j at 7 samples), 80 Hz       -27.7, -27.7, -27.6, -27.7
-one path at 80 Hz with RATE_GAIN = 0               -1.4, -1.2, -0.9, -0.4
-0.9 at 80 Hz beside a static 0.4j at 7 samples     -8.0, -7.9, -7.6, -7.1
-TU6 fading at 25 dB, whole run                     -3.9, -3.7, -3.5, -3.1
-TU6 fading at 25 dB, worst 100 symbols             -3.3, -2.9, -2.9, -2.3
-TU6 fading at 10 dB, whole run                     -3.7, -3.5, -3.2, -2.9
-TU6 fading at 10 dB, worst 100 symbols             -3.2, -2.8, -2.7, -2.3
-one path at +80 Hz after TU6 fading                -27.6, -27.6, -27.7, -27.8
-one path at -80 Hz after TU6 fading                -27.7, -27.6, -27.7, -26.6
-=================================================  ======================================
-
 A static echo beside a moving path gives every position two rotations, which
 one rate per position cannot follow. From w = 1.0 the per-symbol error on
 one path stays below -20 dB from symbol 27, 27, 23 and 31 at guard 1/32,
 1/16, 1/8 and 1/4, and the tests hold it from symbol 40.
 
-On TU6 at 80 Hz the tracker is limited by its structure and hardly by
-noise. A position is measured once every four symbols, and over four
-symbols the Jakes correlation J0(2 pi f T) falls to 0.17 at guard 1/32 and
--0.07 at guard 1/4. One rate cannot follow the channel from one pilot to the
-next, and the three estimates after a pilot are predictions from that
-pilot. The best such prediction, the pilot times the correlation at each
-lag, gives -4.7, -4.5, -4.2 and -3.7 dB without noise, and the tracker is
-0.6 to 0.8 dB above it. Doing better needs interpolation in time toward the
-next pilot of the position, and with it four symbols of delay, which is
-outside this structure and latency.
+Second observation
+------------------
+
+A position is measured once every four symbols, and between its pilots
+its estimate is a prediction in time alone. The same symbol's pilots, one
+every 12 carriers, arrive beside it. The TU6 delay spread of 2.54 samples
+lies far inside what that spacing resolves (N/12 = 42.7 samples in mode 3),
+so at a position without a pilot the nearest pilot below it in the same
+symbol is a second observation of its channel. Release 1.0 used only the
+prediction and followed TU6 at 80 Hz to about -3 dB (table below).
+
+At a valid position m without a pilot, whose nearest pilot below in the
+same burst is position m - d (d = 1, 2 or 3) with pilot value y, the
+estimate is::
+
+    e2   = y - hp                                  exact, 19 bits
+    H[m] = sat(hp + rsh(K * e2, 4), 18)            per component
+
+with K from the table below, in sixteenths, by the burst's activity level
+L and by d. rsh is the rounding shift of section 2.3 (ties away from
+zero). The state is untouched: the position still writes h <- hp,
+P <- Pp and keeps w, so h, w and P of every position are those of release
+1.0 bit for bit, and the pilot update, its gain floor of 4096 and the loop
+analysis above stay valid as they are. Only H[m], and through it the
+interpolated carriers of section 3.5, changes. A position below the burst's
+first pilot (m < phase), an invalid position and every pilot keep their
+estimate as before.
+
+=====  ===========  ===========  ===========
+L      d = 1        d = 2        d = 3
+=====  ===========  ===========  ===========
+0      0            0            0
+1      8 (0.5)      4 (0.25)     4 (0.25)
+2      12 (0.75)    12 (0.75)    8 (0.5)
+3      15 (0.94)    15 (0.94)    14 (0.88)
+=====  ===========  ===========  ===========
+
+Every weight is a sum or difference of at most two powers of two
+(12 = 8 + 4, 14 = 16 - 2, 15 = 16 - 1), so K e2 is one adder beside a
+shift and takes none of the four arithmetic units (section 3.4). The
+weights fall with d, because the pilot is further away, while the
+prediction they correct is d symbols younger (the position's last pilot was
+4 - d symbols before).
+
+The level follows how well the channel is tracked in time. Two sums run
+over every pilot of a valid position, with the innovation e of the pilot
+update::
+
+    A <- A - (A >> 5) + |e_re| + |e_im|
+    B <- B - (B >> 5) + |y_re| + |y_im|
+
+Both are unsigned and start at 0 after reset, a mode change and a
+reacquire. A first pilot of a position (which has no e) adds to neither.
+Each term is at most 2^18, so A and B stay at or below 2^23 and need 24
+bits. Before a burst's first position the level is set from them and held
+for the burst::
+
+    L = 3 if 4A > 3B,  2 if 2A > B,  1 if 4A > B,  0 otherwise
+
+A / B is the ratio of the innovation to the pilots' own level over the last
+32 or so pilots, a relative measure, so the level does not change with the
+signal level. Zero sums give L = 0. A static channel gives A / B from
+0.07 to 0.10 at 25 dB (L = 0), a position tracked well by its rate, such as
+one path at 80 Hz, 0.10 to 0.13 (L = 0), and TU6 at 80 Hz 1.06 to 1.18
+(L = 3) at 25 dB and 10 dB alike (model runs of the study below). The
+thresholds and weights were chosen from those runs.
+
+A static channel must give the observation no weight. A long static echo
+aliases at the 12-carrier pilot spacing: at 43, 85 or 128 samples it turns
+by whole cycles between two pilots of a symbol and looks flat to them (the
+pilot-to-pilot change is -34 dB of the channel power with 0.9 beside 0.4j),
+while the observation's real error at distance 1 to 3 is -4.8, -1.8 and
+-5.0 dB at 43 samples, -1.8, -40 and -1.8 dB at 85 and -4.8, -1.8 and
+-4.8 dB at 128. A weight taken from the pilots' own spread would therefore
+trust it. The innovation in time does not alias, stays at the noise on a
+static channel and keeps L at 0 there, so those rows equal release 1.0.
+
+Updating P at the observation as well was rejected. With the same Kalman
+step at every symbol, Pp + R falls to the gain floor, Pp settles at about
+2048 and every pilot's gain is 0.5 against 0.90 today, which slows the
+pilot update and breaks the rate loop's analysis. Correcting the state h
+with the observation, and not only H[m], was also tried in the model
+(fixed weights 0.95, 0.9 and 0.8: TU6 at 25 dB -20.3 to -21.3 dB against
+-18.1 to -18.9 dB for the estimate alone). It was not taken, because the
+pilot's innovation would then span one symbol and not four, which changes
+the rate loop above, and because every position's state write would wait
+for its carrier's arithmetic.
+
+Tracking figures
+----------------
+
+The model's tracking study (tests/model/test_observation.py, part of
+``make model-tests``) gives the error of each run below, in mode 3 at every
+guard, with data at an RMS of 0.1, 0.3 and 0.6 of full scale and a
+data-carrier SNR of 25 dB (10 dB where stated). The error is the RMS error
+of every carrier's estimate against the true channel times 4/3, relative to
+the channel power, over bursts 60 to 99 on one path and 100 to 139 on two. A
+fading run lasts 1100 symbols, and its error is taken over symbols 100 to
+1099 and over its worst 100 consecutive symbols, each relative to the
+channel power of the same symbols. A recovery run changes the channel from
+TU6 fading to one path after 400 symbols and takes the error over symbols
+100 to 199 after the change. Acquisition is the symbol from which the
+per-symbol error on one path stays below -20 dB. Every run has its own
+fixed seed, and none is left out. Release 1.0 is the same model without the
+observation (``OnesegModel(observation=False)``), whose estimates are those
+of release 1.0. Each cell gives the range over the guards; the figures come
+from the study's run at the commit that added it.
+
+================================  =====  ====================  ====================
+Run                               RMS    Release 1.0 (dB)      Release 1.1 (dB)
+================================  =====  ====================  ====================
+one path at +80 Hz or -80 Hz      0.1    -8.7 to -5.0          -20.9 to -19.6
+                                  0.3    -27.8 to -27.6        -27.8 to -27.6
+                                  0.6    -28.0 to -27.6        -28.0 to -27.6
+acquisition on one path           0.1    none in 100           88 to 92 at 1/4,
+(symbol)                                                       none in 100 at others
+                                  0.3    23 to 31              12 to 30
+                                  0.6    15 to 19              8 to 12
+two paths (0.9 and 0.4j at 7      0.1    -13.2 to -9.6         -16.3 to -15.7
+samples), 80 Hz                   0.3    -28.0 to -27.5        -28.0 to -27.5
+                                  0.6    -27.7 to -27.3        -27.7 to -27.3
+one path at 80 Hz, RATE_GAIN 0    all    -1.4 to -0.4          -17.5 to -16.7
+0.9 at 80 Hz beside a static      0.1    -7.7 to -5.3          -14.3 to -13.9
+0.4j at 7 samples                 0.3    -8.0 to -7.1          -14.1 to -14.0
+                                  0.6    -7.4 to -5.0          -14.1 to -13.8
+TU6 at 25 dB, whole run           0.1    -4.6 to -3.0          -19.5 to -18.8
+                                  0.3    -3.9 to -3.1          -19.2 to -18.7
+                                  0.6    -3.5 to -3.0          -14.9 to -13.0
+TU6 at 25 dB, worst 100 symbols   0.1    -4.0 to -2.4          -18.6 to -17.9
+                                  0.3    -3.0 to -2.3          -18.1 to -17.9
+                                  0.6    -2.8 to -2.0          -13.3 to -10.7
+TU6 at 10 dB, whole run           0.1    -4.5 to -3.3          -12.7 to -12.3
+                                  0.3    -3.5 to -2.7          -13.1 to -12.7
+                                  0.6    -3.2 to -2.6          -11.2 to -10.8
+TU6 at 10 dB, worst 100 symbols   0.1    -3.5 to -2.7          -10.9 to -10.2
+                                  0.3    -2.9 to -2.2          -11.6 to -10.7
+                                  0.6    -2.6 to -2.2          -10.5 to -9.1
+one path at +-80 Hz after TU6     0.1    -13.4 to -1.7         -20.6 to -16.7
+fading                            0.3    -27.9 to -27.7        -27.9 to -27.7
+                                  0.6    -27.8 to -27.6        -27.8 to -27.6
+static 0.9 beside 0.4j at 30      0.1    -24.7 to -24.6        -24.7 to -24.6
+samples (guards 1/16 to 1/4)      0.3    -24.3 to -24.0        -24.3 to -24.0
+                                  0.6    -23.7 to -23.4        -23.7 to -23.4
+static 0.9 beside 0.4j at 43      0.1    -20.3 to -20.2        -20.3 to -20.2
+samples (guards 1/8 and 1/4)      0.3    -20.1                 -20.1
+                                  0.6    -19.8                 -19.8
+static 0.9 beside 0.4j at 85      all    -10.6                 -10.6
+samples (guard 1/4)
+================================  =====  ====================  ====================
+
+The study asserts the bars of this release in every run: TU6 at 25 dB at
+most -9 dB over the whole run and -7 dB over the worst 100 symbols; TU6 at
+10 dB no worse than release 1.0 over both; every other row within 1 dB of
+release 1.0 and acquisition within 2 symbols of it; the static echoes at
+30, 43 and 85 samples within 1 dB of it. The model's older tests
+(tests/model/test_tracker.py and tests/model/test_fading.py, at an RMS of
+0.3 and their own seeds) keep their bounds.
+
+At an RMS of 0.1 the pilots' power (0.018) lies below the magnitude floor
+of 0.0625, which scales down every rate step, so release 1.0 acquires one
+path only late or not at all there; the observation makes up most of it. At
+an RMS of 0.6 the fading peaks clip at the FFT port's full scale, which
+limits TU6 at 25 dB to about -13 to -15 dB. With the observation, TU6 at
+80 Hz is limited by the pilots' noise and by the frequency selectivity over
+3 to 9 carriers, and no longer by the prediction in time, whose best form
+from a position's last pilot alone gives -4.7 to -3.7 dB without noise
+(J0(2 pi f T) over four symbols is 0.17 at guard 1/32 and -0.07 at 1/4).
 
 The band and the restart of the rate were added for the fading channel. With
 the plain update w' = w + g t, the rate of a position took up the
@@ -585,6 +715,41 @@ The schedule ends in its 12th cycle, so two pilots 12 cycles apart never
 share a unit. The rate band changes neither TRACKER_DELAY nor the state
 memory layout.
 
+The four arithmetic units are used as below over the 12 cycles of one
+pilot's schedule, at one carrier per cycle, so that the pilot and its three
+followers are taken in cycles 1, 4, 7 and 10. The reciprocal unit's own
+multiplier works two, four and six cycles after each start, and its two
+starts per pilot (steps 3 and 10 of the prefetch) lie 7 cycles apart.
+
+===================  ========================================  ====  ====
+Unit                 Work in one pilot's 12 cycles             Busy  Free
+===================  ========================================  ====  ====
+complex multiplier   hp of four positions, conj(hp) hp and k    6     6
+reciprocal unit      recip(d) and recip(mg), three multiplier   6     6
+                     cycles each
+MAC unit 0           cycles 1 to 9, 11 and 12                   11    1
+MAC unit 1           cycles 1 to 3, 5, 8, 9, 11 and 12          8     4
+===================  ========================================  ====  ====
+
+The second observation of section 3.3 takes none of them. The sums A and B
+are two 24-bit adders at the pilot's take, and K e2 is one adder beside a
+shift. Six more products for three positions would not have fitted the
+five free MAC unit-cycles, and their cycles would have followed each
+follower's take, which a gap in the carrier stream moves against the
+pilot's fixed schedule.
+
+The observation adds these registers to ``doppler_tracker``: the last
+pilot's value y (36 bits) and a flag that a pilot has been taken in the
+burst, A and B (24 bits each, cleared by reset and by a tracker clear), the
+level L (loaded when position 0 is taken, from A and B before that take's
+own update), and in the position's output line the weight K (loaded at the
+take), e2 = y - hp (19 bits a component, one stage later), K e2 (one stage
+later) and rsh(K e2, 4) (one stage later), which the output register adds
+to hp with saturation in place of the pilot's rs(k e). The next pilot's
+take, which overwrites y, comes at least three cycles after a follower's
+take, and e2 is formed one cycle after it. TRACKER_DELAY stays 7 cycles and
+the latency of section 6 stays 16 cycles.
+
 The two pilot slots are used in turn. The pilot in slot j copies w, hp, k
 and Pp into its own registers in cycle 1 and reads rm from entry 4j+3 in
 cycle 4, for its product in cycle 5. Slot j is released when the pilot's
@@ -616,7 +781,8 @@ multiplier free of overlapping operations.
 3.5 Frequency interpolator
 ==========================
 
-Each position's estimate H[m] is first held forward. H'[m] is H[m] when the
+Each position's estimate H[m], with the second observation of section 3.3
+at a position without a pilot, is first held forward. H'[m] is H[m] when the
 position has an estimate in this burst, and otherwise H' of the nearest
 position below m that has one. If there is none, the carrier's estimate is
 unusable, ``est_channel`` is 0 and ``est_kind[3]`` is set.

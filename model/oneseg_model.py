@@ -43,7 +43,10 @@ def pilot_signs(mode):
 
 class OnesegModel:
 
-    def __init__(self):
+    def __init__(self, observation=True):
+        # observation=False leaves out the second observation of section
+        # 3.3, which gives release 1.0's estimates for comparison
+        self.observation = observation
         self.estimates = []
         self.corrections = []
         self.sync_values = []
@@ -65,7 +68,7 @@ class OnesegModel:
         self.burst = []
         self.error = 0
 
-        self.tracker = DopplerTracker()
+        self.tracker = DopplerTracker(observation=self.observation)
         self.phase_slope = PhaseSlope()
         self.frequency_loop = PiLoop()
         self.timing_loop = PiLoop()
@@ -171,6 +174,7 @@ class OnesegModel:
         signs = pilot_signs(mode)
 
         # tracker, one step per position
+        self.tracker.begin_burst()
         estimates = []
         for m in range(count // 3):
             pilot = m % 4 == phase

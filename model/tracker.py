@@ -2,7 +2,7 @@
 # tracker.py: per-position Doppler tracker and interpolator
 # ------------------------------------------------------------
 
-from .fixed import cmul, recip, rs, sat
+from .fixed import cmul, recip, rs, rsh, sat
 
 ONE = 65536
 GAIN_FLOOR = 4096
@@ -11,6 +11,14 @@ RATE_FLOOR = 36864
 RESTART_FLOOR = 16384
 THREE = 3 * ONE
 THIRD = 43691
+
+# Second observation: weights in sixteenths by activity level (rows) and
+# distance to the pilot below (columns, 1 to 3 positions)
+ACTIVITY_SHIFT = 5
+OBSERVATION_WEIGHTS = ((0, 0, 0),
+                       (8, 4, 4),
+                       (12, 12, 8),
+                       (15, 15, 14))
 
 
 class PositionState:
@@ -25,12 +33,46 @@ class PositionState:
 
 class DopplerTracker:
 
-    def __init__(self, positions=144):
+    def __init__(self, positions=144, observation=True):
         self.states = [PositionState() for _ in range(positions)]
+        self.observation = observation
+        self.innovation = 0
+        self.pilot_level = 0
+        self.level = 0
+        self.pilot = None
 
     def clear(self):
         for state in self.states:
             state.valid = False
+        self.innovation = 0
+        self.pilot_level = 0
+
+    def begin_burst(self):
+        # the level is fixed for the burst from the sums before it
+        a, b = self.innovation, self.pilot_level
+        if 4 * a > 3 * b:
+            self.level = 3
+        elif 2 * a > b:
+            self.level = 2
+        elif 4 * a > b:
+            self.level = 1
+        else:
+            self.level = 0
+        self.pilot = None
+
+    def _activity(self, y, error):
+        a = abs(error[0]) + abs(error[1])
+        b = abs(y[0]) + abs(y[1])
+        self.innovation += a - (self.innovation >> ACTIVITY_SHIFT)
+        self.pilot_level += b - (self.pilot_level >> ACTIVITY_SHIFT)
+
+    def _observe(self, m, hp):
+        if not self.observation or self.pilot is None:
+            return hp
+        y, pilot_position = self.pilot
+        weight = OBSERVATION_WEIGHTS[self.level][m - pilot_position - 1]
+        return tuple(sat(hp[i] + rsh(weight * (y[i] - hp[i]), 4), 18)
+                     for i in (0, 1))
 
     def step(self, m, pilot, y, noise, process, rate_gain):
         state = self.states[m]
@@ -39,6 +81,7 @@ class DopplerTracker:
         if not state.valid:
             if not pilot:
                 return None
+            self.pilot = (y, m)
             state.valid = True
             state.h = y
             state.w = (ONE, 0)
@@ -51,10 +94,12 @@ class DopplerTracker:
         if not pilot:
             state.h = hp
             state.p = pp
-            return hp
+            return self._observe(m, hp)
 
         # innovation and gain
         error = (sat(y[0] - hp[0], 18), sat(y[1] - hp[1], 18))
+        self._activity(y, error)
+        self.pilot = (y, m)
         denominator = max(sat(pp + noise, 18), GAIN_FLOOR)
         gain = rs(pp * recip(denominator), 12, 18)
 

@@ -103,6 +103,7 @@ class Case:
     def burst(self, style="channel", gaps=0, next_phase=None):
         carriers = CARRIERS[self.mode]
         last = carriers // 3 - 1
+        self.tracker.begin_burst()
         if next_phase is None:
             next_phase = (self.phase + 1) % 4
         for c in range(carriers):

@@ -40,12 +40,12 @@ ACQUISITION_BOUND_DB = -20.0
 RATE_GAIN_RANGE = (0x1E00, 0x4F00)
 
 
-def run_bursts(signal, mode, guard, bursts, extra_fields=()):
+def run_bursts(signal, mode, guard, bursts, extra_fields=(), observation=True):
     fft = FftStream(seeded(1))
     fft.packet(default_settings(mode, guard) + list(extra_fields))
     for s in range(bursts):
         fft.burst(signal.burst(s))
-    model = OnesegModel()
+    model = OnesegModel(observation=observation)
     for word in fft.words:
         fields = decode_fft(word)
         model.fft_word(fields["first"], fields["config"], fields["re"],
@@ -54,10 +54,10 @@ def run_bursts(signal, mode, guard, bursts, extra_fields=()):
 
 
 def tracking_error_db(guard, paths, bursts=100, settled=60, extra_fields=(),
-                      seed=5):
+                      seed=5, observation=True):
     signal = Signal(3, guard, seed=seed, paths=paths,
                     snr_db=TRACKING_SNR_DB)
-    model = run_bursts(signal, 3, guard, bursts, extra_fields)
+    model = run_bursts(signal, 3, guard, bursts, extra_fields, observation)
     count = CARRIERS[3]
     error = 0.0
     power = 0.0
@@ -112,12 +112,14 @@ def test_tracking_bound_rejects_a_tracker_without_rate():
     assert error > TRACKING_BOUND_DB
 
 
-# Rate gain range
-def late_acquisition(guard, doppler, gain):
+# Rate gain range. The rate loop is judged on the prediction alone
+# (observation=False, release 1.0's estimate), since the second observation
+# changes no state and would hide a slow or noisy rate.
+def late_acquisition(guard, doppler, gain, observation=True):
     """Last symbol from ACQUISITION_SYMBOLS on above the acquisition bound, or None."""
     signal = Signal(3, guard, seed=5, paths=[Path(0.0, 1.0, doppler)],
                     snr_db=TRACKING_SNR_DB)
-    model = run_bursts(signal, 3, guard, 100, [(ADDRESS_RATE_GAIN, gain)])
+    model = run_bursts(signal, 3, guard, 100, [(ADDRESS_RATE_GAIN, gain)], observation)
     count = CARRIERS[3]
     limit = 10.0 ** (ACQUISITION_BOUND_DB / 10.0)
     late = None
@@ -137,20 +139,23 @@ def late_acquisition(guard, doppler, gain):
 def test_rate_gain_range_meets_the_tracking_bounds(gain, guard, doppler):
     fields = [(ADDRESS_RATE_GAIN, gain)]
     paths = [Path(0.0, 1.0, doppler)]
-    assert tracking_error_db(guard, paths, extra_fields=fields) <= TRACKING_BOUND_DB
-    assert late_acquisition(guard, doppler, gain) is None
+    for observation in (False, True):
+        assert tracking_error_db(guard, paths, extra_fields=fields,
+                                 observation=observation) <= TRACKING_BOUND_DB
+        assert late_acquisition(guard, doppler, gain, observation) is None
 
 
 def test_rate_gain_below_the_range_acquires_late():
     # 0x1999 (0.10) leaves one pole of the rate loop at 0.5
-    assert any(late_acquisition(guard, 80.0, 0x1999) is not None
+    assert any(late_acquisition(guard, 80.0, 0x1999, observation=False) is not None
                for guard in range(4))
 
 
 def test_rate_gain_above_the_range_misses_the_tracking_bound():
     # 0x5999 (0.35) overshoots toward the restart and lets noise into the rate
     fields = [(ADDRESS_RATE_GAIN, 0x5999)]
-    errors = [tracking_error_db(guard, [Path(0.0, 1.0, 80.0)], extra_fields=fields)
+    errors = [tracking_error_db(guard, [Path(0.0, 1.0, 80.0)], extra_fields=fields,
+                                observation=False)
               for guard in range(4)]
     assert max(errors) > TRACKING_BOUND_DB
 
