@@ -219,7 +219,7 @@ $(HANDOFF)/$(DESIGN).gds: FORCE
 # Hand-off check
 # ==================================================================
 
-.PHONY: handoff-check handoff-check-test handoff-check-run
+.PHONY: handoff-check handoff-check-test footprint-check footprint-check-test handoff-check-run
 
 PYTHON_EXE    ?= python3
 HANDOFF_CHECK  = $(HANDOFF)_check
@@ -276,6 +276,30 @@ handoff-check-test: handoff
 
 handoff-check-run:
 	$(call handoff_check,$(HANDOFF_RUN),$(HANDOFF_RUN)_check)
+
+# The footprint (outline, pins, supply pins) must equal release 1.0's, so
+# the chip places this release into the same site. The test moves one
+# pin by a track and takes one supply strap away.
+.PHONY: footprint-check footprint-check-test
+FOOTPRINT     := flow/footprint.txt
+FOOTPRINT_BAD := $(BUILD)/footprint_broken
+
+footprint-check: handoff
+	python3 scripts/lef_footprint.py --check $(FOOTPRINT) $(HANDOFF)/$(DESIGN).lef
+
+footprint-check-test: handoff
+	@mkdir -p $(FOOTPRINT_BAD)
+	awk '$$1 == "PIN" && $$2 == "sync_locked" { moved = 1 } \
+	     moved && $$1 == "RECT" { $$2 = sprintf("%.2f", $$2 + 0.48); $$4 = sprintf("%.2f", $$4 + 0.48); moved = 0 } { print }' \
+	    $(HANDOFF)/$(DESIGN).lef > $(FOOTPRINT_BAD)/moved.lef
+	awk '$$1 == "PIN" && $$2 == "VSS" { supply = 1 } supply && $$1 == "RECT" && !gone { gone = 1; next } { print }' \
+	    $(HANDOFF)/$(DESIGN).lef > $(FOOTPRINT_BAD)/strap.lef
+	@for lef in moved strap; do \
+	    if python3 scripts/lef_footprint.py --check $(FOOTPRINT) $(FOOTPRINT_BAD)/$$lef.lef > $(FOOTPRINT_BAD)/$$lef.txt; then \
+	        echo "the footprint check passed $$lef.lef"; exit 1; fi; \
+	    grep -q "^FAIL footprint differs" $(FOOTPRINT_BAD)/$$lef.txt || { cat $(FOOTPRINT_BAD)/$$lef.txt; exit 1; }; done
+	@grep -q "sync_locked" $(FOOTPRINT_BAD)/moved.txt && grep -q "VSS" $(FOOTPRINT_BAD)/strap.txt
+	@echo "footprint-check-test: a moved pin and a missing strap failed as they should"
 
 # ==================================================================
 # Reports by stage and mode
@@ -349,7 +373,7 @@ check-adjacency-test: $(RESULTS)/place.odb
 # on the routed layout and the sign-off's parasitics, with the tests that
 # show the routed-layout checks failing on broken inputs
 OWN_CHECKS = check-floorplan scan-shift four-state port-clock regfile-paths regfile-paths-test \
-             handoff handoff-check handoff-check-test
+             handoff handoff-check handoff-check-test footprint-check footprint-check-test
 
 signoff: synth gds finish
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full
