@@ -669,10 +669,102 @@ the RTL was changed; those findings follow.
        tracking study, release 1.0 estimates). An estimate whose error is
        half the channel's power does not serve an equalizer.
      - serious
-     - Fixed in the model, section 3.3 and the RTL: the nearest pilot
-       below in the same symbol is a second observation, weighted by a
-       level taken from the pilots' relative innovation. Section 3.3's
-       claim is corrected. TU6 at 25 dB is now -19.5 to -13.0 dB.
+     - Fixed in the model, section 3.3 and ``doppler_tracker``: the
+       nearest pilot below in the same symbol is a second observation,
+       weighted by a level taken from the pilots' relative innovation less
+       their spread. Section 3.3's claim is corrected. TU6 at 25 dB is now
+       -19.1 to -13.0 dB over the run (run r09).
      - The model's tracking study (its TU6 bars fail on release 1.0's
-       estimates), and the bench's tu6 case, bit-exact over 48 bursts
-       with fourteen symbols in deep fades.
+       estimates), the tracker unit bench, and the bench's tu6 case over
+       48 bursts with fourteen symbols in deep fades, each bit-exact
+       against the changed RTL.
+   * - W1
+     - Noise alone raised the level on a static channel below about
+       17 dB: a flat static channel at 10 dB gave A / B of 0.37 to 0.53
+       (L = 1 or 2), and static 0.9 beside 0.4j at 43 samples, guard 1/8,
+       fell from -14.6 to -11.8 dB at 13 dB against release 1.0. Only the
+       study's 25 dB static rows were under a bar.
+     - serious
+     - Fixed: the level takes the innovation less half the pilots'
+       second difference across 24 carriers (the sum N), which holds
+       their noise and, for an aliasing echo, nothing more. Every static
+       row from 10 to 25 dB now equals release 1.0.
+     - Study rows for static echoes at 30, 43 and 85 samples at 10, 13
+       and 16 dB and a static path at 10 dB, each held within 1 dB, and
+       the model test of level 0 on static channels at 10 and 25 dB.
+   * - W2
+     - The interface description's clear table did not list the
+       tracker's activity sums, and its RATE_GAIN paragraph gave the
+       error of a tracker without rate, which the observation now holds
+       at about -17 dB.
+     - serious for verification
+     - Fixed in the interface description, sections 4.2 and 4.3.
+     - The tracker unit bench's clears with the level above 0 before
+       them; the bench's mode changes and reacquires.
+   * - W3
+     - The bench's cases reached level 1 never and level 2 in one burst,
+       so a wrong row of the weight table for those levels would pass
+       every system case.
+     - serious for verification
+     - The tracker unit bench reaches every pair of level and distance,
+       and the RTL has a cover point for each pair. A system case with
+       sustained levels 1 and 2 is listed in the cases' description.
+     - The tracker unit bench at 16, 24 and 32 entries; the cover points
+       in the coverage run.
+   * - W4
+     - The sums decayed by A - (A >> 5), a truncation, against the
+       requirement that every truncation rounds, and the format and
+       rounding tables lacked the new quantities.
+     - minor
+     - Fixed: A - rsh(A, 5), and the rows are added to sections 2.2 and
+       2.3.
+     - Model test of the decay at A = 48 (rsh gives 2 where a floor
+       gives 1), and the tracker unit bench.
+   * - W5
+     - The saturation of hp + rsh(K e2, 4) could never act, since K is at
+       most 15/16 and the sum lies between hp and y, so a mutant of it
+       could not be caught.
+     - minor
+     - Fixed: the saturation is dropped and the bound is stated.
+     - Model test over 20,000 random cases, and an RTL assertion that
+       the sum fits 18 bits, seen to fire with a weight of 31/16.
+   * - W6
+     - Section 3.4 did not say when the flag of a pilot in the burst
+       clears, that a first pilot also loads y, or what reset and a clear
+       do to them.
+     - serious for verification
+     - Fixed in the text: a count of the burst's pilots restarts at the
+       take of position 0, every pilot's take loads y, and reset and a
+       clear touch only the sums.
+     - The tracker unit bench's phase changes and first pilots with the
+       level above 0; an RTL assertion that a follower is 1 to 3
+       positions from its pilot, seen to fire with a stuck pilot
+       position.
+   * - W7
+     - Updating the sums at the pilot's take would add two 24-bit sums of
+       absolute values to the register file's operand paths, the tightest
+       class (+0.461 ns in run r06), which requirement 7 allows no
+       exception for.
+     - minor
+     - Fixed: the sums update one cycle after the take from the
+       registered innovation and the pilot registers. No bit changes.
+     - ``make regfile-paths`` on the routed layout.
+   * - W8
+     - Several figures of section 3.3 were release 1.0's or came from no
+       recorded run: the rate-gain table, the acquisition symbols, the
+       ranges of A / B, the state-correction trial and the lowest stored
+       rate (0.377, not 0.38).
+     - minor
+     - Fixed: release 1.0 figures are labelled, the study prints every
+       run's levels and the lowest stored rate and asserts it above the
+       restart floor, the table names run r09, and the trial's figures
+       are removed.
+     - The tracking study.
+   * - W9
+     - The finding's entry claimed a fixed RTL and a bit-exact tu6 case
+       before the RTL had changed; the regenerated cases matched only
+       the new model.
+     - minor
+     - The entry states what each commit holds; the RTL change follows
+       these findings and the bench is run on it.
+     - The bench after the RTL change.

@@ -270,9 +270,11 @@ The operating range of RATE_GAIN holds at the reset NOISE and PROCESS
 80 Hz channel is acquired after symbol 40, and 0 leaves the rate at 1.0.
 Above it noise on the rate raises the tracking error above the
 specification's bound, and from about 0x6666 on the rate restarts at 1.0
-again and again, which leaves the error of a tracker without rate. Every
-value is accepted, and the block and the reference model agree at every
-value.
+again and again, so positions between pilots are predicted as if they had
+no rate. The second observation from the same symbol's pilots (section 3.3)
+then still holds the estimate at about -17 dB on one 80 Hz path, against
+about -1 dB for the prediction alone. Every value is accepted, and the
+block and the reference model agree at every value.
 
 4.3 Packet rules
 ================
@@ -296,11 +298,13 @@ cycle after the LAST word leaves the port register.
 Cause                    Effect
 =======================  ===========================================================
 SYMBOL written           symbol phase of the next burst = SYMBOL
-mode change              tracker valid flags, phase-slope flag and correlator
-                         cleared, symbol phase of the next burst = SYMBOL register
+mode change              tracker valid flags, the tracker's activity sums (A, B
+                         and N), phase-slope flag and correlator cleared,
+                         symbol phase of the next burst = SYMBOL register
 guard change             correlator cleared
-reacquire                tracker valid flags, phase-slope flag and both PI
-                         integrators cleared, correlator cleared
+reacquire                tracker valid flags, the tracker's activity sums,
+                         phase-slope flag and both PI integrators cleared,
+                         correlator cleared
 clear error              ``sync_error`` cleared
 =======================  ===========================================================
 

@@ -100,6 +100,11 @@ RATE_GAIN g
 Reciprocal                  18       s5.12     int / 2^12, 2048 to 65536
 Squared rate magnitude a    18       s2.16     int / 2^16, 0 to 131071
 Band factor s               18       s2.16     int / 2^16, 32769 to 98304
+Tracker sums A, B, N        24, 24,  integer   unsigned, at most 2^23, 2^22, 2^25
+                            26
+Observation difference e2   19       s3.16     int / 2^16, exact
+Observation weight K        4        u0.4      int / 16, 0 to 15
+Activity level L            2        integer   0 to 3
 Delayed product p           24 + 24  integer   saturated to 24 bits signed
 Running sum S               33 + 33  integer   exact
 Block sum A                 16 + 16  integer   saturated to 16 bits signed
@@ -141,6 +146,11 @@ doppler_tracker          rate magnitude a = w_re^2 + w_im^2  rs(16, 18)
 doppler_tracker          band factor s = (196608 - a) / 2    rs(1, 18)
 doppler_tracker          wb = s * w                          rs(16, 18) each
 doppler_tracker          restart test on w'                  exact, on 19 bits
+doppler_tracker          sums A, B, N: decay by rsh(., 5)    exact sums, at most 2^23,
+                                                             2^22 and 2^25
+doppler_tracker          level from 2A - N against B         exact compares
+doppler_tracker          e2 = y - hp                         exact, 19 bits
+doppler_tracker          observation hp + K * e2 / 16        rsh(4), sum within 18 bits
 frequency_interpolator   (2a + b) * 43691, (a + 2b) * 43691  rs(17, 18) each
 prefix_correlator        p = x * conj(x[n-N])                sat(24) each, once
 prefix_correlator        S, metric                           exact
@@ -303,9 +313,9 @@ degrees per symbol away. A w' whose real part is below 0.25 is replaced by
 1.0 as well. A rate of exactly 0 would otherwise never recover, because hp,
 u, t and wb are then 0 at every later pilot and the position's estimates
 stay 0. A rate near 0 grows by at most a factor of 1.5 per pilot. The
-real part of the stored rate stayed at 0.38 or above in every fading and
-recovery run of the tracking table, so this test does not act in normal
-tracking. The 45-degree test is made exactly on 19 bits, as
+real part of the stored rate stayed at 0.377 or above in every run of the
+tracking study below (run r09), which asserts that it stays above 0.25, so
+this test does not act in normal tracking. The 45-degree test is made exactly on 19 bits, as
 w'_re - w'_im < 0 or w'_re + w'_im < 0, so w'_im = -131072, which a large g
 can reach, does not wrap.
 
@@ -386,9 +396,10 @@ at d = 8, -30 dB at d = 16 and -22 dB at d = 25 samples. It is -44 dB at
 7 samples and -62 dB at 2.54 samples, so TU6 lies well within both limits.
 
 A static echo beside a moving path gives every position two rotations, which
-one rate per position cannot follow. From w = 1.0 the per-symbol error on
-one path stays below -20 dB from symbol 27, 27, 23 and 31 at guard 1/32,
-1/16, 1/8 and 1/4, and the tests hold it from symbol 40.
+one rate per position cannot follow. From w = 1.0 the per-symbol error of
+the prediction alone (release 1.0) on one path stays below -20 dB from
+symbol 27, 27, 23 and 31 at guard 1/32, 1/16, 1/8 and 1/4, and the tests
+hold it from symbol 40.
 
 Second observation
 ------------------
@@ -406,17 +417,25 @@ same burst is position m - d (d = 1, 2 or 3) with pilot value y, the
 estimate is::
 
     e2   = y - hp                                  exact, 19 bits
-    H[m] = sat(hp + rsh(K * e2, 4), 18)            per component
+    H[m] = hp + rsh(K * e2, 4)                     per component
 
 with K from the table below, in sixteenths, by the burst's activity level
 L and by d. rsh is the rounding shift of section 2.3 (ties away from
-zero). The state is untouched: the position still writes h <- hp,
-P <- Pp and keeps w, so h, w and P of every position are those of release
-1.0 bit for bit, and the pilot update, its gain floor of 4096 and the loop
-analysis above stay valid as they are. Only H[m], and through it the
-interpolated carriers of section 3.5, changes. A position below the burst's
-first pilot (m < phase), an invalid position and every pilot keep their
-estimate as before.
+zero). K is at most 15, so rsh(K e2, 4) is no larger than e2 in size, and
+H lies between hp and y, both 18-bit values: the sum needs no saturation
+and is kept at 18 bits.
+The state is untouched: the position still writes h <- hp, P <- Pp and
+keeps w, so h, w and P of every position are those of release 1.0 bit for
+bit, and the pilot update, its gain floor of 4096 and the loop analysis
+above stay valid as they are. Only H[m], and through it the interpolated
+carriers of section 3.5, changes. A position below the burst's first pilot
+(m < phase), an invalid position and every pilot keep their estimate as
+before.
+
+"The nearest pilot below in the same burst" is the last pilot position
+taken in the burst, valid or not: a first pilot of a position also
+provides y. Position 0 starts the count of the burst's pilots, so a pilot
+of the previous burst never serves.
 
 =====  ===========  ===========  ===========
 L      d = 1        d = 2        d = 3
@@ -434,28 +453,40 @@ weights fall with d, because the pilot is further away, while the
 prediction they correct is d symbols younger (the position's last pilot was
 4 - d symbols before).
 
-The level follows how well the channel is tracked in time. Two sums run
-over every pilot of a valid position, with the innovation e of the pilot
-update::
+The level follows how well the channel is tracked in time, less what noise
+alone explains. Three sums run over the pilot updates of valid positions
+that have two pilots before them in the same burst (pilot values y2, y1
+and y, innovation e of the update)::
 
-    A <- A - (A >> 5) + |e_re| + |e_im|
-    B <- B - (B >> 5) + |y_re| + |y_im|
+    A <- A - rsh(A, 5) + |e_re| + |e_im|                          24 bits
+    B <- B - rsh(B, 5) + |y_re| + |y_im|                          24 bits
+    N <- N - rsh(N, 5) + |y2_re - 2 y1_re + y_re|
+                       + |y2_im - 2 y1_im + y_im|                 26 bits
 
-Both are unsigned and start at 0 after reset, a mode change and a
-reacquire. A first pilot of a position (which has no e) adds to neither.
-Each term is at most 2^18, so A and B stay at or below 2^23 and need 24
-bits. Before a burst's first position the level is set from them and held
-for the burst::
+All three are unsigned and start at 0 after reset, a mode change and a
+reacquire. A first pilot of a position (which has no e) and the first two
+pilots of a burst add to none of them. The terms are at most 2^18, 2^17
+and 2^20, so A, B and N stay at or below 2^23, 2^22 and 2^25. Before a
+burst's first position the level is set from them, with X = 2A - N, and
+held for the burst::
 
-    L = 3 if 4A > 3B,  2 if 2A > B,  1 if 4A > B,  0 otherwise
+    L = 3 if 2X > 3B,  2 if X > B,  1 if 2X > B,  0 otherwise
 
-A / B is the ratio of the innovation to the pilots' own level over the last
-32 or so pilots, a relative measure, so the level does not change with the
-signal level. Zero sums give L = 0. A static channel gives A / B from
-0.07 to 0.10 at 25 dB (L = 0), a position tracked well by its rate, such as
-one path at 80 Hz, 0.10 to 0.13 (L = 0), and TU6 at 80 Hz 1.06 to 1.18
-(L = 3) at 25 dB and 10 dB alike (model runs of the study below). The
-thresholds and weights were chosen from those runs.
+that is, by (A - N/2) / B against 3/4, 1/2 and 1/4. N, the pilots' second
+difference across 24 carriers, holds their noise and the channel's
+curvature. A long static echo that aliases at the pilot spacing looks flat
+to it as to the pilots, so N stays at the noise. The second difference of
+independent noise has 6 times the variance of one pilot's noise, and the
+innovation about 1.8 times (the prediction carries the last pilot's noise
+through a gain of 0.90), so N/2 takes out most of the noise in A. Every sum
+is relative to the pilots' own level B, so the level does not follow the
+signal level, except where the magnitude floor of 4096 slows the rate at
+an RMS of 0.1 and the innovation really is larger.
+
+Without N, noise alone raised the level on static channels below about
+17 dB: a static 0.9 beside 0.4j at 43 samples, guard 1/8, at 13 dB fell
+from -14.6 to -11.8 dB. With N every static row of the study below, at 10
+to 25 dB, keeps level 0 from burst 10 on and equals release 1.0.
 
 A static channel must give the observation no weight. A long static echo
 aliases at the 12-carrier pilot spacing: at 43, 85 or 128 samples it turns
@@ -463,19 +494,18 @@ by whole cycles between two pilots of a symbol and looks flat to them (the
 pilot-to-pilot change is -34 dB of the channel power with 0.9 beside 0.4j),
 while the observation's real error at distance 1 to 3 is -4.8, -1.8 and
 -5.0 dB at 43 samples, -1.8, -40 and -1.8 dB at 85 and -4.8, -1.8 and
--4.8 dB at 128. A weight taken from the pilots' own spread would therefore
-trust it. The innovation in time does not alias, stays at the noise on a
-static channel and keeps L at 0 there, so those rows equal release 1.0.
+-4.8 dB at 128 (tests/model/test_observation.py). A weight taken from the
+pilots' own spread would therefore trust it. The innovation in time does
+not alias and stays at the noise on a static channel.
 
 Updating P at the observation as well was rejected. With the same Kalman
 step at every symbol, Pp + R falls to the gain floor, Pp settles at about
 2048 and every pilot's gain is 0.5 against 0.90 today, which slows the
-pilot update and breaks the rate loop's analysis. Correcting the state h
-with the observation, and not only H[m], was also tried in the model
-(fixed weights 0.95, 0.9 and 0.8: TU6 at 25 dB -20.3 to -21.3 dB against
--18.1 to -18.9 dB for the estimate alone). It was not taken, because the
-pilot's innovation would then span one symbol and not four, which changes
-the rate loop above, and because every position's state write would wait
+pilot update and breaks the rate loop's analysis (the model test of that
+case). Correcting the state h with the observation, and not only H[m], was
+also considered. It was not taken, because the pilot's innovation would
+then span one symbol and not four, which changes the rate loop above and
+the level's measure, and because every position's state write would wait
 for its carrier's arithmetic.
 
 Tracking figures
@@ -483,51 +513,52 @@ Tracking figures
 
 The model's tracking study (tests/model/test_observation.py, part of
 ``make model-tests``) gives the error of each run below, in mode 3 at every
-guard, with data at an RMS of 0.1, 0.3 and 0.6 of full scale and a
-data-carrier SNR of 25 dB (10 dB where stated). The error is the RMS error
-of every carrier's estimate against the true channel times 4/3, relative to
-the channel power, over bursts 60 to 99 on one path and 100 to 139 on two. A
-fading run lasts 1100 symbols, and its error is taken over symbols 100 to
-1099 and over its worst 100 consecutive symbols, each relative to the
-channel power of the same symbols. A recovery run changes the channel from
-TU6 fading to one path after 400 symbols and takes the error over symbols
-100 to 199 after the change. Acquisition is the symbol from which the
-per-symbol error on one path stays below -20 dB. Every run has its own
-fixed seed, and none is left out. Release 1.0 is the same model without the
-observation (``OnesegModel(observation=False)``), whose estimates are those
-of release 1.0. Each cell gives the range over the guards; the figures come
-from the study's run at the commit that added it.
+guard unless a mode is named, with data at an RMS of 0.1, 0.3 and 0.6 of
+full scale and a data-carrier SNR of 25 dB unless stated. The error is the
+RMS error of every carrier's estimate against the true channel times 4/3,
+relative to the channel power, over bursts 60 to 99 on one path and 100 to
+139 on two. A fading run lasts 1100 symbols, and its error is taken over
+symbols 100 to 1099 and over its worst 100 consecutive symbols, each
+relative to the channel power of the same symbols. A recovery run changes
+the channel from TU6 fading to one path after 400 symbols and takes the
+error over symbols 100 to 199 after the change. Acquisition is the symbol
+from which the per-symbol error on one path stays below -20 dB. Every run
+has its own fixed seed, and none is left out. Release 1.0 is the same
+model without the observation (``OnesegModel(observation=False)``), whose
+estimates are those of release 1.0. Each cell gives the range over the
+guards. The figures are those of run r09 (runs section of the README),
+which also lists every run with its levels.
 
 ================================  =====  ====================  ====================
 Run                               RMS    Release 1.0 (dB)      Release 1.1 (dB)
 ================================  =====  ====================  ====================
-one path at +80 Hz or -80 Hz      0.1    -8.7 to -5.0          -20.9 to -19.6
+one path at +80 Hz or -80 Hz      0.1    -8.7 to -5.0          -20.6 to -18.6
                                   0.3    -27.8 to -27.6        -27.8 to -27.6
                                   0.6    -28.0 to -27.6        -28.0 to -27.6
-acquisition on one path           0.1    none in 100           88 to 92 at 1/4,
-(symbol)                                                       none in 100 at others
+acquisition on one path           0.1    none in 100           98 at 1/4, none
+(symbol)                                                       in 100 at others
                                   0.3    23 to 31              12 to 30
                                   0.6    15 to 19              8 to 12
-two paths (0.9 and 0.4j at 7      0.1    -13.2 to -9.6         -16.3 to -15.7
+two paths (0.9 and 0.4j at 7      0.1    -13.2 to -9.6         -13.9 to -13.5
 samples), 80 Hz                   0.3    -28.0 to -27.5        -28.0 to -27.5
                                   0.6    -27.7 to -27.3        -27.7 to -27.3
 one path at 80 Hz, RATE_GAIN 0    all    -1.4 to -0.4          -17.5 to -16.7
-0.9 at 80 Hz beside a static      0.1    -7.7 to -5.3          -14.3 to -13.9
-0.4j at 7 samples                 0.3    -8.0 to -7.1          -14.1 to -14.0
-                                  0.6    -7.4 to -5.0          -14.1 to -13.8
-TU6 at 25 dB, whole run           0.1    -4.6 to -3.0          -19.5 to -18.8
-                                  0.3    -3.9 to -3.1          -19.2 to -18.7
-                                  0.6    -3.5 to -3.0          -14.9 to -13.0
-TU6 at 25 dB, worst 100 symbols   0.1    -4.0 to -2.4          -18.6 to -17.9
-                                  0.3    -3.0 to -2.3          -18.1 to -17.9
-                                  0.6    -2.8 to -2.0          -13.3 to -10.7
-TU6 at 10 dB, whole run           0.1    -4.5 to -3.3          -12.7 to -12.3
-                                  0.3    -3.5 to -2.7          -13.1 to -12.7
-                                  0.6    -3.2 to -2.6          -11.2 to -10.8
-TU6 at 10 dB, worst 100 symbols   0.1    -3.5 to -2.7          -10.9 to -10.2
-                                  0.3    -2.9 to -2.2          -11.6 to -10.7
-                                  0.6    -2.6 to -2.2          -10.5 to -9.1
-one path at +-80 Hz after TU6     0.1    -13.4 to -1.7         -20.6 to -16.7
+0.9 at 80 Hz beside a static      0.1    -7.7 to -5.3          -13.7 to -12.8
+0.4j at 7 samples                 0.3    -8.0 to -7.1          -13.1 to -12.7
+                                  0.6    -7.4 to -5.0          -14.1 to -12.8
+TU6 at 25 dB, whole run           0.1    -4.6 to -3.0          -19.1 to -18.8
+                                  0.3    -3.9 to -3.1          -19.1 to -18.6
+                                  0.6    -3.5 to -3.0          -14.8 to -13.0
+TU6 at 25 dB, worst 100 symbols   0.1    -4.0 to -2.4          -18.2 to -17.9
+                                  0.3    -3.0 to -2.3          -18.1 to -17.7
+                                  0.6    -2.8 to -2.0          -13.3 to -10.6
+TU6 at 10 dB, whole run           0.1    -4.5 to -3.3          -12.0 to -11.7
+                                  0.3    -3.5 to -2.7          -12.7 to -12.1
+                                  0.6    -3.2 to -2.6          -11.0 to -10.5
+TU6 at 10 dB, worst 100 symbols   0.1    -3.5 to -2.7          -10.5 to -9.4
+                                  0.3    -2.9 to -2.2          -11.1 to -10.3
+                                  0.6    -2.6 to -2.2          -10.1 to -9.0
+one path at +-80 Hz after TU6     0.1    -13.4 to -1.7         -20.2 to -15.6
 fading                            0.3    -27.9 to -27.7        -27.9 to -27.7
                                   0.6    -27.8 to -27.6        -27.8 to -27.6
 static 0.9 beside 0.4j at 30      0.1    -24.7 to -24.6        -24.7 to -24.6
@@ -538,15 +569,39 @@ samples (guards 1/8 and 1/4)      0.3    -20.1                 -20.1
                                   0.6    -19.8                 -19.8
 static 0.9 beside 0.4j at 85      all    -10.6                 -10.6
 samples (guard 1/4)
+the same at 43 samples, 10 dB     all    -13.2 to -12.2        -13.2 to -12.2
+the same at 43 samples, 13 dB     all    -15.6 to -14.4        -15.6 to -14.4
+the same at 43 samples, 16 dB     all    -17.5 to -16.5        -17.5 to -16.5
+the same at 30 samples, 13 dB     all    -16.8 to -15.3        -16.8 to -15.3
+the same at 85 samples, 13 dB     all    -9.8 to -9.5          -9.8 to -9.5
+one static path, 10 dB            all    -14.5 to -12.5        -14.5 to -12.5
+mode 1, TU6 at 25 dB, whole run   all    -16.0 to -11.2        -17.3 to -12.5
+mode 1, TU6 at 10 dB, whole run   all    -12.0 to -9.8         -12.8 to -10.5
+mode 1, 0.9 at 80 Hz beside a     all    -21.2 to -17.0        -21.2 to -17.0
+static 0.4j at 7 samples
+mode 1, one path at +80 Hz        all    -28.9 to -27.3        -28.9 to -27.3
+mode 2, TU6 at 25 dB, whole run   all    -9.7 to -6.2          -17.8 to -13.6
+mode 2, TU6 at 10 dB, whole run   all    -8.2 to -6.5          -13.2 to -10.6
+mode 2, 0.9 at 80 Hz beside a     all    -13.7 to -11.6        -13.7 to -11.6
+static 0.4j at 7 samples
+mode 2, one path at +80 Hz        all    -27.8 to -23.4        -27.8 to -23.4
 ================================  =====  ====================  ====================
 
-The study asserts the bars of this release in every run: TU6 at 25 dB at
-most -9 dB over the whole run and -7 dB over the worst 100 symbols; TU6 at
-10 dB no worse than release 1.0 over both; every other row within 1 dB of
-release 1.0 and acquisition within 2 symbols of it; the static echoes at
-30, 43 and 85 samples within 1 dB of it. The model's older tests
-(tests/model/test_tracker.py and tests/model/test_fading.py, at an RMS of
-0.3 and their own seeds) keep their bounds.
+The study asserts the bars of this release in every run: TU6 at 25 dB in
+mode 3 at most -9 dB over the whole run and -7 dB over the worst 100
+symbols; TU6 at 10 dB no worse than release 1.0 over both; every other row
+within 1 dB of release 1.0 and acquisition within 2 symbols of it; the
+static rows within 1 dB of it. It also asserts that the real part of every
+stored rate stays above the restart floor of 0.25 (its lowest is 0.377 in
+run r09). The model's older tests (tests/model/test_tracker.py and
+tests/model/test_fading.py, at an RMS of 0.3 and their own seeds) keep
+their bounds.
+
+Modes 1 and 2 have shorter symbols (252 and 504 us), so 80 Hz turns less
+between a position's pilots and the prediction alone already follows TU6
+there to about -12 to -16 dB in mode 1 and -6 to -10 dB in mode 2. The
+level is then lower in mode 1 (mostly 0 and 1) and the observation adds
+about 1 dB there, and 5 to 9 dB in mode 2.
 
 At an RMS of 0.1 the pilots' power (0.018) lies below the magnitude floor
 of 0.0625, which scales down every rate step, so release 1.0 acquires one
@@ -565,8 +620,9 @@ pilot, hp was then a small fraction of the channel, so the magnitude floor
 scaled the rate step down by the squared magnitude of hp over 0.0625, and
 the rate loop all but stopped. Its phase was free to pass 45 degrees per
 symbol and settle 90 degrees per symbol away from the true rate once the
-channel was steady again. The same runs with the plain update and with the
-present one gave the figures below.
+channel was steady again. The runs of release 1.0's tracking table (RMS
+0.3, prediction alone) with the plain update and with the present one gave
+the figures below.
 
 ============================================  ==============  ==============
 Run (guard 1/32 to 1/4)                       plain update    present update
@@ -731,24 +787,31 @@ MAC unit 0           cycles 1 to 9, 11 and 12                   11    1
 MAC unit 1           cycles 1 to 3, 5, 8, 9, 11 and 12          8     4
 ===================  ========================================  ====  ====
 
-The second observation of section 3.3 takes none of them. The sums A and B
-are two 24-bit adders at the pilot's take, and K e2 is one adder beside a
-shift. Six more products for three positions would not have fitted the
+The second observation of section 3.3 takes none of them. The sums A, B
+and N are adders one cycle after a pilot's take, and K e2 is one adder
+beside a shift. Six more products for three positions would not have fitted the
 five free MAC unit-cycles, and their cycles would have followed each
 follower's take, which a gap in the carrier stream moves against the
 pilot's fixed schedule.
 
-The observation adds these registers to ``doppler_tracker``: the last
-pilot's value y (36 bits) and a flag that a pilot has been taken in the
-burst, A and B (24 bits each, cleared by reset and by a tracker clear), the
-level L (loaded when position 0 is taken, from A and B before that take's
-own update), and in the position's output line the weight K (loaded at the
-take), e2 = y - hp (19 bits a component, one stage later), K e2 (one stage
-later) and rsh(K e2, 4) (one stage later), which the output register adds
-to hp with saturation in place of the pilot's rs(k e). The next pilot's
-take, which overwrites y, comes at least three cycles after a follower's
-take, and e2 is formed one cycle after it. TRACKER_DELAY stays 7 cycles and
-the latency of section 6 stays 16 cycles.
+The observation adds these registers to ``doppler_tracker``. At every
+pilot's take (a first pilot of a position included) the pilot value y
+(36 bits) and the position's two low bits are loaded, and the two pilot
+values before it move into two more registers (72 bits). A count of the
+burst's pilots (0 to 3) restarts at the take of position 0, at 1 if that
+position is a pilot and at 0 if not, and counts the burst's later pilots
+up to 3. A position takes the observation when it is valid, not a pilot,
+not position 0 and the count is not 0. The sums A, B and N (24, 24 and 26
+bits) are cleared by reset and by a tracker clear and are updated one
+cycle after the take of a pilot update whose count is 3, from the
+registered innovation of the update (the MAC operands of cycle 2) and from
+the three pilot registers; the next pilot's take comes at least three
+cycles after, so the registers still hold them. The level L (2 bits) is
+loaded at the take of position 0 from A, B and N before any update of that
+burst. In the position's output line the weight K (4 bits) and e2 = y - hp
+(19 bits a component) are registered at the take, rsh(K e2, 4) (20 bits)
+one stage later, and hp + rsh(K e2, 4) replaces hp in the third stage.
+TRACKER_DELAY stays 7 cycles and the latency of section 6 stays 16 cycles.
 
 The two pilot slots are used in turn. The pilot in slot j copies w, hp, k
 and Pp into its own registers in cycle 1 and reads rm from entry 4j+3 in

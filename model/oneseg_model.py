@@ -47,6 +47,8 @@ class OnesegModel:
         # observation=False leaves out the second observation of section
         # 3.3, which gives release 1.0's estimates for comparison
         self.observation = observation
+        self.levels = []
+        self.lowest_rate = 65536
         self.estimates = []
         self.corrections = []
         self.sync_values = []
@@ -186,6 +188,9 @@ class OnesegModel:
             estimates.append(self.tracker.step(m, pilot, y, self.noise,
                                                self.process, self.rate_gain))
         channel = interpolate(estimates, count)
+        self.levels.append(self.tracker.level)
+        self.lowest_rate = min([self.lowest_rate] + [state.w[0] for state in self.tracker.states
+                                                     if state.valid])
 
         # estimate words
         kinds = carrier_kinds(mode)

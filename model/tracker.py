@@ -38,41 +38,58 @@ class DopplerTracker:
         self.observation = observation
         self.innovation = 0
         self.pilot_level = 0
+        self.spread = 0
         self.level = 0
         self.pilot = None
+        self.earlier = []
 
     def clear(self):
         for state in self.states:
             state.valid = False
         self.innovation = 0
         self.pilot_level = 0
+        self.spread = 0
 
     def begin_burst(self):
-        # the level is fixed for the burst from the sums before it
-        a, b = self.innovation, self.pilot_level
-        if 4 * a > 3 * b:
+        # the level is fixed for the burst from the sums before it; the
+        # innovation counts in excess of half the pilots' spread
+        excess = 2 * self.innovation - self.spread
+        b = self.pilot_level
+        if 2 * excess > 3 * b:
             self.level = 3
-        elif 2 * a > b:
+        elif excess > b:
             self.level = 2
-        elif 4 * a > b:
+        elif 2 * excess > b:
             self.level = 1
         else:
             self.level = 0
         self.pilot = None
+        self.earlier = []
 
-    def _activity(self, y, error):
+    def _take_pilot(self, m, y):
+        self.pilot = (y, m)
+        self.earlier = (self.earlier + [y])[-3:]
+
+    def _activity(self, error):
+        # a pilot update with two pilots before it in the burst
+        if len(self.earlier) < 3:
+            return
+        y2, y1, y = self.earlier
         a = abs(error[0]) + abs(error[1])
         b = abs(y[0]) + abs(y[1])
-        self.innovation += a - (self.innovation >> ACTIVITY_SHIFT)
-        self.pilot_level += b - (self.pilot_level >> ACTIVITY_SHIFT)
+        n = sum(abs(y2[i] - 2 * y1[i] + y[i]) for i in (0, 1))
+        self.innovation += a - rsh(self.innovation, ACTIVITY_SHIFT)
+        self.pilot_level += b - rsh(self.pilot_level, ACTIVITY_SHIFT)
+        self.spread += n - rsh(self.spread, ACTIVITY_SHIFT)
 
     def _observe(self, m, hp):
         if not self.observation or self.pilot is None:
             return hp
         y, pilot_position = self.pilot
         weight = OBSERVATION_WEIGHTS[self.level][m - pilot_position - 1]
-        return tuple(sat(hp[i] + rsh(weight * (y[i] - hp[i]), 4), 18)
-                     for i in (0, 1))
+        # K is at most 15/16, so H lies between hp and y and needs no
+        # saturation
+        return tuple(hp[i] + rsh(weight * (y[i] - hp[i]), 4) for i in (0, 1))
 
     def step(self, m, pilot, y, noise, process, rate_gain):
         state = self.states[m]
@@ -81,7 +98,7 @@ class DopplerTracker:
         if not state.valid:
             if not pilot:
                 return None
-            self.pilot = (y, m)
+            self._take_pilot(m, y)
             state.valid = True
             state.h = y
             state.w = (ONE, 0)
@@ -98,8 +115,8 @@ class DopplerTracker:
 
         # innovation and gain
         error = (sat(y[0] - hp[0], 18), sat(y[1] - hp[1], 18))
-        self._activity(y, error)
-        self.pilot = (y, m)
+        self._take_pilot(m, y)
+        self._activity(error)
         denominator = max(sat(pp + noise, 18), GAIN_FLOOR)
         gain = rs(pp * recip(denominator), 12, 18)
 
