@@ -603,6 +603,146 @@ module doppler_tracker #(
     );
 
     // ------------------------------------------------------------
+    // Second observation
+    // ------------------------------------------------------------
+
+    // A, B and N: innovation, pilot level and pilot spread of the pilot
+    // updates with two pilots before them in the burst, each decaying by
+    // rsh(., 5) a pilot, one cycle after the take; the level is fixed at
+    // position 0's take
+    logic [23:0]        activity_innovation;
+    logic [23:0]        activity_pilot;
+    logic [25:0]        activity_spread;
+    logic [18:0]        innovation_size;
+    logic [18:0]        pilot_size;
+    logic [20:0]        spread_size;
+    logic signed [20:0] curve_re;
+    logic signed [20:0] curve_im;
+    logic signed [27:0] excess;
+    logic signed [27:0] pilot_sum;
+    logic [1:0]         observe_level;
+    logic [1:0]         level_next;
+    logic [1:0]         observe_count;
+    logic [1:0]         observe_position;
+    logic signed [17:0] observe_y_re;
+    logic signed [17:0] observe_y_im;
+    logic signed [17:0] earlier_y_re [1:2];
+    logic signed [17:0] earlier_y_im [1:2];
+    logic               activity_step;
+    logic               observe;
+    logic [1:0]         observe_distance;
+    logic [3:0]         observe_weight;
+
+    function automatic logic [19:0] magnitude(input logic signed [20:0] value);
+        return value < 0 ? 20'(-value) : 20'(value);
+    endfunction
+
+    function automatic logic [25:0] decay(input logic [25:0] value);
+        return value - ((value + 26'd16) >> 5);
+    endfunction
+
+    assign curve_re        = 21'(earlier_y_re[2]) - (21'(earlier_y_re[1]) <<< 1) + 21'(observe_y_re);
+    assign curve_im        = 21'(earlier_y_im[2]) - (21'(earlier_y_im[1]) <<< 1) + 21'(observe_y_im);
+    assign innovation_size = 19'(magnitude(21'(post_error_re))) + 19'(magnitude(21'(post_error_im)));
+    assign pilot_size      = 19'(magnitude(21'(observe_y_re))) + 19'(magnitude(21'(observe_y_im)));
+    assign spread_size     = 21'(magnitude(curve_re)) + 21'(magnitude(curve_im));
+    assign activity_step   = post_at[2] && observe_count == 2'd3;
+
+    assign excess    = (28'sd0 + activity_innovation <<< 1) - 28'(activity_spread);
+    assign pilot_sum = 28'(activity_pilot);
+
+    always_comb begin
+        if ((excess <<< 1) > pilot_sum + (pilot_sum <<< 1)) begin
+            level_next = 2'd3;
+        end else if (excess > pilot_sum) begin
+            level_next = 2'd2;
+        end else if ((excess <<< 1) > pilot_sum) begin
+            level_next = 2'd1;
+        end else begin
+            level_next = 2'd0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            activity_innovation <= '0;
+            activity_pilot      <= '0;
+            activity_spread     <= '0;
+            observe_level       <= '0;
+            observe_count       <= '0;
+        end else begin
+            if (clear_tracker) begin
+                activity_innovation <= '0;
+                activity_pilot      <= '0;
+                activity_spread     <= '0;
+            end else if (activity_step) begin
+                activity_innovation <= 24'(decay(26'(activity_innovation))) + 24'(innovation_size);
+                activity_pilot      <= 24'(decay(26'(activity_pilot))) + 24'(pilot_size);
+                activity_spread     <= decay(activity_spread) + 26'(spread_size);
+            end
+            if (take && head_position == '0) begin
+                observe_level <= level_next;
+                observe_count <= head_pilot ? 2'd1 : 2'd0;
+            end else if (take && head_pilot && observe_count != 2'd3) begin
+                observe_count <= observe_count + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take && head_pilot) begin
+            observe_position <= head_position[1:0];
+            observe_y_re     <= in_y_re;
+            observe_y_im     <= in_y_im;
+            earlier_y_re[1]  <= observe_y_re;
+            earlier_y_im[1]  <= observe_y_im;
+            earlier_y_re[2]  <= earlier_y_re[1];
+            earlier_y_im[2]  <= earlier_y_im[1];
+        end
+    end
+
+    // Weights in sixteenths by level and distance to the pilot below
+    assign observe          = predict_only & (observe_count != '0) & (head_position != '0);
+    assign observe_distance = head_position[1:0] - observe_position;
+
+    always_comb begin
+        observe_weight = '0;
+        if (observe) begin
+            case ({observe_level, observe_distance})
+                {2'd1, 2'd1}:                observe_weight = 4'd8;
+                {2'd1, 2'd2}, {2'd1, 2'd3}:  observe_weight = 4'd4;
+                {2'd2, 2'd1}, {2'd2, 2'd2}:  observe_weight = 4'd12;
+                {2'd2, 2'd3}:                observe_weight = 4'd8;
+                {2'd3, 2'd1}, {2'd3, 2'd2}:  observe_weight = 4'd15;
+                {2'd3, 2'd3}:                observe_weight = 4'd14;
+                default:                     observe_weight = 4'd0;
+            endcase
+        end
+    end
+
+    // rsh(value, 4), ties away from zero, without saturation
+    function automatic logic signed [19:0] sixteenth(input logic signed [23:0] value);
+        logic signed [24:0] rounded;
+        rounded = 25'(value) + 25'sd8 - 25'(value < 0);
+        return 20'(rounded >>> 4);
+    endfunction
+
+    // K e2 as one adder beside a shift
+    function automatic logic signed [23:0] weigh(input logic [3:0] weight,
+                                                 input logic signed [18:0] value);
+        logic signed [23:0] wide;
+        wide = 24'(value);
+        case (weight)
+            4'd4:    return wide <<< 2;
+            4'd8:    return wide <<< 3;
+            4'd12:   return (wide <<< 3) + (wide <<< 2);
+            4'd14:   return (wide <<< 4) - (wide <<< 1);
+            4'd15:   return (wide <<< 4) - wide;
+            default: return '0;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------
     // Position output
     // ------------------------------------------------------------
 
@@ -623,17 +763,32 @@ module doppler_tracker #(
         end
     end
 
+    // Observation in the line: e2 = y - hp at the take, rsh(K e2, 4) one
+    // stage later, hp + rsh(K e2, 4) into stage 3
+    logic [3:0]         line_weight;
+    logic signed [18:0] line_error_re;
+    logic signed [18:0] line_error_im;
+    logic signed [19:0] line_step_re;
+    logic signed [19:0] line_step_im;
+
     always_ff @(posedge clk) begin
         line_update      <= {line_update[LINE-1:1], update};
         line_usable      <= {line_usable[LINE-1:1], head_valid | head_pilot};
         line_position[1] <= head_position;
         line_re[1]       <= head_valid ? head_h_re : in_y_re;
         line_im[1]       <= head_valid ? head_h_im : in_y_im;
+        line_weight      <= observe_weight;
+        line_error_re    <= 19'(observe_y_re) - 19'(head_h_re);
+        line_error_im    <= 19'(observe_y_im) - 19'(head_h_im);
+        line_step_re     <= sixteenth(weigh(line_weight, line_error_re));
+        line_step_im     <= sixteenth(weigh(line_weight, line_error_im));
         for (int i = 2; i <= LINE; i++) begin
             line_position[i] <= line_position[i-1];
             line_re[i]       <= line_re[i-1];
             line_im[i]       <= line_im[i-1];
         end
+        line_re[3] <= 18'(20'(line_re[2]) + line_step_re);
+        line_im[3] <= 18'(20'(line_im[2]) + line_step_im);
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -764,6 +919,22 @@ module doppler_tracker #(
     // first edge.
     pilot_agrees: assert property (@(posedge clk) disable iff (!reset_n)
         $past(reset_n) && take |-> in_pilot == head_pilot);
+
+    // H lies between hp and y, so hp + rsh(K e2, 4) needs no saturation
+    observation_in_range: assert property (@(posedge clk) disable iff (!reset_n)
+        $past(reset_n) && line_valid[2] |-> 20'(line_re[2]) + line_step_re == 20'(18'(20'(line_re[2]) + line_step_re))
+                        && 20'(line_im[2]) + line_step_im == 20'(18'(20'(line_im[2]) + line_step_im)));
+
+    // a follower is 1 to 3 positions above its pilot
+    observation_distance: assert property (@(posedge clk) disable iff (!reset_n)
+        $past(reset_n) && observe |-> observe_distance != 2'd0);
+
+    for (genvar level = 1; level < 4; level++) begin : g_level_cover
+        for (genvar distance = 1; distance < 4; distance++) begin : g_distance_cover
+            observation_used: cover property (@(posedge clk) disable iff (!reset_n)
+                observe && observe_level == level && observe_distance == distance);
+        end
+    end
 
     schedule_alone: assert property (@(posedge clk) disable iff (!reset_n)
         $past(reset_n) |-> $onehot0({post_at[12], post_at[11], post_at[9], post_at[8], post_at[7], post_at[6],
