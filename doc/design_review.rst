@@ -673,7 +673,7 @@ the RTL was changed; those findings follow.
        nearest pilot below in the same symbol is a second observation,
        weighted by a level taken from the pilots' relative innovation less
        their spread. Section 3.3's claim is corrected. TU6 at 25 dB is now
-       -19.1 to -13.0 dB over the run (run r09).
+       -19.1 to -13.0 dB over the run (run r10).
      - The model's tracking study (its TU6 bars fail on release 1.0's
        estimates), the tracker unit bench, and the bench's tu6 case over
        48 bursts with fourteen symbols in deep fades, each bit-exact
@@ -757,7 +757,7 @@ the RTL was changed; those findings follow.
      - minor
      - Fixed: release 1.0 figures are labelled, the study prints every
        run's levels and the lowest stored rate and asserts it above the
-       restart floor, the table names run r09, and the trial's figures
+       restart floor, the table names run r10, and the trial's figures
        are removed.
      - The tracking study.
    * - W9

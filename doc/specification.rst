@@ -314,7 +314,7 @@ degrees per symbol away. A w' whose real part is below 0.25 is replaced by
 u, t and wb are then 0 at every later pilot and the position's estimates
 stay 0. A rate near 0 grows by at most a factor of 1.5 per pilot. The
 real part of the stored rate stayed at 0.377 or above in every run of the
-tracking study below (run r09), which asserts that it stays above 0.25, so
+tracking study below (run r10), which asserts that it stays above 0.25, so
 this test does not act in normal tracking. The 45-degree test is made exactly on 19 bits, as
 w'_re - w'_im < 0 or w'_re + w'_im < 0, so w'_im = -131072, which a large g
 can reach, does not wrap.
@@ -526,7 +526,7 @@ from which the per-symbol error on one path stays below -20 dB. Every run
 has its own fixed seed, and none is left out. Release 1.0 is the same
 model without the observation (``OnesegModel(observation=False)``), whose
 estimates are those of release 1.0. Each cell gives the range over the
-guards. The figures are those of run r09 (runs section of the README),
+guards. The figures are those of run r10 (runs section of the README),
 which also lists every run with its levels.
 
 ================================  =====  ====================  ====================
@@ -593,7 +593,7 @@ symbols; TU6 at 10 dB no worse than release 1.0 over both; every other row
 within 1 dB of release 1.0 and acquisition within 2 symbols of it; the
 static rows within 1 dB of it. It also asserts that the real part of every
 stored rate stays above the restart floor of 0.25 (its lowest is 0.377 in
-run r09). The model's older tests (tests/model/test_tracker.py and
+run r10). The model's older tests (tests/model/test_tracker.py and
 tests/model/test_fading.py, at an RMS of 0.3 and their own seeds) keep
 their bounds.
 
@@ -1417,6 +1417,13 @@ It is reported by the floorplan check and is not restored by resizing the
 die. The netlist of run r06 starts at 53.5%, its placement fills 60.4% of
 the core, and after clock-tree synthesis, repair and routing the layout
 fills 61.7%.
+
+For release 1.1 the RTL is frozen at commit 0239aa3. The reason for that
+freeze is the tracker's second observation (design review, section 8,
+finding W0), which adds the pilot registers, the activity sums and the
+observation's stages of the output line to ``doppler_tracker``. The
+outline, the pins and the supply pins stay those of release 1.0, and
+``make footprint-check`` compares the hand-off LEF with release 1.0's.
 
 10.2 SRAM strips
 ================
