@@ -707,10 +707,14 @@ the RTL was changed; those findings follow.
        every system case.
      - serious for verification
      - The tracker unit bench reaches every pair of level and distance,
-       and the RTL has a cover point for each pair. A system case with
-       sustained levels 1 and 2 is listed in the cases' description.
-     - The tracker unit bench at 16, 24 and 32 entries; the cover points
-       in the coverage run.
+       and the RTL has a cover point for each pair. With the level of W1,
+       the tu6 case holds one burst at level 1 and four at level 2, and a
+       new case, tu6m2 (mode 2, TU6 at 80 Hz, 40 bursts), holds 11 bursts
+       at each of levels 1 and 2 and 13 at level 3, with 189 to 230
+       observed positions at every pair of level and distance.
+     - The tu6m2 case, which fails with each of six wrong weights of
+       levels 1 and 2 in a scratch copy of the RTL; the model tests of its
+       level counts; the tracker unit bench at 16, 24 and 32 entries.
    * - W4
      - The sums decayed by A - (A >> 5), a truncation, against the
        requirement that every truncation rounds, and the format and

@@ -77,6 +77,13 @@ TU6_BURSTS = 48
 DEEP_FADE_DB = 15.0
 DEEP_FADE_SYMBOLS = 3
 
+# TU6 case in mode 2: guard 1/4, Rayleigh paths at 80 Hz, whose activity
+# level stays at 1, 2 and 3 for runs of bursts
+TU6_MODE_2_SEED = 2141
+TU6_MODE_2_GUARD = 3
+TU6_MODE_2_BURSTS = 40
+LEVEL_BURSTS = 8
+
 
 def mode_guard(mode, guard):
     return (guard << 2) | mode
@@ -644,6 +651,36 @@ def case_tu6(out_dir):
     return finish("tu6", fft, samples, out_dir)
 
 
+def tu6_mode_2_signal():
+    return Signal(2, TU6_MODE_2_GUARD, seed=TU6_MODE_2_SEED,
+                  paths=fading_profile(2, 80.0, TU6_MODE_2_SEED), snr_db=25.0)
+
+
+def level_counts(levels):
+    return [list(levels).count(level) for level in range(4)]
+
+
+def case_tu6m2(out_dir):
+    mode, guard = 2, TU6_MODE_2_GUARD
+    signal = tu6_mode_2_signal()
+    fft = FftStream(seeded(TU6_MODE_2_SEED))
+    fft.packet(default_settings(mode, guard) + [(ADDRESS_SYMBOL, 0)])
+    for s in range(TU6_MODE_2_BURSTS):
+        fft.burst(signal.burst(s))
+
+    stream = case_samples(mode, guard, TU6_MODE_2_SEED + 1, lock_samples(mode, guard), 100,
+                          paths=signal.paths, frequency_offset=-0.06, snr_db=25.0)
+    samples = SampleStream()
+    samples.add(stream, gap=3, first_gap=QUIET_GAP)
+    model = finish("tu6m2", fft, samples, out_dir)
+
+    counts = level_counts(model.levels)
+    print("tu6m2: %d bursts at level 0, %d at 1, %d at 2, %d at 3" % tuple(counts))
+    if min(counts[1], counts[2]) < LEVEL_BURSTS:
+        raise RuntimeError("tu6m2: levels 1 and 2 need %d bursts each" % LEVEL_BURSTS)
+    return model
+
+
 def case_reset_a(out_dir):
     paths = [Path(0.0, 1.0, 50.0)]
     signal = Signal(2, 1, seed=701, paths=paths, frequency_offset=0.04,
@@ -709,6 +746,7 @@ def all_cases(out_dir):
         "reset_b": case_reset_b(out_dir),
         "jumps": case_jumps(out_dir),
         "tu6": case_tu6(out_dir),
+        "tu6m2": case_tu6m2(out_dir),
     }
 
 

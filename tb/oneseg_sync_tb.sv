@@ -1538,7 +1538,8 @@ module oneseg_sync_tb;
         scan_run     = (test_name == "reset_traffic");
 
         // The sign-off takes twelve runs at most, so the doppler80 run also
-        // plays tu6, after a reset of its own
+        // plays tu6 and the fullscale run plays tu6m2, each after a reset of
+        // its own
         chain_length  = 1;
         case_chain[0] = test_name;
         case (test_name)
@@ -1549,7 +1550,11 @@ module oneseg_sync_tb;
                 case_chain[1] = "tu6";
                 chain_length  = 2;
             end
-            "workload", "m1g0", "m2g1", "m3g2", "packets", "changes", "fullscale", "jumps", "tu6": ;
+            "fullscale": begin
+                case_chain[1] = "tu6m2";
+                chain_length  = 2;
+            end
+            "workload", "m1g0", "m2g1", "m3g2", "packets", "changes", "jumps", "tu6", "tu6m2": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run();

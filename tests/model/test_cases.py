@@ -2,6 +2,7 @@
 # test_cases.py: generated cases are reproducible and consistent
 # ------------------------------------------------------------
 
+import collections
 import filecmp
 import math
 import os
@@ -15,13 +16,15 @@ from model import oneseg_model
 from model.cordic import cordic_angle
 from model.correlator import PrefixCorrelator, block_length, circular_distance, lock_time
 from model.generate_cases import (
-    CASES_DIR, DEEP_FADE_SYMBOLS, SLIP_CLEAR_PERIOD, SLIPS_FILE, STARTS_FILE, STRIKE_BLOCKS,
-    TU6_BURSTS, SlipRecorder, all_cases, deep_fade_symbols, tu6_signal,
+    CASES_DIR, DEEP_FADE_SYMBOLS, LEVEL_BURSTS, SLIP_CLEAR_PERIOD, SLIPS_FILE, STARTS_FILE,
+    STRIKE_BLOCKS, TU6_BURSTS, TU6_MODE_2_BURSTS, SlipRecorder, all_cases, deep_fade_symbols,
+    level_counts, tu6_signal,
 )
 from model.oneseg_model import check_case, decode_sample, read_hex, run_streams
+from model.tracker import DopplerTracker
 
 CASES = ("workload", "m1g0", "m2g1", "m3g2", "packets", "changes",
-         "fullscale", "doppler80", "reset_a", "reset_b", "jumps", "tu6")
+         "fullscale", "doppler80", "reset_a", "reset_b", "jumps", "tu6", "tu6m2")
 FILES = ("fft_in.hex", "sample_in.hex", "est_out.hex", "corr_out.hex",
          "sync_out.hex", "counts.hex")
 GENERATED = FILES + (STARTS_FILE, SLIPS_FILE)
@@ -30,9 +33,9 @@ GENERATED = FILES + (STARTS_FILE, SLIPS_FILE)
 STRUCK = (("m1g0", 1), ("m2g1", 1), ("m3g2", 1))
 MODE_OF_SIZE = {128: 1, 256: 2, 512: 3}
 
-# Estimates per case: ten mode-3 bursts, and 48 for tu6, which the bench
-# plays in the doppler80 run
-ESTIMATE_BUDGET = {"tu6": 60 * 432}
+# Estimates per case: ten mode-3 bursts, 48 for tu6 and 40 mode-2 bursts
+# for tu6m2, which the bench plays in the doppler80 and fullscale runs
+ESTIMATE_BUDGET = {"tu6": 60 * 432, "tu6m2": 40 * 216}
 
 # Sample streams that end the lock time unlocked, as (case, stream index);
 # the case list names each of them
@@ -329,6 +332,39 @@ def test_tu6_passes_several_deep_fades():
     assert len(fades) >= DEEP_FADE_SYMBOLS
     counts = read_hex(os.path.join(CASES_DIR, "tu6", "counts.hex"))
     assert counts[2] == TU6_BURSTS * 432
+
+
+def replay(case):
+    folder = os.path.join(CASES_DIR, case)
+    model, _, _ = run_streams(read_hex(os.path.join(folder, "fft_in.hex")),
+                              read_hex(os.path.join(folder, "sample_in.hex")))
+    return model
+
+
+def test_tu6m2_holds_levels_1_and_2_for_many_bursts():
+    levels = replay("tu6m2").levels
+    counts = level_counts(levels)
+    assert len(levels) == TU6_MODE_2_BURSTS
+    assert counts[1] >= LEVEL_BURSTS and counts[2] >= LEVEL_BURSTS and counts[3] > 0
+
+
+def test_tu6m2_weighs_followers_at_every_level_and_distance(monkeypatch):
+    followers = collections.Counter()
+    observe = DopplerTracker._observe
+
+    def noting(self, m, hp):
+        if self.pilot is not None:
+            followers[(self.level, m - self.pilot[1])] += 1
+        return observe(self, m, hp)
+
+    monkeypatch.setattr(DopplerTracker, "_observe", noting)
+    replay("tu6m2")
+
+    # 17 or 18 followers at each distance in a mode-2 burst
+    for level in (1, 2):
+        for distance in (1, 2, 3):
+            assert followers[(level, distance)] >= 17 * LEVEL_BURSTS
+    assert all(followers[(3, distance)] > 0 for distance in (1, 2, 3))
 
 
 def delayed_products(case, size):
