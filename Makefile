@@ -29,6 +29,7 @@ FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
 .PHONY: all synth floorplan place cts route finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
         model-tests bench-four-state depth-regression equivalence signoff-record port-clock \
+        slack-correlation slack-correlation-test \
         tool-versions clean-flow FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(REPORTS)/%.report.key
@@ -438,6 +439,55 @@ regfile-paths-test:
 	@grep -q "^FAIL operand: setup slack -" $(REGFILE_BAD)/check.txt
 	@grep "^FAIL" $(REGFILE_BAD)/check.txt | cut -c1-160
 	@echo "regfile-paths-test: the bad constraints failed as they should"
+
+# Flow slack by endpoint against sign-off's: setup at the slow corner,
+# hold at the fast one, in both modes
+.PHONY: slack-correlation slack-correlation-test
+
+CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)
+CORRELATION_WORK    ?= build/slack_correlation
+CORRELATION_BAD      = $(CORRELATION_WORK)/bad
+SLACK_CORRELATION    = python3 scripts/slack_correlation.py
+
+slack-correlation:
+	@test -f $(REPORTS)/final_func.endpoints.tsv || { echo "no final endpoint table: run make finish first"; exit 1; }
+	@test -d $(CORRELATION_SIGNOFF)/timing || { echo "no sign-off timing in $(CORRELATION_SIGNOFF)"; exit 1; }
+	@mkdir -p $(CORRELATION_WORK)
+	@for mode in func shift; do \
+	    $(SLACK_CORRELATION) --flow $(REPORTS)/final_$$mode.endpoints.tsv --signoff $(CORRELATION_SIGNOFF)/timing/$$mode \
+	        > $(CORRELATION_WORK)/$$mode.txt; status=$$?; \
+	    echo "== $$mode"; grep -E "^(setup|hold)|flow - sign-off|worst slack|sign-off [+-]|^FAIL|^slack" $(CORRELATION_WORK)/$$mode.txt; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# The script must fail on a flow table with an unreadable slack, one
+# without its hold section, one with rows cut out, and a sign-off table
+# without its worst hold row
+define correlation_fails
+	@if $(SLACK_CORRELATION) --flow $(1) --signoff $(2) > $(1).txt 2>&1; then \
+	    echo "the slack correlation passed $(1)"; exit 1; fi
+	@grep -q "^FAIL .*$(3)" $(1).txt || { cat $(1).txt | tail -5; exit 1; }
+	@grep "^FAIL" $(1).txt
+endef
+
+slack-correlation-test:
+	@test -f $(REPORTS)/final_func.endpoints.tsv || { echo "no final endpoint table: run make finish first"; exit 1; }
+	@test -d $(CORRELATION_SIGNOFF)/timing || { echo "no sign-off timing in $(CORRELATION_SIGNOFF)"; exit 1; }
+	rm -rf $(CORRELATION_BAD) && mkdir -p $(CORRELATION_BAD)/slow_1p08V_125C $(CORRELATION_BAD)/fast_1p32V_m40C
+	awk -F'\t' -v OFS='\t' 'NR == 10 { $$5 = $$5 "x" } { print }' $(REPORTS)/final_func.endpoints.tsv \
+	    > $(CORRELATION_BAD)/unreadable.tsv
+	awk -F'\t' '$$1 != "min" && !($$1 == "count" && $$3 == "min")' $(REPORTS)/final_func.endpoints.tsv \
+	    > $(CORRELATION_BAD)/no_hold.tsv
+	awk 'NR < 2 || NR > 6' $(REPORTS)/final_func.endpoints.tsv > $(CORRELATION_BAD)/cut.tsv
+	cp $(CORRELATION_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv $(CORRELATION_BAD)/slow_1p08V_125C/sta.tsv
+	grep -v -P '^worst\tmin\t' $(CORRELATION_SIGNOFF)/timing/func/fast_1p32V_m40C/sta.tsv \
+	    > $(CORRELATION_BAD)/fast_1p32V_m40C/sta.tsv
+	$(call correlation_fails,$(CORRELATION_BAD)/unreadable.tsv,$(CORRELATION_SIGNOFF)/timing/func,:10: unparsed line)
+	$(call correlation_fails,$(CORRELATION_BAD)/no_hold.tsv,$(CORRELATION_SIGNOFF)/timing/func,no min section at the fast corner)
+	$(call correlation_fails,$(CORRELATION_BAD)/cut.tsv,$(CORRELATION_SIGNOFF)/timing/func,its count row says)
+	cp $(REPORTS)/final_func.endpoints.tsv $(CORRELATION_BAD)/flow.tsv
+	$(call correlation_fails,$(CORRELATION_BAD)/flow.tsv,$(CORRELATION_BAD),no worst min row)
+	@echo "slack-correlation-test: the broken reports failed as they should"
 
 # Testbench at the smallest and largest register-file depths
 depth-regression:
