@@ -24,7 +24,7 @@ SETUP_SCRIPTS     := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power_grid.tcl
 PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
 CLOCK_SCRIPTS     := $(SETUP_SCRIPTS) flow/clock.tcl
-ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl
+ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl flow/endpoints.tcl
 FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
 .PHONY: all synth floorplan place cts route finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
@@ -283,7 +283,7 @@ handoff-check-run:
 # ==================================================================
 
 $(REPORTS)/%.report.key: FORCE $(RESULTS)/%.odb
-	$(call content_key,$(LAYOUT),$(RESULTS)/$*.odb $(SETUP_SCRIPTS) flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	$(call content_key,$(LAYOUT),$(RESULTS)/$*.odb $(SETUP_SCRIPTS) flow/report.tcl flow/endpoints.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 $(REPORTS)/%_func.summary.txt: $(REPORTS)/%.report.key
 	$(call logged,$*_func,env FLOW_INPUT_DB=$(RESULTS)/$*.odb FLOW_REPORTS=$(REPORTS) FLOW_STAGE=$* \
@@ -441,7 +441,9 @@ regfile-paths-test:
 	@echo "regfile-paths-test: the bad constraints failed as they should"
 
 # Flow slack by endpoint against sign-off's: setup at the slow corner,
-# hold at the fast one, in both modes
+# hold at the fast and the slow one. The final reports are compared in
+# both modes, and the estimates of the last repair, whose constraints
+# leave scan_en free, in the functional mode.
 .PHONY: slack-correlation slack-correlation-test
 
 CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)
@@ -453,10 +455,12 @@ slack-correlation:
 	@test -f $(REPORTS)/final_func.endpoints.tsv || { echo "no final endpoint table: run make finish first"; exit 1; }
 	@test -d $(CORRELATION_SIGNOFF)/timing || { echo "no sign-off timing in $(CORRELATION_SIGNOFF)"; exit 1; }
 	@mkdir -p $(CORRELATION_WORK)
-	@for mode in func shift; do \
-	    $(SLACK_CORRELATION) --flow $(REPORTS)/final_$$mode.endpoints.tsv --signoff $(CORRELATION_SIGNOFF)/timing/$$mode \
-	        > $(CORRELATION_WORK)/$$mode.txt; status=$$?; \
-	    echo "== $$mode"; grep -E "^(setup|hold)|flow - sign-off|worst slack|sign-off [+-]|^FAIL|^slack" $(CORRELATION_WORK)/$$mode.txt; \
+	@for run in final_func:func final_shift:shift route_repaired:func; do \
+	    table=$${run%:*}; mode=$${run#*:}; \
+	    $(SLACK_CORRELATION) --flow $(REPORTS)/$$table.endpoints.tsv --signoff $(CORRELATION_SIGNOFF)/timing/$$mode \
+	        > $(CORRELATION_WORK)/$$table.txt; status=$$?; \
+	    echo "== $$table against sign-off's $$mode mode"; \
+	    grep -E "^(setup|hold)|flow - sign-off|worst slack|sign-off [+-]|^FAIL|^slack" $(CORRELATION_WORK)/$$table.txt; \
 	    test $$status -eq 0 || exit 1; \
 	done
 

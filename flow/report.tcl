@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] endpoints.tcl]
 
 set reports $::env(FLOW_REPORTS)
 set stage   $::env(FLOW_STAGE)
@@ -32,21 +33,7 @@ report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 \
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 \
     -fields {slew cap fanout} -format full_clock_expanded > $prefix.hold.txt
 
-# Every endpoint's worst path, for the correlation with sign-off. The last
-# row of each side gives its count, so that a cut file is seen.
-set endpoints [open $prefix.endpoints.tsv w]
-puts $endpoints [join {side corner check endpoint slack_ns startpoint} \t]
-foreach {side corner} {max slow min fast} {
-    set count 0
-    foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        puts $endpoints [join [list $side $corner [$path_end check_role] [get_full_name [$path_end pin]] \
-            [format %.6f [expr {[$path_end slack] * 1e9}]] [get_full_name [$path_end startpoint]]] \t]
-        incr count
-    }
-    puts $endpoints [join [list count $corner $side $count] \t]
-}
-close $endpoints
+write_endpoint_slack $prefix.endpoints.tsv
 
 # ==================================================================
 # Design rules and constraint coverage

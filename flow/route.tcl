@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] endpoints.tcl]
 
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
@@ -38,6 +39,9 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion.
 estimate_parasitics -global_routing
 puts [format "global route repaired: setup %.3f ns slow, hold %.3f ns fast" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+# What the last repair saw, for the correlation with sign-off
+write_endpoint_slack $reports/route_repaired.endpoints.tsv
 
 # ==================================================================
 # Antennas

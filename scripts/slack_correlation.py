@@ -9,8 +9,10 @@ import re
 import sys
 from pathlib import Path
 
-# Setup at the slow corner, hold at the fast corner
-SIDES = [("max", "slow", "slow_1p08V_125C"), ("min", "fast", "fast_1p32V_m40C")]
+# Setup at the slow corner, hold at the fast and the slow corner, where
+# the SRAMs' hold times are the longest
+SIDES = [("max", "slow", "slow_1p08V_125C"), ("min", "fast", "fast_1p32V_m40C"),
+         ("min", "slow", "slow_1p08V_125C")]
 FLOW_COLUMNS = ["side", "corner", "check", "endpoint", "slack_ns", "startpoint"]
 RECORD_KIND = re.compile(r"^[a-z_]+$")
 
