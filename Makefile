@@ -457,10 +457,11 @@ slack-correlation:
 	@mkdir -p $(CORRELATION_WORK)
 	@for run in final_func:func final_shift:shift route_repaired:func; do \
 	    table=$${run%:*}; mode=$${run#*:}; \
+	    extra=$$(test $$table = route_repaired && echo --flow-only-allowed); \
 	    $(SLACK_CORRELATION) --flow $(REPORTS)/$$table.endpoints.tsv --signoff $(CORRELATION_SIGNOFF)/timing/$$mode \
-	        > $(CORRELATION_WORK)/$$table.txt; status=$$?; \
+	        $$extra > $(CORRELATION_WORK)/$$table.txt; status=$$?; \
 	    echo "== $$table against sign-off's $$mode mode"; \
-	    grep -E "^(setup|hold)|flow - sign-off|worst slack|sign-off [+-]|^FAIL|^slack" $(CORRELATION_WORK)/$$table.txt; \
+	    grep -E "^(setup|hold)|flow - sign-off|worst slack|sign-off [+-]|left out|^FAIL|^slack" $(CORRELATION_WORK)/$$table.txt; \
 	    test $$status -eq 0 || exit 1; \
 	done
 

@@ -106,8 +106,11 @@ def statistics(values):
     return mean, spread, min(values), max(values)
 
 
-def correlate(flow, signoff, signoff_worst, count, label):
+def correlate(flow, signoff, signoff_worst, count, label, flow_only_allowed):
     problems = []
+    flow_only = [name for name in flow if name not in signoff]
+    if flow_only_allowed:
+        flow = {name: value for name, value in flow.items() if name in signoff}
     worst_flow = sorted(flow, key=lambda name: flow[name][1])[:count]
     worst_signoff = sorted(signoff, key=lambda name: signoff[name][1])[:count]
     chosen = sorted(set(worst_flow) | set(worst_signoff), key=lambda name: signoff.get(name, ("", -math.inf))[1])
@@ -122,6 +125,8 @@ def correlate(flow, signoff, signoff_worst, count, label):
         problems.append(f"{label}: {len(unlike)} endpoints have another check in each report, such as {unlike[0]}")
 
     print(f"{label}: worst {count} endpoints of either report, {len(rows)} in all")
+    if flow_only_allowed:
+        print(f"  {len(flow_only)} endpoints timed by the flow alone are left out")
     print()
     print(f"  {'endpoint':72s} {'check':12s} {'flow_ns':>9s} {'signoff_ns':>10s} {'diff_ps':>8s}")
     for name, (check, flow_slack), (_, signoff_slack) in rows:
@@ -157,6 +162,8 @@ def main():
     parser.add_argument("--flow", required=True, help="the flow's endpoint table of one mode")
     parser.add_argument("--signoff", required=True, help="sign-off timing folder of the same mode")
     parser.add_argument("--count", type=int, default=50, help="worst endpoints taken from each report")
+    parser.add_argument("--flow-only-allowed", action="store_true",
+                        help="leave out endpoints that only the flow times, such as scan enables left free")
     args = parser.parse_args()
 
     problems = []
@@ -166,7 +173,7 @@ def main():
             signoff, signoff_worst = read_signoff(Path(args.signoff) / signoff_corner / "sta.tsv", side)
             check = "setup" if side == "max" else "hold"
             problems += correlate(flow[(side, corner)], signoff, signoff_worst, args.count,
-                                  f"{check} at the {corner} corner")
+                                  f"{check} at the {corner} corner", args.flow_only_allowed)
     except (OSError, ReportError) as error:
         problems.append(str(error))
 
