@@ -20,7 +20,7 @@ SRAM_LEFS    := $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
                 $(PLATFORM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-SETUP_SCRIPTS     := flow/settings.tcl flow/setup.tcl
+SETUP_SCRIPTS     := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power_grid.tcl
 PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
 CLOCK_SCRIPTS     := $(SETUP_SCRIPTS) flow/clock.tcl

@@ -11,11 +11,16 @@ set reports $::env(FLOW_REPORTS)
 # Clock tree
 # ==================================================================
 
+# The tree is built on nominal wires. Estimated clock latency already
+# exceeds the extracted one at the slow corner by 0.2 to 0.3 ns, and the
+# scaled wires cost the tree a level, about 0.15 ns at every port.
+set_wire_parasitics {slow 1.0 fast 1.0 typ 1.0}
 estimate_parasitics -placement
 
 # The builder spends skew on data paths unless -max_skew bounds it,
 # and the port registers must stay within their window of the mean.
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew_ns
+set_wire_parasitics $wire_capacitance_scale
 
 # A gated clock of a few registers can be left without a tree, which
 # sign-off refuses, so each such net gets one buffer at its gate.

@@ -79,11 +79,11 @@ unset_case_analysis [get_ports scan_en]
 # Parasitics of the corner
 # ==================================================================
 
-# The extraction is nominal. The sign-off's slow and fast corners take
-# 1.12 and 0.88 times the nominal wire capacitance, so the corner's SPEF
-# carries that factor in its capacitance unit, which SPEF readers apply
-# to every value in the file. Resistance stays nominal, as in sign-off.
-set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
+# The extraction is nominal. The corner's SPEF carries the sign-off's
+# capacitance factor of the corner in its capacitance unit, which SPEF
+# readers apply to every value in the file. Resistance stays nominal,
+# as in sign-off.
+set capacitance_scale [dict get $wire_capacitance_scale $corner]
 set spef $handoff/${design_name}_$corner.spef
 
 set channel [open $::env(FLOW_NOMINAL_SPEF) r]

@@ -11,6 +11,11 @@ set site_name            CoreSite
 set corner_names         {slow fast typ}
 set flow_mode_sdc        constraints/oneseg_sync_func.sdc
 
+# Sign-off extracts the wires at nominal and takes 1.12 times their
+# capacitance at the slow corner and 0.88 times at the fast one, with
+# nominal resistance. Estimates and stage reports scale each corner alike.
+set wire_capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
 # Inputs bounded by set_max_delay in every mode, with no input delay
 set asynchronous_inputs  {rst_n}
 

@@ -85,5 +85,5 @@ if {[regexp {WARNING STA-[0-9]+[^\n]*} $sdc_messages message]} {
     error "$sdc_file: $message"
 }
 
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 set_dont_use $dont_use_cells
