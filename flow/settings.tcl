@@ -96,14 +96,16 @@ set clock_fanout         8
 set clock_max_skew_ns    0.25
 set small_clock_sinks    10
 set clock_leaf_buffer    sg13g2_buf_4
-# The flow's wires are nominal and sign-off's slow corner takes 1.12
-# times their capacitance. The FFT and estimate port paths also carry the
-# hold delay cells of their zero minimum input delay, and with 50 ps of
-# margin they ended within 0.09 ns, so setup repair keeps 250 ps.
-set setup_margin_ns      0.25
+# With wires scaled by corner, the final report of run r09c read setup
+# at most 87 ps above sign-off at its worst endpoints, all of them output
+# ports. With 23 ps of guard, setup repair keeps 110 ps.
+set setup_margin_ns      0.11
 
-# Hold into the SRAM inputs needs margin at the fast corner
-set hold_margin_ns       0.1
+# Hold is repaired on global-route estimates, which read the SRAM data
+# inputs up to 88 ps above sign-off's fast-corner hold in run r09c. In
+# runs r09d to r09g sign-off kept the margin less 85 to 100 ps, so 150 ps
+# leaves about +0.05 ns. At 160 ps the padded input paths lost setup.
+set hold_margin_ns       0.15
 
 # ==================================================================
 # Routing
