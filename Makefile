@@ -20,15 +20,16 @@ SRAM_LEFS    := $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
                 $(PLATFORM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-SETUP_SCRIPTS     := flow/settings.tcl flow/setup.tcl
+SETUP_SCRIPTS     := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power_grid.tcl
 PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
 CLOCK_SCRIPTS     := $(SETUP_SCRIPTS) flow/clock.tcl
-ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl
+ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl flow/endpoints.tcl
 FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
 .PHONY: all synth floorplan place cts route finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
         model-tests bench-four-state depth-regression equivalence signoff-record port-clock \
+        slack-correlation slack-correlation-test \
         tool-versions clean-flow FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(REPORTS)/%.report.key
@@ -306,7 +307,7 @@ footprint-check-test: handoff
 # ==================================================================
 
 $(REPORTS)/%.report.key: FORCE $(RESULTS)/%.odb
-	$(call content_key,$(LAYOUT),$(RESULTS)/$*.odb $(SETUP_SCRIPTS) flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	$(call content_key,$(LAYOUT),$(RESULTS)/$*.odb $(SETUP_SCRIPTS) flow/report.tcl flow/endpoints.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 $(REPORTS)/%_func.summary.txt: $(REPORTS)/%.report.key
 	$(call logged,$*_func,env FLOW_INPUT_DB=$(RESULTS)/$*.odb FLOW_REPORTS=$(REPORTS) FLOW_STAGE=$* \
@@ -462,6 +463,60 @@ regfile-paths-test:
 	@grep -q "^FAIL operand: setup slack -" $(REGFILE_BAD)/check.txt
 	@grep "^FAIL" $(REGFILE_BAD)/check.txt | cut -c1-160
 	@echo "regfile-paths-test: the bad constraints failed as they should"
+
+# Flow slack by endpoint against sign-off's: setup at the slow corner,
+# hold at the fast and the slow one. The final reports are compared in
+# both modes, and the estimates of the last repair, whose constraints
+# leave scan_en free, in the functional mode.
+.PHONY: slack-correlation slack-correlation-test
+
+CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)
+CORRELATION_WORK    ?= build/slack_correlation
+CORRELATION_BAD      = $(CORRELATION_WORK)/bad
+SLACK_CORRELATION    = python3 scripts/slack_correlation.py
+
+slack-correlation:
+	@test -f $(REPORTS)/final_func.endpoints.tsv || { echo "no final endpoint table: run make finish first"; exit 1; }
+	@test -d $(CORRELATION_SIGNOFF)/timing || { echo "no sign-off timing in $(CORRELATION_SIGNOFF)"; exit 1; }
+	@mkdir -p $(CORRELATION_WORK)
+	@for run in final_func:func final_shift:shift route_repaired:func; do \
+	    table=$${run%:*}; mode=$${run#*:}; \
+	    extra=$$(test $$table = route_repaired && echo --flow-only-allowed); \
+	    $(SLACK_CORRELATION) --flow $(REPORTS)/$$table.endpoints.tsv --signoff $(CORRELATION_SIGNOFF)/timing/$$mode \
+	        $$extra > $(CORRELATION_WORK)/$$table.txt; status=$$?; \
+	    echo "== $$table against sign-off's $$mode mode"; \
+	    grep -E "^(setup|hold)|flow - sign-off|worst slack|sign-off [+-]|left out|^FAIL|^slack" $(CORRELATION_WORK)/$$table.txt; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# The script must fail on a flow table with an unreadable slack, one
+# without its hold section, one with rows cut out, and a sign-off table
+# without its worst hold row
+define correlation_fails
+	@if $(SLACK_CORRELATION) --flow $(1) --signoff $(2) > $(1).txt 2>&1; then \
+	    echo "the slack correlation passed $(1)"; exit 1; fi
+	@grep -q "^FAIL .*$(3)" $(1).txt || { cat $(1).txt | tail -5; exit 1; }
+	@grep "^FAIL" $(1).txt
+endef
+
+slack-correlation-test:
+	@test -f $(REPORTS)/final_func.endpoints.tsv || { echo "no final endpoint table: run make finish first"; exit 1; }
+	@test -d $(CORRELATION_SIGNOFF)/timing || { echo "no sign-off timing in $(CORRELATION_SIGNOFF)"; exit 1; }
+	rm -rf $(CORRELATION_BAD) && mkdir -p $(CORRELATION_BAD)/slow_1p08V_125C $(CORRELATION_BAD)/fast_1p32V_m40C
+	awk -F'\t' -v OFS='\t' 'NR == 10 { $$5 = $$5 "x" } { print }' $(REPORTS)/final_func.endpoints.tsv \
+	    > $(CORRELATION_BAD)/unreadable.tsv
+	awk -F'\t' '$$1 != "min" && !($$1 == "count" && $$3 == "min")' $(REPORTS)/final_func.endpoints.tsv \
+	    > $(CORRELATION_BAD)/no_hold.tsv
+	awk 'NR < 2 || NR > 6' $(REPORTS)/final_func.endpoints.tsv > $(CORRELATION_BAD)/cut.tsv
+	cp $(CORRELATION_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv $(CORRELATION_BAD)/slow_1p08V_125C/sta.tsv
+	grep -v -P '^worst\tmin\t' $(CORRELATION_SIGNOFF)/timing/func/fast_1p32V_m40C/sta.tsv \
+	    > $(CORRELATION_BAD)/fast_1p32V_m40C/sta.tsv
+	$(call correlation_fails,$(CORRELATION_BAD)/unreadable.tsv,$(CORRELATION_SIGNOFF)/timing/func,:10: unparsed line)
+	$(call correlation_fails,$(CORRELATION_BAD)/no_hold.tsv,$(CORRELATION_SIGNOFF)/timing/func,no min section at the fast corner)
+	$(call correlation_fails,$(CORRELATION_BAD)/cut.tsv,$(CORRELATION_SIGNOFF)/timing/func,its count row says)
+	cp $(REPORTS)/final_func.endpoints.tsv $(CORRELATION_BAD)/flow.tsv
+	$(call correlation_fails,$(CORRELATION_BAD)/flow.tsv,$(CORRELATION_BAD),no worst min row)
+	@echo "slack-correlation-test: the broken reports failed as they should"
 
 # Testbench at the smallest and largest register-file depths
 depth-regression:
