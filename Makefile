@@ -29,7 +29,7 @@ FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
 .PHONY: all synth floorplan place cts route finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
         model-tests bench-four-state depth-regression equivalence signoff-record port-clock \
-        slack-correlation slack-correlation-test \
+        slack-correlation slack-correlation-test decap-capacitance decap-budget \
         tool-versions clean-flow FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(REPORTS)/%.report.key
@@ -493,6 +493,45 @@ slack-correlation-test:
 	cp $(REPORTS)/final_func.endpoints.tsv $(CORRELATION_BAD)/flow.tsv
 	$(call correlation_fails,$(CORRELATION_BAD)/flow.tsv,$(CORRELATION_BAD),no worst min row)
 	@echo "slack-correlation-test: the broken reports failed as they should"
+
+# Decoupling budget: the kit's decap cells in the circuit simulator, and
+# each unit's charge and quiet load from sign-off's power and parasitics
+.PHONY: decap-capacitance decap-budget
+
+DECAP_WORK      := build/decap
+DECAP_SIGNOFF   ?= $(SIGNOFF_OUT)
+DECAP_WINDOW_NS := 2.0
+DECAP_DROOP_MV  := 60
+DECAP_SETTING    = $(shell awk '$$2 == "$(1)" { print $$3 }' flow/settings.tcl)
+DECAP_UNITS     := register_file='u_doppler_tracker\.u_register_file\.' \
+                   mac_unit_0='u_doppler_tracker\.u_mac_unit_0\.' \
+                   mac_unit_1='u_doppler_tracker\.u_mac_unit_1\.' \
+                   complex_multiplier='u_doppler_tracker\.u_complex_multiplier\.' \
+                   reciprocal_unit='u_doppler_tracker\.u_reciprocal_unit\.' \
+                   clock_root=clock_root
+
+# The kit's models are found through its simulator start file, which is
+# copied beside the run and never into the repository
+decap-capacitance:
+	@mkdir -p $(DECAP_WORK)
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(DECAP_WORK)/.spiceinit
+	cd $(DECAP_WORK) && PDK=ihp-sg13g2 ngspice -b $(abspath scripts/decap_capacitance.sp) > capacitance.log 2>&1 \
+	    || { tail -20 capacitance.log; exit 1; }
+	@grep -E "^decap_[48]_ff" $(DECAP_WORK)/capacitance.log || { echo "no capacitance in the simulator's log"; exit 1; }
+
+# The layout is the one that the sign-off run read, so that its power,
+# parasitics and instances agree. Its database is OpenROAD's own, which
+# the router cannot read.
+decap-budget:
+	@test -f $(DECAP_SIGNOFF)/power/instances.tsv || { echo "no sign-off power in $(DECAP_SIGNOFF)"; exit 1; }
+	@mkdir -p $(DECAP_WORK)
+	$(call logged_in,$(DECAP_WORK),loads,env DECAP_DB=$(DECAP_SIGNOFF)/layout/final.odb DECAP_SDC=$(FUNC_SDC) \
+	    DECAP_SPEF=$(DECAP_SIGNOFF)/parasitics/typ_1p20V_25C.spef DECAP_OUT=$(DECAP_WORK)/loads.tsv \
+	    openroad -no_splash -threads 2 -exit scripts/decap_loads.tcl)
+	python3 scripts/decap_budget.py --power $(DECAP_SIGNOFF)/power/instances.tsv --loads $(DECAP_WORK)/loads.tsv \
+	    --window $(DECAP_WINDOW_NS) --droop $(DECAP_DROOP_MV) \
+	    --decap $(call DECAP_SETTING,decap_cell)=$(call DECAP_SETTING,decap_capacitance_ff) \
+	    $(foreach unit,$(DECAP_UNITS),--unit $(unit)) | tee $(DECAP_WORK)/budget.txt
 
 # Testbench at the smallest and largest register-file depths
 depth-regression:
