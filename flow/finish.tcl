@@ -12,4 +12,4 @@ global_connect
 
 write_db      $results/final.odb
 write_def     $results/final.def
-write_verilog -remove_cells $fill_cells $results/final.v
+write_verilog -remove_cells [concat $fill_cells $decap_cell] $results/final.v

@@ -44,7 +44,7 @@ if {[info exists ::env(FLOW_EXTRACT)]} {
 if {![info exists ::env(FLOW_CORNER)]} {
     read_db $::env(FLOW_INPUT_DB)
     write_abstract_lef -bloat_occupied_layers $handoff/$design_name.lef
-    write_verilog -remove_cells $fill_cells $handoff/$design_name.v
+    write_verilog -remove_cells [concat $fill_cells $decap_cell] $handoff/$design_name.v
     exit
 }
 

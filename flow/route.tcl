@@ -48,6 +48,13 @@ write_endpoint_slack $reports/route_repaired.endpoints.tsv
 # ==================================================================
 
 repair_antennas $antenna_diode -ratio_margin $antenna_margin_pct
+
+# ==================================================================
+# Decoupling capacitance
+# ==================================================================
+
+source [file join [file dirname [info script]] decap.tcl]
+global_connect
 check_placement -verbose
 
 # ==================================================================

@@ -116,5 +116,24 @@ set antenna_diode        sg13g2_antennanp
 set antenna_margin_pct   10
 set rc_rules_file        IHP_rcx_patterns.rules
 
-# Decap cells break rule M1.b, so the rows take plain fill alone
+# Decap cells placed as fill after routing break rule M1.b, so the rows
+# take plain fill alone and decap goes in ahead of detailed routing
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Decap beside the tracker's datapath and the clock root, from run
+# r09f's power (make decap-budget): each unit's charge drawn within 2 ns
+# of the edge, less its quiet loads, held to 60 mV of droop. The cell
+# gives 35.5 fF at 1.2 V. The clock root goes first, since its buffers
+# switch at the edge itself.
+set decap_cell           sg13g2_decap_8
+set decap_capacitance_ff 35.5
+set decap_units {
+    clock_root           clock_root                               579
+    register_file        u_doppler_tracker.u_register_file.*      2449
+    mac_unit_0           u_doppler_tracker.u_mac_unit_0.*         1428
+    mac_unit_1           u_doppler_tracker.u_mac_unit_1.*         1349
+    complex_multiplier   u_doppler_tracker.u_complex_multiplier.* 2651
+    reciprocal_unit      u_doppler_tracker.u_reciprocal_unit.*    3761
+}
+set clock_root_depth     3
+set decap_reach_um       30.0
