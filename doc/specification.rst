@@ -1325,6 +1325,78 @@ measured from its TopMetal1 pins taken as ideal sources, and leaves 2.5%
 sign-off check holds the macro's drop to the whole 3%, so the 0.5% share is
 held only by this budget and the recorded figures.
 
+11.1 Decoupling capacitance
+===========================
+
+In run r09f the sign-off's workload draws 65.54 mW at 1.2 V and 137.5 MHz,
+which is a charge of 397 pC per cycle (P / V f). The clock network
+(16.06 mW) and the flip-flops (38.24 mW) draw 83% of it while the edge
+passes through the tree, within about 2 ns of the edge at the typical
+corner. The package and the chip's supply follow only the average current
+within a cycle, so the charge drawn in those 2 ns above the average,
+1 - 2.0 / 7.27 = 72.5% of the cycle's charge or 288 pC, must come from
+on-die capacitance. The dynamic droop is held to 5% of the supply (60 mV),
+so the block's bursts need 288 pC / 60 mV = 4.80 nF.
+
+Part of this is in the cells. A node that does not toggle in a cycle holds
+its load between the rails through its driver, and half of that load is
+counted as decoupling. From each instance's switching power and its
+output load at the typical corner with the sign-off's parasitics, the
+quiet loads of run r09f give 0.45 nF. The wells' junctions and the SRAMs'
+own capacitance are not counted.
+
+The kit's decap cells are thin-oxide MOS capacitors between the rails.
+Their netlists give ``sg13g2_decap_4`` an NMOS of 0.42 x 1.0 um and a PMOS
+of 1.0 x 1.0 um, and ``sg13g2_decap_8`` twice that. The kit's models give
+an oxide thickness of 2.24 nm (NMOS) and 1.97 nm (PMOS), or 15.4 and
+17.5 fF/um2, which bounds the cells at 24 and 48 fF. A small-signal
+simulation of their netlists at 1.2 V with the typical models
+(``make decap-capacitance``) gives 17.9 and 35.5 fF. ``sg13g2_decap_8``
+(3.36 x 3.78 um) thus holds 2.8 fF/um2 of row.
+
+The macro cannot hold its whole share. Its 806,000 um2 of free rows
+before detailed routing would give 2.25 nF as decap, which with the quiet
+loads is about 2.7 nF. The chip's on-die capacitance behind the TopMetal1
+pins must supply the rest within the cycle. The macro's own decap goes
+beside the units whose bursts it serves, each held to the same budget on
+its own: the unit's share of its charge at 60 mV, less the unit's own
+quiet loads. The clock root is the port's buffer and the two levels below
+it (seven buffers). The budget from run r09f (``make decap-budget``) and
+the decap placed in run r10 are listed below.
+
+===================  ======  ======  ======  ======  ======  ======  ======
+Unit                 Power   Charge  Needed  Quiet   Decap   Cells   Placed
+                     (mW)    (pC)    (pF)    (pF)    (pF)
+===================  ======  ======  ======  ======  ======  ======  ======
+Register file        1.512   9.16    110.7   23.8    86.9    2,449   2,449
+MAC 0                0.845   5.12    61.9    11.2    50.7    1,428   1,428
+MAC 1                0.805   4.88    59.0    11.1    47.9    1,349   1,349
+Complex multiplier   1.795   10.88   131.4   37.3    94.1    2,651   2,651
+Reciprocal unit      2.072   12.56   151.7   18.2    133.5   3,761   3,761
+Clock root           0.280   1.70    20.5    0.0     20.5    579     526
+Total                7.309   44.30   535.2   101.6   433.6   12,217  12,164
+===================  ======  ======  ======  ======  ======  ======  ======
+
+The decap is placed after antenna repair and ahead of detailed routing.
+Each unit takes ``sg13g2_decap_8`` cells, spread evenly over the free
+sites of a box that spans its cells from the 2nd to the 98th percentile of
+their places and reaches 30 um beyond them. Each clock-root buffer takes a
+square of 30 um around it, and a cell inside a fence joins the fence's
+group. The clock root is placed first. Its squares overlap, and the port
+buffer's square lies partly outside the rows, so it holds 526 cells
+(18.7 pF), which leaves its droop at 66 mV. In all, run r10 placed
+12,164 cells, 431.8 pF.
+
+Placed before detailed routing, the decap cells leave rule M1.b and every
+other rule of the kit's deck clean, extra rules included (run r10). As
+fill after routing they had broken M1.b, so the rows still take plain
+fill after routing. The signal routing and the grid of run r10 are those
+of run r09f, and so is its slack. The static drop on VDD reads 2.51 mV
+(0.21%) against 1.51 mV without the decap, within the macro's 6 mV. The
+decap cells draw 9.6 uW of leakage, and the difference comes from the
+solver's model, which has a node at every cell pin (392,137 resistors
+against 325,685). VSS reads 1.60 mV in both runs.
+
 =========================
 12 Sizes and Margins
 =========================
