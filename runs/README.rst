@@ -24,6 +24,10 @@ r05    clean make signoff, PASS  887edb0     +0.109  0.000   +0.044  0         0
 r06    recorded sign-off, PASS   854b19f     +0.148  0.000   +0.040  0         0      51,565       ``r06_rebuild``
 r07    clean make signoff, PASS  25fa626     +0.148  0.000   +0.040  0         0      51,565       ``r07_clean_signoff``
 r08    release 1.0, PASS         b737524     +0.148  0.000   +0.040  0         0      51,565       ``r08_release``
+r09a   routed, slack check       f859ed6     +0.148  0.000   +0.040  0         n/a    51,565       ``r09_corner_parasitics``
+r09c   routed, slack check       8f2e655     +0.089  0.000   +0.045  0         n/a    51,565       ``r09_corner_parasitics``
+r09f   routed, slack check       cd8cd9e     +0.102  0.000   +0.056  0         n/a    51,565       ``r09_corner_parasitics``
+r10    decap, DRC and checks     c8edc49     +0.102  0.000   +0.056  0         0      51,565       ``r10_decap``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -32,4 +36,6 @@ with synthesis buffers and ties left out, and the r03 figure is the sign-off's
 logic cell count. The r03 slack is the sign-off's, with extracted parasitics.
 From r06 on the RTL is that of commit f1e5c5d, with the correlator's block
 search and the tracker's rate band, and ``r05_regfile`` records the
-register-file paths and adjacency of run r05's layout.
+register-file paths and adjacency of run r05's layout. Runs r09 and r10
+rebuilt release 1.0's RTL on the branch of the flow changes. They ran
+chosen sign-off checks only, so they record no verdict.
