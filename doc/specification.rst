@@ -1598,7 +1598,7 @@ beside the units whose bursts it serves, each held to the same budget on
 its own: the unit's share of its charge at 60 mV, less the unit's own
 quiet loads. The clock root is the port's buffer and the two levels below
 it (seven buffers). The budget from run r09f (``make decap-budget``) and
-the decap placed in run r10 are listed below.
+the decap placed in run r11 are listed below.
 
 ===================  ======  ======  ======  ======  ======  ======  ======
 Unit                 Power   Charge  Needed  Quiet   Decap   Cells   Placed
@@ -1620,13 +1620,13 @@ their places and reaches 30 um beyond them. Each clock-root buffer takes a
 square of 30 um around it, and a cell inside a fence joins the fence's
 group. The clock root is placed first. Its squares overlap, and the port
 buffer's square lies partly outside the rows, so it holds 526 cells
-(18.7 pF), which leaves its droop at 66 mV. In all, run r10 placed
+(18.7 pF), which leaves its droop at 66 mV. In all, run r11 placed
 12,164 cells, 431.8 pF.
 
 Placed before detailed routing, the decap cells leave rule M1.b and every
-other rule of the kit's deck clean, extra rules included (run r10). As
+other rule of the kit's deck clean, extra rules included (run r11). As
 fill after routing they had broken M1.b, so the rows still take plain
-fill after routing. The signal routing and the grid of run r10 are those
+fill after routing. The signal routing and the grid of run r11 are those
 of run r09f, and so is its slack. The static drop on VDD reads 2.51 mV
 (0.21%) against 1.51 mV without the decap, within the macro's 6 mV. The
 decap cells draw 9.6 uW of leakage, and the difference comes from the

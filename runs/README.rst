@@ -27,7 +27,8 @@ r08    release 1.0, PASS         b737524     +0.148  0.000   +0.040  0         0
 r09a   routed, slack check       f859ed6     +0.148  0.000   +0.040  0         n/a    51,565       ``r09_corner_parasitics``
 r09c   routed, slack check       8f2e655     +0.089  0.000   +0.045  0         n/a    51,565       ``r09_corner_parasitics``
 r09f   routed, slack check       cd8cd9e     +0.102  0.000   +0.056  0         n/a    51,565       ``r09_corner_parasitics``
-r10    decap, DRC and checks     c8edc49     +0.102  0.000   +0.056  0         0      51,565       ``r10_decap``
+r10    tracking study (model)    45d7626     n/a     n/a     n/a     n/a       n/a    n/a          ``r10_tracking_study``
+r11    decap, DRC and checks     c8edc49     +0.102  0.000   +0.056  0         0      51,565       ``r11_decap``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -36,6 +37,6 @@ with synthesis buffers and ties left out, and the r03 figure is the sign-off's
 logic cell count. The r03 slack is the sign-off's, with extracted parasitics.
 From r06 on the RTL is that of commit f1e5c5d, with the correlator's block
 search and the tracker's rate band, and ``r05_regfile`` records the
-register-file paths and adjacency of run r05's layout. Runs r09 and r10
+register-file paths and adjacency of run r05's layout. Runs r09 and r11
 rebuilt release 1.0's RTL on the branch of the flow changes. They ran
 chosen sign-off checks only, so they record no verdict.

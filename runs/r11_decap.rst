@@ -1,15 +1,15 @@
 .. ------------------------------------------------------------
-.. r10_decap.rst: decap ahead of detailed routing
+.. r11_decap.rst: decap ahead of detailed routing
 .. ------------------------------------------------------------
 
 =====================================
-r10 Decap Ahead of Detailed Routing
+r11 Decap Ahead of Detailed Routing
 =====================================
 
 1 Run
 =====
 
-Run r10 is run r09f's flow with decap placed after antenna repair and
+Run r11 is run r09f's flow with decap placed after antenna repair and
 ahead of detailed routing (commit c8edc49, RTL of commit f1e5c5d). The
 amount beside each unit comes from the decoupling budget of run r09f's
 power (specification, section 11.1). The release flow had no decap,
@@ -53,20 +53,20 @@ The checks and their results are listed below.
 =======================================  ===========  ====================================
 Check                                    Result       Folder
 =======================================  ===========  ====================================
-DRC, main and extra rules                PASS, 0      ``r10_drc`` (1,720 s)
-Rule M1.b                                0 markers    ``r10_drc/drc/back.lyrdb``
-LVS                                      PASS         ``r10_lvs``
-Antenna, placement, grid, routing        PASS         ``r10_checks``
-Power, workload                          65.552 mW    ``r10_checks``
-Static drop, VDD and VSS                 PASS, 0.21%  ``r10_checks``
-Electrical (slew, capacitance, fanout)   PASS         ``r10_checks``
-Slack, both modes, every corner          PASS         ``r10_checks``
+DRC, main and extra rules                PASS, 0      ``r11_drc`` (1,720 s)
+Rule M1.b                                0 markers    ``r11_drc/drc/back.lyrdb``
+LVS                                      PASS         ``r11_lvs``
+Antenna, placement, grid, routing        PASS         ``r11_checks``
+Power, workload                          65.552 mW    ``r11_checks``
+Static drop, VDD and VSS                 PASS, 0.21%  ``r11_checks``
+Electrical (slew, capacitance, fanout)   PASS         ``r11_checks``
+Slack, both modes, every corner          PASS         ``r11_checks``
 =======================================  ===========  ====================================
 
 The figures against run r09f are listed below.
 
 ===============================  ================  ================
-Figure                           r09f              r10
+Figure                           r09f              r11
 ===============================  ================  ================
 Setup slack, slow (ns)           +0.102            +0.102
 Hold slack, fast (ns)            +0.056            +0.056
