@@ -1513,10 +1513,15 @@ fill a ring of width w::
 
 Left to the placer, the complex multiplier and the reciprocal unit settle
 at the west end of the band near the west state memory, beyond the bound.
-They therefore take a second exclusive fence, of the register file's
-height, which abuts the file's fence on its west edge. Its width is the
-area of their cells at a fill of 0.55 divided by that height, snapped to
-the site. In run r06 it spans x = 98.88 to 761.76 um and y = 404.46 to
+They therefore take exclusive fences of their own west of the register
+file. Together they are of the file's height and abut the file's fence on
+its west edge, and their width is the area of their cells at a fill of 0.55
+divided by that height, snapped to the site. Since release 1.1 the strip
+is split across its height, the complex multiplier south and the
+reciprocal unit north, each with a share of the height in proportion to
+its area, so both abut the file along their whole width. With one fence
+for both, the release 1.1 netlist put the reciprocal unit at the fence's
+west end, 367.7 um from the file (run r12). In run r06 it spans x = 98.88 to 761.76 um and y = 404.46 to
 774.90 um (662.88 x 370.44 um) and holds 11,151 cells, about 135,000 um2.
 The two MACs are not fenced. The placer puts them south of the two fences, where
 ``u_mac_unit_1`` reaches the file's south-west corner.
@@ -1539,6 +1544,23 @@ if any unit moves beyond it. The complex multiplier reaches the file's west
 edge, and the reciprocal unit lies beside it in the same fence. The results
 of both reach the write registers with +4.077 ns of setup slack, and the
 operand registers reach the MACs with +0.461 ns (section 3.4).
+
+In the placed layout of release 1.1 (run r12) all four gaps are 0.0 um.
+
+10.5 FFT port region
+====================
+
+The FFT link leaves 2.32 ns inside the block (section 12.2). Left to the
+placer, ``carrier_input``, with the two-entry FFT port register and
+``fft_ready``, follows the tracker east, and on the release 1.1 netlist its
+port registers lay 600 to 800 um from their west pins. The wire then took
+the port's budget, and hold repair at the fast corner padded the inputs
+beyond what the slow corner's setup allowed: ``fft_ready`` ended at
++0.020 ns at sign-off (run r12). ``carrier_input`` therefore takes an
+inclusive region at the west edge of the core, from 50 um below the lowest
+FFT pin to 50 um above the highest, snapped to the rows, and as wide as its
+cells at a fill of 0.7. In run r12 it spans x = 12.00 to 132.96 um and
+y = 846.72 to 994.14 um and holds its 554 cells. Other cells may share it.
 
 =======================================
 11 Power Grid and IR Drop

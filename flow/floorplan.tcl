@@ -220,21 +220,29 @@ foreach inst $fence_cells {
 
 # The complex multiplier and the reciprocal unit, which the placer would
 # pull toward the west state memory, take the rows beside the register
-# file's west edge. The two MACs settle south of both fences unaided.
-set unit_cells {}
-set unit_area  0.0
-foreach inst [$block getInsts] {
-    foreach pattern $execution_unit_cells {
+# file's west edge. The two MACs settle south of both fences unaided. Each
+# unit has a fence of its own, stacked south to north across the register
+# file's height with a share in proportion to its area, so both abut the
+# register file along their whole width.
+set unit_cells  {}
+set unit_sets   {}
+set unit_area   0.0
+foreach pattern $execution_unit_cells {
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]]} {
-            lappend unit_cells $inst
+            lappend members $inst
             set master [$inst getMaster]
-            set unit_area [expr {$unit_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-            break
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         }
     }
-}
-if {[llength $unit_cells] == 0} {
-    error "no cell matches the execution unit patterns $execution_unit_cells"
+    if {[llength $members] == 0} {
+        error "no cell matches the execution unit pattern $pattern"
+    }
+    lappend unit_sets [list $members $area]
+    set unit_cells [concat $unit_cells $members]
+    set unit_area  [expr {$unit_area + $area}]
 }
 
 set unit_width [snap [expr {$unit_area / $execution_unit_fill / $fence_height}] $site_width]
@@ -244,13 +252,25 @@ if {$unit_x1 < $core_left} {
     error [format "execution unit fence of %.1f um does not fit west of the register file" $unit_width]
 }
 
-set unit_region [odb::dbRegion_create $block execution_units]
-$unit_region setRegionType EXCLUSIVE
-odb::dbBox_create $unit_region [expr {round($unit_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}] \
-                               [expr {round($unit_x2 * $dbu)}] [expr {round($fence_y2 * $dbu)}]
-set unit_group [odb::dbGroup_create $unit_region execution_units]
-foreach inst $unit_cells {
-    $unit_group addInst $inst
+set unit_y1 $fence_y1
+set index 0
+foreach unit_set $unit_sets {
+    lassign $unit_set members area
+    if {$index == [llength $unit_sets] - 1} {
+        set unit_y2 $fence_y2
+    } else {
+        set unit_y2 [expr {$unit_y1 + [snap [expr {$fence_height * $area / $unit_area}] $row_height]}]
+    }
+    set unit_region [odb::dbRegion_create $block execution_unit_$index]
+    $unit_region setRegionType EXCLUSIVE
+    odb::dbBox_create $unit_region [expr {round($unit_x1 * $dbu)}] [expr {round($unit_y1 * $dbu)}] \
+                                   [expr {round($unit_x2 * $dbu)}] [expr {round($unit_y2 * $dbu)}]
+    set unit_group [odb::dbGroup_create $unit_region execution_unit_$index]
+    foreach inst $members {
+        $unit_group addInst $inst
+    }
+    set unit_y1 $unit_y2
+    incr index
 }
 
 # ==================================================================
@@ -259,6 +279,54 @@ foreach inst $unit_cells {
 
 source [file join [file dirname [info script]] pins.tcl]
 place_edge_pins
+
+# ==================================================================
+# FFT port registers
+# ==================================================================
+
+# The FFT link leaves 2.5 ns a side at the port, and the placer pulls the
+# two-entry port register and fft_ready east toward the tracker, 600 to
+# 800 um from their west pins. They take the rows beside their pins.
+set port_cells {}
+set port_area  0.0
+foreach inst [$block getInsts] {
+    foreach pattern $fft_port_cells {
+        if {[string match $pattern [$inst getName]]} {
+            lappend port_cells $inst
+            set master [$inst getMaster]
+            set port_area [expr {$port_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            break
+        }
+    }
+}
+if {[llength $port_cells] == 0} {
+    error "no cell matches the FFT port register patterns $fft_port_cells"
+}
+
+set pin_low  {}
+set pin_high {}
+foreach bterm [$block getBTerms] {
+    if {![string match fft_* [$bterm getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    lappend pin_low  [microns [$box yMin]]
+    lappend pin_high [microns [$box yMax]]
+}
+set port_y1 [expr {$core_bottom + floor(([tcl::mathfunc::min {*}$pin_low] - $fft_port_reach_um - $core_bottom) / $row_height) * $row_height}]
+set port_y2 [expr {$core_bottom + ceil(([tcl::mathfunc::max {*}$pin_high] + $fft_port_reach_um - $core_bottom) / $row_height) * $row_height}]
+set port_width [snap [expr {$port_area / $fft_port_fill / ($port_y2 - $port_y1)}] $site_width]
+set port_x1 $core_left
+set port_x2 [expr {$core_left + $port_width}]
+
+set port_region [odb::dbRegion_create $block fft_port]
+$port_region setRegionType INCLUSIVE
+odb::dbBox_create $port_region [expr {round($port_x1 * $dbu)}] [expr {round($port_y1 * $dbu)}] \
+                               [expr {round($port_x2 * $dbu)}] [expr {round($port_y2 * $dbu)}]
+set port_group [odb::dbGroup_create $port_region fft_port]
+foreach inst $port_cells {
+    $port_group addInst $inst
+}
 
 # ==================================================================
 # Power grid
@@ -283,6 +351,8 @@ puts $summary [format "fence_cells        %d" [llength $fence_cells]]
 puts $summary [format "unit_fence_um      %.2f %.2f %.2f %.2f" $unit_x1 $fence_y1 $unit_x2 $fence_y2]
 puts $summary [format "unit_fence_cells   %d" [llength $unit_cells]]
 puts $summary [format "channel_blockages  %d" $channel_count]
+puts $summary [format "fft_port_um        %.2f %.2f %.2f %.2f" $port_x1 $port_y1 $port_x2 $port_y2]
+puts $summary [format "fft_port_cells     %d" [llength $port_cells]]
 close $summary
 
 write_db  $results/floorplan.odb

@@ -46,6 +46,11 @@ set register_file_fill   0.60
 set execution_unit_cells {*u_doppler_tracker.u_complex_multiplier.* *u_doppler_tracker.u_reciprocal_unit.*}
 set execution_unit_fill  0.55
 
+# carrier_input, with the FFT port register and fft_ready, beside the FFT pins
+set fft_port_cells       {u_carrier_input.*}
+set fft_port_reach_um    50.0
+set fft_port_fill        0.7
+
 set signal_layers        Metal2-Metal5
 set top_signal_layer     Metal5
 set pin_layer_horizontal Metal3
@@ -98,8 +103,10 @@ set small_clock_sinks    10
 set clock_leaf_buffer    sg13g2_buf_4
 # With wires scaled by corner, the final report of run r09c read setup
 # at most 87 ps above sign-off at its worst endpoints, all of them output
-# ports. With 23 ps of guard, setup repair keeps 110 ps.
-set setup_margin_ns      0.11
+# ports. Setup repair keeps 200 ps, so that sign-off keeps release 1.0's
+# +0.148 ns with that excess (0.11 ns left +0.020 ns at sign-off on the
+# release 1.1 netlist in run r12).
+set setup_margin_ns      0.2
 
 # Hold is repaired on global-route estimates, which read the SRAM data
 # inputs up to 88 ps above sign-off's fast-corner hold in run r09c. In

@@ -234,7 +234,11 @@ def main():
     start_utilization = (synthesized + sram) / (core_width * core_height)
     target = float(settings["target_utilization"])
     frozen = len(tcl_list(settings["core_size_um"])) == 2
-    tolerance = 0.02 if frozen else 0.01
+    # With the outline fixed, the utilization follows the netlist. Release
+    # 1.1 keeps release 1.0's outline for the chip, and its tracker logic
+    # takes the start to 55.5% (specification, section 10.1), so a fixed
+    # outline is held to 3 points, where release 1.0 was held to 2.
+    tolerance = 0.03 if frozen else 0.01
     failures.check(abs(start_utilization - target) <= tolerance,
                    f"starting utilization {start_utilization:.3f}, target {target:.2f} +- {tolerance:.2f}")
     aspect = core_width / core_height
