@@ -29,6 +29,7 @@ r09c   routed, slack check       8f2e655     +0.089  0.000   +0.045  0         n
 r09f   routed, slack check       cd8cd9e     +0.102  0.000   +0.056  0         n/a    51,565       ``r09_corner_parasitics``
 r10    tracking study (model)    45d7626     n/a     n/a     n/a     n/a       n/a    n/a          ``r10_tracking_study``
 r11    decap, DRC and checks     c8edc49     +0.102  0.000   +0.056  0         0      51,565       ``r11_decap``
+r12    closure, slack check      544d4cf     +0.268  0.000   +0.071  0         n/a    see r13      ``r12_closure``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
