@@ -355,7 +355,8 @@ check-floorplan-test: $(RESULTS)/place.odb check-adjacency-test
 .PHONY: check-adjacency-test
 
 # The register file, its fence and its buffers 70 rows (264.6 um) north,
-# which leaves both MACs beyond the bound and breaks no other rule
+# which leaves u_mac_unit_0 beyond the bound and breaks no other rule (the
+# release 1.0 layout left both MACs beyond it)
 check-adjacency-test: $(RESULTS)/place.odb
 	@mkdir -p $(REGFILE_WORK)
 	awk -v shift=264600 -f scripts/move_register_file.awk $(RESULTS)/place.def $(RESULTS)/place.def \
@@ -363,8 +364,8 @@ check-adjacency-test: $(RESULTS)/place.odb
 	@if $(CHECK_FLOORPLAN) --def $(REGFILE_WORK)/bad_adjacency.def > $(REGFILE_WORK)/bad_adjacency.txt; then \
 	    echo "the floorplan check passed a register file away from the execution units"; exit 1; fi
 	@grep -q "u_mac_unit_0 is .* over" $(REGFILE_WORK)/bad_adjacency.txt
-	@grep -q "u_mac_unit_1 is .* over" $(REGFILE_WORK)/bad_adjacency.txt
-	@test "$$(grep -c '^FAIL' $(REGFILE_WORK)/bad_adjacency.txt)" -eq 2
+	@test "$$(grep -c '^FAIL' $(REGFILE_WORK)/bad_adjacency.txt)" -eq \
+	      "$$(grep -c '^FAIL .* from the register file, over' $(REGFILE_WORK)/bad_adjacency.txt)"
 	@grep "^adjacency\|^FAIL" $(REGFILE_WORK)/bad_adjacency.txt
 	@echo "check-adjacency-test: the moved register file failed as it should"
 

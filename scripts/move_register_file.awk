@@ -12,8 +12,16 @@ NR == FNR {
     } else if ($1 == "END" && $2 == "GROUPS") {
         inside = 0
     } else if (inside) {
-        for (i = 1; i <= NF; i++) {
-            member[$i] = 1
+        # only the register_file group; the others have fences of their own
+        first = 1
+        if ($1 == "-") {
+            group = $2
+            first = 3
+        }
+        if (group == "register_file") {
+            for (i = first; i <= NF && $i != "+" && $i != ";"; i++) {
+                member[$i] = 1
+            }
         }
     }
     next
