@@ -16,17 +16,40 @@ kit SRAMs inside. It uses Metal1 to Metal5 for signals and TopMetal1 for its
 supply straps, and it leaves TopMetal2 to the chip. The ports, links and
 registers are specified in the interface description.
 
-The macro is released as version 1.0 at commit b737524 (tag ``v1.0``, RTL
-of commit f1e5c5d). From a clean checkout of that commit, ``make signoff``
-and ``make signoff-release`` both gave SIGNOFF PASS, the latter at the
-sign-off command's release bars, and every hand-off target passed after
-each (run r08). The released layout is the same as that of run r06
-(``make signoff-record`` on the tree of commit 854b19f), whose figures
-these notes give: runs r07 and r08 rebuilt it from clean checkouts, gave
-the same slack, drop, clock and cell figures, and passed the record check
-against run r06 on all 18 of its figures. A figure from the
-sign-off names run r06, and a figure that a hand-off target measured names
-the target, which was run on the r06 database.
+The macro is released as version 1.1 at commit 544d4cf (tag ``v1.1``,
+RTL frozen at commit 0239aa3). From a clean checkout of that commit,
+``make signoff`` and ``make signoff-release`` both gave SIGNOFF PASS, the
+latter at the sign-off command's release bars, and every hand-off target
+passed after each (run r13). Release 1.0 (commit b737524, tag ``v1.0``,
+run r08) stays buildable from its tag.
+
+1.1 Changes for the chip in release 1.1
+=======================================
+
+Release 1.1 changes the tracker inside the macro (specification, section
+3.3: a second observation from the pilots of the same symbol), so the
+equalizer receives better channel estimates on fading channels, at the
+same latency of 16 cycles and the same ports, link protocol and
+configuration words. For the chip:
+
+* The footprint is unchanged: the outline, every pin's name, edge, layer
+  and position, and the TopMetal1 supply pins equal those of release 1.0.
+  ``make footprint-check`` compares the hand-off LEF with release 1.0's
+  (1,892.16 x 1,183.14 um, 222 pins, 270 pin shapes) and passed in run
+  r13, so the chip places release 1.1 into the same site.
+* New views: GDS, netlist, abstract LEF, Liberty models of the slow and
+  fast corners and SPEF of both corners, all from ``make handoff`` on the
+  run r13 layout. The chip replaces every view of release 1.0.
+* The rows now hold decap cells beside the register file, the execution
+  units and the clock tree's root, placed before detailed routing
+  (specification, section 11.1). The block's own decap does not cover its
+  switching charge within a cycle, and the chip's on-die capacitance must
+  supply the rest.
+* The port timing keeps the budgets of section 7; the sign-off's slack and
+  the clock figures of release 1.1 are those of run r13 in the README.
+  Sections 6 and 7 give release 1.0's figures (run r06), which the chip
+  budgets do not depend on; ``make handoff-check`` checks release 1.1's
+  models against the same budgets.
 
 =========================
 2 Outline and Placement

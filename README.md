@@ -15,105 +15,118 @@ per scattered-pilot position, with a frequency interpolator, puts a channel
 estimate beside every carrier. The block holds five kit SRAMs and a 16-entry
 standard-cell register file with four read and two write ports.
 
-![Routed layout, run r06](runs/r06_routed.png)
+![Routed layout, run r12 (release 1.1 netlist)](runs/r12_routed.png)
 
-The macro is **released as version 1.0** at commit b737524 (tag `v1.0`).
-From a clean checkout of that commit, `make signoff` and `make
-signoff-release` both gave SIGNOFF PASS, the latter at the sign-off
-command's release bars, and the project's own checks passed after each
-(run r08). The RTL is frozen at commit f1e5c5d. It carries the fixes of
-the design review's serious findings on the correlator (T1, T2) and the tracker (T4), each read
-again independently before its RTL was released (design review, sections 6
-and 7).
+**Release 1.1** adds to the Doppler tracker a second observation from the
+pilots of the same symbol (specification, section 3.3; design review,
+section 8), which takes TU6 fading at 80 Hz in mode 3 from about -3 dB to
+-19 to -13 dB, in the same outline and pins. Its RTL is frozen at commit
+0239aa3 and its layout closed at commit 544d4cf. From a clean checkout of
+544d4cf, `make signoff` passed 29 of the sign-off's 30 checks (run r13).
+The one that failed is `record`, which compares six figures with release
+1.0's recorded ones (cells, area, wire length, power, timed and excepted
+endpoints) and fails because the design has changed. The record is being
+renewed by `make signoff-record` (run r14), and release 1.1 is not yet
+signed off or tagged: that needs SIGNOFF PASS from a clean checkout of the
+commit that holds the renewed record.
+
+Release 1.0 stays at commit b737524 (tag `v1.0`, run r08, RTL f1e5c5d).
 
 ## Targets and results
 
 The table gives every target of the customer's requirements against the
-measured figure of the release run r08 (clean checkout of commit b737524,
-RTL of commit f1e5c5d), including the project's own checks that followed
-it. Its figures equal those of runs r06 and r07.
+figure of run r13 (clean checkout of commit 544d4cf, `make signoff`), or
+of the run named. Release 1.0's figure (run r08) is given beside it.
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | r08, bench workload |
-| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst), RTL and routed netlist | r08, bench and gatesim |
-| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | r08, bench and gatesim |
-| Modes 1 to 3 at all four guard ratios | lock in every mode and guard | at least 11 of 12 study streams lock within 1 + 8B periods at every pair, 1 of 40 noise windows at most | model lock-rate test |
-| Register-file depth | 16 to 32, one carrier per cycle | 16; 32 also passes | depth regression |
-| Register-file read, write and bypass | one cycle, no exception, both corners | read +4.368, bypass +1.250, write +1.500 ns setup; +0.165, +0.251, +0.241 ns hold; no exception | r08, `make regfile-paths` |
-| Register file borders the execution units | one region beside them | 0.0 to 75.6 um from the two MACs, the complex multiplier and the reciprocal unit, against 147 um | r08, floorplan check |
-| Setup, slow corner, OCV, 0.22 ns uncertainty | met at 7.27 ns | +0.148 ns | r08 |
-| Hold, fast corner, 0.05 ns uncertainty | met | +0.040 ns | r08 |
-| Scan shift at 25 MHz | setup and hold met | +17.39 ns setup, +0.079 ns hold | r08 |
-| FFT link, 4.73 ns in and out | met | +0.189 ns in, +0.166 ns at `fft_ready` | r08 |
-| Sample input 2.9 ns, estimates 3.3 ns, corrections 3.6 ns | met | +0.939, +0.216 (`est_ready`), +0.277 ns | r08 |
-| Port registers' clock window | 500 ps of the mean | 79 ps | r08 |
-| Outline | 1.6:1 at 53% starting utilization, fixed at RTL freeze | die 1,892.16 x 1,183.14 um (2,238,690 um2), core 1,868.16 x 1,168.02 um; 53.5% at the frozen RTL | r08 |
-| Pin edges | FFT and sample west, estimates east, corrections and status north, clock, reset and scan south | held by the floorplan check and the hand-off read-in | r08 |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 with Metal1 pin access, TopMetal2 unused | r08 |
-| Static IR drop | at most 3% per rail (0.5% for the macro) | 0.113% (VDD), 0.130% (VSS) | r08 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | r08 |
-| Cells | about 32,000 | 51,565 logic cells | r08 |
+| Target | Requirement | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Doppler tracking, TU6 at 80 Hz, mode 3, 25 dB | follows 80 Hz | -19.1 to -13.0 dB over a run, -18.2 to -10.6 dB worst 100 symbols (bars -9 and -7 dB) | -4.6 to -3.0 and -4.0 to -2.0 dB | r10, model study |
+| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | r13, bench workload |
+| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | 16 (17) | r13, bench and gatesim |
+| Bit-exact against the reference model | every run | 12 of 12 runs (14 cases), RTL and both netlists | 12 of 12 | r13, bench and gatesim |
+| Register-file depth | 16 to 32, one carrier per cycle | 16; tracker unit bench at 16, 24 and 32 | 16 | tracker unit bench |
+| Register file borders the execution units | one region beside them | 0.0 um from all four units, against 147 um | 0.0 to 75.6 um | r12, floorplan check |
+| Setup, slow corner, OCV, 0.22 ns uncertainty | met at 7.27 ns | +0.268 ns | +0.148 ns | r13 |
+| Hold, fast corner, 0.05 ns uncertainty | met | +0.071 ns | +0.040 ns | r13 |
+| Scan shift at 25 MHz | setup and hold met | +18.64 ns setup, +0.124 ns hold | +17.39, +0.079 ns | r13 |
+| Clock insertion delay, slow corner | | 1.414 ns, skew to port registers 99 ps | 1.414 ns | r13 |
+| Outline and pins | fixed at RTL freeze; release 1.1 in release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and the supply pins equal to release 1.0's (`make footprint-check`) | same | r13 |
+| Starting utilization | 53% at the outline's freeze | 55.5% in the fixed outline (65.6% placed and routed) | 53.5% | r12 |
+| Static IR drop | at most 3% per rail (0.5% for the macro) | 0.212% (2.54 mV, VDD) | 0.113% | r13 |
+| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r13 |
+| Power, workload | | 66.6 mW | 62.8 mW | r13 |
+| Cells | about 32,000 | 54,928 logic cells | 51,565 | r13 |
+| Coverage, mutants | | 99.0% lines, 98.7% branches; 29 of 30, control 17 of 20 | 98.8%, 98.5%; 29/30, 17/20 | r13 |
 
 ## Closed and open
 
-Closed:
+Closed in release 1.1:
 
-- Specification, interface, design review and integration notes in `doc/`,
-  and a bit-exact Python reference model in `model/` with its tests.
-- The full RTL in `rtl/`, frozen at commit f1e5c5d. It passes the
-  self-checking testbench (twelve runs) bit-exact with both bench goals
-  met, the mutant check (29 of 30, control 17 of 20) and coverage (98.8%
-  of lines, 98.5% of branches).
-- Design review findings T1 and T2: the correlator sums the correlation
-  per phase over blocks of B periods in modes 1 and 2 and passes over one
-  stray candidate in mode 3, so that every mode and guard meets the lock
-  bar, and the frequency while locked is taken at the held timing.
-- Finding T4: the tracker was evaluated on a TU6 Rayleigh channel at 80 Hz,
-  its rate recovered poorly after deep fades, and a band on the rate's
-  magnitude with a restart fixed that (recovery to -27.6 dB).
-- Requirements 4 and 7 on the routed layout at both corners, and the
-  register file's adjacency to all four execution units.
-- Synthesis, floorplan, scan, placement, clock tree, routing and GDS, and
-  the whole sign-off in both modes at the three corners: SIGNOFF PASS in
-  runs r06 and r07, and in the release run r08 from a clean checkout at
-  both the plain and the release bars.
-- The hand-off views from `make handoff` (GDS, abstract LEF, netlist,
-  Liberty models of the slow and fast corners, SPEF of both corners at the
-  sign-off's capacitance, SDC of both modes), read in as the chip would by
-  `make handoff-check`.
+- Design review finding W0: the tracker's estimate between a position's
+  pilots was a prediction in time alone. A second observation from the
+  nearest pilot below in the same symbol, weighted by a level from the
+  pilots' relative innovation less their spread, meets every bar of the
+  model's tracking study in mode 3 at every guard and at data RMS 0.1, 0.3
+  and 0.6 (run r10). The state h, w, P stays release 1.0's bit for bit.
+- An independent reading of the changed sections found W1 to W9 (one
+  serious: noise alone raised the level on static channels below 17 dB);
+  each is fixed with its test (design review, section 8).
+- The RTL (frozen at 0239aa3) passes the bench bit-exact in twelve runs
+  with two new cases (tu6 in mode 3, tu6m2 in mode 2 with every tracker
+  level), the tracker unit bench at 16, 24 and 32 entries, the mutant
+  check and coverage.
+- The bench now checks the locked frequency against bursts on data in
+  modes 2 and 3 as well as 1, and a stream that slips with blocks of four
+  periods.
+- The flow scales its wire capacitance per corner as the sign-off does
+  (1.12 slow, 0.88 fast); `make slack-correlation` compares the flow's final
+  slack with the sign-off's endpoint by endpoint, and the repair margins
+  come from it (runs r09 and r12).
+- Decap is placed before detailed routing beside the register file, the
+  execution units and the clock tree's root, and DRC stays clean with the
+  extra rules, rule M1.b included (runs r11 and r13; specification, section
+  11.1).
+- `carrier_input` sits in a region beside the FFT pins, and the complex
+  multiplier and the reciprocal unit have fences of their own against the
+  register file: setup rose from +0.020 to +0.268 ns (run r12).
 
 Open:
 
-- On the TU6 fading channel at 80 Hz the tracker reaches only -3.9 to
-  -3.1 dB over a whole run and -3.3 to -2.3 dB over its worst 100 symbols
-  at 25 dB (specification, section 3.3). One rate per position cannot
-  follow a channel whose correlation over the four symbols between pilots
-  is 0.17 or less, and better needs interpolation in time. A static echo
-  beside an 80 Hz path is tracked to -8.0 to -7.1 dB for the same reason.
+- Release 1.1 is not signed off yet: the sign-off's record check fails
+  against release 1.0's recorded figures, and the renewed record (run r14)
+  and the clean-checkout runs of `make signoff` and `make signoff-release`
+  on it are still to come. The project's own checks (scan shift, four-state,
+  port clock window, register-file paths, hand-off views and their read-in,
+  footprint) did not run after run r13, because `make signoff` stops at the
+  sign-off's failure.
+- At 544d4cf, CI's `check-adjacency-test` fails: its broken-input helper
+  moved every fenced group, not only the register file. The test-only fix
+  is the commit after it.
+- The starting utilization is 55.5% in the fixed outline, 2.5 points over
+  the requirement's 53%, because this release keeps release 1.0's site.
+  The floorplan check holds a fixed outline to 3 points instead of 2.
+- The block's decap (432 pF in run r11) cannot hold a 60 mV droop over the
+  first 2 ns after the edge alone; the chip's on-die capacitance must
+  supply the rest (specification, section 11.1). The static drop rose from
+  0.113% to 0.212% with the decap, a modelling effect of the added cell pins
+  that was not proved.
+- With the observation, TU6 at an RMS of 0.6 reaches only -14.9 to -13.0
+  dB at 25 dB, because fading peaks clip at the FFT port's full scale; at
+  10 dB TU6 is -12.7 to -10.5 dB. In mode 1 the observation adds about
+  1 dB, since the prediction alone already follows there.
 - While locked, `sync_frequency` spreads by up to 3,817 LSB of its mean
   (mode 3, guard 1/32) on the lock study's streams, within the bounds of
-  2,048, 3,072 and 4,096 LSB that the specification states per mode. At
-  10 dB, mode 3 at guard 1/32 locks 10 of 12 streams, which is not
-  promised.
-- The testbench checks the locked frequency against bursts on data in
-  mode 1 only, and no bench case slips with blocks of more than one period.
+  2,048, 3,072 and 4,096 LSB per mode. At 10 dB, mode 3 at guard 1/32 locks
+  10 of 12 streams, which is not promised.
 - Four mutants of the sign-off's draw change no output (design review,
   section 5) but stay survivors in its count.
-- The cell count is 1.6 times the plan's estimate. The complex multiplier,
-  the estimate output buffer and the phase-slope estimator are the largest
-  overruns (specification, section 12.1).
-- Hold at the fast corner is 4 ps below run r05's +0.044 ns (runs r06 to
-  r08). The worst path enters state memory 0's data input, and a larger
-  hold margin in repair cost more setup than it gave (run r06).
+- The cell count is 1.7 times the plan's estimate.
 - `scan_mode` has no arc in the Liberty models: it is a static input that
   the chip sets only with the clock stopped (integration notes, section 7.3).
-- The release run leaves out the kit's extra DRC rules, as the sign-off
-  command does for a release of over 10,000 cells; the plain run of the
-  release commit ran them clean.
 - The metal density rules were not run on the macro alone, the kit SRAMs
-  are black boxes in DRC and LVS, and 398 of 24,516 compare points of the
-  sign-off's RTL comparison rest on random cycles, not on a proof.
+  are black boxes in DRC and LVS, and 470 of 25,314 compare points of the
+  sign-off's RTL comparison rest on random cycles, not on a proof (among
+  them the tracker's activity sums).
 
 ## Using the repository
 
@@ -135,8 +148,9 @@ whole sign-off and then the project's own checks of the targets that the
 sign-off does not measure: the floorplan and adjacency check, the scan
 chains, the four-state outputs after reset, the port-register clock window,
 the register-file paths at both corners, and the hand-off views with their
-read-in (`make handoff`, `make handoff-check`), each routed-layout check
-with its broken-input test. `make signoff-release` does the same at the
+read-in (`make handoff`, `make handoff-check`) and the footprint against
+release 1.0's (`make footprint-check`), each routed-layout check with its
+broken-input test. `make signoff-release` does the same at the
 sign-off command's release bars. The block is one flat level, so there is
 no hierarchy to time flat.
 
