@@ -1665,28 +1665,32 @@ against 325,685). VSS reads 1.60 mV in both runs.
 Cells are counted by unit without synthesis buffers and ties, at every
 synthesis. The sign-off size key is 64,000 cells, twice the planned 32,000,
 because synthesis settings alone move the count by half. The planned count
-and the count of the run r06 netlist are listed below.
+and the counts of the run r06 netlist (release 1.0) and the run r13
+netlist (release 1.1) are listed below.
 
-=================================================================  =======  ========
-Unit                                                               Plan     r06
-=================================================================  =======  ========
-Carrier input, configuration, sample input                         1,700    1,193
-Cyclic-prefix correlator with its CORDIC                           5,000    6,882
-Phase-slope estimator with its CORDIC, correction loops            4,500    7,637
-Pilot extractor                                                    800      514
-Register file (planned at 24 x 36, built at 16 x 36)               5,000    3,630
-Sequencer, MACs, complex multiplier, reciprocal unit, state regs   11,500   23,136
-Frequency interpolator                                             1,500    2,917
-Estimate output buffer                                             2,000    5,558
-Top level and reset synchronizer                                   0        98
-Total                                                              32,000   51,565
-=================================================================  =======  ========
+=================================================================  =======  ========  ========
+Unit                                                               Plan     r06       r13
+=================================================================  =======  ========  ========
+Carrier input, configuration, sample input                         1,700    1,193     1,171
+Cyclic-prefix correlator with its CORDIC                           5,000    6,882     6,958
+Phase-slope estimator with its CORDIC, correction loops            4,500    7,637     7,122
+Pilot extractor                                                    800      514       511
+Register file (planned at 24 x 36, built at 16 x 36)               5,000    3,630     3,599
+Sequencer, MACs, complex multiplier, reciprocal unit, state regs   11,500   23,136    26,935
+Frequency interpolator                                             1,500    2,917     2,918
+Estimate output buffer                                             2,000    5,558     5,625
+Top level and reset synchronizer                                   0        98        89
+Total                                                              32,000   51,565    54,928
+=================================================================  =======  ========  ========
 
-The netlist is 1.6 times the plan, and 54,232 cells with the 2,667 synthesis
-buffers and ties. The tracker arithmetic is the largest overrun. Its
-complex multiplier alone has 7,428 cells, the reciprocal unit 3,481 and the
-two MACs 4,543. The estimate buffer of 18 x 74 bits with its read
-multiplexer and the phase-slope estimator (4,315 cells without its CORDIC)
+The release 1.1 netlist is 1.7 times the plan, and 57,796 cells with the
+synthesis buffers and ties. The tracker arithmetic is the largest overrun.
+Its complex multiplier alone has 7,476 cells, the reciprocal unit 3,524 and
+the two MACs 4,543. The second observation of section 3.3 adds about 3,700
+cells to ``doppler_tracker`` itself (9,856 against 6,143): the three pilot
+registers, the sums and their compares, and the observation's stages of
+the output line. The estimate buffer of 18 x 74 bits with its read
+multiplexer and the phase-slope estimator (3,646 cells without its CORDIC)
 follow. The count stays below the sign-off key.
 
 12.2 Port timing inside the block
