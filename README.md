@@ -25,10 +25,10 @@ section 8), which takes TU6 fading at 80 Hz in mode 3 from about -3 dB to
 544d4cf, `make signoff` passed 29 of the sign-off's 30 checks (run r13).
 The one that failed is `record`, which compares six figures with release
 1.0's recorded ones (cells, area, wire length, power, timed and excepted
-endpoints) and fails because the design has changed. The record is being
-renewed by `make signoff-record` (run r14), and release 1.1 is not yet
-signed off or tagged: that needs SIGNOFF PASS from a clean checkout of the
-commit that holds the renewed record.
+endpoints) and fails because the design has changed. `make
+signoff-record` renewed the record (run r14, SIGNOFF PASS, commit f563bd7).
+Release 1.1 is not yet signed off or tagged: that needs `make signoff` and
+`make signoff-release` from a clean checkout of f563bd7 (run r15, running).
 
 Release 1.0 stays at commit b737524 (tag `v1.0`, run r08, RTL f1e5c5d).
 
@@ -92,10 +92,9 @@ Closed in release 1.1:
 
 Open:
 
-- Release 1.1 is not signed off yet: the sign-off's record check fails
-  against release 1.0's recorded figures, and the renewed record (run r14)
-  and the clean-checkout runs of `make signoff` and `make signoff-release`
-  on it are still to come. The project's own checks (scan shift, four-state,
+- Release 1.1 is not signed off yet: the record is renewed (run r14), and
+  the clean-checkout runs of `make signoff` and `make signoff-release` on
+  commit f563bd7 are still to come (run r15). The project's own checks (scan shift, four-state,
   port clock window, register-file paths, hand-off views and their read-in,
   footprint) did not run after run r13, because `make signoff` stops at the
   sign-off's failure.
