@@ -810,7 +810,10 @@ def check_abstract(arguments, views, failures):
 
 
 def check_netlist(arguments, views, macro, layout, settings, failures):
-    fill_patterns = settings.splitlist(settings.eval("set fill_cells"))
+    # fill and decap cells carry no logic, and the hand-off netlist leaves
+    # both out
+    fill_patterns = list(settings.splitlist(settings.eval("set fill_cells")))
+    fill_patterns.append(settings.eval("set decap_cell"))
 
     def is_fill(master):
         return any(fnmatch.fnmatchcase(master, pattern) for pattern in fill_patterns)
@@ -819,12 +822,12 @@ def check_netlist(arguments, views, macro, layout, settings, failures):
     failures.check(ports == {name: direction.lower() for name, direction in signal_pins(macro).items()},
                    "netlist ports differ from the LEF's signal pins")
     fill = sorted(master for master in masters if is_fill(master))
-    failures.check(not fill, f"netlist holds fill cells: {' '.join(fill)}")
+    failures.check(not fill, f"netlist holds fill or decap cells: {' '.join(fill)}")
     placed = sum(count for master, count in layout["masters"].items() if not is_fill(master))
     failures.check(sum(masters.values()) == placed,
-                   f"netlist has {sum(masters.values())} instances, the DEF {placed} besides fill")
+                   f"netlist has {sum(masters.values())} instances, the DEF {placed} besides fill and decap")
     print(f"{len(ports)} ports, {sum(masters.values())} instances, DEF {placed} besides "
-          f"{sum(layout['masters'].values()) - placed} fill cells")
+          f"{sum(layout['masters'].values()) - placed} fill and decap cells")
 
 
 def check_parasitics(arguments, views, report, failures):
