@@ -32,6 +32,7 @@ r11    decap, DRC and checks     c8edc49     +0.102  0.000   +0.056  0         0
 r12    closure, slack check      544d4cf     +0.268  0.000   +0.071  0         n/a    see r13      ``r12_closure``
 r13    clean signoff, FAIL rec.  544d4cf     +0.268  0.000   +0.071  0         0      54,928       ``r13_clean_signoff``
 r14    recorded sign-off, PASS   544d4cf     +0.268  0.000   +0.071  0         0      54,928       ``r14_record``
+r15    clean signoff, PASS       f563bd7     +0.268  0.000   +0.071  0         0      54,928       ``r15_release_candidate``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
