@@ -3,8 +3,8 @@
 .. ------------------------------------------------------------
 
 Run r15: SIGNOFF PASS from a clean checkout of f563bd7
-=====================================================
 ======================================================
+
 A clean clone at commit f563bd7 (the renewed record of run r14; RTL of
 commit 0239aa3), ``build/`` a link to an empty folder, then::
 
