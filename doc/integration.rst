@@ -16,12 +16,11 @@ kit SRAMs inside. It uses Metal1 to Metal5 for signals and TopMetal1 for its
 supply straps, and it leaves TopMetal2 to the chip. The ports, links and
 registers are specified in the interface description.
 
-The macro is released as version 1.1 at commit 544d4cf (tag ``v1.1``,
-RTL frozen at commit 0239aa3). From a clean checkout of that commit,
-``make signoff`` and ``make signoff-release`` both gave SIGNOFF PASS, the
-latter at the sign-off command's release bars, and every hand-off target
-passed after each (run r13). Release 1.0 (commit b737524, tag ``v1.0``,
-run r08) stays buildable from its tag.
+Release 1.1 (RTL of commit 0239aa3) is not released: it passed the whole
+sign-off from clean checkouts (runs r15 and r16), but 209 of its 222 signal
+pins lie at other positions than release 1.0's along the same edges (run
+r16). The released macro is version 1.0 at commit b737524 (tag ``v1.0``,
+run r08), which these notes otherwise describe.
 
 1.1 Changes for the chip in release 1.1
 =======================================
@@ -32,14 +31,15 @@ equalizer receives better channel estimates on fading channels, at the
 same latency of 16 cycles and the same ports, link protocol and
 configuration words. For the chip:
 
-* The footprint is unchanged: the outline, every pin's name, edge, layer
-  and position, and the TopMetal1 supply pins equal those of release 1.0.
-  ``make footprint-check`` compares the hand-off LEF with release 1.0's
-  (1,892.16 x 1,183.14 um, 222 pins, 270 pin shapes) and passed in run
-  r13, so the chip places release 1.1 into the same site.
+* The outline, every pin's name, edge and layer, and the TopMetal1
+  supply pins equal those of release 1.0, but 209 signal pins moved along
+  their edges. ``make footprint-check`` compares the hand-off LEF with
+  release 1.0's (1,892.16 x 1,183.14 um, 222 pins, 270 pin shapes) and
+  failed in run r16. Release 1.1 is released only once its pins are placed
+  at release 1.0's positions and the check passes.
 * New views: GDS, netlist, abstract LEF, Liberty models of the slow and
   fast corners and SPEF of both corners, all from ``make handoff`` on the
-  run r13 layout. The chip replaces every view of release 1.0.
+  run r16 layout. The chip replaces every view of release 1.0.
 * The rows now hold decap cells beside the register file, the execution
   units and the clock tree's root, placed before detailed routing
   (specification, section 11.1). The block's own decap does not cover its

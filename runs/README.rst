@@ -33,6 +33,7 @@ r12    closure, slack check      544d4cf     +0.268  0.000   +0.071  0         n
 r13    clean signoff, FAIL rec.  544d4cf     +0.268  0.000   +0.071  0         0      54,928       ``r13_clean_signoff``
 r14    recorded sign-off, PASS   544d4cf     +0.268  0.000   +0.071  0         0      54,928       ``r14_record``
 r15    clean signoff, PASS       f563bd7     +0.268  0.000   +0.071  0         0      54,928       ``r15_release_candidate``
+r16    release run, pins moved   5fba289     +0.268  0.000   +0.071  0         0      54,928       ``r16_release_run``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and

@@ -20,15 +20,17 @@ standard-cell register file with four read and two write ports.
 **Release 1.1** adds to the Doppler tracker a second observation from the
 pilots of the same symbol (specification, section 3.3; design review,
 section 8), which takes TU6 fading at 80 Hz in mode 3 from about -3 dB to
--19 to -13 dB, in the same outline and pins. Its RTL is frozen at commit
-0239aa3 and its layout closed at commit 544d4cf. From a clean checkout of
-544d4cf, `make signoff` passed 29 of the sign-off's 30 checks (run r13).
-The one that failed is `record`, which compares six figures with release
-1.0's recorded ones (cells, area, wire length, power, timed and excepted
-endpoints) and fails because the design has changed. `make
-signoff-record` renewed the record (run r14, SIGNOFF PASS, commit f563bd7).
-Release 1.1 is not yet signed off or tagged: that needs `make signoff` and
-`make signoff-release` from a clean checkout of f563bd7 (run r15, running).
+-19 to -13 dB. Its RTL is frozen at commit 0239aa3. From a clean checkout
+of commit f563bd7, `make signoff` and `make signoff-release` both gave
+SIGNOFF PASS (30 checks, run r15), and from a clean checkout of commit
+5fba289 `make signoff-release` did too (run r16). **Release 1.1 is not
+released and not tagged**: its footprint check fails. The outline and the
+supply pins equal release 1.0's, but 209 of the 222 signal pins lie at
+other positions along their edges, because the flow places pins from the
+netlist and not from release 1.0's positions (run r16). The chip could not
+place this layout into release 1.0's site unchanged. The fix is to place
+every pin at its release 1.0 position from `flow/footprint.txt`, then to
+close and sign off again.
 
 Release 1.0 stays at commit b737524 (tag `v1.0`, run r08, RTL f1e5c5d).
 
@@ -92,12 +94,11 @@ Closed in release 1.1:
 
 Open:
 
-- Release 1.1 is not signed off yet: the record is renewed (run r14), and
-  the clean-checkout runs of `make signoff` and `make signoff-release` on
-  commit f563bd7 are still to come (run r15). The project's own checks (scan shift, four-state,
-  port clock window, register-file paths, hand-off views and their read-in,
-  footprint) did not run after run r13, because `make signoff` stops at the
-  sign-off's failure.
+- Pins: 209 of 222 signal pins moved along their edges against release
+  1.0 (`make footprint-check` fails in run r16), so release 1.1 is not
+  released. The outline, the pin edges and layers and the TopMetal1 supply
+  pins are unchanged. Every other own check passed after runs r15 and
+  r16 (the hand-off check of run r15 after its decap count was fixed).
 - At 544d4cf, CI's `check-adjacency-test` fails: its broken-input helper
   moved every fenced group, not only the register file. The test-only fix
   is the commit after it.
