@@ -38,7 +38,7 @@ Release 1.0 stays at commit b737524 (tag `v1.0`, run r08, RTL f1e5c5d).
 
 The table gives every target of the customer's requirements against the
 figure of run r13 (clean checkout of commit 544d4cf, `make signoff`), or
-of the run named. Release 1.0's figure (run r08) is given beside it.
+of the run named; runs r15 and r16 gave the same sign-off figures. Release 1.0's figure (run r08) is given beside it.
 
 | Target | Requirement | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
@@ -52,7 +52,7 @@ of the run named. Release 1.0's figure (run r08) is given beside it.
 | Hold, fast corner, 0.05 ns uncertainty | met | +0.071 ns | +0.040 ns | r13 |
 | Scan shift at 25 MHz | setup and hold met | +18.64 ns setup, +0.124 ns hold | +17.39, +0.079 ns | r13 |
 | Clock insertion delay, slow corner | | 1.414 ns, skew to port registers 99 ps | 1.414 ns | r13 |
-| Outline and pins | fixed at RTL freeze; release 1.1 in release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and the supply pins equal to release 1.0's (`make footprint-check`) | same | r13 |
+| Outline and pins | fixed at RTL freeze; release 1.1 in release 1.0's site | die 1,892.16 x 1,183.14 um and supply pins equal to release 1.0's; 209 of 222 signal pins moved along their edges (`make footprint-check` fails) | | r16 |
 | Starting utilization | 53% at the outline's freeze | 55.5% in the fixed outline (65.6% placed and routed) | 53.5% | r12 |
 | Static IR drop | at most 3% per rail (0.5% for the macro) | 0.212% (2.54 mV, VDD) | 0.113% | r13 |
 | DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r13 |
