@@ -50,4 +50,40 @@ proc place_edge_pins {} {
     set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$south_span
 
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+    place_footprint_pins
+}
+
+# Every signal pin then takes its shape from the released footprint, so
+# a new netlist keeps release 1.0's pin positions
+proc place_footprint_pins {} {
+    global block dbu
+    set footprint [file join [file dirname [file dirname [info script]]] flow footprint.txt]
+    if {![file exists $footprint]} {
+        set footprint [file join [pwd] flow footprint.txt]
+    }
+    set source [open $footprint]
+    set placed 0
+    foreach line [split [read $source] "\n"] {
+        if {[llength $line] != 7 || [lindex $line 2] ne "RECT"} {
+            continue
+        }
+        lassign $line name layer - x1 y1 x2 y2
+        if {$name in {VDD VSS}} {
+            continue
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+        incr placed
+    }
+    close $source
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    if {$placed != $signals} {
+        error "footprint pins: $placed placed for $signals signal pins"
+    }
 }

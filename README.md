@@ -28,9 +28,13 @@ released and not tagged**: its footprint check fails. The outline and the
 supply pins equal release 1.0's, but 209 of the 222 signal pins lie at
 other positions along their edges, because the flow places pins from the
 netlist and not from release 1.0's positions (run r16). The chip could not
-place this layout into release 1.0's site unchanged. The fix is to place
-every pin at its release 1.0 position from `flow/footprint.txt`, then to
-close and sign off again.
+place that layout into release 1.0's site unchanged. The flow now places
+every signal pin at its release 1.0 position from `flow/footprint.txt`:
+the footprint check then passes, and the sign-off's slack and electrical
+checks pass with setup +0.094 ns and hold +0.118 ns (run r17), setup below
+release 1.0's +0.148 ns at the FFT inputs. The whole sign-off, the own
+checks and the clean-checkout release runs of that layout are still to
+run, so the figures below are those of runs r13 to r16 (pins moved).
 
 Release 1.0 stays at commit b737524 (tag `v1.0`, run r08, RTL f1e5c5d).
 
@@ -94,8 +98,11 @@ Closed in release 1.1:
 
 Open:
 
-- Pins: 209 of 222 signal pins moved along their edges against release
-  1.0 (`make footprint-check` fails in run r16), so release 1.1 is not
+- Pins: in runs r13 to r16, 209 of 222 signal pins moved along their
+  edges against release 1.0 (`make footprint-check` failed in run r16).
+  With the pins now fixed to release 1.0's positions (run r17) only slack,
+  electrical and the footprint were checked, and setup at the FFT inputs
+  (+0.094 ns) is below release 1.0's +0.148 ns. Release 1.1 is not
   released. The outline, the pin edges and layers and the TopMetal1 supply
   pins are unchanged. Every other own check passed after runs r15 and
   r16 (the hand-off check of run r15 after its decap count was fixed).
