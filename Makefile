@@ -342,7 +342,7 @@ check-floorplan: $(RESULTS)/place.odb
 check-floorplan-test: $(RESULTS)/place.odb check-adjacency-test
 	sed -e '/u_state_memory_1[^ ]* RM_IHPSG13/s/ FS / N /' \
 	    -e '/u_state_memory_0[^ ]* RM_IHPSG13/s/ + HALO [0-9 ]*;/ ;/' \
-	    -e '/^    - clk + NET clk /,/PLACED/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 500000 )/' \
+	    -e '/^    - clk + NET clk /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( \([0-9]*\) [0-9]* )/\1 ( \2 500000 )/' \
 	    $(RESULTS)/place.def > $(BUILD)/bad_floorplan.def
 	@if $(CHECK_FLOORPLAN) --def $(BUILD)/bad_floorplan.def > $(BUILD)/bad_floorplan.txt; then \
 	    echo "the floorplan check passed a bad layout"; exit 1; fi
