@@ -109,10 +109,8 @@ Open:
 - At 544d4cf, CI's `check-adjacency-test` fails: its broken-input helper
   moved every fenced group, not only the register file. The test-only fix
   is the commit after it.
-- CI (`make ci`) last passed in a fresh clone at commit ae4b682; the
-  commits after it (records, documentation, the hand-off check's decap
-  count, the fixed pins and the floorplan test's pin pattern) were not run
-  through it as a whole here.
+- CI (`make ci`) passed in a fresh clone at commit 79bc319, with the fixed
+  pins (about 13 minutes).
 - The starting utilization is 55.5% in the fixed outline, 2.5 points over
   the requirement's 53%, because this release keeps release 1.0's site.
   The floorplan check holds a fixed outline to 3 points instead of 2.
