@@ -25,9 +25,10 @@ FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow
 PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
 CLOCK_SCRIPTS     := $(SETUP_SCRIPTS) flow/clock.tcl
 ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl flow/endpoints.tcl flow/decap.tcl
+ECO_SCRIPTS       := $(SETUP_SCRIPTS) flow/eco.tcl flow/endpoints.tcl
 FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
-.PHONY: all synth floorplan place cts route finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
+.PHONY: all synth floorplan place cts route eco finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
         model-tests bench-four-state depth-regression equivalence signoff-record port-clock \
         slack-correlation slack-correlation-test decap-capacitance decap-budget \
         tool-versions clean-flow FORCE
@@ -128,16 +129,30 @@ $(RESULTS)/route.odb: $(RESULTS)/route.key
 	@cat $(REPORTS)/route.txt
 
 # ==================================================================
+# Routed ECO
+# ==================================================================
+
+eco: $(RESULTS)/eco.odb
+
+$(RESULTS)/eco.key: FORCE $(RESULTS)/route.odb
+	$(call content_key,$(LAYOUT),$(RESULTS)/route.odb $(ECO_SCRIPTS) $(FUNC_SDC))
+
+$(RESULTS)/eco.odb: $(RESULTS)/eco.key
+	$(call logged,eco,env FLOW_INPUT_DB=$(RESULTS)/route.odb FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=$(REPORTS) \
+	    $(LAYOUT) flow/eco.tcl)
+	@sed -n '1,/^$$/p' $(REPORTS)/eco.txt
+
+# ==================================================================
 # Final views and GDS
 # ==================================================================
 
 finish: $(RESULTS)/final.odb $(REPORTS)/final_func.summary.txt $(REPORTS)/final_shift.summary.txt
 
-$(RESULTS)/final.key: FORCE $(RESULTS)/route.odb
-	$(call content_key,$(LAYOUT),$(RESULTS)/route.odb $(FINISH_SCRIPTS))
+$(RESULTS)/final.key: FORCE $(RESULTS)/eco.odb
+	$(call content_key,$(LAYOUT),$(RESULTS)/eco.odb $(FINISH_SCRIPTS))
 
 $(RESULTS)/final.odb: $(RESULTS)/final.key
-	$(call logged,finish,env FLOW_INPUT_DB=$(RESULTS)/route.odb FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=$(REPORTS) \
+	$(call logged,finish,env FLOW_INPUT_DB=$(RESULTS)/eco.odb FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=$(REPORTS) \
 	    $(LAYOUT) flow/finish.tcl)
 
 # The kit's drawn cells and SRAMs replace the LEF abstracts

@@ -17,38 +17,10 @@ if {$stage ne "place"} {
     set_propagated_clock [all_clocks]
 }
 
-# The sign-off corners use extracted wires, so a routed stage does too.
-# The extraction is nominal, and each corner reads it with the corner's
-# factor as its capacitance unit, which a SPEF reader applies to every
-# value of the file.
+# The sign-off corners use extracted wires, so a routed stage does too,
+# each corner with its own capacitance factor (parasitics.tcl).
 if {$stage in {route final}} {
-    set nominal_spef $prefix.nominal.spef
-    extract_parasitics -ext_model_file $platform/$rc_rules_file
-    write_spef $nominal_spef
-
-    foreach {corner scale} $wire_capacitance_scale {
-        set corner_spef $prefix.$corner.spef
-        set source [open $nominal_spef r]
-        set target [open $corner_spef w]
-        set unit_found 0
-        while {[gets $source line] >= 0} {
-            if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-                puts $target "*C_UNIT $scale PF"
-                set unit_found 1
-                break
-            }
-            puts $target $line
-        }
-        fcopy $source $target
-        close $source
-        close $target
-        if {!$unit_found} {
-            error "$nominal_spef: no line *C_UNIT 1 PF to scale"
-        }
-        read_spef -corner $corner $corner_spef
-        file delete $corner_spef
-    }
-    file delete $nominal_spef
+    read_corner_extraction $prefix
 } else {
     estimate_parasitics -placement
 }

@@ -114,6 +114,23 @@ set setup_margin_ns      0.2
 # leaves about +0.05 ns. At 160 ps the padded input paths lost setup.
 set hold_margin_ns       0.15
 
+# Hold at the input ports is padded on estimates that read the fast
+# corner's clock latency about 0.12 ns above the extraction, and in steps
+# of a delay cell; in run r18a the FFT inputs kept 0.44 to 0.60 ns of
+# hold at the fast corner and lost setup to it (+0.035 ns at fft_valid).
+# The routed ECO takes out hold buffers on paths with less setup slack
+# than eco_setup_below_ns where extracted hold keeps eco_hold_floor_ns.
+set eco_hold_floor_ns    0.10
+set eco_setup_below_ns   0.5
+set eco_antenna_rounds   3
+# fft_ready's budget counts from the clock pin, and its register's clock
+# arrives 1.56 ns after it at sign-off (run r18b): +0.139 ns of slack.
+# One tree level earlier gains about 0.17 ns, within the port registers'
+# window round their mean.
+set eco_output_below_ns  0.3
+set eco_output_keep_ns   0.3
+set eco_clock_advance_max_ns 0.2
+
 # ==================================================================
 # Routing
 # ==================================================================
