@@ -1562,6 +1562,42 @@ FFT pin to 50 um above the highest, snapped to the rows, and as wide as its
 cells at a fill of 0.7. In run r12 it spans x = 12.00 to 132.96 um and
 y = 846.72 to 994.14 um and holds its 554 cells. Other cells may share it.
 
+10.6 Routed ECO
+===============
+
+Hold is repaired at the clock-tree stage on placement estimates and again
+on global routes, with a margin of 0.15 ns. At the input ports those
+estimates put the capturing clock later than the extraction does (0.748
+against 0.625 ns at the fast corner at ``carrier_input``'s port register
+in run r18a), and a delay cell adds about 0.24 ns at the fast corner and
+0.65 ns at the slow one. With the pins at release 1.0's positions the FFT
+inputs kept 0.44 to 0.60 ns of hold at the fast corner and lost the same
+padding two and a half times over in setup at the slow one: +0.094 ns at
+sign-off (run r17). The ``fft_ready`` output, whose budget counts from the
+clock pin (section 12.2), then bound at +0.139 ns, its flip-flop's clock
+arriving 1.56 ns after the edge.
+
+A stage between routing and the final views (``flow/eco.tcl``) mends both
+on the routed database, with each corner's extracted wires:
+
+- It takes a hold buffer out where setup slack through it is under
+  0.5 ns and hold through it stays at least 0.10 ns without it, at most
+  one buffer per cone of logic in each round, so that every choice sees
+  the ones before it.
+- It moves the clock pin of the register of an output port with less than
+  0.3 ns of setup slack from its leaf net to the leaf buffer's input net,
+  where that net has room under the fanout limit of 8, the register's
+  inputs keep 0.3 ns of setup and the paths it launches keep 0.10 ns of
+  hold.
+- It routes the changed nets again, repairs antennas if any appear, and
+  fills the freed sites.
+
+In run r18 it took out 66 hold buffers, moved ``fft_ready``'s flip-flop
+0.165 ns earlier at the slow corner, and routed 58 nets with no violation.
+Sign-off setup rose to +0.252 ns with hold at +0.118 ns, and the port
+flip-flops stay within 0.155 ns of their mean arrival against the
+sign-off's 0.5 ns.
+
 =======================================
 11 Power Grid and IR Drop
 =======================================
@@ -1737,7 +1773,13 @@ output buffer take 0.683 ns with the derate, so the output path has::
     2.32 - 1.471 - 0.683 = +0.166 ns
 
 This is the worst port path of run r06 at the slow corner, and only one
-endpoint inside MAC 1 has less (+0.148 ns). ``est_ready`` and ``corr_ready`` drive only the load enable of the port
+endpoint inside MAC 1 has less (+0.148 ns).
+
+In release 1.1 the routed ECO (section 10.6) gives that flip-flop its
+clock from the leaf buffer's input net. In the sign-off of run r18 its
+clock arrives at 1.341 ns against a mean of 1.497 ns over the port
+flip-flops, and ``fft_ready`` is the worst path of the block at
++0.252 ns. ``est_ready`` and ``corr_ready`` drive only the load enable of the port
 register and the read pointer of the buffer. The pointer also selects the
 next word into the port register, so ``est_ready`` passes the buffer's read
 multiplexer. That path has +0.216 ns in run r06, and about 2.7 ns of it
