@@ -16,11 +16,11 @@ kit SRAMs inside. It uses Metal1 to Metal5 for signals and TopMetal1 for its
 supply straps, and it leaves TopMetal2 to the chip. The ports, links and
 registers are specified in the interface description.
 
-Release 1.1 (RTL of commit 0239aa3) is not released: it passed the whole
-sign-off from clean checkouts (runs r15 and r16), but 209 of its 222 signal
-pins lie at other positions than release 1.0's along the same edges (run
-r16). The released macro is version 1.0 at commit b737524 (tag ``v1.0``,
-run r08), which these notes otherwise describe.
+Release 1.1 (RTL of commit 0239aa3, release commit 6428581, tag ``v1.1``)
+passed the whole sign-off and the project's checks from a clean checkout
+(run r19). Sections 2 to 7 give release 1.0's figures where they name run
+r06 or r08; section 1.1 says what changed for the chip. Release 1.0 stays
+at commit b737524 (tag ``v1.0``, run r08).
 
 1.1 Changes for the chip in release 1.1
 =======================================
@@ -31,22 +31,24 @@ equalizer receives better channel estimates on fading channels, at the
 same latency of 16 cycles and the same ports, link protocol and
 configuration words. For the chip:
 
-* The outline, every pin's name, edge and layer, and the TopMetal1
-  supply pins equal those of release 1.0, but 209 signal pins moved along
-  their edges. ``make footprint-check`` compares the hand-off LEF with
-  release 1.0's (1,892.16 x 1,183.14 um, 222 pins, 270 pin shapes) and
-  failed in run r16. Release 1.1 is released only once its pins are placed
-  at release 1.0's positions and the check passes.
+* The footprint is unchanged: the outline, every pin's name, edge, layer
+  and position, and the TopMetal1 supply pins equal those of release 1.0.
+  ``make footprint-check`` compares the hand-off LEF with release 1.0's
+  (1,892.16 x 1,183.14 um, 222 pins, 270 pin shapes) and passed in run
+  r19, so the chip places release 1.1 into release 1.0's site unchanged.
 * New views: GDS, netlist, abstract LEF, Liberty models of the slow and
   fast corners and SPEF of both corners, all from ``make handoff`` on the
-  run r16 layout. The chip replaces every view of release 1.0.
+  run r19 layout. The chip replaces every view of release 1.0.
 * The rows now hold decap cells beside the register file, the execution
   units and the clock tree's root, placed before detailed routing
   (specification, section 11.1). The block's own decap does not cover its
   switching charge within a cycle, and the chip's on-die capacitance must
   supply the rest.
 * The port timing keeps the budgets of section 7; the sign-off's slack and
-  the clock figures of release 1.1 are those of run r13 in the README.
+  the clock figures of release 1.1 are those of run r19 in the README. The
+  clock reaches the port registers 1.497 ns after the clock pin at the slow
+  corner on average (1.414 ns in release 1.0), and ``fft_ready``'s register
+  0.155 ns earlier than that mean, which the Liberty models carry.
   Sections 6 and 7 give release 1.0's figures (run r06), which the chip
   budgets do not depend on; ``make handoff-check`` checks release 1.1's
   models against the same budgets.

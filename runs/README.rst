@@ -35,7 +35,8 @@ r14    recorded sign-off, PASS   544d4cf     +0.268  0.000   +0.071  0         0
 r15    clean signoff, PASS       f563bd7     +0.268  0.000   +0.071  0         0      54,928       ``r15_release_candidate``
 r16    release run, pins moved   5fba289     +0.268  0.000   +0.071  0         0      54,928       ``r16_release_run``
 r17    fixed pins, slack check   (r17)       +0.094  0.000   +0.118  0         n/a    54,928       ``r17_fixed_pins``
-r18    routed ECO, record PASS   6cc84eb     +0.252  0.000   +0.118  0         0      see r19      ``r18_eco``
+r18    routed ECO, record PASS   6cc84eb     +0.252  0.000   +0.118  0         0      54,928       ``r18_eco``
+r19    release 1.1, PASS         6428581     +0.252  0.000   +0.118  0         0      54,928       ``r19_release``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and

@@ -15,54 +15,47 @@ per scattered-pilot position, with a frequency interpolator, puts a channel
 estimate beside every carrier. The block holds five kit SRAMs and a 16-entry
 standard-cell register file with four read and two write ports.
 
-![Routed layout, run r12 (release 1.1 netlist)](runs/r12_routed.png)
+![Routed layout, run r18 (release 1.1)](runs/r18_routed.png)
 
 **Release 1.1** adds to the Doppler tracker a second observation from the
 pilots of the same symbol (specification, section 3.3; design review,
 section 8), which takes TU6 fading at 80 Hz in mode 3 from about -3 dB to
--19 to -13 dB. Its RTL is frozen at commit 0239aa3. From a clean checkout
-of commit f563bd7, `make signoff` and `make signoff-release` both gave
-SIGNOFF PASS (30 checks, run r15), and from a clean checkout of commit
-5fba289 `make signoff-release` did too (run r16). **Release 1.1 is not
-released and not tagged**: its footprint check fails. The outline and the
-supply pins equal release 1.0's, but 209 of the 222 signal pins lie at
-other positions along their edges, because the flow places pins from the
-netlist and not from release 1.0's positions (run r16). The chip could not
-place that layout into release 1.0's site unchanged. The flow now places
-every signal pin at its release 1.0 position from `flow/footprint.txt`:
-the footprint check then passes, and the sign-off's slack and electrical
-checks pass with setup +0.094 ns and hold +0.118 ns (run r17), setup below
-release 1.0's +0.148 ns at the FFT inputs. The whole sign-off, the own
-checks and the clean-checkout release runs of that layout are still to
-run, so the figures below are those of runs r13 to r16 (pins moved).
+-19 to -13 dB. Its RTL is frozen at commit 0239aa3, and the release commit
+is 6428581 (tag `v1.1`). From a clean checkout of that commit, `make
+signoff` and `make signoff-release` both gave SIGNOFF PASS (30 checks) and
+every project check passed, the footprint check included: the outline,
+the 222 signal pins and the TopMetal1 supply pins equal release 1.0's, so
+the chip places release 1.1 into the same site (run r19). The figures
+below come from that run unless a row names another.
 
 Release 1.0 stays at commit b737524 (tag `v1.0`, run r08, RTL f1e5c5d).
 
 ## Targets and results
 
 The table gives every target of the customer's requirements against the
-figure of run r13 (clean checkout of commit 544d4cf, `make signoff`), or
-of the run named; runs r15 and r16 gave the same sign-off figures. Release 1.0's figure (run r08) is given beside it.
+figure of run r19 (clean checkout of commit 6428581, `make signoff` and
+`make signoff-release`), or of the run named. Release 1.0's figure (run
+r08) is given beside it.
 
 | Target | Requirement | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
 | Doppler tracking, TU6 at 80 Hz, mode 3, 25 dB | follows 80 Hz | -19.1 to -13.0 dB over a run, -18.2 to -10.6 dB worst 100 symbols (bars -9 and -7 dB) | -4.6 to -3.0 and -4.0 to -2.0 dB | r10, model study |
-| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | r13, bench workload |
-| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | 16 (17) | r13, bench and gatesim |
-| Bit-exact against the reference model | every run | 12 of 12 runs (14 cases), RTL and both netlists | 12 of 12 | r13, bench and gatesim |
+| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | r19, bench workload |
+| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | 16 (17) | r19, bench and gatesim |
+| Bit-exact against the reference model | every run | 12 of 12 runs (14 cases), RTL and both netlists | 12 of 12 | r19, bench and gatesim |
 | Register-file depth | 16 to 32, one carrier per cycle | 16; tracker unit bench at 16, 24 and 32 | 16 | tracker unit bench |
-| Register file borders the execution units | one region beside them | 0.0 um from all four units, against 147 um | 0.0 to 75.6 um | r12, floorplan check |
-| Setup, slow corner, OCV, 0.22 ns uncertainty | met at 7.27 ns | +0.268 ns | +0.148 ns | r13 |
-| Hold, fast corner, 0.05 ns uncertainty | met | +0.071 ns | +0.040 ns | r13 |
-| Scan shift at 25 MHz | setup and hold met | +18.64 ns setup, +0.124 ns hold | +17.39, +0.079 ns | r13 |
-| Clock insertion delay, slow corner | | 1.414 ns, skew to port registers 99 ps | 1.414 ns | r13 |
-| Outline and pins | fixed at RTL freeze; release 1.1 in release 1.0's site | die 1,892.16 x 1,183.14 um and supply pins equal to release 1.0's; 209 of 222 signal pins moved along their edges (`make footprint-check` fails) | | r16 |
-| Starting utilization | 53% at the outline's freeze | 55.5% in the fixed outline (65.6% placed and routed) | 53.5% | r12 |
-| Static IR drop | at most 3% per rail (0.5% for the macro) | 0.212% (2.54 mV, VDD) | 0.113% | r13 |
-| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r13 |
-| Power, workload | | 66.6 mW | 62.8 mW | r13 |
-| Cells | about 32,000 | 54,928 logic cells | 51,565 | r13 |
-| Coverage, mutants | | 99.0% lines, 98.7% branches; 29 of 30, control 17 of 20 | 98.8%, 98.5%; 29/30, 17/20 | r13 |
+| Register file borders the execution units | one region beside them | 0.0 um from all four units, against 147 um | 0.0 to 75.6 um | r19, floorplan check |
+| Setup, slow corner, OCV, 0.22 ns uncertainty | met at 7.27 ns | +0.252 ns (at `fft_ready`) | +0.148 ns | r19 |
+| Hold, fast corner, 0.05 ns uncertainty | met | +0.118 ns | +0.040 ns | r19 |
+| Scan shift at 25 MHz | setup and hold met | +18.28 ns setup, +0.120 ns hold | +17.39, +0.079 ns | r19 |
+| Clock insertion delay, slow corner | | 1.497 ns; port registers within 155 ps of their mean (limit 500 ps) | 1.414 ns | r19 |
+| Outline and pins | fixed at RTL freeze; release 1.1 in release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and 270 pin shapes equal to release 1.0's LEF (`make footprint-check`) | | r19 |
+| Starting utilization | 53% at the outline's freeze | 55.5% in the fixed outline (65.7% placed and routed) | 53.5% | r19 |
+| Static IR drop | at most 3% per rail (0.5% for the macro) | 0.176% VDD, 0.197% VSS (2.37 mV) | 0.113%, 0.130% | r19 |
+| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r19 |
+| Power, workload | | 66.5 mW | 62.8 mW | r19 |
+| Cells | about 32,000 | 54,928 logic cells | 51,565 | r19 |
+| Coverage, mutants | | 99.0% lines, 98.7% branches; 29 of 30, control 17 of 20 | 98.8%, 98.5%; 29/30, 17/20 | r19 |
 
 ## Closed and open
 
@@ -90,35 +83,37 @@ Closed in release 1.1:
   come from it (runs r09 and r12).
 - Decap is placed before detailed routing beside the register file, the
   execution units and the clock tree's root, and DRC stays clean with the
-  extra rules, rule M1.b included (runs r11 and r13; specification, section
+  extra rules, rule M1.b included (runs r11 and r19; specification, section
   11.1).
 - `carrier_input` sits in a region beside the FFT pins, and the complex
   multiplier and the reciprocal unit have fences of their own against the
-  register file: setup rose from +0.020 to +0.268 ns (run r12).
+  register file (run r12).
+- Pins: the flow places every signal pin at its release 1.0 position from
+  `flow/footprint.txt`, and `make footprint-check` compares the hand-off
+  LEF with release 1.0's (runs r17 and r19).
+- A routed ECO stage (`make eco`, specification section 10.6) takes out
+  hold buffers that estimates had added beyond need on late paths (66 of
+  them, those of the FFT inputs among them) and gives `fft_ready`'s register its
+  clock one tree level earlier: sign-off setup rose from +0.094 to
+  +0.252 ns with hold at +0.118 ns (run r18), above release 1.0's margins.
 
 Open:
 
-- Pins: in runs r13 to r16, 209 of 222 signal pins moved along their
-  edges against release 1.0 (`make footprint-check` failed in run r16).
-  With the pins now fixed to release 1.0's positions (run r17) only slack,
-  electrical and the footprint were checked, and setup at the FFT inputs
-  (+0.094 ns) is below release 1.0's +0.148 ns. Release 1.1 is not
-  released. The outline, the pin edges and layers and the TopMetal1 supply
-  pins are unchanged. Every other own check passed after runs r15 and
-  r16 (the hand-off check of run r15 after its decap count was fixed).
-- At 544d4cf, CI's `check-adjacency-test` fails: its broken-input helper
-  moved every fenced group, not only the register file. The test-only fix
-  is the commit after it.
-- CI (`make ci`) passed in a fresh clone at commit 79bc319, with the fixed
-  pins (about 13 minutes).
+- The ECO judges hold for a joined net on the extracted wires from before
+  the change; only the final report and the sign-off time the rerouted
+  layout, and neither found a hold path under +0.118 ns (runs r18, r19).
+- The FFT ports' buffers lie just outside the FFT port region, 60 to 110 um
+  from their pins, because the legalizer keeps cells of no group out of a
+  region. Putting them into the region's group changed the clock tree and
+  cost 0.15 ns (run r18c), so it was not kept.
 - The starting utilization is 55.5% in the fixed outline, 2.5 points over
   the requirement's 53%, because this release keeps release 1.0's site.
   The floorplan check holds a fixed outline to 3 points instead of 2.
 - The block's decap (432 pF in run r11) cannot hold a 60 mV droop over the
   first 2 ns after the edge alone; the chip's on-die capacitance must
   supply the rest (specification, section 11.1). The static drop rose from
-  0.113% to 0.212% with the decap, a modelling effect of the added cell pins
-  that was not proved.
+  0.113% to about 0.2% with the decap, a modelling effect of the added cell
+  pins that was not proved.
 - With the observation, TU6 at an RMS of 0.6 reaches only -14.9 to -13.0
   dB at 25 dB, because fading peaks clip at the FFT port's full scale; at
   10 dB TU6 is -12.7 to -10.5 dB. In mode 1 the observation adds about
@@ -136,6 +131,10 @@ Open:
   are black boxes in DRC and LVS, and 470 of 25,314 compare points of the
   sign-off's RTL comparison rest on random cycles, not on a proof (among
   them the tracker's activity sums).
+- CI (`make ci`, `.ci/run` with an empty HOME) passed in a fresh clone of
+  the release commit 6428581 in 29 minutes, beside the release run's
+  sign-off on the same machine; alone it took about 12 minutes at commit
+  79bc319.
 
 ## Using the repository
 
@@ -149,7 +148,7 @@ lock-rate study and its bar, every testbench case in the four-state
 simulator, the testbench at 16 and 32 register-file entries, the flow
 through placement with its floorplan checks, the equivalence proof of the
 placed netlist and the early constraint check on the placed layout, with
-the scan shift and four-state simulations. It took about 10 minutes in a
+the scan shift and four-state simulations. It took about 12 minutes in a
 fresh clone.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
