@@ -119,3 +119,21 @@ max    = 20
 figure = "die_area_um2"
 min    = 2238640
 max    = 2238740
+
+# ------------------------------------------------------------------
+# Power on the workload, release 1.2
+# ------------------------------------------------------------------
+
+# the whole workload run of the frozen testbench, functional mode
+[power]
+workload = "test=workload"
+mode     = "func"
+
+[[goal]]
+figure = "power_mw"
+max    = 50.0
+
+# the workload is not stretched to lower its average power
+[[goal]]
+figure = "bench_cycles"
+max    = 12600
