@@ -772,3 +772,88 @@ the RTL was changed; those findings follow.
      - The entry states what each commit holds; the RTL change follows
        these findings and the bench is run on it.
      - The bench after the RTL change.
+
+=========================================
+9 Findings on the Power Recovery Plan
+=========================================
+
+Release 1.1 draws 66.5 mW on the sign-off's workload (run r19), and release
+1.2 must bring it to 50.0 mW by clock gating with the function, the
+outline and the pins unchanged. The plan's power section was read once
+before the RTL changed, by a reader who had the customer's requirements,
+the plan and the released project and no part in the plan. The reading
+found no fault in the gating checks of registered enables, in the port
+registers under the plan's rule, in fast-corner hold at those inputs, in
+scan shift through the gates' test enable or in the gates' latches after
+reset. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A decoupling budget recomputed from the average power after gating
+       is too small for the busy cycles. At 50 mW the average is 303 pC
+       a cycle and the budget 3.66 nF, but a mode-3 burst cycle that also
+       takes a sample still draws about 354 pC and droops 70 mV, and a
+       tracker unit clocked in 30% of cycles droops about 92 mV on its
+       own budget.
+     - serious
+     - The budget is taken unit by unit from the busiest window of the
+       workload, inside a mode-3 burst with samples, and release 1.1's
+       decap is its floor (section 11.1 of the specification).
+     - ``make decap-budget`` on the burst window, in section 11.1 and the
+       run record, and the sign-off's DRC with the extra rules on the
+       layout that holds the decap.
+   * - P2
+     - Gate enables added only for power make mutants that change no
+       output. A new enable stuck at 1 clocks its group as release 1.1
+       did, so the frozen testbench passes it, and the sign-off's proof
+       may not finish on this design. Four such draws take the control
+       mutants from 17 to 13 of 20, below the bar of 14, and a bench of
+       the project's own does not count at a release.
+     - serious
+     - A register group with a load condition is gated by that same
+       condition, with no new operator, in place of its hold
+       multiplexer, so a stuck enable loads wrong data. Free-running
+       groups stop only under unit gates. The mutant check runs on the
+       first gated RTL, before layout.
+     - The sign-off's mutant check on the first gated RTL and in the
+       release run, with the counts against the bars (release 1.1: 29 of
+       30 and 17 of 20).
+   * - P3
+     - The SRAMs are already selected only on an access, and an
+       unselected SRAM draws no clock energy, so gating their clocks
+       saves nothing.
+     - minor
+     - The selects are kept as they are and no saving is counted for
+       them.
+     - The power table by unit and class (specification section 11.2),
+       SRAM rows before and after.
+   * - P4
+     - The bar needs about 18 mW of savings. A held flip-flop costs about
+       3.5 uW, about 28 mW in all, and about 1,200 free-running
+       flip-flops (about 5 mW) have no load condition, so gating only
+       the groups that have one cannot reach the bar.
+     - minor
+     - Free-running groups go under unit gates, and the budget by unit
+       and class stands in the specification.
+     - The power table by unit and class before and after (section 11.2).
+   * - P5
+     - Gated subtrees are not balanced. The tree builder does not balance
+       levels, so a gate placed among its flip-flops becomes a leaf of
+       the main tree, and a unit of 1,400 flip-flops behind it arrives
+       0.7 to 0.9 ns late, which puts an ``est_`` port register at the
+       edge of its 500 ps window.
+     - minor
+     - Every gated subtree is balanced against the ungated tree, port
+       registers stay on ungated leaves, each gate's arrival is reported,
+       and the smallest group worth a gate counts the buffer added on
+       each gated net.
+     - ``make port-clock`` on the routed layout and the clock tree's
+       report of each gate's arrival.
