@@ -573,6 +573,20 @@ decap-budget:
 	    --decap $(call DECAP_SETTING,decap_cell)=$(call DECAP_SETTING,decap_capacitance_ff) \
 	    $(foreach unit,$(DECAP_UNITS),--unit $(unit)) | tee $(DECAP_WORK)/budget.txt
 
+# Power of the sign-off's workload by unit, class, register group and
+# clock gate, from its power by instance, activity and netlist
+.PHONY: power-table
+
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_WORK    := build/power
+POWER_TABLE    = python3 scripts/power_table.py --expand u_doppler_tracker
+
+power-table:
+	@test -f $(POWER_SIGNOFF)/power/instances.tsv || { echo "no sign-off power in $(POWER_SIGNOFF)"; exit 1; }
+	@rm -f $(POWER_WORK)/power_table.rst
+	$(POWER_TABLE) $(POWER_SIGNOFF) --output $(POWER_WORK)/power_table.rst
+	@sed -n '/^1 Power/,/^2 Register/{/^2 Register/!p}' $(POWER_WORK)/power_table.rst
+
 # Testbench at the smallest and largest register-file depths
 depth-regression:
 	python3 scripts/regfile_depth.py 16 32 --threads $(TOOL_THREADS) --work build/regfile_depth
