@@ -575,10 +575,12 @@ decap-budget:
 
 # Power of the sign-off's workload by unit, class, register group and
 # clock gate, from its power by instance, activity and netlist
-.PHONY: power-table
+.PHONY: power-table power-table-test
 
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_WORK    := build/power
+POWER_BAD      = $(POWER_WORK)/bad
+POWER_FILES   := power/instances.tsv activity/activity.tcl report.json layout/final.v
 POWER_TABLE    = python3 scripts/power_table.py --expand u_doppler_tracker
 
 power-table:
@@ -586,6 +588,51 @@ power-table:
 	@rm -f $(POWER_WORK)/power_table.rst
 	$(POWER_TABLE) $(POWER_SIGNOFF) --output $(POWER_WORK)/power_table.rst
 	@sed -n '/^1 Power/,/^2 Register/{/^2 Register/!p}' $(POWER_WORK)/power_table.rst
+
+# A copy of the run's inputs as links, less the file given
+define power_copy
+	@mkdir -p $(1)/power $(1)/activity $(1)/layout
+	@for file in $(filter-out $(2),$(POWER_FILES)); do ln -s $(abspath $(POWER_SIGNOFF))/$$file $(1)/$$file; done
+endef
+
+define power_table_fails
+	@if $(POWER_TABLE) $(1) > $(1).txt 2>&1; then echo "the power table passed $(1)"; exit 1; fi
+	@grep -q "^FAIL .*$(2)" $(1).txt || { tail -5 $(1).txt; exit 1; }
+	@grep "^FAIL" $(1).txt
+endef
+
+# The script must fail on a power table with a renamed column, one with
+# an unreadable figure, one cut short, one without rows, one whose clock
+# root draws twice its power, on an activity cut short and on a run
+# without its report, and must pass the run itself.
+power-table-test:
+	@test -f $(POWER_SIGNOFF)/power/instances.tsv || { echo "no sign-off power in $(POWER_SIGNOFF)"; exit 1; }
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	$(call power_copy,$(POWER_BAD)/header,power/instances.tsv)
+	sed '1s/total_w/total_mw/' $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_BAD)/header/power/instances.tsv
+	$(call power_copy,$(POWER_BAD)/unreadable,power/instances.tsv)
+	awk -F'\t' -v OFS='\t' 'NR == 5000 { $$4 = $$4 "x" } { print }' $(POWER_SIGNOFF)/power/instances.tsv \
+	    > $(POWER_BAD)/unreadable/power/instances.tsv
+	$(call power_copy,$(POWER_BAD)/cut,power/instances.tsv)
+	head -n 100000 $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_BAD)/cut/power/instances.tsv
+	$(call power_copy,$(POWER_BAD)/empty,power/instances.tsv)
+	head -1 $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_BAD)/empty/power/instances.tsv
+	$(call power_copy,$(POWER_BAD)/doubled,power/instances.tsv)
+	awk -F'\t' -v OFS='\t' '$$1 == "clkbuf_0_clk" { for (i = 3; i <= 6; i++) $$i = 2 * $$i } { print }' \
+	    $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_BAD)/doubled/power/instances.tsv
+	$(call power_copy,$(POWER_BAD)/activity,activity/activity.tcl)
+	head -n 100000 $(POWER_SIGNOFF)/activity/activity.tcl > $(POWER_BAD)/activity/activity/activity.tcl
+	$(call power_copy,$(POWER_BAD)/report,report.json)
+	$(call power_table_fails,$(POWER_BAD)/header,unexpected header)
+	$(call power_table_fails,$(POWER_BAD)/unreadable,instances.tsv:5000: unparsed line)
+	$(call power_table_fails,$(POWER_BAD)/cut,netlist instances have no power row)
+	$(call power_table_fails,$(POWER_BAD)/empty,instances.tsv: no rows)
+	$(call power_table_fails,$(POWER_BAD)/doubled,the sign-off's power_mw is)
+	$(call power_table_fails,$(POWER_BAD)/activity,no closing loop)
+	$(call power_table_fails,$(POWER_BAD)/report,cannot read .*report.json)
+	$(POWER_TABLE) $(POWER_SIGNOFF) --output $(POWER_BAD)/good.rst
+	@test "$$(grep -c '^[1-4] [A-Z]' $(POWER_BAD)/good.rst)" -eq 4
+	@echo "power-table-test: the broken inputs failed and the run's own passed, as they should"
 
 # Testbench at the smallest and largest register-file depths
 depth-regression:
