@@ -162,6 +162,13 @@ broken-input test. `make signoff-release` does the same at the
 sign-off command's release bars. The block is one flat level, so there is
 no hierarchy to time flat.
 
+`make power-table` sums the sign-off's power of the workload by unit and
+class of cell, by register group with the share of cycles in which each
+group is clocked and loaded, and by clock gate, into
+`build/power/power_table.rst`. It reads the run in `SIGNOFF_OUT`
+(`build/signoff/full` unless given), and `make power-table-test` shows it
+failing on broken copies of that run's files.
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
