@@ -9,6 +9,7 @@ module carrier_input #(
 ) (
     input  logic                  clk,
     input  logic                  reset_n,
+    input  logic                  scan_en,
 
     input  logic                  fft_valid,
     output logic                  fft_ready,
@@ -63,6 +64,9 @@ module carrier_input #(
     // Port registers
     // ------------------------------------------------------------
 
+    // These capture the FFT pins and stay on the ungated clock, which
+    // keeps them inside the port registers' clock window.
+    //
     // The second entry holds a word taken while the tracker holds the
     // burst start, because the registered ready falls a cycle late.
     link_word_t  entry [2];
@@ -192,27 +196,40 @@ module carrier_input #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             state        <= UNCONFIGURED;
-            next_index   <= '0;
-            remaining    <= '0;
             settle_count <= '0;
             started      <= 1'b0;
         end else begin
             state   <= state_next;
             started <= 1'b1;
 
-            if (burst_start) begin
-                next_index <= 9'd1;
-                remaining  <= last_index;
-            end else if (in_burst) begin
-                next_index <= next_index + 9'd1;
-                remaining  <= remaining - 9'd1;
-            end
-
             if (state != SETTLE) begin
                 settle_count <= 5'(SETTLE_CYCLES - 1);
             end else begin
                 settle_count <= settle_count - 5'd1;
             end
+        end
+    end
+
+    // Carrier count, clocked only on a passed carrier
+    logic pass_clock;
+
+    clock_gate u_pass_gate (
+        .clk         (clk),
+        .enable      (pass),
+        .test_enable (scan_en),
+        .gated_clk   (pass_clock)
+    );
+
+    always_ff @(posedge pass_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            next_index <= '0;
+            remaining  <= '0;
+        end else if (burst_start) begin
+            next_index <= 9'd1;
+            remaining  <= last_index;
+        end else begin
+            next_index <= next_index + 9'd1;
+            remaining  <= remaining - 9'd1;
         end
     end
 
@@ -242,15 +259,13 @@ module carrier_input #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pass) begin
-            carrier_index <= burst_start ? 9'd0 : next_index;
-            carrier_first <= burst_start;
-            carrier_last  <= burst_end;
-            carrier_phase <= phase;
-            carrier_re    <= head.re;
-            carrier_im    <= head.im;
-        end
+    always_ff @(posedge pass_clock) begin
+        carrier_index <= burst_start ? 9'd0 : next_index;
+        carrier_first <= burst_start;
+        carrier_last  <= burst_end;
+        carrier_phase <= phase;
+        carrier_re    <= head.re;
+        carrier_im    <= head.im;
     end
 
     // ------------------------------------------------------------

@@ -147,6 +147,7 @@ module oneseg_sync #(
     ) u_carrier_input (
         .clk             (clk),
         .reset_n         (reset_n),
+        .scan_en         (scan_en),
         .fft_valid       (fft_valid),
         .fft_ready       (fft_ready),
         .fft_re          (fft_re),
