@@ -200,6 +200,7 @@ module oneseg_sync #(
     pilot_extractor u_pilot_extractor (
         .clk              (clk),
         .reset_n          (reset_n),
+        .scan_en          (scan_en),
         .cfg_mode         (cfg_mode),
         .carrier_valid    (framed_valid),
         .carrier_index    (framed_index),

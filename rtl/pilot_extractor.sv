@@ -5,6 +5,7 @@
 module pilot_extractor (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic [1:0]  cfg_mode,
 
@@ -143,39 +144,52 @@ module pilot_extractor (
     // Output register
     // ------------------------------------------------------------
 
+    logic carrier_clock;
+
+    clock_gate u_carrier_gate (
+        .clk         (clk),
+        .enable      (carrier_valid),
+        .test_enable (scan_en),
+        .gated_clk   (carrier_clock)
+    );
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            residue_state <= '0;
-            prbs_state    <= '0;
-            slot_state    <= '0;
-            pilot_valid   <= 1'b0;
-            burst_end     <= 1'b0;
+            pilot_valid <= 1'b0;
+            burst_end   <= 1'b0;
         end else begin
-            if (carrier_valid) begin
-                residue_state <= residue;
-                prbs_state    <= prbs;
-                slot_state    <= slot + 4'(slot_hit);
-            end
             pilot_valid <= carrier_valid;
             burst_end   <= pilot_valid & pilot_last;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (carrier_valid) begin
-            pilot_index      <= carrier_index;
-            pilot_first      <= carrier_first;
-            pilot_last       <= carrier_last;
-            pilot_column     <= 2'(residue % 4'd3);
-            pilot_re         <= carrier_re;
-            pilot_im         <= carrier_im;
-            pilot_kind       <= kind;
-            pilot_scattered  <= scattered;
-            pilot_y_re       <= prbs[10] ? -scaled_re : scaled_re;
-            pilot_y_im       <= prbs[10] ? -scaled_im : scaled_im;
-            pilot_slot_valid <= slot_hit;
-            pilot_slot       <= slot;
+    // Pattern state
+    always_ff @(posedge carrier_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            residue_state <= '0;
+            prbs_state    <= '0;
+            slot_state    <= '0;
+        end else begin
+            residue_state <= residue;
+            prbs_state    <= prbs;
+            slot_state    <= slot + 4'(slot_hit);
         end
+    end
+
+    // Pilot word
+    always_ff @(posedge carrier_clock) begin
+        pilot_index      <= carrier_index;
+        pilot_first      <= carrier_first;
+        pilot_last       <= carrier_last;
+        pilot_column     <= 2'(residue % 4'd3);
+        pilot_re         <= carrier_re;
+        pilot_im         <= carrier_im;
+        pilot_kind       <= kind;
+        pilot_scattered  <= scattered;
+        pilot_y_re       <= prbs[10] ? -scaled_re : scaled_re;
+        pilot_y_im       <= prbs[10] ? -scaled_im : scaled_im;
+        pilot_slot_valid <= slot_hit;
+        pilot_slot       <= slot;
     end
 
 endmodule
