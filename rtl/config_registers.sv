@@ -5,6 +5,7 @@
 module config_registers (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic        config_write,
     input  logic [2:0]  config_address,
@@ -84,29 +85,77 @@ module config_registers (
         end
     end
 
-    // Staged data needs no reset because its flag guards it
+    // Staged data needs no reset because its flag guards it. The two-bit
+    // words are too small for a gate of their own.
     always_ff @(posedge clk) begin
-        if (hit[ADDRESS_MODE_GUARD]) begin
-            staged_mode_guard <= config_data[3:0];
-        end
         if (hit[ADDRESS_SYMBOL]) begin
             staged_symbol <= config_data[1:0];
-        end
-        if (hit[ADDRESS_NOISE]) begin
-            staged_noise <= config_data;
-        end
-        if (hit[ADDRESS_PROCESS]) begin
-            staged_process <= config_data;
-        end
-        if (hit[ADDRESS_RATE_GAIN]) begin
-            staged_rate_gain <= config_data;
-        end
-        if (hit[ADDRESS_LOOP_GAINS]) begin
-            staged_loop_gains <= config_data;
         end
         if (hit[ADDRESS_CONTROL]) begin
             staged_control <= config_data[1:0];
         end
+    end
+
+    // Staged words, each clocked on its own address
+    logic mode_guard_clock;
+    logic noise_clock;
+    logic process_clock;
+    logic rate_gain_clock;
+    logic loop_gains_clock;
+
+    clock_gate u_mode_guard_gate (
+        .clk         (clk),
+        .enable      (hit[ADDRESS_MODE_GUARD]),
+        .test_enable (scan_en),
+        .gated_clk   (mode_guard_clock)
+    );
+
+    clock_gate u_noise_gate (
+        .clk         (clk),
+        .enable      (hit[ADDRESS_NOISE]),
+        .test_enable (scan_en),
+        .gated_clk   (noise_clock)
+    );
+
+    clock_gate u_process_gate (
+        .clk         (clk),
+        .enable      (hit[ADDRESS_PROCESS]),
+        .test_enable (scan_en),
+        .gated_clk   (process_clock)
+    );
+
+    clock_gate u_rate_gain_gate (
+        .clk         (clk),
+        .enable      (hit[ADDRESS_RATE_GAIN]),
+        .test_enable (scan_en),
+        .gated_clk   (rate_gain_clock)
+    );
+
+    clock_gate u_loop_gains_gate (
+        .clk         (clk),
+        .enable      (hit[ADDRESS_LOOP_GAINS]),
+        .test_enable (scan_en),
+        .gated_clk   (loop_gains_clock)
+    );
+
+    always_ff @(posedge mode_guard_clock) begin
+        staged_mode_guard <= config_data[3:0];
+    end
+
+    always_ff @(posedge noise_clock) begin
+        staged_noise <= config_data;
+    end
+
+    always_ff @(posedge process_clock) begin
+        staged_process <= config_data;
+    end
+
+    always_ff @(posedge rate_gain_clock) begin
+        staged_rate_gain <= config_data;
+    end
+
+    always_ff @(posedge loop_gains_clock) begin
+        staged_loop_gains <= config_data;
     end
 
     // ------------------------------------------------------------
@@ -159,19 +208,38 @@ module config_registers (
     // Active registers and strobes
     // ------------------------------------------------------------
 
+    // cfg_mode and cfg_guard drive sync_mode and sync_guard, so they stay
+    // on the ungated clock
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            cfg_mode       <= RESET_MODE;
-            cfg_guard      <= RESET_GUARD;
+            cfg_mode  <= RESET_MODE;
+            cfg_guard <= RESET_GUARD;
+        end else if (commit) begin
+            cfg_mode  <= next_mode;
+            cfg_guard <= next_guard;
+        end
+    end
+
+    // The words that a packet leaves out keep their value under the open
+    // gate, so written[] stays as their data enable
+    logic commit_clock;
+
+    clock_gate u_commit_gate (
+        .clk         (clk),
+        .enable      (commit),
+        .test_enable (scan_en),
+        .gated_clk   (commit_clock)
+    );
+
+    always_ff @(posedge commit_clock or negedge reset_n) begin
+        if (!reset_n) begin
             cfg_symbol     <= RESET_SYMBOL;
             cfg_noise      <= RESET_NOISE;
             cfg_process    <= RESET_PROCESS;
             cfg_rate_gain  <= RESET_RATE_GAIN;
             cfg_loop_gains <= RESET_LOOP_GAINS;
-        end else if (commit) begin
-            cfg_mode       <= next_mode;
-            cfg_guard      <= next_guard;
-            cfg_symbol     <= next_symbol;
+        end else begin
+            cfg_symbol <= next_symbol;
             if (written[ADDRESS_NOISE]) begin
                 cfg_noise <= packet_noise;
             end

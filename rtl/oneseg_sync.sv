@@ -101,6 +101,7 @@ module oneseg_sync #(
     config_registers u_config_registers (
         .clk              (clk),
         .reset_n          (reset_n),
+        .scan_en          (scan_en),
         .config_write     (config_write),
         .config_address   (config_address),
         .config_data      (config_data),
