@@ -5,6 +5,7 @@
 module correction_loops (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
     input  logic [15:0] cfg_loop_gains,
     input  logic        clear_loops,
     input  logic        clear_error,
@@ -29,16 +30,30 @@ module correction_loops (
     logic [15:0] loop_gains;
     logic        clear_deferred;
     logic        clear_integrators;
+    logic        gains_open;
+    logic        gains_clock;
 
     assign clear_integrators = (clear_loops | clear_deferred) & ~error_pending;
+    assign gains_open        = ~error_pending;
+
+    clock_gate u_gains_gate (
+        .clk         (clk),
+        .enable      (gains_open),
+        .test_enable (scan_en),
+        .gated_clk   (gains_clock)
+    );
+
+    always_ff @(posedge gains_clock or negedge reset_n) begin
+        if (!reset_n)
+            loop_gains <= '0;
+        else
+            loop_gains <= cfg_loop_gains;
+    end
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            loop_gains     <= '0;
             clear_deferred <= 1'b0;
         end else begin
-            if (!error_pending)
-                loop_gains <= cfg_loop_gains;
             if (clear_integrators)
                 clear_deferred <= 1'b0;
             else if (clear_loops)
@@ -58,6 +73,7 @@ module correction_loops (
     pi_loop u_frequency_loop (
         .clk       (clk),
         .reset_n   (reset_n),
+        .scan_en   (scan_en),
         .clear     (clear_integrators),
         .step      (error_valid),
         .error     (alpha),
@@ -70,6 +86,7 @@ module correction_loops (
     pi_loop u_timing_loop (
         .clk       (clk),
         .reset_n   (reset_n),
+        .scan_en   (scan_en),
         .clear     (clear_integrators),
         .step      (error_valid),
         .error     (beta),
@@ -99,14 +116,11 @@ module correction_loops (
             corr_frequency <= '0;
             corr_timing    <= '0;
             spare_valid    <= 1'b0;
-            spare_word     <= '0;
         end else begin
             if (pop) begin
                 if (spare_valid) begin
                     {corr_frequency, corr_timing} <= spare_word;
                     spare_valid                   <= push;
-                    if (push)
-                        spare_word <= {frequency_out, timing_out};
                 end else if (push) begin
                     {corr_frequency, corr_timing} <= {frequency_out, timing_out};
                 end else begin
@@ -118,10 +132,31 @@ module correction_loops (
                     {corr_frequency, corr_timing} <= {frequency_out, timing_out};
                 end else if (!spare_valid) begin
                     spare_valid <= 1'b1;
-                    spare_word  <= {frequency_out, timing_out};
                 end
             end
         end
+    end
+
+    // Spare word
+    logic spare_load;
+    logic spare_clock;
+
+    // pop carries corr_ready and is too late for a gate enable, so the gate
+    // opens on push and pop stays in the data enable
+    assign spare_load = pop ? spare_valid : corr_valid & ~spare_valid;
+
+    clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock or negedge reset_n) begin
+        if (!reset_n)
+            spare_word <= '0;
+        else if (spare_load)
+            spare_word <= {frequency_out, timing_out};
     end
 
     // ------------------------------------------------------------

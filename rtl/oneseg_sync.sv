@@ -362,6 +362,7 @@ module oneseg_sync #(
     correction_loops u_correction_loops (
         .clk             (clk),
         .reset_n         (reset_n),
+        .scan_en         (scan_en),
         .cfg_loop_gains  (cfg_loop_gains),
         .clear_loops     (clear_loops),
         .clear_error     (clear_error),

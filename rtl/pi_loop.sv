@@ -5,6 +5,7 @@
 module pi_loop (
     input  logic               clk,
     input  logic               reset_n,
+    input  logic               scan_en,
     input  logic               clear,
     input  logic               step,
     input  logic signed [15:0] error,
@@ -66,21 +67,38 @@ module pi_loop (
     assign integral_step = round_shift({{(WIDTH-24){error[15]}}, error, 8'd0}, ki_shift);
     assign integral_sum  = WIDTH'(integrator) + integral_step;
 
+    logic integrator_load;
+    logic integrator_clock;
+
+    // The integrator loads on a clear or a step and no existing signal
+    // covers both, so its gate takes their OR
+    assign integrator_load = clear | step;
+
+    clock_gate u_integrator_gate (
+        .clk         (clk),
+        .enable      (integrator_load),
+        .test_enable (scan_en),
+        .gated_clk   (integrator_clock)
+    );
+
     always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            stepped <= 1'b0;
+        else
+            stepped <= step;
+    end
+
+    always_ff @(posedge integrator_clock or negedge reset_n) begin
         if (!reset_n) begin
             integrator <= '0;
             error_held <= '0;
             kp_held    <= '0;
-            stepped    <= 1'b0;
+        end else if (clear) begin
+            integrator <= '0;
         end else begin
-            stepped <= step;
-            if (clear) begin
-                integrator <= '0;
-            end else if (step) begin
-                integrator <= saturate_24(integral_sum);
-                error_held <= error;
-                kp_held    <= kp_shift;
-            end
+            integrator <= saturate_24(integral_sum);
+            error_held <= error;
+            kp_held    <= kp_shift;
         end
     end
 
@@ -93,15 +111,27 @@ module pi_loop (
     assign output_sum = round_shift(WIDTH'(integrator), 4'd8)
                       + round_shift(WIDTH'(error_held), kp_held);
 
+    logic out_clock;
+
+    clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (stepped),
+        .test_enable (scan_en),
+        .gated_clk   (out_clock)
+    );
+
     always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
+        if (!reset_n)
             out_valid <= 1'b0;
-            out       <= '0;
-        end else begin
+        else
             out_valid <= stepped;
-            if (stepped)
-                out <= saturate_16(output_sum);
-        end
+    end
+
+    always_ff @(posedge out_clock or negedge reset_n) begin
+        if (!reset_n)
+            out <= '0;
+        else
+            out <= saturate_16(output_sum);
     end
 
 endmodule

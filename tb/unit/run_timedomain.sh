@@ -26,6 +26,7 @@ build cordic_33 angle_cordic_tb -GINPUT_WIDTH=33 \
 build cordic_24 angle_cordic_tb -GINPUT_WIDTH=24 \
     "$root/rtl/angle_cordic.sv" "$root/tb/unit/angle_cordic_tb.sv"
 build pi_loop pi_loop_tb \
+    "$root/rtl/clock_gate.sv" "$root/tb/unit/clock_gate_cell.sv" \
     "$root/rtl/pi_loop.sv" "$root/tb/unit/pi_loop_tb.sv"
 build correlator prefix_correlator_tb \
     "$root/rtl/sram_single_port.sv" "$root/rtl/angle_cordic.sv" \
