@@ -101,6 +101,7 @@ module oneseg_sync #(
     config_registers u_config_registers (
         .clk              (clk),
         .reset_n          (reset_n),
+        .scan_en          (scan_en),
         .config_write     (config_write),
         .config_address   (config_address),
         .config_data      (config_data),
@@ -147,6 +148,7 @@ module oneseg_sync #(
     ) u_carrier_input (
         .clk             (clk),
         .reset_n         (reset_n),
+        .scan_en         (scan_en),
         .fft_valid       (fft_valid),
         .fft_ready       (fft_ready),
         .fft_re          (fft_re),
@@ -199,6 +201,7 @@ module oneseg_sync #(
     pilot_extractor u_pilot_extractor (
         .clk              (clk),
         .reset_n          (reset_n),
+        .scan_en          (scan_en),
         .cfg_mode         (cfg_mode),
         .carrier_valid    (framed_valid),
         .carrier_index    (framed_index),
@@ -308,6 +311,7 @@ module oneseg_sync #(
     ) u_estimate_output (
         .clk                 (clk),
         .reset_n             (reset_n),
+        .scan_en             (scan_en),
         .estimate_valid      (estimate_valid),
         .estimate_index      (estimate_index),
         .estimate_first      (estimate_first),
@@ -358,6 +362,7 @@ module oneseg_sync #(
     correction_loops u_correction_loops (
         .clk             (clk),
         .reset_n         (reset_n),
+        .scan_en         (scan_en),
         .cfg_loop_gains  (cfg_loop_gains),
         .clear_loops     (clear_loops),
         .clear_error     (clear_error),
