@@ -13,12 +13,13 @@ set site_step   [[[lindex [$block getRows] 0] getSite] getWidth]
 # Free stretches of the rows
 # ==================================================================
 
+# Rows cut by a macro leave several segments at one height
 set row_extent {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    dict set row_extent [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$box yMax]]
+    dict lappend row_extent [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$box yMax]]
 }
-set row_height [expr {[lindex [dict get $row_extent [lindex [dict keys $row_extent] 0]] 3] \
+set row_height [expr {[lindex [dict get $row_extent [lindex [dict keys $row_extent] 0]] 0 3] \
                       - [lindex [dict keys $row_extent] 0]}]
 
 proc occupy {xl yl xh yh} {
@@ -113,19 +114,21 @@ proc free_slots {box} {
         if {$y < $by1 || $y >= $by2} {
             continue
         }
-        lassign [dict get $row_extent $y] row_x1 row_x2 orient
         set taken [lsort -integer -index 0 [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]]
-        set x $row_x1
-        foreach span [concat $taken [list [list $row_x2 $row_x2]]] {
-            lassign $span xl xh
-            set start [expr {max($x, $bx1)}]
-            set start [expr {$row_x1 + (($start - $row_x1 + $site_step - 1) / $site_step) * $site_step}]
-            set stop  [expr {min($xl, $bx2)}]
-            while {$start + $decap_width <= $stop} {
-                lappend slots [list $start $y $orient]
-                incr start $decap_width
+        foreach segment [lsort -integer -index 0 [dict get $row_extent $y]] {
+            lassign $segment row_x1 row_x2 orient
+            set x $row_x1
+            foreach span [concat $taken [list [list $row_x2 $row_x2]]] {
+                lassign $span xl xh
+                set start [expr {max($x, $bx1)}]
+                set start [expr {$row_x1 + (($start - $row_x1 + $site_step - 1) / $site_step) * $site_step}]
+                set stop  [expr {min($xl, $bx2, $row_x2)}]
+                while {$start + $decap_width <= $stop} {
+                    lappend slots [list $start $y $orient]
+                    incr start $decap_width
+                }
+                set x [expr {max($x, $xh)}]
             }
-            set x [expr {max($x, $xh)}]
         }
     }
     return $slots
