@@ -1691,6 +1691,183 @@ decap cells draw 9.6 uW of leakage, and the difference comes from the
 solver's model, which has a node at every cell pin (392,137 resistors
 against 325,685). VSS reads 1.60 mV in both runs.
 
+11.2 Workload power
+===================
+
+The sign-off measures power at the typical corner (1.2 V, 25 C) over the
+whole workload run of the testbench (12,532 cycles, 91.1 us) in the
+functional mode, with every pin's toggle rate from that run and the
+routed layout's parasitics. The activity comes from a simulation without
+cell delays, so glitch power is not counted. Release 1.1 draws 66.48 mW
+on the workload (run r19), 6,057 nJ in all. The limit of release 1.2 is
+50.0 mW on the same workload.
+
+``make power-table`` sums the sign-off's power by instance into units and
+classes of cell. The clock buffers are the cells that the clock reaches
+from ``clk`` through buffers and gates in the final netlist, which are
+exactly the cells named ``clkbuf_*`` by the clock tree (1,393, the routed
+ECO's ``clkbuf_own*`` buffer among them). The classes add up to the
+sign-off's own sequential, clock, combinational and macro figures, and the
+rows to its total. Release 1.1's power by unit and class is given in the
+following table (run r19, mW).
+
+==============================  =====  ==========  =====  ==============  ======  ======  =====
+Unit                            Flops  Flops (mW)  Gates  Combinational   SRAMs   Total   Share
+                                                          (mW)            (mW)    (mW)    (%)
+==============================  =====  ==========  =====  ==============  ======  ======  =====
+``doppler_tracker``             3,641  17.741      16     1.061           0.378   19.215  28.9
+  register file                 784    1.380       16     0.085                   1.501   2.3
+  MAC 0 and MAC 1               252    1.440              0.208                   1.647   2.5
+  complex multiplier            258    1.547              0.252                   1.799   2.7
+  reciprocal unit               315    1.867              0.207                   2.074   3.1
+  sequencer                     185    1.115              0.018                   1.133   1.7
+  state memories                                          0.022           0.378   0.400   0.6
+  queues, lines, pilots         1,847  10.392             0.270                   10.662  16.0
+``prefix_correlator``           821    4.968              1.362           6.113   12.444  18.7
+``estimate_output``             1,427  7.719              0.099                   7.818   11.8
+``frequency_interpolator``      732    4.556              0.218                   4.773   7.2
+``correction_loops``            208    1.172              0.001                   1.173   1.8
+``carrier_input``               138    0.955              0.046                   1.002   1.5
+``config_registers``            154    0.915              0.024                   0.939   1.4
+``phase_slope``                 774    0.793       9      0.126                   0.939   1.4
+``pilot_extractor``             102    0.672              0.034                   0.706   1.1
+``sample_input``, reset         29     0.216              0.016                   0.231   0.3
+Clock tree                                                                        15.162  22.8
+Repair, hold and port buffers                             1.975                   1.975   3.0
+Top-level logic, fill, decap                              0.100                   0.100   0.2
+Total                           8,026  39.708      25     5.061           6.491   66.477  100.0
+==============================  =====  ==========  =====  ==============  ======  ======  =====
+
+The gates' own power is 0.056 mW and is included in the total of each
+unit. By class, the flip-flops draw 39.71 mW (59.7%), the clock tree
+15.16 mW (22.8%), the SRAMs 6.49 mW (9.8%) and the combinational cells
+5.05 mW (7.6%). The flip-flops and the clock network draw 54.93 mW, 82.6%
+of the total. Of the clock tree's figure, about 4.7 mW is the charge of
+the flip-flops' clock pins (8,026 x 2.94 fF at 1.2 V and 137.5 MHz),
+which the sign-off books to the buffer that drives them.
+
+11.3 Register groups
+====================
+
+A register group is the set of flip-flops of one RTL register, named by
+the instance without its bit indices and its synthesized type. Two
+figures are taken from the workload's activity for every group. The
+clocked rate is the toggle rate of the group's clock pins over that of
+``clk``, which is 1 for a flip-flop on the ungated tree. The load rate is
+the largest bit's Q toggle rate over the cycle rate. A load of an equal
+value changes no bit, so the load rate is a lower bound of the fraction of
+cycles in which the group loads. One toggle over the run is 0.0001.
+
+Release 1.1 has 8,026 flip-flops in 386 groups. Only the register file's
+16 entries (576 flip-flops) and nine groups of ``phase_slope`` (675
+flip-flops) sit behind clock gates, clocked in 1.4% and 2.6% of cycles.
+Those 1,251 flip-flops draw 0.42 mW, 0.33 uW each. The other 6,775
+flip-flops are clocked in every cycle and draw 39.29 mW, 5.8 uW each. The
+largest groups of release 1.1 are listed in the following table (run
+r19), where the type says whether synthesis gave the register a load
+enable or loads it in every cycle.
+
+====================================================  =====  =====  ==========  ===========
+Register group                                        Flops  Power  Load rate   Type
+                                                             (mW)   (at least)
+====================================================  =====  =====  ==========  ===========
+``u_estimate_output.entry[][]``                       1,332  7.120  0.0153      enable
+``u_doppler_tracker.g_queue[].entry_data[][]``        512    2.812  0.0118      enable
+``u_frequency_interpolator.g_delay.line[][]``         280    1.767  0.2757      every cycle
+``u_doppler_tracker.valid_flags[]``                   144    0.803  0.0001      enable
+``u_doppler_tracker.u_register_file.read_data[]``     126    0.703  0.0576      every cycle
+``u_doppler_tracker.line_im[][]``                     90     0.546  0.1094      every cycle
+``u_doppler_tracker.line_re[][]``                     90     0.539  0.1082      every cycle
+``u_doppler_tracker.state_held[]``                    90     0.500  0.0397      every cycle
+``u_doppler_tracker.state_pin[]``                     90     0.494  0.0397      every cycle
+``u_estimate_output.port_word[]``                     74     0.466  0.2757      enable
+``u_doppler_tracker.u_register_file.pending_data[]``  72     0.426  0.0622      enable
+``u_carrier_input.entry[][]``                         52     0.403  0.4299      enable
+``u_doppler_tracker.g_queue[].entry_address[][]``     64     0.341  0.0159      enable
+``u_prefix_correlator.window_data[]``                 48     0.312  0.2119      every cycle
+``u_doppler_tracker.u_mac_unit_0.accumulator[]``      48     0.276  0.0693      enable
+``u_doppler_tracker.u_mac_unit_1.accumulator[]``      48     0.267  0.0430      enable
+====================================================  =====  =====  ==========  ===========
+
+Of the 6,775 ungated flip-flops, 5,047 (28.02 mW) load in less than 10% of
+cycles by the lower bound, 1,589 (10.18 mW) in 10% to 30%, 123 (0.88 mW)
+in 30% to 50% and 16 (0.21 mW) in more. Synthesis gave 5,408 of them
+(30.87 mW) a load enable and 1,367 (8.42 mW) none. The groups that load
+in 30% to 50% of cycles are the sample path of ``prefix_correlator``
+(46%, one sample in 5,760 of the 12,532 cycles) and
+``u_carrier_input.entry`` (43%). 149 ungated groups have fewer than four
+flip-flops (189 flip-flops, 1.23 mW).
+
+11.4 Smallest group worth a gate
+================================
+
+A gate costs energy in every cycle and saves the clock energy of its
+flip-flops only in the cycles in which it is closed. The figures are read
+from the kit's typical Liberty at a clock slew of 79 ps (the sign-off's
+largest clock slew in run r19), and between 19 and 97 ps they change by
+less than 5%. Internal energy is summed over the rise and fall of the
+clock pin, and a pin's capacitance C costs C V^2 per cycle at 1.2 V. The
+energies per cycle are listed in the following table.
+
+=======================================================  ===========  ========
+Item                                                     Liberty      Energy
+                                                                      (fJ)
+=======================================================  ===========  ========
+``sg13g2_sdfrbpq_1``, CLK pin, D held, SCE low           10.7 + 10.6  21.3
+``sg13g2_sdfrbpq_1``, CLK pin capacitance                2.94 fF      4.2
+Flip-flop held, E_f                                                   25.5
+``sg13g2_slgcp_1``, CLK pin                              7.4 + 7.3    14.7
+``sg13g2_slgcp_1``, CLK pin capacitance                  4.98 fF      7.2
+Gate closed, every cycle, E_c                                         21.9
+``sg13g2_slgcp_1``, GCLK from CLK                        8.6 + 5.6    14.2
+Gated net up to the buffer (3.70 fF pin, 2 fF wire)      5.70 fF      8.2
+``sg13g2_buf_4``, X from A, 23.4 fF load                 18.1 + 18.2  36.2
+Gate open, more per open cycle, E_o                                   58.6
+=======================================================  ===========  ========
+
+A held flip-flop thus costs 25.5 fJ a cycle (3.5 uW at 137.5 MHz). The
+buffer is the one that the clock tree places on every gated net of at most
+ten flip-flops (``sg13g2_buf_4``), taken at a load of 23.4 fF, four
+flip-flops' clock pins and about 12 fF of wire. A larger gated net takes a tree of its
+own under the gate, whose buffers replace those of the ungated tree.
+
+A group of n flip-flops that loads in a fraction r of cycles saves
+n (1 - r) E_f and costs E_c + r E_o, so the gate pays when::
+
+    n > (E_c + r E_o) / ((1 - r) E_f)
+
+The break-even size at three load rates is given in the following table.
+``sg13g2_buf_2`` in place of the buffer is given beside it.
+
+=========  =========  ==============  ==========  ==============  ================
+Load rate  Cost       Saving per      Break-even  Smallest group  With
+           (fJ)       flip-flop (fJ)              that saves      ``sg13g2_buf_2``
+=========  =========  ==============  ==========  ==============  ================
+10%        27.7       22.9            1.21        2               1.13
+30%        39.4       17.8            2.21        3               1.90
+50%        51.2       12.7            4.01        5               3.30
+=========  =========  ==============  ==========  ==============  ================
+
+Four flip-flops break even at a load rate of 50% and save at any lower
+rate, so four is the smallest group worth a gate. Smaller groups save
+only at lower rates (three flip-flops below 40%, two below 27%), and the
+149 ungated groups of one to three flip-flops draw 1.23 mW in all. Every
+group of four or more flip-flops in release 1.1 loads in less than 50% of
+cycles by the lower bound of section 11.3, the correlator's stages at 46%
+among them, where the break-even is 3.55. A group that may load in more
+than half its cycles is left ungated whatever its size.
+
+The figures leave out the gate's enable pin, about 19 fJ on a rise and
+24 fJ on a fall, paid once per edge of the enable, and the hold
+multiplexers that the gate replaces, whose select pins the same enable
+drove before. The two were not weighed against each other.
+
+The sign-off's figures of run r19 suggest that gating saves more than the
+clock share. A held flip-flop of ``u_estimate_output.entry`` draws 5.35 uW
+(38.9 fJ a cycle, its clock pin's charge not counted), while a flip-flop
+of the register file's gated entries, clocked in 1.4% of cycles, draws
+0.33 uW. The break-even sizes above therefore lean towards larger groups.
+
 =========================
 12 Sizes and Margins
 =========================
