@@ -24,3 +24,6 @@ SIMULATE_FOUR_STATE = env CHECK_THREADS=$(CHECK_THREADS) bash tools/simulate_fou
 
 # Testbench runs in the four-state simulator: work folder
 SIMULATE_BENCH      = env CHECK_THREADS=$(CHECK_THREADS) bash tools/simulate_bench.sh
+
+# Testbench run with a VCD trace: trace file, then plusargs
+SIMULATE_TRACE      = env CHECK_THREADS=$(CHECK_THREADS) bash tools/trace_bench.sh
