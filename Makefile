@@ -535,12 +535,16 @@ slack-correlation-test:
 	@echo "slack-correlation-test: the broken reports failed as they should"
 
 # Decoupling budget: the kit's decap cells in the circuit simulator, and
-# each unit's charge and quiet load from sign-off's power and parasitics
+# each unit's charge in its busiest window of the workload and quiet load
+# from sign-off's power and parasitics
 .PHONY: decap-capacitance decap-budget
 
 DECAP_WORK      := build/decap
 DECAP_SIGNOFF   ?= $(SIGNOFF_OUT)
+DECAP_NETLIST   ?= $(DECAP_SIGNOFF)/layout/final.v
+DECAP_TRACE     := $(DECAP_WORK)/workload.vcd
 DECAP_WINDOW_NS := 2.0
+DECAP_CYCLES    := 64
 DECAP_DROOP_MV  := 60
 DECAP_SETTING    = $(shell awk '$$2 == "$(1)" { print $$3 }' flow/settings.tcl)
 DECAP_UNITS     := register_file='u_doppler_tracker\.u_register_file\.' \
@@ -549,6 +553,10 @@ DECAP_UNITS     := register_file='u_doppler_tracker\.u_register_file\.' \
                    complex_multiplier='u_doppler_tracker\.u_complex_multiplier\.' \
                    reciprocal_unit='u_doppler_tracker\.u_reciprocal_unit\.' \
                    clock_root=clock_root
+
+# Release 1.1's decap by unit, which no later budget goes below
+DECAP_FLOOR     := register_file=2449 mac_unit_0=1428 mac_unit_1=1349 complex_multiplier=2651 \
+                   reciprocal_unit=3761 clock_root=579
 
 # The kit's models are found through its simulator start file, which is
 # copied beside the run and never into the repository
@@ -559,19 +567,34 @@ decap-capacitance:
 	    || { tail -20 capacitance.log; exit 1; }
 	@grep -E "^decap_[48]_ff" $(DECAP_WORK)/capacitance.log || { echo "no capacitance in the simulator's log"; exit 1; }
 
+# The workload is traced on the RTL of this tree, and its flops are those
+# of the netlist that the sign-off's power was computed on, so the RTL
+# must be that of the sign-off run or the trace misses the netlist's
+# registers.
+$(DECAP_WORK)/activity.tsv: FORCE
+	@test -f $(DECAP_NETLIST) || { echo "no netlist $(DECAP_NETLIST)"; exit 1; }
+	$(SIMULATE_TRACE) $(DECAP_TRACE) +test=workload
+	python3 scripts/decap_activity.py --trace $(DECAP_TRACE) --netlist $(DECAP_NETLIST) \
+	    $(foreach unit,$(DECAP_UNITS),--unit $(unit)) --out $@
+
 # The layout is the one that the sign-off run read, so that its power,
 # parasitics and instances agree. Its database is OpenROAD's own, which
 # the router cannot read.
-decap-budget:
+$(DECAP_WORK)/loads.tsv: FORCE
 	@test -f $(DECAP_SIGNOFF)/power/instances.tsv || { echo "no sign-off power in $(DECAP_SIGNOFF)"; exit 1; }
 	@mkdir -p $(DECAP_WORK)
 	$(call logged_in,$(DECAP_WORK),loads,env DECAP_DB=$(DECAP_SIGNOFF)/layout/final.odb DECAP_SDC=$(FUNC_SDC) \
-	    DECAP_SPEF=$(DECAP_SIGNOFF)/parasitics/typ_1p20V_25C.spef DECAP_OUT=$(DECAP_WORK)/loads.tsv \
+	    DECAP_SPEF=$(DECAP_SIGNOFF)/parasitics/typ_1p20V_25C.spef DECAP_OUT=$@ \
 	    openroad -no_splash -threads 2 -exit scripts/decap_loads.tcl)
-	python3 scripts/decap_budget.py --power $(DECAP_SIGNOFF)/power/instances.tsv --loads $(DECAP_WORK)/loads.tsv \
-	    --window $(DECAP_WINDOW_NS) --droop $(DECAP_DROOP_MV) \
-	    --decap $(call DECAP_SETTING,decap_cell)=$(call DECAP_SETTING,decap_capacitance_ff) \
-	    $(foreach unit,$(DECAP_UNITS),--unit $(unit)) | tee $(DECAP_WORK)/budget.txt
+
+DECAP_BUDGET = python3 scripts/decap_budget.py --power $(DECAP_SIGNOFF)/power/instances.tsv \
+               --loads $(DECAP_WORK)/loads.tsv --window $(DECAP_WINDOW_NS) --cycles $(DECAP_CYCLES) \
+               --droop $(DECAP_DROOP_MV) --decap $(call DECAP_SETTING,decap_cell)=$(call DECAP_SETTING,decap_capacitance_ff) \
+               $(foreach unit,$(DECAP_UNITS),--unit $(unit)) $(foreach unit,$(DECAP_FLOOR),--floor $(unit))
+
+decap-budget: $(DECAP_WORK)/activity.tsv $(DECAP_WORK)/loads.tsv
+	@$(DECAP_BUDGET) --activity $(DECAP_WORK)/activity.tsv > $(DECAP_WORK)/budget.txt; \
+	    status=$$?; cat $(DECAP_WORK)/budget.txt; exit $$status
 
 # Testbench at the smallest and largest register-file depths
 depth-regression:
