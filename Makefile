@@ -537,7 +537,7 @@ slack-correlation-test:
 # Decoupling budget: the kit's decap cells in the circuit simulator, and
 # each unit's charge in its busiest window of the workload and quiet load
 # from sign-off's power and parasitics
-.PHONY: decap-capacitance decap-budget
+.PHONY: decap-capacitance decap-budget decap-budget-test
 
 DECAP_WORK      := build/decap
 DECAP_SIGNOFF   ?= $(SIGNOFF_OUT)
@@ -595,6 +595,34 @@ DECAP_BUDGET = python3 scripts/decap_budget.py --power $(DECAP_SIGNOFF)/power/in
 decap-budget: $(DECAP_WORK)/activity.tsv $(DECAP_WORK)/loads.tsv
 	@$(DECAP_BUDGET) --activity $(DECAP_WORK)/activity.tsv > $(DECAP_WORK)/budget.txt; \
 	    status=$$?; cat $(DECAP_WORK)/budget.txt; exit $$status
+
+# The budget must fail on a trace that is missing, a trace with a line
+# cut short, an activity table whose reciprocal unit never has a flop
+# clocked, and one with an unreadable count
+DECAP_BAD = $(DECAP_WORK)/bad
+
+define decap_fails
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "the decoupling budget passed $(2)"; exit 1; fi
+	@grep -q "^FAIL .*$(3)" $(2) || { tail -5 $(2); exit 1; }
+	@grep "^FAIL" $(2)
+endef
+
+decap-budget-test:
+	@test -f $(DECAP_WORK)/activity.tsv -a -f $(DECAP_WORK)/loads.tsv -a -f $(DECAP_TRACE) \
+	    || { echo "no activity, loads or trace: run make decap-budget first"; exit 1; }
+	rm -rf $(DECAP_BAD) && mkdir -p $(DECAP_BAD)
+	awk '{ print } /^\$$enddefinitions/ { cut = NR + 200 } cut && NR == cut { print "b10x"; exit }' $(DECAP_TRACE) \
+	    > $(DECAP_BAD)/cut.vcd
+	awk -F'\t' -v OFS='\t' 'NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "reciprocal_unit_clocked") column = i } \
+	     NR > 1 { $$column = 0 } { print }' $(DECAP_WORK)/activity.tsv > $(DECAP_BAD)/idle.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 2000 { $$5 = $$5 "x" } { print }' $(DECAP_WORK)/activity.tsv > $(DECAP_BAD)/unreadable.tsv
+	$(call decap_fails,python3 scripts/decap_activity.py --trace $(DECAP_BAD)/missing.vcd --netlist $(DECAP_NETLIST) \
+	    $(foreach unit,$(DECAP_UNITS),--unit $(unit)) --out $(DECAP_BAD)/missing.tsv,$(DECAP_BAD)/missing.txt,missing.vcd: no trace)
+	$(call decap_fails,python3 scripts/decap_activity.py --trace $(DECAP_BAD)/cut.vcd --netlist $(DECAP_NETLIST) \
+	    $(foreach unit,$(DECAP_UNITS),--unit $(unit)) --out $(DECAP_BAD)/cut.tsv,$(DECAP_BAD)/cut.txt,unparsed line)
+	$(call decap_fails,$(DECAP_BUDGET) --activity $(DECAP_BAD)/idle.tsv,$(DECAP_BAD)/idle.txt,unit reciprocal_unit has no cycles)
+	$(call decap_fails,$(DECAP_BUDGET) --activity $(DECAP_BAD)/unreadable.tsv,$(DECAP_BAD)/unreadable.txt,:2000: unparsed line)
+	@echo "decap-budget-test: the broken inputs failed as they should"
 
 # Testbench at the smallest and largest register-file depths
 depth-regression:
