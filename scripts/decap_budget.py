@@ -13,7 +13,7 @@ LOAD_COLUMNS = ["instance", "master", "x_um", "y_um", "output_load_ff", "clock_r
 ACTIVITY_COLUMNS = ["cycle", "carrier", "first", "sample"]
 FLOP_CELL = re.compile(r"sg13g2_s?df")
 GATE_CELL = re.compile(r"sg13g2_s?lgcp")
-CLOCK_BUFFER = re.compile(r"clkbuf_|clkload")
+CLOCK_BUFFER = re.compile(r"clkbuf_|clkload|clock_leaf_buffer")
 
 
 class InputError(Exception):
