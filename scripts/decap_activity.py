@@ -10,6 +10,7 @@ from collections import defaultdict
 
 FLOP_CELL = re.compile(r"sg13g2_s?df")
 GATE_CELL = re.compile(r"sg13g2_s?lgcp")
+SRAM_CELL = re.compile(r"RM_IHPSG13_")
 CLOCK_PATH_CELL = re.compile(r"sg13g2_(buf|dlygate)")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
@@ -27,7 +28,8 @@ class InputError(Exception):
 # ==================================================================
 
 def read_netlist(path):
-    """Flops of the netlist, each with the clock gate that drives it or None."""
+    """Flops of the netlist, each with the clock gate that drives it or None,
+    its clock gates and its SRAMs."""
     with open(path) as handle:
         text = handle.read()
     cells, drivers = {}, {}
@@ -44,6 +46,7 @@ def read_netlist(path):
 
     flops = {}
     gates = {name for name, (cell, _) in cells.items() if GATE_CELL.match(cell)}
+    srams = [name for name, (cell, _) in cells.items() if SRAM_CELL.match(cell)]
     for name, (cell, pins) in cells.items():
         if not FLOP_CELL.match(cell):
             continue
@@ -62,7 +65,7 @@ def read_netlist(path):
         flops[name] = gate
     if not flops:
         raise InputError(f"{path}: no flip-flops")
-    return flops, gates
+    return flops, gates, srams
 
 
 # ==================================================================
@@ -151,7 +154,7 @@ def main():
             handle = open(args.trace)
         except OSError:
             raise InputError(f"{args.trace}: no trace") from None
-        flops, gates = read_netlist(args.netlist)
+        flops, gates, srams = read_netlist(args.netlist)
         variables, number = read_header(handle, args.trace)
         if not variables:
             raise InputError(f"{args.trace}: no variables")
@@ -168,11 +171,17 @@ def main():
         fanout = defaultdict(lambda: defaultdict(int))
         members = [0] * len(units)
         root_units = []
+        enables = defaultdict(list)
         for index, (name, pattern) in enumerate(units):
             if pattern == "clock_root":
                 root_units.append(index)
                 continue
             expression = re.compile(pattern)
+            for sram in srams:
+                if expression.match(sram):
+                    if f"{args.scope}.{sram}.A_MEN" not in variables:
+                        raise InputError(f"SRAM {sram} has no enable A_MEN in the trace")
+                    enables[variables[f"{args.scope}.{sram}.A_MEN"][0]].append(index)
             for flop, gate in flops.items():
                 if not expression.match(flop):
                     continue
@@ -198,7 +207,7 @@ def main():
         sys.exit(1)
 
     widths = {code: width for code, width, _, _ in variables.values()}
-    watched = set(masks) | set(fanout) | set(link_codes) | {clock_code}
+    watched = set(masks) | set(fanout) | set(link_codes) | set(enables) | {clock_code}
     values = {}
     links = dict.fromkeys(LINKS, "x")
     rows = []
@@ -224,9 +233,14 @@ def main():
             for index in root_units:
                 clocked[index] = changes[index] = 1
             carrier = links["fft_valid"] == "1" and links["fft_ready"] == "1" and links["fft_config"] != "1"
+            selected = [0] * len(units)
+            for code, indexes in enables.items():
+                if values.get(code) == "1":
+                    for index in indexes:
+                        selected[index] += 1
             rows.append([len(rows) + 1, int(carrier), int(carrier and links["fft_first"] == "1"),
                          int(links["sample_valid"] == "1" and links["sample_ready"] == "1"),
-                         clocked, changes])
+                         clocked, changes, selected])
         for code, value in pending:
             old = values.get(code)
             values[code] = value
@@ -274,14 +288,16 @@ def main():
     names = [name for name, _ in units]
     with open(args.out, "w") as table:
         print("\t".join(["cycle", "carrier", "first", "sample"]
-                        + [f"{name}_clocked" for name in names] + [f"{name}_changes" for name in names]),
+                        + [f"{name}_{kind}" for kind in ("clocked", "changes", "selected") for name in names]),
               file=table)
-        for cycle, carrier, first, sample, clocked, changes in rows:
-            print("\t".join(str(word) for word in [cycle, carrier, first, sample] + clocked + changes), file=table)
+        for cycle, carrier, first, sample, clocked, changes, selected in rows:
+            print("\t".join(str(word) for word in [cycle, carrier, first, sample] + clocked + changes + selected),
+                  file=table)
     print(f"decap activity: {len(rows)} cycles, {sum(row[1] for row in rows)} carriers, "
           f"{sum(row[3] for row in rows)} samples")
     for index, name in enumerate(names):
-        print(f"decap activity: {name:20s} {members[index]:5d} flops")
+        sram_count = sum(index in indexes for indexes in enables.values())
+        print(f"decap activity: {name:20s} {members[index]:5d} flops, {sram_count} SRAMs")
 
 
 if __name__ == "__main__":

@@ -13,6 +13,7 @@ LOAD_COLUMNS = ["instance", "master", "x_um", "y_um", "output_load_ff", "clock_r
 ACTIVITY_COLUMNS = ["cycle", "carrier", "first", "sample"]
 FLOP_CELL = re.compile(r"sg13g2_s?df")
 GATE_CELL = re.compile(r"sg13g2_s?lgcp")
+SRAM_CELL = re.compile(r"RM_IHPSG13_")
 CLOCK_BUFFER = re.compile(r"clkbuf_|clkload|clock_leaf_buffer")
 
 
@@ -50,7 +51,8 @@ def read_activity(path, names):
     """Columns of the activity table: links and each unit's counts by cycle."""
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
-        wanted = ACTIVITY_COLUMNS + [f"{name}_{kind}" for kind in ("clocked", "changes") for name in names]
+        wanted = ACTIVITY_COLUMNS + [f"{name}_{kind}" for kind in ("clocked", "changes", "selected")
+                                     for name in names]
         missing = [column for column in wanted if column not in header]
         if missing:
             raise InputError(f"{path}: no column {missing[0]}")
@@ -148,30 +150,38 @@ def main():
     droop = args.droop * 1e-3
     cycles = len(activity["cycle"])
 
-    # Flops' internal power follows their clock and the rest follows the
-    # data, so each part takes its own ratio of the window to the average
+    # Flops' internal power follows their clock, an SRAM's its selects and
+    # the rest follows the data, so each part takes its own ratio of the
+    # window to the average
     def parts(members):
-        clock = data = leakage = 0.0
+        clock = data = sram = leakage = 0.0
         for name in members:
             row = power[name]
             leakage += row["leakage_w"]
-            if FLOP_CELL.match(row["cell"]):
+            if SRAM_CELL.match(row["cell"]):
+                sram += row["internal_w"] + row["switching_w"]
+            elif FLOP_CELL.match(row["cell"]):
                 clock += row["internal_w"]
                 data += row["switching_w"]
             elif GATE_CELL.match(row["cell"]) or CLOCK_BUFFER.match(name):
                 clock += row["internal_w"] + row["switching_w"]
             else:
                 data += row["internal_w"] + row["switching_w"]
-        return clock, data, leakage
+        return clock, data, sram, leakage
 
-    def busiest(name, clock, data):
-        clocked = window_sums(activity[f"{name}_clocked"], args.cycles)
-        changes = window_sums(activity[f"{name}_changes"], args.cycles)
-        clocked_mean = sum(activity[f"{name}_clocked"]) / cycles * args.cycles
-        changes_mean = sum(activity[f"{name}_changes"]) / cycles * args.cycles
+    # Ratios of the window to the average, by start cycle
+    def ratios(name, kind):
+        series = activity[f"{name}_{kind}"]
+        mean = sum(series) / cycles * args.cycles
+        if mean == 0:
+            return [1.0] * (cycles - args.cycles + 1)
+        return [value / mean for value in window_sums(series, args.cycles)]
+
+    def busiest(name, clock, data, sram):
+        clocked, changes, selected = (ratios(name, kind) for kind in ("clocked", "changes", "selected"))
         best = max(range(len(clocked)),
-                   key=lambda start: clock * clocked[start] / clocked_mean + data * changes[start] / changes_mean)
-        return best, clocked[best] / clocked_mean, changes[best] / changes_mean
+                   key=lambda start: clock * clocked[start] + data * changes[start] + sram * selected[start])
+        return best, clocked[best], changes[best], selected[best]
 
     # A cycle's charge and its switched and quiet load. A node that does
     # not toggle in a cycle holds its load between the rails, and half of
@@ -212,19 +222,22 @@ def main():
                                                  for first, last in spans))
     print()
     print(f"{'unit':20s} {'start':>6s} {'burst':>5s} {'samples':>7s} {'clock_mw':>9s} {'data_mw':>8s} "
-          f"{'clock_x':>8s} {'data_x':>7s} {'average_mw':>10s} {'window_mw':>9s}")
+          f"{'sram_mw':>8s} {'clock_x':>8s} {'data_x':>7s} {'sram_x':>7s} {'average_mw':>10s} {'window_mw':>9s}")
     figures = []
     for name, members in rows:
-        clock, data, leakage = parts(members)
-        start, clock_ratio, data_ratio = busiest(name, clock, data)
+        clock, data, sram, leakage = parts(members)
+        if sram > 0 and sum(activity[f"{name}_selected"]) == 0:
+            print(f"FAIL unit {name}: its SRAMs draw {sram * 1e3:.3f} mW but are never selected in the trace")
+            sys.exit(1)
+        start, clock_ratio, data_ratio, sram_ratio = busiest(name, clock, data, sram)
         end = start + args.cycles - 1
         inside = [index + 1 for index, (first, last) in enumerate(spans) if first <= end and start <= last]
         samples = sum(activity["sample"][start:end + 1])
-        average = clock + data + leakage
-        window = clock * clock_ratio + data * data_ratio + leakage
+        average = clock + data + sram + leakage
+        window = clock * clock_ratio + data * data_ratio + sram * sram_ratio + leakage
         print(f"{name:20s} {activity['cycle'][start]:6d} {','.join(map(str, inside)) or '-':>5s} {samples:7d} "
-              f"{clock * 1e3:9.3f} {data * 1e3:8.3f} {clock_ratio:8.2f} {data_ratio:7.2f} "
-              f"{average * 1e3:10.3f} {window * 1e3:9.3f}")
+              f"{clock * 1e3:9.3f} {data * 1e3:8.3f} {sram * 1e3:8.3f} {clock_ratio:8.2f} {data_ratio:7.2f} "
+              f"{sram_ratio:7.2f} {average * 1e3:10.3f} {window * 1e3:9.3f}")
         figures.append((name, members, data_ratio, window))
     print()
     print(f"{'unit':20s} {'cells':>6s} {'window_mw':>9s} {'charge_pc':>10s} {'needed_pf':>10s} "
