@@ -570,7 +570,8 @@ decap-capacitance:
 # The workload is traced on the RTL of this tree, and its flops are those
 # of the netlist that the sign-off's power was computed on, so the RTL
 # must be that of the sign-off run or the trace misses the netlist's
-# registers.
+# registers. DECAP_NETLIST may name this tree's synthesis netlist, which
+# gives the windows and ratios of new RTL ahead of its sign-off.
 $(DECAP_WORK)/activity.tsv: FORCE
 	@test -f $(DECAP_NETLIST) || { echo "no netlist $(DECAP_NETLIST)"; exit 1; }
 	$(SIMULATE_TRACE) $(DECAP_TRACE) +test=workload
