@@ -7,6 +7,7 @@ module frequency_interpolator #(
 ) (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic        carrier_valid,
     input  logic [8:0]  carrier_index,
@@ -65,20 +66,40 @@ module frequency_interpolator #(
         assign head_valid = carrier_valid;
     end else begin : g_delay
         carrier_t                 line [ALIGN_DELAY];
+        carrier_t                 entering [ALIGN_DELAY];
         logic [ALIGN_DELAY-1:0]   line_valid;
+        logic [ALIGN_DELAY-1:0]   line_valid_next;
+
+        assign line_valid_next = ALIGN_DELAY'({line_valid, carrier_valid});
 
         always_ff @(posedge clk or negedge reset_n) begin
             if (!reset_n) begin
                 line_valid <= '0;
             end else begin
-                line_valid <= ALIGN_DELAY'({line_valid, carrier_valid});
+                line_valid <= line_valid_next;
             end
         end
 
-        always_ff @(posedge clk) begin
-            line[0] <= incoming;
-            for (int i = 1; i < ALIGN_DELAY; i++) begin
-                line[i] <= line[i-1];
+        // A place is clocked only when a carrier moves into it. An empty
+        // place keeps a stale carrier, which is marked invalid wherever it goes.
+        for (genvar i = 0; i < ALIGN_DELAY; i++) begin : g_place
+            logic place_clock;
+
+            if (i == 0) begin : g_first
+                assign entering[i] = incoming;
+            end else begin : g_next
+                assign entering[i] = line[i-1];
+            end
+
+            clock_gate u_place_gate (
+                .clk         (clk),
+                .enable      (line_valid_next[i]),
+                .test_enable (scan_en),
+                .gated_clk   (place_clock)
+            );
+
+            always_ff @(posedge place_clock) begin
+                line[i] <= entering[i];
             end
         end
 
@@ -106,6 +127,15 @@ module frequency_interpolator #(
     assign right_re = position_usable ? position_estimate_re : current_re;
     assign right_im = position_usable ? position_estimate_im : current_im;
 
+    logic position_clock;
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (head_position),
+        .test_enable (scan_en),
+        .gated_clk   (position_clock)
+    );
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             current_ok  <= 1'b0;
@@ -116,13 +146,11 @@ module frequency_interpolator #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (head_position) begin
-            current_re  <= right_re;
-            current_im  <= right_im;
-            previous_re <= current_re;
-            previous_im <= current_im;
-        end
+    always_ff @(posedge position_clock) begin
+        current_re  <= right_re;
+        current_im  <= right_im;
+        previous_re <= current_re;
+        previous_im <= current_im;
     end
 
     // ------------------------------------------------------------
@@ -143,6 +171,15 @@ module frequency_interpolator #(
     assign flush   = flush_count != 2'd0;
     assign advance = head_valid | flush;
 
+    logic advance_clock;
+
+    clock_gate u_advance_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (advance_clock)
+    );
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             near_valid  <= 1'b0;
@@ -161,11 +198,9 @@ module frequency_interpolator #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (advance) begin
-            near <= head;
-            far  <= near;
-        end
+    always_ff @(posedge advance_clock) begin
+        near <= head;
+        far  <= near;
     end
 
     // ------------------------------------------------------------
@@ -207,24 +242,31 @@ module frequency_interpolator #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (emit) begin
-            sum_estimate <= '{index:       far.index,
-                              first:       far.first,
-                              kind:        {emit_unusable, far.kind},
-                              re:          far.re,
-                              im:          far.im,
-                              interpolate: emit_interpolate};
-            if (emit_unusable) begin
-                sum_re <= '0;
-                sum_im <= '0;
-            end else if (emit_interpolate) begin
-                sum_re <= 20'(current_re) * 20'sd2 + 20'(other_re);
-                sum_im <= 20'(current_im) * 20'sd2 + 20'(other_im);
-            end else begin
-                sum_re <= 20'(current_re);
-                sum_im <= 20'(current_im);
-            end
+    logic sum_clock;
+
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (emit),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clock)
+    );
+
+    always_ff @(posedge sum_clock) begin
+        sum_estimate <= '{index:       far.index,
+                          first:       far.first,
+                          kind:        {emit_unusable, far.kind},
+                          re:          far.re,
+                          im:          far.im,
+                          interpolate: emit_interpolate};
+        if (emit_unusable) begin
+            sum_re <= '0;
+            sum_im <= '0;
+        end else if (emit_interpolate) begin
+            sum_re <= 20'(current_re) * 20'sd2 + 20'(other_re);
+            sum_im <= 20'(current_im) * 20'sd2 + 20'(other_im);
+        end else begin
+            sum_re <= 20'(current_re);
+            sum_im <= 20'(current_im);
         end
     end
 
@@ -249,14 +291,21 @@ module frequency_interpolator #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sum_valid) begin
-            part_estimate <= sum_estimate;
-            part_sum_re   <= sum_re;
-            part_sum_im   <= sum_im;
-            part_re       <= 27'(sum_re) * 27'sd85;
-            part_im       <= 27'(sum_im) * 27'sd85;
-        end
+    logic part_clock;
+
+    clock_gate u_part_gate (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (part_clock)
+    );
+
+    always_ff @(posedge part_clock) begin
+        part_estimate <= sum_estimate;
+        part_sum_re   <= sum_re;
+        part_sum_im   <= sum_im;
+        part_re       <= 27'(sum_re) * 27'sd85;
+        part_im       <= 27'(sum_im) * 27'sd85;
     end
 
     function automatic logic [17:0] third(input logic signed [26:0] part, input logic signed [19:0] sum);
@@ -280,20 +329,27 @@ module frequency_interpolator #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (part_valid) begin
-            estimate_index      <= part_estimate.index;
-            estimate_first      <= part_estimate.first;
-            estimate_kind       <= part_estimate.kind;
-            estimate_carrier_re <= part_estimate.re;
-            estimate_carrier_im <= part_estimate.im;
-            if (part_estimate.interpolate) begin
-                estimate_channel_re <= third(part_re, part_sum_re);
-                estimate_channel_im <= third(part_im, part_sum_im);
-            end else begin
-                estimate_channel_re <= part_sum_re[17:0];
-                estimate_channel_im <= part_sum_im[17:0];
-            end
+    logic estimate_clock;
+
+    clock_gate u_estimate_gate (
+        .clk         (clk),
+        .enable      (part_valid),
+        .test_enable (scan_en),
+        .gated_clk   (estimate_clock)
+    );
+
+    always_ff @(posedge estimate_clock) begin
+        estimate_index      <= part_estimate.index;
+        estimate_first      <= part_estimate.first;
+        estimate_kind       <= part_estimate.kind;
+        estimate_carrier_re <= part_estimate.re;
+        estimate_carrier_im <= part_estimate.im;
+        if (part_estimate.interpolate) begin
+            estimate_channel_re <= third(part_re, part_sum_re);
+            estimate_channel_im <= third(part_im, part_sum_im);
+        end else begin
+            estimate_channel_re <= part_sum_re[17:0];
+            estimate_channel_im <= part_sum_im[17:0];
         end
     end
 

@@ -279,6 +279,7 @@ module oneseg_sync #(
     ) u_frequency_interpolator (
         .clk                  (clk),
         .reset_n              (reset_n),
+        .scan_en              (scan_en),
         .carrier_valid        (pilot_valid),
         .carrier_index        (pilot_index),
         .carrier_first        (pilot_first),
