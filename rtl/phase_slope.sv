@@ -329,11 +329,18 @@ module phase_slope (
         .angle   (cordic_angle)
     );
 
-    always_ff @(posedge clk) begin
-        if (angle_start) begin
-            angle_mode <= z_mode;
-            angle_slot <= z_slot;
-        end
+    logic angle_clock;
+
+    clock_gate u_angle_gate (
+        .clk         (clk),
+        .enable      (angle_start),
+        .test_enable (scan_en),
+        .gated_clk   (angle_clock)
+    );
+
+    always_ff @(posedge angle_clock) begin
+        angle_mode <= z_mode;
+        angle_slot <= z_slot;
     end
 
     // ------------------------------------------------------------
@@ -361,20 +368,16 @@ module phase_slope (
         if (!reset_n) begin
             weighting      <= 1'b0;
             weighting_last <= 1'b0;
-            bit_count      <= '0;
             finish         <= 1'b0;
         end else begin
             finish <= weighting & sign_bit & weighting_last;
             if (cordic_done) begin
                 weighting      <= 1'b1;
                 weighting_last <= angle_slot == last_slot(angle_mode);
-                bit_count      <= '0;
             end else if (weighting) begin
-                bit_count <= bit_count + 4'd1;
                 if (sign_bit)
                     weighting <= 1'b0;
             end
-
         end
     end
 
@@ -411,6 +414,15 @@ module phase_slope (
             beta_sum  <= beta_sum + (slope_term ^ {BETA_WIDTH{sign_bit}})
                                   + BETA_WIDTH'(sign_bit);
         end
+    end
+
+    always_ff @(posedge term_clock or negedge reset_n) begin
+        if (!reset_n)
+            bit_count <= '0;
+        else if (cordic_done)
+            bit_count <= '0;
+        else
+            bit_count <= bit_count + 4'd1;
     end
 
     always_ff @(posedge term_clock) begin
