@@ -7,6 +7,7 @@ module angle_cordic #(
 ) (
     input  logic                          clk,
     input  logic                          reset_n,
+    input  logic                          scan_en,
     input  logic                          start,
     input  logic signed [INPUT_WIDTH-1:0] x_in,
     input  logic signed [INPUT_WIDTH-1:0] y_in,
@@ -115,18 +116,20 @@ module angle_cordic #(
     // Sequencing
     // ------------------------------------------------------------
 
+    logic step;
+    logic step_clock;
+
+    assign step = start | busy;
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            busy      <= 1'b0;
-            done      <= 1'b0;
-            iteration <= 4'd0;
+            busy <= 1'b0;
+            done <= 1'b0;
         end else begin
             done <= 1'b0;
             if (start) begin
-                busy      <= 1'b1;
-                iteration <= 4'd0;
+                busy <= 1'b1;
             end else if (busy) begin
-                iteration <= iteration + 4'd1;
                 if (iteration == 4'd15) begin
                     busy <= 1'b0;
                     done <= 1'b1;
@@ -135,19 +138,29 @@ module angle_cordic #(
         end
     end
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step),
+        .test_enable (scan_en),
+        .gated_clk   (step_clock)
+    );
+
+    always_ff @(posedge step_clock or negedge reset_n) begin
         if (!reset_n) begin
-            x <= '0;
-            y <= '0;
-            z <= '0;
+            x         <= '0;
+            y         <= '0;
+            z         <= '0;
+            iteration <= 4'd0;
         end else if (start) begin
-            x <= x_start;
-            y <= y_start;
-            z <= z_start;
-        end else if (busy) begin
-            x <= x_next;
-            y <= y_next;
-            z <= z_next;
+            x         <= x_start;
+            y         <= y_start;
+            z         <= z_start;
+            iteration <= 4'd0;
+        end else begin
+            x         <= x_next;
+            y         <= y_next;
+            z         <= z_next;
+            iteration <= iteration + 4'd1;
         end
     end
 

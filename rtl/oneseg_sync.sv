@@ -398,6 +398,7 @@ module oneseg_sync #(
     prefix_correlator u_prefix_correlator (
         .clk               (clk),
         .reset_n           (reset_n),
+        .scan_en           (scan_en),
         .scan_mode         (scan_mode),
         .cfg_mode          (cfg_mode),
         .cfg_guard         (cfg_guard),

@@ -321,6 +321,7 @@ module phase_slope (
     angle_cordic #(.INPUT_WIDTH(24)) u_angle_cordic (
         .clk     (clk),
         .reset_n (reset_n),
+        .scan_en (scan_en),
         .start   (angle_start),
         .x_in    (z_re),
         .y_in    (z_im),

@@ -5,6 +5,7 @@
 module prefix_correlator (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
     input  logic        scan_mode,
     input  logic [1:0]  cfg_mode,
     input  logic [1:0]  cfg_guard,
@@ -561,6 +562,7 @@ module prefix_correlator (
     angle_cordic #(.INPUT_WIDTH(SUM_WIDTH)) u_angle_cordic (
         .clk     (clk),
         .reset_n (reset_n),
+        .scan_en (scan_en),
         .start   (block_end),
         .x_in    (best_re),
         .y_in    (best_im),

@@ -22,12 +22,15 @@ build() {
 }
 
 build cordic_33 angle_cordic_tb -GINPUT_WIDTH=33 \
+    "$root/rtl/clock_gate.sv" "$root/tb/unit/clock_gate_cell.sv" \
     "$root/rtl/angle_cordic.sv" "$root/tb/unit/angle_cordic_tb.sv"
 build cordic_24 angle_cordic_tb -GINPUT_WIDTH=24 \
+    "$root/rtl/clock_gate.sv" "$root/tb/unit/clock_gate_cell.sv" \
     "$root/rtl/angle_cordic.sv" "$root/tb/unit/angle_cordic_tb.sv"
 build pi_loop pi_loop_tb \
     "$root/rtl/pi_loop.sv" "$root/tb/unit/pi_loop_tb.sv"
 build correlator prefix_correlator_tb \
+    "$root/rtl/clock_gate.sv" "$root/tb/unit/clock_gate_cell.sv" \
     "$root/rtl/sram_single_port.sv" "$root/rtl/angle_cordic.sv" \
     "$root/rtl/sample_input.sv" "$root/rtl/prefix_correlator.sv" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
