@@ -94,6 +94,9 @@ module prefix_correlator (
         endcase
     end
 
+    // The settings, the running sums and the lock state keep the free
+    // clock. Their reset values are used, and a gate that is shut through
+    // reset would leave them unreset in a simulation that starts in reset.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             clear_pending <= 1'b0;
@@ -213,8 +216,24 @@ module prefix_correlator (
 
     // Read registers at the pins, nothing in front. The memory holds its
     // output until the next read, so they still hold x[n-N] in stage 3.
-    always_ff @(posedge clk) begin
+    // Memory 1 also serves the block sums, read in stage 7, so its
+    // register keeps the free-running clock.
+    logic stage_1_clock;
+
+    clock_gate u_stage_1_gate (
+        .clk         (clk),
+        .enable      (valid_s1),
+        .test_enable (scan_en),
+        .gated_clk   (stage_1_clock)
+    );
+
+    // Memory 0 is read only in stage 0, so its output changes only in
+    // stage 1 cycles and the register misses nothing while the gate is shut.
+    always_ff @(posedge stage_1_clock) begin
         delay_data_0 <= delay_read_0[23:0];
+    end
+
+    always_ff @(posedge clk) begin
         delay_data_1 <= delay_read_1;
     end
 
@@ -238,12 +257,10 @@ module prefix_correlator (
     logic signed [23:0] lag_re_early;
     logic signed [23:0] lag_re, lag_im;
 
-    always_ff @(posedge clk) begin
-        if (valid_s1) begin
-            sample_s2       <= {word_im, word_re};
-            delay_bank_s2   <= delay_address[8];
-            delay_filled_s2 <= delay_filled;
-        end
+    always_ff @(posedge stage_1_clock) begin
+        sample_s2       <= {word_im, word_re};
+        delay_bank_s2   <= delay_address[8];
+        delay_filled_s2 <= delay_filled;
     end
 
     assign delayed = !delay_filled_s2 ? 24'd0
@@ -259,18 +276,36 @@ module prefix_correlator (
     assign addend      = valid_s2 ? 25'sd0 : 25'(d_im);
     assign product_sum = 25'(factor_a * d_re) + 25'(factor_c * d_im) + addend;
 
+    logic stage_3_clock;
+    logic stage_4_clock;
+
+    clock_gate u_stage_3_gate (
+        .clk         (clk),
+        .enable      (valid_s3),
+        .test_enable (scan_en),
+        .gated_clk   (stage_3_clock)
+    );
+
+    clock_gate u_stage_4_gate (
+        .clk         (clk),
+        .enable      (valid_s4),
+        .test_enable (scan_en),
+        .gated_clk   (stage_4_clock)
+    );
+
+    // Loaded in stages 2 and 3, which no single valid covers
     always_ff @(posedge clk) begin
         product_raw <= product_sum;
-        if (valid_s3)
-            lag_re_early <= saturate_24(product_raw);
+    end
+
+    always_ff @(posedge stage_3_clock) begin
+        lag_re_early <= saturate_24(product_raw);
     end
 
     // Saturated once, so the sum adds and later subtracts the same value
-    always_ff @(posedge clk) begin
-        if (valid_s4) begin
-            lag_re <= lag_re_early;
-            lag_im <= saturate_24(product_raw);
-        end
+    always_ff @(posedge stage_4_clock) begin
+        lag_re <= lag_re_early;
+        lag_im <= saturate_24(product_raw);
     end
 
     // ------------------------------------------------------------
@@ -316,7 +351,19 @@ module prefix_correlator (
         .read_data  (window_read)
     );
 
-    always_ff @(posedge clk) begin
+    logic stage_5_clock;
+
+    clock_gate u_stage_5_gate (
+        .clk         (clk),
+        .enable      (valid_s5),
+        .test_enable (scan_en),
+        .gated_clk   (stage_5_clock)
+    );
+
+    // The window memory is read only in stage 4, so its output changes
+    // only in stage 5 cycles and the register misses nothing while the
+    // gate is shut.
+    always_ff @(posedge stage_5_clock) begin
         window_data <= window_read;
     end
 
@@ -433,9 +480,18 @@ module prefix_correlator (
     assign block_im      = saturate_16(block_wide_im);
 
     // V, the value searched, is S itself in blocks of one period. It is
-    // loaded every cycle: the sum, the pin register and the position hold
-    // through stage 8, so V holds the sample's value through stage 9.
-    always_ff @(posedge clk) begin
+    // taken at the end of stage 7 and used only in stages 8 and 9, and the
+    // next sample replaces it no earlier than the end of stage 9.
+    logic stage_7_clock;
+
+    clock_gate u_stage_7_gate (
+        .clk         (clk),
+        .enable      (valid_s7),
+        .test_enable (scan_en),
+        .gated_clk   (stage_7_clock)
+    );
+
+    always_ff @(posedge stage_7_clock) begin
         value_re <= block_sums ? SUM_WIDTH'(block_re) : sum_re;
         value_im <= block_sums ? SUM_WIDTH'(block_im) : sum_im;
     end
@@ -487,16 +543,23 @@ module prefix_correlator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (valid_s8)
-            phase_s9 <= phase;
-    end
+    logic stage_8_clock;
+
+    clock_gate u_stage_8_gate (
+        .clk         (clk),
+        .enable      (valid_s8),
+        .test_enable (scan_en),
+        .gated_clk   (stage_8_clock)
+    );
 
     // Absolute values as inverted bits plus a carry each
     assign magnitude_re = METRIC_WIDTH'(value_re ^ {SUM_WIDTH{value_re[SUM_WIDTH-1]}});
     assign magnitude_im = METRIC_WIDTH'(value_im ^ {SUM_WIDTH{value_im[SUM_WIDTH-1]}});
 
-    always_ff @(posedge clk) begin
+    // The metric is compared only in stage 9, so it is taken with the
+    // phase at the end of stage 8.
+    always_ff @(posedge stage_8_clock) begin
+        phase_s9  <= phase;
         metric_s9 <= magnitude_re + magnitude_im
                    + METRIC_WIDTH'(value_re[SUM_WIDTH-1]) + METRIC_WIDTH'(value_im[SUM_WIDTH-1]);
     end
@@ -523,29 +586,60 @@ module prefix_correlator (
     assign take_held  = valid_s9 & search_s9 & (phase_s9 == held_timing);
     assign take_value = locked ? take_held : take_peak;
 
+    logic peak_clock;
+    logic best_value_clock;
+    logic stage_10_clock;
+
+    clock_gate u_peak_gate (
+        .clk         (clk),
+        .enable      (take_peak),
+        .test_enable (scan_en),
+        .gated_clk   (peak_clock)
+    );
+
+    clock_gate u_best_value_gate (
+        .clk         (clk),
+        .enable      (take_value),
+        .test_enable (scan_en),
+        .gated_clk   (best_value_clock)
+    );
+
+    clock_gate u_stage_10_gate (
+        .clk         (clk),
+        .enable      (valid_s10),
+        .test_enable (scan_en),
+        .gated_clk   (stage_10_clock)
+    );
+
     always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            block_end <= 1'b0;
+        else
+            block_end <= valid_s9 & block_end_s9;
+    end
+
+    always_ff @(posedge peak_clock or negedge reset_n) begin
         if (!reset_n) begin
             best_metric <= '0;
             best_phase  <= '0;
-            best_re     <= '0;
-            best_im     <= '0;
-            block_end   <= 1'b0;
         end else begin
-            block_end <= valid_s9 & block_end_s9;
-            if (take_peak) begin
-                best_metric <= metric_s9;
-                best_phase  <= phase_s9;
-            end
-            if (take_value) begin
-                best_re <= value_re;
-                best_im <= value_im;
-            end
+            best_metric <= metric_s9;
+            best_phase  <= phase_s9;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (valid_s10)
-            phase_s11 <= phase_s9;
+    always_ff @(posedge best_value_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            best_re <= '0;
+            best_im <= '0;
+        end else begin
+            best_re <= value_re;
+            best_im <= value_im;
+        end
+    end
+
+    always_ff @(posedge stage_10_clock) begin
+        phase_s11 <= phase_s9;
     end
 
     // ------------------------------------------------------------
@@ -596,41 +690,68 @@ module prefix_correlator (
 
     assign reference = locked ? held_timing : previous_timing;
 
+    logic offset_load;
+    logic offset_clock;
+    logic distance_clock;
+
+    assign offset_load = restart | block_end;
+
+    clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (offset_load),
+        .test_enable (scan_en),
+        .gated_clk   (offset_clock)
+    );
+
+    clock_gate u_distance_gate (
+        .clk         (clk),
+        .enable      (offset_ready),
+        .test_enable (scan_en),
+        .gated_clk   (distance_clock)
+    );
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            offset_ready <= 1'b0;
+        else if (restart)
+            offset_ready <= 1'b0;
+        else
+            offset_ready <= block_end;
+    end
+
     // Offset. While unlocked the held timing follows the candidate, so
     // that a lock finds it, and the value at it, already in place.
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge offset_clock or negedge reset_n) begin
         if (!reset_n) begin
-            offset_ready <= 1'b0;
-            offset       <= '0;
-            held_timing  <= '0;
-            pulse_phase  <= 10'd1;
+            offset      <= '0;
+            held_timing <= '0;
+            pulse_phase <= 10'd1;
         end else if (restart) begin
-            offset_ready <= 1'b0;
-            offset       <= '0;
-            held_timing  <= '0;
-            pulse_phase  <= 10'd1;
+            offset      <= '0;
+            held_timing <= '0;
+            pulse_phase <= 10'd1;
         end else begin
-            offset_ready <= block_end;
-            if (block_end) begin
-                offset <= {1'b0, best_phase} - {1'b0, reference};
-                if (!locked) begin
-                    held_timing <= best_phase;
-                    pulse_phase <= (best_phase == period_last) ? 10'd0 : best_phase + 10'd1;
-                end
+            offset <= {1'b0, best_phase} - {1'b0, reference};
+            if (!locked) begin
+                held_timing <= best_phase;
+                pulse_phase <= (best_phase == period_last) ? 10'd0 : best_phase + 10'd1;
             end
         end
     end
 
     // Wrap into one period
     always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
+        if (!reset_n)
             distance_ready <= 1'b0;
-            distance       <= '0;
-        end else begin
+        else
             distance_ready <= offset_ready;
-            if (offset_ready)
-                distance <= offset[10] ? offset[9:0] + period_length : offset[9:0];
-        end
+    end
+
+    always_ff @(posedge distance_clock or negedge reset_n) begin
+        if (!reset_n)
+            distance <= '0;
+        else
+            distance <= offset[10] ? offset[9:0] + period_length : offset[9:0];
     end
 
     // Compare and decide. Mode 3 passes over one stray candidate while
