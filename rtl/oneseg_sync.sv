@@ -282,6 +282,7 @@ module oneseg_sync #(
     ) u_frequency_interpolator (
         .clk                  (clk),
         .reset_n              (reset_n),
+        .scan_en              (scan_en),
         .carrier_valid        (pilot_valid),
         .carrier_index        (pilot_index),
         .carrier_first        (pilot_first),
@@ -402,6 +403,7 @@ module oneseg_sync #(
     prefix_correlator u_prefix_correlator (
         .clk               (clk),
         .reset_n           (reset_n),
+        .scan_en           (scan_en),
         .scan_mode         (scan_mode),
         .cfg_mode          (cfg_mode),
         .cfg_guard         (cfg_guard),
