@@ -5,6 +5,7 @@
 module complex_multiplier (
     input  logic               clk,
     input  logic               reset_n,
+    input  logic               scan_en,
 
     input  logic               start,
     input  logic               conjugate,
@@ -38,15 +39,22 @@ module complex_multiplier (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (start) begin
-            operand_conjugate <= conjugate;
-            operand_fine      <= fine_shift;
-            held_a_re         <= a_re;
-            held_a_im         <= a_im;
-            held_b_re         <= b_re;
-            held_b_im         <= b_im;
-        end
+    logic operand_clock;
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clock)
+    );
+
+    always_ff @(posedge operand_clock) begin
+        operand_conjugate <= conjugate;
+        operand_fine      <= fine_shift;
+        held_a_re         <= a_re;
+        held_a_im         <= a_im;
+        held_b_re         <= b_re;
+        held_b_im         <= b_im;
     end
 
     // ------------------------------------------------------------
@@ -69,15 +77,22 @@ module complex_multiplier (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (operand_valid) begin
-            product_conjugate <= operand_conjugate;
-            product_fine      <= operand_fine;
-            product_rr        <= held_a_re * held_b_re;
-            product_ii        <= held_a_im * held_b_im;
-            product_ri        <= held_a_re * held_b_im;
-            product_ir        <= held_a_im * held_b_re;
-        end
+    logic product_clock;
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (operand_valid),
+        .test_enable (scan_en),
+        .gated_clk   (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
+        product_conjugate <= operand_conjugate;
+        product_fine      <= operand_fine;
+        product_rr        <= held_a_re * held_b_re;
+        product_ii        <= held_a_im * held_b_im;
+        product_ri        <= held_a_re * held_b_im;
+        product_ir        <= held_a_im * held_b_re;
     end
 
     // ------------------------------------------------------------
@@ -109,11 +124,18 @@ module complex_multiplier (
     assign sum_re = product_conjugate ? 37'(product_rr) + 37'(product_ii) : 37'(product_rr) - 37'(product_ii);
     assign sum_im = product_conjugate ? 37'(product_ri) - 37'(product_ir) : 37'(product_ri) + 37'(product_ir);
 
-    always_ff @(posedge clk) begin
-        if (product_valid) begin
-            result_re <= round_saturate(sum_re, product_fine);
-            result_im <= round_saturate(sum_im, product_fine);
-        end
+    logic result_clock;
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
+        result_re <= round_saturate(sum_re, product_fine);
+        result_im <= round_saturate(sum_im, product_fine);
     end
 
 endmodule

@@ -315,6 +315,7 @@ module doppler_tracker #(
     complex_multiplier u_complex_multiplier (
         .clk        (clk),
         .reset_n    (reset_n),
+        .scan_en    (scan_en),
         .start      (multiplier_start),
         .conjugate  (multiplier_conjugate),
         .fine_shift (multiplier_fine),
@@ -583,6 +584,7 @@ module doppler_tracker #(
     mac_unit u_mac_unit_0 (
         .clk         (clk),
         .reset_n     (reset_n),
+        .scan_en     (scan_en),
         .start       (mac_start_0),
         .accumulate  (mac_accumulate),
         .subtract    (mac_subtract_0),
@@ -594,6 +596,7 @@ module doppler_tracker #(
     mac_unit u_mac_unit_1 (
         .clk         (clk),
         .reset_n     (reset_n),
+        .scan_en     (scan_en),
         .start       (mac_start_1),
         .accumulate  (mac_accumulate),
         .subtract    (mac_subtract_1),

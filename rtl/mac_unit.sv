@@ -5,6 +5,7 @@
 module mac_unit (
     input  logic               clk,
     input  logic               reset_n,
+    input  logic               scan_en,
 
     input  logic               start,
     input  logic               accumulate,
@@ -33,13 +34,20 @@ module mac_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (start) begin
-            operand_accumulate <= accumulate;
-            operand_subtract   <= subtract;
-            held_a             <= operand_a;
-            held_b             <= operand_b;
-        end
+    logic operand_clock;
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clock)
+    );
+
+    always_ff @(posedge operand_clock) begin
+        operand_accumulate <= accumulate;
+        operand_subtract   <= subtract;
+        held_a             <= operand_a;
+        held_b             <= operand_b;
     end
 
     // ------------------------------------------------------------
@@ -59,12 +67,19 @@ module mac_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (operand_valid) begin
-            product_accumulate <= operand_accumulate;
-            product_subtract   <= operand_subtract;
-            product            <= held_a * held_b;
-        end
+    logic product_clock;
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (operand_valid),
+        .test_enable (scan_en),
+        .gated_clk   (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
+        product_accumulate <= operand_accumulate;
+        product_subtract   <= operand_subtract;
+        product            <= held_a * held_b;
     end
 
     // ------------------------------------------------------------
@@ -77,10 +92,17 @@ module mac_unit (
     assign base = product_accumulate ? accumulator : 48'sd0;
     assign term = product_subtract ? -48'(product) : 48'(product);
 
-    always_ff @(posedge clk) begin
-        if (product_valid) begin
-            accumulator <= base + term;
-        end
+    logic accumulator_clock;
+
+    clock_gate u_accumulator_gate (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (scan_en),
+        .gated_clk   (accumulator_clock)
+    );
+
+    always_ff @(posedge accumulator_clock) begin
+        accumulator <= base + term;
     end
 
 endmodule
