@@ -334,6 +334,7 @@ module doppler_tracker #(
     reciprocal_unit u_reciprocal_unit (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .flush        (restart),
         .start        (reciprocal_start),
         .operand      (reciprocal_operand),

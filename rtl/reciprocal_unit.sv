@@ -5,6 +5,7 @@
 module reciprocal_unit (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     input  logic        flush,
     input  logic        start,
@@ -83,13 +84,20 @@ module reciprocal_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (operand_valid) begin
-            x_1          <= x_0;
-            normalized_1 <= normalized;
-            seed_1       <= SEED[normalized[15:8]*12 +: 12];
-            lead_1       <= lead;
-        end
+    logic seed_clock;
+
+    clock_gate u_seed_gate (
+        .clk         (clk),
+        .enable      (operand_valid),
+        .test_enable (scan_en),
+        .gated_clk   (seed_clock)
+    );
+
+    always_ff @(posedge seed_clock) begin
+        x_1          <= x_0;
+        normalized_1 <= normalized;
+        seed_1       <= SEED[normalized[15:8]*12 +: 12];
+        lead_1       <= lead;
     end
 
     // ------------------------------------------------------------
@@ -124,6 +132,8 @@ module reciprocal_unit (
         end
     end
 
+    // The product stays on the free clock. Its loads fall in three stages,
+    // and no one valid covers them.
     always_ff @(posedge clk) begin
         product <= factor_a * factor_b;
     end
@@ -147,18 +157,34 @@ module reciprocal_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (seed_valid) begin
-            seed_2 <= seed_1;
-            x_2    <= x_1;
-            lead_2 <= lead_1;
-        end
-        if (first_valid) begin
-            deviation_3 <= 21'(40'sd268435456 - product);
-            seed_3      <= seed_2;
-            x_3         <= x_2;
-            lead_3      <= lead_2;
-        end
+    logic first_clock;
+    logic deviation_clock;
+
+    clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (seed_valid),
+        .test_enable (scan_en),
+        .gated_clk   (first_clock)
+    );
+
+    clock_gate u_deviation_gate (
+        .clk         (clk),
+        .enable      (first_valid),
+        .test_enable (scan_en),
+        .gated_clk   (deviation_clock)
+    );
+
+    always_ff @(posedge first_clock) begin
+        seed_2 <= seed_1;
+        x_2    <= x_1;
+        lead_2 <= lead_1;
+    end
+
+    always_ff @(posedge deviation_clock) begin
+        deviation_3 <= 21'(40'sd268435456 - product);
+        seed_3      <= seed_2;
+        x_3         <= x_2;
+        lead_3      <= lead_2;
     end
 
     logic        second_valid;
@@ -176,12 +202,19 @@ module reciprocal_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (deviation_valid) begin
-            seed_4 <= seed_3;
-            x_4    <= x_3;
-            lead_4 <= lead_3;
-        end
+    logic second_clock;
+
+    clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (deviation_valid),
+        .test_enable (scan_en),
+        .gated_clk   (second_clock)
+    );
+
+    always_ff @(posedge second_clock) begin
+        seed_4 <= seed_3;
+        x_4    <= x_3;
+        lead_4 <= lead_3;
     end
 
     // The refined reciprocal of the normalized operand carries 40
@@ -196,11 +229,18 @@ module reciprocal_unit (
         estimate = 17'(rounded >> (6'd24 + 6'(lead_4)));
     end
 
-    always_ff @(posedge clk) begin
-        if (second_valid) begin
-            estimate_5 <= estimate;
-            x_5        <= x_4;
-        end
+    logic estimate_clock;
+
+    clock_gate u_estimate_gate (
+        .clk         (clk),
+        .enable      (second_valid),
+        .test_enable (scan_en),
+        .gated_clk   (estimate_clock)
+    );
+
+    always_ff @(posedge estimate_clock) begin
+        estimate_5 <= estimate;
+        x_5        <= x_4;
     end
 
     // ------------------------------------------------------------
@@ -219,11 +259,18 @@ module reciprocal_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (correction_valid) begin
-            estimate_6 <= estimate_5;
-            x_6        <= x_5;
-        end
+    logic correction_clock;
+
+    clock_gate u_correction_gate (
+        .clk         (clk),
+        .enable      (correction_valid),
+        .test_enable (scan_en),
+        .gated_clk   (correction_clock)
+    );
+
+    always_ff @(posedge correction_clock) begin
+        estimate_6 <= estimate_5;
+        x_6        <= x_5;
     end
 
     // The remainder 2^29 + x - 2 x r decides between r - 1, r and r + 1
@@ -239,15 +286,22 @@ module reciprocal_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (check_valid) begin
-            if (remainder < 0) begin
-                result <= estimate_6 - 17'd1;
-            end else if (remainder >= 37'(x_6) * 2) begin
-                result <= estimate_6 + 17'd1;
-            end else begin
-                result <= estimate_6;
-            end
+    logic result_clock;
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (check_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
+        if (remainder < 0) begin
+            result <= estimate_6 - 17'd1;
+        end else if (remainder >= 37'(x_6) * 2) begin
+            result <= estimate_6 + 17'd1;
+        end else begin
+            result <= estimate_6;
         end
     end
 

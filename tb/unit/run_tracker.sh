@@ -34,6 +34,7 @@ done
 
 verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style \
     --top-module reciprocal_unit_tb -Mdir reciprocal -o sim \
+    "$root/rtl/clock_gate.sv" "$root/tb/unit/clock_gate_cell.sv" \
     "$root/rtl/reciprocal_unit.sv" "$root/tb/unit/reciprocal_unit_tb.sv" > reciprocal.log 2>&1
 ./reciprocal/sim | tee reciprocal.run | grep -E "^(PASS|FAIL)"
 grep -q '^PASS' reciprocal.run || status=1
