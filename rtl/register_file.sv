@@ -37,12 +37,19 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int p = 0; p < 2; p++) begin
-            if (write_enable[p]) begin
-                pending_address[p] <= write_address[p];
-                pending_data[p]    <= write_data[p];
-            end
+    for (genvar p = 0; p < 2; p++) begin : g_write
+        logic write_clock;
+
+        clock_gate u_write_gate (
+            .clk         (clk),
+            .enable      (write_enable[p]),
+            .test_enable (scan_en),
+            .gated_clk   (write_clock)
+        );
+
+        always_ff @(posedge write_clock) begin
+            pending_address[p] <= write_address[p];
+            pending_data[p]    <= write_data[p];
         end
     end
 
