@@ -106,6 +106,8 @@ module doppler_tracker #(
     logic [15:0]                        burst_process;
     logic                               memory_read;
     logic [7:0]                         read_position;
+    logic                               step_capture;
+    logic                               step_hold;
     logic                               step_predict;
     logic                               step_predict_pilot;
     logic                               step_store_rate;
@@ -141,6 +143,8 @@ module doppler_tracker #(
         .burst_process               (burst_process),
         .memory_read                 (memory_read),
         .memory_address              (read_position),
+        .step_capture                (step_capture),
+        .step_hold                   (step_hold),
         .step_predict                (step_predict),
         .step_predict_pilot          (step_predict_pilot),
         .step_store_rate             (step_store_rate),
@@ -218,8 +222,30 @@ module doppler_tracker #(
         .read_data  (memory_read_data[1])
     );
 
-    always_ff @(posedge clk) begin
-        state_pin  <= memory_read_data;
+    // A read word is used only at step 3, so each stage is clocked only
+    // in the step that fills it
+    logic capture_clock;
+    logic hold_clock;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (step_capture),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clock)
+    );
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (step_hold),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+        state_pin <= memory_read_data;
+    end
+
+    always_ff @(posedge hold_clock) begin
         state_held <= state_pin;
     end
 
@@ -243,10 +269,12 @@ module doppler_tracker #(
     assign stored_w_im  = state_held[1][35:18];
 
     // q and R are never negative, so sat(sat(P + q) + R) needs only the
-    // upper clamp and takes q + R as one term from a register.
+    // upper clamp and takes q + R as one term from a register. That
+    // register is read only in step 3, beside state_held, and shares its
+    // clock.
     logic [16:0] process_noise;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge hold_clock) begin
         process_noise <= 17'(burst_process) + 17'(burst_noise);
     end
 
@@ -275,18 +303,43 @@ module doppler_tracker #(
     logic               reciprocal_valid;
     logic [16:0]        reciprocal;
 
-    always_ff @(posedge clk) begin
-        if (step_predict) begin
-            plain_power <= predicted_power;
-        end
-        if (step_predict_pilot) begin
-            pilot_power <= predicted_power;
-            pilot_rate  <= state_held[1][35:0];
-        end
-        if (step_store_prediction_pilot) begin
-            pilot_prediction_re <= product_re;
-            pilot_prediction_im <= product_im;
-        end
+    logic plain_power_clock;
+    logic pilot_power_clock;
+    logic prediction_clock;
+
+    clock_gate u_plain_power_gate (
+        .clk         (clk),
+        .enable      (step_predict),
+        .test_enable (scan_en),
+        .gated_clk   (plain_power_clock)
+    );
+
+    clock_gate u_pilot_power_gate (
+        .clk         (clk),
+        .enable      (step_predict_pilot),
+        .test_enable (scan_en),
+        .gated_clk   (pilot_power_clock)
+    );
+
+    clock_gate u_prediction_gate (
+        .clk         (clk),
+        .enable      (step_store_prediction_pilot),
+        .test_enable (scan_en),
+        .gated_clk   (prediction_clock)
+    );
+
+    always_ff @(posedge plain_power_clock) begin
+        plain_power <= predicted_power;
+    end
+
+    always_ff @(posedge pilot_power_clock) begin
+        pilot_power <= predicted_power;
+        pilot_rate  <= state_held[1][35:0];
+    end
+
+    always_ff @(posedge prediction_clock) begin
+        pilot_prediction_re <= product_re;
+        pilot_prediction_im <= product_im;
     end
 
     // hp = h w, |hp|^2 = conj(hp) hp and k = Pp rd share the complex multiplier

@@ -27,6 +27,8 @@ module tracker_sequencer #(
     output logic                               memory_read,
     output logic [7:0]                         memory_address,
 
+    output logic                               step_capture,
+    output logic                               step_hold,
     output logic                               step_predict,
     output logic                               step_predict_pilot,
     output logic                               step_store_rate,
@@ -197,6 +199,8 @@ module tracker_sequencer #(
         end
     end
 
+    assign step_capture                = step_valid[1];
+    assign step_hold                   = step_valid[2];
     assign step_predict                = step_valid[3];
     assign step_predict_pilot          = step_valid[3] & step_pilot[3];
     assign step_store_rate             = step_valid[4] & step_pilot[4];
