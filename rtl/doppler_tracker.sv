@@ -122,6 +122,7 @@ module doppler_tracker #(
     logic [1:0][35:0]                   write_data;
     logic [3:0][ADDRESS_BITS-1:0]       read_address;
     logic [3:0][35:0]                   read_data;
+    logic                               inverse_clock;
 
     tracker_sequencer #(
         .REGFILE_ENTRIES (REGFILE_ENTRIES)
@@ -159,6 +160,9 @@ module doppler_tracker #(
         .read_address                (read_address)
     );
 
+    // The head ports load in the cycle before a take, which only
+    // carrier_valid marks. It is a tracker input in the same cycle, so
+    // these ports stay on the free clock.
     register_file #(
         .REGFILE_ENTRIES (REGFILE_ENTRIES)
     ) u_register_file (
@@ -168,6 +172,7 @@ module doppler_tracker #(
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data),
+        .read_clock    ({inverse_clock, clk, clk, clk}),
         .read_address  (read_address),
         .read_data     (read_data)
     );
@@ -496,37 +501,88 @@ module doppler_tracker #(
     // Band of the rate: s = 1.0 for |w|^2 in [0.5625, 1.0], else (3 - |w|^2) / 2
     assign rate_square = round_saturate(accumulator_0, 16);
 
-    always_ff @(posedge clk) begin
-        if (update) begin
-            post_h_im     <= head_h_im;
-            post_error_re <= error_re;
-            post_error_im <= error_im;
-            post_gain     <= head_gain;
-            post_power    <= head_power;
-            post_rate_re  <= head_rate[17:0];
-            post_rate_im  <= head_rate[35:18];
-            post_position <= head_position;
-            rate_gain     <= 18'(cfg_rate_gain);
-        end
-        if (post_at[8]) begin
-            rho_re <= round_saturate(accumulator_0, 12);
-            rho_im <= round_saturate(accumulator_1, 12);
-        end
-        if (post_at[9]) begin
-            late_position <= post_position;
-        end
-        if (post_at[10]) begin
-            if (rate_square >= RATE_FLOOR && rate_square <= UNITY) begin
-                rate_scale <= UNITY;
-            end else begin
-                rate_scale <= round_saturate(48'(THREE - 20'(rate_square)), 1);
-            end
-        end
-        if (post_at[14]) begin
-            late_rate_re <= round_saturate(accumulator_0, 16);
-            late_rate_im <= round_saturate(accumulator_1, 16);
+    logic update_clock;
+    logic rho_clock;
+    logic late_position_clock;
+    logic rate_scale_clock;
+    logic late_rate_clock;
+
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (update),
+        .test_enable (scan_en),
+        .gated_clk   (update_clock)
+    );
+
+    clock_gate u_rho_gate (
+        .clk         (clk),
+        .enable      (post_at[8]),
+        .test_enable (scan_en),
+        .gated_clk   (rho_clock)
+    );
+
+    clock_gate u_late_position_gate (
+        .clk         (clk),
+        .enable      (post_at[9]),
+        .test_enable (scan_en),
+        .gated_clk   (late_position_clock)
+    );
+
+    clock_gate u_rate_scale_gate (
+        .clk         (clk),
+        .enable      (post_at[10]),
+        .test_enable (scan_en),
+        .gated_clk   (rate_scale_clock)
+    );
+
+    clock_gate u_late_rate_gate (
+        .clk         (clk),
+        .enable      (post_at[14]),
+        .test_enable (scan_en),
+        .gated_clk   (late_rate_clock)
+    );
+
+    always_ff @(posedge update_clock) begin
+        post_h_im     <= head_h_im;
+        post_error_re <= error_re;
+        post_error_im <= error_im;
+        post_gain     <= head_gain;
+        post_power    <= head_power;
+        post_rate_re  <= head_rate[17:0];
+        post_rate_im  <= head_rate[35:18];
+        post_position <= head_position;
+        rate_gain     <= 18'(cfg_rate_gain);
+    end
+
+    always_ff @(posedge rho_clock) begin
+        rho_re <= round_saturate(accumulator_0, 12);
+        rho_im <= round_saturate(accumulator_1, 12);
+    end
+
+    always_ff @(posedge late_position_clock) begin
+        late_position <= post_position;
+    end
+
+    always_ff @(posedge rate_scale_clock) begin
+        if (rate_square >= RATE_FLOOR && rate_square <= UNITY) begin
+            rate_scale <= UNITY;
+        end else begin
+            rate_scale <= round_saturate(48'(THREE - 20'(rate_square)), 1);
         end
     end
+
+    always_ff @(posedge late_rate_clock) begin
+        late_rate_re <= round_saturate(accumulator_0, 16);
+        late_rate_im <= round_saturate(accumulator_1, 16);
+    end
+
+    // rm is used only in the u rm step, so port 3 loads in the cycle before
+    clock_gate u_inverse_gate (
+        .clk         (clk),
+        .enable      (post_at[4]),
+        .test_enable (scan_en),
+        .gated_clk   (inverse_clock)
+    );
 
     logic               mac_start_0;
     logic               mac_start_1;
@@ -746,16 +802,26 @@ module doppler_tracker #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (take && head_pilot) begin
-            observe_position <= head_position[1:0];
-            observe_y_re     <= in_y_re;
-            observe_y_im     <= in_y_im;
-            earlier_y_re[1]  <= observe_y_re;
-            earlier_y_im[1]  <= observe_y_im;
-            earlier_y_re[2]  <= earlier_y_re[1];
-            earlier_y_im[2]  <= earlier_y_im[1];
-        end
+    logic pilot_take;
+    logic observe_clock;
+
+    assign pilot_take = take && head_pilot;
+
+    clock_gate u_observe_gate (
+        .clk         (clk),
+        .enable      (pilot_take),
+        .test_enable (scan_en),
+        .gated_clk   (observe_clock)
+    );
+
+    always_ff @(posedge observe_clock) begin
+        observe_position <= head_position[1:0];
+        observe_y_re     <= in_y_re;
+        observe_y_im     <= in_y_im;
+        earlier_y_re[1]  <= observe_y_re;
+        earlier_y_im[1]  <= observe_y_im;
+        earlier_y_re[2]  <= earlier_y_re[1];
+        earlier_y_im[2]  <= earlier_y_im[1];
     end
 
     // Weights in sixteenths by level and distance to the pilot below

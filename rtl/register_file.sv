@@ -13,6 +13,7 @@ module register_file #(
     input  logic [1:0][$clog2(REGFILE_ENTRIES)-1:0]   write_address,
     input  logic [1:0][35:0]                          write_data,
 
+    input  logic [3:0]                                read_clock,
     input  logic [3:0][$clog2(REGFILE_ENTRIES)-1:0]   read_address,
     output logic [3:0][35:0]                          read_data
 );
@@ -87,6 +88,9 @@ module register_file #(
     // Read ports with bypass
     // ------------------------------------------------------------
 
+    // Each read port takes its clock from the tracker, which may stop a
+    // port in cycles whose read is never used
+
     for (genvar r = 0; r < 4; r++) begin : g_read
         logic [35:0] selected;
 
@@ -100,7 +104,7 @@ module register_file #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge read_clock[r]) begin
             read_data[r] <= selected;
         end
     end
