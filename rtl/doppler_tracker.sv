@@ -878,11 +878,27 @@ module doppler_tracker #(
     logic signed [17:0] line_re [1:LINE];
     logic signed [17:0] line_im [1:LINE];
 
+    // Each stage is clocked by the valid that enters it. A stage's data is
+    // read only while its own valid is set.
+    logic [LINE:1] line_enable;
+    logic [LINE:1] line_clock;
+
+    assign line_enable = {line_valid[LINE-1:1], take};
+
+    for (genvar stage = 1; stage <= LINE; stage++) begin : g_line_gate
+        clock_gate u_line_gate (
+            .clk         (clk),
+            .enable      (line_enable[stage]),
+            .test_enable (scan_en),
+            .gated_clk   (line_clock[stage])
+        );
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             line_valid <= '0;
         end else begin
-            line_valid <= {line_valid[LINE-1:1], take};
+            line_valid <= line_enable;
         end
     end
 
@@ -894,24 +910,43 @@ module doppler_tracker #(
     logic signed [19:0] line_step_re;
     logic signed [19:0] line_step_im;
 
-    always_ff @(posedge clk) begin
-        line_update      <= {line_update[LINE-1:1], update};
-        line_usable      <= {line_usable[LINE-1:1], head_valid | head_pilot};
+    always_ff @(posedge line_clock[1]) begin
+        line_update[1]   <= update;
+        line_usable[1]   <= head_valid | head_pilot;
         line_position[1] <= head_position;
         line_re[1]       <= head_valid ? head_h_re : in_y_re;
         line_im[1]       <= head_valid ? head_h_im : in_y_im;
         line_weight      <= observe_weight;
         line_error_re    <= 19'(observe_y_re) - 19'(head_h_re);
         line_error_im    <= 19'(observe_y_im) - 19'(head_h_im);
+    end
+
+    always_ff @(posedge line_clock[2]) begin
+        line_update[2]   <= line_update[1];
+        line_usable[2]   <= line_usable[1];
+        line_position[2] <= line_position[1];
+        line_re[2]       <= line_re[1];
+        line_im[2]       <= line_im[1];
         line_step_re     <= sixteenth(weigh(line_weight, line_error_re));
         line_step_im     <= sixteenth(weigh(line_weight, line_error_im));
-        for (int i = 2; i <= LINE; i++) begin
-            line_position[i] <= line_position[i-1];
-            line_re[i]       <= line_re[i-1];
-            line_im[i]       <= line_im[i-1];
+    end
+
+    always_ff @(posedge line_clock[3]) begin
+        line_update[3]   <= line_update[2];
+        line_usable[3]   <= line_usable[2];
+        line_position[3] <= line_position[2];
+        line_re[3]       <= 18'(20'(line_re[2]) + line_step_re);
+        line_im[3]       <= 18'(20'(line_im[2]) + line_step_im);
+    end
+
+    for (genvar stage = 4; stage <= LINE; stage++) begin : g_line_stage
+        always_ff @(posedge line_clock[stage]) begin
+            line_update[stage]   <= line_update[stage-1];
+            line_usable[stage]   <= line_usable[stage-1];
+            line_position[stage] <= line_position[stage-1];
+            line_re[stage]       <= line_re[stage-1];
+            line_im[stage]       <= line_im[stage-1];
         end
-        line_re[3] <= 18'(20'(line_re[2]) + line_step_re);
-        line_im[3] <= 18'(20'(line_im[2]) + line_step_im);
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -923,20 +958,27 @@ module doppler_tracker #(
     end
 
     // h' = hp + rs(k e)
-    always_ff @(posedge clk) begin
-        if (line_valid[LINE]) begin
-            position_index  <= line_position[LINE];
-            position_usable <= line_usable[LINE];
-            if (line_update[LINE]) begin
-                position_estimate_re <= saturate(20'(line_re[LINE]) + 20'(round_saturate(accumulator_0, 16)));
-                position_estimate_im <= saturate(20'(line_im[LINE]) + 20'(round_saturate(accumulator_1, 16)));
-            end else if (line_usable[LINE]) begin
-                position_estimate_re <= line_re[LINE];
-                position_estimate_im <= line_im[LINE];
-            end else begin
-                position_estimate_re <= '0;
-                position_estimate_im <= '0;
-            end
+    logic position_clock;
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (line_valid[LINE]),
+        .test_enable (scan_en),
+        .gated_clk   (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+        position_index  <= line_position[LINE];
+        position_usable <= line_usable[LINE];
+        if (line_update[LINE]) begin
+            position_estimate_re <= saturate(20'(line_re[LINE]) + 20'(round_saturate(accumulator_0, 16)));
+            position_estimate_im <= saturate(20'(line_im[LINE]) + 20'(round_saturate(accumulator_1, 16)));
+        end else if (line_usable[LINE]) begin
+            position_estimate_re <= line_re[LINE];
+            position_estimate_im <= line_im[LINE];
+        end else begin
+            position_estimate_re <= '0;
+            position_estimate_im <= '0;
         end
     end
 
