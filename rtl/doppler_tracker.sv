@@ -1040,9 +1040,11 @@ module doppler_tracker #(
         logic [2:0]  count;
         logic        pop;
         logic [1:0]  pushes;
+        logic [1:0]  late_pointer;
 
-        assign pop    = queue_ready[q] & ~memory_read;
-        assign pushes = 2'(push_early[q]) + 2'(push_late[q]);
+        assign pop          = queue_ready[q] & ~memory_read;
+        assign pushes       = 2'(push_early[q]) + 2'(push_late[q]);
+        assign late_pointer = write_pointer + 2'(push_early[q]);
 
         always_ff @(posedge clk or negedge reset_n) begin
             if (!reset_n) begin
@@ -1056,14 +1058,25 @@ module doppler_tracker #(
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (push_early[q]) begin
-                entry_address[write_pointer] <= early_address[q];
-                entry_data[write_pointer]    <= early_data[q];
-            end
-            if (push_late[q]) begin
-                entry_address[write_pointer + 2'(push_early[q])] <= late_address[q];
-                entry_data[write_pointer + 2'(push_early[q])]    <= late_data[q];
+        // Both pushes of one cycle land in different entries
+        for (genvar e = 0; e < 4; e++) begin : g_entry
+            logic early_write;
+            logic late_write;
+            logic entry_clock;
+
+            assign early_write = push_early[q] & write_pointer == 2'(e);
+            assign late_write  = push_late[q] & late_pointer == 2'(e);
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (early_write | late_write),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clock)
+            );
+
+            always_ff @(posedge entry_clock) begin
+                entry_address[e] <= late_write ? late_address[q] : early_address[q];
+                entry_data[e]    <= late_write ? late_data[q] : early_data[q];
             end
         end
 
