@@ -878,6 +878,23 @@ module doppler_tracker #(
     logic signed [17:0] line_re [1:LINE];
     logic signed [17:0] line_im [1:LINE];
 
+    // The line's samples are registers of their own, one per stage, and
+    // line_re and line_im only name them. Stages on different gated clocks
+    // in one array would read as a memory of many clocks.
+    logic signed [17:0] line_taken_re;
+    logic signed [17:0] line_taken_im;
+    logic signed [17:0] line_held_re;
+    logic signed [17:0] line_held_im;
+    logic signed [17:0] line_corrected_re;
+    logic signed [17:0] line_corrected_im;
+
+    assign line_re[1] = line_taken_re;
+    assign line_im[1] = line_taken_im;
+    assign line_re[2] = line_held_re;
+    assign line_im[2] = line_held_im;
+    assign line_re[3] = line_corrected_re;
+    assign line_im[3] = line_corrected_im;
+
     // Each stage is clocked by the valid that enters it. A stage's data is
     // read only while its own valid is set.
     logic [LINE:1] line_enable;
@@ -914,8 +931,8 @@ module doppler_tracker #(
         line_update[1]   <= update;
         line_usable[1]   <= head_valid | head_pilot;
         line_position[1] <= head_position;
-        line_re[1]       <= head_valid ? head_h_re : in_y_re;
-        line_im[1]       <= head_valid ? head_h_im : in_y_im;
+        line_taken_re    <= head_valid ? head_h_re : in_y_re;
+        line_taken_im    <= head_valid ? head_h_im : in_y_im;
         line_weight      <= observe_weight;
         line_error_re    <= 19'(observe_y_re) - 19'(head_h_re);
         line_error_im    <= 19'(observe_y_im) - 19'(head_h_im);
@@ -925,8 +942,8 @@ module doppler_tracker #(
         line_update[2]   <= line_update[1];
         line_usable[2]   <= line_usable[1];
         line_position[2] <= line_position[1];
-        line_re[2]       <= line_re[1];
-        line_im[2]       <= line_im[1];
+        line_held_re     <= line_re[1];
+        line_held_im     <= line_im[1];
         line_step_re     <= sixteenth(weigh(line_weight, line_error_re));
         line_step_im     <= sixteenth(weigh(line_weight, line_error_im));
     end
@@ -935,18 +952,24 @@ module doppler_tracker #(
         line_update[3]   <= line_update[2];
         line_usable[3]   <= line_usable[2];
         line_position[3] <= line_position[2];
-        line_re[3]       <= 18'(20'(line_re[2]) + line_step_re);
-        line_im[3]       <= 18'(20'(line_im[2]) + line_step_im);
+        line_corrected_re <= 18'(20'(line_re[2]) + line_step_re);
+        line_corrected_im <= 18'(20'(line_im[2]) + line_step_im);
     end
 
     for (genvar stage = 4; stage <= LINE; stage++) begin : g_line_stage
+        logic signed [17:0] stage_re;
+        logic signed [17:0] stage_im;
+
         always_ff @(posedge line_clock[stage]) begin
             line_update[stage]   <= line_update[stage-1];
             line_usable[stage]   <= line_usable[stage-1];
             line_position[stage] <= line_position[stage-1];
-            line_re[stage]       <= line_re[stage-1];
-            line_im[stage]       <= line_im[stage-1];
+            stage_re             <= line_re[stage-1];
+            stage_im             <= line_im[stage-1];
         end
+
+        assign line_re[stage] = stage_re;
+        assign line_im[stage] = stage_im;
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -1033,8 +1056,8 @@ module doppler_tracker #(
     end
 
     for (genvar q = 0; q < 2; q++) begin : g_queue
-        logic [7:0]  entry_address [4];
-        logic [63:0] entry_data [4];
+        logic [3:0][7:0]  entry_address;
+        logic [3:0][63:0] entry_data;
         logic [1:0]  write_pointer;
         logic [1:0]  read_pointer;
         logic [2:0]  count;
@@ -1058,11 +1081,15 @@ module doppler_tracker #(
             end
         end
 
-        // Both pushes of one cycle land in different entries
+        // Both pushes of one cycle land in different entries. Each entry is
+        // a register of its own, since entries on different gated clocks in
+        // one array would read as a memory of many clocks.
         for (genvar e = 0; e < 4; e++) begin : g_entry
-            logic early_write;
-            logic late_write;
-            logic entry_clock;
+            logic        early_write;
+            logic        late_write;
+            logic        entry_clock;
+            logic [7:0]  address;
+            logic [63:0] data;
 
             assign early_write = push_early[q] & write_pointer == 2'(e);
             assign late_write  = push_late[q] & late_pointer == 2'(e);
@@ -1075,9 +1102,12 @@ module doppler_tracker #(
             );
 
             always_ff @(posedge entry_clock) begin
-                entry_address[e] <= late_write ? late_address[q] : early_address[q];
-                entry_data[e]    <= late_write ? late_data[q] : early_data[q];
+                address <= late_write ? late_address[q] : early_address[q];
+                data    <= late_write ? late_data[q] : early_data[q];
             end
+
+            assign entry_address[e] = address;
+            assign entry_data[e]    = data;
         end
 
         assign queue_ready[q]   = count != '0;

@@ -65,8 +65,8 @@ module frequency_interpolator #(
         assign head       = incoming;
         assign head_valid = carrier_valid;
     end else begin : g_delay
-        carrier_t                 line [ALIGN_DELAY];
-        carrier_t                 entering [ALIGN_DELAY];
+        carrier_t [ALIGN_DELAY-1:0] line;
+        carrier_t [ALIGN_DELAY-1:0] entering;
         logic [ALIGN_DELAY-1:0]   line_valid;
         logic [ALIGN_DELAY-1:0]   line_valid_next;
 
@@ -82,8 +82,11 @@ module frequency_interpolator #(
 
         // A place is clocked only when a carrier moves into it. An empty
         // place keeps a stale carrier, which is marked invalid wherever it goes.
+        // Each place is a register of its own, since places on different
+        // gated clocks in one array would read as a memory of many clocks.
         for (genvar i = 0; i < ALIGN_DELAY; i++) begin : g_place
-            logic place_clock;
+            logic     place_clock;
+            carrier_t stored;
 
             if (i == 0) begin : g_first
                 assign entering[i] = incoming;
@@ -99,8 +102,10 @@ module frequency_interpolator #(
             );
 
             always_ff @(posedge place_clock) begin
-                line[i] <= entering[i];
+                stored <= entering[i];
             end
+
+            assign line[i] = stored;
         end
 
         assign head       = line[ALIGN_DELAY-1];

@@ -60,3 +60,12 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "scan mode drives the internal reset straight from the pin so that the tester controls it"
+
+# ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "reciprocal_unit"
+text   = ["if (remainder < 0) begin"]
+reason = "the estimate is never one too large: the unit bench's exhaustive run over every operand in the clamped range takes this arm for none"
