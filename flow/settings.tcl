@@ -144,20 +144,22 @@ set rc_rules_file        IHP_rcx_patterns.rules
 # take plain fill alone and decap goes in ahead of detailed routing
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Decap beside the tracker's datapath and the clock root, from run
-# r09f's power (make decap-budget): each unit's charge drawn within 2 ns
-# of the edge, less its quiet loads, held to 60 mV of droop. The cell
-# gives 35.5 fF at 1.2 V. The clock root goes first, since its buffers
-# switch at the edge itself.
+# Decap beside the tracker's datapath and the clock root. Each unit's
+# charge is taken from its busiest 64 cycles of the workload, drawn within
+# 2 ns of the edge, less its quiet loads, and held to 60 mV of droop, with
+# release 1.1's decap as the floor (make decap-budget). The cell gives
+# 35.5 fF at 1.2 V. The clock root goes first, since its buffers switch
+# at the edge itself. Twice release 1.1's decap no longer fits within
+# 30 um of the units, so the boxes reach 150 um beyond them.
 set decap_cell           sg13g2_decap_8
 set decap_capacitance_ff 35.5
 set decap_units {
     clock_root           clock_root                               579
-    register_file        u_doppler_tracker.u_register_file.*      2449
-    mac_unit_0           u_doppler_tracker.u_mac_unit_0.*         1428
-    mac_unit_1           u_doppler_tracker.u_mac_unit_1.*         1349
-    complex_multiplier   u_doppler_tracker.u_complex_multiplier.* 2651
-    reciprocal_unit      u_doppler_tracker.u_reciprocal_unit.*    3761
+    register_file        u_doppler_tracker.u_register_file.*      2999
+    mac_unit_0           u_doppler_tracker.u_mac_unit_0.*         3798
+    mac_unit_1           u_doppler_tracker.u_mac_unit_1.*         3046
+    complex_multiplier   u_doppler_tracker.u_complex_multiplier.* 5411
+    reciprocal_unit      u_doppler_tracker.u_reciprocal_unit.*    4560
 }
 set clock_root_depth     3
-set decap_reach_um       30.0
+set decap_reach_um       150.0
