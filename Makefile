@@ -30,7 +30,7 @@ FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
 .PHONY: all synth floorplan place cts route eco finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
         model-tests bench-four-state depth-regression equivalence signoff-record port-clock \
-        slack-correlation slack-correlation-test decap-capacitance decap-budget \
+        slack-correlation slack-correlation-test decap-capacitance decap-budget clock-report \
         tool-versions clean-flow FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(REPORTS)/%.report.key
@@ -322,7 +322,7 @@ footprint-check-test: handoff
 # ==================================================================
 
 $(REPORTS)/%.report.key: FORCE $(RESULTS)/%.odb
-	$(call content_key,$(LAYOUT),$(RESULTS)/$*.odb $(SETUP_SCRIPTS) flow/report.tcl flow/endpoints.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	$(call content_key,$(LAYOUT),$(RESULTS)/$*.odb $(SETUP_SCRIPTS) flow/report.tcl flow/clock_report.tcl flow/endpoints.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 $(REPORTS)/%_func.summary.txt: $(REPORTS)/%.report.key
 	$(call logged,$*_func,env FLOW_INPUT_DB=$(RESULTS)/$*.odb FLOW_REPORTS=$(REPORTS) FLOW_STAGE=$* \
@@ -407,6 +407,10 @@ signoff-record: synth gds finish
 
 port-clock: $(RESULTS)/final.odb
 	python3 scripts/check_port_clock.py $(REPORTS)/final_func.port_clock.txt
+
+# Clock tree, gates and gating checks after the tree and at the end
+clock-report: $(REPORTS)/cts_func.summary.txt $(REPORTS)/final_func.summary.txt $(REPORTS)/final_shift.summary.txt
+	@for report in cts_func final_func final_shift; do echo "$$report: $$(head -1 $(REPORTS)/$$report.clock_tree.txt)"; done
 
 signoff-early: $(RESULTS)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/place.def
