@@ -8,6 +8,7 @@ module estimate_output #(
 ) (
     input  logic                  clk,
     input  logic                  reset_n,
+    input  logic                  scan_en,
 
     input  logic                  estimate_valid,
     input  logic [8:0]            estimate_index,
@@ -63,20 +64,42 @@ module estimate_output #(
     logic [ADDRESS_BITS-1:0]   write_address;
     logic [ADDRESS_BITS-1:0]   read_address;
     logic [COUNT_BITS-1:0]     written_count;
+    logic                      write_clock;
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < DEPTH; i++) begin
-            if (estimate_valid && write_address == ADDRESS_BITS'(i)) begin
-                entry[i] <= incoming;
-            end
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        logic      load_entry;
+        logic      entry_clock;
+        estimate_t value;
+
+        assign load_entry = estimate_valid && write_address == ADDRESS_BITS'(i);
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (load_entry),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            value <= incoming;
         end
+
+        assign entry[i] = value;
     end
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // Write pointer
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (estimate_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock or negedge reset_n) begin
         if (!reset_n) begin
             write_address <= '0;
             written_count <= '0;
-        end else if (estimate_valid) begin
+        end else begin
             write_address <= write_address == ADDRESS_BITS'(DEPTH - 1) ? '0 : write_address + 1'b1;
             written_count <= written_count + 1'b1;
         end
@@ -118,19 +141,37 @@ module estimate_output #(
     assign word_ready = load_ready ? next_word : port_word;
     assign word_idle  = load_idle ? next_word : port_word;
 
+    // The port registers see est_ready in the same cycle and stay on the
+    // ungated clock
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            est_valid       <= 1'b0;
-            port_word       <= '0;
-            read_address    <= '0;
-            delivered_count <= '0;
+            est_valid <= 1'b0;
+            port_word <= '0;
         end else begin
             est_valid <= est_ready ? available : est_valid | available;
             port_word <= est_ready ? word_ready : word_idle;
-            if (load) begin
-                read_address    <= read_address == ADDRESS_BITS'(DEPTH - 1) ? '0 : read_address + 1'b1;
-                delivered_count <= delivered_count + 1'b1;
-            end
+        end
+    end
+
+    // Read pointer
+    logic read_clock;
+
+    // est_ready is too late for a gate enable, so the gate opens on
+    // load_ready, which covers every load, and load stays the data enable
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (load_ready),
+        .test_enable (scan_en),
+        .gated_clk   (read_clock)
+    );
+
+    always_ff @(posedge read_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            read_address    <= '0;
+            delivered_count <= '0;
+        end else if (load) begin
+            read_address    <= read_address == ADDRESS_BITS'(DEPTH - 1) ? '0 : read_address + 1'b1;
+            delivered_count <= delivered_count + 1'b1;
         end
     end
 

@@ -308,6 +308,7 @@ module oneseg_sync #(
     ) u_estimate_output (
         .clk                 (clk),
         .reset_n             (reset_n),
+        .scan_en             (scan_en),
         .estimate_valid      (estimate_valid),
         .estimate_index      (estimate_index),
         .estimate_first      (estimate_first),
