@@ -120,7 +120,7 @@ proc free_slots {box} {
             lassign $span xl xh
             set start [expr {max($x, $bx1)}]
             set start [expr {$row_x1 + (($start - $row_x1 + $site_step - 1) / $site_step) * $site_step}]
-            set stop  [expr {min($xl, $bx2)}]
+            set stop  [expr {min($xl, $bx2, $row_x2)}]
             while {$start + $decap_width <= $stop} {
                 lappend slots [list $start $y $orient]
                 incr start $decap_width
