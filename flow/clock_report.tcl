@@ -18,6 +18,7 @@ set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 proc walk_clock_network {port_name} {
     global block clock_gate_masters
     set repeaters {}
+    set gate_buffers [dict create]
     set gates     {}
     set flops     [dict create]
     set macros    {}
@@ -69,6 +70,9 @@ proc walk_clock_network {port_name} {
                     continue
                 }
                 lappend repeaters $name
+                if {[llength $above] > 0} {
+                    dict incr gate_buffers [lindex $above end]
+                }
                 set output [[lindex $outputs 0] getNet]
                 if {$output ne "NULL"} {
                     lappend pending [list $output $above]
@@ -79,7 +83,7 @@ proc walk_clock_network {port_name} {
     if {[llength $others] > 0} {
         error "clock reaches cells that are neither repeaters, gates nor registers: [lrange $others 0 9]"
     }
-    return [list $repeaters $gates $flops $macros]
+    return [list $repeaters $gate_buffers $gates $flops $macros]
 }
 
 proc arrival_stats {values} {
@@ -97,7 +101,7 @@ proc format_stats {stats} {
     return [format "%6.3f %6.3f %6.3f" {*}$stats]
 }
 
-lassign [walk_clock_network clk] clock_repeaters clock_gates clock_flops clock_macros
+lassign [walk_clock_network clk] clock_repeaters clock_gate_buffers clock_gates clock_flops clock_macros
 
 # ==================================================================
 # Arrivals
@@ -265,12 +269,12 @@ if {$clock_power_mw ne ""} {
 }
 puts $report_file [format "check roles at the gate enables: %s" [lsort -unique $gating_roles]]
 puts $report_file ""
-puts $report_file "Arrivals in ns: slow is the latest, fast the earliest. Registers count every flop below a gate, own counts those whose nearest gate it is."
+puts $report_file "Arrivals in ns: slow is the latest, fast the earliest. Flops counts every flop below a gate, own those whose nearest gate it is, bufs the buffers between it and them."
 puts $report_file ""
-puts $report_file [format "%-64s %5s %5s  %6s  %-20s  %6s  %-20s  %7s %7s %7s %7s" gate flops own \
+puts $report_file [format "%-64s %5s %5s %4s  %6s  %-20s  %6s  %-20s  %7s %7s %7s %7s" gate flops own bufs \
     clk_sl "flops_slow min/mean/max" clk_fa "flops_fast min/mean/max" su_slow su_fast ho_fast ho_slow]
-puts $report_file [format "%-64s %5d %5d  %6s  %s  %6s  %s" (ungated) [llength $free_slow] [llength $free_slow] \
-    - [format_stats $free_slow_stats] - [format_stats $free_fast_stats]]
+puts $report_file [format "%-64s %5d %5d %4s  %6s  %s  %6s  %s" (ungated) [llength $free_slow] [llength $free_slow] \
+    - - [format_stats $free_slow_stats] - [format_stats $free_fast_stats]]
 foreach gate [lsort $clock_gates] {
     set clock_pin [get_pins $gate/CLK]
     set slow_values {}
@@ -284,7 +288,11 @@ foreach gate [lsort $clock_gates] {
             incr own $nearest
         }
     }
-    puts $report_file [format "%-64s %5d %5d  %6.3f  %s  %6.3f  %s  %s %s %s %s" $gate [llength $slow_values] $own \
+    set buffers 0
+    if {[dict exists $clock_gate_buffers $gate]} {
+        set buffers [dict get $clock_gate_buffers $gate]
+    }
+    puts $report_file [format "%-64s %5d %5d %4d  %6.3f  %s  %6.3f  %s  %s %s %s %s" $gate [llength $slow_values] $own $buffers \
         [get_property $clock_pin arrival_max_rise] [format_stats [arrival_stats $slow_values]] \
         [get_property $clock_pin arrival_min_rise] [format_stats [arrival_stats $fast_values]] \
         [gating_slack $gate max slow] [gating_slack $gate max fast] \
