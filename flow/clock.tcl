@@ -11,19 +11,12 @@ set reports $::env(FLOW_REPORTS)
 # Clock tree
 # ==================================================================
 
-# The tree is built on nominal wires. Estimated clock latency already
-# exceeds the extracted one at the slow corner by 0.2 to 0.3 ns, and the
-# scaled wires cost the tree a level, about 0.15 ns at every port.
-set_wire_parasitics {slow 1.0 fast 1.0 typ 1.0}
-estimate_parasitics -placement
-
-# The builder spends skew on data paths unless -max_skew bounds it,
-# and the port registers must stay within their window of the mean.
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew_ns
-set_wire_parasitics $wire_capacitance_scale
-
 # A gated clock of a few registers can be left without a tree, which
-# sign-off refuses, so each such net gets one buffer at its gate.
+# sign-off refuses, so each such net gets one buffer at its gate. The
+# builder buffers gated nets of 4, 8 and 10 flops itself and left one of
+# a single flop bare. The buffer goes in ahead of the tree, so that the
+# builder counts its delay: added after balancing, it left that flop
+# 0.13 ns late.
 set leaf_count 0
 foreach gate [$block getInsts] {
     if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
@@ -49,6 +42,22 @@ foreach gate [$block getInsts] {
     }
 }
 puts "clock: $leaf_count small gated clocks buffered"
+if {$leaf_count > 0} {
+    detailed_placement
+}
+
+# The tree is built on nominal wires. Estimated clock latency already
+# exceeds the extracted one at the slow corner by 0.2 to 0.3 ns, and the
+# scaled wires cost the tree a level, about 0.15 ns at every port.
+set_wire_parasitics {slow 1.0 fast 1.0 typ 1.0}
+estimate_parasitics -placement
+
+# Each gated subtree is balanced against the ungated tree, with the gate's
+# own delay and the levels below it counted. A skew bound holds the gates'
+# clock pins low in the tree, and the deepest gated branch then made every
+# flop 0.15 ns later, so none is given.
+clock_tree_synthesis -sink_clustering_size $clock_fanout -balance_levels
+set_wire_parasitics $wire_capacitance_scale
 
 # ==================================================================
 # Constraints behind the tree

@@ -98,8 +98,7 @@ set place_seed           1
 # ==================================================================
 
 set clock_fanout         8
-set clock_max_skew_ns    0.25
-set small_clock_sinks    10
+set small_clock_sinks    3
 set clock_leaf_buffer    sg13g2_buf_4
 # With wires scaled by corner, the final report of run r09c read setup
 # at most 87 ps above sign-off at its worst endpoints, all of them output
