@@ -30,7 +30,7 @@ FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
 .PHONY: all synth floorplan place cts route eco finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
         model-tests bench-four-state depth-regression equivalence signoff-record port-clock \
-        slack-correlation slack-correlation-test decap-capacitance decap-budget clock-report \
+        slack-correlation slack-correlation-test decap-capacitance decap-budget clock-report clock-gates clock-gates-test \
         tool-versions clean-flow FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(REPORTS)/%.report.key
@@ -389,7 +389,7 @@ check-adjacency-test: $(RESULTS)/place.odb
 # The project's own checks of what the sign-off does not measure, each
 # on the routed layout and the sign-off's parasitics, with the tests that
 # show the routed-layout checks failing on broken inputs
-OWN_CHECKS = check-floorplan scan-shift four-state port-clock regfile-paths regfile-paths-test \
+OWN_CHECKS = check-floorplan scan-shift four-state port-clock clock-gates clock-gates-test regfile-paths regfile-paths-test \
              handoff handoff-check handoff-check-test footprint-check footprint-check-test
 
 signoff: synth gds finish
@@ -407,6 +407,32 @@ signoff-record: synth gds finish
 
 port-clock: $(RESULTS)/final.odb
 	python3 scripts/check_port_clock.py $(REPORTS)/final_func.port_clock.txt
+
+# Each gate's flops against the ungated tree, and its enable timed at
+# both corners, in both modes
+CLOCK_GATES     = python3 scripts/check_clock_gates.py
+CLOCK_GATES_BAD = $(BUILD)/clock_gates_broken
+
+clock-gates: $(REPORTS)/final_func.summary.txt $(REPORTS)/final_shift.summary.txt
+	$(CLOCK_GATES) $(REPORTS)/final_func.clock_tree.txt
+	$(CLOCK_GATES) $(REPORTS)/final_shift.clock_tree.txt
+
+# The check must fail on a copy of the report whose first gate has its
+# flops 0.8 ns late and its enable untimed for setup, and whose second
+# gate misses hold at the fast corner
+clock-gates-test: $(REPORTS)/final_func.summary.txt
+	@mkdir -p $(CLOCK_GATES_BAD)
+	awk '$$1 == "gate" { table = 1; print; next } \
+	     table && $$1 != "(ungated)" && NF == 16 && ++row == 1 { $$6 += 0.8; $$7 += 0.8; $$8 += 0.8; $$13 = "untimed" } \
+	     table && $$1 != "(ungated)" && NF == 16 && row == 2 { $$15 = "-0.050" } { print }' \
+	    $(REPORTS)/final_func.clock_tree.txt > $(CLOCK_GATES_BAD)/final_func.clock_tree.txt
+	@if $(CLOCK_GATES) $(CLOCK_GATES_BAD)/final_func.clock_tree.txt > $(CLOCK_GATES_BAD)/check.txt; then \
+	    cat $(CLOCK_GATES_BAD)/check.txt; echo "the clock gate check passed a broken report"; exit 1; fi
+	@grep -q "^FAIL slow: the [0-9]* flops of .* arrive +0\.[89]" $(CLOCK_GATES_BAD)/check.txt
+	@grep -q "^FAIL .*: enable not timed for setup slow" $(CLOCK_GATES_BAD)/check.txt
+	@grep -q "^FAIL .*: gating hold fast slack -0.050 ns" $(CLOCK_GATES_BAD)/check.txt
+	@grep "^FAIL" $(CLOCK_GATES_BAD)/check.txt
+	@echo "clock-gates-test: the broken report failed as it should"
 
 # Clock tree, gates and gating checks after the tree and at the end
 clock-report: $(REPORTS)/cts_func.summary.txt $(REPORTS)/final_func.summary.txt $(REPORTS)/final_shift.summary.txt
