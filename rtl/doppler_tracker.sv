@@ -106,6 +106,8 @@ module doppler_tracker #(
     logic [15:0]                        burst_process;
     logic                               memory_read;
     logic [7:0]                         read_position;
+    logic                               step_capture;
+    logic                               step_hold;
     logic                               step_predict;
     logic                               step_predict_pilot;
     logic                               step_store_rate;
@@ -120,6 +122,7 @@ module doppler_tracker #(
     logic [1:0][35:0]                   write_data;
     logic [3:0][ADDRESS_BITS-1:0]       read_address;
     logic [3:0][35:0]                   read_data;
+    logic                               inverse_clock;
 
     tracker_sequencer #(
         .REGFILE_ENTRIES (REGFILE_ENTRIES)
@@ -141,6 +144,8 @@ module doppler_tracker #(
         .burst_process               (burst_process),
         .memory_read                 (memory_read),
         .memory_address              (read_position),
+        .step_capture                (step_capture),
+        .step_hold                   (step_hold),
         .step_predict                (step_predict),
         .step_predict_pilot          (step_predict_pilot),
         .step_store_rate             (step_store_rate),
@@ -155,6 +160,9 @@ module doppler_tracker #(
         .read_address                (read_address)
     );
 
+    // The head ports load in the cycle before a take, which only
+    // carrier_valid marks. It is a tracker input in the same cycle, so
+    // these ports stay on the free clock.
     register_file #(
         .REGFILE_ENTRIES (REGFILE_ENTRIES)
     ) u_register_file (
@@ -164,6 +172,7 @@ module doppler_tracker #(
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data),
+        .read_clock    ({inverse_clock, clk, clk, clk}),
         .read_address  (read_address),
         .read_data     (read_data)
     );
@@ -218,8 +227,30 @@ module doppler_tracker #(
         .read_data  (memory_read_data[1])
     );
 
-    always_ff @(posedge clk) begin
-        state_pin  <= memory_read_data;
+    // A read word is used only at step 3, so each stage is clocked only
+    // in the step that fills it
+    logic capture_clock;
+    logic hold_clock;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (step_capture),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clock)
+    );
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (step_hold),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+        state_pin <= memory_read_data;
+    end
+
+    always_ff @(posedge hold_clock) begin
         state_held <= state_pin;
     end
 
@@ -243,10 +274,12 @@ module doppler_tracker #(
     assign stored_w_im  = state_held[1][35:18];
 
     // q and R are never negative, so sat(sat(P + q) + R) needs only the
-    // upper clamp and takes q + R as one term from a register.
+    // upper clamp and takes q + R as one term from a register. That
+    // register is read only in step 3, beside state_held, and shares its
+    // clock.
     logic [16:0] process_noise;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge hold_clock) begin
         process_noise <= 17'(burst_process) + 17'(burst_noise);
     end
 
@@ -275,18 +308,43 @@ module doppler_tracker #(
     logic               reciprocal_valid;
     logic [16:0]        reciprocal;
 
-    always_ff @(posedge clk) begin
-        if (step_predict) begin
-            plain_power <= predicted_power;
-        end
-        if (step_predict_pilot) begin
-            pilot_power <= predicted_power;
-            pilot_rate  <= state_held[1][35:0];
-        end
-        if (step_store_prediction_pilot) begin
-            pilot_prediction_re <= product_re;
-            pilot_prediction_im <= product_im;
-        end
+    logic plain_power_clock;
+    logic pilot_power_clock;
+    logic prediction_clock;
+
+    clock_gate u_plain_power_gate (
+        .clk         (clk),
+        .enable      (step_predict),
+        .test_enable (scan_en),
+        .gated_clk   (plain_power_clock)
+    );
+
+    clock_gate u_pilot_power_gate (
+        .clk         (clk),
+        .enable      (step_predict_pilot),
+        .test_enable (scan_en),
+        .gated_clk   (pilot_power_clock)
+    );
+
+    clock_gate u_prediction_gate (
+        .clk         (clk),
+        .enable      (step_store_prediction_pilot),
+        .test_enable (scan_en),
+        .gated_clk   (prediction_clock)
+    );
+
+    always_ff @(posedge plain_power_clock) begin
+        plain_power <= predicted_power;
+    end
+
+    always_ff @(posedge pilot_power_clock) begin
+        pilot_power <= predicted_power;
+        pilot_rate  <= state_held[1][35:0];
+    end
+
+    always_ff @(posedge prediction_clock) begin
+        pilot_prediction_re <= product_re;
+        pilot_prediction_im <= product_im;
     end
 
     // hp = h w, |hp|^2 = conj(hp) hp and k = Pp rd share the complex multiplier
@@ -315,6 +373,7 @@ module doppler_tracker #(
     complex_multiplier u_complex_multiplier (
         .clk        (clk),
         .reset_n    (reset_n),
+        .scan_en    (scan_en),
         .start      (multiplier_start),
         .conjugate  (multiplier_conjugate),
         .fine_shift (multiplier_fine),
@@ -333,6 +392,7 @@ module doppler_tracker #(
     reciprocal_unit u_reciprocal_unit (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .flush        (restart),
         .start        (reciprocal_start),
         .operand      (reciprocal_operand),
@@ -441,37 +501,88 @@ module doppler_tracker #(
     // Band of the rate: s = 1.0 for |w|^2 in [0.5625, 1.0], else (3 - |w|^2) / 2
     assign rate_square = round_saturate(accumulator_0, 16);
 
-    always_ff @(posedge clk) begin
-        if (update) begin
-            post_h_im     <= head_h_im;
-            post_error_re <= error_re;
-            post_error_im <= error_im;
-            post_gain     <= head_gain;
-            post_power    <= head_power;
-            post_rate_re  <= head_rate[17:0];
-            post_rate_im  <= head_rate[35:18];
-            post_position <= head_position;
-            rate_gain     <= 18'(cfg_rate_gain);
-        end
-        if (post_at[8]) begin
-            rho_re <= round_saturate(accumulator_0, 12);
-            rho_im <= round_saturate(accumulator_1, 12);
-        end
-        if (post_at[9]) begin
-            late_position <= post_position;
-        end
-        if (post_at[10]) begin
-            if (rate_square >= RATE_FLOOR && rate_square <= UNITY) begin
-                rate_scale <= UNITY;
-            end else begin
-                rate_scale <= round_saturate(48'(THREE - 20'(rate_square)), 1);
-            end
-        end
-        if (post_at[14]) begin
-            late_rate_re <= round_saturate(accumulator_0, 16);
-            late_rate_im <= round_saturate(accumulator_1, 16);
+    logic update_clock;
+    logic rho_clock;
+    logic late_position_clock;
+    logic rate_scale_clock;
+    logic late_rate_clock;
+
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (update),
+        .test_enable (scan_en),
+        .gated_clk   (update_clock)
+    );
+
+    clock_gate u_rho_gate (
+        .clk         (clk),
+        .enable      (post_at[8]),
+        .test_enable (scan_en),
+        .gated_clk   (rho_clock)
+    );
+
+    clock_gate u_late_position_gate (
+        .clk         (clk),
+        .enable      (post_at[9]),
+        .test_enable (scan_en),
+        .gated_clk   (late_position_clock)
+    );
+
+    clock_gate u_rate_scale_gate (
+        .clk         (clk),
+        .enable      (post_at[10]),
+        .test_enable (scan_en),
+        .gated_clk   (rate_scale_clock)
+    );
+
+    clock_gate u_late_rate_gate (
+        .clk         (clk),
+        .enable      (post_at[14]),
+        .test_enable (scan_en),
+        .gated_clk   (late_rate_clock)
+    );
+
+    always_ff @(posedge update_clock) begin
+        post_h_im     <= head_h_im;
+        post_error_re <= error_re;
+        post_error_im <= error_im;
+        post_gain     <= head_gain;
+        post_power    <= head_power;
+        post_rate_re  <= head_rate[17:0];
+        post_rate_im  <= head_rate[35:18];
+        post_position <= head_position;
+        rate_gain     <= 18'(cfg_rate_gain);
+    end
+
+    always_ff @(posedge rho_clock) begin
+        rho_re <= round_saturate(accumulator_0, 12);
+        rho_im <= round_saturate(accumulator_1, 12);
+    end
+
+    always_ff @(posedge late_position_clock) begin
+        late_position <= post_position;
+    end
+
+    always_ff @(posedge rate_scale_clock) begin
+        if (rate_square >= RATE_FLOOR && rate_square <= UNITY) begin
+            rate_scale <= UNITY;
+        end else begin
+            rate_scale <= round_saturate(48'(THREE - 20'(rate_square)), 1);
         end
     end
+
+    always_ff @(posedge late_rate_clock) begin
+        late_rate_re <= round_saturate(accumulator_0, 16);
+        late_rate_im <= round_saturate(accumulator_1, 16);
+    end
+
+    // rm is used only in the u rm step, so port 3 loads in the cycle before
+    clock_gate u_inverse_gate (
+        .clk         (clk),
+        .enable      (post_at[4]),
+        .test_enable (scan_en),
+        .gated_clk   (inverse_clock)
+    );
 
     logic               mac_start_0;
     logic               mac_start_1;
@@ -583,6 +694,7 @@ module doppler_tracker #(
     mac_unit u_mac_unit_0 (
         .clk         (clk),
         .reset_n     (reset_n),
+        .scan_en     (scan_en),
         .start       (mac_start_0),
         .accumulate  (mac_accumulate),
         .subtract    (mac_subtract_0),
@@ -594,6 +706,7 @@ module doppler_tracker #(
     mac_unit u_mac_unit_1 (
         .clk         (clk),
         .reset_n     (reset_n),
+        .scan_en     (scan_en),
         .start       (mac_start_1),
         .accumulate  (mac_accumulate),
         .subtract    (mac_subtract_1),
@@ -689,16 +802,26 @@ module doppler_tracker #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (take && head_pilot) begin
-            observe_position <= head_position[1:0];
-            observe_y_re     <= in_y_re;
-            observe_y_im     <= in_y_im;
-            earlier_y_re[1]  <= observe_y_re;
-            earlier_y_im[1]  <= observe_y_im;
-            earlier_y_re[2]  <= earlier_y_re[1];
-            earlier_y_im[2]  <= earlier_y_im[1];
-        end
+    logic pilot_take;
+    logic observe_clock;
+
+    assign pilot_take = take && head_pilot;
+
+    clock_gate u_observe_gate (
+        .clk         (clk),
+        .enable      (pilot_take),
+        .test_enable (scan_en),
+        .gated_clk   (observe_clock)
+    );
+
+    always_ff @(posedge observe_clock) begin
+        observe_position <= head_position[1:0];
+        observe_y_re     <= in_y_re;
+        observe_y_im     <= in_y_im;
+        earlier_y_re[1]  <= observe_y_re;
+        earlier_y_im[1]  <= observe_y_im;
+        earlier_y_re[2]  <= earlier_y_re[1];
+        earlier_y_im[2]  <= earlier_y_im[1];
     end
 
     // Weights in sixteenths by level and distance to the pilot below
@@ -755,11 +878,44 @@ module doppler_tracker #(
     logic signed [17:0] line_re [1:LINE];
     logic signed [17:0] line_im [1:LINE];
 
+    // The line's samples are registers of their own, one per stage, and
+    // line_re and line_im only name them. Stages on different gated clocks
+    // in one array would read as a memory of many clocks.
+    logic signed [17:0] line_taken_re;
+    logic signed [17:0] line_taken_im;
+    logic signed [17:0] line_held_re;
+    logic signed [17:0] line_held_im;
+    logic signed [17:0] line_corrected_re;
+    logic signed [17:0] line_corrected_im;
+
+    assign line_re[1] = line_taken_re;
+    assign line_im[1] = line_taken_im;
+    assign line_re[2] = line_held_re;
+    assign line_im[2] = line_held_im;
+    assign line_re[3] = line_corrected_re;
+    assign line_im[3] = line_corrected_im;
+
+    // Each stage is clocked by the valid that enters it. A stage's data is
+    // read only while its own valid is set.
+    logic [LINE:1] line_enable;
+    logic [LINE:1] line_clock;
+
+    assign line_enable = {line_valid[LINE-1:1], take};
+
+    for (genvar stage = 1; stage <= LINE; stage++) begin : g_line_gate
+        clock_gate u_line_gate (
+            .clk         (clk),
+            .enable      (line_enable[stage]),
+            .test_enable (scan_en),
+            .gated_clk   (line_clock[stage])
+        );
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             line_valid <= '0;
         end else begin
-            line_valid <= {line_valid[LINE-1:1], take};
+            line_valid <= line_enable;
         end
     end
 
@@ -771,24 +927,49 @@ module doppler_tracker #(
     logic signed [19:0] line_step_re;
     logic signed [19:0] line_step_im;
 
-    always_ff @(posedge clk) begin
-        line_update      <= {line_update[LINE-1:1], update};
-        line_usable      <= {line_usable[LINE-1:1], head_valid | head_pilot};
+    always_ff @(posedge line_clock[1]) begin
+        line_update[1]   <= update;
+        line_usable[1]   <= head_valid | head_pilot;
         line_position[1] <= head_position;
-        line_re[1]       <= head_valid ? head_h_re : in_y_re;
-        line_im[1]       <= head_valid ? head_h_im : in_y_im;
+        line_taken_re    <= head_valid ? head_h_re : in_y_re;
+        line_taken_im    <= head_valid ? head_h_im : in_y_im;
         line_weight      <= observe_weight;
         line_error_re    <= 19'(observe_y_re) - 19'(head_h_re);
         line_error_im    <= 19'(observe_y_im) - 19'(head_h_im);
+    end
+
+    always_ff @(posedge line_clock[2]) begin
+        line_update[2]   <= line_update[1];
+        line_usable[2]   <= line_usable[1];
+        line_position[2] <= line_position[1];
+        line_held_re     <= line_re[1];
+        line_held_im     <= line_im[1];
         line_step_re     <= sixteenth(weigh(line_weight, line_error_re));
         line_step_im     <= sixteenth(weigh(line_weight, line_error_im));
-        for (int i = 2; i <= LINE; i++) begin
-            line_position[i] <= line_position[i-1];
-            line_re[i]       <= line_re[i-1];
-            line_im[i]       <= line_im[i-1];
+    end
+
+    always_ff @(posedge line_clock[3]) begin
+        line_update[3]   <= line_update[2];
+        line_usable[3]   <= line_usable[2];
+        line_position[3] <= line_position[2];
+        line_corrected_re <= 18'(20'(line_re[2]) + line_step_re);
+        line_corrected_im <= 18'(20'(line_im[2]) + line_step_im);
+    end
+
+    for (genvar stage = 4; stage <= LINE; stage++) begin : g_line_stage
+        logic signed [17:0] stage_re;
+        logic signed [17:0] stage_im;
+
+        always_ff @(posedge line_clock[stage]) begin
+            line_update[stage]   <= line_update[stage-1];
+            line_usable[stage]   <= line_usable[stage-1];
+            line_position[stage] <= line_position[stage-1];
+            stage_re             <= line_re[stage-1];
+            stage_im             <= line_im[stage-1];
         end
-        line_re[3] <= 18'(20'(line_re[2]) + line_step_re);
-        line_im[3] <= 18'(20'(line_im[2]) + line_step_im);
+
+        assign line_re[stage] = stage_re;
+        assign line_im[stage] = stage_im;
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -800,20 +981,27 @@ module doppler_tracker #(
     end
 
     // h' = hp + rs(k e)
-    always_ff @(posedge clk) begin
-        if (line_valid[LINE]) begin
-            position_index  <= line_position[LINE];
-            position_usable <= line_usable[LINE];
-            if (line_update[LINE]) begin
-                position_estimate_re <= saturate(20'(line_re[LINE]) + 20'(round_saturate(accumulator_0, 16)));
-                position_estimate_im <= saturate(20'(line_im[LINE]) + 20'(round_saturate(accumulator_1, 16)));
-            end else if (line_usable[LINE]) begin
-                position_estimate_re <= line_re[LINE];
-                position_estimate_im <= line_im[LINE];
-            end else begin
-                position_estimate_re <= '0;
-                position_estimate_im <= '0;
-            end
+    logic position_clock;
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (line_valid[LINE]),
+        .test_enable (scan_en),
+        .gated_clk   (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+        position_index  <= line_position[LINE];
+        position_usable <= line_usable[LINE];
+        if (line_update[LINE]) begin
+            position_estimate_re <= saturate(20'(line_re[LINE]) + 20'(round_saturate(accumulator_0, 16)));
+            position_estimate_im <= saturate(20'(line_im[LINE]) + 20'(round_saturate(accumulator_1, 16)));
+        end else if (line_usable[LINE]) begin
+            position_estimate_re <= line_re[LINE];
+            position_estimate_im <= line_im[LINE];
+        end else begin
+            position_estimate_re <= '0;
+            position_estimate_im <= '0;
         end
     end
 
@@ -868,16 +1056,18 @@ module doppler_tracker #(
     end
 
     for (genvar q = 0; q < 2; q++) begin : g_queue
-        logic [7:0]  entry_address [4];
-        logic [63:0] entry_data [4];
+        logic [3:0][7:0]  entry_address;
+        logic [3:0][63:0] entry_data;
         logic [1:0]  write_pointer;
         logic [1:0]  read_pointer;
         logic [2:0]  count;
         logic        pop;
         logic [1:0]  pushes;
+        logic [1:0]  late_pointer;
 
-        assign pop    = queue_ready[q] & ~memory_read;
-        assign pushes = 2'(push_early[q]) + 2'(push_late[q]);
+        assign pop          = queue_ready[q] & ~memory_read;
+        assign pushes       = 2'(push_early[q]) + 2'(push_late[q]);
+        assign late_pointer = write_pointer + 2'(push_early[q]);
 
         always_ff @(posedge clk or negedge reset_n) begin
             if (!reset_n) begin
@@ -891,15 +1081,33 @@ module doppler_tracker #(
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (push_early[q]) begin
-                entry_address[write_pointer] <= early_address[q];
-                entry_data[write_pointer]    <= early_data[q];
+        // Both pushes of one cycle land in different entries. Each entry is
+        // a register of its own, since entries on different gated clocks in
+        // one array would read as a memory of many clocks.
+        for (genvar e = 0; e < 4; e++) begin : g_entry
+            logic        early_write;
+            logic        late_write;
+            logic        entry_clock;
+            logic [7:0]  address;
+            logic [63:0] data;
+
+            assign early_write = push_early[q] & write_pointer == 2'(e);
+            assign late_write  = push_late[q] & late_pointer == 2'(e);
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (early_write | late_write),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clock)
+            );
+
+            always_ff @(posedge entry_clock) begin
+                address <= late_write ? late_address[q] : early_address[q];
+                data    <= late_write ? late_data[q] : early_data[q];
             end
-            if (push_late[q]) begin
-                entry_address[write_pointer + 2'(push_early[q])] <= late_address[q];
-                entry_data[write_pointer + 2'(push_early[q])]    <= late_data[q];
-            end
+
+            assign entry_address[e] = address;
+            assign entry_data[e]    = data;
         end
 
         assign queue_ready[q]   = count != '0;

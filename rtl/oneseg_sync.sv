@@ -101,6 +101,7 @@ module oneseg_sync #(
     config_registers u_config_registers (
         .clk              (clk),
         .reset_n          (reset_n),
+        .scan_en          (scan_en),
         .config_write     (config_write),
         .config_address   (config_address),
         .config_data      (config_data),
@@ -147,6 +148,7 @@ module oneseg_sync #(
     ) u_carrier_input (
         .clk             (clk),
         .reset_n         (reset_n),
+        .scan_en         (scan_en),
         .fft_valid       (fft_valid),
         .fft_ready       (fft_ready),
         .fft_re          (fft_re),
@@ -199,6 +201,7 @@ module oneseg_sync #(
     pilot_extractor u_pilot_extractor (
         .clk              (clk),
         .reset_n          (reset_n),
+        .scan_en          (scan_en),
         .cfg_mode         (cfg_mode),
         .carrier_valid    (framed_valid),
         .carrier_index    (framed_index),
@@ -279,6 +282,7 @@ module oneseg_sync #(
     ) u_frequency_interpolator (
         .clk                  (clk),
         .reset_n              (reset_n),
+        .scan_en              (scan_en),
         .carrier_valid        (pilot_valid),
         .carrier_index        (pilot_index),
         .carrier_first        (pilot_first),
@@ -359,6 +363,7 @@ module oneseg_sync #(
     correction_loops u_correction_loops (
         .clk             (clk),
         .reset_n         (reset_n),
+        .scan_en         (scan_en),
         .cfg_loop_gains  (cfg_loop_gains),
         .clear_loops     (clear_loops),
         .clear_error     (clear_error),
@@ -398,6 +403,7 @@ module oneseg_sync #(
     prefix_correlator u_prefix_correlator (
         .clk               (clk),
         .reset_n           (reset_n),
+        .scan_en           (scan_en),
         .scan_mode         (scan_mode),
         .cfg_mode          (cfg_mode),
         .cfg_guard         (cfg_guard),
