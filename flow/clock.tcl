@@ -12,11 +12,11 @@ set reports $::env(FLOW_REPORTS)
 # ==================================================================
 
 # A gated clock of a few registers can be left without a tree, which
-# sign-off refuses, so each such net gets one buffer at its gate. The
-# builder buffers gated nets of 4, 8 and 10 flops itself and left one of
-# a single flop bare. The buffer goes in ahead of the tree, so that the
-# builder counts its delay: added after balancing, it left that flop
-# 0.13 ns late.
+# sign-off refuses, so each such net gets one buffer at its gate. In a
+# trial on this block the builder buffered gated nets of 4, 8 and 10
+# flops itself and left one of a single flop bare. The buffer goes in
+# ahead of the tree so that the builder counts its delay, since one
+# added after balancing left that flop 0.13 ns late.
 set leaf_count 0
 foreach gate [$block getInsts] {
     if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {

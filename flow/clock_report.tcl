@@ -2,10 +2,8 @@
 # clock_report.tcl: clock tree, clock gates and gating checks
 # ------------------------------------------------------------------
 
-# Sourced by report.tcl once clocks are propagated and parasitics are
-# loaded. Writes $prefix.clock_tree.txt and adds its summary lines to
-# clock_lines. Slow figures are the latest arrivals and fast figures the
-# earliest, derates included, as in the port clock report.
+# Slow figures are the latest arrivals and fast figures the earliest,
+# derates included, as in the port clock report.
 
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
