@@ -1312,6 +1312,21 @@ Clock gates come only from ``clock_gate`` (an ``sg13g2_slgcp_1`` with
 ``scan_en`` as test enable): one per register-file entry and one per enabled
 group of pipeline registers.
 
+The tree builder counts each gate's own delay and the levels below it, so
+every gated subtree is balanced against the ungated tree. No skew bound is
+given to the builder, because a bound holds the gates' clock pins low in the
+tree and the deepest gated branch then delays every flip-flop. A gated clock
+of at most 3 flip-flops gets one buffer at its gate before the tree is built,
+so that the builder counts that buffer too. After the tree and on the routed
+layout, the clock report (``make clock-report``) lists each gate's clock
+arrival and the least, mean and greatest arrival of the flip-flops behind it
+at the slow and the fast corner, the gating setup and hold slack at each
+gate's enable, the tree's buffers and insertion delay, and the clock
+network's power at the typical corner. ``make clock-gates`` fails where a
+gate's flip-flops arrive more than 0.2 ns from the ungated mean at either
+corner, or where a gate's enable is untimed or misses setup or hold in
+either mode.
+
 The block has two modes, set by case analysis on the scan pins.
 
 ======  ===========  ========  ========  ============================================
@@ -1586,9 +1601,9 @@ on the routed database, with each corner's extracted wires:
   the ones before it.
 - It moves the clock pin of the register of an output port with less than
   0.3 ns of setup slack from its leaf net to the leaf buffer's input net,
-  where that net has room under the fanout limit of 8, the register's
-  inputs keep 0.3 ns of setup and the paths it launches keep 0.10 ns of
-  hold.
+  where that net has room under the fanout limit of 8, the move gains at
+  most 0.3 ns (one leaf level of the gated tree), the register's inputs
+  keep 0.3 ns of setup and the paths it launches keep 0.10 ns of hold.
 - It routes the changed nets again, repairs antennas if any appear, and
   fills the freed sites.
 
