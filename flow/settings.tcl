@@ -98,8 +98,7 @@ set place_seed           1
 # ==================================================================
 
 set clock_fanout         8
-set clock_max_skew_ns    0.25
-set small_clock_sinks    10
+set small_clock_sinks    3
 set clock_leaf_buffer    sg13g2_buf_4
 # With wires scaled by corner, the final report of run r09c read setup
 # at most 87 ps above sign-off at its worst endpoints, all of them output
@@ -126,10 +125,11 @@ set eco_antenna_rounds   3
 # fft_ready's budget counts from the clock pin, and its register's clock
 # arrives 1.56 ns after it at sign-off (run r18b): +0.139 ns of slack.
 # One tree level earlier gains about 0.17 ns, within the port registers'
-# window round their mean.
+# window round their mean. In the gated tree that level, a leaf buffer
+# at the full fanout of 8, takes 0.27 ns at the slow corner.
 set eco_output_below_ns  0.3
 set eco_output_keep_ns   0.3
-set eco_clock_advance_max_ns 0.2
+set eco_clock_advance_max_ns 0.3
 
 # ==================================================================
 # Routing
