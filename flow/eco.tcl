@@ -174,102 +174,12 @@ for {set round 1} {$round <= 12} {incr round} {
 # Output port registers
 # ==================================================================
 
-# Output budgets count from the clock pin, so the tree's insertion delay
-# is part of every output path. A register whose output port has less
-# setup slack than eco_output_below_ns takes its clock one level earlier,
-# from its leaf buffer's input net, where that net has room under the
-# fanout limit, the register's own inputs keep eco_output_keep_ns of
-# setup and the paths that it launches keep eco_hold_floor_ns of hold.
-proc pin_of {iterm} {
-    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-proc sink_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
-            incr count
-        }
-    }
-    return $count
-}
-
-set advanced      {}
-set clock_nets    {}
-set clock_log     {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set port [get_ports [$bterm getName]]
-    set port_slack [get_property $port slack_max]
-    if {$port_slack >= $eco_output_below_ns} {
-        continue
-    }
-    set path_end [lindex [find_timing_paths -path_delay max -corner slow -to $port] 0]
-    set register [$block findInst [get_full_name [get_cells -of_objects [$path_end startpoint]]]]
-    set clock_iterm [$register findITerm CLK]
-    if {$register eq "NULL" || $clock_iterm eq "NULL"} {
-        lappend clock_log [format "%-18s %7.3f  not launched by a register" [$bterm getName] $port_slack]
-        continue
-    }
-    set leaf_net  [$clock_iterm getNet]
-    set leaf      [[$leaf_net getFirstOutput] getInst]
-    set leaf_input [$leaf findITerm A]
-    if {$leaf_input eq "NULL"} {
-        lappend clock_log [format "%-18s %7.3f  %s: clock driver %s is no buffer" \
-            [$bterm getName] $port_slack [$register getName] [$leaf getName]]
-        continue
-    }
-    set parent_net [$leaf_input getNet]
-    set register_clock [pin_of $clock_iterm]
-    set parent_clock   [get_pins [$leaf getName]/A]
-    set advance_slow [expr {[get_property $register_clock arrival_max_rise] - [get_property $parent_clock arrival_max_rise]}]
-    set advance_fast [expr {[get_property $register_clock arrival_min_rise] - [get_property $parent_clock arrival_min_rise]}]
-    set input_setup  1e9
-    set output_hold  1e9
-    foreach iterm [$register getITerms] {
-        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set name [[$iterm getMTerm] getName]
-        if {$name eq "CLK"} {
-            continue
-        }
-        set pin [pin_of $iterm]
-        if {[$iterm isInputSignal]} {
-            set slack [get_property $pin slack_max]
-            if {$slack ne "" && $slack < $input_setup} {
-                set input_setup $slack
-            }
-        } else {
-            set slack [get_property $pin slack_min]
-            if {$slack ne "" && $slack < $output_hold} {
-                set output_hold $slack
-            }
-        }
-    }
-    set verdict ""
-    if {[sink_count $parent_net] + 1 > $clock_fanout} {
-        set verdict "parent net full"
-    } elseif {$advance_slow > $eco_clock_advance_max_ns} {
-        set verdict "advance too large"
-    } elseif {$input_setup - $advance_slow < $eco_output_keep_ns} {
-        set verdict "inputs would lose setup"
-    } elseif {$output_hold - $advance_fast < $eco_hold_floor_ns} {
-        set verdict "launched paths would lose hold"
-    }
-    lappend clock_log [format "%-18s %7.3f  %s from %s to %s: advance %.3f slow %.3f fast, inputs %.3f, hold %.3f  %s" \
-        [$bterm getName] $port_slack [$register getName] [$leaf_net getName] [$parent_net getName] \
-        $advance_slow $advance_fast $input_setup $output_hold [expr {$verdict eq "" ? "moved" : $verdict}]]
-    if {$verdict ne ""} {
-        continue
-    }
-    $clock_iterm disconnect
-    $clock_iterm connect $parent_net
-    lappend advanced [$register getName]
-    lappend clock_nets [$leaf_net getName] [$parent_net getName]
-}
+# Late output port registers take an earlier clock again on the
+# extracted layout, and here the paths that they launch keep
+# eco_advance_hold_floor_ns of hold, since no hold repair follows.
+source [file join [file dirname [info script]] port_registers.tcl]
+lassign [advance_output_registers $eco_output_below_ns $eco_output_keep_ns \
+             $eco_clock_advance_max_ns $eco_advance_hold_floor_ns] advanced clock_nets clock_log
 
 # ==================================================================
 # Routes of the changed nets

@@ -124,12 +124,20 @@ set eco_setup_below_ns   0.5
 set eco_antenna_rounds   3
 # fft_ready's budget counts from the clock pin, and its register's clock
 # arrives 1.56 ns after it at sign-off (run r18b): +0.139 ns of slack.
-# One tree level earlier gains about 0.17 ns, within the port registers'
-# window round their mean. In the gated tree that level, a leaf buffer
-# at the full fanout of 8, takes 0.27 ns at the slow corner.
+# The gated tree puts the port registers' mean at 1.66 ns and fft_ready's
+# leaf at 1.74 ns, and chains of small balancing buffers lie above it.
+# Climbing up to 0.45 ns earlier keeps the register inside the window of
+# 0.5 ns round the port registers' mean.
 set eco_output_below_ns  0.3
 set eco_output_keep_ns   0.3
-set eco_clock_advance_max_ns 0.3
+set eco_clock_advance_max_ns 0.45
+
+# What stops fft_ready's register one level short is the hold of the scan
+# path to its chain neighbour's SCD pin, a shift path with 18 ns of setup.
+# An advanced register's launched paths keep 0.07 ns of extracted hold,
+# which sign-off read within 0.01 ns of the flow (run r20c), above
+# release 1.0's +0.040 ns.
+set eco_advance_hold_floor_ns 0.07
 
 # ==================================================================
 # Routing

@@ -1,0 +1,126 @@
+# ------------------------------------------------------------------
+# port_registers.tcl: earlier clocks for late output port registers
+# ------------------------------------------------------------------
+
+proc pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Output budgets count from the clock pin, so the tree's insertion delay
+# is part of every output path. A register whose output port has less
+# setup slack than below_ns takes its clock from a net further up the
+# tree, one buffer at a time until the port has below_ns. Each step must
+# find room under the fanout limit, stay within max_advance_ns in all and
+# leave the register's own inputs keep_ns of setup. With a hold floor,
+# the paths that it launches also keep that much hold. The result lists
+# the moved registers, the changed clock nets and a line for each port.
+proc advance_output_registers {below_ns keep_ns max_advance_ns hold_floor_ns} {
+    global block clock_fanout
+    set advanced   {}
+    set clock_nets {}
+    set clock_log  {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set port [get_ports [$bterm getName]]
+        set port_slack [get_property $port slack_max]
+        if {$port_slack >= $below_ns} {
+            continue
+        }
+        set path_end [lindex [find_timing_paths -path_delay max -corner slow -to $port] 0]
+        set register [$block findInst [get_full_name [get_cells -of_objects [$path_end startpoint]]]]
+        set clock_iterm [$register findITerm CLK]
+        if {$register eq "NULL" || $clock_iterm eq "NULL"} {
+            lappend clock_log [format "%-18s %7.3f  not launched by a register" [$bterm getName] $port_slack]
+            continue
+        }
+        set leaf_net [$clock_iterm getNet]
+        set register_clock [pin_of $clock_iterm]
+        set input_setup  1e9
+        set output_hold  1e9
+        foreach iterm [$register getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set name [[$iterm getMTerm] getName]
+            if {$name eq "CLK"} {
+                continue
+            }
+            set pin [pin_of $iterm]
+            if {[$iterm isInputSignal]} {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $input_setup} {
+                    set input_setup $slack
+                }
+            } else {
+                set slack [get_property $pin slack_min]
+                if {$slack ne "" && $slack < $output_hold} {
+                    set output_hold $slack
+                }
+            }
+        }
+
+        # Climb the tree one buffer at a time while every bound holds
+        set net          $leaf_net
+        set target_net   ""
+        set advance_slow 0.0
+        set advance_fast 0.0
+        set verdict      ""
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+                set verdict "clock driver is no buffer"
+                break
+            }
+            set buffer    [$driver getInst]
+            set up_net    [[$buffer findITerm A] getNet]
+            set up_clock  [get_pins [$buffer getName]/A]
+            set up_slow   [expr {[get_property $register_clock arrival_max_rise] - [get_property $up_clock arrival_max_rise]}]
+            set up_fast   [expr {[get_property $register_clock arrival_min_rise] - [get_property $up_clock arrival_min_rise]}]
+            if {[sink_count $up_net] + 1 > $clock_fanout} {
+                set verdict "parent net full"
+            } elseif {$up_slow > $max_advance_ns} {
+                set verdict "advance too large"
+            } elseif {$input_setup - $up_slow < $keep_ns} {
+                set verdict "inputs would lose setup"
+            } elseif {$hold_floor_ns ne "" && $output_hold - $up_fast < $hold_floor_ns} {
+                set verdict "launched paths would lose hold"
+            }
+            if {$verdict ne ""} {
+                break
+            }
+            set target_net   $up_net
+            set advance_slow $up_slow
+            set advance_fast $up_fast
+            set net          $up_net
+            if {$port_slack + $advance_slow >= $below_ns} {
+                set verdict "enough"
+                break
+            }
+        }
+        lappend clock_log [format "%-18s %7.3f  %s from %s to %s: advance %.3f slow %.3f fast, inputs %.3f, hold %.3f, stopped: %s" \
+            [$bterm getName] $port_slack [$register getName] [$leaf_net getName] \
+            [expr {$target_net eq "" ? "-" : [$target_net getName]}] \
+            $advance_slow $advance_fast $input_setup $output_hold $verdict]
+        if {$target_net eq ""} {
+            continue
+        }
+        set parent_net $target_net
+        $clock_iterm disconnect
+        $clock_iterm connect $parent_net
+        lappend advanced [$register getName]
+        lappend clock_nets [$leaf_net getName] [$parent_net getName]
+    }
+    return [list $advanced $clock_nets $clock_log]
+}
