@@ -42,6 +42,10 @@ build slope phase_slope_tb \
     "$root/rtl/angle_cordic.sv" "$root/rtl/phase_slope.sv" \
     "$root/rtl/pi_loop.sv" "$root/rtl/correction_loops.sv" \
     "$root/tb/unit/phase_slope_tb.sv"
+build correction correction_loops_tb \
+    "$root/rtl/clock_gate.sv" "$root/tb/unit/clock_gate_cell.sv" \
+    "$root/rtl/pi_loop.sv" "$root/rtl/correction_loops.sv" \
+    "$root/tb/unit/correction_loops_tb.sv"
 
 passed=0
 failed=0
@@ -65,6 +69,7 @@ run correlator ./correlator/sim +prefix=vectors/correlator +seed="$seed" +expect
 run correlator_full ./correlator/sim +prefix=vectors/correlator_full +seed="$seed" +expect_starts=1
 run correlator_wrap ./correlator/sim +prefix=vectors/correlator_wrap +seed="$seed" +expect_starts=1
 run slope ./slope/sim +prefix=vectors/slope +seed="$seed"
+run correction ./correction/sim +vectors=vectors/correction.hex +seed="$seed"
 
 # The testbench cases, replayed through the model into unit-bench files
 cases="workload m1g0 m2g1 m3g2 packets changes fullscale doppler80 reset_b"
@@ -111,6 +116,23 @@ if ./slope/sim +prefix=vectors/slope +seed="$seed" +bunched=1 > bunched.out 2>&1
 else
     passed=$((passed + 1))
     echo "phase-slope bench catches a queue overflow"
+fi
+
+# The correction bench must reject a spare word with frequency bit 10
+# changed while the held port drops the words behind it
+python3 - vectors/correction.hex > spare.hex <<'SPARE'
+import sys
+lines = open(sys.argv[1]).read().split()
+first = next(i for i, line in enumerate(lines) if line[0] == "2")
+lines[first] = "%022x" % (int(lines[first], 16) ^ 1 << 26)
+print("\n".join(lines))
+SPARE
+if ./correction/sim +vectors=spare.hex +seed="$seed" > spare.out 2>&1; then
+    failed=$((failed + 1))
+    echo "FAIL correction bench accepted a changed spare word"
+else
+    passed=$((passed + 1))
+    echo "correction bench rejects a changed spare word"
 fi
 
 echo "timedomain: $passed passed, $failed failed"

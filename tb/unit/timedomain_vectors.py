@@ -424,6 +424,35 @@ def pi_loop_vectors(count, rng):
     return lines
 
 
+def correction_vectors(episodes, rng):
+    """Loop steps for the correction port, in episodes that either leave
+    the buffer room or hold the port until words are dropped. Kinds: 0 a
+    word into a buffer with room, 1 and 2 the two words that a held port
+    keeps, 3 a word that it drops. Line: {kind, clear, gains, alpha, beta,
+    frequency, timing}."""
+    lines = []
+    integrators = [0, 0]
+    for _ in range(episodes):
+        if rng.random() < 0.5:
+            kinds = [0] * rng.randint(1, 4)
+        else:
+            kinds = [1, 2] + [3] * rng.randint(1, 3)
+        for kind in kinds:
+            clear = rng.random() < 0.1
+            if clear:
+                integrators = [0, 0]
+            shifts = [rng.randrange(16), rng.randrange(4, 16), rng.randrange(16), rng.randrange(4, 16)]
+            gains = shifts[0] | shifts[1] << 4 | shifts[2] << 8 | shifts[3] << 12
+            errors = [rng.choice((rng.randrange(-32768, 32768), rng.randrange(-600, 600), 32767, -32768))
+                      for _ in range(2)]
+            integrators[0], frequency = loop_step(integrators[0], errors[0], shifts[0], shifts[1])
+            integrators[1], timing = loop_step(integrators[1], errors[1], shifts[2], shifts[3])
+            lines.append(hex_word(kind, 4) + hex_word(int(clear), 4) + hex_word(gains, 16)
+                         + hex_word(errors[0], 16) + hex_word(errors[1], 16)
+                         + hex_word(frequency, 16) + hex_word(timing, 16))
+    return lines
+
+
 # ------------------------------------------------------------
 # Files
 # ------------------------------------------------------------
@@ -462,6 +491,8 @@ def main():
     write_lines(os.path.join(args.out, "slope_words.hex"), words)
     write_lines(os.path.join(args.out, "slope_counts.hex"),
                 [hex_word(len(events), 32), hex_word(len(errors), 32), hex_word(len(words), 32)])
+
+    write_lines(os.path.join(args.out, "correction.hex"), correction_vectors(300, rng))
 
 
 if __name__ == "__main__":
