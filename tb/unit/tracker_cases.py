@@ -69,6 +69,8 @@ class Case:
             return (self.random.randint(-131072, 131071), self.random.randint(-131072, 131071))
         if style == "zero":
             return (0, 0)
+        if style == "flip":
+            return (100000 if self.symbol % 2 else -100000, 0)
         if style == "fading":
             return self.fading_value(m)
 
@@ -189,6 +191,17 @@ def build(seed):
     for _ in range(8):
         case.burst()
     case.configure(gain=0x2666)
+    for _ in range(4):
+        case.burst()
+
+    # One pilot phase after a clear, so that three positions in four stay
+    # without state while pilots that change sign every symbol drive the
+    # second observation to its top level
+    case.configure(clear=True)
+    case.set_phase(1)
+    for _ in range(6):
+        case.burst(style="flip", next_phase=1)
+    case.set_phase(2)
     for _ in range(4):
         case.burst()
     return case
