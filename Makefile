@@ -29,7 +29,7 @@ ECO_SCRIPTS       := $(SETUP_SCRIPTS) flow/eco.tcl flow/endpoints.tcl
 FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
 .PHONY: all synth floorplan place cts route eco finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
-        model-tests bench-four-state depth-regression equivalence signoff-record port-clock \
+        model-tests unit-benches bench-four-state depth-regression equivalence signoff-record port-clock \
         slack-correlation slack-correlation-test decap-capacitance decap-budget \
         tool-versions clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -416,6 +416,7 @@ signoff-early: $(RESULTS)/place.odb
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) model-tests
+	$(MAKE) unit-benches
 	$(MAKE) bench-four-state
 	$(MAKE) depth-regression
 	$(MAKE) ci-flow
@@ -430,6 +431,12 @@ ci:
 # Reference model: bit-exact rules, tracking error and case replay
 model-tests:
 	python3 -m pytest -q tests/model
+
+# Unit benches of the time-domain units, the correction port and the
+# tracker, each against its own expected results
+unit-benches:
+	bash tb/unit/run_timedomain.sh build/timedomain/unit
+	bash tb/unit/run_tracker.sh build/tracker/unit
 
 # Register-file read, write and bypass paths on the routed layout, with
 # sign-off's parasitics: setup at the slow corner, hold at the fast one
