@@ -474,6 +474,91 @@ survivors are listed in the following table, numbered as in that run.
      - None, as mutant 107 above.
      - Equivalent, as mutant 107 above.
 
+The mutant check on the first gated RTL (release 1.2) was run on commit
+7c4df44 with the testbench and cases unchanged. It catches 28 of 30 mutants
+over all modules and 18 of 20 in control logic, with 3 and 2 proved
+equivalent and 2 set aside, and leaves four survivors. Mutants 20 and 95 of
+that run are mutants 22 and 97 above, drawn again from the unchanged
+saturation and restart, and both explanations still hold. The clock gates
+leave the saturation's compare as it was, and the compare with bit 16
+inverted equals the plain one for all 2^25 inputs. For mutant 95 the gates
+add the capture and hold registers of the read state words, clocked only
+in steps 1 and 2 of a read. The read that the extra restart lets start can
+reach the capture register before the restart at carrier K-1 flushes it,
+but never the hold register, and every later hold follows the capture of
+its own read. The reciprocal unit's gated stages are still emptied through
+their valids by the flush.
+
+Mutants 13 and 104 are new survivors. All four were simulated beside the
+unmutated RTL over the twelve testbench runs, ten more stall seeds and
+fifteen random starts (seeds 1 to 3 of five cases), with every output
+compared after every rising edge, after the first 200 for random starts.
+No output differed for mutants 13, 20, 95 (built without assertions) or
+104. The random starts of seed 1 fail on the unmutated RTL as well, because
+pointers on gated clocks keep their random value when the internal reset
+starts low and the simulator sees no falling edge. The survivors are listed
+in the following table, numbered as in the gated run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 46 24
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Test or verdict
+   * - 13
+     - Bit 26 of the spare correction word, bit 10 of its frequency, is
+       stuck at 1 in the hold of the spare word's own load.
+     - The spare's gate opens on every push, and the spare holds while the
+       gate is open only when the word goes straight to the port register
+       or finds both entries full. In the second case the word is dropped,
+       ``sync_error[2]`` is set and the mutant sets frequency bit 10 of the
+       kept spare word, which the port delivers next. In release 1.1 the
+       drawn text was the load of a popped full buffer, whose hold arm is
+       taken only as the spare empties, so the proof found that mutant
+       equivalent. No testbench run drops a word, because every case
+       assumes that ``corr_ready`` is never low for two whole bursts.
+     - Caught by the correction port's unit bench
+       (``correction_loops_tb.sv`` in ``run_timedomain.sh``). It holds the
+       port in 138 episodes until one to three words are dropped behind the
+       two kept words, and checks every word, the lost-word flag and its
+       clear. The RTL passes (702 words, 285 dropped). The mutant fails 76
+       words, each a kept spare with frequency bit 10 at 0. The bench also
+       fails unless the kept spare words held every bit at both values.
+       The phase-slope bench, which holds the port for its last words,
+       fails on the mutant in 5 of its 10 runs. The testbench would need a
+       run that holds ``corr_ready`` low across three correction words
+       whose second has frequency bit 10 at 0, and then checks the two kept
+       words and ``sync_error[2]``, with a case whose expected corrections
+       leave the dropped word out. The testbench already has the twelve
+       runs that the sign-off allows, so the hold would go into an existing
+       run such as ``+test=stalls``.
+   * - 104
+     - ``head_valid`` is stuck at 1 in ``predict_only``, as mutant 107 of
+       the first table.
+     - None. As for mutant 107, a position without state that is not a
+       pilot writes {Pp, hp} to state memory 0, and its first pilot writes
+       both state words before the position is read again. Takes are at
+       least three cycles apart and the memories are read at most once in
+       each three-cycle frame, so the write-back queue pops in at least two
+       cycles of three while it holds a word. The second observation,
+       added after mutant 107 was examined, also uses ``predict_only``. Such a position then gets an observation weight,
+       but its line is not usable and its estimate leaves as 0. The proof
+       cuts the state memories out, so it cannot follow the extra write to
+       the first pilot's write over it. The extra write is a real write, so
+       the rule for changes at a memory's pins does not set it aside.
+     - Equivalent. The tracker bench's case and 16 seeded streams of
+       clears, mode and setting changes and free phase orders were also
+       compared at 16 entries from zeros, all ones or random starts, and
+       five of them at 24 and 32 entries. No output differed, and from
+       zeros the queue held at most two words. The tracker's range check of the
+       observation (``observation_in_range``) fails on the mutant in the
+       tracker bench's bursts of one pilot phase after a clear, because the
+       step lands on a carrier value in place of a prediction. The sign-off
+       simulates without assertions, so no testbench run can catch the
+       mutant.
+
 ================================================
 6 Findings on the Correlator's Block Search
 ================================================
