@@ -144,11 +144,12 @@ The test command that CI runs is:
 
 It runs the sign-off command's source checks (`lock`, `design`, `bench`,
 `coverage`, `mutants`), the reference model's tests with the correlator's
-lock-rate study and its bar, every testbench case in the four-state
-simulator, the testbench at 16 and 32 register-file entries, the flow
-through placement with its floorplan checks, the equivalence proof of the
-placed netlist and the early constraint check on the placed layout, with
-the scan shift and four-state simulations. It took about 12 minutes in a
+lock-rate study and its bar, the unit benches (`make unit-benches`), every
+testbench case in the four-state simulator, the testbench at 16 and 32
+register-file entries, the flow through placement with its floorplan
+checks, the equivalence proof of the placed netlist and the early
+constraint check on the placed layout, with the scan shift and four-state
+simulations. It took about 12 minutes in a
 fresh clone.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
