@@ -98,8 +98,7 @@ set place_seed           1
 # ==================================================================
 
 set clock_fanout         8
-set clock_max_skew_ns    0.25
-set small_clock_sinks    10
+set small_clock_sinks    3
 set clock_leaf_buffer    sg13g2_buf_4
 # With wires scaled by corner, the final report of run r09c read setup
 # at most 87 ps above sign-off at its worst endpoints, all of them output
@@ -126,10 +125,11 @@ set eco_antenna_rounds   3
 # fft_ready's budget counts from the clock pin, and its register's clock
 # arrives 1.56 ns after it at sign-off (run r18b): +0.139 ns of slack.
 # One tree level earlier gains about 0.17 ns, within the port registers'
-# window round their mean.
+# window round their mean. In the gated tree that level, a leaf buffer
+# at the full fanout of 8, takes 0.27 ns at the slow corner.
 set eco_output_below_ns  0.3
 set eco_output_keep_ns   0.3
-set eco_clock_advance_max_ns 0.2
+set eco_clock_advance_max_ns 0.3
 
 # ==================================================================
 # Routing
@@ -144,20 +144,22 @@ set rc_rules_file        IHP_rcx_patterns.rules
 # take plain fill alone and decap goes in ahead of detailed routing
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Decap beside the tracker's datapath and the clock root, from run
-# r09f's power (make decap-budget): each unit's charge drawn within 2 ns
-# of the edge, less its quiet loads, held to 60 mV of droop. The cell
-# gives 35.5 fF at 1.2 V. The clock root goes first, since its buffers
-# switch at the edge itself.
+# Decap beside the tracker's datapath and the clock root. Each unit's
+# charge is taken from its busiest 64 cycles of the workload, drawn within
+# 2 ns of the edge, less its quiet loads, and held to 60 mV of droop, with
+# release 1.1's decap as the floor (make decap-budget). The cell gives
+# 35.5 fF at 1.2 V. The clock root goes first, since its buffers switch
+# at the edge itself. Twice release 1.1's decap no longer fits within
+# 30 um of the units, so the boxes reach 150 um beyond them.
 set decap_cell           sg13g2_decap_8
 set decap_capacitance_ff 35.5
 set decap_units {
     clock_root           clock_root                               579
-    register_file        u_doppler_tracker.u_register_file.*      2449
-    mac_unit_0           u_doppler_tracker.u_mac_unit_0.*         1428
-    mac_unit_1           u_doppler_tracker.u_mac_unit_1.*         1349
-    complex_multiplier   u_doppler_tracker.u_complex_multiplier.* 2651
-    reciprocal_unit      u_doppler_tracker.u_reciprocal_unit.*    3761
+    register_file        u_doppler_tracker.u_register_file.*      2999
+    mac_unit_0           u_doppler_tracker.u_mac_unit_0.*         3798
+    mac_unit_1           u_doppler_tracker.u_mac_unit_1.*         3046
+    complex_multiplier   u_doppler_tracker.u_complex_multiplier.* 5411
+    reciprocal_unit      u_doppler_tracker.u_reciprocal_unit.*    4560
 }
 set clock_root_depth     3
-set decap_reach_um       30.0
+set decap_reach_um       150.0
