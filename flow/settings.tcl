@@ -135,7 +135,7 @@ set eco_clock_advance_max_ns 0.45
 # What stops fft_ready's register one level short is the hold of the scan
 # path to its chain neighbour's SCD pin, a shift path with 18 ns of setup.
 # An advanced register's launched paths keep 0.07 ns of extracted hold,
-# which sign-off read within 0.01 ns of the flow (run r20c), above
+# which sign-off read within 0.01 ns of the flow (run r21), above
 # release 1.0's +0.040 ns.
 set eco_advance_hold_floor_ns 0.07
 
@@ -158,7 +158,7 @@ set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 # release 1.1's decap as the floor (make decap-budget). The cell gives
 # 35.5 fF at 1.2 V. The clock root goes first, since its buffers switch
 # at the edge itself. Twice release 1.1's decap no longer fits within
-# 30 um of the units, so the boxes reach 150 um beyond them.
+# 30 um of the units, so the boxes reach 200 um beyond them.
 set decap_cell           sg13g2_decap_8
 set decap_capacitance_ff 35.5
 set decap_units {
@@ -170,4 +170,4 @@ set decap_units {
     reciprocal_unit      u_doppler_tracker.u_reciprocal_unit.*    4560
 }
 set clock_root_depth     3
-set decap_reach_um       150.0
+set decap_reach_um       200.0
