@@ -1600,10 +1600,10 @@ on the routed database, with each corner's extracted wires:
   one buffer per cone of logic in each round, so that every choice sees
   the ones before it.
 - It moves the clock pin of the register of an output port with less than
-  0.3 ns of setup slack from its leaf net to the leaf buffer's input net,
-  where that net has room under the fanout limit of 8, the move gains at
-  most 0.3 ns (one leaf level of the gated tree), the register's inputs
-  keep 0.3 ns of setup and the paths it launches keep 0.10 ns of hold.
+  0.3 ns of setup slack up the tree, one buffer's input net at a time,
+  until the port has 0.3 ns. Each step must find room under the fanout
+  limit of 8, keep the move within 0.45 ns in all, leave the register's
+  inputs 0.3 ns of setup and the paths it launches 0.07 ns of hold.
 - It routes the changed nets again, repairs antennas if any appear, and
   fills the freed sites.
 
@@ -1612,6 +1612,20 @@ In run r18 it took out 66 hold buffers, moved ``fft_ready``'s flip-flop
 Sign-off setup rose to +0.252 ns with hold at +0.118 ns, and the port
 flip-flops stay within 0.155 ns of their mean arrival against the
 sign-off's 0.5 ns.
+
+The gated tree of release 1.2 balances 129 gated subtrees and puts the
+port flip-flops' mean at 1.67 ns, and ``fft_ready``'s leaf at 1.74 ns,
+with chains of small balancing buffers above it. One level earlier left
+``fft_ready`` at +0.116 ns at sign-off (run r21b). The next level up was
+refused by the hold of the scan path from ``fft_ready``'s flip-flop to its
+chain neighbour's SCD pin, a shift path with 18 ns of setup slack, which
+kept 0.25 ns at the flow's fast corner against the 0.10 ns floor of the
+hold-buffer removal. The advance therefore takes a floor of its own,
+0.07 ns. In run r21c the flip-flop moved 0.446 ns earlier at the slow
+corner, sign-off setup rose to +0.290 ns and hold fell to +0.071 ns on
+that scan path in the shift mode, both above release 1.0's +0.148 and
++0.040 ns. The port flip-flops span -0.330 to +0.164 ns round their mean
+at the flow, and the sign-off's port skew is 0.322 ns.
 
 =======================================
 11 Power Grid and IR Drop
@@ -1705,6 +1719,45 @@ of run r09f, and so is its slack. The static drop on VDD reads 2.51 mV
 decap cells draw 9.6 uW of leakage, and the difference comes from the
 solver's model, which has a node at every cell pin (392,137 resistors
 against 325,685). VSS reads 1.60 mV in both runs.
+
+Release 1.2's gates take most of the registers' clocks away in idle
+cycles, so the average over the workload no longer describes the cycles
+that draw the most (design review, finding P1). ``make decap-budget``
+therefore takes each unit's charge from its busiest window of 64 cycles.
+It runs the workload on the RTL with a trace of every register, finds
+each flip-flop of the sign-off's netlist in the trace and follows its
+clock through the tree to the clock port or its gate. For each unit and
+cycle the trace gives the flip-flops that receive an edge, the bits that
+change and the SRAMs selected. The sign-off's power of the unit is split
+into a clock part (the flip-flops' internal power, the gates and the
+clock buffers), a data part (output switching and all other cells) and
+an SRAM part, and each is scaled by its own ratio of the window to the
+workload's average. Release 1.1's decap is the floor. Every unit's
+busiest window overlaps a mode-3 burst with 32 samples in it, and the
+whole block draws 61.4 mW (372 pC a cycle) in its busiest window against
+32.2 mW on average. The budget of the gated layout of run r21a is listed
+below, with release 1.1's decap.
+
+===================  ======  ======  ======  ======  ======  ======  ======  ======
+Unit                 Window  Clock   Data    Charge  Needed  Decap   Cells   Release
+                     (mW)    ratio   ratio   (pC)    (pF)    (pF)            1.1
+===================  ======  ======  ======  ======  ======  ======  ======  ======
+Register file        1.749   1.37    4.87    10.60   128.1   106.5   2,999   2,449
+MAC 0                1.946   6.58    7.96    11.79   142.5   134.8   3,798   1,428
+MAC 1                1.582   6.47    8.49    9.59    115.9   108.1   3,046   1,349
+Complex multiplier   3.032   3.53    7.67    18.37   222.0   192.1   5,411   2,651
+Reciprocal unit      2.360   1.40    8.05    14.30   172.8   161.9   4,560   3,761
+Clock root           0.144   1.00    1.00    0.87    10.5    10.5    579     579
+Total                                                                20,393  12,217
+===================  ======  ======  ======  ======  ======  ======  ======  ======
+
+The clock root keeps its floor of 579 cells. Twice release 1.1's decap
+does not fit within 30 um of the units, so each unit's box reaches 200 um
+beyond its cells, and every cell of the budget is placed (run r21c,
+20,393 cells, 724 pF). The window's length was tried from 16 cycles to a
+whole burst on release 1.1's layout (run r19), and the budget moved by
+less than 10% over that range (23,097 to 26,758 cells against 24,483 at
+64 cycles).
 
 11.2 Workload power
 ===================
@@ -1882,6 +1935,111 @@ clock share. A held flip-flop of ``u_estimate_output.entry`` draws 5.35 uW
 (38.9 fJ a cycle, its clock pin's charge not counted), while a flip-flop
 of the register file's gated entries, clocked in 1.4% of cycles, draws
 0.33 uW. The break-even sizes above therefore lean towards larger groups.
+
+11.5 Clock gating
+=================
+
+Release 1.2 stops the clock of every register group that idles, so that
+the workload's power falls from 66.5 mW (run r19) to at most 50.0 mW with
+the function, latency and throughput of release 1.1. Every gate is an
+instance of ``clock_gate`` (``sg13g2_slgcp_1``, a latch-based gate) with
+``scan_en`` as its test enable, so scan shift clocks every flip-flop.
+Gates are chosen by these rules:
+
+1. A register group with a load condition is gated by that same
+   condition, in place of its hold multiplexer, and loads on every edge
+   of its gated clock. A stuck enable then loads wrong data, which the
+   testbench sees.
+2. A group that loads in every cycle stops only under the valid bit that
+   enters it, one gate for each stage of a line.
+3. An enable comes from registers or from logic with the margins of any
+   path. A register whose load depends on a port input in the same cycle
+   keeps its enable as data, or takes a registered condition that covers
+   every cycle in which it can load.
+4. A register that drives an output port or captures an input port stays
+   on the ungated tree.
+5. A group of fewer than four flip-flops stays as it is (section 11.4).
+6. The SRAMs' selects are kept, and no saving is counted for them.
+
+Operand isolation was not added. The operand registers of the
+multiply-accumulate units, the complex multiplier and the reciprocal unit
+are gated by their own valids, so their inputs hold in idle cycles and
+the logic behind them does not switch on discarded results. Their
+combinational cells draw 0.19, 0.23 and 0.19 mW on the workload (run
+r21a, the two multiply-accumulate units together).
+
+Release 1.2 has 129 clock gates, 104 of them new. They are listed by unit
+in the following table (synthesis of commit 7c4df44).
+
+============================  =====  ===========  ===========  ======================================
+Unit                          Gates  Flip-flops   Gated        Left ungated
+============================  =====  ===========  ===========  ======================================
+``doppler_tracker``           60     3,641        2,975        valid flags, activity sums, read
+                                                               ports 0 to 2, sequencer step line
+``estimate_output``           20     1,427        1,352        port register
+``prefix_correlator``         12     821          533          settings and sums that need their
+                                                               reset, port registers
+``frequency_interpolator``    12     732          716          valid bits
+``phase_slope``               11     774          759          control bits
+``config_registers``          6      154          134          ``cfg_mode``, ``cfg_guard`` (ports)
+``correction_loops``          6      208          168          port registers
+``carrier_input``             1      138          55           FFT port registers
+``pilot_extractor``           1      102          100          valid bits
+``sample_input``, reset       0      29           0            port registers
+Total                         129    8,026        6,792
+============================  =====  ===========  ===========  ======================================
+
+Three new enables are ORs of existing conditions: ``clear | step`` in
+``pi_loop``, ``start | busy`` in ``angle_cordic``, and ``early_write |
+late_write`` for each write-back queue entry of the tracker. A register
+array whose elements sit behind different gates holds each element as a
+register of its own, since the mutant check's proof cannot read an array
+that is written from several clocks (run r20).
+
+The RTL of release 1.2 is frozen at commit 7c4df44. The reason is the
+power table of its first routed layout (run r21a): 32.2 mW on the
+workload against the bar of 50.0 mW, with the testbench, coverage and the
+mutant check passing (run r20b).
+
+The tree balances every gated subtree against the ungated one (section
+8), and ``make clock-gates`` holds each gate's flip-flops within 0.2 ns of
+the ungated mean. The gating checks of all 129 gates are timed at both
+corners in both modes with the repair margins of any path, and no timing
+exception was added.
+
+11.6 Power of release 1.2
+=========================
+
+The sign-off's power of the routed gated layout is given by unit and class
+in the following table, with release 1.1's for comparison (runs r19 and
+r21d, mW). The combinational cells of the units are in their totals.
+
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+Unit                            Flip-flops  Flip-flops  Gates       Gates       Total       Total
+                                1.1         1.2         1.1         1.2         1.1         1.2
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+``doppler_tracker``             17.741      5.520       0.040       0.156       19.215      6.986
+``prefix_correlator``           4.968       3.307                   0.070       12.444      10.735
+``estimate_output``             7.719       1.368                   0.047       7.818       1.453
+``frequency_interpolator``      4.556       1.802                   0.038       4.773       2.000
+``correction_loops``            1.172       0.305                   0.015       1.173       0.320
+``carrier_input``               0.955       0.778                   0.003       1.002       0.826
+``config_registers``            0.915       0.305                   0.012       0.939       0.321
+``phase_slope``                 0.793       0.396       0.016       0.025       0.939       0.525
+``pilot_extractor``             0.672       0.289                   0.003       0.706       0.312
+``sample_input``, reset         0.216       0.213                               0.231       0.229
+Clock tree                                                                      15.162      6.334
+Repair, hold and port buffers                                                   1.975       1.590
+Top-level logic, fill, decap                                                    0.100       0.095
+Total                           39.708      14.283      0.056       0.369       66.477      31.725
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+By class, the flip-flops fall from 39.71 to 14.28 mW and the clock tree's
+buffers from 15.16 to 6.33 mW. The SRAMs stay at 6.49 mW, since their
+selects did not change. 6,792 of the 8,026 flip-flops (84.6%) sit behind a
+gate, and on the workload they are clocked in 8.6% of cycles on
+average. All flip-flops together receive 22.7% of the clock edges
+that release 1.1 gave them.
 
 =========================
 12 Sizes and Margins
