@@ -37,6 +37,10 @@ r16    release run, pins moved   5fba289     +0.268  0.000   +0.071  0         0
 r17    fixed pins, slack check   (r17)       +0.094  0.000   +0.118  0         n/a    54,928       ``r17_fixed_pins``
 r18    routed ECO, record PASS   6cc84eb     +0.252  0.000   +0.118  0         0      54,928       ``r18_eco``
 r19    release 1.1, PASS         6428581     +0.252  0.000   +0.118  0         0      54,928       ``r19_release``
+r20b   gated RTL, mutants pass   7c4df44     n/a     n/a     n/a     n/a       n/a    n/a          ``r20_gated_rtl``
+r21b   gated, balanced tree      dc7b1b9     +0.116  0.000   +0.110  0         n/a    n/a          ``r21_gated_layout``
+r21c   gated, fft_ready advance  ae5a295     +0.290  0.000   +0.071  0         n/a    45,981       ``r21_gated_layout``
+r21d   gated, recorded figures   5c5cb4a     +0.290  0.000   +0.071  0         n/a    45,981       ``r21_gated_layout``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
