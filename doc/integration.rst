@@ -16,11 +16,12 @@ kit SRAMs inside. It uses Metal1 to Metal5 for signals and TopMetal1 for its
 supply straps, and it leaves TopMetal2 to the chip. The ports, links and
 registers are specified in the interface description.
 
-Release 1.1 (RTL of commit 0239aa3, release commit 6428581, tag ``v1.1``)
+Release 1.2 (RTL frozen at commit 7c4df44, release commit 2869463)
 passed the whole sign-off and the project's checks from a clean checkout
-(run r19). Sections 2 to 7 give release 1.0's figures where they name run
-r06 or r08; section 1.1 says what changed for the chip. Release 1.0 stays
-at commit b737524 (tag ``v1.0``, run r08).
+(run r22). Release 1.1 stays at commit 6428581 (RTL 0239aa3, run r19) and
+release 1.0 at commit b737524 (run r08). Sections 2 to 7 give release
+1.0's figures where they name run r06 or r08; sections 1.1 and 1.2 say
+what changed for the chip.
 
 1.1 Changes for the chip in release 1.1
 =======================================
@@ -52,6 +53,36 @@ configuration words. For the chip:
   Sections 6 and 7 give release 1.0's figures (run r06), which the chip
   budgets do not depend on; ``make handoff-check`` checks release 1.1's
   models against the same budgets.
+
+1.2 Changes for the chip in release 1.2
+=======================================
+
+Release 1.2 gates the clocks of the macro's idle registers (specification,
+section 11.5), with the function, latency, ports, link protocol and
+configuration words of release 1.1. For the chip:
+
+* Power on the sign-off's workload falls from 66.5 mW (release 1.1, run
+  r19) to 31.7 mW (run r22), the clock network's share from 15.2 to
+  6.3 mW. Scan shift still clocks every flip-flop, through the gates'
+  test enable, so shift power is release 1.1's.
+* The footprint is unchanged: ``make footprint-check`` compares the
+  hand-off LEF with release 1.0's (1,892.16 x 1,183.14 um, 222 pins, 270
+  pin shapes) and passed in run r22.
+* The decap beside the register file, the execution units and the clock
+  root is taken from each unit's busiest 64 cycles of the workload, not
+  its average, and rose from 12,217 to 20,393 cells (724 pF). A gated unit
+  draws little while idle and as much as before while busy, so the chip's
+  on-die capacitance must still cover the rest of the first 2 ns after the
+  edge (specification, section 11.1).
+* New views: GDS, netlist, abstract LEF, Liberty models of the slow and
+  fast corners and SPEF of both corners, all from ``make handoff`` on the
+  run r22 layout. The chip replaces every view of release 1.1.
+* The clock reaches the port registers 1.648 ns after the clock pin at
+  the slow corner on average (1.497 ns in release 1.1), because the tree
+  balances 129 gated subtrees. ``fft_ready``'s register is clocked about
+  0.33 ns earlier than that mean, and the port registers span 0.322 ns
+  at the sign-off. The Liberty models carry both, and ``make
+  handoff-check`` checks them against the budgets of section 7.
 
 =========================
 2 Outline and Placement
