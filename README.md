@@ -112,6 +112,9 @@ Open:
   first 2 ns after the edge alone; the chip's on-die capacitance must
   supply the rest (specification, section 11.1). No dynamic drop analysis
   was run.
+- The routed ECO judges hold for a joined net on the extracted wires
+  from before the change; only the final report and the sign-off time
+  the rerouted layout, and neither found a hold path under +0.071 ns.
 - The FFT ports' buffers lie just outside the FFT port region, 60 to 110
   um from their pins (run r18c).
 - With the observation, TU6 at an RMS of 0.6 reaches only -14.9 to -13.0
@@ -124,7 +127,7 @@ Open:
   the chip sets only with the clock stopped (integration notes, section
   7.3).
 - The metal density rules were not run on the macro alone, the kit SRAMs
-  are black boxes in DRC and LVS, and some compare points of the
+  are black boxes in DRC and LVS, and 471 of 25,314 compare points of the
   sign-off's RTL comparison rest on random cycles, not on a proof.
 - CI (`make ci`, `.ci/run` with an empty HOME) passed in a fresh clone of
   the release commit 2869463 in 28 minutes, beside the release run's
