@@ -318,6 +318,97 @@ footprint-check-test: handoff
 	@echo "footprint-check-test: a moved pin and a missing strap failed as they should"
 
 # ==================================================================
+# Release 1.3: ECO on release 1.2's routed database
+# ==================================================================
+
+# Release 1.2's sources and scripts stay as they are, so make rebuilds
+# its routed database. The patch is applied to a copy of the sources,
+# which synthesis reads for the ECO's equivalence check, and the ECO
+# script rewires the rebuilt database.
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-reports eco-build eco-checks check-floorplan-final
+
+ECO          := build/eco
+ECO_SOURCE   := $(ECO)/src
+ECO_FLOW     := $(ECO)/flow
+ECO_RESULTS  := $(ECO_FLOW)/results
+ECO_REPORTS  := $(ECO_FLOW)/reports
+ECO_DESIGN   := $(ECO)/design.json
+ECO_PATCH    := eco/newest_word.patch
+ECO_SCRIPT   := eco/newest_word.tcl
+ECO_TREES    := design.json rtl tb tests model
+ECO_SOURCES   = $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+# The make variables that point a release 1.2 target at the ECO
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_RESULTS)/final.odb
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO)/source.key: FORCE
+	$(call content_key,patch -p1,$(ECO_PATCH) scripts/eco_design.py $(ECO_SOURCES))
+
+$(ECO_DESIGN): $(ECO)/source.key
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_TREES) $(ECO_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SOURCE) > $@.new && mv $@.new $@
+
+# The patched copy with release 1.2's synthesis settings
+eco-synth: $(ECO_DESIGN)
+	$(ECO_MAKE) synth
+
+eco-layout: $(ECO_RESULTS)/final.odb
+
+# These rules make files that release 1.2's rules also name when a sub-make
+# points BUILD at the ECO, so they stand only in the top make.
+ifneq ($(BUILD),$(ECO_FLOW))
+$(ECO_RESULTS)/newest_word.key: FORCE $(RESULTS)/final.odb
+	$(call content_key,$(LAYOUT),$(RESULTS)/final.odb $(SETUP_SCRIPTS) $(ECO_SCRIPT) $(FUNC_SDC))
+
+# The scan chains are release 1.2's, since every cell stays in place
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/newest_word.key
+	@mkdir -p $(ECO_REPORTS)
+	$(call logged,newest_word,env FLOW_INPUT_DB=$(RESULTS)/final.odb FLOW_RESULTS=$(ECO_RESULTS) \
+	    FLOW_REPORTS=$(ECO_REPORTS) $(LAYOUT) $(ECO_SCRIPT))
+	cp $(REPORTS)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
+	@cat $(ECO_REPORTS)/newest_word.txt
+endif
+
+# The GDS and reports by release 1.2's rules
+eco-gds: $(ECO_RESULTS)/final.odb
+	$(ECO_MAKE) gds
+
+eco-reports: eco-synth $(ECO_RESULTS)/final.odb
+	$(ECO_MAKE) $(ECO_REPORTS)/final_func.summary.txt $(ECO_REPORTS)/final_shift.summary.txt
+
+# The patched copy's model tests and unit benches, which run on RTL only
+# because the netlist is flat
+.PHONY: eco-model-tests eco-unit-benches
+
+eco-model-tests: $(ECO_DESIGN)
+	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests/model
+
+eco-unit-benches: $(ECO_DESIGN)
+	bash $(ECO_SOURCE)/tb/unit/run_timedomain.sh $(ECO)/timedomain/unit
+	bash $(ECO_SOURCE)/tb/unit/run_tracker.sh $(ECO)/tracker/unit
+
+# Release 1.2 rebuilt, then the ECO with its synthesis, reports and GDS
+eco-build: synth gds finish eco-synth eco-reports eco-gds
+
+# Floorplan and adjacency on the routed layout, which the ECO leaves placed
+check-floorplan-final:
+	$(CHECK_FLOORPLAN) --def $(RESULTS)/final.def
+
+# The project's checks on the ECO's layout, with the ECO's sign-off
+# parasitics, after that sign-off
+ECO_CHECKS = check-floorplan-final scan-shift four-state four-state-test port-clock clock-gates clock-gates-test \
+             regfile-paths regfile-paths-test handoff handoff-check handoff-check-test footprint-check footprint-check-test
+
+eco-checks: eco-build
+	$(ECO_MAKE) $(ECO_CHECKS) FOUR_STATE_DESIGN=$(ECO_DESIGN) \
+	    SIGNOFF_FULL=$(ECO_SIGNOFF) SIGNOFF_OUT=$(ECO_SIGNOFF)
+
+# ==================================================================
 # Reports by stage and mode
 # ==================================================================
 
@@ -392,18 +483,25 @@ check-adjacency-test: $(RESULTS)/place.odb
 OWN_CHECKS = check-floorplan scan-shift four-state port-clock clock-gates clock-gates-test regfile-paths regfile-paths-test \
              handoff handoff-check handoff-check-test footprint-check footprint-check-test
 
-signoff: synth gds finish
+# Release 1.2's layout and the ECO's each under their own configuration,
+# then the project's checks on the ECO's layout, which is released
+ECO_SIGNOFF ?= build/signoff/eco
+
+signoff: eco-build
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full
-	$(MAKE) $(OWN_CHECKS)
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/eco
+	$(MAKE) eco-checks ECO_SIGNOFF=build/signoff/eco
 
-# The same at the sign-off command's release bars, in a folder of its own
-signoff-release: synth gds finish
+# The same at the sign-off command's release bars, in folders of their own
+signoff-release: eco-build
 	signoff run signoff/$(DESIGN).toml --release --out build/signoff/release
-	$(MAKE) $(OWN_CHECKS) SIGNOFF_FULL=build/signoff/release SIGNOFF_OUT=build/signoff/release
+	signoff run signoff/$(DESIGN)_eco.toml --release --out build/signoff/eco_release
+	$(MAKE) eco-checks ECO_SIGNOFF=build/signoff/eco_release
 
-# The same run, renewing the recorded figures in runs/signoff.csv
-signoff-record: synth gds finish
+# The same runs, renewing the recorded figures in runs/signoff.csv
+signoff-record: eco-build
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full
+	signoff run signoff/$(DESIGN)_eco.toml --record --out build/signoff/eco
 
 port-clock: $(RESULTS)/final.odb
 	python3 scripts/check_port_clock.py $(REPORTS)/final_func.port_clock.txt
@@ -445,8 +543,12 @@ signoff-early: $(RESULTS)/place.odb
 # constraint check on its placed layout
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) eco-source
+	signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage,mutants --out build/signoff/ci_eco
 	$(MAKE) model-tests
 	$(MAKE) unit-benches
+	$(MAKE) eco-model-tests
+	$(MAKE) eco-unit-benches
 	$(MAKE) bench-four-state
 	$(MAKE) depth-regression
 	$(MAKE) ci-flow
@@ -739,7 +841,9 @@ bench-four-state:
 SCAN_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(RESULTS)/place.v)
 SCAN_SHIFT    = python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(REPORTS)/scan_chains.txt \
                 --work build/scan --simulator "$(SIMULATE_SCAN)"
-FOUR_STATE    = python3 scripts/four_state.py --work build/fourstate --simulator "$(SIMULATE_FOUR_STATE)"
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE    = python3 scripts/four_state.py --work build/fourstate --design $(FOUR_STATE_DESIGN) \
+                --simulator "$(SIMULATE_FOUR_STATE)"
 
 .PHONY: scan-shift scan-shift-test four-state four-state-test
 

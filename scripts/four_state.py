@@ -28,14 +28,17 @@ def sources(design, replaced):
     return [str(path) for path in files]
 
 
-def make_mutant(work):
-    text = (ROOT / MUTANT_FILE).read_text()
+def make_mutant(work, design):
+    listed = [name for name in design["files"] if name.endswith(MUTANT_FILE)]
+    if len(listed) != 1:
+        raise SystemExit(f"{MUTANT_FILE} is not listed exactly once in the design")
+    text = (ROOT / listed[0]).read_text()
     if text.count(MUTANT_LINE) != 1:
         raise SystemExit(f"{MUTANT_FILE}: the reset line of {MUTANT_SIGNAL} is not there exactly once")
     mutant = work / Path(MUTANT_FILE).name
     mutant.write_text(text.replace(MUTANT_LINE, ""))
     print(f"mutant: {MUTANT_FILE} without the reset of {MUTANT_SIGNAL}, in {mutant}")
-    return {MUTANT_FILE: str(mutant)}
+    return {listed[0]: str(mutant)}
 
 
 def run(simulator, work, name, files):
@@ -62,14 +65,15 @@ def run(simulator, work, name, files):
 def main():
     parser = argparse.ArgumentParser(description="Four-state run of the RTL from X through a minimum reset")
     parser.add_argument("--work", default="build/fourstate")
+    parser.add_argument("--design", default="design.json", help="design file whose RTL is run")
     parser.add_argument("--simulator", required=True, help="command that runs the four-state bench")
     parser.add_argument("--mutant", action="store_true", help="run a copy with one reset removed and expect failures")
     arguments = parser.parse_args()
 
     work = ROOT / arguments.work / ("mutant" if arguments.mutant else "rtl")
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
-    replaced = make_mutant(work) if arguments.mutant else {}
+    design = json.loads((ROOT / arguments.design).read_text())
+    replaced = make_mutant(work, design) if arguments.mutant else {}
     files = sources(design, replaced)
 
     results = {name: run(arguments.simulator, work, name, files) for name in RUNS}
