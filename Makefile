@@ -325,7 +325,7 @@ footprint-check-test: handoff
 # its routed database. The patch is applied to a copy of the sources,
 # which synthesis reads for the ECO's equivalence check, and the ECO
 # script rewires the rebuilt database.
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-reports eco-build eco-checks check-floorplan-final
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-reports eco-build eco-checks eco-picture check-floorplan-final
 
 ECO          := build/eco
 ECO_SOURCE   := $(ECO)/src
@@ -373,6 +373,17 @@ $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/newest_word.key
 	cp $(REPORTS)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
 	@cat $(ECO_REPORTS)/newest_word.txt
 endif
+
+# The rewired nets marked on the ECO's layout
+ECO_PICTURE_NETS = $(shell sed -n 's/^\(from\|to\)_net *\([^ ]*\).*/\2/p' $(ECO_REPORTS)/newest_word.txt)
+
+eco-picture: $(ECO_RESULTS)/final.odb eco/picture.tcl
+	@mkdir -p $(ECO)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/final.def PICTURE_NETS="$(ECO_PICTURE_NETS)" \
+	    PICTURE_MARGIN_UM=6 PICTURE_WIDTH=1200 PICTURE_PNG=$(ECO)/picture/newest_word.png \
+	    openroad -no_splash -gui eco/picture.tcl > $(ECO)/picture/picture.log 2>&1 \
+	    || { tail -20 $(ECO)/picture/picture.log; exit 1; }
+	@test -s $(ECO)/picture/newest_word.png || { echo "no picture written"; exit 1; }
 
 # The GDS and reports by release 1.2's rules
 eco-gds: $(ECO_RESULTS)/final.odb

@@ -18,11 +18,13 @@ gds   = "build/eco/flow/results/final.gds"
 
 # Release 1.2's routed layout as make rebuilds it. The ECO moves one
 # input pin between two nets, so every cell, the clock tree, the pins
-# and the base layers stay, and only the two nets' wires change.
+# and the base layers stay, and only the two nets' wires change. They
+# may change Metal1 to Metal3 and their vias, and the layers listed
+# stay as they are.
 [frozen]
 start  = "build/flow/results/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal-only ECO of the correction buffer on release 1.2's signed-off layout"
 
 [[goal]]
