@@ -942,3 +942,85 @@ reset. Its findings are listed in the following table.
        each gated net.
      - ``make port-clock`` on the routed layout and the clock tree's
        report of each gate's arrival.
+
+10 Findings on the Correction Buffer ECO
+===========================================
+
+In release 1.2 a correction word that finds both entries of the correction
+buffer full is dropped, and the two older words leave in order. The front
+end applies each word as its new correction, so after ``corr_ready`` has
+been low across three words it applies two stale corrections and never the
+newest one. Release 1.3 keeps the newest word, and the change is made as an
+ECO on release 1.2's routed database (specification, section 10.7). The
+plan of the change was read once before the patch was written, by a reader
+who had the customer's requirements, the plan and the released project and
+no part in the plan. The reading found no fault in the RTL change itself.
+With ``corr_ready`` low across three words the port keeps the first word
+and the spare ends with the third, pop and push with both entries full move
+the spare to the port and lose nothing, the port word never changes while
+``corr_valid`` is high, the spare's clock gate (enable ``push``) covers
+every new load, reset and reacquire behave as in release 1.2, and the
+lost-word flag needs no change. Its findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A new top-level run for the stall would be the thirteenth. The
+       testbench already has the twelve runs that the sign-off allows, so
+       the ECO configuration's design check would fail and could never
+       pass, and a bench of the project's own counts neither on the
+       netlists nor at a release.
+     - serious
+     - The stall goes into the existing stalls run, with a case of its
+       own from the reference model. Its ``corr_ready`` pattern is
+       counted in bursts accepted, not in cycles, because back-pressure
+       on the east link moves the cycle in which a word comes.
+     - The ECO configuration's bench and gate-level runs of
+       ``test=stalls``, which fail on release 1.2's RTL.
+   * - E2
+     - The phase-slope unit bench holds the port once N-3 words are seen
+       and expects words N-4 and N-3 delivered. With the new rule the
+       spare ends with word N-1, so every run with four or more words
+       fails on the patched RTL, although only the correction port bench
+       was named in the plan.
+     - serious
+     - The patch updates the phase-slope unit bench and the correction
+       loops unit bench to expect the newest word kept.
+     - ``make eco-unit-benches`` on the patched copy.
+   * - E3
+     - The correction loops unit bench cannot run on the routed netlist,
+       which is flat and has no ``correction_loops`` module or ports.
+     - minor
+     - Unit benches run on RTL only. The netlist is covered by the
+       top-level runs at gate level and by equivalence with the
+       resynthesized copy.
+     - The sign-off's gate-level runs and equivalence check of the ECO
+       configuration.
+   * - E4
+     - A frozen check that starts from the layout tool's own database
+       cannot be read by the sign-off, which reads DEF, so the check
+       could not run and would fail.
+     - minor
+     - The start is the rebuilt release 1.2 final DEF, shown identical
+       to the release run's by checksum.
+     - The frozen check of the ECO configuration, and the checksum in
+       the run record.
+   * - E5
+     - A rewire through ``spare_valid``'s next-state net matches the
+       patched RTL only in reachable states. It differs at
+       ``spare_valid`` = 1 with ``corr_valid`` = 0, so the
+       register-by-register proof fails.
+     - minor
+     - The rewire gives the patched function in every state. The moved
+       AOI21 input makes its AND term zero for every value of its
+       inputs (specification, section 10.7).
+     - The equivalence check and the RTL comparison of the ECO
+       configuration.

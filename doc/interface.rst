@@ -192,7 +192,11 @@ One correction word is produced per burst, from the second burst after a
 clear of the phase-slope estimator on. It appears about 50 cycles after the
 burst's last TMCC or AC1 carrier. Words leave through a two-entry buffer, so
 two words can wait while ``corr_ready`` is low. A third word finds both
-entries full, is dropped and sets ``sync_error[2]``.
+entries full, replaces the waiting word in the spare entry and sets
+``sync_error[2]``. The offered word does not change while ``corr_valid`` is
+high, so after ``corr_ready`` has been low across three or more words the
+front end receives the first of them and then the newest. In release 1.2
+the third word was dropped, and the first and second left in order.
 
 3.6 Status outputs
 ==================
@@ -331,8 +335,8 @@ Bit    Name                 Set when                                          Da
 0      config in burst      a configuration word is accepted inside a burst   word discarded
 1      framing              a carrier with ``fft_first`` high is accepted     taken as the
                             at an index above 0                               next carrier
-2      correction lost      a correction word finds both buffer entries       word dropped
-                            full
+2      correction lost      a correction word finds both buffer entries       older spare word
+                            full                                              replaced
 3      timing slip          the fourth consecutive block whose candidate      lock is held
                             does not agree with T_lock, and every further
                             one
@@ -394,8 +398,11 @@ Incomplete packet before a burst       The burst starts at ``fft_first``. The st
                                        a later LAST word.
 Error event and error clear in one     The bit is set.
 cycle
-Correction word into a full buffer     The new word is dropped and ``sync_error[2]`` set. The two
-                                       held words leave in order.
+Correction word into a full buffer     The new word replaces the spare entry's word and
+                                       ``sync_error[2]`` is set. The offered word stays, and the new
+                                       word leaves after it. Release 1.2 dropped the new word.
+Correction word and a pop in one       The spare word moves to the port register and the new word
+cycle, both entries full               into the spare. Nothing is lost and no flag is set.
 Mode change and reacquire in one       Both sets of clears act together.
 packet
 Carrier and sample in one cycle        Independent, the order is free.

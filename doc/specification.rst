@@ -1201,7 +1201,29 @@ Ki = 2^-ki the closed loop is z^2 - (1 - Kp - Ki) z - Kp = 0, which is stable
 for 0 < Kp < 1 and 2 - 2 Kp - Ki > 0.
 
 Correction words leave through a two-entry buffer (the port register and one
-spare). A word that finds both full is dropped and sets ``sync_error[2]``.
+spare). A word that finds both full replaces the spare word and sets
+``sync_error[2]``. The port register's word does not change while
+``corr_valid`` is high, so the word that is lost is the older one in the
+spare, and the front end receives the newest correction once ``corr_ready``
+returns. A pop and a push in one cycle with both entries full move the spare
+to the port register and the new word into the spare, and nothing is lost.
+In release 1.2 a word that found both entries full was dropped, and the two
+older words left in order.
+
+The buffer's registers are listed below.
+
+===================  =====  ==========================================================
+Register             Bits   Load condition
+===================  =====  ==========================================================
+``corr_valid``       1      set on a push into an empty buffer, cleared on a pop with
+                            no spare and no push
+port word            32     a push into an empty buffer, a pop with a push and no
+                            spare (the new word), or a pop with a spare (the spare)
+``spare_valid``      1      set on a push with the port full and no pop, and on a pop
+                            with a spare kept set only by a push in the same cycle
+spare word           32     a push with a pop and a spare, or a push with the port
+                            full and no pop (release 1.2: only with no spare)
+===================  =====  ==========================================================
 
 ========================
 6 Pipeline and Latency
@@ -1626,6 +1648,61 @@ corner, sign-off setup rose to +0.290 ns and hold fell to +0.071 ns on
 that scan path in the shift mode, both above release 1.0's +0.148 and
 +0.040 ns. The port flip-flops span -0.330 to +0.164 ns round their mean
 at the flow, and the sign-off's port skew is 0.322 ns.
+
+10.7 Correction buffer ECO
+==========================
+
+Release 1.3 changes the correction buffer's rule (section 5.2) on release
+1.2's signed-off layout, so that the hand-off views of release 1.2 keep
+their timing. Release 1.2's RTL, constraints and layout scripts stay as
+they are, and ``make`` rebuilds its routed database from them, with the
+same final DEF as the release run. The RTL and test changes are a patch
+(``eco/newest_word.patch``) that ``make`` applies to a copy of the sources
+under ``build/eco``. The copy is synthesized with release 1.2's settings
+for the sign-off's equivalence check, and a script (``eco/newest_word.tcl``)
+rewires the rebuilt routed database.
+
+In the RTL the spare word's load condition loses one term::
+
+    release 1.2:  spare_load = pop ? spare_valid : corr_valid & ~spare_valid
+    release 1.3:  spare_load = pop ? spare_valid : corr_valid
+
+No register is added, and the spare's clock gate keeps its enable
+(``push``). In release 1.2's mapped netlist the condition is one AOI21,
+with ``spare_valid`` on A1, ``~corr_ready`` on A2 and, on B1, the output of
+an OAI21 that is the inverse of the new condition::
+
+    B1         = !(corr_valid & (spare_valid | ~corr_ready))
+    spare_load = !((A1 & A2) | B1)
+
+The ECO moves the AOI21's A2 pin from ``~corr_ready`` onto ``~spare_valid``,
+the output of an inverter that ``spare_valid``'s flip-flop already drives.
+The AND term is then ``spare_valid & ~spare_valid``, zero for every value of
+the inputs, so ``spare_load`` = !B1, which equals the new condition in every
+state and not only in reachable ones, as the register-by-register proof
+needs. ``~corr_ready`` keeps its other load, so no cell is left without
+one. The script finds the cells by their connections from the
+``spare_valid`` and ``corr_valid`` flip-flops and the ``corr_ready`` port,
+checks the OAI21's inputs, and stops if the netlist differs. Only the two
+nets whose pins change are routed again.
+
+The ECO's sign-off configuration includes the same limits and modes, and
+its frozen check starts from the rebuilt release 1.2 final DEF. It keeps
+the ports, pins, pin order, outline, placement, clock tree and base
+layers, and holds Via3 to TopMetal2 unchanged, so that the rewired nets may
+use only Metal1 to Metal3. The goals on the ECO's size follow from the
+single pin move and are listed below.
+
+==================  =====  ==============================================
+Figure              Goal   Reason
+==================  =====  ==============================================
+``cells_added``     0      both nets exist
+``cells_removed``   0      no cell is left without a load
+``cells_resized``   0      the AOI21 drives the same loads
+``cells_moved``     0      metal-only change
+``nets_rerouted``   2      ``~corr_ready`` loses a load, ``~spare_valid``
+                           gains one
+==================  =====  ==============================================
 
 =======================================
 11 Power Grid and IR Drop
