@@ -3,8 +3,8 @@
 # ------------------------------------------------------------
 """Writes the design file of a patched copy of the sources, with every
 path of the copy's own design file led by the copy's folder, so that the
-sign-off reads the copy from the project's root. Each bench run gets
-+cases=FOLDER, because the bench opens its cases from the root too."""
+sign-off reads the copy from the project's root. The runs keep their
+plusargs, and with them their names, which the power check names."""
 
 import argparse
 import json
@@ -39,10 +39,8 @@ def main():
     bench["files"] = [moved(name) for name in bench["files"]]
     bench["inc"] = [moved(name) for name in bench["inc"]]
     bench["data"] = [moved(name) for name in bench["data"]]
-    cases = copy / "tests" / "cases"
-    if str(cases) not in bench["data"]:
+    if str(copy / "tests" / "cases") not in bench["data"]:
         raise SystemExit(f"FAIL the bench data of {design_file} do not hold tests/cases")
-    bench["plusargs"] = [f"{run} +cases={cases}" for run in bench["plusargs"]]
 
     json.dump(design, sys.stdout, indent=2)
     print()
