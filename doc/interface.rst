@@ -189,8 +189,10 @@ edges after its carrier was accepted (specification, section 6).
 ===================
 
 One correction word is produced per burst, from the second burst after a
-clear of the phase-slope estimator on. It appears about 50 cycles after the
-burst's last TMCC or AC1 carrier. Words leave through a two-entry buffer, so
+clear of the phase-slope estimator on. It is loaded into the buffer at the
+46th edge after the edge that accepts the burst's last TMCC or AC1 carrier
+(carrier 79, 178 or 407 in modes 1, 2 and 3), and ``corr_valid`` rises at
+that edge when the buffer is empty. Words leave through a two-entry buffer, so
 two words can wait while ``corr_ready`` is low. A third word finds both
 entries full, replaces the waiting word in the spare entry and sets
 ``sync_error[2]``. The offered word does not change while ``corr_valid`` is

@@ -2289,6 +2289,10 @@ File               Digits  Fields, MSB first
 ``start_out.hex``  8       index of a sample that ``sync_symbol_start`` marks,
                            0 for the first line of ``sample_in.hex``, one line
                            per pulse in increasing order
+``ready_in.hex``   8       release 1.3: a ``corr_ready`` change, level[3:0],
+                           burst[11:0], edge[15:0], one line per change
+``lost_out.hex``   8       release 1.3: a burst whose correction word finds
+                           both buffer entries full and replaces the spare
 =================  ======  ====================================================
 
 The gap of an input word is the number of idle cycles that the testbench
@@ -2305,8 +2309,17 @@ of distinct successive values of ``sync_locked``, ``sync_timing`` and
 ``sync_frequency``, beginning with the value after reset (all 0). A
 correlator clear adds an entry of 0 unless the status was 0 already.
 ``start_out.hex`` lists the samples whose pulse section 4.2 defines, and its
-line count is the number of pulses. The model never sets ``sync_error[2]``,
-so every case assumes that ``corr_ready`` is never low for two whole bursts.
+line count is the number of pulses. In release 1.2 the model never sets
+``sync_error[2]``, so every case assumes that ``corr_ready`` is never low for
+two whole bursts. Release 1.3's model holds the two-entry correction buffer.
+A case with ``ready_in.hex`` drives ``corr_ready`` itself: each change takes
+effect at the given edge after the edge that accepts the last TMCC or AC1
+carrier of the given burst, counted from 1 after the reset, and
+``corr_ready`` is high before the first change. The changes are counted in
+bursts and not in cycles, because back-pressure on the other links moves
+the bursts. ``corr_out.hex`` then lists only the words that leave the port,
+and ``lost_out.hex`` the bursts whose word replaced the spare. The stalls run
+plays such a case, corr_hold, after the workload case.
 The generator sends the pilot value on carrier 0 in every symbol. Every case
 takes its own fixed seed, and after every correlator clear its sample stream
 lasts at least the lock time of section 4.2. A stream that does not lock
