@@ -392,6 +392,21 @@ eco-gds: $(ECO_RESULTS)/final.odb
 eco-reports: eco-synth $(ECO_RESULTS)/final.odb
 	$(ECO_MAKE) $(ECO_REPORTS)/final_func.summary.txt $(ECO_REPORTS)/final_shift.summary.txt
 
+# The stalls run must fail on the patched copy with release 1.2's
+# correction loops, in its held words and in no other run
+.PHONY: eco-stall-test
+
+eco-stall-test: $(ECO_DESIGN)
+	python3 scripts/eco_design.py $(ECO_SOURCE) --unpatched rtl/correction_loops.sv > $(ECO)/design_release12.json
+	@if signoff run signoff/$(DESIGN)_eco.toml -D eco_design=$(ECO)/design_release12.json --only bench \
+	        --out build/signoff/eco_release12 > $(ECO)/release12_bench.txt 2>&1; then \
+	    cat $(ECO)/release12_bench.txt; echo "the bench passed release 1.2's correction loops"; exit 1; fi
+	@grep -q "^FAIL  bench  *14 of 15 items passed" $(ECO)/release12_bench.txt || { cat $(ECO)/release12_bench.txt; exit 1; }
+	@grep -q "fail run/test=stalls,seed=1: BENCH FAIL .*correction word [0-9]* mismatch" $(ECO)/release12_bench.txt \
+	    || { cat $(ECO)/release12_bench.txt; exit 1; }
+	@grep "fail run/" $(ECO)/release12_bench.txt | cut -c1-200
+	@echo "eco-stall-test: the stalls run failed on release 1.2's correction loops, as it should"
+
 # The patched copy's model tests and unit benches, which run on RTL only
 # because the netlist is flat
 .PHONY: eco-model-tests eco-unit-benches
@@ -556,6 +571,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) eco-source
 	signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage,mutants --out build/signoff/ci_eco
+	$(MAKE) eco-stall-test
 	$(MAKE) model-tests
 	$(MAKE) unit-benches
 	$(MAKE) eco-model-tests

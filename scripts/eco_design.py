@@ -15,6 +15,8 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("copy", help="folder of the patched copy, relative to the project's root")
+    parser.add_argument("--unpatched", action="append", default=[], metavar="FILE",
+                        help="take this RTL file from the project's root, as released before the patch")
     arguments = parser.parse_args()
 
     copy = Path(arguments.copy)
@@ -31,7 +33,10 @@ def main():
             raise SystemExit(f"FAIL {design_file} names {name}, which the copy lacks")
         return str(path)
 
-    design["files"] = [moved(name) for name in design["files"]]
+    design["files"] = [name if name in arguments.unpatched else moved(name) for name in design["files"]]
+    for name in arguments.unpatched:
+        if name not in design["files"]:
+            raise SystemExit(f"FAIL {design_file} lists no RTL file {name}")
     design["inc"] = [moved(name) for name in design["inc"]]
     design["model"] = moved(design["model"])
 

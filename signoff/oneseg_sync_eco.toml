@@ -3,7 +3,12 @@
 # ------------------------------------------------------------------
 
 include = "signoff/oneseg_sync.limits.toml"
-design  = "build/eco/design.json"
+design  = "$eco_design"
+
+# The patched copy's design file; another names the copy with release
+# 1.2's correction loops, on which the stalls run must fail
+[vars]
+eco_design = "build/eco/design.json"
 
 # The patched copy of the sources, its synthesis with release 1.2's
 # settings, and the rewired layout
