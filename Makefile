@@ -372,6 +372,12 @@ $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/newest_word.key
 	    FLOW_REPORTS=$(ECO_REPORTS) $(LAYOUT) $(ECO_SCRIPT))
 	cp $(REPORTS)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
 	@cat $(ECO_REPORTS)/newest_word.txt
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb flow/merge_gds.py
+	$(call logged,newest_word_gds,klayout -zz -r flow/merge_gds.py -rd def=$(ECO_RESULTS)/final.def -rd gds=$@ \
+	    -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map -rd top=$(DESIGN) \
+	    -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd cells="$(CELL_GDS)")
+	@tail -1 $(LOGS)/newest_word_gds.log
 endif
 
 # The rewired nets marked on the ECO's layout
@@ -385,10 +391,9 @@ eco-picture: $(ECO_RESULTS)/final.odb eco/picture.tcl
 	    || { tail -20 $(ECO)/picture/picture.log; exit 1; }
 	@test -s $(ECO)/picture/newest_word.png || { echo "no picture written"; exit 1; }
 
-# The GDS and reports by release 1.2's rules
-eco-gds: $(ECO_RESULTS)/final.odb
-	$(ECO_MAKE) gds
+eco-gds: $(ECO_RESULTS)/final.gds
 
+# The reports by release 1.2's rules
 eco-reports: eco-synth $(ECO_RESULTS)/final.odb
 	$(ECO_MAKE) $(ECO_REPORTS)/final_func.summary.txt $(ECO_REPORTS)/final_shift.summary.txt
 
@@ -565,19 +570,33 @@ clock-report: $(REPORTS)/cts_func.summary.txt $(REPORTS)/final_func.summary.txt 
 signoff-early: $(RESULTS)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/place.def
 
-# Continuous integration: sources and bench, then the flow and the early
-# constraint check on its placed layout
+# Continuous integration: the sources and benches of release 1.2 and of
+# the patched copy, the flow through placement with its checks, and the
+# early constraint check on the placed layout
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) -j 4 --output-sync=target ci-source ci-source-eco ci-benches ci-layout
+
+# The four groups share no build folder and run side by side, the two
+# sign-off runs at five cores each
+.PHONY: ci-source ci-source-eco ci-benches ci-layout
+
+ci-source:
+	signoff run signoff/$(DESIGN).toml -j 5 --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-source-eco:
 	$(MAKE) eco-source
-	signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage,mutants --out build/signoff/ci_eco
+	signoff run signoff/$(DESIGN)_eco.toml -j 5 --only design,bench,coverage,mutants --out build/signoff/ci_eco
 	$(MAKE) eco-stall-test
-	$(MAKE) model-tests
-	$(MAKE) unit-benches
 	$(MAKE) eco-model-tests
 	$(MAKE) eco-unit-benches
+
+ci-benches:
+	$(MAKE) model-tests
+	$(MAKE) unit-benches
 	$(MAKE) bench-four-state
 	$(MAKE) depth-regression
+
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) scan-shift scan-shift-test four-state four-state-test
