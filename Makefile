@@ -423,6 +423,12 @@ eco-unit-benches: $(ECO_DESIGN)
 	bash $(ECO_SOURCE)/tb/unit/run_timedomain.sh $(ECO)/timedomain/unit
 	bash $(ECO_SOURCE)/tb/unit/run_tracker.sh $(ECO)/tracker/unit
 
+# Release 1.3's hand-off views, from the ECO's database
+.PHONY: eco-handoff
+
+eco-handoff: eco-build
+	$(ECO_MAKE) handoff
+
 # Release 1.2 rebuilt, then the ECO with its synthesis, reports and GDS
 eco-build: synth gds finish eco-synth eco-reports eco-gds
 

@@ -42,6 +42,8 @@ r21b   gated, balanced tree      dc7b1b9     +0.116  0.000   +0.110  0         n
 r21c   gated, fft_ready advance  ae5a295     +0.290  0.000   +0.071  0         n/a    45,981       ``r21_gated_layout``
 r21d   gated, recorded figures   5c5cb4a     +0.290  0.000   +0.071  0         n/a    45,981       ``r21_gated_layout``
 r22    release 1.2, PASS         2869463     +0.290  0.000   +0.071  0         0      45,981       ``r22_release``
+r23a   ECO, frozen check fails   4f70197     +0.290  0.000   +0.071  0         n/a    45,981       ``r23_eco``
+r23    ECO, chosen checks pass   7d23266     +0.290  0.000   +0.071  0         0      45,981       ``r23_eco``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and

@@ -911,7 +911,8 @@ def check_models(arguments, views, macro, report, failures):
     print("corner  pin slew  pin arrival  tree min  tree max  sign-off mean (ns)")
     for corner, (slew, arrival, early, late) in insertion.items():
         mean = report["figures"].get(f"clock_arrival_clk_func_{CORNERS[corner]['signoff']}_ns")
-        print(f"{corner:6s}  {slew:8.4f}  {arrival:11.4f}  {early:8.3f}  {late:8.3f}  {mean:.3f}")
+        shown = "missing" if mean is None else f"{mean:.3f}"
+        print(f"{corner:6s}  {slew:8.4f}  {arrival:11.4f}  {early:8.3f}  {late:8.3f}  {shown}")
 
     # The interface description's budgets stand in the constraints
     failures.check(constraints["period"] == INTERFACE_PERIOD_NS,
