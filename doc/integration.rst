@@ -16,12 +16,14 @@ kit SRAMs inside. It uses Metal1 to Metal5 for signals and TopMetal1 for its
 supply straps, and it leaves TopMetal2 to the chip. The ports, links and
 registers are specified in the interface description.
 
-Release 1.2 (RTL frozen at commit 7c4df44, release commit 2869463)
-passed the whole sign-off and the project's checks from a clean checkout
-(run r22). Release 1.1 stays at commit 6428581 (RTL 0239aa3, run r19) and
-release 1.0 at commit b737524 (run r08). Sections 2 to 7 give release
-1.0's figures where they name run r06 or r08; sections 1.1 and 1.2 say
-what changed for the chip.
+Release 1.3 is an ECO on release 1.2's layout (base commit 2869463),
+signed off with it from a clean checkout in run r24. Release 1.2 (RTL
+frozen at commit 7c4df44, release commit 2869463) passed the whole
+sign-off and the project's checks from a clean checkout (run r22).
+Release 1.1 stays at commit 6428581 (RTL 0239aa3, run r19) and release
+1.0 at commit b737524 (run r08). Sections 2 to 7 give release 1.0's
+figures where they name run r06 or r08; sections 1.1 to 1.3 say what
+changed for the chip.
 
 1.1 Changes for the chip in release 1.1
 =======================================
@@ -83,6 +85,34 @@ configuration words of release 1.1. For the chip:
   0.33 ns earlier than that mean, and the port registers span 0.322 ns
   at the sign-off. The Liberty models carry both, and ``make
   handoff-check`` checks them against the budgets of section 7.
+
+1.3 Changes for the chip in release 1.3
+=======================================
+
+Release 1.3 changes one rule of the correction link (interface
+description, section 3.5). A correction word that finds both buffer
+entries full now replaces the word waiting in the spare entry, and
+``sync_error[2]`` is set as before. After ``corr_ready`` has been low
+across three or more words, the front end therefore receives the first of
+them and then the newest, and applies the newest correction. Release 1.2
+dropped the new word and delivered the first and second. A front end
+that takes every word within two bursts sees no change. The latency, the
+ports, the link protocol and the configuration words are release 1.2's.
+For the chip:
+
+* The change is a metal-only ECO on release 1.2's routed layout: one input
+  pin of one cell moves between two existing nets, and only those two
+  nets are routed again, on Metal1 to Metal3 (specification, section
+  10.7). Every cell, the clock tree, the pins and the supply straps stay
+  where they were.
+* The footprint is unchanged: ``make footprint-check`` compares the
+  hand-off LEF with release 1.0's (1,892.16 x 1,183.14 um, 222 pins, 270
+  pin shapes).
+* New views: GDS, netlist, abstract LEF, Liberty models of the slow and
+  fast corners and SPEF of both corners, all from ``make eco-handoff`` on
+  the ECO's database. The chip replaces every view of release 1.2, though
+  the ECO moved no timing figure of the sign-off: setup, hold, clock
+  latency, port skew, power and static drop equal release 1.2's.
 
 =========================
 2 Outline and Placement
@@ -416,11 +446,13 @@ met by fill inside the macro and a new extraction and timing of it.
 11 Hand-Off Views
 =====================
 
-The views for the chip are listed below. ``make handoff`` writes them into
-``build/flow/handoff/`` from the routed database as it stands. A clean
-checkout runs ``make finish`` and ``make gds`` first. ``make signoff`` ends
-with the project's own checks, among them ``make handoff``,
-``make handoff-check`` and ``make handoff-check-test``. Run r06 recorded the
+The views for the chip are listed below. ``make eco-handoff`` writes
+release 1.3's into ``build/eco/flow/handoff/`` from the ECO's database,
+and ``make handoff`` writes release 1.2's into ``build/flow/handoff/``
+from the routed database as it stands, which a clean checkout builds
+first with ``make finish`` and ``make gds``. ``make signoff`` ends with
+the project's own checks on the ECO's layout, among them the hand-off
+views, their check and its broken-view test. Run r06 recorded the
 sign-off alone, so these three were run after it on the r06 database with
 the guard of 15 ps. The check confirmed that the sign-off's PASS is of the
 DEF that the views come from. Each timing model comes from a session with
