@@ -42,8 +42,9 @@ r21b   gated, balanced tree      dc7b1b9     +0.116  0.000   +0.110  0         n
 r21c   gated, fft_ready advance  ae5a295     +0.290  0.000   +0.071  0         n/a    45,981       ``r21_gated_layout``
 r21d   gated, recorded figures   5c5cb4a     +0.290  0.000   +0.071  0         n/a    45,981       ``r21_gated_layout``
 r22    release 1.2, PASS         2869463     +0.290  0.000   +0.071  0         0      45,981       ``r22_release``
-r23a   ECO, frozen check fails   4f70197     +0.290  0.000   +0.071  0         n/a    45,981       ``r23_eco``
-r23    ECO, chosen checks pass   7d23266     +0.290  0.000   +0.071  0         0      45,981       ``r23_eco``
+r23a   ECO, frozen check fails   4f70197     +0.290  0.000   +0.071  0         n/a    46,079       ``r23_eco``
+r23    ECO, chosen checks pass   7d23266     +0.290  0.000   +0.071  0         0      46,079       ``r23_eco``
+r24    release 1.3, PASS         099ca7e     +0.290  0.000   +0.071  0         0      46,079       ``r24_release``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -54,4 +55,6 @@ From r06 on the RTL is that of commit f1e5c5d, with the correlator's block
 search and the tracker's rate band, and ``r05_regfile`` records the
 register-file paths and adjacency of run r05's layout. Runs r09 and r11
 rebuilt release 1.0's RTL on the branch of the flow changes. They ran
-chosen sign-off checks only, so they record no verdict.
+chosen sign-off checks only, so they record no verdict. From r23 on the
+layout is the ECO's, and the cells column is the count of the ECO's
+sign-off configuration (45,981 under release 1.2's on the same cells).

@@ -15,96 +15,105 @@ per scattered-pilot position, with a frequency interpolator, puts a channel
 estimate beside every carrier. The block holds five kit SRAMs and a 16-entry
 standard-cell register file with four read and two write ports.
 
-![Routed layout, run r21 (release 1.2)](runs/r21_routed.png)
+![Routed layout, run r21 (release 1.2; the release 1.3 ECO reroutes two of its nets)](runs/r21_routed.png)
 
-**Release 1.2** gates the clocks of the registers that idle (specification,
-section 11.5; design review, section 9), with the function, latency,
-ports, outline and pins of release 1.1. The sign-off's workload now draws
-31.7 mW, against 66.5 mW in release 1.1 and the bar of 50.0 mW. Its RTL
-is frozen at commit 7c4df44, on the power table of its first routed layout
-(run r21a, 32.2 mW), and the release commit is 2869463. From a clean
-checkout of that commit, `make signoff` and `make signoff-release` both
-gave SIGNOFF PASS and every project check passed (run r22). The figures
-below come from that run unless a row names another.
+**Release 1.3** keeps the newest correction word: a word that finds both
+entries of the correction buffer full replaces the spare entry, so after
+`corr_ready` has been low across three or more words the front end
+receives the first of them and then the newest (specification, section
+5.2; interface description, section 3.5; design review, section 10).
+It is a metal-only ECO on release 1.2's routed database: one input pin of
+one cell moves between two existing nets, and two nets are routed again,
+with no cell added, removed or moved (specification, section 10.7; run
+r23). The release commit is 099ca7e and its base is release 1.2's commit
+2869463, whose RTL, constraints and layout scripts are unchanged. From a
+clean checkout of 099ca7e, `make signoff` and `make signoff-release`
+rebuilt release 1.2 and the ECO and gave SIGNOFF PASS for both
+configurations, and every project check on the ECO's layout passed (run
+r24). The figures below come from that run unless a row names another.
 
-Release 1.1 stays at commit 6428581 (RTL 0239aa3, run r19), and release
-1.0 at commit b737524 (RTL f1e5c5d, run r08). A clone carries no tags:
-check out these commits by their hashes.
+Release 1.2 (release commit 2869463, RTL frozen at 7c4df44, run r22)
+gates the clocks of the registers that idle (specification, section
+11.5) and draws 31.7 mW on the sign-off's workload against 66.5 mW in
+release 1.1. Release 1.1 stays at commit 6428581 (RTL 0239aa3, run r19),
+and release 1.0 at commit b737524 (RTL f1e5c5d, run r08). A clone carries
+no tags: check out these commits by their hashes.
 
 ## Targets and results
 
 The table gives every target of the customer's requirements against the
-figure of run r22 (clean checkout of commit 2869463, `make signoff` and
-`make signoff-release`), or of the run named, with release 1.1's (run r19)
-beside it.
+figure of run r24 (clean checkout of commit 099ca7e, `make signoff` and
+`make signoff-release`, the ECO's configuration and layout), or of the run
+named, with release 1.2's (run r22) beside it.
 
-| Target | Requirement | Release 1.2 | Release 1.1 | Run |
+| Target | Requirement | Release 1.3 (ECO) | Release 1.2 | Run |
 |---|---|---|---|---|
-| Power, sign-off's workload (12,532 cycles) | at most 50.0 mW, workload at most 12,600 cycles | 31.7 mW (flip-flops 14.28, clock tree 6.33, SRAMs 6.49) | 66.5 mW (39.71, 15.16, 6.49) | r22 |
-| Flip-flops behind a clock gate | | 6,792 of 8,026 in 129 gates, clocked in 8.6% of cycles | 1,251 in 25 gates | r21d, `make power-table` |
+| Correction word into a full buffer | newest word kept, `sync_error[2]` set | replaces the spare; stalls run with corr_hold passes, fails on release 1.2's correction loops | dropped, older words kept | r24, bench and gatesim; `make eco-stall-test` |
+| ECO size | metal-only where the netlist allows | 0 cells added, removed, resized or moved, 2 nets rerouted on Metal1 to Metal3; placement, clock tree, pins, base layers unchanged | | r24, frozen check |
+| Frozen rebuild | release 1.2's final DEF | identical by checksum (sha256 5547759309...) | | r24 |
+| Power, sign-off's workload (12,532 cycles) | at most 50.0 mW, workload at most 12,600 cycles | 31.7 mW | 31.7 mW (flip-flops 14.28, clock tree 6.33, SRAMs 6.49) | r24 |
+| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | r24, bench workload |
+| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | 16 (17) | r24, bench and gatesim |
+| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | 12 of 12 | r24, bench and gatesim |
 | Doppler tracking, TU6 at 80 Hz, mode 3, 25 dB | follows 80 Hz | unchanged model and bit-exact RTL: -19.1 to -13.0 dB over a run | same | r10, model study |
-| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | r22, bench workload |
-| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | 16 (17) | r22, bench and gatesim |
-| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | 12 of 12 | r22, bench and gatesim |
 | Register-file depth | 16 to 32, one carrier per cycle | 16; tracker unit bench at 16, 24 and 32 | 16 | tracker unit bench |
-| Register file borders the execution units | one region beside them | 0.0 um from the complex multiplier and the reciprocal unit, 9.6 and 11.3 um from the two multiply-accumulate units (bound 147 um) | 0.0 um | r22, floorplan check |
-| Setup, slow corner, OCV, 0.22 ns uncertainty | met at 7.27 ns; at least release 1.0's +0.148 ns | +0.290 ns (output `sync_error[0]`) | +0.252 ns | r22 |
-| Hold, fast corner, 0.05 ns uncertainty | met; at least release 1.0's +0.040 ns | +0.071 ns (scan path from `fft_ready`'s register to its chain neighbour, both modes) | +0.118 ns | r22 |
-| Gating checks, 129 gates | met at both corners in both modes | +0.836 ns setup (slow), +0.260 ns hold (fast), none untimed; gated flops' means within -0.091 to +0.098 ns of the ungated mean | | r21, `make clock-gates` |
-| Scan shift at 25 MHz | setup and hold met | +18.57 ns setup, +0.071 ns hold | +18.28, +0.120 ns | r22 |
-| Clock insertion delay, slow corner | | 1.648 ns; port registers within 0.330 ns of their mean, port skew 0.322 ns (limit 0.5 ns) | 1.497 ns, 0.155 ns | r22 |
-| Outline and pins | release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and 270 pin shapes equal to release 1.0's LEF (`make footprint-check`) | equal | r22 |
-| Starting utilization | 53% at the outline's freeze | 51.7% in the fixed outline (62.7% routed) | 55.5% (65.7% routed) | r22 |
-| Static IR drop | at most 3% per rail (0.5% for the macro) | 0.113% VDD, 0.088% VSS (1.35 mV) | 0.176% VDD, 0.197% VSS | r22 |
-| Decap | busiest window, release 1.1's as floor | 20,393 cells, 724 pF | 11,100 cells | r21, `make decap-budget` |
-| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r22 |
-| Cells | about 32,000 | 45,981 (synthesis 47,863) logic cells | 54,928 | r22 |
-| Coverage, mutants | at least release 1.1's | 99.2% lines, 98.8% branches (one unreachable branch excluded); 28 of 30, control 18 of 20 | 99.0% lines, 98.7% branches; 29 of 30, 17 of 20 | r22 |
+| Register file borders the execution units | one region beside them | 0.0 um from the complex multiplier and the reciprocal unit, 9.6 and 11.3 um from the two multiply-accumulate units (bound 147 um) | same | r24, floorplan check |
+| Setup, slow corner, OCV, 0.22 ns uncertainty | met at 7.27 ns; within a few ps of release 1.2's | +0.290 ns (output `sync_error[0]`) | +0.290 ns | r24 |
+| Hold, fast corner, 0.05 ns uncertainty | met; within a few ps of release 1.2's | +0.071 ns (scan path from `fft_ready`'s register to its chain neighbour, both modes) | +0.071 ns | r24 |
+| Gating checks, 129 gates | met at both corners in both modes | +0.836 ns setup (slow), +0.260 ns hold (fast), none untimed | same | r24, `make clock-gates` |
+| Scan shift at 25 MHz | setup and hold met | +18.57 ns setup, +0.071 ns hold | same | r24 |
+| Clock insertion delay, slow corner | | 1.648 ns; port skew 0.322 ns (limit 0.5 ns) | same | r24 |
+| Outline and pins | release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and 270 pin shapes equal to release 1.0's LEF (`make footprint-check`) | equal | r24 |
+| Starting utilization | 53% at the outline's freeze | 51.7% in the fixed outline (62.7% routed) | same | r22 |
+| Static IR drop | at most 3% per rail (0.5% for the macro) | 0.113% VDD, 0.088% VSS | same | r24 |
+| Decap | busiest window, release 1.1's as floor | 20,393 cells, 724 pF | same | r21, `make decap-budget` |
+| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r24 |
+| Cells | about 32,000 | 46,079 logic cells counted by the ECO's configuration, 45,981 by release 1.2's, on the same placed cells (synthesis of the patched copy 47,984) | 45,981 (synthesis 47,863) | r24 |
+| Coverage, mutants | at least release 1.2's | 99.9% lines, 99.7% branches; 29 of 30, control 18 of 20 | 99.2%, 98.8%; 28 of 30, 18 of 20 | r24 |
 
 ## Closed and open
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- The workload's power is 31.7 mW against the bar of 50.0 mW. The
-  sign-off's power by instance of release 1.1 was summed by unit and class
-  and by register group with its load rate (`make power-table`,
-  specification section 11.2), which chose the groups and gave the
-  smallest group worth a gate (four flip-flops, section 11.4).
-- Review findings P1 to P5 of the power plan (design review, section 9):
-  the decap comes from each unit's busiest 64 cycles with release 1.1's
-  as floor (20,393 cells); every group with a load condition is gated by
-  that condition in place of its hold multiplexer, and the mutant check
-  ran on the first gated RTL (run r20); the SRAM selects are kept; the
-  power stands by unit and class before and after (section 11.6); the
-  gated subtrees are balanced, each gate's arrival is reported (`make
-  clock-report`) and checked (`make clock-gates`).
-- The sign-off's proof could not read register arrays written from
-  several gated clocks; each element is now a register of its own (run
-  r20).
-- Mutant 13 (a bit of the correction loops' spare word) changes an
-  output only when correction words are dropped, which no run of the
-  frozen testbench does; a new unit bench of the correction loops catches
-  it, and `make unit-benches` runs every unit bench in CI.
-- The routed ECO climbs the tree for `fft_ready`'s register until its port
-  has 0.3 ns (0.446 ns earlier), with a hold floor of 0.07 ns of its own,
-  since the limiting hold is a scan path (specification, section 10.6).
+- The correction buffer keeps the newest word, as an ECO on release 1.2's
+  rebuilt routed database: `make` rebuilds release 1.2 from its unchanged
+  sources with the same final DEF, applies `eco/newest_word.patch` to a
+  copy under `build/eco`, synthesizes the copy for the equivalence check
+  and rewires the database with `eco/newest_word.tcl`. The ECO has its
+  own sign-off configuration (`signoff/oneseg_sync_eco.toml`) with the
+  same limits and modes, a frozen check from release 1.2's final DEF and
+  goals on its size.
+- Review findings E1 to E5 (design review, section 10): the stall is a
+  case of the existing stalls run, counted in bursts; both unit benches
+  of the old rule expect the newest word; unit benches run on RTL and the
+  netlist is covered at gate level and by equivalence; the frozen check
+  starts from the rebuilt DEF; the rewire gives the new function in every
+  state.
+- Mutant 13 of release 1.2 (the spare word) now falls to the proof under
+  the new rule, and the ECO configuration catches 29 of 30 mutants.
+
+Closed in release 1.2: the workload's power (31.7 mW against 50.0 mW) by
+clock gating, review findings P1 to P5 (design review, section 9), and
+the routed ECO's climb for `fft_ready`'s register (specification,
+section 10.6).
 
 Open:
 
-- The frozen testbench drops no correction word, so it cannot catch
-  mutant 13; a run that holds `corr_ready` low across three correction
-  words would (design review, section 5). Mutant 104 (`head_valid` in the
-  tracker's `predict_only`) changes no output, but the sign-off's proof
-  cuts the state memories out and counts it as a survivor; mutants 20
-  and 95 are release 1.1's survivors 22 and 97.
+- Release 1.2's frozen testbench drops no correction word, so release
+  1.2's configuration still cannot catch its mutant 13 (design review,
+  section 5); release 1.3's stalls run holds `corr_ready` low across up to
+  four words. Mutant 104 (`head_valid` in the tracker's `predict_only`)
+  changes no output, but the sign-off's proof cuts the state memories out
+  and counts it as a survivor; mutants 20 and 95 are release 1.1's
+  survivors 22 and 97.
 - From a random start, the gated RTL fails the frozen workload run in the
   simulator with two of ten seeds, because a register behind a closed
   gate sees no edge while the internal reset starts low. The sign-off's
   gate-level runs from three random starts and from all ones pass.
-- Coverage counts 98.8% of branches with the reciprocal unit's
-  unreachable downward correction excluded (an exhaustive unit run takes
-  it for none); without the exclusion it is 98.66%, as in release 1.1,
-  over 78 fewer branches.
+- Coverage counts the branches with the reciprocal unit's unreachable
+  downward correction excluded (an exhaustive unit run takes it for
+  none): 99.7% in release 1.3's configuration and 98.8% in release 1.2's
+  (98.66% there without the exclusion).
 - Hold is thinner than in release 1.1 (+0.071 ns against +0.118 ns), on the
   scan path that the ECO's advance of `fft_ready` shortens; it stays
   above release 1.0's +0.040 ns.
@@ -127,11 +136,15 @@ Open:
   the chip sets only with the clock stopped (integration notes, section
   7.3).
 - The metal density rules were not run on the macro alone, the kit SRAMs
-  are black boxes in DRC and LVS, and 471 of 25,314 compare points of the
-  sign-off's RTL comparison rest on random cycles, not on a proof.
-- CI (`make ci`, `.ci/run` with an empty HOME) passed in a fresh clone of
-  the release commit 2869463 in 28 minutes, beside the release run's
-  sign-off on the same machine.
+  are black boxes in DRC and LVS, and 475 of 25,314 compare points of the
+  ECO configuration's RTL comparison (471 in release 1.2's) rest on random
+  cycles, not on a proof.
+- The 46-edge load of a correction word is checked only in corr_hold,
+  and the model does not order an error-clear packet that falls inside a
+  `corr_ready` stall (no case has one).
+- The hand-off views of release 1.3 are written from the ECO's database;
+  their timing equals release 1.2's at sign-off, but the chip must still
+  replace every view.
 
 ## Using the repository
 
@@ -139,28 +152,37 @@ The test command that CI runs is:
 
     make ci
 
-It runs the sign-off command's source checks (`lock`, `design`, `bench`,
-`coverage`, `mutants`), the reference model's tests with the correlator's
-lock-rate study and its bar, the unit benches (`make unit-benches`), every
-testbench case in the four-state simulator, the testbench at 16 and 32
-register-file entries, the flow through placement with its floorplan
-checks, the equivalence proof of the placed netlist and the early
-constraint check on the placed layout, with the scan shift and four-state
-simulations. It took 28 minutes in a fresh
-clone of commit 2869463, beside a whole sign-off on the same machine.
+It runs four groups side by side: the sign-off command's source checks
+(`lock`, `design`, `bench`, `coverage`, `mutants`) of release 1.2; the
+same checks of release 1.3's patched copy (`make eco-source`), with the
+stalls run shown failing on release 1.2's correction loops (`make
+eco-stall-test`) and the copy's model tests and unit benches; the
+reference model's tests with the correlator's lock-rate study and its
+bar, the unit benches, every testbench case in the four-state simulator
+and the testbench at 16 and 32 register-file entries; and the flow
+through placement with its floorplan checks, the equivalence proof of the
+placed netlist, the early constraint check on the placed layout and the
+scan shift and four-state simulations. It took 14 minutes alone in a
+fresh clone of commit 584f3af, with an empty HOME (the release commit
+099ca7e adds only the integration notes); nothing was moved out of it to
+`make signoff`. In run r24 `make signoff` took 123 minutes and `make
+signoff-release` 51.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the
-whole sign-off and then the project's own checks of the targets that the
-sign-off does not measure: the floorplan and adjacency check, the scan
-chains, the four-state outputs after reset, the port-register clock window,
-each clock gate's flip-flops against the ungated mean with every gating
-check timed and met (`make clock-gates`), the register-file paths at both
-corners, and the hand-off views with their
-read-in (`make handoff`, `make handoff-check`) and the footprint against
-release 1.0's (`make footprint-check`), each routed-layout check with its
-broken-input test. `make signoff-release` does the same at the
-sign-off command's release bars. The block is one flat level, so there is
-no hierarchy to time flat.
+`make signoff` rebuilds release 1.2 from a clean checkout to GDS, builds
+the ECO (`make eco-build`: the patched copy, its synthesis, the rewired
+layout, its reports and GDS), runs the whole sign-off of both
+configurations (`signoff/oneseg_sync.toml` and
+`signoff/oneseg_sync_eco.toml`) and then the project's own checks on the
+ECO's layout with the ECO's sign-off parasitics (`make eco-checks`): the
+floorplan and adjacency check, the scan chains, the four-state outputs
+after reset, the port-register clock window, each clock gate's
+flip-flops against the ungated mean with every gating check timed and met,
+the register-file paths at both corners, the hand-off views with their
+read-in, and the footprint against release 1.0's, each with its
+broken-input test. `make signoff-release` does the same at the sign-off
+command's release bars. `make eco-handoff` writes release 1.3's hand-off
+views, `make eco-picture` draws the rewired nets. The block is one flat
+level, so there is no hierarchy to time flat.
 
 `make decap-budget` sizes the decap beside each execution unit from its
 busiest 64 cycles of the workload, traced on the RTL, and the sign-off's
@@ -186,7 +208,8 @@ failing on broken copies of that run's files.
 | `flow/` | layout flow scripts and settings by stage |
 | `tools/` | the tool commands, synthesis script and tool versions |
 | `scripts/` | floorplan, cell-count and depth-regression checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.2 and of the ECO, locked limits and open items |
+| `eco/` | release 1.3's patch of the sources, the ECO script and its picture |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records, and the recorded sign-off figures (`signoff.csv`, written by `make signoff-record`) |
 
