@@ -318,134 +318,6 @@ footprint-check-test: handoff
 	@echo "footprint-check-test: a moved pin and a missing strap failed as they should"
 
 # ==================================================================
-# Release 1.3: ECO on release 1.2's routed database
-# ==================================================================
-
-# Release 1.2's sources and scripts stay as they are, so make rebuilds
-# its routed database. The patch is applied to a copy of the sources,
-# which synthesis reads for the ECO's equivalence check, and the ECO
-# script rewires the rebuilt database.
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-reports eco-build eco-checks eco-picture check-floorplan-final
-
-ECO          := build/eco
-ECO_SOURCE   := $(ECO)/src
-ECO_FLOW     := $(ECO)/flow
-ECO_RESULTS  := $(ECO_FLOW)/results
-ECO_REPORTS  := $(ECO_FLOW)/reports
-ECO_DESIGN   := $(ECO)/design.json
-ECO_PATCH    := eco/newest_word.patch
-ECO_SCRIPT   := eco/newest_word.tcl
-ECO_TREES    := design.json rtl tb tests model
-ECO_SOURCES   = $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-
-# The make variables that point a release 1.2 target at the ECO
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_RESULTS)/final.odb
-
-eco-source: $(ECO_DESIGN)
-
-$(ECO)/source.key: FORCE
-	$(call content_key,patch -p1,$(ECO_PATCH) scripts/eco_design.py $(ECO_SOURCES))
-
-$(ECO_DESIGN): $(ECO)/source.key
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_TREES) $(ECO_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SOURCE) > $@.new && mv $@.new $@
-
-# The patched copy with release 1.2's synthesis settings
-eco-synth: $(ECO_DESIGN)
-	$(ECO_MAKE) synth
-
-eco-layout: $(ECO_RESULTS)/final.odb
-
-# These rules make files that release 1.2's rules also name when a sub-make
-# points BUILD at the ECO, so they stand only in the top make.
-ifneq ($(BUILD),$(ECO_FLOW))
-$(ECO_RESULTS)/newest_word.key: FORCE $(RESULTS)/final.odb
-	$(call content_key,$(LAYOUT),$(RESULTS)/final.odb $(SETUP_SCRIPTS) $(ECO_SCRIPT) $(FUNC_SDC))
-
-# The scan chains are release 1.2's, since every cell stays in place
-$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/newest_word.key
-	@mkdir -p $(ECO_REPORTS)
-	$(call logged,newest_word,env FLOW_INPUT_DB=$(RESULTS)/final.odb FLOW_RESULTS=$(ECO_RESULTS) \
-	    FLOW_REPORTS=$(ECO_REPORTS) $(LAYOUT) $(ECO_SCRIPT))
-	cp $(REPORTS)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
-	@cat $(ECO_REPORTS)/newest_word.txt
-
-$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb flow/merge_gds.py
-	$(call logged,newest_word_gds,klayout -zz -r flow/merge_gds.py -rd def=$(ECO_RESULTS)/final.def -rd gds=$@ \
-	    -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map -rd top=$(DESIGN) \
-	    -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd cells="$(CELL_GDS)")
-	@tail -1 $(LOGS)/newest_word_gds.log
-endif
-
-# The rewired nets marked on the ECO's layout
-ECO_PICTURE_NETS = $(shell sed -n 's/^\(from\|to\)_net *\([^ ]*\).*/\2/p' $(ECO_REPORTS)/newest_word.txt)
-
-eco-picture: $(ECO_RESULTS)/final.odb eco/picture.tcl
-	@mkdir -p $(ECO)/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/final.def PICTURE_NETS="$(ECO_PICTURE_NETS)" \
-	    PICTURE_MARGIN_UM=6 PICTURE_WIDTH=1200 PICTURE_PNG=$(ECO)/picture/newest_word.png \
-	    openroad -no_splash -gui eco/picture.tcl > $(ECO)/picture/picture.log 2>&1 \
-	    || { tail -20 $(ECO)/picture/picture.log; exit 1; }
-	@test -s $(ECO)/picture/newest_word.png || { echo "no picture written"; exit 1; }
-
-eco-gds: $(ECO_RESULTS)/final.gds
-
-# The reports by release 1.2's rules
-eco-reports: eco-synth $(ECO_RESULTS)/final.odb
-	$(ECO_MAKE) $(ECO_REPORTS)/final_func.summary.txt $(ECO_REPORTS)/final_shift.summary.txt
-
-# The stalls run must fail on the patched copy with release 1.2's
-# correction loops, in its held words and in no other run
-.PHONY: eco-stall-test
-
-eco-stall-test: $(ECO_DESIGN)
-	python3 scripts/eco_design.py $(ECO_SOURCE) --unpatched rtl/correction_loops.sv > $(ECO)/design_release12.json
-	@if signoff run signoff/$(DESIGN)_eco.toml -D eco_design=$(ECO)/design_release12.json --only bench \
-	        --out build/signoff/eco_release12 > $(ECO)/release12_bench.txt 2>&1; then \
-	    cat $(ECO)/release12_bench.txt; echo "the bench passed release 1.2's correction loops"; exit 1; fi
-	@grep -q "^FAIL  bench  *14 of 15 items passed" $(ECO)/release12_bench.txt || { cat $(ECO)/release12_bench.txt; exit 1; }
-	@grep -q "fail run/test=stalls,seed=1: BENCH FAIL .*correction word [0-9]* mismatch" $(ECO)/release12_bench.txt \
-	    || { cat $(ECO)/release12_bench.txt; exit 1; }
-	@grep "fail run/" $(ECO)/release12_bench.txt | cut -c1-200
-	@echo "eco-stall-test: the stalls run failed on release 1.2's correction loops, as it should"
-
-# The patched copy's model tests and unit benches, which run on RTL only
-# because the netlist is flat
-.PHONY: eco-model-tests eco-unit-benches
-
-eco-model-tests: $(ECO_DESIGN)
-	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests/model
-
-eco-unit-benches: $(ECO_DESIGN)
-	bash $(ECO_SOURCE)/tb/unit/run_timedomain.sh $(ECO)/timedomain/unit
-	bash $(ECO_SOURCE)/tb/unit/run_tracker.sh $(ECO)/tracker/unit
-
-# Release 1.3's hand-off views, from the ECO's database
-.PHONY: eco-handoff
-
-eco-handoff: eco-build
-	$(ECO_MAKE) handoff
-
-# Release 1.2 rebuilt, then the ECO with its synthesis, reports and GDS
-eco-build: synth gds finish eco-synth eco-reports eco-gds
-
-# Floorplan and adjacency on the routed layout, which the ECO leaves placed
-check-floorplan-final:
-	$(CHECK_FLOORPLAN) --def $(RESULTS)/final.def
-
-# The project's checks on the ECO's layout, with the ECO's sign-off
-# parasitics, after that sign-off
-ECO_CHECKS = check-floorplan-final scan-shift four-state four-state-test port-clock clock-gates clock-gates-test \
-             regfile-paths regfile-paths-test handoff handoff-check handoff-check-test footprint-check footprint-check-test
-
-eco-checks: eco-build
-	$(ECO_MAKE) $(ECO_CHECKS) FOUR_STATE_DESIGN=$(ECO_DESIGN) \
-	    SIGNOFF_FULL=$(ECO_SIGNOFF) SIGNOFF_OUT=$(ECO_SIGNOFF)
-
-# ==================================================================
 # Reports by stage and mode
 # ==================================================================
 
@@ -520,25 +392,18 @@ check-adjacency-test: $(RESULTS)/place.odb
 OWN_CHECKS = check-floorplan scan-shift four-state port-clock clock-gates clock-gates-test regfile-paths regfile-paths-test \
              handoff handoff-check handoff-check-test footprint-check footprint-check-test
 
-# Release 1.2's layout and the ECO's each under their own configuration,
-# then the project's checks on the ECO's layout, which is released
-ECO_SIGNOFF ?= build/signoff/eco
-
-signoff: eco-build
+signoff: synth gds finish
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full
-	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/eco
-	$(MAKE) eco-checks ECO_SIGNOFF=build/signoff/eco
+	$(MAKE) $(OWN_CHECKS)
 
-# The same at the sign-off command's release bars, in folders of their own
-signoff-release: eco-build
+# The same at the sign-off command's release bars, in a folder of its own
+signoff-release: synth gds finish
 	signoff run signoff/$(DESIGN).toml --release --out build/signoff/release
-	signoff run signoff/$(DESIGN)_eco.toml --release --out build/signoff/eco_release
-	$(MAKE) eco-checks ECO_SIGNOFF=build/signoff/eco_release
+	$(MAKE) $(OWN_CHECKS) SIGNOFF_FULL=build/signoff/release SIGNOFF_OUT=build/signoff/release
 
-# The same runs, renewing the recorded figures in runs/signoff.csv
-signoff-record: eco-build
+# The same run, renewing the recorded figures in runs/signoff.csv
+signoff-record: synth gds finish
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full
-	signoff run signoff/$(DESIGN)_eco.toml --record --out build/signoff/eco
 
 port-clock: $(RESULTS)/final.odb
 	python3 scripts/check_port_clock.py $(REPORTS)/final_func.port_clock.txt
@@ -576,25 +441,17 @@ clock-report: $(REPORTS)/cts_func.summary.txt $(REPORTS)/final_func.summary.txt 
 signoff-early: $(RESULTS)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/place.def
 
-# Continuous integration: the sources and benches of release 1.2 and of
-# the patched copy, the flow through placement with its checks, and the
-# early constraint check on the placed layout
+# Continuous integration: the sign-off command's source checks, the
+# benches, and the flow through placement with its checks and the early
+# constraint check on the placed layout
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-source ci-source-eco ci-benches ci-layout
+	$(MAKE) -j 3 --output-sync=target ci-source ci-benches ci-layout
 
-# The four groups share no build folder and run side by side, the two
-# sign-off runs at five cores each
-.PHONY: ci-source ci-source-eco ci-benches ci-layout
+# The three groups share no build folder and run side by side
+.PHONY: ci-source ci-benches ci-layout
 
 ci-source:
-	signoff run signoff/$(DESIGN).toml -j 5 --only lock,design,bench,coverage,mutants --out build/signoff/ci
-
-ci-source-eco:
-	$(MAKE) eco-source
-	signoff run signoff/$(DESIGN)_eco.toml -j 5 --only design,bench,coverage,mutants --out build/signoff/ci_eco
-	$(MAKE) eco-stall-test
-	$(MAKE) eco-model-tests
-	$(MAKE) eco-unit-benches
+	signoff run signoff/$(DESIGN).toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-benches:
 	$(MAKE) model-tests

@@ -20,8 +20,8 @@ from model.oneseg_model import (
     FIRST_CYCLE, SAMPLE_SPACING, encode_fft, encode_sample, write_hex, write_outputs,
 )
 from model.tables import (
-    CARRIERS, FFT_SIZE, RESET_LOOP_GAINS, RESET_NOISE, RESET_PROCESS, RESET_RATE_GAIN,
-    SETTLE_CYCLES, guard_length,
+    CARRIERS, CORRECTION_DELAY, FFT_SIZE, RESET_LOOP_GAINS, RESET_NOISE, RESET_PROCESS,
+    RESET_RATE_GAIN, SETTLE_CYCLES, guard_length,
 )
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
@@ -83,6 +83,16 @@ TU6_MODE_2_SEED = 2141
 TU6_MODE_2_GUARD = 3
 TU6_MODE_2_BURSTS = 40
 LEVEL_BURSTS = 8
+
+# Correction link case in mode 1, guard 1/4. Each stall lowers corr_ready
+# one edge after a burst's last TMCC or AC1 carrier and raises it again
+# after a later one's: one edge before that burst's word comes in, at its
+# edge, one edge after it, and twice well before it.
+CORR_HOLD_SEED = 1201
+CORR_HOLD_BURSTS = 21
+CORR_HOLD_STALLS = ((3, 5, CORRECTION_DELAY - 1), (6, 8, CORRECTION_DELAY),
+                    (9, 11, CORRECTION_DELAY + 1), (12, 15, 1), (16, 20, 1))
+CORR_HOLD_WORDS = 3
 
 
 def mode_guard(mode, guard):
@@ -207,12 +217,12 @@ def recording_slips():
         oneseg_model.PrefixCorrelator = original
 
 
-def finish(name, fft, samples, out_dir):
+def finish(name, fft, samples, out_dir, ready=()):
     case_dir = os.path.join(out_dir, name)
     os.makedirs(case_dir, exist_ok=True)
     with recording_slips():
         model, clears, sample_cycles = write_outputs(case_dir, fft.words,
-                                                     samples.words)
+                                                     samples.words, ready)
     write_hex(os.path.join(case_dir, STARTS_FILE), model.correlator.symbol_starts, 8)
     write_hex(os.path.join(case_dir, SLIPS_FILE), model.correlator.slip_samples, 8)
     check_spacing(name, clears, sample_cycles)
@@ -723,6 +733,40 @@ def case_reset_b(out_dir):
     return finish("reset_b", fft, samples, out_dir)
 
 
+def corr_hold_changes():
+    changes = []
+    for fall, rise, edge in CORR_HOLD_STALLS:
+        changes += [(0, fall, 1), (1, rise, edge)]
+    return changes
+
+
+def case_corr_hold(out_dir):
+    mode, guard = 1, 3
+    paths = [Path(0.0, 1.0, 60.0), Path(3.0, 0.4 + 0.2j, 60.0)]
+    signal = Signal(mode, guard, seed=CORR_HOLD_SEED, paths=paths,
+                    frequency_offset=0.03, snr_db=30.0)
+    fft = FftStream(seeded(CORR_HOLD_SEED))
+    fft.packet(default_settings(mode, guard))
+    for s in range(CORR_HOLD_BURSTS):
+        fft.burst(signal.burst(s))
+
+    stream = case_samples(mode, guard, CORR_HOLD_SEED + 1, lock_samples(mode, guard), 70,
+                          paths=paths, frequency_offset=-0.08, snr_db=28.0)
+    samples = SampleStream()
+    samples.add(stream, gap=1, first_gap=QUIET_GAP)
+    model = finish("corr_hold", fft, samples, out_dir, corr_hold_changes())
+
+    port = model.port
+    print("corr_hold: %d words, %d delivered, stalls over %s words, lost in bursts %s, "
+          "pop and push together in bursts %s"
+          % (len(model.corrections), len(port.delivered), port.stalls, port.losses,
+             port.meetings))
+    if max(port.stalls) < CORR_HOLD_WORDS or not port.meetings or not port.losses:
+        raise RuntimeError("corr_hold: a stall over %d words, a loss and a pop with a push "
+                           "into a full buffer are needed" % CORR_HOLD_WORDS)
+    return model
+
+
 def all_cases(out_dir):
     return {
         "workload": case_workload(out_dir),
@@ -747,6 +791,7 @@ def all_cases(out_dir):
         "jumps": case_jumps(out_dir),
         "tu6": case_tu6(out_dir),
         "tu6m2": case_tu6m2(out_dir),
+        "corr_hold": case_corr_hold(out_dir),
     }
 
 

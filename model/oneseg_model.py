@@ -6,6 +6,7 @@ import argparse
 import os
 import sys
 
+from .correction_port import CorrectionPort, decode_ready, encode_ready
 from .correlator import PrefixCorrelator
 from .fixed import to_signed
 from .phase_slope import PhaseSlope, PiLoop
@@ -43,10 +44,11 @@ def pilot_signs(mode):
 
 class OnesegModel:
 
-    def __init__(self, observation=True):
+    def __init__(self, observation=True, ready=()):
         # observation=False leaves out the second observation of section
         # 3.3, which gives release 1.0's estimates for comparison
         self.observation = observation
+        self.ready = ready
         self.levels = []
         self.lowest_rate = 65536
         self.estimates = []
@@ -74,6 +76,7 @@ class OnesegModel:
         self.phase_slope = PhaseSlope()
         self.frequency_loop = PiLoop()
         self.timing_loop = PiLoop()
+        self.port = CorrectionPort(self.ready)
         self.correlator = PrefixCorrelator()
         self.correlator.configure(FFT_SIZE[self.mode],
                                   guard_length(self.mode, self.guard))
@@ -212,13 +215,21 @@ class OnesegModel:
         # phase slope and loops
         slots = [carriers[c] for c in SLOT_CARRIERS[mode]]
         errors = self.phase_slope.burst_end(mode, slots)
+        word = None
         if errors is not None:
             gains = self.loop_gains
             frequency = self.frequency_loop.step(errors[0], gains & 15,
                                                  (gains >> 4) & 15)
             timing = self.timing_loop.step(errors[1], (gains >> 8) & 15,
                                            (gains >> 12) & 15)
-            self.corrections.append((frequency, timing))
+            word = (frequency, timing)
+            self.corrections.append(word)
+
+        # correction port
+        losses = len(self.port.losses)
+        self.port.burst(word)
+        if len(self.port.losses) > losses:
+            self.error |= ERROR_CORRECTION_LOST
 
         self.phase = (phase + 1) % 4
         self.burst = []
@@ -290,10 +301,10 @@ def encode_final(error, mode, guard):
     return (error << 8) | (mode << 4) | guard
 
 
-def run_streams(fft_words, sample_words):
+def run_streams(fft_words, sample_words, ready=()):
     """Play both streams in their nominal order and return the model and the
     acceptance cycles of every clear and every sample."""
-    model = OnesegModel()
+    model = OnesegModel(ready=ready)
     fft_index = 0
     sample_index = 0
     fft_ready = FIRST_CYCLE
@@ -335,15 +346,25 @@ def run_streams(fft_words, sample_words):
 def expected_outputs(model, fft_count, sample_count):
     estimates = [encode_estimate(kind, index, channel, carrier)
                  for kind, index, channel, carrier in model.estimates]
-    corrections = [encode_correction(*word) for word in model.corrections]
+    corrections = [encode_correction(*word) for word in model.port.delivered]
     sync = [encode_sync(*value) for value in model.sync_values]
     counts = [fft_count, sample_count, len(estimates), len(corrections),
               len(sync), encode_final(*model.final_status())]
     return estimates, corrections, sync, counts
 
 
-def write_outputs(case_dir, fft_words, sample_words):
-    model, clears, samples = run_streams(fft_words, sample_words)
+def read_ready(case_dir):
+    """The case's corr_ready changes, none where it has no ready_in.hex."""
+    path = os.path.join(case_dir, "ready_in.hex")
+    if not os.path.exists(path):
+        return ()
+    return [decode_ready(word) for word in read_hex(path)]
+
+
+def write_outputs(case_dir, fft_words, sample_words, ready=()):
+    model, clears, samples = run_streams(fft_words, sample_words, ready)
+    if model.port.unplayed():
+        raise ValueError("ready changes after the last burst: %s" % model.port.unplayed())
     estimates, corrections, sync, counts = expected_outputs(
         model, len(fft_words), len(sample_words))
     write_hex(os.path.join(case_dir, "fft_in.hex"), fft_words, 9)
@@ -352,15 +373,23 @@ def write_outputs(case_dir, fft_words, sample_words):
     write_hex(os.path.join(case_dir, "corr_out.hex"), corrections, 8)
     write_hex(os.path.join(case_dir, "sync_out.hex"), sync, 7)
     write_hex(os.path.join(case_dir, "counts.hex"), counts, 8)
+    if ready:
+        write_hex(os.path.join(case_dir, "ready_in.hex"),
+                  [encode_ready(*change) for change in ready], 8)
+        write_hex(os.path.join(case_dir, "lost_out.hex"), model.port.losses, 8)
     return model, clears, samples
 
 
 def check_case(case_dir):
     fft_words = read_hex(os.path.join(case_dir, "fft_in.hex"))
     sample_words = read_hex(os.path.join(case_dir, "sample_in.hex"))
-    model, _, _ = run_streams(fft_words, sample_words)
+    ready = read_ready(case_dir)
+    model, _, _ = run_streams(fft_words, sample_words, ready)
     produced = expected_outputs(model, len(fft_words), len(sample_words))
     names = ("est_out.hex", "corr_out.hex", "sync_out.hex", "counts.hex")
+    if ready:
+        produced += (model.port.losses,)
+        names += ("lost_out.hex",)
     failures = []
     for name, values in zip(names, produced):
         stored = read_hex(os.path.join(case_dir, name))

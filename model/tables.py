@@ -74,6 +74,10 @@ RESET_LOOP_GAINS = 0x7352
 
 SETTLE_CYCLES = 24
 
+# Edges from the one that accepts a burst's last TMCC or AC1 carrier to the
+# one that loads the burst's correction word into the buffer
+CORRECTION_DELAY = 46
+
 
 def carrier_kinds(mode):
     kinds = {}

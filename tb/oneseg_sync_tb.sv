@@ -14,6 +14,8 @@ module oneseg_sync_tb;
     localparam int SYNC_CAPACITY   = 4096;
     localparam int START_CAPACITY  = 4096;
     localparam int SLIP_CAPACITY   = 256;
+    localparam int READY_CAPACITY  = 256;
+    localparam int LOSS_CAPACITY   = 256;
     localparam int CHAIN_LIMIT     = 2;
 
     localparam int LATENCY_LIMIT   = 20;
@@ -39,6 +41,11 @@ module oneseg_sync_tb;
     localparam int SLIP_DECISION     = 13;
     localparam int FLAG_SLACK        = 2;
     localparam int ERROR_CLEAR_LIMIT = 4;
+
+    // A correction word is loaded into the buffer at the 46th edge after
+    // the edge that accepts its burst's last TMCC or AC1 carrier. The
+    // corr_ready changes of a case count edges from that carrier too.
+    localparam int CORRECTION_DELAY  = 46;
 
     // Framing roles of FFT words
     localparam int ROLE_DISCARD    = 0;
@@ -146,6 +153,7 @@ module oneseg_sync_tb;
     // ------------------------------------------------------------
 
     string test_name;
+    string cases_dir;
     string case_chain [CHAIN_LIMIT];
     int    chain_length;
     int    seed;
@@ -274,6 +282,24 @@ module oneseg_sync_tb;
     int          frequencies  [SYNC_CAPACITY];
     bit          bound_run;
 
+    // Correction link: the case's corr_ready changes, the bursts whose
+    // word is lost, and the window in which sync_error[2] may change
+    logic [31:0] ready_words  [READY_CAPACITY];
+    int          ready_count;
+    int          ready_next;
+    bit          ready_pattern;
+    logic        pattern_level;
+    int          loss_words   [LOSS_CAPACITY];
+    int          loss_count;
+    int          loss_next;
+    longint      slot_cycle;
+    logic        corr_valid_before;
+    logic        loss_flag;
+    bit          loss_window;
+    longint      loss_from;
+    longint      loss_until;
+    logic        loss_target;
+
     // Stall state
     int est_stall;
     int corr_stall;
@@ -366,9 +392,24 @@ module oneseg_sync_tb;
     // Case loading
     // ------------------------------------------------------------
 
+    // The cases lie in the tree that holds this bench, so a patched copy
+    // of the sources reads its own cases while the runs start from the
+    // project's root
+    function automatic string case_folder(input string bench_path);
+        string tail;
+        int    head_length;
+        tail        = "tb/oneseg_sync_tb.sv";
+        head_length = bench_path.len() - tail.len();
+        if (head_length < 0 || bench_path.substr(head_length, bench_path.len() - 1) != tail)
+            return "";
+        if (head_length == 0)
+            return "tests/cases";
+        return {bench_path.substr(0, head_length - 1), "tests/cases"};
+    endfunction
+
     task automatic load_case(input string name);
         string folder;
-        folder = {"tests/cases/", name, "/"};
+        folder = {cases_dir, "/", name, "/"};
 
         for (int i = 0; i < 6; i++)
             count_words[i] = {36{1'b1}};
@@ -449,6 +490,13 @@ module oneseg_sync_tb;
 
         load_sample_list(folder, 1'b0);
         load_sample_list(folder, 1'b1);
+        ready_pattern = name inside {"corr_hold"};
+        ready_count   = 0;
+        loss_count    = 0;
+        if (ready_pattern) begin
+            load_correction_list(folder, 1'b0);
+            load_correction_list(folder, 1'b1);
+        end
         frame_case(name);
 
         // doppler80 and jumps move the symbol timing under a held lock, so
@@ -456,6 +504,8 @@ module oneseg_sync_tb;
         bound_run = !(name inside {"doppler80", "jumps"});
         $display("[%0t] case %s: %0d FFT words, %0d samples, %0d estimates, %0d corrections, %0d status values, %0d symbol starts, %0d slip decisions",
                  $time, name, fft_count, sample_count, est_expected, corr_expected, sync_expected, start_count, slip_count);
+        if (ready_pattern)
+            $display("[%0t] case %s: %0d corr_ready changes, %0d correction words lost", $time, name, ready_count, loss_count);
     endtask
 
     function automatic bit hex_text(input string text);
@@ -520,6 +570,66 @@ module oneseg_sync_tb;
             slip_count = count;
         else
             start_count = count;
+    endtask
+
+    // ready_in.hex lists corr_ready changes as {level[3:0], burst[11:0],
+    // edge[15:0]}, and lost_out.hex the bursts whose word replaces the
+    // spare. Both are in burst order and read line by line.
+    task automatic load_correction_list(input string folder, input bit losses);
+        int          handle;
+        int          line_number;
+        int          count;
+        int          capacity;
+        logic [31:0] value;
+        logic [31:0] previous;
+        string       file;
+        string       line;
+
+        file     = losses ? "lost_out.hex" : "ready_in.hex";
+        capacity = losses ? LOSS_CAPACITY : READY_CAPACITY;
+        handle   = $fopen({folder, file}, "r");
+        if (handle == 0) begin
+            fail($sformatf("%s%s is missing", folder, file));
+            finish_run();
+        end
+        count       = 0;
+        line_number = 0;
+        previous    = '0;
+        while (!$feof(handle)) begin
+            line = "";
+            if ($fgets(line, handle) == 0)
+                break;
+            line_number++;
+            if (line.len() > 0 && line[line.len() - 1] == "\n")
+                line = line.substr(0, line.len() - 2);
+            if (line.len() != 8 || !hex_text(line)) begin
+                fail($sformatf("%s%s line %0d is malformed: \"%s\"", folder, file, line_number, line));
+                finish_run();
+            end
+            if (count == capacity) begin
+                fail($sformatf("%s%s has more than %0d lines", folder, file, capacity));
+                finish_run();
+            end
+            value = line.atohex();
+            if (losses ? (value == 0 || value <= previous || value > 32'hFFF)
+                       : (value[31:28] > 4'd1 || value[27:16] == 12'd0 || value[15:0] == 16'd0 ||
+                          value[27:0] <= previous[27:0])) begin
+                fail($sformatf("%s%s line %0d: %h is out of range or not after the line before",
+                               folder, file, line_number, value));
+                finish_run();
+            end
+            if (losses)
+                loss_words[count] = int'(value);
+            else
+                ready_words[count] = value;
+            previous = value;
+            count++;
+        end
+        $fclose(handle);
+        if (losses)
+            loss_count = count;
+        else
+            ready_count = count;
     endtask
 
     // Burst framing of the FFT words, so that every estimate can be paired
@@ -662,6 +772,13 @@ module oneseg_sync_tb;
         flag_window           = 1'b0;
         pulse_head            = 0;
         pulse_fill            = 0;
+        ready_next            = 0;
+        pattern_level         = 1'b1;
+        loss_next             = 0;
+        slot_cycle            = 0;
+        corr_valid_before     = 1'b0;
+        loss_flag             = 1'b0;
+        loss_window           = 1'b0;
         stream_number         = 0;
         open_stream(3, 3);
     endtask
@@ -705,8 +822,17 @@ module oneseg_sync_tb;
         end
 
         if ((role == ROLE_CARRIER || role == ROLE_BURST_END) &&
-            fft_position[fft_index] == last_slot(fft_size[fft_index]))
+            fft_position[fft_index] == last_slot(fft_size[fft_index])) begin
             slots_ended++;
+            slot_cycle = cycle;
+
+            // This burst's word is listed as lost, so sync_error[2] is set
+            // within two cycles of the edge that loads it
+            if (loss_next < loss_count && slots_ended == loss_words[loss_next]) begin
+                open_loss_window(cycle + CORRECTION_DELAY, cycle + CORRECTION_DELAY + FLAG_SLACK, 1'b1);
+                loss_next++;
+            end
+        end
 
         if (role == ROLE_BURST_END) begin
             bursts_ended++;
@@ -725,8 +851,10 @@ module oneseg_sync_tb;
             pending_guard  = fft_guard[fft_index];
         end
 
-        if (role == ROLE_PACKET_END && fft_error_clear[fft_index])
+        if (role == ROLE_PACKET_END && fft_error_clear[fft_index]) begin
             open_flag_window(cycle + 1, cycle + ERROR_CLEAR_LIMIT, 1'b0);
+            open_loss_window(cycle + 1, cycle + ERROR_CLEAR_LIMIT, 1'b0);
+        end
 
         if (role == ROLE_BURST_END || role == ROLE_PACKET_END) begin
             settle_active = 1'b1;
@@ -996,6 +1124,55 @@ module oneseg_sync_tb;
         end
     endtask
 
+    // The same for sync_error[2], from the lost words and error clears
+    task automatic open_loss_window(input longint first_edge, input longint last_edge, input logic target);
+        if (loss_window) begin
+            if (loss_from < first_edge)
+                first_edge = loss_from;
+            if (loss_until > last_edge) begin
+                last_edge = loss_until;
+                target = loss_target;
+            end
+        end
+        loss_window = 1'b1;
+        loss_from   = first_edge;
+        loss_until  = last_edge;
+        loss_target = target;
+    endtask
+
+    task automatic check_loss_flag();
+        if (!rst_n) begin
+            loss_flag   = 1'b0;
+            loss_window = 1'b0;
+            return;
+        end
+        if (loss_window && cycle > loss_until) begin
+            loss_flag   = loss_target;
+            loss_window = 1'b0;
+        end
+        if (loss_window && cycle >= loss_from)
+            return;
+        if (sync_error[2] !== loss_flag) begin
+            fail($sformatf("sync_error[2] %b at edge %0d, expected %b (%0d of %0d listed lost words due, %0d bursts past their last TMCC or AC1 carrier)",
+                           sync_error[2], cycle, loss_flag, loss_next, loss_count, slots_ended));
+            loss_flag = sync_error[2];
+        end
+    endtask
+
+    // corr_ready of a case with its own changes, for the coming edge
+    task automatic follow_ready_pattern();
+        logic [31:0] change;
+        while (ready_next < ready_count) begin
+            change = ready_words[ready_next];
+            if (slots_ended < int'(change[27:16]) ||
+                (slots_ended == int'(change[27:16]) && cycle + 1 < slot_cycle + longint'(change[15:0])))
+                break;
+            pattern_level = change[28];
+            ready_next++;
+        end
+        corr_ready = pattern_level;
+    endtask
+
     // Every listed sample gives exactly one pulse, PULSE_DELAY edges after
     // the edge that accepts it, and no other edge has one.
     task automatic check_pulse();
@@ -1117,9 +1294,19 @@ module oneseg_sync_tb;
             stream_lock = sample_index - clear_ordinal;
         locked_before = sync_locked;
 
-        // Symbol start pulses and the slip flag
+        // The ready changes of a case count on a word that finds the port
+        // empty being offered exactly CORRECTION_DELAY edges after its
+        // burst's last TMCC or AC1 carrier
+        if (ready_pattern && corr_valid === 1'b1 && corr_valid_before !== 1'b1 &&
+            cycle != slot_cycle + CORRECTION_DELAY)
+            fail($sformatf("correction word %0d offered %0d edges after the last TMCC or AC1 carrier of burst %0d, %0d expected",
+                           corr_count, cycle - slot_cycle, slots_ended, CORRECTION_DELAY));
+        corr_valid_before = corr_valid;
+
+        // Symbol start pulses and the error flags
         check_pulse();
         check_slip_flag();
+        check_loss_flag();
     endtask
 
     // ------------------------------------------------------------
@@ -1169,6 +1356,8 @@ module oneseg_sync_tb;
                 endcase
             end
         end
+        if (ready_pattern)
+            follow_ready_pattern();
 
         // FFT link
         fft_valid  = 1'b0;
@@ -1450,6 +1639,9 @@ module oneseg_sync_tb;
         if (start_next != start_count || pulse_fill != 0)
             fail($sformatf("%0d of the %0d listed samples accepted, %0d pulses still due",
                            start_next, start_count, pulse_fill));
+        if (ready_next != ready_count || loss_next != loss_count)
+            fail($sformatf("%0d of the %0d corr_ready changes made, %0d of the %0d lost words due",
+                           ready_next, ready_count, loss_next, loss_count));
         close_stream(1'b0);
         if (sync_error !== final_error || sync_mode !== final_mode || sync_guard !== final_guard)
             fail($sformatf("final sync_error %b mode %0d guard %0d, expected sync_error %b mode %0d guard %0d",
@@ -1525,6 +1717,12 @@ module oneseg_sync_tb;
         // Selection
         test_name = "workload";
         void'($value$plusargs("test=%s", test_name));
+        cases_dir = case_folder(`__FILE__);
+        if (cases_dir == "") begin
+            fail($sformatf("bench path %s does not end in tb/oneseg_sync_tb.sv", `__FILE__));
+            finish_run();
+        end
+        void'($value$plusargs("cases=%s", cases_dir));
         seed = 1;
         void'($value$plusargs("seed=%d", seed));
         random_state = 32'h9e3779b9 ^ (32'(seed) * 32'h01000193);
@@ -1537,13 +1735,17 @@ module oneseg_sync_tb;
         random_start = (test_name == "reset_min");
         scan_run     = (test_name == "reset_traffic");
 
-        // The sign-off takes twelve runs at most, so the doppler80 run also
-        // plays tu6 and the fullscale run plays tu6m2, each after a reset of
-        // its own
+        // The sign-off takes twelve runs at most, so the stalls run also
+        // plays corr_hold, the doppler80 run tu6 and the fullscale run
+        // tu6m2, each after a reset of its own
         chain_length  = 1;
         case_chain[0] = test_name;
         case (test_name)
-            "stalls":        case_chain[0] = "workload";
+            "stalls": begin
+                case_chain[0] = "workload";
+                case_chain[1] = "corr_hold";
+                chain_length  = 2;
+            end
             "reset_traffic": case_chain[0] = "reset_a";
             "reset_min":     case_chain[0] = "reset_b";
             "doppler80": begin
@@ -1554,7 +1756,7 @@ module oneseg_sync_tb;
                 case_chain[1] = "tu6m2";
                 chain_length  = 2;
             end
-            "workload", "m1g0", "m2g1", "m3g2", "packets", "changes", "jumps", "tu6", "tu6m2": ;
+            "workload", "m1g0", "m2g1", "m3g2", "packets", "changes", "jumps", "tu6", "tu6m2", "corr_hold": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 finish_run();

@@ -8,10 +8,10 @@ module correction_loops_tb;
 
     localparam int CAPACITY = 4096;
 
-    localparam int KIND_ROOM    = 0;
-    localparam int KIND_PORT    = 1;
-    localparam int KIND_SPARE   = 2;
-    localparam int KIND_DROPPED = 3;
+    localparam int KIND_ROOM     = 0;
+    localparam int KIND_PORT     = 1;
+    localparam int KIND_REPLACED = 2;
+    localparam int KIND_NEWEST   = 3;
 
     logic        clk = 1'b0;
     logic        reset_n = 1'b0;
@@ -59,12 +59,12 @@ module correction_loops_tb;
     int          failures = 0;
     int          checks = 0;
     int          delivered = 0;
-    int          dropped = 0;
+    int          lost = 0;
     int          holds = 0;
     logic        hold_port = 1'b0;
 
-    // Bits of the spare word seen at 0 and at 1 while a held port drops
-    // words behind it
+    // Bits of the kept spare word seen at 0 and at 1 while a held port
+    // loses the words before it
     logic [31:0] spare_zero = '0;
     logic [31:0] spare_one = '0;
 
@@ -173,7 +173,8 @@ module correction_loops_tb;
             if (kind != KIND_PORT)
                 $fatal(1, "step %0d of kind %0d starts no held port", index, kind);
 
-            // Held port: an empty buffer keeps two words and drops the rest
+            // Held port: the port keeps its word, and each later word
+            // replaces the one waiting in the spare
             drain();
             if (correction_lost)
                 fail("lost-word flag set before the port was held");
@@ -183,20 +184,30 @@ module correction_loops_tb;
             step(steps[index]);
             expected.push_back(steps[index][31:0]);
             index++;
-            if (index >= count || int'(steps[index][87:84]) != KIND_SPARE)
-                $fatal(1, "step %0d is not the spare word", index);
+            if (index >= count || int'(steps[index][87:84]) != KIND_REPLACED)
+                $fatal(1, "step %0d is not a word for the spare", index);
+            idle($urandom_range(0, 3));
+            step(steps[index]);
+            index++;
+            idle(4);
+            if (correction_lost)
+                fail($sformatf("lost-word flag set by the first spare word of hold %0d", holds));
+
+            while (index < count && int'(steps[index][87:84]) == KIND_REPLACED) begin
+                idle($urandom_range(0, 3));
+                step(steps[index]);
+                lost++;
+                index++;
+            end
+            if (index >= count || int'(steps[index][87:84]) != KIND_NEWEST)
+                $fatal(1, "step %0d is not the newest word of a hold", index);
             idle($urandom_range(0, 3));
             step(steps[index]);
             expected.push_back(steps[index][31:0]);
             spare_zero |= ~steps[index][31:0];
             spare_one  |= steps[index][31:0];
+            lost++;
             index++;
-            while (index < count && int'(steps[index][87:84]) == KIND_DROPPED) begin
-                idle($urandom_range(0, 3));
-                step(steps[index]);
-                dropped++;
-                index++;
-            end
             idle(4);
             if (!correction_lost)
                 fail($sformatf("lost-word flag clear after hold %0d", holds));
@@ -212,16 +223,16 @@ module correction_loops_tb;
 
         drain();
 
-        // The run must have held every spare bit at both values
+        // The run must have kept every spare bit at both values
         for (int b = 0; b < 32; b++) begin
             if (!spare_zero[b])
-                fail($sformatf("no held spare word had bit %0d at 0", b));
+                fail($sformatf("no kept spare word had bit %0d at 0", b));
             if (!spare_one[b])
-                fail($sformatf("no held spare word had bit %0d at 1", b));
+                fail($sformatf("no kept spare word had bit %0d at 1", b));
         end
 
-        $display("correction_loops %s: %0d words, %0d dropped in %0d holds, %0d checks, %0d failures",
-                 path, delivered, dropped, holds, checks, failures);
+        $display("correction_loops %s: %0d words, %0d lost in %0d holds, %0d checks, %0d failures",
+                 path, delivered, lost, holds, checks, failures);
         if (failures != 0)
             $fatal(1, "correction_loops mismatches");
         $finish;

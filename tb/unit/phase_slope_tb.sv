@@ -112,7 +112,7 @@ module phase_slope_tb;
     int          failures = 0;
     int          checks = 0;
     int          errors_seen = 0;
-    int          dropped = 0;
+    int          lost = 0;
     int          words_seen = 0;
     logic        hold_port = 1'b0;
 
@@ -135,19 +135,28 @@ module phase_slope_tb;
                 fail($sformatf("error %0d is %08h, expected %08h",
                                errors_seen, {alpha, beta}, errors[errors_seen]));
             errors_seen++;
-            if (dropped != 0 && errors_seen == int'(counts[1]) - dropped - 1)
+            if (lost != 0 && errors_seen == int'(counts[1]) - lost - 1)
                 hold_port = 1'b1;
         end
         if (reset_n && corr_valid && corr_ready) begin
             checks++;
-            if (words_seen >= int'(counts[2]) - dropped)
+            if (words_seen >= int'(counts[2]) - lost)
                 fail("extra correction word");
-            else if ({corr_frequency, corr_timing} != words[words_seen])
-                fail($sformatf("word %0d is %08h, expected %08h",
-                               words_seen, {corr_frequency, corr_timing}, words[words_seen]));
+            else if ({corr_frequency, corr_timing} != words[kept_word(words_seen)])
+                fail($sformatf("word %0d is %08h, expected %08h of word %0d",
+                               words_seen, {corr_frequency, corr_timing}, words[kept_word(words_seen)],
+                               kept_word(words_seen)));
             words_seen++;
         end
     end
+
+    // The held port keeps word N-4 of N, and the spare ends with the
+    // newest, N-1, so words N-3 and N-2 are lost
+    function automatic int kept_word(input int delivered);
+        if (lost != 0 && delivered == int'(counts[2]) - lost - 1)
+            return int'(counts[2]) - 1;
+        return delivered;
+    endfunction
 
     // Pair queue never overflows at the standard's slot positions
     always @(posedge clk) begin
@@ -185,9 +194,9 @@ module phase_slope_tb;
         $readmemh({prefix, "_errors.hex"}, errors);
         $readmemh({prefix, "_words.hex"}, words);
 
-        // The last two words are held off the port and lost where there
-        // are enough of them to fill the buffer first
-        dropped = (counts[2] >= 4) ? 2 : 0;
+        // The port is held for the last four words where there are that
+        // many, so that two of them are lost
+        lost = (counts[2] >= 4) ? 2 : 0;
 
         idle(4);
         reset_n = 1'b1;
@@ -256,9 +265,9 @@ module phase_slope_tb;
 
         if (errors_seen != int'(counts[1]))
             fail($sformatf("%0d error pairs seen, %0d expected", errors_seen, counts[1]));
-        if (words_seen != int'(counts[2]) - dropped)
-            fail($sformatf("%0d words seen, %0d expected", words_seen, int'(counts[2]) - dropped));
-        if (correction_lost != (dropped != 0))
+        if (words_seen != int'(counts[2]) - lost)
+            fail($sformatf("%0d words seen, %0d expected", words_seen, int'(counts[2]) - lost));
+        if (correction_lost != (lost != 0))
             fail($sformatf("lost-word flag %0d", correction_lost));
         clear_error = 1'b1;
         idle(1);

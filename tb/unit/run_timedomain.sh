@@ -118,12 +118,12 @@ else
     echo "phase-slope bench catches a queue overflow"
 fi
 
-# The correction bench must reject a spare word with frequency bit 10
-# changed while the held port drops the words behind it
+# The correction bench must reject a kept spare word with frequency bit
+# 10 changed, the newest of a hold that lost the words before it
 python3 - vectors/correction.hex > spare.hex <<'SPARE'
 import sys
 lines = open(sys.argv[1]).read().split()
-first = next(i for i, line in enumerate(lines) if line[0] == "2")
+first = next(i for i, line in enumerate(lines) if line[0] == "3")
 lines[first] = "%022x" % (int(lines[first], 16) ^ 1 << 26)
 print("\n".join(lines))
 SPARE

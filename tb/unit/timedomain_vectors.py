@@ -426,17 +426,18 @@ def pi_loop_vectors(count, rng):
 
 def correction_vectors(episodes, rng):
     """Loop steps for the correction port, in episodes that either leave
-    the buffer room or hold the port until words are dropped. Kinds: 0 a
-    word into a buffer with room, 1 and 2 the two words that a held port
-    keeps, 3 a word that it drops. Line: {kind, clear, gains, alpha, beta,
-    frequency, timing}."""
+    the buffer room or hold the port until words are lost. Kinds: 0 a word
+    into a buffer with room, 1 the word that a held port keeps, 2 a word
+    that a newer one replaces in the spare, 3 the newest word, which the
+    spare keeps. Line: {kind, clear, gains, alpha, beta, frequency,
+    timing}."""
     lines = []
     integrators = [0, 0]
     for _ in range(episodes):
         if rng.random() < 0.5:
             kinds = [0] * rng.randint(1, 4)
         else:
-            kinds = [1, 2] + [3] * rng.randint(1, 3)
+            kinds = [1] + [2] * rng.randint(1, 3) + [3]
         for kind in kinds:
             clear = rng.random() < 0.1
             if clear:

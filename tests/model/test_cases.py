@@ -24,7 +24,8 @@ from model.oneseg_model import check_case, decode_sample, read_hex, run_streams
 from model.tracker import DopplerTracker
 
 CASES = ("workload", "m1g0", "m2g1", "m3g2", "packets", "changes",
-         "fullscale", "doppler80", "reset_a", "reset_b", "jumps", "tu6", "tu6m2")
+         "fullscale", "doppler80", "reset_a", "reset_b", "jumps", "tu6", "tu6m2",
+         "corr_hold")
 FILES = ("fft_in.hex", "sample_in.hex", "est_out.hex", "corr_out.hex",
          "sync_out.hex", "counts.hex")
 GENERATED = FILES + (STARTS_FILE, SLIPS_FILE)
@@ -51,7 +52,10 @@ def regenerated(tmp_path_factory):
 
 @pytest.mark.parametrize("case", CASES)
 def test_regenerating_gives_identical_files(regenerated, case):
-    for name in GENERATED:
+    names = sorted(os.listdir(os.path.join(regenerated, case)))
+    assert set(GENERATED) <= set(names)
+    assert sorted(os.listdir(os.path.join(CASES_DIR, case))) == names
+    for name in names:
         stored = os.path.join(CASES_DIR, case, name)
         fresh = os.path.join(regenerated, case, name)
         assert filecmp.cmp(stored, fresh, shallow=False), name
