@@ -74,6 +74,21 @@ module oneseg_sync #(
         .reset_n   (reset_n)
     );
 
+    // Every clock gate's test enable. scan_en opens the gates for shift,
+    // and the internal reset opens them while it is asserted, so that a
+    // register behind a gate sees rising edges with its reset low and
+    // clears as in silicon, where the asynchronous reset acts by level.
+    // The gates close at the edge after the release, when the enables
+    // that the reset cleared take over. Each unit's scan_en input feeds
+    // only its gates' test enables.
+    logic gate_test_enable;
+
+    assign gate_test_enable = scan_en | ~reset_n;
+
+    // Every gate is open at every rising edge with the internal reset low;
+    // the clock gate wrapper checks that an open test enable passes the edge
+    gates_open_in_reset: assert property (@(posedge clk) !reset_n |-> gate_test_enable);
+
     // Chains are stitched after placement
     assign scan_out = '0;
 
@@ -101,7 +116,7 @@ module oneseg_sync #(
     config_registers u_config_registers (
         .clk              (clk),
         .reset_n          (reset_n),
-        .scan_en          (scan_en),
+        .scan_en          (gate_test_enable),
         .config_write     (config_write),
         .config_address   (config_address),
         .config_data      (config_data),
@@ -148,7 +163,7 @@ module oneseg_sync #(
     ) u_carrier_input (
         .clk             (clk),
         .reset_n         (reset_n),
-        .scan_en         (scan_en),
+        .scan_en         (gate_test_enable),
         .fft_valid       (fft_valid),
         .fft_ready       (fft_ready),
         .fft_re          (fft_re),
@@ -201,7 +216,7 @@ module oneseg_sync #(
     pilot_extractor u_pilot_extractor (
         .clk              (clk),
         .reset_n          (reset_n),
-        .scan_en          (scan_en),
+        .scan_en          (gate_test_enable),
         .cfg_mode         (cfg_mode),
         .carrier_valid    (framed_valid),
         .carrier_index    (framed_index),
@@ -241,7 +256,7 @@ module oneseg_sync #(
     ) u_doppler_tracker (
         .clk                  (clk),
         .reset_n              (reset_n),
-        .scan_en              (scan_en),
+        .scan_en              (gate_test_enable),
         .scan_mode            (scan_mode),
         .cfg_mode             (cfg_mode),
         .cfg_noise            (cfg_noise),
@@ -282,7 +297,7 @@ module oneseg_sync #(
     ) u_frequency_interpolator (
         .clk                  (clk),
         .reset_n              (reset_n),
-        .scan_en              (scan_en),
+        .scan_en              (gate_test_enable),
         .carrier_valid        (pilot_valid),
         .carrier_index        (pilot_index),
         .carrier_first        (pilot_first),
@@ -312,7 +327,7 @@ module oneseg_sync #(
     ) u_estimate_output (
         .clk                 (clk),
         .reset_n             (reset_n),
-        .scan_en             (scan_en),
+        .scan_en             (gate_test_enable),
         .estimate_valid      (estimate_valid),
         .estimate_index      (estimate_index),
         .estimate_first      (estimate_first),
@@ -345,7 +360,7 @@ module oneseg_sync #(
     phase_slope u_phase_slope (
         .clk                (clk),
         .reset_n            (reset_n),
-        .scan_en            (scan_en),
+        .scan_en            (gate_test_enable),
         .cfg_mode           (cfg_mode),
         .clear              (clear_tracker),
         .carrier_valid      (pilot_valid),
@@ -363,7 +378,7 @@ module oneseg_sync #(
     correction_loops u_correction_loops (
         .clk             (clk),
         .reset_n         (reset_n),
-        .scan_en         (scan_en),
+        .scan_en         (gate_test_enable),
         .cfg_loop_gains  (cfg_loop_gains),
         .clear_loops     (clear_loops),
         .clear_error     (clear_error),
@@ -403,7 +418,7 @@ module oneseg_sync #(
     prefix_correlator u_prefix_correlator (
         .clk               (clk),
         .reset_n           (reset_n),
-        .scan_en           (scan_en),
+        .scan_en           (gate_test_enable),
         .scan_mode         (scan_mode),
         .cfg_mode          (cfg_mode),
         .cfg_guard         (cfg_guard),
