@@ -414,25 +414,36 @@ CLOCK_GATES     = python3 scripts/check_clock_gates.py
 CLOCK_GATES_BAD = $(BUILD)/clock_gates_broken
 
 clock-gates: $(REPORTS)/final_func.summary.txt $(REPORTS)/final_shift.summary.txt
-	$(CLOCK_GATES) $(REPORTS)/final_func.clock_tree.txt
-	$(CLOCK_GATES) $(REPORTS)/final_shift.clock_tree.txt
+	$(CLOCK_GATES) --mode func $(REPORTS)/final_func.clock_tree.txt
+	$(CLOCK_GATES) --mode shift $(REPORTS)/final_shift.clock_tree.txt
 
-# The check must fail on a copy of the report whose first gate has its
-# flops 0.8 ns late and its enable untimed for setup, and whose second
-# gate misses hold at the fast corner
-clock-gates-test: $(REPORTS)/final_func.summary.txt
+# The check must fail on a copy of the functional report whose first gate
+# has its flops 0.8 ns late and its enable untimed for setup, whose second
+# gate misses hold at the fast corner and whose third gate's test enable
+# is untimed for setup and misses hold, and on a copy of the shift report
+# whose fourth gate's test enable is timed instead of held at 1
+clock-gates-test: $(REPORTS)/final_func.summary.txt $(REPORTS)/final_shift.summary.txt
 	@mkdir -p $(CLOCK_GATES_BAD)
 	awk '$$1 == "gate" { table = 1; print; next } \
-	     table && $$1 != "(ungated)" && NF == 16 && ++row == 1 { $$6 += 0.8; $$7 += 0.8; $$8 += 0.8; $$13 = "untimed" } \
-	     table && $$1 != "(ungated)" && NF == 16 && row == 2 { $$15 = "-0.050" } { print }' \
+	     table && $$1 != "(ungated)" && NF == 20 && ++row == 1 { $$6 += 0.8; $$7 += 0.8; $$8 += 0.8; $$13 = "untimed" } \
+	     table && $$1 != "(ungated)" && NF == 20 && row == 2 { $$15 = "-0.050" } \
+	     table && $$1 != "(ungated)" && NF == 20 && row == 3 { $$17 = "untimed"; $$19 = "-0.020" } { print }' \
 	    $(REPORTS)/final_func.clock_tree.txt > $(CLOCK_GATES_BAD)/final_func.clock_tree.txt
-	@if $(CLOCK_GATES) $(CLOCK_GATES_BAD)/final_func.clock_tree.txt > $(CLOCK_GATES_BAD)/check.txt; then \
+	awk '$$1 == "gate" { table = 1; print; next } \
+	     table && $$1 != "(ungated)" && NF == 20 && ++row == 4 { $$17 = "5.000" } { print }' \
+	    $(REPORTS)/final_shift.clock_tree.txt > $(CLOCK_GATES_BAD)/final_shift.clock_tree.txt
+	@if $(CLOCK_GATES) --mode func $(CLOCK_GATES_BAD)/final_func.clock_tree.txt > $(CLOCK_GATES_BAD)/check.txt; then \
 	    cat $(CLOCK_GATES_BAD)/check.txt; echo "the clock gate check passed a broken report"; exit 1; fi
 	@grep -q "^FAIL slow: the [0-9]* flops of .* arrive +0\.[89]" $(CLOCK_GATES_BAD)/check.txt
 	@grep -q "^FAIL .*: enable not timed for setup slow" $(CLOCK_GATES_BAD)/check.txt
 	@grep -q "^FAIL .*: gating hold fast slack -0.050 ns" $(CLOCK_GATES_BAD)/check.txt
-	@grep "^FAIL" $(CLOCK_GATES_BAD)/check.txt
-	@echo "clock-gates-test: the broken report failed as it should"
+	@grep -q "^FAIL .*: test enable not timed for setup slow (untimed)" $(CLOCK_GATES_BAD)/check.txt
+	@grep -q "^FAIL .*: test enable hold fast slack -0.020 ns" $(CLOCK_GATES_BAD)/check.txt
+	@if $(CLOCK_GATES) --mode shift $(CLOCK_GATES_BAD)/final_shift.clock_tree.txt > $(CLOCK_GATES_BAD)/check_shift.txt; then \
+	    cat $(CLOCK_GATES_BAD)/check_shift.txt; echo "the clock gate check passed a broken shift report"; exit 1; fi
+	@grep -q "^FAIL .*: test enable not held at 1 in the shift mode (setup slow: 5.000)" $(CLOCK_GATES_BAD)/check_shift.txt
+	@grep -h "^FAIL" $(CLOCK_GATES_BAD)/check.txt $(CLOCK_GATES_BAD)/check_shift.txt
+	@echo "clock-gates-test: the broken reports failed as they should"
 
 # Clock tree, gates and gating checks after the tree and at the end
 clock-report: $(REPORTS)/cts_func.summary.txt $(REPORTS)/final_func.summary.txt $(REPORTS)/final_shift.summary.txt

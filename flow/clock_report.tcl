@@ -133,42 +133,61 @@ dict for {pin_name above} $clock_flops {
 # Gating checks
 # ==================================================================
 
-# Worst slack at each gate's enable, setup and hold at both corners
-set gate_pins {}
-foreach gate $clock_gates {
-    lappend gate_pins [get_pins $gate/GATE]
-}
-set gating [dict create]
-set gating_worst [dict create]
-set gating_roles {}
-foreach {side corner} {max slow max fast min fast min slow} {
-    dict set gating_worst $side $corner ""
-    if {[llength $gate_pins] == 0} {
-        continue
-    }
-    foreach path_end [find_timing_paths -path_delay $side -corner $corner -to $gate_pins \
-                          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set gate  [get_full_name [get_cells -of_objects [$path_end pin]]]
-        set slack [expr {[$path_end slack] * 1e9}]
-        dict set gating $gate $side $corner $slack
-        lappend gating_roles [$path_end check_role]
-        set worst [dict get $gating_worst $side $corner]
-        if {$worst eq "" || $slack < $worst} {
-            dict set gating_worst $side $corner $slack
+# Worst slack at each gate's enable and test enable, setup and hold at
+# both corners. A test enable that the mode's case analysis holds
+# constant has no path and is listed by its value.
+proc gating_slacks {pins} {
+    set slacks [dict create]
+    set worst  [dict create]
+    set roles  {}
+    foreach {side corner} {max slow max fast min fast min slow} {
+        dict set worst $side $corner ""
+        if {[llength $pins] == 0} {
+            continue
+        }
+        foreach path_end [find_timing_paths -path_delay $side -corner $corner -to $pins \
+                              -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set gate  [get_full_name [get_cells -of_objects [$path_end pin]]]
+            set slack [expr {[$path_end slack] * 1e9}]
+            dict set slacks $gate $side $corner $slack
+            lappend roles [$path_end check_role]
+            set current [dict get $worst $side $corner]
+            if {$current eq "" || $slack < $current} {
+                dict set worst $side $corner $slack
+            }
         }
     }
+    return [list $slacks $worst [lsort -unique $roles]]
 }
+
+set gate_pins {}
+set test_pins {}
+foreach gate $clock_gates {
+    lappend gate_pins [get_pins $gate/GATE]
+    lappend test_pins [get_pins $gate/SCE]
+}
+lassign [gating_slacks $gate_pins] gating gating_worst gating_roles
+lassign [gating_slacks $test_pins] test_gating test_worst test_roles
+
 set untimed_gates 0
+set untimed_tests 0
+set constant_tests [dict create]
 foreach gate $clock_gates {
     if {![dict exists $gating $gate max slow] || ![dict exists $gating $gate min fast]} {
         incr untimed_gates
     }
+    if {![dict exists $test_gating $gate max slow] || ![dict exists $test_gating $gate min fast]} {
+        incr untimed_tests
+    }
+    dict incr constant_tests [sta::pin_sim_logic_value [get_pins $gate/SCE]]
 }
 
-proc gating_slack {gate side corner} {
-    global gating
-    if {[dict exists $gating $gate $side $corner]} {
-        return [format "%7.3f" [dict get $gating $gate $side $corner]]
+proc slack_field {slacks gate side corner {constant ""}} {
+    if {[dict exists $slacks $gate $side $corner]} {
+        return [format "%7.3f" [dict get $slacks $gate $side $corner]]
+    }
+    if {$constant in {0 1}} {
+        return [format "%7s" const$constant]
     }
     return [format "%7s" untimed]
 }
@@ -241,6 +260,18 @@ foreach {side corner label} {max slow setup max fast setup min fast hold min slo
     append gating_line [format "  %s %s %s" $label $corner $worst]
 }
 append gating_line "  untimed $untimed_gates"
+set test_line "clock_test_enable_ns"
+foreach {side corner label} {max slow setup max fast setup min fast hold min slow hold} {
+    set worst [dict get $test_worst $side $corner]
+    if {$worst ne ""} {
+        set worst [format %.3f $worst]
+    }
+    append test_line [format "  %s %s %s" $label $corner $worst]
+}
+append test_line "  untimed $untimed_tests  logic values"
+foreach value [lsort [dict keys $constant_tests]] {
+    append test_line " $value:[dict get $constant_tests $value]"
+}
 
 set quote_line [format "clk: %d buffers, %d gates, insertion %.3f/%.3f/%.3f ns slow and %.3f/%.3f/%.3f ns fast (min/mean/max at %d flops)" \
     [llength $clock_repeaters] [llength $clock_gates] {*}$slow_stats {*}$fast_stats [dict size $clock_flops]]
@@ -262,15 +293,18 @@ puts $report_file ""
 puts $report_file $tree_line
 puts $report_file $gated_line
 puts $report_file $gating_line
+puts $report_file $test_line
 if {$clock_power_mw ne ""} {
     puts $report_file [format "clock_power_mw      %.2f  (typ, default activity)" $clock_power_mw]
 }
-puts $report_file [format "check roles at the gate enables: %s" [lsort -unique $gating_roles]]
+puts $report_file [format "check roles at the gate enables: %s" $gating_roles]
+puts $report_file [format "check roles at the test enables: %s" $test_roles]
 puts $report_file ""
-puts $report_file "Arrivals in ns: slow is the latest, fast the earliest. Flops counts every flop below a gate, own those whose nearest gate it is, bufs the buffers between it and them."
+puts $report_file "Arrivals in ns: slow is the latest, fast the earliest. Flops counts every flop below a gate, own those whose nearest gate it is, bufs the buffers between it and them. Slacks of the enable (GATE), then of the test enable (SCE, te_); a test enable held constant by the mode shows its value."
 puts $report_file ""
-puts $report_file [format "%-64s %5s %5s %4s  %6s  %-20s  %6s  %-20s  %7s %7s %7s %7s" gate flops own bufs \
-    clk_sl "flops_slow min/mean/max" clk_fa "flops_fast min/mean/max" su_slow su_fast ho_fast ho_slow]
+puts $report_file [format "%-64s %5s %5s %4s  %6s  %-20s  %6s  %-20s  %7s %7s %7s %7s  %7s %7s %7s %7s" gate flops own bufs \
+    clk_sl "flops_slow min/mean/max" clk_fa "flops_fast min/mean/max" su_slow su_fast ho_fast ho_slow \
+    te_su_sl te_su_fa te_ho_fa te_ho_sl]
 puts $report_file [format "%-64s %5d %5d %4s  %6s  %s  %6s  %s" (ungated) [llength $free_slow] [llength $free_slow] \
     - - [format_stats $free_slow_stats] - [format_stats $free_fast_stats]]
 foreach gate [lsort $clock_gates] {
@@ -290,11 +324,14 @@ foreach gate [lsort $clock_gates] {
     if {[dict exists $clock_gate_buffers $gate]} {
         set buffers [dict get $clock_gate_buffers $gate]
     }
-    puts $report_file [format "%-64s %5d %5d %4d  %6.3f  %s  %6.3f  %s  %s %s %s %s" $gate [llength $slow_values] $own $buffers \
+    set constant [sta::pin_sim_logic_value [get_pins $gate/SCE]]
+    puts $report_file [format "%-64s %5d %5d %4d  %6.3f  %s  %6.3f  %s  %s %s %s %s  %s %s %s %s" $gate [llength $slow_values] $own $buffers \
         [get_property $clock_pin arrival_max_rise] [format_stats [arrival_stats $slow_values]] \
         [get_property $clock_pin arrival_min_rise] [format_stats [arrival_stats $fast_values]] \
-        [gating_slack $gate max slow] [gating_slack $gate max fast] \
-        [gating_slack $gate min fast] [gating_slack $gate min slow]]
+        [slack_field $gating $gate max slow] [slack_field $gating $gate max fast] \
+        [slack_field $gating $gate min fast] [slack_field $gating $gate min slow] \
+        [slack_field $test_gating $gate max slow $constant] [slack_field $test_gating $gate max fast $constant] \
+        [slack_field $test_gating $gate min fast $constant] [slack_field $test_gating $gate min slow $constant]]
 }
 foreach pin_name $clock_macros {
     set pin [get_pins $pin_name]
@@ -303,7 +340,7 @@ foreach pin_name $clock_macros {
 }
 close $report_file
 
-lappend clock_lines $tree_line $gated_line $gating_line
+lappend clock_lines $tree_line $gated_line $gating_line $test_line
 if {$clock_power_mw ne ""} {
     lappend clock_lines [format "clock_power_mw      %.2f" $clock_power_mw]
 }

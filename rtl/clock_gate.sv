@@ -16,10 +16,10 @@ module clock_gate (
         .GCLK (gated_clk)
     );
 
-    // A test enable that is high through the low phase before a rising
-    // edge passes that edge: the gated clock is high through the high
-    // phase after it. Judged at the falling edge on sampled values, where
-    // $past gives the test enable of the preceding falling edge.
-    test_enable_passes_edge: assert property (@(negedge clk) $past(test_enable) |-> gated_clk);
+    // A test enable that is high when the clock rises passes that edge:
+    // the gated clock is high through the high phase that follows. At a
+    // rising edge the sampled clock is low.
+    test_enable_passes_edge: assert property (@(posedge clk or negedge clk)
+        !clk && test_enable |=> gated_clk);
 
 endmodule

@@ -12,6 +12,7 @@ OFFSET_NS = 0.2
 
 NUMBER = re.compile(r"-?\d+\.\d+")
 SLACK_NAMES = ("setup slow", "setup fast", "hold fast", "hold slow")
+FIELDS = 20
 
 
 def main():
@@ -19,6 +20,8 @@ def main():
     parser.add_argument("report", help="clock_tree report of the flow")
     parser.add_argument("--offset", type=float, default=OFFSET_NS,
                         help="largest distance of a gate's mean flop arrival from the ungated mean, ns")
+    parser.add_argument("--mode", choices=("func", "shift"), required=True,
+                        help="func: every test enable is timed and met; shift: every test enable is held at 1")
     arguments = parser.parse_args()
 
     ungated = None
@@ -36,7 +39,7 @@ def main():
             if fields[0] == "(ungated)" and len(fields) == 12 and all(NUMBER.fullmatch(f) for f in fields[5:8] + fields[9:12]):
                 ungated = (float(fields[6]), float(fields[10]))
                 continue
-            if len(fields) != 16 or not fields[1].isdigit():
+            if len(fields) != FIELDS or not fields[1].isdigit():
                 print(f"FAIL {arguments.report}:{number}: line not understood: {text}")
                 return 1
             gates.append(fields)
@@ -50,6 +53,7 @@ def main():
 
     failures = 0
     worst = {"slow": (0.0, ""), "fast": (0.0, "")}
+    test_enables = []
     for fields in gates:
         name = fields[0]
         flops = int(fields[1])
@@ -79,10 +83,34 @@ def main():
                 print(f"FAIL {name}: gating {label} slack {float(value):+.3f} ns")
                 failures += 1
 
+        # The test enable opens the gate during reset in the functional
+        # mode, and scan_en holds it open in the shift mode
+        for label, value in zip(SLACK_NAMES, fields[16:20]):
+            if arguments.mode == "shift":
+                if value != "const1":
+                    print(f"FAIL {name}: test enable not held at 1 in the shift mode ({label}: {value})")
+                    failures += 1
+            elif value in ("untimed", "const0", "const1"):
+                print(f"FAIL {name}: test enable not timed for {label} ({value})")
+                failures += 1
+            elif not NUMBER.fullmatch(value):
+                print(f"FAIL {name}: test enable {label} slack not understood: {value}")
+                failures += 1
+            else:
+                test_enables.append(float(value))
+                if float(value) < 0:
+                    print(f"FAIL {name}: test enable {label} slack {float(value):+.3f} ns")
+                    failures += 1
+
     for corner in ("slow", "fast"):
         offset, name = worst[corner]
         print(f"{corner:5s} gates {len(gates):4d}  ungated mean {ungated[0 if corner == 'slow' else 1]:.3f}  "
               f"farthest gate mean {offset:+.3f} ({name})")
+    if arguments.mode == "func":
+        timed = f"worst slack {min(test_enables):+.3f} ns" if test_enables else "none timed"
+        print(f"test enables {len(gates):4d}  {arguments.mode} mode, {timed}")
+    else:
+        print(f"test enables {len(gates):4d}  {arguments.mode} mode, held at 1")
     print("clock gate check: " + ("passed" if failures == 0 else f"{failures} failures"))
     return 1 if failures else 0
 
