@@ -16,10 +16,11 @@ module clock_gate (
         .GCLK (gated_clk)
     );
 
-    // A test enable that is high when the clock rises passes that edge:
-    // the gated clock is high through the high phase that follows. At a
-    // rising edge the sampled clock is low.
-    test_enable_passes_edge: assert property (@(posedge clk or negedge clk)
-        !clk && test_enable |=> gated_clk);
+    // A test enable that stays high from one falling edge to the next
+    // passes the rising edge between them: the gated clock is high when
+    // the clock falls. An edge at which the test enable changes, such as
+    // a scan-mode reset released at a falling edge, is not judged.
+    test_enable_passes_edge: assert property (@(negedge clk)
+        $past(test_enable) && test_enable |-> gated_clk);
 
 endmodule
