@@ -994,7 +994,9 @@ table.
      - serious
      - The patch updates the phase-slope unit bench and the correction
        loops unit bench to expect the newest word kept.
-     - ``make eco-unit-benches`` on the patched copy.
+     - ``make eco-unit-benches`` on the patched copy. Since release 1.4
+       the unit benches are part of the main sources and run by ``make
+       unit-benches``.
    * - E3
      - The correction loops unit bench cannot run on the routed netlist,
        which is flat and has no ``correction_loops`` module or ports.
@@ -1024,3 +1026,91 @@ table.
        inputs (specification, section 10.7).
      - The equivalence check and the RTL comparison of the ECO
        configuration.
+
+================================================
+11 Findings on the Release 1.4 Plan
+================================================
+
+Release 1.4 is the block's next full layout in the same footprint. It
+takes release 1.3's rule of the correction buffer into the RTL and opens
+every clock gate while the internal reset is asserted (specification,
+sections 7, 8 and 10.7). The plan was read once, by a reader who had the
+customer's requirements, the plan and the released project and no part
+in the plan. The plan also held spare cells for later changes, which
+findings R2, R3 and R5 removed.
+
+The reading worked the following cases through and found them sound. From
+a random start with the synchronizer's second flip-flop at 1, the internal
+reset falls at the first edge. With it at 0, the open test enable clocks
+every gate, and the gate's latch model, transparent while the clock is
+low, overwrites its random state before the first rising edge. Nested
+gates and the register file's entries load during reset as they do in
+silicon. Every register behind a gate sees at least six edges with its
+reset asserted. The gated clock has no glitch when the reset is asserted in
+either phase of the clock. The test enable falls in the high phase after
+the release and is timed as a gating check, with several ns of setup and
+positive hold, and the recovery and removal checks are unchanged. In the
+shift mode the test enable stays at 1. The workload draws about 0.02 mW
+more, and a cycle with every gate open stays below the busiest window, so
+the decap budget holds. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The sign-off's lock held release 1.2's RTL, testbench and cases.
+       Taking release 1.3's change into the sources and changing the test
+       enable edit the RTL of ``correction_loops`` and ``oneseg_sync`` and
+       the testbench, so the first commit of release 1.4 would fail the
+       lock check and no later run could pass.
+     - serious
+     - During release 1.4 the lock holds only the limits. Every run, case
+       and check of release 1.3's patched testbench stays and passes
+       bit-exact, and release 1.3's coverage and mutant figures are the
+       floor.
+     - The sign-off's lock check in CI. The testbench runs against
+       release 1.3's results.
+   * - R2
+     - Spare flip-flops with tied clocks would leave about 160 register
+       pins unclocked. The flow's own constraint check reports them, so
+       the flow stage of CI would stop in both modes, and the scan stitch
+       would take every spare scan flip-flop into the chains.
+     - serious
+     - No spare cells (R3).
+     - None needed.
+   * - R3
+     - Spare gates with tied inputs and open outputs reach no output,
+       against the requirement that every cell serve the function.
+     - serious
+     - The layout has no spare cells. A later change keeps release 1.3's
+       rule. It is made metal-only where the mapped netlist can be
+       rewired, and otherwise as the smallest change of cells in free
+       sites (specification, section 10.7).
+     - None needed.
+   * - R4
+     - An assertion on the gates in the testbench would need names inside
+       the design, which the testbench may not reach and the flat netlist
+       does not have. Twenty random-start seeds as new testbench runs
+       would exceed the twelve runs that the sign-off allows.
+     - minor
+     - The assertions are in the RTL, in the gate wrapper
+       (``test_enable_passes_edge``) and beside the reset synchronizer
+       (``gates_open_in_reset``). The twenty seeds run as the project's
+       own script on the RTL.
+     - ``make random-start`` (seeds 1 to 20), which fails on release
+       1.3's test enable (``make random-start-test``). The RTL assertions
+       in every testbench run.
+   * - R5
+     - The spare cells' pitch, area and reach did not agree. At a pitch of
+       150 um, about 80 clusters of about 218 um2 take 2.3% of the logic
+       area, not 1.5%, and the farthest point is 150 um of routed wire
+       away, not about 100 um.
+     - minor
+     - Withdrawn with the spare cells (R3).
+     - None needed.
