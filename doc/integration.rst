@@ -16,14 +16,15 @@ kit SRAMs inside. It uses Metal1 to Metal5 for signals and TopMetal1 for its
 supply straps, and it leaves TopMetal2 to the chip. The ports, links and
 registers are specified in the interface description.
 
-Release 1.3 is an ECO on release 1.2's layout (base commit 2869463),
-signed off with it from a clean checkout in run r24. Release 1.2 (RTL
-frozen at commit 7c4df44, release commit 2869463) passed the whole
-sign-off and the project's checks from a clean checkout (run r22).
-Release 1.1 stays at commit 6428581 (RTL 0239aa3, run r19) and release
-1.0 at commit b737524 (run r08). Sections 2 to 7 give release 1.0's
-figures where they name run r06 or r08; sections 1.1 to 1.3 say what
-changed for the chip.
+Release 1.4 is the macro's next full layout, in the footprint of
+release 1.0. Release 1.3 (commit 099ca7e) is an ECO on release 1.2's
+layout (base commit 2869463), signed off with it from a clean checkout in
+run r24. Release 1.2 (RTL frozen at commit 7c4df44, release commit
+2869463) passed the whole sign-off and the project's checks from a clean
+checkout (run r22). Release 1.1 stays at commit 6428581 (RTL 0239aa3, run
+r19) and release 1.0 at commit b737524 (run r08). Sections 2 to 7 give
+release 1.0's figures where they name run r06 or r08; sections 1.1 to 1.4
+say what changed for the chip.
 
 1.1 Changes for the chip in release 1.1
 =======================================
@@ -109,10 +110,41 @@ For the chip:
   hand-off LEF with release 1.0's (1,892.16 x 1,183.14 um, 222 pins, 270
   pin shapes).
 * New views: GDS, netlist, abstract LEF, Liberty models of the slow and
-  fast corners and SPEF of both corners, all from ``make eco-handoff`` on
-  the ECO's database. The chip replaces every view of release 1.2, though
-  the ECO moved no timing figure of the sign-off: setup, hold, clock
-  latency, port skew, power and static drop equal release 1.2's.
+  fast corners and SPEF of both corners, all from the ECO's database
+  (``make eco-handoff`` at commit 099ca7e). The chip replaces every view
+  of release 1.2, though the ECO moved no timing figure of the sign-off:
+  setup, hold, clock latency, port skew, power and static drop equal
+  release 1.2's.
+
+1.4 Changes for the chip in release 1.4
+=======================================
+
+Release 1.4 is a new full layout of the macro from its RTL, in the same
+footprint, with two changes (specification, sections 7, 8 and 10.7).
+Release 1.3's rule of the correction buffer is now part of the RTL, and
+every clock gate is open while the macro's internal reset is asserted.
+The ports, the latency, the link protocol and the configuration words are
+release 1.3's. For the chip:
+
+* New views: GDS, abstract LEF, Liberty models of the slow and fast
+  corners, netlist, SPEF of both corners and the constraints, all from
+  ``make handoff`` on release 1.4's routed database. Every cell and net is
+  placed and routed anew, so the chip replaces every view of release 1.3
+  and takes its timing, clock and power figures from release 1.4's views
+  and sign-off.
+* The footprint is unchanged: release 1.0's outline, the 222 pins, their
+  shapes and layers, and the supply straps. ``make footprint-check``
+  compares the hand-off LEF with release 1.0's (1,892.16 x 1,183.14 um,
+  222 pins, 270 pin shapes).
+* The correction link behaves as in release 1.3. A word that finds both
+  buffer entries full replaces the spare word and sets ``sync_error[2]``
+  (interface description, section 3.5).
+* The clock gates run during reset. While the internal reset is asserted
+  every gate is open, so the macro's whole clock tree runs from the fall
+  of ``rst_n`` to the edge after the synchronizer's release. This adds
+  about 0.02 mW on the sign-off's workload, and a cycle with every gate
+  open stays below the busiest window that the decap was sized for. The
+  reset rules for the chip are unchanged (section 8).
 
 =========================
 2 Outline and Placement
@@ -376,7 +408,9 @@ two-stage synchronizer. It must stay low for at least 4 rising edges of
 ready and valid output is low while ``rst_n`` is low and for the two edges
 of the synchronizer after it rises. The first transfer on the FFT or sample
 link can take place at the fifth rising edge after ``rst_n`` rises, and a
-word offered earlier waits and is not lost.
+word offered earlier waits and is not lost. Since release 1.4 every clock
+gate inside the macro is open while its internal reset is asserted, which
+changes none of these rules.
 
 A reset of the macro alone, while its neighbours keep running, loses every
 carrier, estimate, sample and correction word accepted and not yet
@@ -446,18 +480,18 @@ met by fill inside the macro and a new extraction and timing of it.
 11 Hand-Off Views
 =====================
 
-The views for the chip are listed below. ``make eco-handoff`` writes
-release 1.3's into ``build/eco/flow/handoff/`` from the ECO's database,
-and ``make handoff`` writes release 1.2's into ``build/flow/handoff/``
-from the routed database as it stands, which a clean checkout builds
-first with ``make finish`` and ``make gds``. ``make signoff`` ends with
-the project's own checks on the ECO's layout, among them the hand-off
-views, their check and its broken-view test. Run r06 recorded the
-sign-off alone, so these three were run after it on the r06 database with
-the guard of 15 ps. The check confirmed that the sign-off's PASS is of the
-DEF that the views come from. Each timing model comes from a session with
-its corner alone, and the folder also keeps the logs, the nominal SPEF and
-the constraints that the models were written from.
+The views for the chip are listed below. ``make handoff`` writes release
+1.4's into ``build/flow/handoff/`` from the routed database as it stands,
+which a clean checkout builds first with ``make finish`` and ``make gds``.
+``make signoff`` ends with the project's own checks on that layout, among
+them the hand-off views, their check and its broken-view test. Release
+1.3's views came from its ECO's database and are built at its own commit
+(099ca7e). Run r06 recorded the sign-off alone, so these three were run
+after it on the r06 database with the guard of 15 ps. The check confirmed
+that the sign-off's PASS is of the DEF that the views come from. Each
+timing model comes from a session with its corner alone, and the folder
+also keeps the logs, the nominal SPEF and the constraints that the models
+were written from.
 
 ===========================  ========================================================
 File                         Content

@@ -88,7 +88,7 @@ Port              Dir   Bits   Description
 ================  ====  =====  ===================================================
 ``clk``           in    1      137.5 MHz, the only clock
 ``rst_n``         in    1      reset, active low, asynchronous assertion
-``scan_en``       in    1      scan shift enable, test enable of every clock gate
+``scan_en``       in    1      scan shift enable, opens every clock gate
 ``scan_mode``     in    1      scan mode: SRAMs off, reset synchronizer bypassed
 ``scan_in``       in    8      scan chain inputs
 ``scan_out``      out   8      scan chain outputs (tied low before stitching)

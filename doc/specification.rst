@@ -60,6 +60,14 @@ Module                      Function                                    Memories
 ``oneseg_sync``             top level                                   none
 ==========================  ==========================================  ==============================
 
+Release 1.4 is the block's next full layout, in the outline and with the
+pins of release 1.0. It differs from release 1.3 in two points and no
+other. The correction buffer keeps the newest word by its RTL (section
+5.2), where release 1.3 made the same change as a metal-only ECO on
+release 1.2's layout (section 10.7). Every clock gate is open while the
+internal reset is asserted (sections 7 and 8). The behaviour at the ports
+is that of release 1.3.
+
 =====================================
 2 Modes, Number Formats and Rounding
 =====================================
@@ -1314,6 +1322,49 @@ at the earliest, so the first transfer on either input link takes place at
 the fifth. A word offered in the first cycle after reset waits until then
 and is not lost.
 
+Every clock gate is open while ``reset_n`` is low. The gates' test enable
+is ``scan_en | ~reset_n`` (section 8), so every gated clock runs during
+reset, and every register behind a gate sees at least six rising edges
+with its reset asserted, the 4 of the minimum reset length and the 2 of
+the synchronizer. The gates close at the edge after ``reset_n`` rises,
+when the enables that reset cleared take over. The first transfer is
+still at the fifth rising edge, the behaviour at the ports does not
+change, and the minimum reset length stays 4 cycles.
+
+In silicon the asynchronous reset clears a register by its level,
+whatever its clock does. In simulation a register behind a closed gate
+that starts from a random state sees neither a clock edge nor a falling
+edge of a reset that starts low, and keeps its random value. With
+``scan_en`` alone as the test enable (release 1.3) the gated RTL failed
+the workload from a random start in two of ten seeds for that reason
+(run r20). The open gates make the simulated RTL leave reset as the
+silicon does, nested gates and the register file's entries included.
+
+The open gates clock the whole tree for about 10 more cycles per reset,
+which adds about 0.02 mW on the workload. A cycle with every gate open
+draws about 265 pC, below the charge of the busiest window of section
+11.1, so the decap budget holds.
+
+Two assertions in the RTL hold the rule in every testbench run.
+``gates_open_in_reset``, beside the reset synchronizer, requires the test
+enable high at every rising edge with ``reset_n`` low.
+``test_enable_passes_edge``, in ``clock_gate``, requires the gated clock
+high at a falling edge when the test enable was high at that falling edge
+and at the one before, so the rising edge between them has passed. An
+edge at which the test enable changes within the cycle, such as a
+scan-mode reset released at a falling edge, is not judged.
+
+``make random-start`` runs the workload in the simulator from a random
+start state of the whole design, for seeds 1 to 20, and every seed must
+pass bit-exact. CI runs seeds 1, 2, 8 and 12 (``make random-start-ci``).
+``make random-start-test`` shows the check failing on release 1.3's test
+enable and on a gate wrapper whose SCE pin is tied low, where the
+wrapper's assertion fires. On release 1.3's test enable seeds 2, 8, 11,
+12, 14 and 15 fail and the other fourteen pass, seed 1 among them. Run
+r20 did not record its draw of seeds, so its seed 1 is not seed 1 of this
+check. The sign-off's gate-level runs from random starts still apply to
+the netlists.
+
 A reset of the block alone, while its neighbours keep running, loses every
 carrier, estimate, sample and correction word in flight, and the status
 outputs return to their reset values. A reset of a neighbour alone is not visible to the
@@ -1330,9 +1381,22 @@ the kit's fanout limit of 8. The arrival at every port flip-flop stays within
 500 ps of the mean, and the ``fft_ready`` flip-flop may be clocked early
 within that window. In run r06 the port flip-flops are clocked within
 0.079 ns of their mean at the slow corner (integration notes, section 6).
-Clock gates come only from ``clock_gate`` (an ``sg13g2_slgcp_1`` with
-``scan_en`` as test enable): one per register-file entry and one per enabled
-group of pipeline registers.
+Clock gates come only from ``clock_gate`` (an ``sg13g2_slgcp_1``, whose
+SCE pin is the test enable): one per register-file entry and one per
+enabled group of pipeline registers.
+
+The test enable of all 129 gates is ``scan_en | ~reset_n``, formed at the
+top level beside the reset synchronizer. Each unit's ``scan_en`` input
+carries it and feeds only that unit's gates. In the functional mode
+``scan_en`` is held at 0, so the test enable is a path from the
+synchronizer's second flip-flop, through the scan-mode multiplexer, to
+every gate's SCE pin. It falls in the high phase after the edge that
+releases ``reset_n``, has a full period to the gates' latches, and is
+timed as a gating check at both corners. In scan mode ``reset_n`` is
+``rst_n`` itself, so a reset from the tester opens every gate as well. In
+the shift mode ``scan_en`` is 1, the case analysis holds the test enable
+at 1, and every gate stays open. The recovery and removal checks of the
+synchronizer and of every register's reset are those of release 1.3.
 
 The tree builder counts each gate's own delay and the levels below it, so
 every gated subtree is balanced against the ungated tree. No skew bound is
@@ -1343,11 +1407,17 @@ so that the builder counts that buffer too. After the tree and on the routed
 layout, the clock report (``make clock-report``) lists each gate's clock
 arrival and the least, mean and greatest arrival of the flip-flops behind it
 at the slow and the fast corner, the gating setup and hold slack at each
-gate's enable, the tree's buffers and insertion delay, and the clock
-network's power at the typical corner. ``make clock-gates`` fails where a
-gate's flip-flops arrive more than 0.2 ns from the ungated mean at either
-corner, or where a gate's enable is untimed or misses setup or hold in
-either mode.
+gate's enable and test enable, the tree's buffers and insertion delay, and
+the clock network's power at the typical corner. A test enable that the
+mode holds constant is listed by its value. ``make clock-gates`` fails
+where a gate's flip-flops arrive more than 0.2 ns from the ungated mean at
+either corner, where a gate's enable is untimed or misses setup or hold in
+either mode, where a test enable in the functional mode is untimed or
+misses setup or hold at either corner, or where a test enable in the shift
+mode is not held at 1. ``make clock-gates-test`` shows the check failing
+on copies of the reports with a late gate, an untimed enable, an enable
+that misses hold, a test enable that is untimed and misses hold, and a
+timed test enable in the shift mode.
 
 The block has two modes, set by case analysis on the scan pins.
 
@@ -1461,6 +1531,8 @@ finding W0), which adds the pilot registers, the activity sums and the
 observation's stages of the output line to ``doppler_tracker``. The
 outline, the pins and the supply pins stay those of release 1.0, and
 ``make footprint-check`` compares the hand-off LEF with release 1.0's.
+Release 1.4 is a new layout in the same outline, with the same pins and
+supply pins, and the same check holds it to them.
 
 10.2 SRAM strips
 ================
@@ -1649,60 +1721,41 @@ that scan path in the shift mode, both above release 1.0's +0.148 and
 +0.040 ns. The port flip-flops span -0.330 to +0.164 ns round their mean
 at the flow, and the sign-off's port skew is 0.322 ns.
 
-10.7 Correction buffer ECO
-==========================
+10.7 Correction buffer and later changes
+========================================
 
-Release 1.3 changes the correction buffer's rule (section 5.2) on release
-1.2's signed-off layout, so that the hand-off views of release 1.2 keep
-their timing. Release 1.2's RTL, constraints and layout scripts stay as
-they are, and ``make`` rebuilds its routed database from them, with the
-same final DEF as the release run. The RTL and test changes are a patch
-(``eco/newest_word.patch``) that ``make`` applies to a copy of the sources
-under ``build/eco``. The copy is synthesized with release 1.2's settings
-for the sign-off's equivalence check, and a script (``eco/newest_word.tcl``)
-rewires the rebuilt routed database.
+The correction buffer's rule (section 5.2) is part of the design. In the
+RTL the spare word's load condition is::
 
-In the RTL the spare word's load condition loses one term::
+    spare_load = pop ? spare_valid : corr_valid
 
-    release 1.2:  spare_load = pop ? spare_valid : corr_valid & ~spare_valid
-    release 1.3:  spare_load = pop ? spare_valid : corr_valid
+where release 1.2 had ``corr_valid & ~spare_valid`` in the second arm. The
+rule adds no register, and the spare's clock gate keeps its enable
+(``push``). Release 1.4 is synthesized, placed and routed from this RTL as
+a new layout in release 1.0's outline, with the same pins.
 
-No register is added, and the spare's clock gate keeps its enable
-(``push``). In release 1.2's mapped netlist the condition is one AOI21,
-with ``spare_valid`` on A1, ``~corr_ready`` on A2 and, on B1, the output of
-an OAI21 that is the inverse of the new condition::
+Release 1.3 (commit 099ca7e) made the change as a metal-only ECO on
+release 1.2's routed layout (commit 2869463). In release 1.2's mapped
+netlist the condition was one AOI21, with ``spare_valid`` on A1,
+``~corr_ready`` on A2 and, on B1, the output of an OAI21 that is the
+inverse of the new condition. The ECO moved the A2 pin from
+``~corr_ready`` onto ``~spare_valid``, the output of an inverter that
+``spare_valid``'s flip-flop already drove. The AND term became
+``spare_valid & ~spare_valid``, zero for every value of the inputs, so
+the cell gave the new condition in every state and not only in reachable
+ones, as the register-by-register proof needs. Two nets were routed again
+and no cell changed (runs r23 and r24). The patch, the ECO script, the
+ECO's sign-off configuration and its make rules are not part of release
+1.4, and release 1.3 stays buildable at its own commit.
 
-    B1         = !(corr_valid & (spare_valid | ~corr_ready))
-    spare_load = !((A1 & A2) | B1)
+``make stall-test`` shows the stalls run, which plays corr_hold after the
+workload case (section 13.2), failing on release 1.2's load condition of
+the spare word, and every other testbench run passing on it.
 
-The ECO moves the AOI21's A2 pin from ``~corr_ready`` onto ``~spare_valid``,
-the output of an inverter that ``spare_valid``'s flip-flop already drives.
-The AND term is then ``spare_valid & ~spare_valid``, zero for every value of
-the inputs, so ``spare_load`` = !B1, which equals the new condition in every
-state and not only in reachable ones, as the register-by-register proof
-needs. ``~corr_ready`` keeps its other load, so no cell is left without
-one. The script finds the cells by their connections from the
-``spare_valid`` and ``corr_valid`` flip-flops and the ``corr_ready`` port,
-checks the OAI21's inputs, and stops if the netlist differs. Only the two
-nets whose pins change are routed again.
-
-The ECO's sign-off configuration includes the same limits and modes, and
-its frozen check starts from the rebuilt release 1.2 final DEF. It keeps
-the ports, pins, pin order, outline, placement, clock tree and base
-layers, and holds Via3 to TopMetal2 unchanged, so that the rewired nets may
-use only Metal1 to Metal3. The goals on the ECO's size follow from the
-single pin move and are listed below.
-
-==================  =====  ==============================================
-Figure              Goal   Reason
-==================  =====  ==============================================
-``cells_added``     0      both nets exist
-``cells_removed``   0      no cell is left without a load
-``cells_resized``   0      the AOI21 drives the same loads
-``cells_moved``     0      metal-only change
-``nets_rerouted``   2      ``~corr_ready`` loses a load, ``~spare_valid``
-                           gains one
-==================  =====  ==============================================
+The layout has no spare cells, because every cell must serve the function
+(design review, section 11). A later change is made metal-only where the
+mapped netlist can be rewired, as release 1.3 was, and otherwise as the
+smallest change of cells in free sites.
 
 =======================================
 11 Power Grid and IR Drop
@@ -2019,8 +2072,10 @@ of the register file's gated entries, clocked in 1.4% of cycles, draws
 Release 1.2 stops the clock of every register group that idles, so that
 the workload's power falls from 66.5 mW (run r19) to at most 50.0 mW with
 the function, latency and throughput of release 1.1. Every gate is an
-instance of ``clock_gate`` (``sg13g2_slgcp_1``, a latch-based gate) with
-``scan_en`` as its test enable, so scan shift clocks every flip-flop.
+instance of ``clock_gate`` (``sg13g2_slgcp_1``, a latch-based gate). Its
+test enable is 1 in scan shift, so scan shift clocks every flip-flop, and
+since release 1.4 it is also 1 while the internal reset is asserted
+(sections 7 and 8).
 Gates are chosen by these rules:
 
 1. A register group with a load condition is gated by that same
@@ -2311,7 +2366,8 @@ correlator clear adds an entry of 0 unless the status was 0 already.
 ``start_out.hex`` lists the samples whose pulse section 4.2 defines, and its
 line count is the number of pulses. In release 1.2 the model never sets
 ``sync_error[2]``, so every case assumes that ``corr_ready`` is never low for
-two whole bursts. Release 1.3's model holds the two-entry correction buffer.
+two whole bursts. Since release 1.3 the model holds the two-entry
+correction buffer.
 A case with ``ready_in.hex`` drives ``corr_ready`` itself: each change takes
 effect at the given edge after the edge that accepts the last TMCC or AC1
 carrier of the given burst, counted from 1 after the reset, and
