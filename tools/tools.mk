@@ -25,5 +25,9 @@ SIMULATE_FOUR_STATE = env CHECK_THREADS=$(CHECK_THREADS) bash tools/simulate_fou
 # Testbench runs in the four-state simulator: work folder
 SIMULATE_BENCH      = env CHECK_THREADS=$(CHECK_THREADS) bash tools/simulate_bench.sh
 
+# One testbench run, four-state or from a random start: work folder,
+# run name, design file, seed or "-" for none, then plusargs
+SIMULATE_RUN        = env CHECK_THREADS=$(CHECK_THREADS) bash tools/simulate_run.sh
+
 # Testbench run with a VCD trace: trace file, then plusargs
 SIMULATE_TRACE      = env CHECK_THREADS=$(CHECK_THREADS) bash tools/trace_bench.sh
