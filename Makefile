@@ -390,7 +390,8 @@ check-adjacency-test: $(RESULTS)/place.odb
 # on the routed layout and the sign-off's parasitics, with the tests that
 # show the routed-layout checks failing on broken inputs
 OWN_CHECKS = check-floorplan scan-shift four-state port-clock clock-gates clock-gates-test regfile-paths regfile-paths-test \
-             handoff handoff-check handoff-check-test footprint-check footprint-check-test
+             handoff handoff-check handoff-check-test footprint-check footprint-check-test \
+             random-start random-start-test
 
 signoff: synth gds finish
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full
@@ -458,6 +459,7 @@ ci-benches:
 	$(MAKE) unit-benches
 	$(MAKE) bench-four-state
 	$(MAKE) depth-regression
+	$(MAKE) random-start-ci random-start-test
 
 ci-layout:
 	$(MAKE) ci-flow
@@ -772,6 +774,41 @@ four-state:
 # no reset
 four-state-test:
 	$(FOUR_STATE) --mutant
+
+.PHONY: random-start random-start-ci random-start-test
+
+# Design file of the runs, and two runs of three threads side by side
+RUN_DESIGN            ?= design.json
+RUN_JOBS              := 2
+RANDOM_START_SEEDS    ?= $(shell seq 1 20)
+RANDOM_START_CI_SEEDS := 1 2 8 12
+RANDOM_START_WORK     := build/random_start
+RANDOM_START           = python3 scripts/random_start.py --simulator "$(SIMULATE_RUN)" --jobs $(RUN_JOBS)
+RTL_VARIANT            = python3 scripts/rtl_variant.py --design $(RUN_DESIGN)
+
+# The workload from random register states must pass bit-exact
+random-start:
+	$(RANDOM_START) --design $(RUN_DESIGN) --work $(RANDOM_START_WORK)/rtl --seeds $(RANDOM_START_SEEDS)
+
+random-start-ci:
+	$(RANDOM_START) --design $(RUN_DESIGN) --work $(RANDOM_START_WORK)/ci --seeds $(RANDOM_START_CI_SEEDS)
+
+# The check must fail on a copy whose gates take scan_en alone as their
+# test enable, in the bench and at the top's assertion, and on a copy
+# whose gate cell ignores its test enable, at the wrapper's assertion.
+# Seed 1 passes the bench on the second copy, so the assertion alone
+# fails it there.
+random-start-test:
+	$(RTL_VARIANT) --work $(RANDOM_START_WORK)/scan_enable --edit rtl/oneseg_sync.sv \
+	    'assign gate_test_enable = scan_en | ~reset_n;' 'assign gate_test_enable = scan_en;'
+	$(RANDOM_START) --design $(RANDOM_START_WORK)/scan_enable/design.json --work $(RANDOM_START_WORK)/scan_enable \
+	    --seeds 2 12 --expect-fail --expect-message '^BENCH FAIL workload' \
+	    --expect-message '^ASSERTION FAIL .*\.gates_open_in_reset '
+	$(RTL_VARIANT) --work $(RANDOM_START_WORK)/gate_cell --edit rtl/clock_gate.sv \
+	    '.SCE  (test_enable),' ".SCE  (1'b0),"
+	$(RANDOM_START) --design $(RANDOM_START_WORK)/gate_cell/design.json --work $(RANDOM_START_WORK)/gate_cell \
+	    --seeds 1 12 --expect-fail --expect-message '^ASSERTION FAIL .*\.test_enable_passes_edge '
+	@echo "random-start-test: both broken copies failed as they should"
 
 # The flow through placement, failing on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply
