@@ -391,7 +391,7 @@ check-adjacency-test: $(RESULTS)/place.odb
 # show the routed-layout checks failing on broken inputs
 OWN_CHECKS = check-floorplan scan-shift four-state port-clock clock-gates clock-gates-test regfile-paths regfile-paths-test \
              handoff handoff-check handoff-check-test footprint-check footprint-check-test \
-             random-start random-start-test
+             random-start random-start-test stall-test
 
 signoff: synth gds finish
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full
@@ -459,7 +459,7 @@ ci-benches:
 	$(MAKE) unit-benches
 	$(MAKE) bench-four-state
 	$(MAKE) depth-regression
-	$(MAKE) random-start-ci random-start-test
+	$(MAKE) random-start-ci random-start-test stall-test
 
 ci-layout:
 	$(MAKE) ci-flow
@@ -775,7 +775,7 @@ four-state:
 four-state-test:
 	$(FOUR_STATE) --mutant
 
-.PHONY: random-start random-start-ci random-start-test
+.PHONY: random-start random-start-ci random-start-test stall-test
 
 # Design file of the runs, and two runs of three threads side by side
 RUN_DESIGN            ?= design.json
@@ -809,6 +809,20 @@ random-start-test:
 	$(RANDOM_START) --design $(RANDOM_START_WORK)/gate_cell/design.json --work $(RANDOM_START_WORK)/gate_cell \
 	    --seeds 1 12 --expect-fail --expect-message '^ASSERTION FAIL .*\.test_enable_passes_edge '
 	@echo "random-start-test: both broken copies failed as they should"
+
+STALL_WORK := build/stall_test
+
+# Every bench run on a copy with release 1.2's load condition of the
+# spare word: the stalls run must fail in a held correction word, and
+# every other run must pass
+stall-test:
+	$(RTL_VARIANT) --work $(STALL_WORK) --edit rtl/correction_loops.sv \
+	    'assign spare_load = pop ? spare_valid : corr_valid;' \
+	    'assign spare_load = pop ? spare_valid : corr_valid & ~spare_valid;'
+	python3 scripts/bench_runs.py --design $(STALL_WORK)/design.json --work $(STALL_WORK) \
+	    --simulator "$(SIMULATE_RUN)" --jobs $(RUN_JOBS) \
+	    --expect-fail '+test=stalls +seed=1' 'correction word [0-9]+ mismatch'
+	@echo "stall-test: the stalls run failed on release 1.2's load condition, and no other run did"
 
 # The flow through placement, failing on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply
