@@ -61,7 +61,7 @@ def simulate(simulator, work, design, run, timeout):
 # Passed, failure reported by the bench or an assertion, detail, log text
 def judge(run):
     if run.timed_out:
-        return False, False, f"time-out after {run.seconds:.0f} s", ""
+        return False, False, f"time-out after {run.seconds:.1f} s", ""
     if not (ROOT / run.log).is_file():
         last = run.output.strip().splitlines()[-1:] or ["no output"]
         return False, False, f"no log, exit {run.status}: {last[0]}", ""
