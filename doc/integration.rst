@@ -463,8 +463,10 @@ coverage was measured.
 10 Fill and Metal Density
 ==============================
 
-The macro's rows hold filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
-and no decap cells, and the macro has no metal fill. Inside the outline the
+The macro's rows hold decap cells (``sg13g2_decap_8``) beside the execution
+units and the clock root (specification, section 11.1) and filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) in the rest, and the macro has no
+metal fill. Inside the outline the
 layout uses Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and TopMetal2 is
 empty.
 
