@@ -56,7 +56,7 @@ estimate_parasitics -placement
 # own delay and the levels below it counted. A skew bound holds the gates'
 # clock pins low in the tree, and the deepest gated branch then made every
 # flop 0.15 ns later, so none is given.
-clock_tree_synthesis -sink_clustering_size $clock_fanout -balance_levels
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_slew $clock_max_slew_ns -balance_levels
 set_wire_parasitics $wire_capacitance_scale
 
 # ==================================================================

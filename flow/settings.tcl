@@ -99,6 +99,11 @@ set place_seed           1
 
 set clock_fanout         8
 set small_clock_sinks    3
+
+# Slew aimed at the register clock pins, slow corner. The builder's own
+# aim gave 86 ps and a tree of 0.7 mW more than release 1.2's, mostly in
+# buffers sized up for edges that sign-off's 150 ps limit does not ask for.
+set clock_max_slew_ns    0.10
 set clock_leaf_buffer    sg13g2_buf_4
 # With wires scaled by corner, the final report of run r09c read setup
 # at most 87 ps above sign-off at its worst endpoints, all of them output
