@@ -28,7 +28,7 @@ ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl flow/endpoints.tcl flow/dec
 ECO_SCRIPTS       := $(SETUP_SCRIPTS) flow/eco.tcl flow/endpoints.tcl flow/port_registers.tcl
 FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
-.PHONY: all synth floorplan place cts route eco finish gds handoff picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
+.PHONY: all synth floorplan place cts route eco finish gds handoff picture record-picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
         model-tests unit-benches bench-four-state depth-regression equivalence signoff-record port-clock \
         slack-correlation slack-correlation-test decap-capacitance decap-budget clock-report clock-gates clock-gates-test \
         tool-versions clean-flow FORCE
@@ -852,6 +852,10 @@ $(BUILD)/$(DESIGN).png: $(RESULTS)/place.odb flow/picture.tcl
 $(BUILD)/$(DESIGN)_routed.png: $(RESULTS)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
+
+# The routed picture with 256 colours, as committed with a run record
+record-picture: $(BUILD)/$(DESIGN)_routed.png
+	convert $< -colors 256 PNG8:$(BUILD)/$(DESIGN)_record.png
 
 tool-versions:
 	@$(TOOL_VERSIONS)
