@@ -559,6 +559,42 @@ in the following table, numbered as in the gated run.
        simulates without assertions, so no testbench run can catch the
        mutant.
 
+The mutant check of release 1.4 (run r25) draws from the RTL with the
+correction buffer's rule and the gates' test enable. It catches 28 of 30
+mutants over all modules and 18 of 20 in control logic, one fewer over
+all modules than release 1.3's 29 of 30. Mutants 21, 95 and 104 are
+mutants 20, 95 and 104 of the gated run above, drawn again from
+unchanged text, and their explanations hold. Mutant 14 is new and is
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 46 24
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Test or verdict
+   * - 14
+     - The test enable is inverted at the SCE pin of the gate of the first
+       place of the frequency interpolator's alignment line.
+     - None in the functional mode. The gate then stays open, so the place
+       register loads the incoming carrier at every edge. A carrier that
+       did not move in is marked invalid by ``line_valid``, which the gate
+       does not clock, and the next place loads only a valid carrier, so
+       no stale word reaches an output. During reset the gate is shut,
+       which changes nothing either, because the place register has no
+       reset and its valid bit is cleared by the reset. In the shift mode
+       the gate would be shut and the chain through the place's registers
+       would stop, which only the stitched netlist has (the RTL's
+       ``scan_out`` is tied low).
+     - Equivalent at the functional outputs. A copy of the RTL with the
+       test enable of that gate inverted passed all twelve testbench runs
+       bit-exact in the four-state simulator and the workload from random
+       starts for seeds 1 to 20 (run r25). No testbench run can catch it,
+       so it stays a survivor and the count stays one below release
+       1.3's.
+
 ================================================
 6 Findings on the Correlator's Block Search
 ================================================
