@@ -45,6 +45,11 @@ r22    release 1.2, PASS         2869463     +0.290  0.000   +0.071  0         0
 r23a   ECO, frozen check fails   4f70197     +0.290  0.000   +0.071  0         n/a    46,079       ``r23_eco``
 r23    ECO, chosen checks pass   7d23266     +0.290  0.000   +0.071  0         0      46,079       ``r23_eco``
 r24    release 1.3, PASS         099ca7e     +0.290  0.000   +0.071  0         0      46,079       ``r24_release``
+r25a   sources, bench fails      43127e2     n/a     n/a     n/a     n/a       n/a    n/a          ``r25_release14_layout``
+r25c   sources, checks pass      007b9ca     n/a     n/a     n/a     n/a       n/a    n/a          ``r25_release14_layout``
+r25d   first layout, PASS        007b9ca     +0.178  0.000   +0.114  0         0      see r25f     ``r25_release14_layout``
+r25e   slew aim 0.12, slack      (r25e)      -0.020  n/a     +0.105  0         n/a    n/a          ``r25_release14_layout``
+r25f   slew aim 0.10, PASS       f82be38     +0.206  0.000   +0.073  0         0      46,256       ``r25_release14_layout``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -58,3 +63,7 @@ rebuilt release 1.0's RTL on the branch of the flow changes. They ran
 chosen sign-off checks only, so they record no verdict. From r23 on the
 layout is the ECO's, and the cells column is the count of the ECO's
 sign-off configuration (45,981 under release 1.2's on the same cells).
+From r25 on the layout is release 1.4's, placed and routed anew from the
+RTL with release 1.3's correction buffer and the gates open during reset.
+Run r25e was a working copy with the slew aim at 0.12 ns, judged by the
+sign-off's slack, clock, electrical and power checks only.
