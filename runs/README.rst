@@ -50,6 +50,7 @@ r25c   sources, checks pass      007b9ca     n/a     n/a     n/a     n/a       n
 r25d   first layout, PASS        007b9ca     +0.178  0.000   +0.114  0         0      see r25f     ``r25_release14_layout``
 r25e   slew aim 0.12, slack      (r25e)      -0.020  n/a     +0.105  0         n/a    n/a          ``r25_release14_layout``
 r25f   slew aim 0.10, PASS       f82be38     +0.206  0.000   +0.073  0         0      46,256       ``r25_release14_layout``
+r26    release 1.4, PASS         2198014     +0.206  0.000   +0.073  0         0      46,256       ``r26_release``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and

@@ -23,10 +23,12 @@ rule of release 1.3, which keeps the newest correction word, is now part
 of the RTL (specification, sections 5.2 and 10.7), and every clock gate
 is open while the internal reset is asserted, so that a register behind
 a gate leaves reset as in silicon from any start state (specification,
-sections 7 and 8). The RTL was frozen at commit 007b9ca. The figures
-below come from run r25, the whole sign-off of the layout of commit
-f82be38 with the recorded figures renewed, unless a row names
-another run.
+sections 7 and 8). The RTL was frozen at commit 007b9ca, and the release
+commit is 2198014. From a clean checkout of it, `make signoff` rebuilt
+the layout with the final DEF of run r25 and gave SIGNOFF PASS with every
+project check passed (run r26). The figures below come from run r25, the
+whole sign-off of that same layout at commit f82be38, and equal run
+r26's, unless a row names another run.
 
 Release 1.3 (commit 099ca7e, run r24) was a metal-only ECO on release
 1.2's routed layout and stays buildable at its own commit. Release 1.2
