@@ -14,14 +14,15 @@ one after the other, with nothing else running on the machine::
     SIGNOFF PASS oneseg_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ``make signoff`` took 65 minutes (DRC with the extra rules 3,385 s), the
-record check among its 30 passed items. ``make signoff-release`` had not
-finished when this record was first written. The rebuilt final DEF has the checksum of run r25f::
+record check among its 30 passed items. ``make signoff-release`` took 27
+minutes (DRC 1,396 s) and gave the same verdict at the release bars, both
+lines reading as above. The rebuilt final DEF has the checksum of run r25f::
 
     c818472667dabbba74b57d485deb09e9d9c322ddb9dc55fc4a52f198e2bc8e63  build/flow/results/final.def
 
 so the picture of run r25 shows this layout, and every figure of the
-sign-off equals run r25f's. Every project check after the sign-off
-passed on its parasitics, and each broken-input test
+sign-off equals run r25f's. Every project check after each sign-off
+passed on its own sign-off's parasitics, and each broken-input test
 failed its broken copy as it should: the floorplan and adjacency check,
 the scan chains, the four-state outputs, the port-register clock window,
 the clock gates with every test enable, the register-file paths, the

@@ -26,7 +26,8 @@ a gate leaves reset as in silicon from any start state (specification,
 sections 7 and 8). The RTL was frozen at commit 007b9ca, and the release
 commit is 2198014. From a clean checkout of it, `make signoff` rebuilt
 the layout with the final DEF of run r25 and gave SIGNOFF PASS with every
-project check passed (run r26). The figures below come from run r25, the
+project check passed, and `make signoff-release` did the same at the
+sign-off command's release bars (run r26). The figures below come from run r25, the
 whole sign-off of that same layout at commit f82be38, and equal run
 r26's, unless a row names another run.
 
@@ -160,7 +161,8 @@ and the flow through placement with its floorplan checks, the
 equivalence proof of the placed netlist, the early constraint check on
 the placed layout and the scan shift and four-state simulations. It took
 15 minutes alone in a fresh clone of commit afdc49c, with an empty HOME
-(the release commit adds only this README's text).
+(the release commit adds only this README's text). In run r26 `make
+signoff` took 65 minutes and `make signoff-release` 27.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off (`signoff/oneseg_sync.toml`) and then the project's own
