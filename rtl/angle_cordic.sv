@@ -7,7 +7,7 @@ module angle_cordic #(
 ) (
     input  logic                          clk,
     input  logic                          reset_n,
-    input  logic                          scan_en,
+    input  logic                          test_enable,
     input  logic                          start,
     input  logic signed [INPUT_WIDTH-1:0] x_in,
     input  logic signed [INPUT_WIDTH-1:0] y_in,
@@ -141,7 +141,7 @@ module angle_cordic #(
     clock_gate u_step_gate (
         .clk         (clk),
         .enable      (step),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (step_clock)
     );
 

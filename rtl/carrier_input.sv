@@ -9,7 +9,7 @@ module carrier_input #(
 ) (
     input  logic                  clk,
     input  logic                  reset_n,
-    input  logic                  scan_en,
+    input  logic                  test_enable,
 
     input  logic                  fft_valid,
     output logic                  fft_ready,
@@ -216,7 +216,7 @@ module carrier_input #(
     clock_gate u_pass_gate (
         .clk         (clk),
         .enable      (pass),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (pass_clock)
     );
 

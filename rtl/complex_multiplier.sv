@@ -5,7 +5,7 @@
 module complex_multiplier (
     input  logic               clk,
     input  logic               reset_n,
-    input  logic               scan_en,
+    input  logic               test_enable,
 
     input  logic               start,
     input  logic               conjugate,
@@ -44,7 +44,7 @@ module complex_multiplier (
     clock_gate u_operand_gate (
         .clk         (clk),
         .enable      (start),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (operand_clock)
     );
 
@@ -82,7 +82,7 @@ module complex_multiplier (
     clock_gate u_product_gate (
         .clk         (clk),
         .enable      (operand_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (product_clock)
     );
 
@@ -129,7 +129,7 @@ module complex_multiplier (
     clock_gate u_result_gate (
         .clk         (clk),
         .enable      (product_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (result_clock)
     );
 

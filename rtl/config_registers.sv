@@ -5,7 +5,7 @@
 module config_registers (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
 
     input  logic        config_write,
     input  logic [2:0]  config_address,
@@ -106,35 +106,35 @@ module config_registers (
     clock_gate u_mode_guard_gate (
         .clk         (clk),
         .enable      (hit[ADDRESS_MODE_GUARD]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (mode_guard_clock)
     );
 
     clock_gate u_noise_gate (
         .clk         (clk),
         .enable      (hit[ADDRESS_NOISE]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (noise_clock)
     );
 
     clock_gate u_process_gate (
         .clk         (clk),
         .enable      (hit[ADDRESS_PROCESS]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (process_clock)
     );
 
     clock_gate u_rate_gain_gate (
         .clk         (clk),
         .enable      (hit[ADDRESS_RATE_GAIN]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (rate_gain_clock)
     );
 
     clock_gate u_loop_gains_gate (
         .clk         (clk),
         .enable      (hit[ADDRESS_LOOP_GAINS]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (loop_gains_clock)
     );
 
@@ -227,7 +227,7 @@ module config_registers (
     clock_gate u_commit_gate (
         .clk         (clk),
         .enable      (commit),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (commit_clock)
     );
 

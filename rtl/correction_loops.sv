@@ -5,7 +5,7 @@
 module correction_loops (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
     input  logic [15:0] cfg_loop_gains,
     input  logic        clear_loops,
     input  logic        clear_error,
@@ -39,7 +39,7 @@ module correction_loops (
     clock_gate u_gains_gate (
         .clk         (clk),
         .enable      (gains_open),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (gains_clock)
     );
 
@@ -73,7 +73,7 @@ module correction_loops (
     pi_loop u_frequency_loop (
         .clk       (clk),
         .reset_n   (reset_n),
-        .scan_en   (scan_en),
+        .test_enable   (test_enable),
         .clear     (clear_integrators),
         .step      (error_valid),
         .error     (alpha),
@@ -86,7 +86,7 @@ module correction_loops (
     pi_loop u_timing_loop (
         .clk       (clk),
         .reset_n   (reset_n),
-        .scan_en   (scan_en),
+        .test_enable   (test_enable),
         .clear     (clear_integrators),
         .step      (error_valid),
         .error     (beta),
@@ -151,7 +151,7 @@ module correction_loops (
     clock_gate u_spare_gate (
         .clk         (clk),
         .enable      (push),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (spare_clock)
     );
 

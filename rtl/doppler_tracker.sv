@@ -7,7 +7,7 @@ module doppler_tracker #(
 ) (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
     input  logic        scan_mode,
 
     input  logic [1:0]  cfg_mode,
@@ -168,7 +168,7 @@ module doppler_tracker #(
     ) u_register_file (
         .clk           (clk),
         .reset_n       (reset_n),
-        .scan_en       (scan_en),
+        .test_enable   (test_enable),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data),
@@ -235,14 +235,14 @@ module doppler_tracker #(
     clock_gate u_capture_gate (
         .clk         (clk),
         .enable      (step_capture),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (capture_clock)
     );
 
     clock_gate u_hold_gate (
         .clk         (clk),
         .enable      (step_hold),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (hold_clock)
     );
 
@@ -315,21 +315,21 @@ module doppler_tracker #(
     clock_gate u_plain_power_gate (
         .clk         (clk),
         .enable      (step_predict),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (plain_power_clock)
     );
 
     clock_gate u_pilot_power_gate (
         .clk         (clk),
         .enable      (step_predict_pilot),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (pilot_power_clock)
     );
 
     clock_gate u_prediction_gate (
         .clk         (clk),
         .enable      (step_store_prediction_pilot),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (prediction_clock)
     );
 
@@ -373,7 +373,7 @@ module doppler_tracker #(
     complex_multiplier u_complex_multiplier (
         .clk        (clk),
         .reset_n    (reset_n),
-        .scan_en    (scan_en),
+        .test_enable    (test_enable),
         .start      (multiplier_start),
         .conjugate  (multiplier_conjugate),
         .fine_shift (multiplier_fine),
@@ -392,7 +392,7 @@ module doppler_tracker #(
     reciprocal_unit u_reciprocal_unit (
         .clk          (clk),
         .reset_n      (reset_n),
-        .scan_en      (scan_en),
+        .test_enable  (test_enable),
         .flush        (restart),
         .start        (reciprocal_start),
         .operand      (reciprocal_operand),
@@ -510,35 +510,35 @@ module doppler_tracker #(
     clock_gate u_update_gate (
         .clk         (clk),
         .enable      (update),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (update_clock)
     );
 
     clock_gate u_rho_gate (
         .clk         (clk),
         .enable      (post_at[8]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (rho_clock)
     );
 
     clock_gate u_late_position_gate (
         .clk         (clk),
         .enable      (post_at[9]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (late_position_clock)
     );
 
     clock_gate u_rate_scale_gate (
         .clk         (clk),
         .enable      (post_at[10]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (rate_scale_clock)
     );
 
     clock_gate u_late_rate_gate (
         .clk         (clk),
         .enable      (post_at[14]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (late_rate_clock)
     );
 
@@ -580,7 +580,7 @@ module doppler_tracker #(
     clock_gate u_inverse_gate (
         .clk         (clk),
         .enable      (post_at[4]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (inverse_clock)
     );
 
@@ -694,7 +694,7 @@ module doppler_tracker #(
     mac_unit u_mac_unit_0 (
         .clk         (clk),
         .reset_n     (reset_n),
-        .scan_en     (scan_en),
+        .test_enable (test_enable),
         .start       (mac_start_0),
         .accumulate  (mac_accumulate),
         .subtract    (mac_subtract_0),
@@ -706,7 +706,7 @@ module doppler_tracker #(
     mac_unit u_mac_unit_1 (
         .clk         (clk),
         .reset_n     (reset_n),
-        .scan_en     (scan_en),
+        .test_enable (test_enable),
         .start       (mac_start_1),
         .accumulate  (mac_accumulate),
         .subtract    (mac_subtract_1),
@@ -810,7 +810,7 @@ module doppler_tracker #(
     clock_gate u_observe_gate (
         .clk         (clk),
         .enable      (pilot_take),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (observe_clock)
     );
 
@@ -906,7 +906,7 @@ module doppler_tracker #(
         clock_gate u_line_gate (
             .clk         (clk),
             .enable      (line_enable[stage]),
-            .test_enable (scan_en),
+            .test_enable (test_enable),
             .gated_clk   (line_clock[stage])
         );
     end
@@ -986,7 +986,7 @@ module doppler_tracker #(
     clock_gate u_position_gate (
         .clk         (clk),
         .enable      (line_valid[LINE]),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (position_clock)
     );
 
@@ -1097,7 +1097,7 @@ module doppler_tracker #(
             clock_gate u_entry_gate (
                 .clk         (clk),
                 .enable      (early_write | late_write),
-                .test_enable (scan_en),
+                .test_enable (test_enable),
                 .gated_clk   (entry_clock)
             );
 

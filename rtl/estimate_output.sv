@@ -8,7 +8,7 @@ module estimate_output #(
 ) (
     input  logic                  clk,
     input  logic                  reset_n,
-    input  logic                  scan_en,
+    input  logic                  test_enable,
 
     input  logic                  estimate_valid,
     input  logic [8:0]            estimate_index,
@@ -76,7 +76,7 @@ module estimate_output #(
         clock_gate u_entry_gate (
             .clk         (clk),
             .enable      (load_entry),
-            .test_enable (scan_en),
+            .test_enable (test_enable),
             .gated_clk   (entry_clock)
         );
 
@@ -91,7 +91,7 @@ module estimate_output #(
     clock_gate u_write_gate (
         .clk         (clk),
         .enable      (estimate_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (write_clock)
     );
 
@@ -161,7 +161,7 @@ module estimate_output #(
     clock_gate u_read_gate (
         .clk         (clk),
         .enable      (load_ready),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (read_clock)
     );
 

@@ -7,7 +7,7 @@ module frequency_interpolator #(
 ) (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
 
     input  logic        carrier_valid,
     input  logic [8:0]  carrier_index,
@@ -97,7 +97,7 @@ module frequency_interpolator #(
             clock_gate u_place_gate (
                 .clk         (clk),
                 .enable      (line_valid_next[i]),
-                .test_enable (scan_en),
+                .test_enable (test_enable),
                 .gated_clk   (place_clock)
             );
 
@@ -137,7 +137,7 @@ module frequency_interpolator #(
     clock_gate u_position_gate (
         .clk         (clk),
         .enable      (head_position),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (position_clock)
     );
 
@@ -181,7 +181,7 @@ module frequency_interpolator #(
     clock_gate u_advance_gate (
         .clk         (clk),
         .enable      (advance),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (advance_clock)
     );
 
@@ -252,7 +252,7 @@ module frequency_interpolator #(
     clock_gate u_sum_gate (
         .clk         (clk),
         .enable      (emit),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (sum_clock)
     );
 
@@ -301,7 +301,7 @@ module frequency_interpolator #(
     clock_gate u_part_gate (
         .clk         (clk),
         .enable      (sum_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (part_clock)
     );
 
@@ -339,7 +339,7 @@ module frequency_interpolator #(
     clock_gate u_estimate_gate (
         .clk         (clk),
         .enable      (part_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (estimate_clock)
     );
 

@@ -5,7 +5,7 @@
 module mac_unit (
     input  logic               clk,
     input  logic               reset_n,
-    input  logic               scan_en,
+    input  logic               test_enable,
 
     input  logic               start,
     input  logic               accumulate,
@@ -39,7 +39,7 @@ module mac_unit (
     clock_gate u_operand_gate (
         .clk         (clk),
         .enable      (start),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (operand_clock)
     );
 
@@ -72,7 +72,7 @@ module mac_unit (
     clock_gate u_product_gate (
         .clk         (clk),
         .enable      (operand_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (product_clock)
     );
 
@@ -97,7 +97,7 @@ module mac_unit (
     clock_gate u_accumulator_gate (
         .clk         (clk),
         .enable      (product_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (accumulator_clock)
     );
 

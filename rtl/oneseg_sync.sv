@@ -79,8 +79,9 @@ module oneseg_sync #(
     // register behind a gate sees rising edges with its reset low and
     // clears as in silicon, where the asynchronous reset acts by level.
     // The gates close at the edge after the release, when the enables
-    // that the reset cleared take over. Each unit's scan_en input feeds
-    // only its gates' test enables.
+    // that the reset cleared take over. Each unit's test_enable input
+    // carries this net, not the scan port, and feeds only its gates' test
+    // enables.
     logic gate_test_enable;
 
     assign gate_test_enable = scan_en | ~reset_n;
@@ -116,7 +117,7 @@ module oneseg_sync #(
     config_registers u_config_registers (
         .clk              (clk),
         .reset_n          (reset_n),
-        .scan_en          (gate_test_enable),
+        .test_enable      (gate_test_enable),
         .config_write     (config_write),
         .config_address   (config_address),
         .config_data      (config_data),
@@ -163,7 +164,7 @@ module oneseg_sync #(
     ) u_carrier_input (
         .clk             (clk),
         .reset_n         (reset_n),
-        .scan_en         (gate_test_enable),
+        .test_enable     (gate_test_enable),
         .fft_valid       (fft_valid),
         .fft_ready       (fft_ready),
         .fft_re          (fft_re),
@@ -216,7 +217,7 @@ module oneseg_sync #(
     pilot_extractor u_pilot_extractor (
         .clk              (clk),
         .reset_n          (reset_n),
-        .scan_en          (gate_test_enable),
+        .test_enable      (gate_test_enable),
         .cfg_mode         (cfg_mode),
         .carrier_valid    (framed_valid),
         .carrier_index    (framed_index),
@@ -256,7 +257,7 @@ module oneseg_sync #(
     ) u_doppler_tracker (
         .clk                  (clk),
         .reset_n              (reset_n),
-        .scan_en              (gate_test_enable),
+        .test_enable          (gate_test_enable),
         .scan_mode            (scan_mode),
         .cfg_mode             (cfg_mode),
         .cfg_noise            (cfg_noise),
@@ -297,7 +298,7 @@ module oneseg_sync #(
     ) u_frequency_interpolator (
         .clk                  (clk),
         .reset_n              (reset_n),
-        .scan_en              (gate_test_enable),
+        .test_enable          (gate_test_enable),
         .carrier_valid        (pilot_valid),
         .carrier_index        (pilot_index),
         .carrier_first        (pilot_first),
@@ -327,7 +328,7 @@ module oneseg_sync #(
     ) u_estimate_output (
         .clk                 (clk),
         .reset_n             (reset_n),
-        .scan_en             (gate_test_enable),
+        .test_enable         (gate_test_enable),
         .estimate_valid      (estimate_valid),
         .estimate_index      (estimate_index),
         .estimate_first      (estimate_first),
@@ -360,7 +361,7 @@ module oneseg_sync #(
     phase_slope u_phase_slope (
         .clk                (clk),
         .reset_n            (reset_n),
-        .scan_en            (gate_test_enable),
+        .test_enable        (gate_test_enable),
         .cfg_mode           (cfg_mode),
         .clear              (clear_tracker),
         .carrier_valid      (pilot_valid),
@@ -378,7 +379,7 @@ module oneseg_sync #(
     correction_loops u_correction_loops (
         .clk             (clk),
         .reset_n         (reset_n),
-        .scan_en         (gate_test_enable),
+        .test_enable     (gate_test_enable),
         .cfg_loop_gains  (cfg_loop_gains),
         .clear_loops     (clear_loops),
         .clear_error     (clear_error),
@@ -418,7 +419,7 @@ module oneseg_sync #(
     prefix_correlator u_prefix_correlator (
         .clk               (clk),
         .reset_n           (reset_n),
-        .scan_en           (gate_test_enable),
+        .test_enable       (gate_test_enable),
         .scan_mode         (scan_mode),
         .cfg_mode          (cfg_mode),
         .cfg_guard         (cfg_guard),

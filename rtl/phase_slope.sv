@@ -5,7 +5,7 @@
 module phase_slope (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
     input  logic [1:0]  cfg_mode,
     input  logic        clear,
     input  logic        carrier_valid,
@@ -138,7 +138,7 @@ module phase_slope (
     clock_gate u_bank_gate (
         .clk         (clk),
         .enable      (slot_write),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (bank_clock)
     );
 
@@ -189,7 +189,7 @@ module phase_slope (
         clock_gate u_entry_gate (
             .clk         (clk),
             .enable      (push & (write_pointer == 1'(k))),
-            .test_enable (scan_en),
+            .test_enable (test_enable),
             .gated_clk   (entry_clock)
         );
 
@@ -270,21 +270,21 @@ module phase_slope (
     clock_gate u_accumulator_gate (
         .clk         (clk),
         .enable      (product_step == 3'd1 || product_step == 3'd3),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (accumulator_clock)
     );
 
     clock_gate u_z_re_gate (
         .clk         (clk),
         .enable      (product_step == 3'd2 || product_step == 3'd4),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (z_re_clock)
     );
 
     clock_gate u_z_im_gate (
         .clk         (clk),
         .enable      (product_step == 3'd4),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (z_im_clock)
     );
 
@@ -321,7 +321,7 @@ module phase_slope (
     angle_cordic #(.INPUT_WIDTH(24)) u_angle_cordic (
         .clk     (clk),
         .reset_n (reset_n),
-        .scan_en (scan_en),
+        .test_enable (test_enable),
         .start   (angle_start),
         .x_in    (z_re),
         .y_in    (z_im),
@@ -335,7 +335,7 @@ module phase_slope (
     clock_gate u_angle_gate (
         .clk         (clk),
         .enable      (angle_start),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (angle_clock)
     );
 
@@ -391,14 +391,14 @@ module phase_slope (
     clock_gate u_sum_gate (
         .clk         (clk),
         .enable      (first_angle | (weighting & angle_bits[0])),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (sum_clock)
     );
 
     clock_gate u_term_gate (
         .clk         (clk),
         .enable      (cordic_done | weighting),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (term_clock)
     );
 
@@ -447,7 +447,7 @@ module phase_slope (
     clock_gate u_error_gate (
         .clk         (clk),
         .enable      (finish),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (error_clock)
     );
 

@@ -5,7 +5,7 @@
 module pi_loop (
     input  logic               clk,
     input  logic               reset_n,
-    input  logic               scan_en,
+    input  logic               test_enable,
     input  logic               clear,
     input  logic               step,
     input  logic signed [15:0] error,
@@ -77,7 +77,7 @@ module pi_loop (
     clock_gate u_integrator_gate (
         .clk         (clk),
         .enable      (integrator_load),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (integrator_clock)
     );
 
@@ -116,7 +116,7 @@ module pi_loop (
     clock_gate u_out_gate (
         .clk         (clk),
         .enable      (stepped),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (out_clock)
     );
 

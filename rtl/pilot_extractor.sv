@@ -5,7 +5,7 @@
 module pilot_extractor (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
 
     input  logic [1:0]  cfg_mode,
 
@@ -149,7 +149,7 @@ module pilot_extractor (
     clock_gate u_carrier_gate (
         .clk         (clk),
         .enable      (carrier_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (carrier_clock)
     );
 

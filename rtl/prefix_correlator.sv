@@ -5,7 +5,7 @@
 module prefix_correlator (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
     input  logic        scan_mode,
     input  logic [1:0]  cfg_mode,
     input  logic [1:0]  cfg_guard,
@@ -223,7 +223,7 @@ module prefix_correlator (
     clock_gate u_stage_1_gate (
         .clk         (clk),
         .enable      (valid_s1),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (stage_1_clock)
     );
 
@@ -282,14 +282,14 @@ module prefix_correlator (
     clock_gate u_stage_3_gate (
         .clk         (clk),
         .enable      (valid_s3),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (stage_3_clock)
     );
 
     clock_gate u_stage_4_gate (
         .clk         (clk),
         .enable      (valid_s4),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (stage_4_clock)
     );
 
@@ -356,7 +356,7 @@ module prefix_correlator (
     clock_gate u_stage_5_gate (
         .clk         (clk),
         .enable      (valid_s5),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (stage_5_clock)
     );
 
@@ -487,7 +487,7 @@ module prefix_correlator (
     clock_gate u_stage_7_gate (
         .clk         (clk),
         .enable      (valid_s7),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (stage_7_clock)
     );
 
@@ -548,7 +548,7 @@ module prefix_correlator (
     clock_gate u_stage_8_gate (
         .clk         (clk),
         .enable      (valid_s8),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (stage_8_clock)
     );
 
@@ -593,21 +593,21 @@ module prefix_correlator (
     clock_gate u_peak_gate (
         .clk         (clk),
         .enable      (take_peak),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (peak_clock)
     );
 
     clock_gate u_best_value_gate (
         .clk         (clk),
         .enable      (take_value),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (best_value_clock)
     );
 
     clock_gate u_stage_10_gate (
         .clk         (clk),
         .enable      (valid_s10),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (stage_10_clock)
     );
 
@@ -656,7 +656,7 @@ module prefix_correlator (
     angle_cordic #(.INPUT_WIDTH(SUM_WIDTH)) u_angle_cordic (
         .clk     (clk),
         .reset_n (reset_n),
-        .scan_en (scan_en),
+        .test_enable (test_enable),
         .start   (block_end),
         .x_in    (best_re),
         .y_in    (best_im),
@@ -699,14 +699,14 @@ module prefix_correlator (
     clock_gate u_offset_gate (
         .clk         (clk),
         .enable      (offset_load),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (offset_clock)
     );
 
     clock_gate u_distance_gate (
         .clk         (clk),
         .enable      (offset_ready),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (distance_clock)
     );
 

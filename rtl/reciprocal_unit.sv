@@ -5,7 +5,7 @@
 module reciprocal_unit (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        scan_en,
+    input  logic        test_enable,
 
     input  logic        flush,
     input  logic        start,
@@ -89,7 +89,7 @@ module reciprocal_unit (
     clock_gate u_seed_gate (
         .clk         (clk),
         .enable      (operand_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (seed_clock)
     );
 
@@ -163,14 +163,14 @@ module reciprocal_unit (
     clock_gate u_first_gate (
         .clk         (clk),
         .enable      (seed_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (first_clock)
     );
 
     clock_gate u_deviation_gate (
         .clk         (clk),
         .enable      (first_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (deviation_clock)
     );
 
@@ -207,7 +207,7 @@ module reciprocal_unit (
     clock_gate u_second_gate (
         .clk         (clk),
         .enable      (deviation_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (second_clock)
     );
 
@@ -234,7 +234,7 @@ module reciprocal_unit (
     clock_gate u_estimate_gate (
         .clk         (clk),
         .enable      (second_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (estimate_clock)
     );
 
@@ -264,7 +264,7 @@ module reciprocal_unit (
     clock_gate u_correction_gate (
         .clk         (clk),
         .enable      (correction_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (correction_clock)
     );
 
@@ -291,7 +291,7 @@ module reciprocal_unit (
     clock_gate u_result_gate (
         .clk         (clk),
         .enable      (check_valid),
-        .test_enable (scan_en),
+        .test_enable (test_enable),
         .gated_clk   (result_clock)
     );
 

@@ -7,7 +7,7 @@ module register_file #(
 ) (
     input  logic                                      clk,
     input  logic                                      reset_n,
-    input  logic                                      scan_en,
+    input  logic                                      test_enable,
 
     input  logic [1:0]                                write_enable,
     input  logic [1:0][$clog2(REGFILE_ENTRIES)-1:0]   write_address,
@@ -44,7 +44,7 @@ module register_file #(
         clock_gate u_write_gate (
             .clk         (clk),
             .enable      (write_enable[p]),
-            .test_enable (scan_en),
+            .test_enable (test_enable),
             .gated_clk   (write_clock)
         );
 
@@ -72,7 +72,7 @@ module register_file #(
         clock_gate u_entry_gate (
             .clk         (clk),
             .enable      (hit_0 | hit_1),
-            .test_enable (scan_en),
+            .test_enable (test_enable),
             .gated_clk   (entry_clock)
         );
 

@@ -31,7 +31,7 @@ module angle_cordic_tb;
     angle_cordic #(.INPUT_WIDTH(INPUT_WIDTH)) dut (
         .clk     (clk),
         .reset_n (reset_n),
-        .scan_en (1'b0),
+        .test_enable (1'b0),
         .start   (start),
         .x_in    (x_in),
         .y_in    (y_in),

@@ -14,7 +14,7 @@ module carrier_input_tb;
 
     logic                  clk = 1'b0;
     logic                  reset_n = 1'b0;
-    logic                  scan_en = 1'b0;
+    logic                  test_enable = 1'b0;
     logic                  fft_valid = 1'b0;
     logic                  fft_ready;
     logic [11:0]           fft_re = '0;

@@ -33,7 +33,7 @@ module correction_loops_tb;
     correction_loops u_correction_loops (
         .clk             (clk),
         .reset_n         (reset_n),
-        .scan_en         (1'b0),
+        .test_enable     (1'b0),
         .cfg_loop_gains  (cfg_loop_gains),
         .clear_loops     (clear_loops),
         .clear_error     (clear_error),

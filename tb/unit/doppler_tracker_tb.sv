@@ -36,7 +36,7 @@ module doppler_tracker_tb;
     ) u_doppler_tracker (
         .clk                  (clk),
         .reset_n              (reset_n),
-        .scan_en              (1'b0),
+        .test_enable          (1'b0),
         .scan_mode            (1'b0),
         .cfg_mode             (cfg_mode),
         .cfg_noise            (cfg_noise),

@@ -42,7 +42,7 @@ module phase_slope_tb;
     phase_slope u_phase_slope (
         .clk                (clk),
         .reset_n            (reset_n),
-        .scan_en            (1'b0),
+        .test_enable        (1'b0),
         .cfg_mode           (cfg_mode),
         .clear              (clear_tracker),
         .carrier_valid      (carrier_valid),

@@ -8,7 +8,7 @@ module pilot_extractor_tb;
 
     logic        clk = 1'b0;
     logic        reset_n = 1'b0;
-    logic        scan_en = 1'b0;
+    logic        test_enable = 1'b0;
     logic [1:0]  cfg_mode = 2'd3;
     logic        carrier_valid = 1'b0;
     logic [8:0]  carrier_index = '0;

@@ -50,7 +50,7 @@ module prefix_correlator_tb;
 
     prefix_correlator u_prefix_correlator (
         .clk               (clk),
-        .scan_en           (1'b0),
+        .test_enable       (1'b0),
         .reset_n           (reset_n),
         .scan_mode         (1'b0),
         .cfg_mode          (cfg_mode),
