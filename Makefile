@@ -9,7 +9,12 @@ BUILD     := build/flow
 RESULTS   := $(BUILD)/results
 REPORTS   := $(BUILD)/reports
 LOGS      := $(BUILD)/logs
-FUNC_SDC  := constraints/$(DESIGN)_func.sdc
+# The layout closes at the 150 MHz grade, whose functional constraints
+# are tighter than the requirements' 137.5 MHz in every setup budget and
+# equal in hold, the shift mode and the clock window. Sign-off judges the
+# one layout under both.
+FUNC_SDC  := constraints/$(DESIGN)_150_func.sdc
+FUNC_SDC_137 := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 NETLIST   := $(RESULTS)/synth/$(DESIGN).v
 
@@ -182,7 +187,7 @@ NOMINAL_SPEF   = $(HANDOFF)/parasitics/$(DESIGN)_nominal.spef
 VIEW_SDC      := $(HANDOFF)/$(DESIGN)_func_views.sdc
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
                  $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-                 $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+                 $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_150_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(DESIGN).gds
 

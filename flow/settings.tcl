@@ -9,7 +9,8 @@
 set design_name          oneseg_sync
 set site_name            CoreSite
 set corner_names         {slow fast typ}
-set flow_mode_sdc        constraints/oneseg_sync_func.sdc
+# The layout closes at the 150 MHz grade (the tighter of the two)
+set flow_mode_sdc        constraints/oneseg_sync_150_func.sdc
 
 # Sign-off extracts the wires at nominal and takes 1.12 times their
 # capacitance at the slow corner and 0.88 times at the fast one, with
