@@ -69,13 +69,36 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # ==================================================================
-# Timing repair
+# Timing repair and output port registers
 # ==================================================================
 
 estimate_parasitics -placement
 repair_design
-
 repair_timing -setup -setup_margin $setup_margin_ns
+
+# Output budgets count from the clock pin. An output port that repair
+# left below clock_output_below_ns takes its register's clock from a net
+# further up the tree built above, never from a branch of its own, within
+# the port registers' clock window less a keep for the change from
+# estimates to extraction. The registers are found by a query of the
+# output ports' paths; setup repair then runs again for the paths into
+# them, and the routed ECO only trims what is left.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_mean_slow [port_register_mean_slow]
+lassign [advance_output_registers $clock_output_below_ns $clock_input_keep_ns $clock_advance_max_ns "" \
+             [expr {$port_mean_slow - $clock_window_keep_ns}]] advanced clock_nets clock_log
+puts "clock: port registers' mean arrival [format %.3f $port_mean_slow] ns at the slow corner"
+puts "clock: [llength $advanced] output port registers advanced"
+set log_file [open $reports/cts_port_registers.txt w]
+puts $log_file [format "port_mean_slow_ns    %.3f" $port_mean_slow]
+puts $log_file [format "registers_advanced   %d" [llength $advanced]]
+puts $log_file [join $clock_log \n]
+close $log_file
+if {[llength $advanced] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin_ns
+}
+
 repair_timing -hold -hold_margin $hold_margin_ns
 
 detailed_placement

@@ -175,11 +175,15 @@ for {set round 1} {$round <= 12} {incr round} {
 # ==================================================================
 
 # Late output port registers take an earlier clock again on the
-# extracted layout, and here the paths that they launch keep
-# eco_advance_hold_floor_ns of hold, since no hold repair follows.
+# extracted layout, within the port registers' clock window, and here
+# the paths that they launch keep eco_advance_hold_floor_ns of hold,
+# since no hold repair follows. The clock stage made the large advances;
+# this only trims.
 source [file join [file dirname [info script]] port_registers.tcl]
+set port_mean_slow [port_register_mean_slow]
 lassign [advance_output_registers $eco_output_below_ns $eco_output_keep_ns \
-             $eco_clock_advance_max_ns $eco_advance_hold_floor_ns] advanced clock_nets clock_log
+             $eco_clock_advance_max_ns $eco_advance_hold_floor_ns \
+             [expr {$port_mean_slow - $eco_window_keep_ns}]] advanced clock_nets clock_log
 
 # ==================================================================
 # Routes of the changed nets

@@ -286,10 +286,20 @@ place_edge_pins
 
 # The FFT link leaves 2.5 ns a side at the port, and the placer pulls the
 # two-entry port register and fft_ready east toward the tracker, 600 to
-# 800 um from their west pins. They take the rows beside their pins.
+# 800 um from their west pins. They take the rows beside their pins;
+# the registers of pin_register_cells, whose ports are elsewhere, do not.
 set port_cells {}
 set port_area  0.0
 foreach inst [$block getInsts] {
+    set at_pin 0
+    foreach pattern $pin_register_cells {
+        if {[string match $pattern [$inst getName]]} {
+            set at_pin 1
+        }
+    }
+    if {$at_pin} {
+        continue
+    }
     foreach pattern $fft_port_cells {
         if {[string match $pattern [$inst getName]]} {
             lappend port_cells $inst

@@ -28,11 +28,108 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ==================================================================
+# Registers and buffers at their pins
+# ==================================================================
+
+# Moves an instance onto its port's pin, inside the core; the detailed
+# placement below takes it to the nearest free site
+proc move_to_pin {inst bterm} {
+    global block
+    set pin  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set master [$inst getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {min(max([$pin xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The ports that a net drives, directly or through up to depth buffers
+# and inverters that timing-driven placement may have added, which are
+# listed in ::port_chain. A chain's last flop also drives its scan
+# output, which does not count.
+proc driven_ports {net depth} {
+    set ports {}
+    foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+            lappend ports $bterm
+        }
+    }
+    if {$depth > 0} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+                continue
+            }
+            lappend ::port_chain $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set ports [concat $ports [driven_ports [$output getNet] [expr {$depth - 1}]]]
+                }
+            }
+        }
+    }
+    return $ports
+}
+
+# Output registers named in pin_register_cells drive ports far from their
+# unit's other cells and sit at their pins
+set pin_registers 0
+foreach inst [$block getInsts] {
+    set match 0
+    foreach pattern $pin_register_cells {
+        if {[string match $pattern [$inst getName]]} {
+            set match 1
+        }
+    }
+    if {!$match} {
+        continue
+    }
+    set ports {}
+    set ::port_chain {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set ports [concat $ports [driven_ports [$iterm getNet] 4]]
+        }
+    }
+    set port [expr {[llength $ports] == 1 ? [lindex $ports 0] : ""}]
+    if {$port eq ""} {
+        error "[$inst getName] of pin_register_cells drives no port of its own"
+    }
+    move_to_pin $inst $port
+    foreach cell $::port_chain {
+        move_to_pin $cell $port
+    }
+    incr pin_registers
+}
+puts "place: $pin_registers registers moved to their pins"
+
+# Every signal port gets a buffer, and each buffer sits at its pin
+estimate_parasitics -placement
+buffer_ports
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            move_to_pin $inst $bterm
+            incr port_buffers
+        }
+    }
+}
+puts "place: $port_buffers port buffers moved to their pins"
+
+# ==================================================================
 # Repair and legalization
 # ==================================================================
 
 estimate_parasitics -placement
-buffer_ports
 repair_design
 
 detailed_placement

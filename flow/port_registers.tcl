@@ -16,15 +16,62 @@ proc sink_count {net} {
     return $count
 }
 
+# The registers on port paths: the endpoints of the input ports' paths and
+# the startpoints of the output ports' paths, as a dict of register name
+# to its clock pin. Sign-off holds their clock arrivals within a window
+# round their mean, at every corner.
+proc port_register_clock_pins {} {
+    set port_registers {}
+    foreach path_end [find_timing_paths -from [all_inputs] -corner slow -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[$path_end is_check]} {
+            lappend port_registers [get_cells -of_objects [$path_end pin]]
+        }
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -corner slow -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set start [get_cells -quiet -of_objects [$path_end startpoint]]
+        if {$start ne ""} {
+            lappend port_registers $start
+        }
+    }
+    set names {}
+    foreach cell $port_registers {
+        lappend names [get_full_name $cell]
+    }
+    set clock_pins [dict create]
+    foreach cell [lsort -unique $names] {
+        set pin [get_pins -quiet $cell/CLK]
+        if {$pin ne ""} {
+            dict set clock_pins $cell $pin
+        }
+    }
+    return $clock_pins
+}
+
+# Mean clock arrival of the port registers at the slow corner
+proc port_register_mean_slow {} {
+    set values {}
+    dict for {cell pin} [port_register_clock_pins] {
+        lappend values [get_property $pin arrival_max_rise]
+    }
+    if {[llength $values] == 0} {
+        error "no port registers found"
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 # Output budgets count from the clock pin, so the tree's insertion delay
 # is part of every output path. A register whose output port has less
 # setup slack than below_ns takes its clock from a net further up the
 # tree, one buffer at a time until the port has below_ns. Each step must
-# find room under the fanout limit, stay within max_advance_ns in all and
-# leave the register's own inputs keep_ns of setup. With a hold floor,
-# the paths that it launches also keep that much hold. The result lists
-# the moved registers, the changed clock nets and a line for each port.
-proc advance_output_registers {below_ns keep_ns max_advance_ns hold_floor_ns} {
+# find room under the fanout limit, stay within max_advance_ns in all,
+# keep the register's slow-corner arrival at earliest_ns or later (the
+# port registers' clock window) and leave the register's own inputs
+# keep_ns of setup. With a hold floor, the paths that it launches also
+# keep that much hold. The result lists the moved registers, the changed
+# clock nets and a line for each port.
+proc advance_output_registers {below_ns keep_ns max_advance_ns hold_floor_ns {earliest_ns ""}} {
     global block clock_fanout
     set advanced   {}
     set clock_nets {}
@@ -92,6 +139,8 @@ proc advance_output_registers {below_ns keep_ns max_advance_ns hold_floor_ns} {
                 set verdict "parent net full"
             } elseif {$up_slow > $max_advance_ns} {
                 set verdict "advance too large"
+            } elseif {$earliest_ns ne "" && [get_property $up_clock arrival_max_rise] < $earliest_ns} {
+                set verdict "clock window"
             } elseif {$input_setup - $up_slow < $keep_ns} {
                 set verdict "inputs would lose setup"
             } elseif {$hold_floor_ns ne "" && $output_hold - $up_fast < $hold_floor_ns} {

@@ -52,6 +52,12 @@ set fft_port_cells       {u_carrier_input.*}
 set fft_port_reach_um    50.0
 set fft_port_fill        0.7
 
+# Output registers that sit at their pins, outside their unit's region:
+# carrier_input's four sync_error registers drive north pins about
+# 1.4 mm east of the FFT port region, where the region had put them
+# (sync_error[0] had +0.239 ns at 137.5 MHz in run r25)
+set pin_register_cells   {u_carrier_input.sync_error*}
+
 set signal_layers        Metal2-Metal5
 set top_signal_layer     Metal5
 set pin_layer_horizontal Metal3
@@ -106,6 +112,17 @@ set small_clock_sinks    3
 # buffers sized up for edges that sign-off's 150 ps limit does not ask for.
 set clock_max_slew_ns    0.10
 set clock_leaf_buffer    sg13g2_buf_4
+
+# Output port registers whose port has less setup slack than this after
+# setup repair on the built tree take an earlier clock up the same tree
+# (clock.tcl), while their own inputs keep clock_input_keep_ns before
+# repair runs again. They stay clock_window_keep_ns inside the 0.5 ns
+# window round the port registers' mean at the slow corner, which leaves
+# 0.1 ns for extraction to move it.
+set clock_output_below_ns 0.25
+set clock_input_keep_ns   0.1
+set clock_advance_max_ns  0.6
+set clock_window_keep_ns  0.40
 # With wires scaled by corner, the final report of run r09c read setup
 # at most 87 ps above sign-off at its worst endpoints, all of them output
 # ports. Setup repair keeps 200 ps, so that sign-off keeps release 1.0's
@@ -137,6 +154,8 @@ set eco_antenna_rounds   3
 set eco_output_below_ns  0.3
 set eco_output_keep_ns   0.3
 set eco_clock_advance_max_ns 0.45
+# On the extracted layout the window keeps 0.05 ns for sign-off
+set eco_window_keep_ns   0.45
 
 # What stops fft_ready's register one level short is the hold of the scan
 # path to its chain neighbour's SCD pin, a shift path with 18 ns of setup.
