@@ -28,7 +28,7 @@ SRAM_LEFS    := $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 SETUP_SCRIPTS     := flow/settings.tcl flow/setup.tcl flow/parasitics.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power_grid.tcl
 PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
-CLOCK_SCRIPTS     := $(SETUP_SCRIPTS) flow/clock.tcl
+CLOCK_SCRIPTS     := $(SETUP_SCRIPTS) flow/clock.tcl flow/port_registers.tcl
 ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl flow/endpoints.tcl flow/decap.tcl
 ECO_SCRIPTS       := $(SETUP_SCRIPTS) flow/eco.tcl flow/endpoints.tcl flow/port_registers.tcl
 FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
@@ -398,18 +398,39 @@ OWN_CHECKS = check-floorplan scan-shift four-state port-clock clock-gates clock-
              handoff handoff-check handoff-check-test footprint-check footprint-check-test \
              random-start random-start-test stall-test
 
+# Sign-off judges the one layout twice: under the requirements' limits at
+# 137.5 MHz (signoff/oneseg_sync.toml, folder build/signoff/NAME) and under
+# the 150 MHz grade's (signoff/oneseg_sync_150.toml, folder NAME_150). The
+# two runs go side by side, SIGNOFF_THREADS cores each, and both finish
+# before make reports a failure. The project's checks read the first
+# run's parasitics, which both runs extract alike from the one layout.
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_150
+SIGNOFF_JOBS    ?= 2
+SIGNOFF_THREADS ?= 7
+SIGNOFF_FOLDER  ?= build/signoff/full
+SIGNOFF_FLAGS   ?=
+
+.PHONY: signoff-configs $(foreach config,$(SIGNOFF_CONFIGS),signoff-config-$(config))
+
+signoff-configs: $(foreach config,$(SIGNOFF_CONFIGS),signoff-config-$(config))
+
+$(foreach config,$(SIGNOFF_CONFIGS),signoff-config-$(config)):
+	signoff run signoff/$(patsubst signoff-config-%,%,$@).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_FOLDER)$(patsubst $(DESIGN)%,%,$(patsubst signoff-config-%,%,$@))
+
 signoff: synth gds finish
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-configs SIGNOFF_FOLDER=build/signoff/full
 	$(MAKE) $(OWN_CHECKS)
 
-# The same at the sign-off command's release bars, in a folder of its own
+# The same at the sign-off command's release bars, in folders of their own
 signoff-release: synth gds finish
-	signoff run signoff/$(DESIGN).toml --release --out build/signoff/release
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-configs SIGNOFF_FOLDER=build/signoff/release SIGNOFF_FLAGS=--release
 	$(MAKE) $(OWN_CHECKS) SIGNOFF_FULL=build/signoff/release SIGNOFF_OUT=build/signoff/release
 
-# The same run, renewing the recorded figures in runs/signoff.csv
+# The same runs, renewing the recorded figures in runs/signoff.csv one
+# configuration after the other, since both write the one file
 signoff-record: synth gds finish
-	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full
+	$(MAKE) -k -j 1 signoff-configs SIGNOFF_FOLDER=build/signoff/full SIGNOFF_FLAGS=--record
 
 port-clock: $(RESULTS)/final.odb
 	python3 scripts/check_port_clock.py $(REPORTS)/final_func.port_clock.txt
@@ -456,7 +477,8 @@ clock-report: $(REPORTS)/cts_func.summary.txt $(REPORTS)/final_func.summary.txt 
 	@for report in cts_func final_func final_shift; do echo "$$report: $$(head -1 $(REPORTS)/$$report.clock_tree.txt)"; done
 
 signoff-early: $(RESULTS)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/place.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/place.def --out build/signoff/early
+	signoff run signoff/$(DESIGN)_150.toml --early $(RESULTS)/place.def --out build/signoff/early_150
 
 # Continuous integration: the sign-off command's source checks, the
 # benches, and the flow through placement with its checks and the early
@@ -469,6 +491,7 @@ ci:
 
 ci-source:
 	signoff run signoff/$(DESIGN).toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/$(DESIGN)_150.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_150
 
 ci-benches:
 	$(MAKE) model-tests
