@@ -68,6 +68,16 @@ release 1.2's layout (section 10.7). Every clock gate is open while the
 internal reset is asserted (sections 7 and 8). The behaviour at the ports
 is that of release 1.3.
 
+Release 1.5 adds a speed grade of 150 MHz with the function, the outline
+and the pins of release 1.4. Its period is 6.666 ns, rounded down so that
+no figure is kinder than 150 MHz, and it is the fastest grade at which an
+SRAM read still takes one cycle (section 12.3). The grade is tighter
+than 137.5 MHz in every setup budget and equal in hold, in the shift mode
+and in the port flip-flops' clock window (section 12.2). One layout is
+therefore closed against the grade's constraints and must pass the
+sign-off under the limits of both grades. The behaviour at the ports is
+that of release 1.4.
+
 =====================================
 2 Modes, Number Formats and Rounding
 =====================================
@@ -779,6 +789,18 @@ The schedule ends in its 12th cycle, so two pilots 12 cycles apart never
 share a unit. The rate band changes neither TRACKER_DELAY nor the state
 memory layout.
 
+A pipeline register in the tracker needs this table and the occupancy
+table below redone before the RTL changes. A register after the
+multiply-accumulate units' operand selection adds a cycle to every
+product. The rate chain's last product then moves into the next pilot's
+cycle 3, where both units are busy, and the schedule collides. A register
+on the register-file side of the selection, at the saturated innovation,
+shifts the whole update by one cycle and still fits the 12-cycle
+schedule. Because the innovation lies on the carrier's latency path, such
+a register adds a cycle to TRACKER_DELAY, to the latency of section 6 and
+to the distance that sets the estimate buffer's depth (section 12.4).
+Release 1.5 adds no register to the tracker.
+
 The four arithmetic units are used as below over the 12 cycles of one
 pilot's schedule, at one carrier per cycle, so that the pilot and its three
 followers are taken in cycles 1, 4, 7 and 10. The reciprocal unit's own
@@ -879,7 +901,9 @@ counts every carrier that has been framed, is held in its port register or
 can still arrive under the registered ``fft_ready``, less the estimates
 delivered to the east port register. It lowers ``fft_ready`` when that count
 would reach 18, so the buffer never overflows and nothing is lost or
-reordered when ``est_ready`` falls. Section 12 derives the depth.
+reordered when ``est_ready`` falls. Section 12.4 derives the depth and the
+credits from the whole distance between the framing register and the east
+port register.
 
 ====================
 4 Time-Domain Path
@@ -1258,10 +1282,10 @@ Edge   Stage                                        Unit
 16     transfer on the east link                    equalizer
 =====  ===========================================  ========================
 
-L is 16 cycles, as planned, against the limit of 20, so 4 cycles remain in
-reserve. The weighting by 43691 = 85 x 514 + 1 is split over two stages to
-meet the clock. The testbench measures the worst carrier of every run that
-holds ``est_ready`` high (``FIGURE estimate_latency_cycles``).
+L is 16 cycles, as planned, against the limit of 20. The weighting by
+43691 = 85 x 514 + 1 is split over two stages to meet the clock. The
+testbench measures the worst carrier of every run that holds ``est_ready``
+high (``FIGURE estimate_latency_cycles``).
 
 Carrier 3m+1 needs position m+1, whose carrier 3m+3 arrives two cycles
 later, so every carrier waits in the interpolator until the carrier two
@@ -1272,6 +1296,13 @@ configuration word discarded inside a burst is such a gap of one cycle, and
 the packets run measures 17 cycles for that reason. The
 customer's requirements deliver a symbol's carriers at one per cycle, and
 the latency limit applies to such bursts.
+
+The latency reserve is therefore 3 cycles, measured from the packets run's
+17 and not from the nominal 16. Every stage added between the FFT port
+register (edge 0) and the east port register (edge 15) counts against it,
+in whichever unit, so a fourth added stage would take the packets run to
+21 and fail the limit. Such a stage also lengthens the distance that sets
+the estimate buffer's depth and credits (section 12.4).
 
 The settle time of 24 cycles covers the deepest dependence between two
 bursts. The next word after a burst's last carrier is accepted 26 edges
@@ -1386,7 +1417,7 @@ SCE pin is the test enable): one per register-file entry and one per
 enabled group of pipeline registers.
 
 The test enable of all 129 gates is ``scan_en | ~reset_n``, formed at the
-top level beside the reset synchronizer. Each unit's ``scan_en`` input
+top level beside the reset synchronizer. Each unit's ``test_enable`` input
 carries it and feeds only that unit's gates. In the functional mode
 ``scan_en`` is held at 0, so the test enable is a path from the
 synchronizer's second flip-flop, through the scan-mode multiplexer, to
@@ -1425,12 +1456,14 @@ on copies of the reports with a late gate, an untimed enable, an enable
 that misses hold, a test enable that is untimed and misses hold, and a
 timed test enable in the shift mode.
 
-The block has two modes, set by case analysis on the scan pins.
+The block has two modes, set by case analysis on the scan pins. The
+functional mode has one period for each grade.
 
 ======  ===========  ========  ========  ============================================
 Mode    scan_mode    scan_en   Period    Use
 ======  ===========  ========  ========  ============================================
 func    0            0         7.27 ns   operation at 137.5 MHz
+func    0            0         6.666 ns  operation at the 150 MHz grade
 shift   1            1         40 ns     scan shift at 25 MHz
 ======  ===========  ========  ========  ============================================
 
@@ -1726,6 +1759,10 @@ corner, sign-off setup rose to +0.290 ns and hold fell to +0.071 ns on
 that scan path in the shift mode, both above release 1.0's +0.148 and
 +0.040 ns. The port flip-flops span -0.330 to +0.164 ns round their mean
 at the flow, and the sign-off's port skew is 0.322 ns.
+
+From release 1.5 the clock stage clocks late output port flip-flops early
+(section 12.2), and this stage only trims them, to no earlier than
+0.45 ns before the port flip-flops' mean.
 
 10.7 Correction buffer and later changes
 ========================================
@@ -2248,7 +2285,33 @@ follow. The count stays below the sign-off key.
 
 Every port budget counts from the clock edge at the clock pin. The time left
 inside the block is the period less the external delay and the setup
-uncertainty of 0.22 ns. The constraints derate every cell and net delay by
+uncertainty of 0.22 ns. At the 150 MHz grade each link keeps its share of
+the period, rounded up to 10 ps. The budgets of both grades and the time
+they leave inside the block are listed in the following table. The shift
+mode's 40 ns period and 16 ns budgets are the same at both grades.
+
+=====================  ====================================  ========  ========  =========  =========
+Link                   Ports                                 External  External  Inside     Inside
+                                                             137.5     150       137.5      150
+                                                             (ns)      (ns)      (ns)       (ns)
+=====================  ====================================  ========  ========  =========  =========
+FFT                    ``fft_*``                             4.73      4.34      2.320      2.106
+Samples                ``sample_*``                          2.90      2.66      4.150      3.786
+Estimates              ``est_*``                             3.30      3.03      3.750      3.416
+North                  ``corr_*``, ``sync_*``                3.60      3.31      3.450      3.136
+Test                   ``scan_en``, ``scan_mode``,           3.60      3.31      3.450      3.136
+                       ``scan_in``, ``scan_out``
+Shift mode             every port                            16.0      16.0      23.780     23.780
+=====================  ====================================  ========  ========  =========  =========
+
+Every setup budget is tighter at 150 MHz. Hold, with a minimum delay of
+0 ns at every port, the shift mode and the port flip-flops' clock window
+are the same at both grades, so a layout that meets the grade's
+constraints meets those of 137.5 MHz. ``rst_n`` is bounded to 3.67 ns at
+137.5 MHz and 3.356 ns at 150 MHz, what a north budget leaves of the
+period.
+
+The constraints derate every cell and net delay by
 5%, late (x 1.05) on the data path and the launching clock path and early
 (x 0.95) on the capturing clock path, and the sign-off times with them. An
 input path has the inside time plus the early insertion delay to its port
@@ -2257,20 +2320,22 @@ for the flip-flop's setup. An output path has the inside time less the late
 insertion delay (1.05 L), for the flip-flop's clock-to-output and the wire
 to the pin, also at 1.05 times their delay. L is the sign-off's mean clock
 arrival at the 287 port flip-flops without the derates, 1.414 ns at the
-slow corner in run r06 (integration notes, section 6). The budgets are
-derived with it in the following table, where the input path is the inside
-time plus 1.343 ns and the output path the inside time less 1.485 ns.
+slow corner in run r06 (integration notes, section 6). The paths are
+derived with it in the following table, where the input path is the
+inside time plus 1.343 ns and the output path the inside time less
+1.485 ns.
 
-========================  ===========  ===========  ===========  ===========
-Link                      External     Inside       Input path   Output path
-                          (ns)         (ns)         (ns)         (ns)
-========================  ===========  ===========  ===========  ===========
-``fft_*``                 4.73         2.32         3.66         0.84
-``sample_*``              2.90         4.15         5.49         2.67
-``est_*``                 3.30         3.75         5.09         2.27
-``corr_*``, ``sync_*``    3.60         3.45         4.79         1.97
-shift mode, every port    16.0         23.78        25.12        22.30
-========================  ===========  ===========  ===========  ===========
+=====================  ===========  ===========  ===========  ===========
+Link                   Input path   Output path  Input path   Output path
+                       137.5        137.5        150          150
+                       (ns)         (ns)         (ns)         (ns)
+=====================  ===========  ===========  ===========  ===========
+FFT                    3.663        0.835        3.449        0.621
+Samples                5.493        2.665        5.129        2.301
+Estimates              5.093        2.265        4.759        1.931
+North and test         4.793        1.965        4.479        1.651
+Shift mode             25.123       22.295       25.123       22.295
+=====================  ===========  ===========  ===========  ===========
 
 The derates take 0.071 ns from each budget against an underated one at the
 same insertion delay, and the path's own delays may take the budget divided
@@ -2300,6 +2365,18 @@ multiplexer. That path has +0.216 ns in run r06, and about 2.7 ns of it
 are hold-padding cells for the fast corner. The worst FFT input path has
 +0.189 ns.
 
+At 150 MHz the FFT link leaves 2.106 ns, 0.214 ns less, and release 1.4's
+``fft_ready`` path (+0.206 ns in run r25) would miss by about 0.01 ns. The
+flow's clock stage therefore clocks a late output port flip-flop early up
+the existing tree, no earlier than 0.40 ns before the port flip-flops'
+mean arrival at the slow corner, inside the sign-off's window of 0.5 ns.
+The input port flip-flops stay at the mean, because clocking them late
+would raise it. No branch from the clock root and no listed clock offset
+is used (design review, section 12).
+
+.. TODO(figures): fft_ready's clock arrival, the port flip-flops' mean and
+   the port's slack at both grades, from the sign-off of run r27.
+
 12.3 SRAM read path
 ===================
 
@@ -2315,11 +2392,21 @@ before the 5% late derate on the macro (0.28 ns) and the wire, so about
 1.0 ns of slack remains. This figure rests on the kit's Liberty model of the
 macro and is an estimate. In run r06, with extracted wires and propagated
 clocks, no functional path has less than +0.148 ns at the slow corner, so
-the read paths meet with at least that. Setup at the
-macro inputs is small or negative, but hold at ``A_DIN`` and ``A_BM``
-reaches 1.25 ns and at ``A_ADDR`` 1.38 ns at the slow corner, so the input
-side needs hold padding. If the read path misses, the SRAM clock can be
-advanced into that setup room.
+the read paths meet with at least that. At 150 MHz the same sum is::
+
+    6.666 - 0.22 - 5.57 - 0.15 = 0.73 ns
+
+before the derate and the wire, so about 0.45 ns remains at the table's
+worst entry, and the read stays one cycle. At 160 MHz (6.25 ns) the sum
+would be 0.31 ns, and the derate would leave almost nothing for the wire.
+
+Setup at the address, data and mask pins is small or negative, but hold
+at ``A_DIN`` and ``A_BM`` reaches 1.25 ns and at ``A_ADDR`` 1.38 ns at the
+slow corner, so the input side needs hold padding. ``A_MEN`` and ``A_WEN``
+need 0.31 to 0.97 ns of setup in the slow views of the 256 x 48 and
+256 x 64 macros. An advanced SRAM clock is therefore bounded by the slack
+of the select and write-enable paths at the grade's period, not by the
+address and data pins alone. No SRAM clock is advanced at either grade.
 
 12.4 Buffers and registers
 ==========================
@@ -2342,13 +2429,26 @@ Tracker write-back queues   2 x 4 x 72      address and word, written in the two
 ==========================  ==============  ===========================================
 
 The estimate buffer holds 12 + 12 + 18 + 18 + 9 + 1 + 4 = 74 bits per
-carrier. At one carrier per cycle, a carrier is counted from the framing
-register (edge 1) until it enters the east port register (edge 15), which
-is 14 carriers, plus one held in the FFT port register and one that can
-arrive under the registered ready. That is 16 at full rate, under the 18
-credits, so full rate never stalls on credits. The depth is TRACKER_DELAY +
-11, so it follows the tracker's delay. When ``est_ready`` falls,
-every counted carrier has an entry, so none is lost.
+carrier. Its depth and ``fft_ready``'s credits are one figure, derived from
+the whole distance between the framing register and the east port
+register. At one carrier per cycle with ``est_ready`` high, a carrier is
+counted from the framing register (edge 1) until it enters the east port
+register (edge 15), which is 14 carriers. The count also holds the word in
+the FFT port register and the word that can arrive under the registered
+ready, and a carrier in the east port register stays counted for one more
+cycle, because its credit returns through a register. That is 17 at full
+rate. ``fft_ready`` stays high only while the count is below the credits,
+so 18 is the least depth at which full rate never stalls on credits and a
+mode-3 symbol is accepted in 432 cycles. When ``est_ready`` falls, every
+counted carrier has an entry, so none is lost.
+
+Of the 14 edges of that distance, TRACKER_DELAY = 7 are the tracker's and
+7 are the pilot extractor's, the interpolator's and the east port
+register's.
+The RTL writes the depth as TRACKER_DELAY + 11, which follows a stage in
+the tracker and no other. A stage added anywhere between the framing
+register and the east port register lengthens the distance by one
+carrier, and the depth and the credits must grow by one with it.
 
 ===============
 13 Test Cases
