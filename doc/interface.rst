@@ -86,7 +86,7 @@ The clock, reset and scan ports are on the south edge.
 ================  ====  =====  ===================================================
 Port              Dir   Bits   Description
 ================  ====  =====  ===================================================
-``clk``           in    1      137.5 MHz, the only clock
+``clk``           in    1      137.5 MHz, or 150 MHz at the faster grade
 ``rst_n``         in    1      reset, active low, asynchronous assertion
 ``scan_en``       in    1      scan shift enable, opens every clock gate
 ``scan_mode``     in    1      scan mode: SRAMs off, reset synchronizer bypassed
@@ -99,21 +99,29 @@ Port              Dir   Bits   Description
 ===============
 
 Every budget counts from the rising edge at the ``clk`` pin, because the chip
-balances its tree to the macro's clock pin. The budgets at the slow corner
-(1.08 V, 125 C) are listed below. The minimum input and output delays are
-0 ns. Inputs are driven by ``sg13g2_buf_4`` and outputs drive 25 fF. The
-setup uncertainty is 0.22 ns and the hold uncertainty 0.05 ns in both modes.
+balances its tree to the macro's clock pin. The block has two speed grades,
+137.5 MHz (7.27 ns) and 150 MHz (6.666 ns), from one layout. The budgets at
+the slow corner (1.08 V, 125 C) are listed below. Each applies to the
+inputs' input delay and the outputs' output delay alike. The minimum input
+and output delays are 0 ns. Inputs are driven by ``sg13g2_buf_4`` and
+outputs drive 25 fF. The setup uncertainty is 0.22 ns and the hold
+uncertainty 0.05 ns in both modes and at both grades.
 
-===========================  ======  ===========  ============  ============
-Ports                        Mode    Period (ns)  Input (ns)    Output (ns)
-===========================  ======  ===========  ============  ============
-``fft_*``                    func    7.27         4.73          4.73
-``sample_*``                 func    7.27         2.90          2.90
-``est_*``                    func    7.27         3.30          3.30
-``corr_*``, ``sync_*``       func    7.27         3.60          3.60
-other ports                  func    7.27         3.60          3.60
-all ports                    shift   40.0         16.0          16.0
-===========================  ======  ===========  ============  ============
+===========================  ======  ==============  ==============
+Ports                        Mode    137.5 MHz (ns)  150 MHz (ns)
+===========================  ======  ==============  ==============
+``fft_*``                    func    4.73            4.34
+``sample_*``                 func    2.90            2.66
+``est_*``                    func    3.30            3.03
+``corr_*``, ``sync_*``       func    3.60            3.31
+other ports                  func    3.60            3.31
+all ports                    shift   16.0            16.0
+===========================  ======  ==============  ==============
+
+The shift mode's period is 40 ns at both grades. At 150 MHz each link
+keeps its share of the period, rounded up to 10 ps. The time left inside
+the block is shorter on every link than at 137.5 MHz, and hold is the
+same at both grades.
 
 The input delay is the time after the edge at which an input is stable at
 its pin. The output delay is the time before the next edge at which the
