@@ -1150,3 +1150,190 @@ the decap budget holds. The findings are listed in the following table.
      - minor
      - Withdrawn with the spare cells (R3).
      - None needed.
+
+================================================
+12 Findings on the Release 1.5 Plan
+================================================
+
+Release 1.5 adds a speed grade of 150 MHz (6.666 ns) with the function,
+the outline and the pins of release 1.4. One layout is closed against the
+grade's constraints and must pass the sign-off under both the
+requirements' limits (137.5 MHz) and the grade's (specification, sections
+1 and 12.2). The plan of the grade (architecture plan, section 15) was
+read once, independently, by one reader who had the customer's
+requirements, the plan, the released project and the kit's Liberty files,
+looking for faults against the budgets and the limits.
+
+The reading worked the following cases through and found them sound.
+Against the pin, the grade's budgets leave 2.326, 4.006, 3.636 and
+3.356 ns inside the block on the FFT, sample, estimate and north links,
+against 2.540, 4.370, 3.970 and 3.670 ns at 137.5 MHz, before the
+uncertainty. Every setup check is therefore tighter at 150 MHz, while
+hold, the shift mode and the port flip-flops' clock window are the same
+in both configurations, so a layout that passes the grade passes the
+requirements' limits. Register-to-register paths lose 0.604 ns. The
+register file's read, bypass and write paths keep +0.335, +0.65 and
++0.877 ns at 6.666 ns, the FFT and sample inputs keep about 1 ns after
+hold padding, and the gating checks keep +0.227 and +0.68 ns. Power on
+the workload scales to about 34.9 mW against the bar of 50 mW. The settle
+time still separates pilots across a burst boundary. The locked testbench
+pins the 46th edge of a correction word's load, the symbol start 13 edges
+after its sample, a settle time of at least 25 edges and a latency of at
+most 20, but neither the exact latency nor the credits.
+
+A placed trial of release 1.4's RTL under the grade's functional
+constraints (estimated wires, slow corner, 5% derates and the setup
+uncertainty) had -0.462 ns of setup after the clock stage, at the
+``fft_ready`` output with its flip-flop clocked at about 1.9 ns. The other
+failing endpoints were ``sync_error[3]`` and ``sync_error[1]`` at their
+outputs (-0.004 and -0.002 ns) and one register-to-register path, the
+symbol-to-symbol product of ``phase_slope`` into ``z_im`` (-0.019 ns). That
+path is being shortened in the RTL with its cycles unchanged. The operand
+path through the error's saturation, which the plan expected to fail, met
+at +0.332 ns, and hold was +0.150 ns. The findings on the plan are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A separate clock branch from the root would put ``fft_ready``'s
+       flip-flop at about 1.2 ns. The sign-off holds every port
+       flip-flop within 0.5 ns of the port flip-flops' mean (1.790 ns at
+       the slow corner in run r25), so 1.29 ns is the earliest arrival
+       allowed, and the ``clocks`` item fails in both configurations.
+     - serious
+     - No separate branch. The flow's clock stage clocks late output port
+       flip-flops early up the existing tree, found by a query of the
+       output ports' paths, and no earlier than 0.40 ns before the mean
+       at the slow corner. The input port flip-flops stay at the mean.
+       The routed ECO only trims, to no earlier than 0.45 ns before the
+       mean. No clock offset is listed in either configuration
+       (specification, section 12.2).
+     - The sign-off's ``clocks`` and port budget items in both
+       configurations, and ``make port-clock`` (run r27).
+   * - S2
+     - The latency reserve was stated as 4 cycles from 16, but the
+       packets run already measures 17 against the locked bar of 20, so
+       four added stages give 21 there and the locked testbench fails.
+     - minor
+     - The reserve is 3 cycles, and every stage between the FFT port
+       register and the east port register counts against it
+       (specification, section 6). The plan adds none.
+     - ``FIGURE estimate_latency_cycles`` of every run that holds
+       ``est_ready`` high, against the locked bar of 20.
+   * - S3
+     - The estimate buffer's depth follows only the tracker's delay. Two
+       stages elsewhere (a third interpolation stage and one before the
+       east port register) raise the carriers in flight at full rate by
+       two against the same 18 entries, so ``fft_ready`` falls inside a
+       burst and a mode-3 symbol takes more than 432 cycles.
+     - minor
+     - The depth and the credits are derived from the whole distance
+       between the framing register and the east port register, plus the
+       two words under the registered ready and the credit that returns a
+       cycle late (specification, section 12.4). With no stage added they
+       stay at 18.
+     - ``FIGURE symbol_accept_cycles`` 432 in the workload run, and the
+       estimate output's unit bench at any new depth.
+   * - S4
+     - A register after the multiply-accumulate units' operand selection
+       adds a cycle to every product and moves the rate chain's last
+       product into the next pilot's cycle 3, where both units are busy,
+       so the specification's schedule collides.
+     - minor
+     - A stage in the tracker needs the occupancy table redone before the
+       RTL changes. A register on the register-file side of the selection
+       (the saturated innovation) shifts the whole update by one cycle and
+       fits (specification, section 3.4). No tracker stage is planned,
+       because the operand path through the error's saturation met in the
+       trial.
+     - The tracker unit bench at 16, 24 and 32 entries and the bit-exact
+       testbench runs.
+   * - S5
+     - The plan justified an advanced SRAM clock by the small setup at the
+       macro inputs, which holds for the address, data and mask pins but
+       not for ``A_MEN`` and ``A_WEN`` (0.31 to 0.97 ns of setup in the
+       slow views of the 256 x 48 and 256 x 64 macros).
+     - minor
+     - An advance is bounded by the slack of the select and write-enable
+       paths at 6.666 ns (specification, section 12.3). No SRAM clock is
+       advanced.
+     - The sign-off's setup items on the SRAM input pins in both
+       configurations.
+
+Four findings on release 1.4 come from what landed, the records of run
+r25 and the trial placement, and not from its plan. They continue the
+numbering of section 11 and are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6
+     - The mutant check of release 1.4 catches 28 of 30 mutants over all
+       modules, one below release 1.3's 29 of 30, which finding R1 of
+       section 11 made the floor. The new survivor, mutant 14 (a gate's test enable
+       inverted), changes no functional output, so no testbench run
+       catches it (section 5).
+     - minor
+     - A better test and no change to the design. An RTL assertion on the
+       test enable is being added to the clock gate wrapper. The
+       sign-off's mutant check simulates the RTL without assertions, as
+       its own description states, so whether it then catches mutant 14
+       is still being measured.
+     - The sign-off's mutant check (run r27), with the count against
+       release 1.3's 29 of 30. Outcome to be entered.
+
+       .. TODO(figures): mutant 14 caught or surviving, and the counts
+          over all modules and in control logic, from run r27.
+   * - R7
+     - Every unit's gate enable input was named ``scan_en`` but carries
+       ``scan_en | ~reset_n``. A unit bench or a reader that drives it as
+       the scan port holds it at 0 through reset, where every gate must be
+       open, and so works on a state that the block never has.
+     - minor
+     - The input is named ``test_enable`` in every unit (commit 60dc043).
+       The top level's ``scan_en`` port is unchanged.
+     - ``make unit-benches``, which passes on that commit, and the RTL
+       assertions ``gates_open_in_reset`` and ``test_enable_passes_edge``
+       in every testbench run.
+   * - R8
+     - ``fft_ready``'s early clock came only from the routed ECO, which
+       judges hold on the extraction from before its change. In the trial
+       at 150 MHz the clock stage clocked that flip-flop at about 1.9 ns
+       and the port missed by 0.462 ns. The ECO's aim of +0.3 ns would
+       need 0.76 ns of advance, beyond its move of at most 0.45 ns.
+     - serious at 150 MHz
+     - The early clock is designed into the clock stage by a query of the
+       output ports' paths (S1), and the routed ECO only trims.
+     - As S1.
+   * - R9
+     - The port buffers lay where buffer insertion left them. On the trial
+       placement of release 1.4's RTL, ``fft_ready``'s output buffer lay
+       69 um and ``fft_valid``'s input buffer 81 um from their pins. The
+       FFT port region also held ``carrier_input``'s four ``sync_error``
+       flip-flops, whose pins are on the north edge about 1.4 mm east of
+       it, and ``sync_error[3]`` and ``sync_error[1]`` failed by 0.004 and
+       0.002 ns in the trial.
+     - serious at 150 MHz
+     - After buffer insertion at placement, the port buffers of every
+       signal port are moved onto their pins. The four ``sync_error``
+       flip-flops leave the FFT port region and are placed at their pins.
+     - The sign-off's port budget items in both configurations (run r27),
+       and the distances of the port buffers and the ``sync_error``
+       flip-flops from their pins on the new layout.
+
+       .. TODO(figures): the new layout's largest distance of a port
+          buffer and of a sync_error flip-flop from its pin, from run r27.
