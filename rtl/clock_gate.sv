@@ -23,4 +23,15 @@ module clock_gate (
     test_enable_passes_edge: assert property (@(negedge clk)
         $past(test_enable) && test_enable |-> gated_clk);
 
+    // Enable and test enable both low at a rising edge keep the gated
+    // clock low until the clock falls. The property is clocked on both
+    // edges, so !clk marks a rising edge and the next tick is the fall
+    // after it. The gated clock is sampled just before the fall, so a pulse
+    // that ends inside the high phase is not seen. An edge with either
+    // enable unknown is not judged, and an enable changed in the rising
+    // edge's own time step ahead of the clock would reach the latch but
+    // not the property.
+    closed_gate_holds_edge: assert property (@(edge clk)
+        !clk && !enable && !test_enable |=> !gated_clk);
+
 endmodule
