@@ -810,10 +810,13 @@ random-start-ci:
 	$(RANDOM_START) --design $(RUN_DESIGN) --work $(RANDOM_START_WORK)/ci --seeds $(RANDOM_START_CI_SEEDS)
 
 # The check must fail on a copy whose gates take scan_en alone as their
-# test enable, in the bench and at the top's assertion, and on a copy
-# whose gate cell ignores its test enable, at the wrapper's assertion.
-# Seed 1 passes the bench on the second copy, so the assertion alone
-# fails it there.
+# test enable, in the bench and at the top's assertion, on a copy whose
+# gate cell ignores its test enable, at the wrapper's assertion, and on
+# two copies whose gate cell takes the inverted test enable, at the
+# wrapper's closed-gate assertion. Seed 1 passes the bench on the second
+# copy, so the assertion alone fails it there. The last copy inverts it
+# only at the first place of the frequency interpolator's alignment line,
+# where the bench passes and only the wrapper's assertions fail.
 random-start-test:
 	$(RTL_VARIANT) --work $(RANDOM_START_WORK)/scan_enable --edit rtl/oneseg_sync.sv \
 	    'assign gate_test_enable = scan_en | ~reset_n;' 'assign gate_test_enable = scan_en;'
@@ -824,7 +827,19 @@ random-start-test:
 	    '.SCE  (test_enable),' ".SCE  (1'b0),"
 	$(RANDOM_START) --design $(RANDOM_START_WORK)/gate_cell/design.json --work $(RANDOM_START_WORK)/gate_cell \
 	    --seeds 1 12 --expect-fail --expect-message '^ASSERTION FAIL .*\.test_enable_passes_edge '
-	@echo "random-start-test: both broken copies failed as they should"
+	$(RTL_VARIANT) --work $(RANDOM_START_WORK)/inverted_test_enable --edit rtl/clock_gate.sv \
+	    '.SCE  (test_enable),' '.SCE  (~test_enable),'
+	$(RANDOM_START) --design $(RANDOM_START_WORK)/inverted_test_enable/design.json \
+	    --work $(RANDOM_START_WORK)/inverted_test_enable \
+	    --seeds 1 12 --expect-fail --expect-message '^ASSERTION FAIL .*\.closed_gate_holds_edge '
+	$(RTL_VARIANT) --work $(RANDOM_START_WORK)/place_gate \
+	    --edit rtl/clock_gate.sv 'module clock_gate (' "module clock_gate #(parameter bit INVERTED = 1'b0) (" \
+	    --edit rtl/clock_gate.sv '.SCE  (test_enable),' '.SCE  (test_enable ^ INVERTED),' \
+	    --edit rtl/frequency_interpolator.sv 'clock_gate u_place_gate (' 'clock_gate #(.INVERTED(i == 0)) u_place_gate ('
+	$(RANDOM_START) --design $(RANDOM_START_WORK)/place_gate/design.json --work $(RANDOM_START_WORK)/place_gate \
+	    --seeds 1 12 --expect-fail --expect-message '^BENCH PASS' \
+	    --expect-message '^ASSERTION FAIL .*\.g_place\[0\]\.u_place_gate\.closed_gate_holds_edge '
+	@echo "random-start-test: the four broken copies failed as they should"
 
 STALL_WORK := build/stall_test
 
