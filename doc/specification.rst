@@ -1353,13 +1353,20 @@ high at a falling edge when the test enable was high at that falling edge
 and at the one before, so the rising edge between them has passed. An
 edge at which the test enable changes within the cycle, such as a
 scan-mode reset released at a falling edge, is not judged.
+``closed_gate_holds_edge``, also in ``clock_gate``, requires the gated
+clock low at a falling edge when the enable and the test enable were both
+low at the rising edge before it. A gate whose SCE pin takes the inverted
+test enable, open in the functional mode and shut in reset, fails it.
 
 ``make random-start`` runs the workload in the simulator from a random
 start state of the whole design, for seeds 1 to 20, and every seed must
 pass bit-exact. CI runs seeds 1, 2, 8 and 12 (``make random-start-ci``).
 ``make random-start-test`` shows the check failing on release 1.3's test
-enable and on a gate wrapper whose SCE pin is tied low, where the
-wrapper's assertion fires. On release 1.3's test enable seeds 2, 8, 11,
+enable, on a gate wrapper whose SCE pin is tied low, where the wrapper's
+assertion fires, and on wrappers whose SCE pin takes the inverted test
+enable, where the closed-gate assertion fires. With the inversion in the
+first place of the frequency interpolator's alignment line alone, the
+workload passes bit-exact and only the wrapper's assertions fail it. On release 1.3's test enable seeds 2, 8, 11,
 12, 14 and 15 fail and the other fourteen pass, seed 1 among them. Run
 r20 did not record its draw of seeds, so its seed 1 is not seed 1 of this
 check. The sign-off's gate-level runs from random starts still apply to
