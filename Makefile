@@ -242,26 +242,35 @@ $(HANDOFF)/$(DESIGN).gds: FORCE
 
 .PHONY: handoff-check handoff-check-test footprint-check footprint-check-test handoff-check-run
 
-PYTHON_EXE    ?= python3
-HANDOFF_CHECK  = $(HANDOFF)_check
-HANDOFF_BAD    = $(HANDOFF)_broken
-SIGNOFF_FULL  := build/signoff/full
+PYTHON_EXE      ?= python3
+HANDOFF_CHECK    = $(HANDOFF)_check
+HANDOFF_BAD      = $(HANDOFF)_broken
+HANDOFF_BAD_150  = $(HANDOFF)_broken_150
+SIGNOFF_FULL    := build/signoff/full
+
+# Speed grades in MHz. A grade's suffix names its functional SDC, its
+# sign-off folder beside SIGNOFF_FULL and its check folder.
+GRADE_SUFFIX_137.5 :=
+GRADE_SUFFIX_150   := _150
+HANDOFF_GRADE      ?= 137.5
 
 # The views read into a chip-level test top, the routed layout timed flat
 # with sign-off's parasitics, and the two held against each other, the
-# layout, the GDS, sign-off and the interface budgets
+# layout, the GDS, sign-off and the budgets of one speed grade
 define handoff_check
 	@mkdir -p $(2)
 	$(PYTHON_EXE) scripts/handoff_check.py top --lef $(1)/$(DESIGN).lef --design $(DESIGN) --verilog $(2)/top.v
 	$(call logged_in,$(2),flat,env CHECK_STEP=flat CHECK_HANDOFF=$(1) CHECK_WORK=$(2) CHECK_DB=$(RESULTS)/final.odb \
-	    CHECK_SLOW_SPEF=$(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef \
-	    CHECK_FAST_SPEF=$(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef $(LAYOUT) flow/handoff_check.tcl)
-	$(call logged_in,$(2),top,env CHECK_STEP=top CHECK_HANDOFF=$(1) CHECK_WORK=$(2) $(LAYOUT) flow/handoff_check.tcl)
-	@$(PYTHON_EXE) scripts/handoff_check.py check --design $(DESIGN) --handoff $(1) --work $(2) \
+	    CHECK_SDC=$(DESIGN)$(GRADE_SUFFIX_$(3))_func.sdc \
+	    CHECK_SLOW_SPEF=$(SIGNOFF_FULL)$(GRADE_SUFFIX_$(3))/parasitics/slow_1p08V_125C.spef \
+	    CHECK_FAST_SPEF=$(SIGNOFF_FULL)$(GRADE_SUFFIX_$(3))/parasitics/fast_1p32V_m40C.spef $(LAYOUT) flow/handoff_check.tcl)
+	$(call logged_in,$(2),top,env CHECK_STEP=top CHECK_HANDOFF=$(1) CHECK_WORK=$(2) \
+	    CHECK_SDC=$(DESIGN)$(GRADE_SUFFIX_$(3))_func.sdc $(LAYOUT) flow/handoff_check.tcl)
+	@$(PYTHON_EXE) scripts/handoff_check.py check --design $(DESIGN) --grade $(3) --handoff $(1) --work $(2) \
 	    --def $(RESULTS)/final.def --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
 	    $(foreach lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEFS),--cell-lef $(lef)) \
 	    --map $(PLATFORM)/sg13g2.map --settings flow/settings.tcl --constraints constraints \
-	    --signoff $(SIGNOFF_FULL) > $(2)/report.txt; status=$$?; cat $(2)/report.txt; exit $$status
+	    --signoff $(SIGNOFF_FULL)$(GRADE_SUFFIX_$(3)) > $(2)/report.txt; status=$$?; cat $(2)/report.txt; exit $$status
 endef
 
 # A layout tool session whose log is kept in the check's folder
@@ -270,12 +279,16 @@ define logged_in
 	@$(3) > $(1)/$(2).log 2>&1 || { tail -40 $(1)/$(2).log; exit 1; }
 endef
 
+# Both grades, each against its own sign-off run
 handoff-check: handoff
-	$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK))
+	$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK),137.5)
+	$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK)_150,150)
 
-# The check must fail on a copy of the views with fft_valid moved to the
-# east edge of the abstract, and with the fast model standing in for the
-# slow one under the slow corner's name, voltage and temperature.
+# The check must fail at 137.5 MHz on a copy of the views with fft_valid
+# moved to the east edge of the abstract, and with the fast model
+# standing in for the slow one under the slow corner's name, voltage and
+# temperature. At 150 MHz it must fail on a copy whose 150 MHz SDC gives
+# the FFT link the 137.5 MHz grade's budget.
 handoff-check-test: handoff
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	for view in $(notdir $(HANDOFF_VIEWS)) $(DESIGN).gds; do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_BAD)/$$view; done
@@ -287,16 +300,29 @@ handoff-check-test: handoff
 	sed -e 's/$(DESIGN)_fast/$(DESIGN)_slow/' -e 's/nom_temperature : -40.0;/nom_temperature : 125.0;/' \
 	    -e 's/nom_voltage : 1.32;/nom_voltage : 1.08;/' -e 's/"VDD", 1.32/"VDD", 1.08/' \
 	    $(HANDOFF)/$(DESIGN)_fast.lib > $(HANDOFF_BAD)/$(DESIGN)_slow.lib
-	@if $(MAKE) --no-print-directory handoff-check-run HANDOFF_RUN=$(HANDOFF_BAD) > $(HANDOFF_BAD)/check.txt 2>&1; then \
+	@if $(MAKE) --no-print-directory handoff-check-run HANDOFF_RUN=$(HANDOFF_BAD) HANDOFF_GRADE=137.5 > $(HANDOFF_BAD)/check.txt 2>&1; then \
 	    cat $(HANDOFF_BAD)/check.txt; echo "the hand-off check passed broken views"; exit 1; fi
 	@grep -q "^FAIL pin fft_valid is on the east edge, the plan puts it west" $(HANDOFF_BAD)/check.txt
 	@grep -q "^FAIL .*: the slow model gives .* setup slack, sign-off" $(HANDOFF_BAD)/check.txt
 	@grep "^FAIL" $(HANDOFF_BAD)/check.txt | head -8
 	@grep "^handoff check:" $(HANDOFF_BAD)/check.txt
+	rm -rf $(HANDOFF_BAD_150) && mkdir -p $(HANDOFF_BAD_150)
+	for view in $(notdir $(HANDOFF_VIEWS)) $(DESIGN).gds; do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_BAD_150)/$$view; done
+	rm $(HANDOFF_BAD_150)/$(DESIGN)_150_func.sdc
+	sed 's/ -max 4\.34 / -max 4.73 /' $(HANDOFF)/$(DESIGN)_150_func.sdc > $(HANDOFF_BAD_150)/$(DESIGN)_150_func.sdc
+	@test "$$(grep -c -- ' -max 4\.73 ' $(HANDOFF_BAD_150)/$(DESIGN)_150_func.sdc)" -eq 2
+	@if $(MAKE) --no-print-directory handoff-check-run HANDOFF_RUN=$(HANDOFF_BAD_150) HANDOFF_GRADE=150 \
+	    > $(HANDOFF_BAD_150)/check.txt 2>&1; then \
+	    cat $(HANDOFF_BAD_150)/check.txt; echo "the hand-off check passed a 150 MHz SDC with a 137.5 MHz budget"; exit 1; fi
+	@grep -q "^FAIL fft_valid: constraints give .*, the 150 MHz grade's budget is 4.34 ns" $(HANDOFF_BAD_150)/check.txt
+	@grep -q "^FAIL .*/$(DESIGN)_150_func.sdc differs from constraints/$(DESIGN)_150_func.sdc" $(HANDOFF_BAD_150)/check.txt
+	@grep "^FAIL" $(HANDOFF_BAD_150)/check.txt | head -8
+	@grep "^handoff check:" $(HANDOFF_BAD_150)/check.txt
 	@echo "handoff-check-test: the broken views failed as they should"
 
+# One grade's check on the views in HANDOFF_RUN
 handoff-check-run:
-	$(call handoff_check,$(HANDOFF_RUN),$(HANDOFF_RUN)_check)
+	$(call handoff_check,$(HANDOFF_RUN),$(HANDOFF_RUN)_check$(GRADE_SUFFIX_$(HANDOFF_GRADE)),$(HANDOFF_GRADE))
 
 # The footprint (outline, pins, supply pins) must equal release 1.0's, so
 # the chip places this release into the same site. The test moves one

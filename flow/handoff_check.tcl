@@ -7,6 +7,9 @@ set handoff  $::env(CHECK_HANDOFF)
 set work     $::env(CHECK_WORK)
 set macro    oneseg_sync
 
+# The functional SDC of the speed grade under check, from the hand-off
+set sdc      $handoff/$::env(CHECK_SDC)
+
 # Worst slack from or to every port, by corner and side, in ns
 proc write_port_slacks {path} {
     set channel [open $path w]
@@ -61,7 +64,7 @@ if {$::env(CHECK_STEP) eq "flat"} {
     }
     read_db $::env(CHECK_DB)
 
-    read_sdc $handoff/${macro}_func.sdc
+    read_sdc $sdc
     unset_case_analysis [get_ports scan_en]
     set_propagated_clock [all_clocks]
     read_spef -corner slow $::env(CHECK_SLOW_SPEF)
@@ -119,14 +122,14 @@ set master [$instance getMaster]
 # link: the same clock, budgets, driver and load at the macro's pins.
 # The top's own wires are not counted, as in the macro's sign-off.
 utl::teeStringBegin
-read_sdc $handoff/${macro}_func.sdc
+read_sdc $sdc
 set sdc_messages [utl::teeStringEnd]
 
 # The SDC's SRAM pins lie inside the model and match nothing here. Any
 # other name that matches nothing stops the check.
 foreach line [split $sdc_messages \n] {
     if {[regexp {WARNING STA-[0-9]+} $line] && ![regexp {'\*/A_DOUT\*'} $line]} {
-        error "$handoff/${macro}_func.sdc: $line"
+        error "$sdc: $line"
     }
 }
 unset_case_analysis [get_ports scan_en]

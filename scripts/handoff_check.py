@@ -607,6 +607,17 @@ INTERFACE_BUDGETS = [("fft_*", 4.73, 4.73), ("sample_*", 2.90, 2.90), ("est_*", 
                      ("corr_*", 3.60, 3.60), ("sync_*", 3.60, 3.60), ("*", 3.60, 3.60)]
 INTERFACE_PERIOD_NS = 7.27
 
+# The 150 MHz grade's budgets, in the same order, each link at about its
+# share of the 6.666 ns period
+GRADE_150_BUDGETS = [("fft_*", 4.34, 4.34), ("sample_*", 2.66, 2.66), ("est_*", 3.03, 3.03),
+                     ("corr_*", 3.31, 3.31), ("sync_*", 3.31, 3.31), ("*", 3.31, 3.31)]
+
+# Speed grades in MHz: the hand-off's functional SDC, period and budgets.
+# One layout and one set of models serve both, and each grade has a
+# sign-off run of its own.
+GRADES = {"137.5": {"sdc": "_func.sdc",     "period": INTERFACE_PERIOD_NS, "budgets": INTERFACE_BUDGETS},
+          "150":   {"sdc": "_150_func.sdc", "period": 6.666,               "budgets": GRADE_150_BUDGETS}}
+
 # Groups of the port timing table
 PORT_GROUPS = [("fft_* in", ["fft_*"], "INPUT"), ("fft_ready", ["fft_ready"], "OUTPUT"),
                ("sample_* in", ["sample_*"], "INPUT"), ("sample_ready", ["sample_ready"], "OUTPUT"),
@@ -671,8 +682,10 @@ def sha256(path):
 def check(arguments):
     failures = Failures()
     handoff = Path(arguments.handoff)
+    grade = GRADES[arguments.grade]
+    constraint_views = [entry["sdc"] for entry in GRADES.values()] + ["_shift.sdc"]
     views = {suffix: handoff / f"{arguments.design}{suffix}" for suffix in
-             (".lef", ".v", ".gds", "_slow.lib", "_fast.lib", "_slow.spef", "_fast.spef", "_func.sdc", "_shift.sdc")}
+             [".lef", ".v", ".gds", "_slow.lib", "_fast.lib", "_slow.spef", "_fast.spef"] + constraint_views}
 
     print("== views")
     for suffix, path in views.items():
@@ -688,10 +701,17 @@ def check(arguments):
     failures.check(same_layout, f"sign-off in {arguments.signoff} is not of {arguments.def_file}")
     failures.check(report["verdict"] == "PASS", f"sign-off in {arguments.signoff} gave {report['verdict']}")
     print(f"sign-off {arguments.signoff}: {report['verdict']}, of this DEF: {same_layout}")
-    for mode in ("func", "shift"):
-        committed = Path(arguments.constraints) / f"{arguments.design}_{mode}.sdc"
-        failures.check(views[f"_{mode}.sdc"].read_bytes() == committed.read_bytes(),
-                       f"{views[f'_{mode}.sdc']} differs from {committed}")
+    for suffix in constraint_views:
+        committed = Path(arguments.constraints) / f"{arguments.design}{suffix}"
+        failures.check(views[suffix].read_bytes() == committed.read_bytes(), f"{views[suffix]} differs from {committed}")
+
+    # The grade's sign-off timed the committed SDC of the grade
+    committed = Path(arguments.constraints) / f"{arguments.design}{grade['sdc']}"
+    timed = [digest for name, digest in report["inputs"].items() if Path(name).name == committed.name]
+    same_constraints = timed == [sha256(committed)]
+    failures.check(same_constraints, f"sign-off in {arguments.signoff} did not time {committed} as committed")
+    print(f"grade {arguments.grade} MHz: {views[grade['sdc']].name}, period {grade['period']} ns, "
+          f"sign-off of this SDC: {same_constraints}")
 
     print("\n== abstract")
     layers, macro, layout, settings = check_abstract(arguments, views, failures)
@@ -850,7 +870,7 @@ def check_models(arguments, views, macro, report, failures):
     """Pins and arcs of both models, their clock tree, and the budgets in the constraints."""
     work = Path(arguments.work)
     ports = signal_pins(macro)
-    constraints = read_sdc(views["_func.sdc"], ports)
+    constraints = read_sdc(views[GRADES[arguments.grade]["sdc"]], ports)
     slacks, constants = port_slacks(work / "timing.tsv")
     held = {port for port, value in constants.items() if value in ("0", "1")}
     clock_pin = {fields[1]: (float(fields[2]), float(fields[3]) - constraints["period"])
@@ -914,23 +934,29 @@ def check_models(arguments, views, macro, report, failures):
         shown = "missing" if mean is None else f"{mean:.3f}"
         print(f"{corner:6s}  {slew:8.4f}  {arrival:11.4f}  {early:8.3f}  {late:8.3f}  {shown}")
 
-    # The interface description's budgets stand in the constraints
-    failures.check(constraints["period"] == INTERFACE_PERIOD_NS,
-                   f"clock period {constraints['period']} ns, the interface's is {INTERFACE_PERIOD_NS}")
+    check_budgets(constraints, ports, held, arguments.grade, failures)
+    return {"constraints": constraints, "slacks": slacks, "held": held, "insertion": insertion}
+
+
+def check_budgets(constraints, ports, held, grade_name, failures):
+    """The grade's period and budgets in its constraints."""
+    grade = GRADES[grade_name]
+    period = grade["period"]
+    failures.check(constraints["period"] == period,
+                   f"clock period {constraints['period']} ns, the {grade_name} MHz grade's is {period}")
     for name, direction in sorted(ports.items()):
         if name in held or name == "clk":
             continue
-        budget = next(entry for entry in INTERFACE_BUDGETS if fnmatch.fnmatchcase(name, entry[0]))
+        budget = next(entry for entry in grade["budgets"] if fnmatch.fnmatchcase(name, entry[0]))
         wanted = budget[1] if direction == "INPUT" else budget[2]
         if name in constraints["max_delay"]:
-            failures.check(abs(constraints["max_delay"][name] - (INTERFACE_PERIOD_NS - wanted)) < 1e-9,
-                           f"{name}: bound {constraints['max_delay'][name]} ns, the interface leaves "
-                           f"{INTERFACE_PERIOD_NS - wanted:.2f}")
+            failures.check(abs(constraints["max_delay"][name] - (period - wanted)) < 1e-9,
+                           f"{name}: bound {constraints['max_delay'][name]} ns, the {grade_name} MHz grade "
+                           f"leaves {period - wanted:.3f}")
             continue
         given = constraints["input" if direction == "INPUT" else "output"].get(name, {})
         failures.check(given.get("max") == wanted and given.get("min") == 0.0,
-                       f"{name}: constraints give {given}, the interface's budget is {wanted} ns")
-    return {"constraints": constraints, "slacks": slacks, "held": held, "insertion": insertion}
+                       f"{name}: constraints give {given}, the {grade_name} MHz grade's budget is {wanted} ns")
 
 
 def check_port_timing(arguments, timing, macro, failures):
@@ -1147,7 +1173,9 @@ def main():
     views.add_argument("--map", required=True, help="layer map of the GDS merge")
     views.add_argument("--settings", required=True, help="layout settings")
     views.add_argument("--constraints", required=True, help="folder of the committed SDC")
-    views.add_argument("--signoff", required=True, help="folder of the whole sign-off")
+    views.add_argument("--grade", required=True, choices=sorted(GRADES),
+                       help="speed grade in MHz, whose SDC, period and budgets are judged")
+    views.add_argument("--signoff", required=True, help="folder of the grade's whole sign-off")
     arguments = parser.parse_args()
 
     if arguments.command == "top":
