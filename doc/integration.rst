@@ -10,20 +10,23 @@ oneseg_sync Integration Notes
 1 Macro
 ==========
 
-oneseg_sync is a flat hard macro in IHP SG13G2 with one clock (``clk``,
-137.5 MHz), one asynchronous reset (``rst_n``), eight scan chains and five
-kit SRAMs inside. It uses Metal1 to Metal5 for signals and TopMetal1 for its
-supply straps, and it leaves TopMetal2 to the chip. The ports, links and
-registers are specified in the interface description.
+oneseg_sync is a flat hard macro in IHP SG13G2 with one clock (``clk``),
+one asynchronous reset (``rst_n``), eight scan chains and five kit SRAMs
+inside. One layout serves two speed grades, 137.5 MHz (7.27 ns) and
+150 MHz (6.666 ns). It uses Metal1 to Metal5 for signals and TopMetal1 for
+its supply straps, and it leaves TopMetal2 to the chip. The ports, links
+and registers are specified in the interface description.
 
-Release 1.4 is the macro's next full layout, in the footprint of
-release 1.0. Release 1.3 (commit 099ca7e) is an ECO on release 1.2's
+Release 1.5 is the macro's next full layout, in the footprint of release
+1.0, closed at the 150 MHz grade and signed off at both grades. Release
+1.4 (release commit 2198014, run r26) is a full layout at 137.5 MHz in
+the same footprint. Release 1.3 (commit 099ca7e) is an ECO on release 1.2's
 layout (base commit 2869463), signed off with it from a clean checkout in
 run r24. Release 1.2 (RTL frozen at commit 7c4df44, release commit
 2869463) passed the whole sign-off and the project's checks from a clean
 checkout (run r22). Release 1.1 stays at commit 6428581 (RTL 0239aa3, run
 r19) and release 1.0 at commit b737524 (run r08). Sections 2 to 7 give
-release 1.0's figures where they name run r06 or r08; sections 1.1 to 1.4
+release 1.0's figures where they name run r06 or r08; sections 1.1 to 1.5
 say what changed for the chip.
 
 1.1 Changes for the chip in release 1.1
@@ -145,6 +148,42 @@ release 1.3's. For the chip:
   about 0.02 mW on the sign-off's workload, and a cycle with every gate
   open stays below the busiest window that the decap was sized for. The
   reset rules for the chip are unchanged (section 8).
+
+1.5 Changes for the chip in release 1.5
+=======================================
+
+Release 1.5 adds a second speed grade. One layout serves both the
+requirements' 137.5 MHz (7.27 ns) and 150 MHz (6.666 ns). It is closed
+against the 150 MHz grade's functional constraints, which are tighter in
+every setup budget and equal in hold and in the shift mode, and the
+sign-off judges it under each grade's constraints in a run of its own. For
+the chip:
+
+* The chip times the macro with the functional constraints of the grade
+  that it runs at. The hand-off holds one SDC for each grade,
+  ``oneseg_sync_func.sdc`` at 137.5 MHz and ``oneseg_sync_150_func.sdc``
+  at 150 MHz, and ``oneseg_sync_shift.sdc`` for the shift mode of both.
+  The two functional SDCs differ only in the period, the port budgets and
+  the bound on ``rst_n`` (section 7.1).
+* New views: GDS, abstract LEF, netlist, Liberty models of the slow and
+  fast corners and SPEF of both corners, all from ``make handoff`` on
+  release 1.5's routed database. Every cell and net is placed and routed
+  anew, so the chip replaces every view of release 1.4. The models hold
+  the macro's arcs and not the budgets, so one set serves both grades.
+* The footprint is unchanged: release 1.0's outline, the 222 pins, their
+  shapes and layers, and the supply straps. ``make footprint-check``
+  compares the hand-off LEF with release 1.0's (1,892.16 x 1,183.14 um,
+  222 pins, 270 pin shapes).
+* ``make handoff-check`` checks the views once for each grade, against
+  that grade's budgets and its own sign-off run, and holds the models'
+  minimum period to the grade's period (section 11).
+* The estimate latency is counted in cycles of ``clk`` (specification,
+  section 6), so the time from a carrier to its estimate follows the
+  grade.
+
+  .. TODO(figures): the worst carrier's estimate latency in release 1.5's
+     final run, in cycles against release 1.4's 16 (17 with a discarded
+     word inside a burst), and in ns at 7.27 ns and at 6.666 ns.
 
 =========================
 2 Outline and Placement
@@ -291,31 +330,43 @@ the fast corner, against the 7.27 ns period.
 ===========
 
 The external delays that the chip must meet are those of the interface
-description, section 2, at the 7.27 ns period. An input must be stable at
-its pin by its input delay after the edge at ``clk``, and an output is
-stable at its pin by the output delay before the next edge. The minimum
-input and output delays are 0 ns. The budgets are listed below.
+description, section 2, at 137.5 MHz (7.27 ns), and those of the 150 MHz
+grade's functional constraints (``oneseg_sync_150_func.sdc``) at 6.666 ns.
+An input must be stable at its pin by its input delay after the edge at
+``clk``, and an output is stable at its pin by the output delay before the
+next edge. Each link has one budget for its inputs and its outputs, and
+the minimum input and output delays are 0 ns.
 
-===========================  ===========  ============
-Ports                        Input (ns)   Output (ns)
-===========================  ===========  ============
-``fft_*``                    4.73         4.73
-``sample_*``                 2.90         2.90
-``est_*``                    3.30         3.30
-``corr_*``, ``sync_*``       3.60         3.60
-``scan_*``                   3.60         3.60
-===========================  ===========  ============
+The budgets count from the edge at the clock pin, so the macro keeps the
+period less the budget and the 0.22 ns setup uncertainty for its own side
+of each path. The clock's insertion delay to the port registers
+(section 6) adds to that time for an input and is taken from it for an
+output. The budgets and the time inside the macro are listed below for
+both grades.
 
-``rst_n`` is bounded to the 3.67 ns that a 3.60 ns budget leaves of the
-period (section 8). In the shift mode every port has 16.0 ns of the 40 ns
-period.
+=============================  ========================  =========  =========  =========  =========
+Link                           Ports                     Budget,    Inside,    Budget,    Inside,
+                                                         137.5 MHz  137.5 MHz  150 MHz    150 MHz
+                                                         (ns)       (ns)       (ns)       (ns)
+=============================  ========================  =========  =========  =========  =========
+FFT, west                      ``fft_*``                 4.73       2.320      4.34       2.106
+Samples, west                  ``sample_*``              2.90       4.150      2.66       3.786
+Estimates, east                ``est_*``                 3.30       3.750      3.03       3.416
+Corrections and status, north  ``corr_*``, ``sync_*``    3.60       3.450      3.31       3.136
+Scan, south                    ``scan_*``                3.60       3.450      3.31       3.136
+=============================  ========================  =========  =========  =========  =========
+
+``rst_n`` has the budget of the other south ports, and its wire is bounded
+to the period less that budget, 3.67 ns at 137.5 MHz and 3.356 ns at
+150 MHz (section 8). In the shift mode every port has 16.0 ns of the 40 ns
+period at either grade.
 
 The macro was timed with every input driven by ``sg13g2_buf_4``, every port
 loaded with 25 fF, a setup uncertainty of 0.22 ns, a hold uncertainty of
 0.05 ns and derates of 5%. A chip driver weaker than ``sg13g2_buf_4`` or a
 longer wire to the pin moves the macro's side of the budget and must be
-counted in the chip's share. The FFT link is the tight one, with 4.73 ns of
-the 7.27 ns period outside the macro.
+counted in the chip's share. The FFT link is the tight one, with 2.320 ns
+inside the macro at 137.5 MHz and 2.106 ns at 150 MHz.
 
 7.2 Timing views
 ================
@@ -423,9 +474,10 @@ taken as the rest of that burst. The chip must therefore reset the FFT, the
 front end and the equalizer together with the macro.
 
 The wire from the pin to the synchronizer is bounded to 3.67 ns inside the
-macro, with no credit for clock latency, and removal is not checked at the
-pin because the synchronizer's second stage resolves a release next to the
-edge. The chip treats ``rst_n`` as asynchronous.
+macro at 137.5 MHz and to 3.356 ns at 150 MHz, with no credit for clock
+latency, and removal is not checked at the pin because the synchronizer's
+second stage resolves a release next to the edge. The chip treats
+``rst_n`` as asynchronous.
 
 =========
 9 Scan
@@ -483,52 +535,67 @@ met by fill inside the macro and a new extraction and timing of it.
 =====================
 
 The views for the chip are listed below. ``make handoff`` writes release
-1.4's into ``build/flow/handoff/`` from the routed database as it stands,
+1.5's into ``build/flow/handoff/`` from the routed database as it stands,
 which a clean checkout builds first with ``make finish`` and ``make gds``.
-``make signoff`` ends with the project's own checks on that layout, among
-them the hand-off views, their check and its broken-view test. Release
-1.3's views came from its ECO's database and are built at its own commit
-(099ca7e). Run r06 recorded the sign-off alone, so these three were run
-after it on the r06 database with the guard of 15 ps. The check confirmed
+``make signoff`` runs the sign-off at both grades and ends with the
+project's own checks on that layout, among them the hand-off views, their
+check and its broken-view test. Release 1.3's views came from its ECO's
+database and are built at its own commit (099ca7e). Run r06 recorded the
+sign-off alone, so these three were run after it on the r06 database with
+the guard of 15 ps. The check confirmed
 that the sign-off's PASS is of the DEF that the views come from. Each
 timing model comes from a session with its corner alone, and the folder
 also keeps the logs, the nominal SPEF and the constraints that the models
 were written from.
 
-===========================  ========================================================
-File                         Content
-===========================  ========================================================
-``oneseg_sync.gds``          final layout with the kit's cells and SRAMs merged in,
-                             written by ``make gds`` and copied
-``oneseg_sync.lef``          abstract with the outline, 220 signal pins on their
-                             edges, 25 TopMetal1 straps for each supply and
-                             obstructions on Metal1 to TopMetal1 over the outline
-``oneseg_sync.v``            routed netlist without filler cells
-``oneseg_sync_slow.lib``     timing model of the slow corner (1.08 V, 125 C)
-``oneseg_sync_fast.lib``     timing model of the fast corner (1.32 V, -40 C)
-``oneseg_sync_slow.spef``    parasitics of the slow corner
-``oneseg_sync_fast.spef``    parasitics of the fast corner
-``oneseg_sync_func.sdc``     functional constraints, a copy of the committed ones
-``oneseg_sync_shift.sdc``    shift-mode constraints, a copy of the committed ones
-===========================  ========================================================
+==============================  ========================================================
+File                            Content
+==============================  ========================================================
+``oneseg_sync.gds``             final layout with the kit's cells and SRAMs merged in,
+                                written by ``make gds`` and copied
+``oneseg_sync.lef``             abstract with the outline, 220 signal pins on their
+                                edges, 25 TopMetal1 straps for each supply and
+                                obstructions on Metal1 to TopMetal1 over the outline
+``oneseg_sync.v``               routed netlist without filler cells
+``oneseg_sync_slow.lib``        timing model of the slow corner (1.08 V, 125 C)
+``oneseg_sync_fast.lib``        timing model of the fast corner (1.32 V, -40 C)
+``oneseg_sync_slow.spef``       parasitics of the slow corner
+``oneseg_sync_fast.spef``       parasitics of the fast corner
+``oneseg_sync_func.sdc``        functional constraints at 137.5 MHz, a copy of the
+                                committed ones
+``oneseg_sync_150_func.sdc``    functional constraints at 150 MHz, a copy of the
+                                committed ones
+``oneseg_sync_shift.sdc``       shift-mode constraints of both grades, a copy of the
+                                committed ones
+==============================  ========================================================
 
 ``make handoff-check`` reads the technology LEF, the macro's LEF and both
-models into a chip-level test top and checks the following:
+models into a chip-level test top. It runs once for each grade, with that
+grade's functional SDC, against that grade's own sign-off run
+(``build/signoff/full`` at 137.5 MHz and ``build/signoff/full_150`` at
+150 MHz, or the two release folders), and checks the following:
 
 * the LEF's size, pins, edges, layers, straps and obstructions against the
   routed database, its DEF and the GDS, and the GDS's pin labels and drawn
   cells;
 * the netlist and both SPEF files against the layout and the sign-off;
-* the models' arcs at every port and their clock tree tables;
-* every port's slack through the models against its budget, flat timing
-  and the sign-off;
+* all three SDC files against the committed ones, the grade's period and
+  budgets in its SDC (section 7.1), and that the grade's sign-off timed
+  that SDC;
+* the models' arcs at every port, their clock tree tables and their
+  minimum period against the grade's;
+* every port's slack through the models against the grade's budget, flat
+  timing and the grade's sign-off;
 * the test top's TopMetal2 grid on every strap and its routes to every pin.
 
 Each check fails when its input is missing or cannot be read.
-``make handoff-check-test`` runs it on copies of the views with ``fft_valid``
-moved to the east edge and the fast model standing in for the slow one, and
-requires both faults to fail it. On the r06 database the broken views
-failed it with 417 findings.
+``make handoff-check-test`` runs it at 137.5 MHz on copies of the views
+with ``fft_valid`` moved to the east edge and the fast model standing in
+for the slow one, and requires both faults to fail it. On the r06 database
+the broken views failed it with 417 findings. It also runs the 150 MHz
+check on a copy of the views whose 150 MHz SDC gives the FFT link the 4.73
+ns budget of 137.5 MHz, and requires the FFT ports' budgets and the SDC's
+difference from the committed one to fail it.
 
 The views were not checked in any orientation but R0, with chip fill
 inside the outline, with chip wires over it, or in a real chip-level
