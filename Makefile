@@ -34,7 +34,7 @@ ECO_SCRIPTS       := $(SETUP_SCRIPTS) flow/eco.tcl flow/endpoints.tcl flow/port_
 FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
 .PHONY: all synth floorplan place cts route eco finish gds handoff picture record-picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
-        model-tests unit-benches bench-four-state depth-regression equivalence signoff-record port-clock \
+        model-tests unit-benches bench-four-state depth-regression equivalence signoff-record port-clock port-clock-test \
         slack-correlation slack-correlation-test decap-capacitance decap-budget clock-report clock-gates clock-gates-test \
         tool-versions clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -420,7 +420,7 @@ check-adjacency-test: $(RESULTS)/place.odb
 # The project's own checks of what the sign-off does not measure, each
 # on the routed layout and the sign-off's parasitics, with the tests that
 # show the routed-layout checks failing on broken inputs
-OWN_CHECKS = check-floorplan scan-shift four-state port-clock clock-gates clock-gates-test regfile-paths regfile-paths-test \
+OWN_CHECKS = check-floorplan scan-shift four-state port-clock port-clock-test clock-gates clock-gates-test regfile-paths regfile-paths-test \
              handoff handoff-check handoff-check-test footprint-check footprint-check-test \
              random-start random-start-test stall-test
 
@@ -458,8 +458,19 @@ signoff-release: synth gds finish
 signoff-record: synth gds finish
 	$(MAKE) -k -j 1 signoff-configs SIGNOFF_FOLDER=build/signoff/full SIGNOFF_FLAGS=--record
 
+PORT_CLOCK = python3 scripts/check_port_clock.py --config signoff/$(DESIGN).toml --config signoff/$(DESIGN)_150.toml
+
 port-clock: $(RESULTS)/final.odb
-	python3 scripts/check_port_clock.py $(REPORTS)/final_func.port_clock.txt
+	$(PORT_CLOCK) $(REPORTS)/final_func.port_clock.txt
+
+# The check must fail on a copy of the report whose first slow-corner
+# register that is no listed offset arrives 0.6 ns before the rest
+port-clock-test: $(RESULTS)/final.odb
+	mkdir -p $(BUILD)/port_clock_test
+	awk '!done && $$1 == "slow" && $$3 !~ /fft_ready/ {$$2 = sprintf("%.3f", $$2 - 0.6); done = 1} {print}' \
+	    $(REPORTS)/final_func.port_clock.txt > $(BUILD)/port_clock_test/early_register.txt
+	! $(PORT_CLOCK) $(BUILD)/port_clock_test/early_register.txt
+	@echo "port-clock-test: the early register failed the check as it should"
 
 # Each gate's flops against the ungated tree, and its enable timed at
 # both corners, in both modes

@@ -80,13 +80,15 @@ repair_timing -setup -setup_margin $setup_margin_ns
 # left below clock_output_below_ns takes its register's clock from a net
 # further up the tree built above, never from a branch of its own, within
 # the port registers' clock window less a keep for the change from
-# estimates to extraction. The registers are found by a query of the
-# output ports' paths; setup repair then runs again for the paths into
-# them, and the routed ECO only trims what is left.
+# estimates to extraction. A listed offset may climb further. The
+# registers are found by a query of the output ports' paths; setup repair
+# then runs again for the paths into them, and the routed ECO only trims
+# what is left.
 source [file join [file dirname [info script]] port_registers.tcl]
 set port_mean_slow [port_register_mean_slow]
 lassign [advance_output_registers $clock_output_below_ns $clock_input_keep_ns $clock_advance_max_ns "" \
-             [expr {$port_mean_slow - $clock_window_keep_ns}]] advanced clock_nets clock_log
+             [expr {$port_mean_slow - $clock_window_keep_ns}] \
+             $clock_offset_registers $clock_offset_max_ns $clock_window_keep_ns] advanced clock_nets clock_log
 puts "clock: port registers' mean arrival [format %.3f $port_mean_slow] ns at the slow corner"
 puts "clock: [llength $advanced] output port registers advanced"
 set log_file [open $reports/cts_port_registers.txt w]

@@ -183,7 +183,8 @@ source [file join [file dirname [info script]] port_registers.tcl]
 set port_mean_slow [port_register_mean_slow]
 lassign [advance_output_registers $eco_output_below_ns $eco_output_keep_ns \
              $eco_clock_advance_max_ns $eco_advance_hold_floor_ns \
-             [expr {$port_mean_slow - $eco_window_keep_ns}]] advanced clock_nets clock_log
+             [expr {$port_mean_slow - $eco_window_keep_ns}] \
+             $clock_offset_registers $eco_clock_advance_max_ns] advanced clock_nets clock_log
 
 # ==================================================================
 # Routes of the changed nets

@@ -125,6 +125,25 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers port buffers moved to their pins"
 
+# The FFT port region is a fence, so the FFT ports' buffers join its
+# group. Left out, legalization put them below the fence, 80 to 110 um
+# from their pins.
+set port_group [$block findGroup fft_port]
+set fenced 0
+foreach bterm [$block getBTerms] {
+    if {![string match fft_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            $port_group addInst $inst
+            incr fenced
+        }
+    }
+}
+puts "place: $fenced FFT port buffers joined the FFT port region"
+
 # ==================================================================
 # Repair and legalization
 # ==================================================================

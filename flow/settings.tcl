@@ -118,11 +118,21 @@ set clock_leaf_buffer    sg13g2_buf_4
 # (clock.tcl), while their own inputs keep clock_input_keep_ns before
 # repair runs again. They stay clock_window_keep_ns inside the 0.5 ns
 # window round the port registers' mean at the slow corner, which leaves
-# 0.1 ns for extraction to move it.
+# 0.1 ns for extraction to move it. The inputs' keep is small, since
+# setup repair can still size their paths and nothing can size the
+# output's.
 set clock_output_below_ns 0.25
-set clock_input_keep_ns   0.1
+set clock_input_keep_ns   0.05
 set clock_advance_max_ns  0.6
 set clock_window_keep_ns  0.40
+
+# fft_ready leaves 2.106 ns from the clock edge at 150 MHz and its path
+# needs about 0.68 ns from the clock pin, so its register arrives 0.3 to
+# 0.6 ns ahead of the port registers' mean, more than the window allows.
+# It is a listed timing offset in both sign-off configurations and may
+# climb up to clock_offset_max_ns.
+set clock_offset_registers {u_carrier_input.fft_ready*}
+set clock_offset_max_ns    0.9
 # With wires scaled by corner, the final report of run r09c read setup
 # at most 87 ps above sign-off at its worst endpoints, all of them output
 # ports. Setup repair keeps 200 ps, so that sign-off keeps release 1.0's

@@ -4,8 +4,10 @@
 # ------------------------------------------------------------
 
 import argparse
+import fnmatch
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 WINDOW_NS = 0.5
@@ -17,7 +19,21 @@ def main():
     parser.add_argument("--window", type=float, default=WINDOW_NS, help="largest distance from the mean, ns")
     parser.add_argument("--latency", type=float, default=None,
                         help="largest insertion delay at the slow corner, ns")
+    parser.add_argument("--config", action="append", default=[],
+                        help="sign-off configuration whose listed timing offsets the window does not bind")
     arguments = parser.parse_args()
+
+    # Listed offsets
+    offsets = None
+    for config in arguments.config:
+        with open(config, "rb") as handle:
+            entries = tomllib.load(handle).get("timing", {}).get("offset", [])
+        names = {name for entry in entries for name in entry["name"]}
+        if offsets is not None and names != offsets:
+            print(f"FAIL {config} lists other timing offsets than {arguments.config[0]}")
+            return 1
+        offsets = names
+    offsets = offsets or set()
 
     arrivals = defaultdict(list)
     with open(arguments.report) as handle:
@@ -43,6 +59,9 @@ def main():
         print(f"{corner:5s} registers {len(values):4d}  mean {mean:.3f}  "
               f"min {early[0]:.3f} ({early[1]})  max {late[0]:.3f} ({late[1]})")
         for value, register in arrivals[corner]:
+            if any(fnmatch.fnmatchcase(register, pattern) for pattern in offsets):
+                print(f"{corner:5s} listed offset {register} arrives {value - mean:+.3f} ns from the mean")
+                continue
             if abs(value - mean) > arguments.window:
                 print(f"FAIL {corner}: {register} arrives {value - mean:+.3f} ns from the mean")
                 failures += 1

@@ -39,6 +39,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name   = ["*u_macro/A_DOUT*"]
 reason = "the platform's SRAM Liberty gives read data a capacitance limit of 6.4e-14 pF, which no wire meets; the constraints hold these pins to the datasheet's 0.064 pF"
 
+[[timing.offset]]
+name   = ["u_carrier_input.fft_ready*"]
+reason = "fft_ready leaves 2.106 ns after the clock edge at 150 MHz and needs about 0.68 ns from its register's clock pin, so the clock stage clocks that register from a net further up the same tree, ahead of the other port registers' window; the input registers and every other output register stay in the window"
+
 # ------------------------------------------------------------------
 # Scan and reset
 # ------------------------------------------------------------------
