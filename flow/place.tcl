@@ -149,7 +149,8 @@ puts "place: $fenced FFT port buffers joined the FFT port region"
 # ==================================================================
 
 estimate_parasitics -placement
-repair_design
+set_max_transition $repair_max_slew_ns [current_design]
+repair_design -max_wire_length $max_wire_length_um
 
 detailed_placement
 check_placement -verbose

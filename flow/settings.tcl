@@ -140,6 +140,15 @@ set clock_offset_max_ns    0.9
 # release 1.1 netlist in run r12).
 set setup_margin_ns      0.2
 
+# A nand4_1 left driving 373 um to its flip-flop (held_a[17] of the first
+# multiply-accumulate unit) read +0.50 ns on the global route and -0.05 ns
+# extracted, at 1.66 ns of slew, and the extracted wires of such nets
+# carry about 20% more capacitance than the estimates. Design repair
+# buffers every net longer than max_wire_length_um and aims at
+# repair_max_slew_ns, well inside the constraints' 2.5 ns.
+set max_wire_length_um   250
+set repair_max_slew_ns   0.5
+
 # Hold is repaired on global-route estimates, which read the SRAM data
 # inputs up to 88 ps above sign-off's fast-corner hold in run r09c. In
 # runs r09d to r09g sign-off kept the margin less 85 to 100 ps, so 150 ps
