@@ -73,7 +73,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/oneseg_sync_func.sdc",
+      "constraints/oneseg_sync_150_func.sdc",
       "constraints/oneseg_sync_shift.sdc"
     ]
   },
