@@ -62,6 +62,18 @@ modes  = ["shift"]
 reason = "scan mode drives the internal reset straight from the pin so that the tester controls it"
 
 # ------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------
+
+# The top-level bench again, with every gate cell's test pin checked
+# against the reset and scan pins, once from a defined start and once
+# from a random one
+[[extra_bench]]
+top      = "gate_test_enable_tb"
+files    = ["tb/oneseg_sync_tb.sv", "tb/gate_test_enable_tb.sv"]
+plusargs = ["+test=workload", "+test=workload +verilator+rand+reset+2 +verilator+seed+2"]
+
+# ------------------------------------------------------------------
 # Coverage
 # ------------------------------------------------------------------
 
