@@ -1403,6 +1403,43 @@ r20 did not record its draw of seeds, so its seed 1 is not seed 1 of this
 check. The sign-off's gate-level runs from random starts still apply to
 the netlists.
 
+The sign-off's mutant check simulates the RTL flattened and without its
+assertions, so neither ``clock_gate`` nor the three assertions above take
+part there. Its configuration therefore adds a second bench,
+``gate_test_enable_tb``, which runs the top-level testbench with a checker
+bound to every gate cell (``sg13g2_slgcp_1``), because the cell keeps its
+name in the flattened RTL. The checker requires the cell's SCE pin high
+at every rising edge with ``rst_n`` low at that edge and at the one
+before, and low at every rising edge with ``scan_en`` and ``scan_mode``
+low once ``rst_n`` has been high at the two edges of the synchronizer.
+The first edge of a reset is not judged, because from a random start the
+synchronizer clears only at that edge. The bench runs the workload twice,
+from the defined start and from a random start of the whole design
+(``+verilator+rand+reset+2 +verilator+seed+2``). It counts for the
+coverage and mutant checks but not at a release, and its two runs add
+about 0.4 s to the 8.5 s of the twelve runs of the top-level testbench.
+
+The mutant check's default draw gives the following results before and
+after the second bench was added (design, bench, coverage and mutant
+checks of the sign-off, run ``mut``).
+
+===============  ===========  =============  ====================
+Benches          All modules  Control logic  Survivors
+===============  ===========  =============  ====================
+Top-level only   28 of 30     17 of 20       14, 21, 95, 104, 108
+Both             29 of 30     18 of 20       21, 95, 104
+===============  ===========  =============  ====================
+
+Mutant 14 inverts the SCE pin of the first place of the frequency
+interpolator's alignment line and mutant 108 drops ``~reset_n`` from the
+test enable. The checker fails both in the workload run at the second
+rising edge of the reset. From a random start the top-level testbench
+alone also fails mutant 108 in the workload for seeds 2 and 5 of seeds 1
+to 8, and passes without a mutant for all eight. Mutants 21, 95 and 104
+survive. Neither the stalls run with seeds 2 to 13 nor the workload and
+jumps runs from random starts with seeds 1 to 12 catch them, and cases
+that reach them have not been written.
+
 A reset of the block alone, while its neighbours keep running, loses every
 carrier, estimate, sample and correction word in flight, and the status
 outputs return to their reset values. A reset of a neighbour alone is not visible to the
