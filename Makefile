@@ -34,7 +34,7 @@ ECO_SCRIPTS       := $(SETUP_SCRIPTS) flow/eco.tcl flow/endpoints.tcl flow/port_
 FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
 
 .PHONY: all synth floorplan place cts route eco finish gds handoff picture record-picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
-        model-tests unit-benches bench-four-state depth-regression equivalence signoff-record port-clock port-clock-test \
+        model-tests unit-benches bench-four-state depth-regression equivalence signoff-record port-clock port-clock-test grade-design grade-design-test \
         slack-correlation slack-correlation-test decap-capacitance decap-budget clock-report clock-gates clock-gates-test \
         tool-versions clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -531,6 +531,7 @@ ci-source:
 	signoff run signoff/$(DESIGN)_150.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_150
 
 ci-benches:
+	$(MAKE) grade-design grade-design-test
 	$(MAKE) model-tests
 	$(MAKE) unit-benches
 	$(MAKE) bench-four-state
@@ -546,6 +547,20 @@ ci-layout:
 # ==================================================================
 # Own checks
 # ==================================================================
+
+# The 150 MHz grade's design description is design.json at its own period
+GRADE_DESIGN = python3 scripts/check_grade_design.py design.json
+
+grade-design:
+	$(GRADE_DESIGN) designs/$(DESIGN)_150.json --period 6.666
+
+# The check must fail on a copy whose file list has lost a unit
+grade-design-test:
+	mkdir -p build/grade_design_test
+	python3 -c "import json; d = json.load(open('designs/$(DESIGN)_150.json')); d['files'].pop(); \
+	    json.dump(d, open('build/grade_design_test/lost_unit.json', 'w'))"
+	! $(GRADE_DESIGN) build/grade_design_test/lost_unit.json --period 6.666
+	@echo "grade-design-test: the copy without a unit failed the check as it should"
 
 # Reference model: bit-exact rules, tracking error and case replay
 model-tests:

@@ -3,7 +3,10 @@
 # ------------------------------------------------------------------
 
 include = "signoff/oneseg_sync_150.limits.toml"
-design  = "design.json"
+
+# The design description differs from design.json only in the clock's
+# period, so that the benches and the power workload run at 6.666 ns
+design  = "designs/oneseg_sync_150.json"
 
 [files]
 synth = "build/flow/results/synth/oneseg_sync.v"
