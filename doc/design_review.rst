@@ -1188,7 +1188,8 @@ uncertainty) had -0.462 ns of setup after the clock stage, at the
 failing endpoints were ``sync_error[3]`` and ``sync_error[1]`` at their
 outputs (-0.004 and -0.002 ns) and one register-to-register path, the
 symbol-to-symbol product of ``phase_slope`` into ``z_im`` (-0.019 ns). That
-path is being shortened in the RTL with its cycles unchanged. The operand
+path meets in the routed layout at +0.180 ns (run r27), so the RTL keeps
+its pipeline. The operand
 path through the error's saturation, which the plan expected to fail, met
 at +0.332 ns, and hold was +0.150 ns. The findings on the plan are listed
 in the following table.
@@ -1213,11 +1214,17 @@ in the following table.
        flip-flops early up the existing tree, found by a query of the
        output ports' paths, and no earlier than 0.40 ns before the mean
        at the slow corner. The input port flip-flops stay at the mean.
-       The routed ECO only trims, to no earlier than 0.45 ns before the
-       mean. No clock offset is listed in either configuration
-       (specification, section 12.2).
+       ``fft_ready``'s path from its clock pin takes about 0.68 ns, so
+       0.15 ns of advance is not enough. Its flip-flop is a listed timing
+       offset in both configurations and climbs the same tree to the net
+       of the buffer that switches at 1.23 ns, 0.62 ns before the mean.
+       Each step is tried on the estimated wires and kept only where it
+       gains and no other port flip-flop falls behind the window. The
+       routed ECO only trims (specification, section 12.2).
      - The sign-off's ``clocks`` and port budget items in both
-       configurations, and ``make port-clock`` (run r27).
+       configurations, and ``make port-clock`` with ``make
+       port-clock-test`` (run r27: 286 port flip-flops within 0.343 ns of
+       their mean, ``fft_ready`` listed).
    * - S2
      - The latency reserve was stated as 4 cycles from 16, but the
        packets run already measures 17 against the locked bar of 20, so
@@ -1288,16 +1295,20 @@ numbering of section 11 and are listed in the following table.
        inverted), changes no functional output, so no testbench run
        catches it (section 5).
      - minor
-     - A better test and no change to the design. An RTL assertion on the
-       test enable is being added to the clock gate wrapper. The
-       sign-off's mutant check simulates the RTL without assertions, as
-       its own description states, so whether it then catches mutant 14
-       is still being measured.
-     - The sign-off's mutant check (run r27), with the count against
-       release 1.3's 29 of 30. Outcome to be entered.
-
-       .. TODO(figures): mutant 14 caught or surviving, and the counts
-          over all modules and in control logic, from run r27.
+     - A better test and no change to the design. The clock gate wrapper
+       asserts that a gate whose enable and test enable are both low at a
+       rising edge keeps its gated clock low (``closed_gate_holds_edge``).
+       The sign-off's mutant check simulates the RTL without assertions
+       and flattened, so a second bench (``tb/gate_test_enable_tb.sv``),
+       run as an extra bench, checks every gate cell's test pin against
+       the reset and scan pins (specification, section 7). It also
+       catches mutant 108, the test enable without the reset, a new
+       survivor of this release's draw.
+     - ``make random-start-test`` (the assertion fails on both copies
+       with the inverted test pin) and the sign-off's mutant check: 29 of
+       30 over all modules and 18 of 20 in control logic, against 28 and
+       17 without the extra bench. The extra bench does not count at the
+       release bars, where the count stays at 28 of 30 and 17 of 20.
    * - R7
      - Every unit's gate enable input was named ``scan_en`` but carries
        ``scan_en | ~reset_n``. A unit bench or a reader that drives it as
@@ -1332,8 +1343,7 @@ numbering of section 11 and are listed in the following table.
        signal port are moved onto their pins. The four ``sync_error``
        flip-flops leave the FFT port region and are placed at their pins.
      - The sign-off's port budget items in both configurations (run r27),
-       and the distances of the port buffers and the ``sync_error``
-       flip-flops from their pins on the new layout.
-
-       .. TODO(figures): the new layout's largest distance of a port
-          buffer and of a sync_error flip-flop from its pin, from run r27.
+       and the distances on the new layout (run r27): every port buffer
+       within 40 um of its pin (the FFT port buffers join the FFT port
+       region's fence, which had held them 80 to 110 um below it) and the
+       ``sync_error`` flip-flops within 28 um of theirs.

@@ -179,11 +179,11 @@ the chip:
   minimum period to the grade's period (section 11).
 * The estimate latency is counted in cycles of ``clk`` (specification,
   section 6), so the time from a carrier to its estimate follows the
-  grade.
-
-  .. TODO(figures): the worst carrier's estimate latency in release 1.5's
-     final run, in cycles against release 1.4's 16 (17 with a discarded
-     word inside a burst), and in ns at 7.27 ns and at 6.666 ns.
+  grade. The RTL's pipeline is release 1.4's, and the sign-off's bench
+  check of run r27 measures the same latency: 16 cycles in the workload
+  run and 17 at most over all runs (a discarded word inside a burst),
+  which is 116.3 and 123.6 ns at 7.27 ns and 106.7 and 113.3 ns at
+  6.666 ns.
 
 =========================
 2 Outline and Placement

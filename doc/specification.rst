@@ -2415,11 +2415,18 @@ flow's clock stage therefore clocks a late output port flip-flop early up
 the existing tree, no earlier than 0.40 ns before the port flip-flops'
 mean arrival at the slow corner, inside the sign-off's window of 0.5 ns.
 The input port flip-flops stay at the mean, because clocking them late
-would raise it. No branch from the clock root and no listed clock offset
-is used (design review, section 12).
+would raise it. ``fft_ready``'s path from its clock pin takes about
+0.68 ns, so it needs a clock near 1.4 ns, about 0.5 ns ahead of the mean.
+Its flip-flop is the one listed timing offset, in both configurations,
+and may climb the same tree by up to 0.9 ns. No branch from the clock
+root is added (design review, section 12, S1).
 
-.. TODO(figures): fft_ready's clock arrival, the port flip-flops' mean and
-   the port's slack at both grades, from the sign-off of run r27.
+In the flow's final report of run r27 that flip-flop's clock arrives at
+1.155 ns against a mean of 1.784 ns over the port flip-flops. The
+sign-off gives ``fft_ready`` +0.490 ns at 150 MHz and +0.704 ns at
+137.5 MHz. Its data input now binds too, because a packet's last word
+reaches it through the FFT inputs' hold padding, and has +0.744 ns and
++0.958 ns.
 
 12.3 SRAM read path
 ===================
