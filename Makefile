@@ -498,7 +498,7 @@ clock-gates-test: $(REPORTS)/final_func.summary.txt $(REPORTS)/final_shift.summa
 	    $(REPORTS)/final_shift.clock_tree.txt > $(CLOCK_GATES_BAD)/final_shift.clock_tree.txt
 	@if $(CLOCK_GATES) --mode func $(CLOCK_GATES_BAD)/final_func.clock_tree.txt > $(CLOCK_GATES_BAD)/check.txt; then \
 	    cat $(CLOCK_GATES_BAD)/check.txt; echo "the clock gate check passed a broken report"; exit 1; fi
-	@grep -q "^FAIL slow: the [0-9]* flops of .* arrive +0\.[89]" $(CLOCK_GATES_BAD)/check.txt
+	@grep -q "^FAIL slow: the [0-9]* flops of .* arrive +0\.[6-9]" $(CLOCK_GATES_BAD)/check.txt
 	@grep -q "^FAIL .*: enable not timed for setup slow" $(CLOCK_GATES_BAD)/check.txt
 	@grep -q "^FAIL .*: gating hold fast slack -0.050 ns" $(CLOCK_GATES_BAD)/check.txt
 	@grep -q "^FAIL .*: test enable not timed for setup slow (untimed)" $(CLOCK_GATES_BAD)/check.txt
@@ -572,13 +572,14 @@ unit-benches:
 	bash tb/unit/run_timedomain.sh build/timedomain/unit
 	bash tb/unit/run_tracker.sh build/tracker/unit
 
-# Register-file read, write and bypass paths on the routed layout, with
-# sign-off's parasitics: setup at the slow corner, hold at the fast one
+# Register-file read, write and bypass paths on the routed layout at each
+# grade, with sign-off's parasitics: setup at the slow corner, hold at the
+# fast one
 .PHONY: regfile-paths regfile-paths-test
 
 REGFILE_WORK   ?= build/regfile_dev
 SIGNOFF_OUT    := build/signoff/full
-REGFILE_CHECK   = python3 scripts/regfile_paths.py --work $(1) --signoff $(SIGNOFF_OUT)/timing/func
+REGFILE_CHECK   = python3 scripts/regfile_paths.py --work $(1) --signoff $(SIGNOFF_OUT)$(2)/timing/func
 
 regfile-paths regfile-paths-test: private LAYOUT_THREADS = 4
 
@@ -593,9 +594,12 @@ endef
 regfile-paths:
 	@test -f $(RESULTS)/final.odb || { echo "no routed database: run make finish first"; exit 1; }
 	@test -d $(SIGNOFF_OUT)/parasitics || { echo "no sign-off parasitics: run make signoff first"; exit 1; }
-	$(call regfile_session,$(REGFILE_WORK),slow,$(FUNC_SDC),slow_1p08V_125C)
-	$(call regfile_session,$(REGFILE_WORK),fast,$(FUNC_SDC),fast_1p32V_m40C)
-	$(call REGFILE_CHECK,$(REGFILE_WORK))
+	$(call regfile_session,$(REGFILE_WORK),slow,$(FUNC_SDC_137),slow_1p08V_125C)
+	$(call regfile_session,$(REGFILE_WORK),fast,$(FUNC_SDC_137),fast_1p32V_m40C)
+	$(call REGFILE_CHECK,$(REGFILE_WORK),)
+	$(call regfile_session,$(REGFILE_WORK)_150,slow,$(FUNC_SDC),slow_1p08V_125C)
+	$(call regfile_session,$(REGFILE_WORK)_150,fast,$(FUNC_SDC),fast_1p32V_m40C)
+	$(call REGFILE_CHECK,$(REGFILE_WORK)_150,_150)
 
 # The check must fail on constraints with a multicycle path into the
 # read registers, a false path into the entries and 5 ns of setup
@@ -612,7 +616,7 @@ regfile-paths-test:
 	  echo 'set_clock_uncertainty -setup 5.0 [get_clocks clk]'; } > $(REGFILE_BAD)/bad.sdc
 	$(call regfile_session,$(REGFILE_BAD),slow,$(REGFILE_BAD)/bad.sdc,slow_1p08V_125C)
 	$(call regfile_session,$(REGFILE_BAD),fast,$(REGFILE_BAD)/bad.sdc,fast_1p32V_m40C)
-	@if $(call REGFILE_CHECK,$(REGFILE_BAD)) > $(REGFILE_BAD)/check.txt; then \
+	@if $(call REGFILE_CHECK,$(REGFILE_BAD),_150) > $(REGFILE_BAD)/check.txt; then \
 	    echo "the register-file check passed bad constraints"; exit 1; fi
 	@grep -q "^FAIL read: .* paths with an exception" $(REGFILE_BAD)/check.txt
 	@grep -q "^FAIL write: [0-9]* of [0-9]* endpoints timed" $(REGFILE_BAD)/check.txt

@@ -107,6 +107,23 @@ foreach inst [$block getInsts] {
 }
 puts "place: $pin_registers registers moved to their pins"
 
+# Each first stage joins its second stage, which stays where placement
+# put it beside the reset tree that it drives
+foreach {first_pattern second_pattern} $synchronizer_stages {
+    set stages {}
+    foreach pattern [list $first_pattern $second_pattern] {
+        set matches [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+        if {[llength $matches] != 1} {
+            error "synchronizer stage $pattern matches [llength $matches] instances"
+        }
+        lappend stages [$block findInst [lindex $matches 0]]
+    }
+    lassign $stages first_stage second_stage
+    $first_stage setLocation {*}[$second_stage getLocation]
+    $first_stage setPlacementStatus PLACED
+    puts "place: [$first_stage getName] joins [$second_stage getName]"
+}
+
 # Every signal port gets a buffer, and each buffer sits at its pin
 estimate_parasitics -placement
 buffer_ports

@@ -58,6 +58,11 @@ set fft_port_fill        0.7
 # (sync_error[0] had +0.239 ns at 137.5 MHz in run r25)
 set pin_register_cells   {u_carrier_input.sync_error*}
 
+# Synchronizer stages, first and second, placed side by side. Placement
+# had put the reset synchronizer's stages 428 um apart, and design repair
+# then buffered the wire between them.
+set synchronizer_stages  {u_reset_synchronizer.first_stage* u_reset_synchronizer.second_stage*}
+
 set signal_layers        Metal2-Metal5
 set top_signal_layer     Metal5
 set pin_layer_horizontal Metal3
