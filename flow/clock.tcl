@@ -74,7 +74,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 set_max_transition $repair_max_slew_ns [current_design]
-repair_design -max_wire_length $max_wire_length_um
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ns
 
 # Output budgets count from the clock pin. An output port that repair

@@ -31,7 +31,7 @@ puts [format "global route: setup %.3f ns slow, hold %.3f ns fast" \
 
 global_route -start_incremental
 set_max_transition $repair_max_slew_ns [current_design]
-repair_design -max_wire_length $max_wire_length_um
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement

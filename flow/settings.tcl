@@ -149,8 +149,11 @@ set setup_margin_ns      0.2
 # multiply-accumulate unit) read +0.50 ns on the global route and -0.05 ns
 # extracted, at 1.66 ns of slew, and the extracted wires of such nets
 # carry about 20% more capacitance than the estimates. Design repair
-# buffers every net longer than max_wire_length_um and aims at
-# repair_max_slew_ns, well inside the constraints' 2.5 ns.
+# aims at repair_max_slew_ns at every stage, well inside the constraints'
+# 2.5 ns, and at placement also buffers every net longer than
+# max_wire_length_um. Repeated at the later stages, that length split the
+# long branches of the scan_en tree into chains of up to eight small
+# buffers (1.9 ns to one register-file flip-flop).
 set max_wire_length_um   250
 set repair_max_slew_ns   0.5
 

@@ -51,6 +51,11 @@ r25d   first layout, PASS        007b9ca     +0.178  0.000   +0.114  0         0
 r25e   slew aim 0.12, slack      (r25e)      -0.020  n/a     +0.105  0         n/a    n/a          ``r25_release14_layout``
 r25f   slew aim 0.10, PASS       f82be38     +0.206  0.000   +0.073  0         0      46,256       ``r25_release14_layout``
 r26    release 1.4, PASS         2198014     +0.206  0.000   +0.073  0         0      46,256       ``r26_release``
+r27a   150 MHz trial, tree       8e8727e     -0.462  -0.488  +0.150  n/a       n/a    n/a          ``r27_grade150``
+r27b   150 MHz, offset, tree     2a2c5ac     +0.007  0.000   +0.150  n/a       n/a    n/a          ``r27_grade150``
+r27c   150 MHz, routed, slack    7d6d6ef     +0.180  0.000   +0.035  0         n/a    n/a          ``r27_grade150``
+r27d   150 MHz, synchronizer     2ff4af7     +0.161  0.000   +0.015  0         n/a    n/a          ``r27_grade150``
+r27e   150 MHz, hold floor       bd147cd     +0.161  0.000   +0.085  0         n/a    n/a          ``r27_grade150``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -68,3 +73,7 @@ From r25 on the layout is release 1.4's, placed and routed anew from the
 RTL with release 1.3's correction buffer and the gates open during reset.
 Run r25e was a working copy with the slew aim at 0.12 ns, judged by the
 sign-off's slack, clock, electrical and power checks only.
+From r27 on the layout closes against the 150 MHz grade's constraints,
+and the slack columns are at 6.666 ns. Runs r27a and r27b are the flow's
+figures after the clock stage, with estimated wires. Runs r27c to r27e
+are the sign-off's timing checks only.

@@ -114,10 +114,47 @@ On this layout every port buffer lies within 40 um of its pin (largest
 ``fft_im[9]``, 39.6 um, which includes the 12 um from the die edge to the
 core) and the four ``sync_error`` flip-flops within 28 um of theirs.
 
-5 Not done here
+5 Synchronizer and hold floor (r27d, r27e)
+==========================================
+
+The project's floorplan check then failed on the scan chains::
+
+    FAIL chain 3: synchronizer u_reset_synchronizer.first_stage$_DFF_PN0_ is followed
+         by u_reset_synchronizer.second_stage$_DFF_PN0_, not its second stage
+
+Placement had put the reset synchronizer's two stages 428 um apart, and
+design repair, now buffering nets over 250 um, had put a buffer between
+them. The first stage is now placed on its second stage before
+legalization (commit 2ff4af7), and the check passes. On that layout the
+sign-off read hold +0.015 ns at the fast corner, at ``est_ready`` into
+``port_word[50]``, where the flow's final report read +0.108 ns. The
+routed ECO had taken a hold buffer out of that path for its setup
+(+0.42 ns before) down to its hold floor of 0.10 ns. The flow's sessions
+load all three corners, and at the input ports they read hold about
+0.09 ns above the sign-off's, which loads one corner a session. With the
+ECO's floor at 0.18 ns (commit bd147cd) the sign-off's timing checks
+read::
+
+    signoff run signoff/oneseg_sync_150.toml -j 7 --only timing
+    figures: period_ns=6.666 setup_slack_ns=0.16051 hold_slack_ns=0.085271
+
+    signoff run signoff/oneseg_sync.toml -j 7 --only timing
+    figures: period_ns=7.27 setup_slack_ns=0.50496 hold_slack_ns=0.085271
+
+Hold now binds at an SRAM data input (``A_DIN[4]`` of the first state
+memory, +0.085 ns). This layout is the one that run r28 signs off.
+
+6 Not done here
 ===============
 
 The phase slope's product path (-0.019 ns in the trial) was not changed
 in the RTL. It meets in the layout at +0.180 ns with the flow's repair,
-so the RTL keeps release 1.4's pipeline. The whole sign-off of this
-layout is run r28.
+so the RTL keeps release 1.4's pipeline. The global route's estimate
+read that path far worse than the extraction: the route stage's repair
+ended at -0.418 ns (``z_im[18]``) on the layout of r27c and at -0.394 ns
+on that of r27e, and detailed routing started from there, with 11 gcell
+edges over the adjusted capacity and free tracks on all of them. The
+clock stage's estimate read +0.007 ns and the sign-off +0.160 ns. The cause of that gap was not found. The flow's own final
+report reads hold about 0.09 ns above the sign-off's at the input ports;
+the ECO's floor covers it, and the flow's corner sessions were not
+changed.
