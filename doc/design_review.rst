@@ -1343,7 +1343,10 @@ numbering of section 11 and are listed in the following table.
        signal port are moved onto their pins. The four ``sync_error``
        flip-flops leave the FFT port region and are placed at their pins.
      - The sign-off's port budget items in both configurations (run r27),
-       and the distances on the new layout (run r27): every port buffer
-       within 40 um of its pin (the FFT port buffers join the FFT port
-       region's fence, which had held them 80 to 110 um below it) and the
-       ``sync_error`` flip-flops within 28 um of theirs.
+       and the distances on the new layout (run r27f). The FFT port
+       buffers lie within 43 um of their pins, since they join the FFT
+       port region's fence, which had held them 80 to 110 um below it.
+       Later repair moves some other port buffers toward their
+       flip-flops: 11 of them lie 50 to 195 um from their pins
+       (``scan_out[7]`` the farthest), and the ``sync_error`` flip-flops
+       28 to 105 um from theirs, all with +0.3 ns or more at their ports.

@@ -112,7 +112,11 @@ clock tree's slowest edge, 112.8 ps at the typical corner against
 
 On this layout every port buffer lies within 40 um of its pin (largest
 ``fft_im[9]``, 39.6 um, which includes the 12 um from the die edge to the
-core) and the four ``sync_error`` flip-flops within 28 um of theirs.
+core) and the four ``sync_error`` flip-flops within 28 um of theirs. On
+the layout of r27f the FFT port buffers lie within 43 um, 11 other port
+buffers 50 to 195 um (``scan_out[7]``), and the ``sync_error``
+flip-flops 28 to 105 um from their pins, moved there by the later
+stages' repair.
 
 5 Synchronizer and hold floor (r27d, r27e)
 ==========================================
@@ -142,19 +146,44 @@ read::
     figures: period_ns=7.27 setup_slack_ns=0.50496 hold_slack_ns=0.085271
 
 Hold now binds at an SRAM data input (``A_DIN[4]`` of the first state
-memory, +0.085 ns). This layout is the one that run r28 signs off.
+memory, +0.085 ns).
 
-6 Not done here
+6 The scan enable's budget (r27f)
+=================================
+
+The hand-off check at 150 MHz then failed at ``scan_en``, which the
+sign-off holds at 0 in the functional mode and the hand-off's models
+time against its budget of 3.31 ns::
+
+    FAIL scan_en: setup slack -0.1934 ns at the slow corner misses the budget
+
+The failing path ran to one flip-flop of the register file,
+``g_entry[11].value[15]``, through eight buffers of one to four drive
+that design repair had added over the stages for the 250 um wire length
+(1.9 ns). Buffering by length now happens at placement only, and the
+slew aim stays at every stage (commit af6fd32). The model's slack at
+``scan_en`` is then +0.180 ns, and the sign-off's timing checks read::
+
+    signoff run signoff/oneseg_sync_150.toml -j 7 --only timing
+    figures: period_ns=6.666 setup_slack_ns=0.29663 hold_slack_ns=0.077233
+
+    signoff run signoff/oneseg_sync.toml -j 7 --only timing
+    figures: period_ns=7.27 setup_slack_ns=0.51063 hold_slack_ns=0.077233
+
+This layout is the one that run r28 signs off.
+
+7 Not done here
 ===============
 
 The phase slope's product path (-0.019 ns in the trial) was not changed
 in the RTL. It meets in the layout at +0.180 ns with the flow's repair,
 so the RTL keeps release 1.4's pipeline. The global route's estimate
 read that path far worse than the extraction: the route stage's repair
-ended at -0.418 ns (``z_im[18]``) on the layout of r27c and at -0.394 ns
-on that of r27e, and detailed routing started from there, with 11 gcell
-edges over the adjusted capacity and free tracks on all of them. The
-clock stage's estimate read +0.007 ns and the sign-off +0.160 ns. The cause of that gap was not found. The flow's own final
+ended at -0.418 ns (``z_im[18]``) on the layout of r27c and at
+-0.202 ns on that of r27f, and detailed routing started from there, with
+a few gcell edges over the adjusted capacity and free tracks on all of
+them. The clock stage's estimate read +0.007 ns and the sign-off
++0.297 ns on r27f. The cause of that gap was not found. The flow's own final
 report reads hold about 0.09 ns above the sign-off's at the input ports;
 the ECO's floor covers it, and the flow's corner sessions were not
 changed.
