@@ -1217,14 +1217,15 @@ in the following table.
        ``fft_ready``'s path from its clock pin takes about 0.68 ns, so
        0.15 ns of advance is not enough. Its flip-flop is a listed timing
        offset in both configurations and climbs the same tree to the net
-       of the buffer that switches at 1.23 ns, 0.62 ns before the mean.
+       of the buffer that switches at 1.23 ns, 0.62 ns before the mean
+       on the clock stage's estimates (0.71 ns extracted, run r27f).
        Each step is tried on the estimated wires and kept only where it
        gains and no other port flip-flop falls behind the window. The
        routed ECO only trims (specification, section 12.2).
      - The sign-off's ``clocks`` and port budget items in both
        configurations, and ``make port-clock`` with ``make
-       port-clock-test`` (run r27: 286 port flip-flops within 0.343 ns of
-       their mean, ``fft_ready`` listed).
+       port-clock-test`` (run r27f: the other 286 port flip-flops within
+       0.216 ns of their mean at sign-off, ``fft_ready`` listed).
    * - S2
      - The latency reserve was stated as 4 cycles from 16, but the
        packets run already measures 17 against the locked bar of 20, so
