@@ -57,6 +57,7 @@ r27c   150 MHz, routed, slack    7d6d6ef     +0.180  0.000   +0.035  0         n
 r27d   150 MHz, synchronizer     2ff4af7     +0.161  0.000   +0.015  0         n/a    n/a          ``r27_grade150``
 r27e   150 MHz, hold floor       bd147cd     +0.161  0.000   +0.085  0         n/a    n/a          ``r27_grade150``
 r27f   150 MHz, scan_en budget   af6fd32     +0.297  0.000   +0.077  0         n/a    n/a          ``r27_grade150``
+r28    release 1.5, PASS         3d60256     +0.297  0.000   +0.077  0         0      47,457       ``r28_release``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -77,4 +78,6 @@ sign-off's slack, clock, electrical and power checks only.
 From r27 on the layout closes against the 150 MHz grade's constraints,
 and the slack columns are at 6.666 ns. Runs r27a and r27b are the flow's
 figures after the clock stage, with estimated wires. Runs r27c to r27f
-are the sign-off's timing checks only.
+are the sign-off's timing checks only. Run r28 signs the layout off under
+both configurations; its row gives the 150 MHz figures, and at 137.5 MHz
+setup is +0.511 ns.
