@@ -49,8 +49,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=m1g0",
-      "+test=m2g1",
+      "+test=m1g0 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=m2g1 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=m3g2",
       "+test=stalls +seed=1",
       "+test=packets",

@@ -1304,12 +1304,16 @@ numbering of section 11 and are listed in the following table.
        run as an extra bench, checks every gate cell's test pin against
        the reset and scan pins (specification, section 7). It also
        catches mutant 108, the test enable without the reset, a new
-       survivor of this release's draw.
+       survivor of this release's draw. The top-level testbench's m1g0
+       and m2g1 runs start from a random state of the whole design, which
+       catches mutant 108 with the design's own bench too.
      - ``make random-start-test`` (the assertion fails on both copies
        with the inverted test pin) and the sign-off's mutant check: 29 of
        30 over all modules and 18 of 20 in control logic, against 28 and
-       17 without the extra bench. The extra bench does not count at the
-       release bars, where the count stays at 28 of 30 and 17 of 20.
+       18 with the design's own bench alone (run r29a). The extra bench
+       does not count at the release bars, where the count over all
+       modules stays at 28 of 30, with mutant 14 left (specification,
+       section 7).
    * - R7
      - Every unit's gate enable input was named ``scan_en`` but carries
        ``scan_en | ~reset_n``. A unit bench or a reader that drives it as

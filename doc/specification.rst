@@ -1419,26 +1419,47 @@ from the defined start and from a random start of the whole design
 coverage and mutant checks but not at a release, and its two runs add
 about 0.4 s to the 8.5 s of the twelve runs of the top-level testbench.
 
-The mutant check's default draw gives the following results before and
-after the second bench was added (design, bench, coverage and mutant
-checks of the sign-off, run ``mut``).
+The top-level testbench's m1g0 and m2g1 runs also start from a random
+state of the whole design (``+verilator+rand+reset+2``, seeds 2 and 5),
+so that the design's own bench, the only one that counts at a release,
+meets a register behind a gate that keeps its random value. From seeds 2
+and 5 the frequency loop's gated registers start from values that a
+closed gate would keep into the first correction word. The sign-off's
+gate-level runs append their own random starts after these arguments, so
+they keep their three seeds.
 
-===============  ===========  =============  ====================
-Benches          All modules  Control logic  Survivors
-===============  ===========  =============  ====================
-Top-level only   28 of 30     17 of 20       14, 21, 95, 104, 108
-Both             29 of 30     18 of 20       21, 95, 104
-===============  ===========  =============  ====================
+The mutant check's default draw gives the following results with the
+top-level testbench alone from defined starts, with its two random-start
+runs, and with the second bench beside it (design, bench, coverage and
+mutant checks of the sign-off, runs ``mut`` and r29a).
+
+======================================  ===========  =============  ====================
+Benches                                 All modules  Control logic  Survivors
+======================================  ===========  =============  ====================
+Top-level only, defined starts          28 of 30     17 of 20       14, 21, 95, 104, 108
+Top-level only, two random-start runs   28 of 30     18 of 20       14, 21, 95, 104
+Both                                    29 of 30     18 of 20       21, 95, 104
+======================================  ===========  =============  ====================
 
 Mutant 14 inverts the SCE pin of the first place of the frequency
 interpolator's alignment line and mutant 108 drops ``~reset_n`` from the
 test enable. The checker fails both in the workload run at the second
 rising edge of the reset. From a random start the top-level testbench
-alone also fails mutant 108 in the workload for seeds 2 and 5 of seeds 1
-to 8, and passes without a mutant for all eight. Mutants 21, 95 and 104
-survive. Neither the stalls run with seeds 2 to 13 nor the workload and
-jumps runs from random starts with seeds 1 to 12 catch them, and cases
-that reach them have not been written.
+alone fails mutant 108 for seeds 2 and 5 in each of the nine runs tried
+(workload, m1g0, m2g1, m3g2, packets, changes, jumps, fullscale and
+doppler80, seeds 1 to 6, and 1 to 8 for the workload), and passes without
+a mutant for all of them. It
+never fails mutant 14, in any of its twelve runs from a defined start or
+from the random start of seed 2, because an alignment place that loads
+on every cycle holds only carriers that are marked invalid wherever they
+go. At a release the count over all modules therefore stays at 28 of 30.
+Mutants 21, 95 and 104 survive. Neither the stalls run with seeds 2 to 13
+nor the workload and jumps runs from random starts with seeds 1 to 12
+catch them, and cases that reach them have not been written. Mutant 21
+needs a lag product within 65,536 (0.8%) of the most negative value that
+two 12-bit samples can give, so samples one FFT period apart near full
+scale in both components and half a turn apart in phase (a quarter turn
+for the imaginary part).
 
 A reset of the block alone, while its neighbours keep running, loses every
 carrier, estimate, sample and correction word in flight, and the status
