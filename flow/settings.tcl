@@ -169,11 +169,11 @@ set hold_margin_ns       0.15
 # hold at the fast corner and lost setup to it (+0.035 ns at fft_valid).
 # The routed ECO takes out hold buffers on paths with less setup slack
 # than eco_setup_below_ns where extracted hold keeps eco_hold_floor_ns.
-# At the input ports sign-off reads hold about 0.09 ns below the flow's
-# sessions, which load all three corners (est_ready into port_word[50]:
-# +0.108 ns in the flow, +0.015 ns at sign-off in run r27), so the floor
-# is 0.18 ns.
-set eco_hold_floor_ns    0.18
+# Until run r29 the flow's extraction took the platform's via resistance,
+# a tenth of the LEF's, and read input hold about 0.09 ns above sign-off,
+# so the floor was 0.18 ns. With the LEF's vias the two agree within
+# 0.02 ns, and the floor keeps the same 0.1 ns at sign-off.
+set eco_hold_floor_ns    0.10
 set eco_setup_below_ns   0.5
 set eco_antenna_rounds   3
 # fft_ready's budget counts from the clock pin, and its register's clock
