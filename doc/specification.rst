@@ -1805,6 +1805,17 @@ on the routed database, with each corner's extracted wires:
 - It routes the changed nets again, repairs antennas if any appear, and
   fills the freed sites.
 
+The stage's extraction, like the final report's, takes each via layer's
+resistance from the technology LEF, as the sign-off's does. Until run r29
+it took the platform's estimate value, a tenth of the LEF's, which put the
+clock tree's wires about 0.08 ns early at the fast corner, so that hold
+at the input ports and setup at the output ports read that much above
+the sign-off, and run r27e had raised the floor to 0.18 ns to cover it.
+With the LEF's vias, the flow's hold at the input ports lies within
+-0.011 to +0.009 ns of the sign-off's on run r28's layout, and output
+setup within 0.016 ns. Loading three corners in one session was found to
+change none of these figures.
+
 In run r18 it took out 66 hold buffers, moved ``fft_ready``'s flip-flop
 0.165 ns earlier at the slow corner, and routed 58 nets with no violation.
 Sign-off setup rose to +0.252 ns with hold at +0.118 ns, and the port
