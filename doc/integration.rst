@@ -184,6 +184,8 @@ the chip:
   run and 17 at most over all runs (a discarded word inside a burst),
   which is 116.3 and 123.6 ns at 7.27 ns and 106.7 and 113.3 ns at
   6.666 ns.
+* The macro still has no metal fill, and its Metal2 to Metal5 fall short
+  of the kit's local density rule inside the outline (section 10).
 
 =========================
 2 Outline and Placement
@@ -525,10 +527,36 @@ empty.
 TopMetal2 over the macro is the chip's, and the chip's fill covers it there.
 Below TopMetal2 the chip's fill leaves the outline alone, because fill
 there would add capacitance that the macro's parasitics and models do not
-hold. The kit's density rules were not run on the macro alone (run r06 did
-not check density), so the chip's density run on the merged GDS is the
-first one over the macro's layers. A shortfall inside the outline must be
-met by fill inside the macro and a new extraction and timing of it.
+hold.
+
+The kit's density deck, run on the macro's GDS alone, shows that the
+macro cannot meet the local rule on its own. The table gives the global
+density of each layer over the outline, without fill (run r28's layout)
+and with the fill that OpenROAD's density fill places under the
+platform's fill rules, one shape of 5 x 2 um, on Metal1 to TopMetal1 (a
+trial on run r29's layout, not part of the release).
+
+===========  =============  ==============  ===================
+Layer        Without fill   Trial fill      Minimum (global)
+===========  =============  ==============  ===================
+Metal1       33.5%          34.3%           35%
+Metal2       12.7%          17.5%           35%
+Metal3       17.4%          22.6%           35%
+Metal4       13.1%          26.5%           35%
+Metal5       14.5%          32.3%           35%
+TopMetal1    5.7%           35.5%           25%
+TopMetal2    0.0%           0.0%            25%
+===========  =============  ==============  ===================
+
+Without fill, the local rule (metal and fill at least 25% in every
+800 x 800 um window, MnFil.h) fails on Metal2 to Metal5, and with the
+trial fill still on Metal2 to Metal4. The global rules hold for the whole
+chip and are reported here only for scale. The macro's metal therefore
+needs fill inside the outline, denser than one shape size gives, before
+the chip's density run can pass over it. That fill, and the extraction
+and timing with it, are open in release 1.5. The sign-off's extraction
+reads no fill, and the slow corner's capacitance factor of 1.12 is the
+only allowance for it.
 
 =====================
 11 Hand-Off Views

@@ -2453,12 +2453,13 @@ Its flip-flop is the one listed timing offset, in both configurations,
 and may climb the same tree by up to 0.9 ns. No branch from the clock
 root is added (design review, section 12, S1).
 
-In the flow's final report of run r27f that flip-flop's clock arrives at
-0.920 ns against a mean of 1.634 ns over the port flip-flops, 0.714 ns
-ahead. The sign-off gives ``fft_ready`` +0.540 ns at 150 MHz and
-+0.754 ns at 137.5 MHz. Its data input now binds too, because a packet's
-last word reaches it through the FFT inputs' hold padding, and has
-+0.554 ns and +1.140 ns.
+In the flow's final report of run r29 that flip-flop's clock arrives at
+0.974 ns against a mean of 1.711 ns over the port flip-flops, 0.737 ns
+ahead (0.920, 1.634 and 0.714 ns in run r27f, before the flow's
+extraction took the LEF's via resistance). The sign-off gives
+``fft_ready`` +0.540 ns at 150 MHz and +0.754 ns at 137.5 MHz. Its data
+input now binds too, because a packet's last word reaches it through the
+FFT inputs' hold padding, and has +0.554 ns and +1.075 ns.
 
 12.3 SRAM read path
 ===================

@@ -58,6 +58,9 @@ r27d   150 MHz, synchronizer     2ff4af7     +0.161  0.000   +0.015  0         n
 r27e   150 MHz, hold floor       bd147cd     +0.161  0.000   +0.085  0         n/a    n/a          ``r27_grade150``
 r27f   150 MHz, scan_en budget   af6fd32     +0.297  0.000   +0.077  0         n/a    n/a          ``r27_grade150``
 r28    release 1.5, PASS         3d60256     +0.297  0.000   +0.077  0         0      47,457       ``r28_release``
+r29a   bench random starts       6f2b20d     n/a     n/a     n/a     n/a       n/a    n/a          ``r29_release``
+r29b   extraction vias, slack    300b962     +0.371  0.000   +0.077  0         n/a    47,457       ``r29_release``
+r29    release 1.5, PASS         b887052     +0.371  0.000   +0.077  0         0      47,457       ``r29_release``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -80,4 +83,8 @@ and the slack columns are at 6.666 ns. Runs r27a and r27b are the flow's
 figures after the clock stage, with estimated wires. Runs r27c to r27f
 are the sign-off's timing checks only. Run r28 signs the layout off under
 both configurations; its row gives the 150 MHz figures, and at 137.5 MHz
-setup is +0.511 ns.
+setup is +0.511 ns. Run r29a is the sign-off's design, bench, coverage
+and mutant checks on the bench with two random-start runs. Run r29b
+rebuilt the layout with the corrected extraction and ran the sign-off's
+timing checks, and run r29 signs it off as release 1.5 from a clean
+checkout; at 137.5 MHz setup is +0.685 ns.

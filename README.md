@@ -17,7 +17,7 @@ interpolator, puts a channel estimate beside every carrier. The block holds
 five kit SRAMs and a 16-entry standard-cell register file with four read
 and two write ports.
 
-![Routed layout, run r28 (release 1.5)](runs/r28_routed.png)
+![Routed layout, run r29 (release 1.5)](runs/r29_routed.png)
 
 **Release 1.5** adds the 150 MHz grade. The same function, in release
 1.0's footprint, is laid out once against the 150 MHz grade's constraints
@@ -31,11 +31,15 @@ frozen at commit 6fe241d. The flow now clocks `fft_ready`'s register
 early up the clock tree as the one listed timing offset, places the
 port buffers and the `sync_error` registers at their pins, fences the
 FFT port buffers with the FFT port registers, and buffers long nets
-(design review, section 12). The release commit is 3d60256. From a
-clean checkout of it, `make signoff` and `make signoff-release` gave
-SIGNOFF PASS under both configurations with every project check passed
-(run r28), and every figure below comes from that run unless a row
-names another.
+(design review, section 12). Its extraction takes the technology LEF's
+via resistance, as the sign-off's does, so the routed ECO sees the
+sign-off's hold (specification, section 10.6), and two runs of the
+top-level testbench start from a random state (run r29). The release
+commit is b887052. From a clean checkout of it, `make signoff` and
+`make signoff-release` gave SIGNOFF PASS under both configurations with
+every project check passed (run r29), and every figure below comes from
+that run unless a row names another. Run r28 (commit 3d60256) had signed
+off the layout before the extraction was corrected.
 
 Release 1.4 (release commit 2198014, RTL frozen at 007b9ca, run r26) stays
 buildable at its own commit. Release 1.3 (commit 099ca7e, run r24) was a
@@ -48,33 +52,33 @@ tags: check out these commits by their hashes.
 ## Targets and results
 
 The table gives every target of the customer's requirements and of the
-150 MHz grade against the figures of run r28, or of the run named, with
+150 MHz grade against the figures of run r29, or of the run named, with
 release 1.4's (run r25f, at 137.5 MHz) beside them. Where one figure
 stands for both grades, the layout gives the same value under both
 configurations.
 
 | Target | Requirement | Release 1.5, 137.5 MHz | Release 1.5, 150 MHz | Release 1.4 | Run |
 |---|---|---|---|---|---|
-| Setup, slow corner, OCV, 0.22 ns uncertainty | met at the grade's period | +0.511 ns | +0.297 ns | +0.206 ns | r28 |
-| Hold, fast corner, 0.05 ns uncertainty | met | +0.077 ns (both grades, both modes) | | +0.073 ns | r28 |
-| Scan shift at 25 MHz | setup and hold met | +18.71 ns setup, +0.102 ns hold | | +18.36, +0.073 ns | r28 |
-| `fft_ready` output (FFT link, 4.73 and 4.34 ns outside) | met | +0.754 ns | +0.540 ns | +0.206 ns | r28 |
-| Port budgets through the hand-off models | each port group meets its grade's budget | met, `make handoff-check` | met, `scan_en` the tightest (+0.180 ns) | met | r28 |
-| Port registers' clock window | within 0.5 ns of their mean at every corner | 286 registers within 0.216 ns; `fft_ready`'s register a listed offset, 0.71 ns ahead | | 287 within 0.337 ns | r28, `make port-clock` |
-| Clock insertion delay, slow corner | | 1.678 ns; slew 61.6 ps (limit 150 ps); 1,513 buffers | | 1.754 ns, 64.6 ps, 1,527 | r28 |
-| Power, sign-off's workload (12,532 cycles) | at most 50.0 mW | 32.03 mW | 34.93 mW | 32.02 mW | r28 |
-| Static IR drop | at most 3% per rail | 0.075% VDD, 0.064% VSS | 0.082%, 0.070% | 0.120%, 0.114% | r28 |
-| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | 432 | r28, bench workload |
-| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | the same cycles | 16 (17) | r28, bench and gatesim |
-| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | 12 of 12 at 6.666 ns | 12 of 12 | r28, bench and gatesim |
-| Gates during reset, test pins | a register behind a gate leaves reset as in silicon | every gate open while the internal reset is low; random starts, seeds 1 to 20, pass; the gate test-pin bench checks every gate cell | | the same, without the test-pin bench | r28, `make random-start` |
-| Register-file paths | no exception, both corners, both grades | met | met | met at 137.5 MHz | r28, `make regfile-paths` |
-| Register file borders the execution units | one region beside them | 0.0 um from the complex multiplier and the reciprocal unit, 0.0 and 18.9 um from the two multiply-accumulate units (bound 147 um) | | 0.0, 0.0, 40.7, 66.8 um | r28, floorplan check |
-| Outline and pins | release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and 270 pin shapes equal to release 1.0's LEF (`make footprint-check`) | | equal | r28 |
-| Utilization | 53% at the outline's freeze | 52.3% start, 65% routed | | 51.8%, 62.4% | r28 |
-| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | | 0, clean, 0 | r28 |
-| Cells | about 32,000 | 47,457 logic cells (synthesis 49,088) | | 46,256 (48,083) | r28 |
-| Coverage, mutants | at least release 1.3's 29 of 30 | 99.9% lines, 99.7% branches; 29 of 30, control 18 of 20 (28 and 17 at the release bars) | | 99.9%, 99.7%; 28 of 30, 18 of 20 | r28 |
+| Setup, slow corner, OCV, 0.22 ns uncertainty | met at the grade's period | +0.685 ns | +0.371 ns | +0.206 ns | r29 |
+| Hold, fast corner, 0.05 ns uncertainty | met | +0.077 ns (both grades, both modes) | | +0.073 ns | r29 |
+| Scan shift at 25 MHz | setup and hold met | +18.71 ns setup, +0.102 ns hold | | +18.36, +0.073 ns | r29 |
+| `fft_ready` output (FFT link, 4.73 and 4.34 ns outside) | met | +0.754 ns | +0.540 ns | +0.206 ns | r29 |
+| Port budgets through the hand-off models | each port group meets its grade's budget | met, `make handoff-check` | met, `scan_en` the tightest (+0.181 ns) | met | r29 |
+| Port registers' clock window | within 0.5 ns of their mean at every corner | 286 registers within 0.216 ns; `fft_ready`'s register a listed offset, 0.74 ns ahead in the flow's final report | | 287 within 0.337 ns | r29, `make port-clock` |
+| Clock insertion delay, slow corner | | 1.678 ns; slew 61.6 ps (limit 150 ps); 1,513 buffers | | 1.754 ns, 64.6 ps, 1,527 | r29 |
+| Power, sign-off's workload (12,532 cycles) | at most 50.0 mW | 32.03 mW | 34.93 mW | 32.02 mW | r29 |
+| Static IR drop | at most 3% per rail | 0.074% VDD, 0.064% VSS | 0.081%, 0.070% | 0.120%, 0.114% | r29 |
+| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | 432 | r29, bench workload |
+| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | the same cycles | 16 (17) | r29, bench and gatesim |
+| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | 12 of 12 at 6.666 ns | 12 of 12 | r29, bench and gatesim |
+| Gates during reset, test pins | a register behind a gate leaves reset as in silicon | every gate open while the internal reset is low; random starts, seeds 1 to 20, pass; the gate test-pin bench checks every gate cell | | the same, without the test-pin bench | r29, `make random-start` |
+| Register-file paths | no exception, both corners, both grades | met | met | met at 137.5 MHz | r29, `make regfile-paths` |
+| Register file borders the execution units | one region beside them | 0.0 um from the complex multiplier and the reciprocal unit, 0.0 and 18.9 um from the two multiply-accumulate units (bound 147 um) | | 0.0, 0.0, 40.7, 66.8 um | r29, floorplan check |
+| Outline and pins | release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and 270 pin shapes equal to release 1.0's LEF (`make footprint-check`) | | equal | r29 |
+| Utilization | 53% at the outline's freeze | 52.3% start, 65% routed | | 51.8%, 62.4% | r29 |
+| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | | 0, clean, 0 | r29 |
+| Cells | about 32,000 | 47,457 logic cells (synthesis 49,088) | | 46,256 (48,083) | r29 |
+| Coverage, mutants | at least release 1.3's 29 of 30 | 99.9% lines, 99.7% branches; 29 of 30, control 18 of 20 (28 and 18 at the release bars) | | 99.9%, 99.7%; 28 of 30, 18 of 20 | r29 |
 | Doppler tracking, TU6 at 80 Hz, mode 3, 25 dB | follows 80 Hz | unchanged model and bit-exact RTL: -19.1 to -13.0 dB over a run | | same | r10, model study |
 
 ## Closed and open
@@ -110,27 +114,40 @@ Closed in release 1.5:
   grade, and `make handoff-check` reads them in once for each grade
   against that grade's budgets and its own sign-off run. The integration
   notes give both grades' budgets and what changes for the chip.
+- The flow's hold at the input ports agrees with the sign-off. Its
+  extraction had taken the platform's via resistance, a tenth of the
+  technology LEF's, and read the clock tree about 0.08 ns early at the
+  fast corner. It now takes the LEF's values, the flow's final report
+  lies within 0.05 ns of the sign-off's setup and 0.01 ns of its hold,
+  and the routed ECO's hold floor is 0.10 ns in place of 0.18 ns. Loading
+  three corners in one session was shown to change none of these figures
+  (run r29).
+- The m1g0 and m2g1 runs of the top-level testbench start from a random
+  state of the whole design, so that the design's own bench catches the
+  test enable without the reset (mutant 108) at the release bars too.
 
 Open:
 
 - At the sign-off command's release bars, which leave the extra bench
-  out, the mutants read 28 of 30 and 17 of 20, below release 1.3's 29 of 30 over all
-  modules (survivors 14 and 108). With the extra bench they read 29 of 30 and 18 of 20.
-  Mutants 21, 95 and 104 survive as in release 1.4.
-- `fft_ready`'s register is clocked 0.71 ns ahead of the port registers'
+  out, the mutants read 28 of 30 and 18 of 20, below release 1.3's 29 of
+  30 over all modules. Mutant 14 (a gate's test pin inverted) survives
+  there, because no run of the top-level testbench sees it at the ports.
+  With the extra bench they read 29 of 30 and 18 of 20. Mutants 21, 95
+  and 104 survive as in release 1.4.
+- `fft_ready`'s register is clocked 0.74 ns ahead of the port registers'
   mean, past the 0.5 ns window, as a listed offset in both
   configurations (design review, section 12, S1). Its data input, which
   takes the FFT inputs through their hold padding, then has +0.554 ns at
   150 MHz.
-- The global route's estimate reads the phase slope's product path
-  about 0.5 ns worse than the extraction does, so detailed routing starts
-  from -0.202 ns on that estimate while the clock stage's estimate read
-  +0.007 ns and the sign-off reads +0.297 ns. The cause was not found
-  (run r27).
-- The flow's sessions load three corners and read hold at the input
-  ports about 0.09 ns above the sign-off, which times one corner a
-  session. The routed ECO keeps 0.18 ns of flow hold where it takes out
-  hold buffers to cover it; the sessions were not split.
+- The global route's estimate reads register-to-register setup about
+  0.57 ns worse than the extraction does (median of 689 endpoints), so
+  the route stage repairs paths that meet timing, and detailed routing
+  starts from -0.202 ns on the estimate. The estimate joins every pin to
+  the centre of its routing cell, which doubles the capacitance of short
+  nets, and the platform's wire values overrate Metal2 to Metal4. A
+  forecast from the extraction rules cut that stage's repair from 1,725
+  buffers to 256 in a trial, but was not taken into the flow (run r29,
+  section 3).
 - 11 port buffers away from the FFT link, and the `sync_error`
   registers, lie 50 to 195 um from their pins, where the later stages'
   repair moved them, each with +0.3 ns or more at its port.
@@ -147,9 +164,13 @@ Open:
 - `scan_mode` has no arc in the Liberty models: it is a static input that
   the chip sets only with the clock stopped (integration notes, section
   7.3).
-- The metal density rules were not run on the macro alone, the kit SRAMs
-  are black boxes in DRC and LVS, and some compare points of the RTL
-  comparison rest on random cycles, not on a proof.
+- The macro has no metal fill, and its Metal2 to Metal5 miss the kit's
+  local density rule (25% in every 800 x 800 um window). OpenROAD's
+  density fill under the platform's rules still leaves Metal2 to Metal4
+  short. Denser fill, and timing with it, are needed before the chip's
+  density run can pass over the macro (integration notes, section 10).
+- The kit SRAMs are black boxes in DRC and LVS, and some compare points
+  of the RTL comparison rest on random cycles, not on a proof.
 - The 46-edge load of a correction word is checked only in corr_hold,
   and the model does not order an error-clear packet that falls inside a
   `corr_ready` stall (no case has one).
@@ -178,10 +199,9 @@ broken-input test, and the stalls run on release 1.2's load condition
 grade's constraints with its floorplan checks, the equivalence proof of
 the placed netlist, the early constraint check on the placed layout under
 both configurations and the scan shift and four-state simulations. It
-took 8.7 minutes alone in a fresh clone of the release commit 3d60256,
-with an empty HOME. In run r28
-`make signoff` took 44 minutes and `make signoff-release`
-17.
+took 7.3 minutes alone in a fresh clone of the release commit b887052,
+with an empty HOME. In run r29 `make signoff` took 39 minutes and `make
+signoff-release` 18.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off under both configurations side by side
