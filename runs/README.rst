@@ -60,6 +60,7 @@ r27f   150 MHz, scan_en budget   af6fd32     +0.297  0.000   +0.077  0         n
 r28    release 1.5, PASS         3d60256     +0.297  0.000   +0.077  0         0      47,457       ``r28_release``
 r29a   bench random starts       6f2b20d     n/a     n/a     n/a     n/a       n/a    n/a          ``r29_release``
 r29b   extraction vias, slack    300b962     +0.371  0.000   +0.077  0         n/a    47,457       ``r29_release``
+r29c   route forecast, flow      (r29c)      +0.097  0.000   +0.032  0         n/a    n/a          ``r29_release``
 r29    release 1.5, PASS         b887052     +0.371  0.000   +0.077  0         0      47,457       ``r29_release``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
@@ -86,5 +87,7 @@ both configurations; its row gives the 150 MHz figures, and at 137.5 MHz
 setup is +0.511 ns. Run r29a is the sign-off's design, bench, coverage
 and mutant checks on the bench with two random-start runs. Run r29b
 rebuilt the layout with the corrected extraction and ran the sign-off's
-timing checks, and run r29 signs it off as release 1.5 from a clean
+timing checks. Run r29c is a working copy whose route stage estimated
+from the extraction rules, judged by the flow's final report only, and
+run r29 signs the layout of r29b off as release 1.5 from a clean
 checkout; at 137.5 MHz setup is +0.685 ns.

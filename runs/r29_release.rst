@@ -106,9 +106,14 @@ causes. An estimate that forecasts the extraction from the rules file
 cut the route stage's repair from 1,725 inserted buffers to 256 in a
 trial rerun of that stage, with extracted setup +0.116 ns against
 -0.142 ns, but it ignores the corner factors (about 0.09 ns optimistic)
-and left an SRAM data input at +0.041 ns of hold. That command is one of
-the router's own, and the trial did not reach the sign-off, so the
-flow keeps its estimates in this release.
+and left an SRAM data input at +0.041 ns of hold. Carried on through the
+routed ECO and the final views on run r29's layout (run r29c), it gave
++0.097 ns of setup and +0.032 ns of hold at 150 MHz in the flow's final
+report, against +0.321 and +0.084 ns with the flow as released, because
+the forecast reads about 0.1 ns optimistic at the slow corner and the
+route stage then repairs too little. The flow therefore keeps its
+estimates in this release. A forecast scaled by the corner factors would
+be needed first, and the command is one of the router's own.
 
 4 Metal density (left open)
 ===========================

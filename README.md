@@ -146,8 +146,9 @@ Open:
   the centre of its routing cell, which doubles the capacitance of short
   nets, and the platform's wire values overrate Metal2 to Metal4. A
   forecast from the extraction rules cut that stage's repair from 1,725
-  buffers to 256 in a trial, but was not taken into the flow (run r29,
-  section 3).
+  buffers to 256 in a trial, but it reads about 0.1 ns optimistic at the
+  slow corner and left +0.097 ns of setup and +0.032 ns of hold at the
+  end of the flow, so it was not taken in (run r29, section 3).
 - 11 port buffers away from the FFT link, and the `sync_error`
   registers, lie 50 to 195 um from their pins, where the later stages'
   repair moved them, each with +0.3 ns or more at its port.
