@@ -1453,13 +1453,65 @@ never fails mutant 14, in any of its twelve runs from a defined start or
 from the random start of seed 2, because an alignment place that loads
 on every cycle holds only carriers that are marked invalid wherever they
 go. At a release the count over all modules therefore stays at 28 of 30.
-Mutants 21, 95 and 104 survive. Neither the stalls run with seeds 2 to 13
-nor the workload and jumps runs from random starts with seeds 1 to 12
-catch them, and cases that reach them have not been written. Mutant 21
-needs a lag product within 65,536 (0.8%) of the most negative value that
-two 12-bit samples can give, so samples one FFT period apart near full
-scale in both components and half a turn apart in phase (a quarter turn
-for the imaginary part).
+Mutants 21, 95 and 104 survive with both benches in run r30a as well, at
+29 of 30 and 18 of 20, or 28 and 18 at the release bars. No traffic at
+the ports can show any of them, so no case was written for them. Run r30b
+simulated the RTL with mutant 95 and with mutant 104 made by hand, with
+the RTL's assertions, beside the unchanged RTL in 27 runs. These were the
+twelve runs of the top-level testbench, the stalls run with seeds 2 to
+13, and the tu6, tu6m2 and corr_hold cases each alone. The simulator
+takes no random start from the m1g0 and m2g1 runs' arguments, so these
+started from unknown values, as the others did. Every output matched in
+every one of the 664,554 cycles of each mutant.
+
+======  ===========================================  ==========================================  ================
+Mutant  Change                                       Internal difference                         Outputs
+======  ===========================================  ==========================================  ================
+21      bit 16 of ``product_raw`` inverted in the    none at any of the 2^25 product values      never differ
+        lower saturation test of ``lag_re_early``
+95      ``~in_burst`` stuck at 1 in the tracker      682 extra restarts in run r30b, each two    equal in r30b
+        sequencer's ``restart``                      cycles before a burst's end
+104     ``head_valid`` stuck at 1 in                 7,474 extra state-memory writes in run      equal in r30b
+        ``predict_only``                             r30b, for positions not yet initialized
+======  ===========================================  ==========================================  ================
+
+Mutant 21 is equivalent. The test ``value < -25'sh0800000`` on 25 bits
+holds exactly when bit 24 is set and bit 23 is clear, because -2^23 has
+its 23 low bits clear. Inverting bit 16, or any other bit below 23, never
+moves a value across it, so the fullscale case's products from
+-2^23 + 63,488 to -2^23 + 67,584 saturate alike with and without the
+inversion. A scratch simulation of the saturation function over all 2^25
+values of its input found no difference, and 16,777,215 with bit 23
+inverted instead. The mutant check does not prove this within its time
+on the whole design, so the mutant stays a survivor.
+
+Mutant 95 restarts the prefetch whenever ``changed`` is set inside a
+burst. The settings and the tracker clear change only when a packet
+commits, which ``carrier_input`` does only outside a burst and at least
+the settle time after one, so inside a burst only the phase can differ.
+The phase steps when the burst's last carrier K-1 passes the framing,
+two cycles before the sequencer's ``burst_done``, and carrier K-3 of the
+last position passes at least two cycles before K-1. The extra restart
+therefore comes with the last take or after it, and loads the settings
+that ``burst_done`` loads two cycles later. Between the two restarts at
+most one prefetch read starts, which is flushed before it writes the
+register file, and the write-back queue waits one cycle. Only the
+readiness flags differ, and they feed nothing but the assertion
+``inverse_in_time``, which failed 148 times in run r30b. The mutant check
+simulates without assertions. Of the 682 extra restarts, 598 came with
+the last take, 106 of these with a pilot's update, and 84 followed it
+after a gap in the FFT words.
+
+Mutant 104 also counts a position that no pilot has initialized since
+the last clear as predicted. Its prediction then enters state memory 0,
+and the position line may weigh it as a follower. Such a position leaves
+the tracker unusable with a zero estimate whatever its line holds. Its
+memory words reach only predictions that nothing uses until its pilot's
+initialization rewrites both words. The write-back queue then carries
+what it carries once every position is initialized, as it does in every
+burst after the first four of a stream. In run r30b these predictions
+also put 2,270 other values into the register file, and none of them
+reached an output.
 
 A reset of the block alone, while its neighbours keep running, loses every
 carrier, estimate, sample and correction word in flight, and the status
