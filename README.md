@@ -133,7 +133,11 @@ Open:
   30 over all modules. Mutant 14 (a gate's test pin inverted) survives
   there, because no run of the top-level testbench sees it at the ports.
   With the extra bench they read 29 of 30 and 18 of 20. Mutants 21, 95
-  and 104 survive as in release 1.4.
+  and 104 survive as in release 1.4, and no traffic at the ports can show
+  them: mutant 21 is equivalent (its saturation test reads only bits 24
+  and 23), which the sign-off's proof does not settle in its time, and
+  mutants 95 and 104 change only internal state that no output uses (run
+  r30, specification, section 7).
 - `fft_ready`'s register is clocked 0.74 ns ahead of the port registers'
   mean, past the 0.5 ns window, as a listed offset in both
   configurations (design review, section 12, S1). Its data input, which
