@@ -531,32 +531,36 @@ hold.
 
 The kit's density deck, run on the macro's GDS alone, shows that the
 macro cannot meet the local rule on its own. The table gives the global
-density of each layer over the outline, without fill (run r28's layout)
-and with the fill that OpenROAD's density fill places under the
-platform's fill rules, one shape of 5 x 2 um, on Metal1 to TopMetal1 (a
-trial on run r29's layout, not part of the release).
+density of each layer over the outline without fill (run r28's layout),
+and with two trials of OpenROAD's density fill on Metal1 to TopMetal1 of
+run r29's layout, with TopMetal2 left to the chip. The first trial takes
+the platform's fill rules, one shape of 5 x 2 um kept 1.0 um from other
+metal (run r29d). The second takes shapes of 5, 3 and 2 um by 2 um, kept
+0.42 um from other metal and 0.6 um from each other (run r29e).
 
-===========  =============  ==============  ===================
-Layer        Without fill   Trial fill      Minimum (global)
-===========  =============  ==============  ===================
-Metal1       33.5%          34.3%           35%
-Metal2       12.7%          17.5%           35%
-Metal3       17.4%          22.6%           35%
-Metal4       13.1%          26.5%           35%
-Metal5       14.5%          32.3%           35%
-TopMetal1    5.7%           35.5%           25%
-TopMetal2    0.0%           0.0%            25%
-===========  =============  ==============  ===================
+===========  =============  ==============  ==============  ===================
+Layer        Without fill   Trial r29d      Trial r29e      Minimum (global)
+===========  =============  ==============  ==============  ===================
+Metal1       33.5%          34.3%           39.6%           35%
+Metal2       12.7%          17.5%           24.7%           35%
+Metal3       17.4%          22.6%           28.5%           35%
+Metal4       13.1%          26.5%           37.7%           35%
+Metal5       14.5%          32.3%           43.7%           35%
+TopMetal1    5.7%           35.5%           41.3%           25%
+TopMetal2    0.0%           0.0%            0.0%            25%
+===========  =============  ==============  ==============  ===================
 
 Without fill, the local rule (metal and fill at least 25% in every
-800 x 800 um window, MnFil.h) fails on Metal2 to Metal5, and with the
-trial fill still on Metal2 to Metal4. The global rules hold for the whole
-chip and are reported here only for scale. The macro's metal therefore
-needs fill inside the outline, denser than one shape size gives, before
-the chip's density run can pass over it. That fill, and the extraction
-and timing with it, are open in release 1.5. The sign-off's extraction
-reads no fill, and the slow corner's capacitance factor of 1.12 is the
-only allowance for it.
+800 x 800 um window, MnFil.h) fails on Metal2 to Metal5. It still fails
+on Metal2 to Metal4 with the first trial, and on Metal2 alone with the
+second. The global rules hold for the whole chip and are given here only
+for scale. The macro's metal therefore needs fill inside the outline, at
+least as dense as the second trial's and more on Metal2, before the
+chip's density run can pass over it. Neither trial was checked against
+the kit's other rules or timed, and both were left out of the release.
+That fill, and the extraction and timing with it, are open in release
+1.5. The sign-off's extraction reads no fill, and the slow corner's
+capacitance factor of 1.12 is the only allowance for it.
 
 =====================
 11 Hand-Off Views

@@ -61,6 +61,8 @@ r28    release 1.5, PASS         3d60256     +0.297  0.000   +0.077  0         0
 r29a   bench random starts       6f2b20d     n/a     n/a     n/a     n/a       n/a    n/a          ``r29_release``
 r29b   extraction vias, slack    300b962     +0.371  0.000   +0.077  0         n/a    47,457       ``r29_release``
 r29c   route forecast, flow      (r29c)      +0.097  0.000   +0.032  0         n/a    n/a          ``r29_release``
+r29d   fill trial, density       (r29d)      n/a     n/a     n/a     n/a       n/a    n/a          ``r29_release``
+r29e   denser fill, density      (r29e)      n/a     n/a     n/a     n/a       n/a    n/a          ``r29_release``
 r29    release 1.5, PASS         b887052     +0.371  0.000   +0.077  0         0      47,457       ``r29_release``
 r30a   mutant survivors, checks  9b666b8     n/a     n/a     n/a     n/a       n/a    n/a          ``r30_survivors``
 r30b   mutants beside clean RTL  9b666b8     n/a     n/a     n/a     n/a       n/a    n/a          ``r30_survivors``
@@ -90,8 +92,9 @@ setup is +0.511 ns. Run r29a is the sign-off's design, bench, coverage
 and mutant checks on the bench with two random-start runs. Run r29b
 rebuilt the layout with the corrected extraction and ran the sign-off's
 timing checks. Run r29c is a working copy whose route stage estimated
-from the extraction rules, judged by the flow's final report only, and
-run r29 signs the layout of r29b off as release 1.5 from a clean
+from the extraction rules, judged by the flow's final report only. Runs r29d and r29e ran the
+kit's density deck on fill trials of the layout of r29b, and run r29
+signs the layout of r29b off as release 1.5 from a clean
 checkout; at 137.5 MHz setup is +0.685 ns. Run r30a is the sign-off's
 design, bench, coverage and mutant checks on the sources of release 1.5,
 and run r30b simulates two of its surviving mutants beside the unchanged

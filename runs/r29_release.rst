@@ -118,14 +118,16 @@ be needed first, and the command is one of the router's own.
 4 Metal density (left open)
 ===========================
 
-The kit's density deck was run on run r28's GDS, and once on run r29's
-layout with the fill that OpenROAD's density fill places under the
-platform's rules (one shape of 5 x 2 um, Metal1 to TopMetal1, TopMetal2
-left to the chip). Without fill, Metal2 to Metal5 miss the local rule of
-25% in every 800 x 800 um window, and with that fill Metal2 to Metal4
-still do (integration notes, section 10). The fill was not kept: it
-needs denser shapes and a timing view with fill, which this release
-does not have.
+The kit's density deck was run on run r28's GDS, and on run r29's layout
+with two trials of OpenROAD's density fill on Metal1 to TopMetal1,
+TopMetal2 left to the chip. Run r29d took the platform's fill rules (one
+shape of 5 x 2 um, 1.0 um from other metal). Run r29e took shapes of 5,
+3 and 2 um by 2 um, 0.42 um from other metal and 0.6 um apart. Without
+fill, Metal2 to Metal5 miss the local rule of 25% in every 800 x 800 um
+window. With r29d Metal2 to Metal4 still do, and with r29e Metal2 alone,
+at 24.7% over the outline (integration notes, section 10). Neither fill
+was checked against the kit's other rules or timed, and neither was
+kept.
 
 5 Verdicts
 ==========

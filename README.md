@@ -172,8 +172,10 @@ Open:
 - The macro has no metal fill, and its Metal2 to Metal5 miss the kit's
   local density rule (25% in every 800 x 800 um window). OpenROAD's
   density fill under the platform's rules still leaves Metal2 to Metal4
-  short. Denser fill, and timing with it, are needed before the chip's
-  density run can pass over the macro (integration notes, section 10).
+  short, and a denser trial Metal2 alone (24.7%). Fill that passes, its
+  check against the kit's other rules, and timing with it are needed
+  before the chip's density run can pass over the macro (run r29,
+  integration notes, section 10).
 - The kit SRAMs are black boxes in DRC and LVS, and some compare points
   of the RTL comparison rest on random cycles, not on a proof.
 - The 46-edge load of a correction word is checked only in corr_hold,
