@@ -138,6 +138,7 @@ puts $summary [format "hold_wns_ns         %.3f" [worst_slack -min -corner fast]
 puts $summary [format "slew_violations     %d" [sta::max_slew_violation_count]]
 puts $summary [format "cap_violations      %d" [sta::max_capacitance_violation_count]]
 puts $summary [format "fanout_violations   %d" [sta::max_fanout_violation_count]]
+puts $summary [format "metal_fill_shapes   %d" [llength [$block getFills]]]
 foreach line $clock_lines {
     puts $summary $line
 }

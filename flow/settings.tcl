@@ -208,6 +208,26 @@ set rc_rules_file        IHP_rcx_patterns.rules
 # take plain fill alone and decap goes in ahead of detailed routing
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Metal fill, so that every 800 x 800 um window of Metal1 to Metal5
+# reaches the kit's local density rule (MnFil.h, 25%) and TopMetal1 its
+# own; TopMetal2 is the chip's. Each layer lists its GDS layer, the fill
+# squares' sides in um, the space between fill shapes, the space to other
+# metal and the space to the outline. Metal1 to Metal5: sides of 2 to
+# 5 um (at least MnFil.a1, at most MnFil.a2), 0.6 um apart (MnFil.b),
+# 0.42 um from other metal (MnFil.c), 0.5 um inside the outline so that
+# the chip's wires at the edge keep MnFil.c. TopMetal1: sides of 5 and
+# 10 um (TM1Fil.a, TM1Fil.a1), 3 um from everything (TM1Fil.b, TM1Fil.c).
+# Run r31 reads the density with the kit's deck.
+set metal_fill {
+    Metal1    {gds 8   sides {5.0 4.0 3.0 2.0} fill_space 0.6 metal_space 0.42 outline_space 0.5}
+    Metal2    {gds 10  sides {5.0 4.0 3.0 2.0} fill_space 0.6 metal_space 0.42 outline_space 0.5}
+    Metal3    {gds 30  sides {5.0 4.0 3.0 2.0} fill_space 0.6 metal_space 0.42 outline_space 0.5}
+    Metal4    {gds 50  sides {5.0 4.0 3.0 2.0} fill_space 0.6 metal_space 0.42 outline_space 0.5}
+    Metal5    {gds 67  sides {5.0 4.0 3.0 2.0} fill_space 0.6 metal_space 0.42 outline_space 0.5}
+    TopMetal1 {gds 126 sides {10.0 5.0}        fill_space 3.0 metal_space 3.0  outline_space 3.0}
+}
+set metal_fill_datatype 22
+
 # Decap beside the tracker's datapath and the clock root. Each unit's
 # charge is taken from its busiest 64 cycles of the workload, drawn within
 # 2 ns of the edge, less its quiet loads, and held to 60 mV of droop, with
