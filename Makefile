@@ -420,7 +420,8 @@ check-adjacency-test: $(RESULTS)/place.odb
 # The project's own checks of what the sign-off does not measure, each
 # on the routed layout and the sign-off's parasitics, with the tests that
 # show the routed-layout checks failing on broken inputs
-OWN_CHECKS = check-floorplan scan-shift four-state port-clock port-clock-test clock-gates clock-gates-test regfile-paths regfile-paths-test \
+OWN_CHECKS = check-floorplan scan-shift four-state port-clock port-clock-test fill-timing fill-timing-test \
+             clock-gates clock-gates-test regfile-paths regfile-paths-test \
              handoff handoff-check handoff-check-test footprint-check footprint-check-test \
              random-start random-start-test stall-test
 
@@ -471,6 +472,30 @@ port-clock-test: $(RESULTS)/final.odb
 	    $(REPORTS)/final_func.port_clock.txt > $(BUILD)/port_clock_test/early_register.txt
 	! $(PORT_CLOCK) $(BUILD)/port_clock_test/early_register.txt
 	@echo "port-clock-test: the early register failed the check as it should"
+
+# The sign-off extracts without the metal fill, so the flow's final
+# report, whose extraction reads it, holds the timing with the fill: met
+# setup and hold in both modes at the 150 MHz grade, whose setup budgets
+# are the tighter ones
+FILL_TIMING     = python3 scripts/check_fill_timing.py
+FILL_TIMING_BAD = $(BUILD)/fill_timing_broken
+
+.PHONY: fill-timing fill-timing-test
+fill-timing: $(REPORTS)/final_func.summary.txt $(REPORTS)/final_shift.summary.txt
+	$(FILL_TIMING) $^
+
+# The check must fail on a copy of the functional report with 10 ps of
+# hold missed, and on a copy of the shift report that holds no fill
+fill-timing-test: $(REPORTS)/final_func.summary.txt $(REPORTS)/final_shift.summary.txt
+	@mkdir -p $(FILL_TIMING_BAD)
+	awk '$$1 == "hold_wns_ns" { $$2 = "-0.010" } { print }' $(REPORTS)/final_func.summary.txt \
+	    > $(FILL_TIMING_BAD)/final_func.summary.txt
+	awk '$$1 == "metal_fill_shapes" { $$2 = "0" } { print }' $(REPORTS)/final_shift.summary.txt \
+	    > $(FILL_TIMING_BAD)/final_shift.summary.txt
+	@for report in final_func final_shift; do \
+	    if $(FILL_TIMING) $(FILL_TIMING_BAD)/$$report.summary.txt; then \
+	        echo "the fill timing check passed the broken $$report report"; exit 1; fi; done
+	@echo "fill-timing-test: both broken reports failed the check as they should"
 
 # Each gate's flops against the ungated tree, and its enable timed at
 # both corners, in both modes
