@@ -967,7 +967,7 @@ ci-flow: synth place check-floorplan check-floorplan-test
 	@grep -q "^open_supply_pins *0" $(REPORTS)/place_supply.txt || { echo "supply pins left open"; exit 1; }
 	@echo "ci-flow: passed"
 
-picture: $(BUILD)/$(DESIGN).png $(BUILD)/$(DESIGN)_routed.png
+picture: $(BUILD)/$(DESIGN).png $(BUILD)/$(DESIGN)_routed.png $(BUILD)/$(DESIGN)_metal2_fill.png
 
 $(BUILD)/$(DESIGN).png: $(RESULTS)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
@@ -978,8 +978,14 @@ $(BUILD)/$(DESIGN)_routed.png: $(RESULTS)/final.odb flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 # The routed picture with 256 colours, as committed with a run record
-record-picture: $(BUILD)/$(DESIGN)_routed.png
+record-picture: $(BUILD)/$(DESIGN)_routed.png $(BUILD)/$(DESIGN)_metal2_fill.png
 	convert $< -colors 256 PNG8:$(BUILD)/$(DESIGN)_record.png
+	convert $(BUILD)/$(DESIGN)_metal2_fill.png -colors 16 PNG8:$(BUILD)/$(DESIGN)_metal2_fill_record.png
+
+# Metal2, the sparsest layer, with its fill, from the final GDS
+$(BUILD)/$(DESIGN)_metal2_fill.png: $(RESULTS)/final.gds flow/fill_picture.py
+	klayout -zz -r flow/fill_picture.py -rd gds=$(RESULTS)/final.gds -rd png=$@ -rd layer=10 -rd width=1200 \
+	    > $(LOGS)/picture_fill.log 2>&1
 
 tool-versions:
 	@$(TOOL_VERSIONS)
