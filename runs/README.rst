@@ -66,6 +66,9 @@ r29e   denser fill, density      (r29e)      n/a     n/a     n/a     n/a       n
 r29    release 1.5, PASS         b887052     +0.371  0.000   +0.077  0         0      47,457       ``r29_release``
 r30a   mutant survivors, checks  9b666b8     n/a     n/a     n/a     n/a       n/a    n/a          ``r30_survivors``
 r30b   mutants beside clean RTL  9b666b8     n/a     n/a     n/a     n/a       n/a    n/a          ``r30_survivors``
+r31a   metal fill, sign-off      (r31a)      +0.371  0.000   +0.077  0         0      47,457       ``r31_fill``
+r31b   antennas, no diodes       b887052     n/a     n/a     n/a     n/a       0      n/a          ``r31_fill``
+r31    release 1.5.1, PASS       1bd7020     +0.371  0.000   +0.077  0         0      47,457       ``r31_fill``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -98,4 +101,10 @@ signs the layout of r29b off as release 1.5 from a clean
 checkout; at 137.5 MHz setup is +0.685 ns. Run r30a is the sign-off's
 design, bench, coverage and mutant checks on the sources of release 1.5,
 and run r30b simulates two of its surviving mutants beside the unchanged
-RTL.
+RTL. Run r31a is a working copy that added the metal fill to the layout
+of r29 and ran the whole sign-off under the 150 MHz configuration and
+the kit's density deck; run r31b ran the kit's antenna deck without the
+diodes' credit on release 1.5's GDS; and run r31 signs the filled layout
+off as release 1.5.1 from a clean checkout. Their slack columns are the
+sign-off's, whose extraction reads no fill; the flow's extraction with
+the fill reads +0.231 ns of setup and +0.086 ns of hold at 150 MHz.
