@@ -17,8 +17,10 @@ inside. One layout serves two speed grades, 137.5 MHz (7.27 ns) and
 its supply straps, and it leaves TopMetal2 to the chip. The ports, links
 and registers are specified in the interface description.
 
-Release 1.5 is the macro's next full layout, in the footprint of release
-1.0, closed at the 150 MHz grade and signed off at both grades. Release
+Release 1.5.1 is release 1.5's layout with metal fill inside the outline,
+signed off at both grades. Release 1.5 (release commit b887052, run r29)
+is the macro's next full layout, in the footprint of release 1.0, closed
+at the 150 MHz grade and signed off at both grades. Release
 1.4 (release commit 2198014, run r26) is a full layout at 137.5 MHz in
 the same footprint. Release 1.3 (commit 099ca7e) is an ECO on release 1.2's
 layout (base commit 2869463), signed off with it from a clean checkout in
@@ -26,7 +28,7 @@ run r24. Release 1.2 (RTL frozen at commit 7c4df44, release commit
 2869463) passed the whole sign-off and the project's checks from a clean
 checkout (run r22). Release 1.1 stays at commit 6428581 (RTL 0239aa3, run
 r19) and release 1.0 at commit b737524 (run r08). Sections 2 to 7 give
-release 1.0's figures where they name run r06 or r08; sections 1.1 to 1.5
+release 1.0's figures where they name run r06 or r08; sections 1.1 to 1.6
 say what changed for the chip.
 
 1.1 Changes for the chip in release 1.1
@@ -184,8 +186,33 @@ the chip:
   run and 17 at most over all runs (a discarded word inside a burst),
   which is 116.3 and 123.6 ns at 7.27 ns and 106.7 and 113.3 ns at
   6.666 ns.
-* The macro still has no metal fill, and its Metal2 to Metal5 fall short
-  of the kit's local density rule inside the outline (section 10).
+* Release 1.5 has no metal fill, and its Metal2 to Metal5 fall short of
+  the kit's local density rule inside the outline (section 10).
+
+1.6 Changes for the chip in release 1.5.1
+=========================================
+
+Release 1.5.1 is release 1.5's layout with metal fill added inside the
+outline on Metal1 to Metal5 and TopMetal1 (section 10). The cells,
+wires and vias are release 1.5's: the routed DEF before the fill is the
+same file as release 1.5's (SHA-256 d626e0f1...cb61b2, run r31). For the
+chip:
+
+* Only the GDS changes. The LEF, the netlist, both Liberty models, both
+  SPEF files and the three SDC files of ``make handoff`` are the same
+  as release 1.5's, apart from the date in each SPEF's header (run r31),
+  since the extraction that they come from reads no fill.
+* Every 800 x 800 um window inside the outline meets the kit's local
+  density rules on Metal1 to Metal5 and TopMetal1. The chip's fill leaves
+  the outline alone below TopMetal2, and the chip's Metal2 and Metal3
+  outside the macro must bring those layers' global density to 35%
+  (section 10).
+* The views hold no fill capacitance. In the flow's extraction the fill
+  takes about 0.09 ns from the worst setup path at the slow corner, and
+  the chip should allow that much on the macro's port paths (section
+  10).
+* The footprint, the pins, the budgets, the grades and the estimate
+  latency are release 1.5's.
 
 =========================
 2 Outline and Placement
@@ -519,55 +546,95 @@ coverage was measured.
 
 The macro's rows hold decap cells (``sg13g2_decap_8``) beside the execution
 units and the clock root (specification, section 11.1) and filler cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``) in the rest, and the macro has no
-metal fill. Inside the outline the
-layout uses Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and TopMetal2 is
-empty.
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) in the rest. Inside the outline
+the layout uses Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and
+TopMetal2 is empty.
 
-TopMetal2 over the macro is the chip's, and the chip's fill covers it there.
-Below TopMetal2 the chip's fill leaves the outline alone, because fill
-there would add capacitance that the macro's parasitics and models do not
-hold.
+From release 1.5.1 the macro carries its own metal fill on Metal1 to
+Metal5 and TopMetal1. The flow's last stage adds it to the routed
+database with OpenROAD's density fill (``flow/finish.tcl``, rules in
+``flow/settings.tcl``), so the DEF holds it as fill and the GDS on each
+layer's filler datatype (22):
 
-The kit's density deck, run on the macro's GDS alone, shows that the
-macro cannot meet the local rule on its own. The table gives the global
-density of each layer over the outline without fill (run r28's layout),
-and with two trials of OpenROAD's density fill on Metal1 to TopMetal1 of
-run r29's layout, with TopMetal2 left to the chip. The first trial takes
-the platform's fill rules, one shape of 5 x 2 um kept 1.0 um from other
-metal (run r29d). The second takes shapes of 5, 3 and 2 um by 2 um, kept
-0.42 um from other metal and 0.6 um from each other (run r29e).
+* Metal1 to Metal5: squares and rectangles of 2 to 5 um a side (the kit's
+  least and greatest filler width), 0.6 um apart, 0.42 um from other
+  metal (MnFil.c) and 0.5 um inside the outline, so that a chip wire at
+  the edge keeps MnFil.c too;
+* TopMetal1: shapes of 5 and 10 um a side, 3 um from other metal, from
+  each other and from the outline (TM1Fil.a, TM1Fil.a1, TM1Fil.b,
+  TM1Fil.c).
 
-===========  =============  ==============  ==============  ===================
-Layer        Without fill   Trial r29d      Trial r29e      Minimum (global)
-===========  =============  ==============  ==============  ===================
-Metal1       33.5%          34.3%           39.6%           35%
-Metal2       12.7%          17.5%           24.7%           35%
-Metal3       17.4%          22.6%           28.5%           35%
-Metal4       13.1%          26.5%           37.7%           35%
-Metal5       14.5%          32.3%           43.7%           35%
-TopMetal1    5.7%           35.5%           41.3%           25%
-TopMetal2    0.0%           0.0%            0.0%            25%
-===========  =============  ==============  ==============  ===================
+Run r31 placed 32,306, 36,868, 26,852, 46,897, 49,248 and 8,958 shapes on
+these layers. The sign-off's DRC, with the extra rules (MnFil.a1, MnFil.b,
+MnFil.d), ran on the GDS with the fill and found no marker, and its
+routing check traced the fill with the wires and found no short (run
+r31).
 
-Without fill, the local rule (metal and fill at least 25% in every
-800 x 800 um window, MnFil.h) fails on Metal2 to Metal5. It still fails
-on Metal2 to Metal4 with the first trial, and on Metal2 alone with the
-second. The global rules hold for the whole chip and are given here only
-for scale. The macro's metal therefore needs fill inside the outline, at
-least as dense as the second trial's and more on Metal2, before the
-chip's density run can pass over it. Neither trial was checked against
-the kit's other rules or timed, and both were left out of the release.
-That fill, and the extraction and timing with it, are open in release
-1.5. The sign-off's extraction reads no fill, and the slow corner's
-capacitance factor of 1.12 is the only allowance for it.
+The kit's density deck, run on the macro's GDS alone, gives the density
+of each layer over the outline without fill (run r28's layout), with the
+two trials of release 1.5 (runs r29d and r29e, left out of it) and with
+release 1.5.1's fill (run r31):
+
+===========  =============  ==============  ==============  ==============  ===================
+Layer        Without fill   Trial r29d      Trial r29e      Fill, r31       Minimum (global)
+===========  =============  ==============  ==============  ==============  ===================
+Metal1       33.5%          34.3%           39.6%           40.5%           35%
+Metal2       12.7%          17.5%           24.7%           29.2%           35%
+Metal3       17.4%          22.6%           28.5%           30.4%           35%
+Metal4       13.1%          26.5%           37.7%           43.1%           35%
+Metal5       14.5%          32.3%           43.7%           48.0%           35%
+TopMetal1    5.7%           35.5%           41.3%           45.3%           25%
+TopMetal2    0.0%           0.0%            0.0%            0.0%            25%
+===========  =============  ==============  ==============  ==============  ===================
+
+Trial r29d took the platform's fill rules (one shape of 5 x 2 um, 1.0 um
+from other metal), and trial r29e shapes of 5, 3 and 2 um by 2 um. With
+release 1.5.1's fill the local rules hold on every layer that the macro
+uses: metal and fill between 25% and 75% in every 800 x 800 um window
+(M1Fil.h to M5Fil.h and .k) and the TopMetal1 rules. The deck then
+reports three rules only, and all three judge the whole chip:
+
+* M2.j and M3.j, at least 35% of Metal2 and Metal3 over the chip. Over
+  the macro these layers reach 29.2% and 30.4%, so the rest of the chip
+  must make up the difference: its Metal2 must average at least
+  35% + 5.8% x A / (C - A), where A is the macro's 2.239 mm2 and C the
+  chip's area (for example 40.8% on a chip of twice the macro's area),
+  and its Metal3 35% + 4.6% x A / (C - A).
+* TM2.c, at least 25% of TopMetal2 over the chip. TopMetal2 over the
+  macro is the chip's, and its supply grid and fill there count.
+
+The chip's fill leaves the outline below TopMetal2 alone: the macro is
+filled there, and more fill would add capacitance that no view holds.
+
+The sign-off extracts the layout without the fill, and the hand-off's
+parasitics and models come from the same extraction (section 11), so
+neither holds the fill's capacitance. The flow's own extraction of the
+final database reads the fill. On run r31's layout it gives, at 150 MHz:
+
+==================================  =============  ==============
+Figure (flow's final report)        Without fill   With the fill
+==================================  =============  ==============
+Setup, slow corner                  +0.321 ns      +0.231 ns
+Hold, fast corner                   +0.084 ns      +0.086 ns
+Port registers' clock, slow mean    1.711 ns       1.804 ns
+Port registers' clock, fast mean    0.681 ns       0.714 ns
+==================================  =============  ==============
+
+``make fill-timing`` holds that report to met setup and hold in both
+modes, and fails on a report with no fill in it. The fill thus costs the
+worst path about 0.09 ns at the slow corner in that extraction, and the
+port registers' clock comes about 0.09 ns later at the slow corner and
+0.03 ns later at the fast one. The chip should allow that much on the
+macro's port paths, which the views give without the fill. The flow's
+extraction and the sign-off's differ net by net (section 11), and the
+fill's effect was not measured with the sign-off's extraction.
 
 =====================
 11 Hand-Off Views
 =====================
 
 The views for the chip are listed below. ``make handoff`` writes release
-1.5's into ``build/flow/handoff/`` from the routed database as it stands,
+1.5.1's into ``build/flow/handoff/`` from the routed database as it stands,
 which a clean checkout builds first with ``make finish`` and ``make gds``.
 ``make signoff`` runs the sign-off at both grades and ends with the
 project's own checks on that layout, among them the hand-off views, their
@@ -583,8 +650,9 @@ were written from.
 ==============================  ========================================================
 File                            Content
 ==============================  ========================================================
-``oneseg_sync.gds``             final layout with the kit's cells and SRAMs merged in,
-                                written by ``make gds`` and copied
+``oneseg_sync.gds``             final layout with the kit's cells and SRAMs merged in
+                                and the metal fill, written by ``make gds`` and
+                                copied
 ``oneseg_sync.lef``             abstract with the outline, 220 signal pins on their
                                 edges, 25 TopMetal1 straps for each supply and
                                 obstructions on Metal1 to TopMetal1 over the outline

@@ -1928,6 +1928,26 @@ The layout has no spare cells, because every cell must serve the function
 mapped netlist can be rewired, as release 1.3 was, and otherwise as the
 smallest change of cells in free sites.
 
+10.8 Metal fill
+===============
+
+From release 1.5.1 the flow's last stage fills the routed layout on
+Metal1 to Metal5 and TopMetal1, after the routed ECO, so that no cell,
+wire or via moves for it. The rules stand in ``flow/settings.tcl``:
+shapes of 2 to 5 um a side on Metal1 to Metal5, 0.6 um apart, 0.42 um
+from other metal and 0.5 um inside the outline, and shapes of 5 and
+10 um on TopMetal1, 3 um from everything. TopMetal2 stays the chip's.
+Every 800 x 800 um window of these layers then holds at least 25% of
+metal and fill, the kit's local density rule; over the outline Metal2
+and Metal3 stay under the chip's global 35% (run r31, integration notes,
+section 10).
+
+The sign-off's extraction and the hand-off's read no fill. The flow's
+final report extracts with it, and ``make fill-timing`` holds that
+report to met setup and hold in both modes: at 150 MHz the fill takes
+0.090 ns from the worst setup path (+0.231 ns left) and leaves hold at
++0.086 ns (run r31).
+
 =======================================
 11 Power Grid and IR Drop
 =======================================

@@ -17,7 +17,22 @@ interpolator, puts a channel estimate beside every carrier. The block holds
 five kit SRAMs and a 16-entry standard-cell register file with four read
 and two write ports.
 
-![Routed layout, run r29 (release 1.5)](runs/r29_routed.png)
+![Routed layout, run r29 (release 1.5; release 1.5.1's cells and wires are the same, and the picture leaves the fill out)](runs/r29_routed.png)
+
+![Metal2 in grey with its fill in orange, run r31 (release 1.5.1)](runs/r31_metal2_fill.png)
+
+**Release 1.5.1** adds metal fill to release 1.5's layout. The flow's
+last stage fills Metal1 to Metal5 and TopMetal1 inside the outline, and
+every 800 x 800 um window of these layers then meets the kit's local
+density rule; the cells, wires and vias, the RTL and every hand-off view
+but the GDS are release 1.5's (integration notes, sections 1.6 and 10).
+The release commit is 1bd7020. From a clean checkout of it, `make
+signoff` and `make signoff-release` gave SIGNOFF PASS under both
+configurations with every project check passed (run r31), and every
+figure below comes from that run unless a row names another. The
+sign-off's extraction reads no fill, so its figures are release 1.5's
+to the last digit; the timing with the fill comes from the flow's own
+extraction (`make fill-timing`).
 
 **Release 1.5** adds the 150 MHz grade. The same function, in release
 1.0's footprint, is laid out once against the 150 MHz grade's constraints
@@ -37,8 +52,7 @@ sign-off's hold (specification, section 10.6), and two runs of the
 top-level testbench start from a random state (run r29). The release
 commit is b887052. From a clean checkout of it, `make signoff` and
 `make signoff-release` gave SIGNOFF PASS under both configurations with
-every project check passed (run r29), and every figure below comes from
-that run unless a row names another. Run r28 (commit 3d60256) had signed
+every project check passed (run r29). Run r28 (commit 3d60256) had signed
 off the layout before the extraction was corrected.
 
 Release 1.4 (release commit 2198014, RTL frozen at 007b9ca, run r26) stays
@@ -52,36 +66,54 @@ tags: check out these commits by their hashes.
 ## Targets and results
 
 The table gives every target of the customer's requirements and of the
-150 MHz grade against the figures of run r29, or of the run named, with
+150 MHz grade against the figures of run r31, or of the run named, with
 release 1.4's (run r25f, at 137.5 MHz) beside them. Where one figure
 stands for both grades, the layout gives the same value under both
 configurations.
 
-| Target | Requirement | Release 1.5, 137.5 MHz | Release 1.5, 150 MHz | Release 1.4 | Run |
+| Target | Requirement | Release 1.5.1, 137.5 MHz | Release 1.5.1, 150 MHz | Release 1.4 | Run |
 |---|---|---|---|---|---|
-| Setup, slow corner, OCV, 0.22 ns uncertainty | met at the grade's period | +0.685 ns | +0.371 ns | +0.206 ns | r29 |
-| Hold, fast corner, 0.05 ns uncertainty | met | +0.077 ns (both grades, both modes) | | +0.073 ns | r29 |
-| Scan shift at 25 MHz | setup and hold met | +18.71 ns setup, +0.102 ns hold | | +18.36, +0.073 ns | r29 |
-| `fft_ready` output (FFT link, 4.73 and 4.34 ns outside) | met | +0.754 ns | +0.540 ns | +0.206 ns | r29 |
-| Port budgets through the hand-off models | each port group meets its grade's budget | met, `make handoff-check` | met, `scan_en` the tightest (+0.181 ns) | met | r29 |
-| Port registers' clock window | within 0.5 ns of their mean at every corner | 286 registers within 0.216 ns; `fft_ready`'s register a listed offset, 0.74 ns ahead in the flow's final report | | 287 within 0.337 ns | r29, `make port-clock` |
-| Clock insertion delay, slow corner | | 1.678 ns; slew 61.6 ps (limit 150 ps); 1,513 buffers | | 1.754 ns, 64.6 ps, 1,527 | r29 |
-| Power, sign-off's workload (12,532 cycles) | at most 50.0 mW | 32.03 mW | 34.93 mW | 32.02 mW | r29 |
-| Static IR drop | at most 3% per rail | 0.074% VDD, 0.064% VSS | 0.081%, 0.070% | 0.120%, 0.114% | r29 |
-| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | 432 | r29, bench workload |
-| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | the same cycles | 16 (17) | r29, bench and gatesim |
-| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | 12 of 12 at 6.666 ns | 12 of 12 | r29, bench and gatesim |
-| Gates during reset, test pins | a register behind a gate leaves reset as in silicon | every gate open while the internal reset is low; random starts, seeds 1 to 20, pass; the gate test-pin bench checks every gate cell | | the same, without the test-pin bench | r29, `make random-start` |
-| Register-file paths | no exception, both corners, both grades | met | met | met at 137.5 MHz | r29, `make regfile-paths` |
-| Register file borders the execution units | one region beside them | 0.0 um from the complex multiplier and the reciprocal unit, 0.0 and 18.9 um from the two multiply-accumulate units (bound 147 um) | | 0.0, 0.0, 40.7, 66.8 um | r29, floorplan check |
-| Outline and pins | release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and 270 pin shapes equal to release 1.0's LEF (`make footprint-check`) | | equal | r29 |
-| Utilization | 53% at the outline's freeze | 52.3% start, 65% routed | | 51.8%, 62.4% | r29 |
-| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | | 0, clean, 0 | r29 |
-| Cells | about 32,000 | 47,457 logic cells (synthesis 49,088) | | 46,256 (48,083) | r29 |
-| Coverage, mutants | at least release 1.3's 29 of 30 | 99.9% lines, 99.7% branches; 29 of 30, control 18 of 20 (28 and 18 at the release bars) | | 99.9%, 99.7%; 28 of 30, 18 of 20 | r29 |
+| Setup, slow corner, OCV, 0.22 ns uncertainty | met at the grade's period | +0.685 ns | +0.371 ns | +0.206 ns | r31 |
+| Hold, fast corner, 0.05 ns uncertainty | met | +0.077 ns (both grades, both modes) | | +0.073 ns | r31 |
+| Scan shift at 25 MHz | setup and hold met | +18.71 ns setup, +0.102 ns hold | | +18.36, +0.073 ns | r31 |
+| `fft_ready` output (FFT link, 4.73 and 4.34 ns outside) | met | +0.754 ns | +0.540 ns | +0.206 ns | r31 |
+| Port budgets through the hand-off models | each port group meets its grade's budget | met, `make handoff-check` | met, `scan_en` the tightest (+0.181 ns) | met | r31 |
+| Port registers' clock window | within 0.5 ns of their mean at every corner | 286 registers within 0.216 ns; `fft_ready`'s register a listed offset, 0.78 ns ahead in the flow's final report (0.74 ns without the fill) | | 287 within 0.337 ns | r31, `make port-clock` |
+| Clock insertion delay, slow corner | | 1.678 ns; slew 61.6 ps (limit 150 ps); 1,513 buffers | | 1.754 ns, 64.6 ps, 1,527 | r31 |
+| Power, sign-off's workload (12,532 cycles) | at most 50.0 mW | 32.03 mW | 34.93 mW | 32.02 mW | r31 |
+| Static IR drop | at most 3% per rail | 0.074% VDD, 0.064% VSS | 0.081%, 0.070% | 0.120%, 0.114% | r31 |
+| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | 432 | r31, bench workload |
+| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | the same cycles | 16 (17) | r31, bench and gatesim |
+| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | 12 of 12 at 6.666 ns | 12 of 12 | r31, bench and gatesim |
+| Gates during reset, test pins | a register behind a gate leaves reset as in silicon | every gate open while the internal reset is low; random starts, seeds 1 to 20, pass; the gate test-pin bench checks every gate cell | | the same, without the test-pin bench | r31, `make random-start` |
+| Register-file paths | no exception, both corners, both grades | met | met | met at 137.5 MHz | r31, `make regfile-paths` |
+| Register file borders the execution units | one region beside them | 0.0 um from the complex multiplier and the reciprocal unit, 0.0 and 18.9 um from the two multiply-accumulate units (bound 147 um) | | 0.0, 0.0, 40.7, 66.8 um | r31, floorplan check |
+| Outline and pins | release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and 270 pin shapes equal to release 1.0's LEF (`make footprint-check`) | | equal | r31 |
+| Utilization | 53% at the outline's freeze | 52.3% start, 65% routed | | 51.8%, 62.4% | r31 |
+| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | | 0, clean, 0 | r31 |
+| Metal density, kit's deck, every 800 x 800 um window | at least 25% (chip rule, MnFil.h) | met on Metal1 to Metal5 and TopMetal1; over the outline Metal2 29.2%, Metal3 30.4% (the chip's global rule is 35%) | | no fill | r31 |
+| Timing with the metal fill, flow's extraction | met | | +0.231 ns setup, +0.086 ns hold (+0.321, +0.084 without the fill) | n/a | r31, `make fill-timing` |
+| Cells | about 32,000 | 47,457 logic cells (synthesis 49,088) | | 46,256 (48,083) | r31 |
+| Coverage, mutants | at least release 1.3's 29 of 30 | 99.9% lines, 99.7% branches; 29 of 30, control 18 of 20 (28 and 18 at the release bars) | | 99.9%, 99.7%; 28 of 30, 18 of 20 | r31 |
 | Doppler tracking, TU6 at 80 Hz, mode 3, 25 dB | follows 80 Hz | unchanged model and bit-exact RTL: -19.1 to -13.0 dB over a run | | same | r10, model study |
 
 ## Closed and open
+
+Closed in release 1.5.1:
+
+- Metal fill. The flow's last stage fills Metal1 to Metal5 with shapes of
+  2 to 5 um and TopMetal1 with shapes of 5 and 10 um, within the kit's
+  filler widths and spaces and 0.5 um (TopMetal1 3 um) inside the outline.
+  The kit's density deck on run r31's GDS finds every 800 x 800 um window
+  of these layers at 25% or more; the sign-off's DRC with the extra rules,
+  its LVS and its routing check, which traces the fill, pass with it.
+- Timing with the fill: the sign-off's extraction reads no fill, so `make
+  fill-timing` holds the flow's final report, whose extraction does, to
+  met setup and hold in both modes (+0.231 ns setup and +0.086 ns hold at
+  150 MHz, against +0.321 and +0.084 ns without the fill), and `make
+  fill-timing-test` shows it failing on broken reports.
+- The kit's antenna deck with the diodes' credit taken away found no
+  marker on release 1.5's GDS (run r31b); the macro has no antenna diode.
 
 Closed in release 1.5:
 
@@ -139,7 +171,8 @@ Open:
   mutants 95 and 104 change only internal state that no output uses (run
   r30, specification, section 7).
 - `fft_ready`'s register is clocked 0.74 ns ahead of the port registers'
-  mean, past the 0.5 ns window, as a listed offset in both
+  mean (0.78 ns in the flow's final report, which reads the fill), past
+  the 0.5 ns window, as a listed offset in both
   configurations (design review, section 12, S1). Its data input, which
   takes the FFT inputs through their hold padding, then has +0.554 ns at
   150 MHz.
@@ -169,13 +202,16 @@ Open:
 - `scan_mode` has no arc in the Liberty models: it is a static input that
   the chip sets only with the clock stopped (integration notes, section
   7.3).
-- The macro has no metal fill, and its Metal2 to Metal5 miss the kit's
-  local density rule (25% in every 800 x 800 um window). OpenROAD's
-  density fill under the platform's rules still leaves Metal2 to Metal4
-  short, and a denser trial Metal2 alone (24.7%). Fill that passes, its
-  check against the kit's other rules, and timing with it are needed
-  before the chip's density run can pass over the macro (run r29,
-  integration notes, section 10).
+- Over the outline Metal2 reaches 29.2% and Metal3 30.4% with the fill,
+  under the kit's global rule of 35%, which holds for the whole chip: the
+  chip's Metal2 and Metal3 outside the macro must make up the difference
+  (integration notes, section 10). The sign-off's density check was not
+  run, since its global rules and TopMetal2's judge a chip.
+- The sign-off and the hand-off views are extracted without the fill. In
+  the flow's extraction the fill costs the worst setup path 0.09 ns at
+  the slow corner and delays the port registers' clock by about 0.09 ns
+  at the slow corner, which the views do not hold; the fill's effect was
+  not measured with the sign-off's extraction.
 - The kit SRAMs are black boxes in DRC and LVS, and some compare points
   of the RTL comparison rest on random cycles, not on a proof.
 - The 46-edge load of a correction word is checked only in corr_hold,
@@ -206,9 +242,9 @@ broken-input test, and the stalls run on release 1.2's load condition
 grade's constraints with its floorplan checks, the equivalence proof of
 the placed netlist, the early constraint check on the placed layout under
 both configurations and the scan shift and four-state simulations. It
-took 7.3 minutes alone in a fresh clone of the release commit b887052,
-with an empty HOME. In run r29 `make signoff` took 39 minutes and `make
-signoff-release` 18.
+took 7.1 minutes alone in a fresh clone of the release commit 1bd7020,
+with an empty HOME. In run r31 `make signoff` took 38 minutes and `make
+signoff-release` 17.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off under both configurations side by side
@@ -217,8 +253,9 @@ whole sign-off under both configurations side by side
 the project's own checks on the routed layout with the sign-off's
 parasitics: the floorplan and adjacency check, the scan chains, the
 four-state outputs after reset, the port-register clock window with its
-listed offset, each clock gate's flip-flops against the ungated mean with
-every enable and test enable timed, the register-file paths at both
+listed offset, the timing with the metal fill, each clock gate's
+flip-flops against the ungated mean with every enable and test enable
+timed, the register-file paths at both
 corners and both grades, the hand-off views with their read-in at each
 grade, the footprint against release 1.0's, the workload from random
 starts for seeds 1 to 20 (`make random-start`), and the tests that show
