@@ -1355,3 +1355,11 @@ numbering of section 11 and are listed in the following table.
        flip-flops: 11 of them lie 50 to 195 um from their pins
        (``scan_out[7]`` the farthest), and the ``sync_error`` flip-flops
        28 to 105 um from theirs, all with +0.3 ns or more at their ports.
+       On the layout of runs r29 and r31 the clock stage's hold repair
+       puts a delay cell between 25 of the 28 FFT inputs and their
+       buffers, 12 to 62 um from the pin, since every FFT input needs
+       hold padding. Holding the port buffers and the nets from their
+       pins from placement on moved those cells behind the buffers and
+       brought every buffered port's first cell within 45 um of its pin,
+       but setup at 150 MHz then read +0.166 ns against +0.371 ns on the
+       phase slope's path, so that trial (run r32a) was not taken in.

@@ -69,6 +69,7 @@ r30b   mutants beside clean RTL  9b666b8     n/a     n/a     n/a     n/a       n
 r31a   metal fill, sign-off      (r31a)      +0.371  0.000   +0.077  0         0      47,457       ``r31_fill``
 r31b   antennas, no diodes       b887052     n/a     n/a     n/a     n/a       0      n/a          ``r31_fill``
 r31    release 1.5.1, PASS       1bd7020     +0.371  0.000   +0.077  0         0      47,457       ``r31_fill``
+r32a   port cells held, slack    (r32a)      +0.166  0.000   +0.095  0         n/a    n/a          ``r32_port_hold``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -107,4 +108,7 @@ the kit's density deck; run r31b ran the kit's antenna deck without the
 diodes' credit on release 1.5's GDS; and run r31 signs the filled layout
 off as release 1.5.1 from a clean checkout. Their slack columns are the
 sign-off's, whose extraction reads no fill; the flow's extraction with
-the fill reads +0.231 ns of setup and +0.086 ns of hold at 150 MHz.
+the fill reads +0.231 ns of setup and +0.086 ns of hold at 150 MHz. Run
+r32a is a working copy that held the port buffers and their nets from
+placement on, judged by the sign-off's timing checks only; it was not
+taken in.

@@ -188,7 +188,11 @@ Open:
   end of the flow, so it was not taken in (run r29, section 3).
 - 11 port buffers away from the FFT link, and the `sync_error`
   registers, lie 50 to 195 um from their pins, where the later stages'
-  repair moved them, each with +0.3 ns or more at its port.
+  repair moved them, each with +0.3 ns or more at its port. At 25 of the
+  28 FFT inputs a hold delay cell stands between the pin and the buffer,
+  12 to 62 um from the pin. Holding the port buffers and their nets from
+  placement on cured both, but cost the phase slope's path 0.2 ns of
+  setup at 150 MHz, so it was not taken in (run r32a).
 - The block's own decap (724 pF) still cannot hold a 60 mV droop over the
   first 2 ns after the edge alone; the chip's on-die capacitance must
   supply the rest (specification, section 11.1). No dynamic drop analysis
