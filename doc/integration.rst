@@ -208,9 +208,9 @@ chip:
   outside the macro must bring those layers' global density to 35%
   (section 10).
 * The views hold no fill capacitance. In the flow's extraction the fill
-  takes about 0.09 ns from the worst setup path at the slow corner, and
-  the chip should allow that much on the macro's port paths (section
-  10).
+  takes up to 0.16 ns of setup from the macro's outputs at the slow
+  corner and up to 0.04 ns of hold from its inputs at the fast corner,
+  and the chip should allow that much (section 10).
 * The footprint, the pins, the budgets, the grades and the estimate
   latency are release 1.5's.
 
@@ -621,13 +621,28 @@ Port registers' clock, fast mean    0.681 ns       0.714 ns
 ==================================  =============  ==============
 
 ``make fill-timing`` holds that report to met setup and hold in both
-modes, and fails on a report with no fill in it. The fill thus costs the
-worst path about 0.09 ns at the slow corner in that extraction, and the
-port registers' clock comes about 0.09 ns later at the slow corner and
-0.03 ns later at the fast one. The chip should allow that much on the
-macro's port paths, which the views give without the fill. The flow's
-extraction and the sign-off's differ net by net (section 11), and the
-fill's effect was not measured with the sign-off's extraction.
+modes, and fails on a report with no fill in it. Endpoint by endpoint,
+the same report without and with the fill (runs r29 and r31) moves as
+follows:
+
+==================================  ===========  ===============  ======================
+Paths (count)                       Median       Range            Worst slack
+==================================  ===========  ===============  ======================
+Setup, slow, to output ports (154)  -0.116 ns    -0.160, -0.060   +0.364 to +0.231 ns
+Setup, slow, from input ports       +0.061 ns    -0.051, +0.083   +0.367 to +0.401 ns
+Setup, slow, register to register   -0.016 ns    -0.215, +0.038   +0.321 to +0.257 ns
+Hold, fast, from input ports        -0.031 ns    -0.040, +0.001   +0.120 to +0.086 ns
+Hold, fast, to output ports         +0.040 ns    +0.021, +0.054   +0.556 to +0.577 ns
+==================================  ===========  ===============  ======================
+
+The fill slows the clock tree as well as the data, so the output ports
+lose setup and the input ports gain it, and the input ports lose a
+little hold. With the fill the worst setup path of the macro is the
+output ``sync_guard[1]``. The views give the ports without the fill, so
+the chip should allow up to 0.16 ns of setup on the macro's outputs at
+the slow corner and 0.04 ns of hold on its inputs at the fast corner.
+The flow's extraction and the sign-off's differ net by net (section 11),
+and the fill's effect was not measured with the sign-off's extraction.
 
 =====================
 11 Hand-Off Views

@@ -1944,9 +1944,10 @@ section 10).
 
 The sign-off's extraction and the hand-off's read no fill. The flow's
 final report extracts with it, and ``make fill-timing`` holds that
-report to met setup and hold in both modes: at 150 MHz the fill takes
-0.090 ns from the worst setup path (+0.231 ns left) and leaves hold at
-+0.086 ns (run r31).
+report to met setup and hold in both modes: at 150 MHz the worst setup
+slack falls from +0.321 to +0.231 ns, now at the output ``sync_guard[1]``,
+since the fill slows the clock tree as well as the data, and hold reads
++0.086 ns (run r31; integration notes, section 10).
 
 =======================================
 11 Power Grid and IR Drop

@@ -130,11 +130,27 @@ and its test failed both broken copies::
     fill timing: build/flow/fill_timing_broken/final_shift.summary.txt: 0 fill shapes, setup +18.584 ns, hold +0.086 ns: FAIL
     fill-timing-test: both broken reports failed the check as they should
 
-In that extraction the fill takes 0.090 ns from the worst setup path at
-the slow corner and puts the port registers' clock about 0.09 ns later
-at the slow corner. The flow's extraction differs from the sign-off's net
-by net (tools/README.rst), so these are the fill's effect in the one
-extraction that reads it, not a sign-off figure.
+Endpoint by endpoint, the functional report of run r29's build and of
+run r31's moved as follows with the fill (slack with the fill less slack
+without it):
+
+==================================  ===========  ===============  ======================
+Paths (count)                       Median       Range            Worst slack
+==================================  ===========  ===============  ======================
+Setup, slow, to output ports (154)  -0.116 ns    -0.160, -0.060   +0.364 to +0.231 ns
+Setup, slow, from input ports       +0.061 ns    -0.051, +0.083   +0.367 to +0.401 ns
+Setup, slow, register to register   -0.016 ns    -0.215, +0.038   +0.321 to +0.257 ns
+Hold, fast, from input ports        -0.031 ns    -0.040, +0.001   +0.120 to +0.086 ns
+Hold, fast, to output ports         +0.040 ns    +0.021, +0.054   +0.556 to +0.577 ns
+==================================  ===========  ===============  ======================
+
+In that extraction the fill slows the clock tree as well as the data:
+the port registers' clock comes about 0.09 ns later at the slow corner,
+so the outputs lose setup and the inputs gain it, and the worst setup
+path becomes the output ``sync_guard[1]`` (+0.231 ns). The flow's
+extraction differs from the sign-off's net by net (tools/README.rst), so
+these are the fill's effect in the one extraction that reads it, not a
+sign-off figure.
 
 5 Verdicts
 ==========

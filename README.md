@@ -212,10 +212,12 @@ Open:
   (integration notes, section 10). The sign-off's density check was not
   run, since its global rules and TopMetal2's judge a chip.
 - The sign-off and the hand-off views are extracted without the fill. In
-  the flow's extraction the fill costs the worst setup path 0.09 ns at
-  the slow corner and delays the port registers' clock by about 0.09 ns
-  at the slow corner, which the views do not hold; the fill's effect was
-  not measured with the sign-off's extraction.
+  the flow's extraction the fill takes 0.06 to 0.16 ns of setup from the
+  outputs at the slow corner (the worst path becomes the output
+  `sync_guard[1]`, +0.231 ns at 150 MHz) and up to 0.04 ns of hold from
+  the inputs at the fast corner, which the views do not hold; the fill's
+  effect was not measured with the sign-off's extraction (integration
+  notes, section 10).
 - The kit SRAMs are black boxes in DRC and LVS, and some compare points
   of the RTL comparison rest on random cycles, not on a proof.
 - The 46-edge load of a correction word is checked only in corr_hold,
