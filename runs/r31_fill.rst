@@ -148,7 +148,7 @@ In that extraction the fill slows the clock tree as well as the data:
 the port registers' clock comes about 0.09 ns later at the slow corner,
 so the outputs lose setup and the inputs gain it, and the worst setup
 path becomes the output ``sync_guard[1]`` (+0.231 ns). The flow's
-extraction differs from the sign-off's net by net (tools/README.rst), so
+extraction differs from the sign-off's net by net (Tools of the oneseg_sync flow, section 2), so
 these are the fill's effect in the one extraction that reads it, not a
 sign-off figure.
 
