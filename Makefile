@@ -31,7 +31,7 @@ PLACE_SCRIPTS     := $(SETUP_SCRIPTS) flow/place.tcl flow/pins.tcl flow/scan_sti
 CLOCK_SCRIPTS     := $(SETUP_SCRIPTS) flow/clock.tcl flow/port_registers.tcl
 ROUTE_SCRIPTS     := $(SETUP_SCRIPTS) flow/route.tcl flow/endpoints.tcl flow/decap.tcl
 ECO_SCRIPTS       := $(SETUP_SCRIPTS) flow/eco.tcl flow/endpoints.tcl flow/port_registers.tcl
-FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl
+FINISH_SCRIPTS    := $(SETUP_SCRIPTS) flow/finish.tcl flow/merge_gds.py flow/channel_fill.py
 
 .PHONY: all synth floorplan place cts route eco finish gds handoff picture record-picture signoff signoff-release check-floorplan check-floorplan-test signoff-early ci-flow ci \
         model-tests unit-benches bench-four-state depth-regression equivalence signoff-record port-clock port-clock-test grade-design grade-design-test \
@@ -158,6 +158,8 @@ $(RESULTS)/final.key: FORCE $(RESULTS)/eco.odb
 
 $(RESULTS)/final.odb: $(RESULTS)/final.key
 	$(call logged,finish,env FLOW_INPUT_DB=$(RESULTS)/eco.odb FLOW_RESULTS=$(RESULTS) FLOW_REPORTS=$(REPORTS) \
+	    FLOW_MERGE_SCRIPT=flow/merge_gds.py FLOW_GDS_TECH=$(PLATFORM)/sg13g2.lyt FLOW_GDS_MAP=$(PLATFORM)/sg13g2.map \
+	    FLOW_GDS_LEFS="$(abspath $(LAYOUT_LEFS))" FLOW_CELL_GDS="$(CELL_GDS)" \
 	    $(LAYOUT) flow/finish.tcl)
 
 # The kit's drawn cells and SRAMs replace the LEF abstracts

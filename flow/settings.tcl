@@ -210,18 +210,32 @@ set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 
 # Metal fill, so that every 800 x 800 um window of Metal1 to Metal5
 # reaches the kit's local density rule (MnFil.h, 25%) and TopMetal1 its
-# own; TopMetal2 is the chip's. Each layer lists its GDS layer, the fill
-# squares' sides in um, the space between fill shapes, the space to other
-# metal and the space to the outline. Metal1 to Metal5: sides of 2 to
-# 5 um (at least MnFil.a1, at most MnFil.a2), 0.6 um apart (MnFil.b),
-# 0.42 um from other metal (MnFil.c), 0.5 um inside the outline so that
-# the chip's wires at the edge keep MnFil.c. TopMetal1: sides of 5 and
-# 10 um (TM1Fil.a, TM1Fil.a1), 3 um from everything (TM1Fil.b, TM1Fil.c).
-# Run r31 reads the density with the kit's deck.
+# own, and Metal1 to Metal5 over the whole outline the global rule
+# (Mn.j, 35%); TopMetal2 is the chip's. Each layer lists its GDS
+# layer, the fill's sides in um, the space between fill shapes, the space
+# to other metal and the space to the outline. Metal1 to Metal5: sides of
+# 2 to 5 um (at least MnFil.a1, at most MnFil.a2), 0.6 um apart
+# (MnFil.b), 0.42 um from other metal (MnFil.c), 0.5 um inside the
+# outline so that the chip's wires at the edge keep MnFil.c. TopMetal1:
+# sides of 5 and 10 um (TM1Fil.a, TM1Fil.a1), 3 um from everything
+# (TM1Fil.b, TM1Fil.c).
+#
+# A layer with `sides` takes squares of those sides on one grid (the
+# flow's density fill). A layer with `channel` takes rectangles between
+# its wires (flow/channel_fill.py): every pair of sides from `max` down
+# to `min` in steps of `step`, the larger first, and of two of one area
+# the one along the layer's `direction`, each aligned to its free polygon
+# on its own, and `clock_space` um from the wires of the clock tree's
+# trunk (the clock nets that drive no register or gate), whose buffers
+# would otherwise carry the fill's capacitance past their limit. The grid
+# leaves Metal2 and Metal3 at 29.2% and 30.4% of the outline (run r31);
+# the channels reach the global rule (run r33).
 set metal_fill {
     Metal1    {gds 8   sides {5.0 4.0 3.0 2.0} fill_space 0.6 metal_space 0.42 outline_space 0.5}
-    Metal2    {gds 10  sides {5.0 4.0 3.0 2.0} fill_space 0.6 metal_space 0.42 outline_space 0.5}
-    Metal3    {gds 30  sides {5.0 4.0 3.0 2.0} fill_space 0.6 metal_space 0.42 outline_space 0.5}
+    Metal2    {gds 10  channel {min 2.0 max 5.0 step 0.25 direction vertical clock_space 1.0}
+               fill_space 0.6 metal_space 0.42 outline_space 0.5}
+    Metal3    {gds 30  channel {min 2.0 max 5.0 step 0.25 direction horizontal clock_space 1.0}
+               fill_space 0.6 metal_space 0.42 outline_space 0.5}
     Metal4    {gds 50  sides {5.0 4.0 3.0 2.0} fill_space 0.6 metal_space 0.42 outline_space 0.5}
     Metal5    {gds 67  sides {5.0 4.0 3.0 2.0} fill_space 0.6 metal_space 0.42 outline_space 0.5}
     TopMetal1 {gds 126 sides {10.0 5.0}        fill_space 3.0 metal_space 3.0  outline_space 3.0}
