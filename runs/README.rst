@@ -70,6 +70,10 @@ r31a   metal fill, sign-off      (r31a)      +0.371  0.000   +0.077  0         0
 r31b   antennas, no diodes       b887052     n/a     n/a     n/a     n/a       0      n/a          ``r31_fill``
 r31    release 1.5.1, PASS       1bd7020     +0.371  0.000   +0.077  0         0      47,457       ``r31_fill``
 r32a   port cells held, slack    (r32a)      +0.166  0.000   +0.095  0         n/a    n/a          ``r32_port_hold``
+r33a   grid fill shapes          (r33a)      n/a     n/a     n/a     n/a       n/a    n/a          ``r33_channel_fill``
+r33b   channel fill, flow        (r33b)      +0.216  0.000   +0.083  0         n/a    n/a          ``r33_channel_fill``
+r33c   clock space, decks        (r33c)      +0.222  0.000   +0.085  0         0      n/a          ``r33_channel_fill``
+r33    release 1.5.2, PASS       05548a0     +0.371  0.000   +0.077  0         0      47,457       ``r33_channel_fill``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -111,4 +115,11 @@ sign-off's, whose extraction reads no fill; the flow's extraction with
 the fill reads +0.231 ns of setup and +0.086 ns of hold at 150 MHz. Run
 r32a is a working copy that held the port buffers and their nets from
 placement on, judged by the sign-off's timing checks only; it was not
-taken in.
+taken in. Run r33a filled run r31's routed database with four lists of
+grid shapes, judged by the fill's area only. Runs r33b and r33c are
+working copies that filled Metal2 and Metal3 between the wires, without
+and with the space to the clock trunk; their slack columns are the
+flow's final report at 150 MHz, which reads the fill, and r33c also ran
+the kit's density deck and the sign-off's DRC and LVS. Run r33 signs the
+layout with that fill off as release 1.5.2 from a clean checkout; its
+slack columns are the sign-off's, equal to run r31's.
