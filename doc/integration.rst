@@ -17,8 +17,10 @@ inside. One layout serves two speed grades, 137.5 MHz (7.27 ns) and
 its supply straps, and it leaves TopMetal2 to the chip. The ports, links
 and registers are specified in the interface description.
 
-Release 1.5.1 is release 1.5's layout with metal fill inside the outline,
-signed off at both grades. Release 1.5 (release commit b887052, run r29)
+Release 1.5.2 is release 1.5's layout with denser metal fill on Metal2
+and Metal3, signed off at both grades. Release 1.5.1 (release commit
+1bd7020, run r31) is release 1.5's layout with its first metal fill.
+Release 1.5 (release commit b887052, run r29)
 is the macro's next full layout, in the footprint of release 1.0, closed
 at the 150 MHz grade and signed off at both grades. Release
 1.4 (release commit 2198014, run r26) is a full layout at 137.5 MHz in
@@ -28,7 +30,7 @@ run r24. Release 1.2 (RTL frozen at commit 7c4df44, release commit
 2869463) passed the whole sign-off and the project's checks from a clean
 checkout (run r22). Release 1.1 stays at commit 6428581 (RTL 0239aa3, run
 r19) and release 1.0 at commit b737524 (run r08). Sections 2 to 7 give
-release 1.0's figures where they name run r06 or r08; sections 1.1 to 1.6
+release 1.0's figures where they name run r06 or r08; sections 1.1 to 1.7
 say what changed for the chip.
 
 1.1 Changes for the chip in release 1.1
@@ -211,6 +213,27 @@ chip:
   takes up to 0.16 ns of setup from the macro's outputs at the slow
   corner and up to 0.04 ns of hold from its inputs at the fast corner,
   and the chip should allow that much (section 10).
+* The footprint, the pins, the budgets, the grades and the estimate
+  latency are release 1.5's.
+
+1.7 Changes for the chip in release 1.5.2
+=========================================
+
+Release 1.5.2 is release 1.5's layout with the fill of Metal2 and Metal3
+laid between the wires instead of on one grid (section 10). The cells,
+wires and vias are release 1.5's, and so is the fill of Metal1, Metal4,
+Metal5 and TopMetal1. For the chip:
+
+* Only the GDS changes, as in release 1.5.1: the other views of ``make
+  handoff`` come from an extraction that reads no fill.
+* Over the outline Metal2 and Metal3 now reach 37.97% and 35.72%, above
+  the kit's global 35%, so the chip's own Metal2 and Metal3 outside the
+  macro need only meet 35% themselves. TopMetal2 over the macro stays the
+  chip's, for its grid and its fill (section 10).
+* The views still hold no fill capacitance. In the flow's extraction the
+  fill now takes up to 0.17 ns of setup from the macro's outputs at the
+  slow corner and up to 0.04 ns of hold from its inputs at the fast
+  corner, and the chip should allow that much (section 10).
 * The footprint, the pins, the budgets, the grades and the estimate
   latency are release 1.5's.
 
@@ -552,9 +575,16 @@ TopMetal2 is empty.
 
 From release 1.5.1 the macro carries its own metal fill on Metal1 to
 Metal5 and TopMetal1. The flow's last stage adds it to the routed
-database with OpenROAD's density fill (``flow/finish.tcl``, rules in
-``flow/settings.tcl``), so the DEF holds it as fill and the GDS on each
-layer's filler datatype (22):
+database (``flow/finish.tcl``, rules in ``flow/settings.tcl``), so the
+DEF holds it as fill and the GDS on each layer's filler datatype (22).
+Metal1, Metal4, Metal5 and TopMetal1 take squares on one grid per layer
+(OpenROAD's density fill). From release 1.5.2 Metal2 and Metal3 take
+rectangles between the wires (``flow/channel_fill.py``): every pair of
+sides from 5 to 2 um in steps of 0.25 um, the larger first, each pass
+aligned to every free polygon on its own, and 1.0 um from the wires of
+the clock tree's trunk (the clock nets that drive no register or gate),
+whose root buffer the fill would otherwise load past its capacitance
+limit in the flow's extraction. The rules are:
 
 * Metal1 to Metal5: squares and rectangles of 2 to 5 um a side (the kit's
   least and greatest filler width), 0.6 um apart, 0.42 um from other
@@ -564,42 +594,39 @@ layer's filler datatype (22):
   each other and from the outline (TM1Fil.a, TM1Fil.a1, TM1Fil.b,
   TM1Fil.c).
 
-Run r31 placed 32,306, 36,868, 26,852, 46,897, 49,248 and 8,958 shapes on
-these layers. The sign-off's DRC, with the extra rules (MnFil.a1, MnFil.b,
-MnFil.d), ran on the GDS with the fill and found no marker, and its
-routing check traced the fill with the wires and found no short (run
-r31).
+Run r33 placed 32,306, 37,976, 25,417, 46,897, 49,248 and 8,958 shapes on
+these layers (run r31: 36,868 and 26,852 on Metal2 and Metal3). The
+sign-off's DRC, with the extra rules (MnFil.a1, MnFil.b, MnFil.d), ran on
+the GDS with the fill and found no marker, and its routing check traced
+the fill with the wires and found no short (runs r31 and r33).
 
 The kit's density deck, run on the macro's GDS alone, gives the density
 of each layer over the outline without fill (run r28's layout), with the
-two trials of release 1.5 (runs r29d and r29e, left out of it) and with
-release 1.5.1's fill (run r31):
+two trials of release 1.5 (runs r29d and r29e, left out of it), with
+release 1.5.1's fill (run r31) and with release 1.5.2's (run r33):
 
-===========  =============  ==============  ==============  ==============  ===================
-Layer        Without fill   Trial r29d      Trial r29e      Fill, r31       Minimum (global)
-===========  =============  ==============  ==============  ==============  ===================
-Metal1       33.5%          34.3%           39.6%           40.5%           35%
-Metal2       12.7%          17.5%           24.7%           29.2%           35%
-Metal3       17.4%          22.6%           28.5%           30.4%           35%
-Metal4       13.1%          26.5%           37.7%           43.1%           35%
-Metal5       14.5%          32.3%           43.7%           48.0%           35%
-TopMetal1    5.7%           35.5%           41.3%           45.3%           25%
-TopMetal2    0.0%           0.0%            0.0%            0.0%            25%
-===========  =============  ==============  ==============  ==============  ===================
+===========  ============  ============  ============  ============  ============  ==========
+Layer        Without fill  Trial r29d    Trial r29e    Fill, r31     Fill, r33     Minimum
+                                                                                   (global)
+===========  ============  ============  ============  ============  ============  ==========
+Metal1       33.5%         34.3%         39.6%         40.5%         40.5%         35%
+Metal2       12.7%         17.5%         24.7%         29.2%         37.97%        35%
+Metal3       17.4%         22.6%         28.5%         30.4%         35.72%        35%
+Metal4       13.1%         26.5%         37.7%         43.1%         43.1%         35%
+Metal5       14.5%         32.3%         43.7%         48.0%         48.0%         35%
+TopMetal1    5.7%          35.5%         41.3%         45.3%         45.3%         25%
+TopMetal2    0.0%          0.0%          0.0%          0.0%          0.0%          25%
+===========  ============  ============  ============  ============  ============  ==========
 
 Trial r29d took the platform's fill rules (one shape of 5 x 2 um, 1.0 um
 from other metal), and trial r29e shapes of 5, 3 and 2 um by 2 um. With
-release 1.5.1's fill the local rules hold on every layer that the macro
-uses: metal and fill between 25% and 75% in every 800 x 800 um window
-(M1Fil.h to M5Fil.h and .k) and the TopMetal1 rules. The deck then
-reports three rules only, and all three judge the whole chip:
+release 1.5.1's fill and with release 1.5.2's the local rules hold on
+every layer that the macro uses: metal and fill between 25% and 75% in
+every 800 x 800 um window (M1Fil.h to M5Fil.h and .k) and the TopMetal1
+rules. On release 1.5.1's GDS the deck also reported M2.j and M3.j, the
+global 35% of Metal2 and Metal3 over the chip, which the rest of the
+chip had to make up. On release 1.5.2's it reports one rule only:
 
-* M2.j and M3.j, at least 35% of Metal2 and Metal3 over the chip. Over
-  the macro these layers reach 29.2% and 30.4%, so the rest of the chip
-  must make up the difference: its Metal2 must average at least
-  35% + 5.8% x A / (C - A), where A is the macro's 2.239 mm2 and C the
-  chip's area (for example 40.8% on a chip of twice the macro's area),
-  and its Metal3 35% + 4.6% x A / (C - A).
 * TM2.c, at least 25% of TopMetal2 over the chip. TopMetal2 over the
   macro is the chip's, and its supply grid and fill there count.
 
@@ -609,37 +636,41 @@ filled there, and more fill would add capacitance that no view holds.
 The sign-off extracts the layout without the fill, and the hand-off's
 parasitics and models come from the same extraction (section 11), so
 neither holds the fill's capacitance. The flow's own extraction of the
-final database reads the fill. On run r31's layout it gives, at 150 MHz:
+final database reads the fill. At 150 MHz it gives:
 
-==================================  =============  ==============
-Figure (flow's final report)        Without fill   With the fill
-==================================  =============  ==============
-Setup, slow corner                  +0.321 ns      +0.231 ns
-Hold, fast corner                   +0.084 ns      +0.086 ns
-Port registers' clock, slow mean    1.711 ns       1.804 ns
-Port registers' clock, fast mean    0.681 ns       0.714 ns
-==================================  =============  ==============
+==================================  =============  ==============  ==============
+Figure (flow's final report)        Without fill   Fill, r31       Fill, r33
+                                    (run r29)
+==================================  =============  ==============  ==============
+Setup, slow corner                  +0.321 ns      +0.231 ns       +0.222 ns
+Hold, fast corner                   +0.084 ns      +0.086 ns       +0.085 ns
+Port registers' clock, slow mean    1.711 ns       1.804 ns        1.815 ns
+Port registers' clock, fast mean    0.681 ns       0.714 ns        0.718 ns
+==================================  =============  ==============  ==============
 
 ``make fill-timing`` holds that report to met setup and hold in both
 modes, and fails on a report with no fill in it. Endpoint by endpoint,
-the same report without and with the fill (runs r29 and r31) moves as
-follows:
+the same report without and with release 1.5.2's fill (runs r29 and
+r33) moves as follows:
 
 ==================================  ===========  ===============  ======================
 Paths (count)                       Median       Range            Worst slack
 ==================================  ===========  ===============  ======================
-Setup, slow, to output ports (154)  -0.116 ns    -0.160, -0.060   +0.364 to +0.231 ns
-Setup, slow, from input ports       +0.061 ns    -0.051, +0.083   +0.367 to +0.401 ns
-Setup, slow, register to register   -0.016 ns    -0.215, +0.038   +0.321 to +0.257 ns
-Hold, fast, from input ports        -0.031 ns    -0.040, +0.001   +0.120 to +0.086 ns
-Hold, fast, to output ports         +0.040 ns    +0.021, +0.054   +0.556 to +0.577 ns
+Setup, slow, to output ports (154)  -0.125 ns    -0.174, -0.065   +0.364 to +0.222 ns
+Setup, slow, from input ports       +0.061 ns    -0.063, +0.085   +0.367 to +0.394 ns
+Setup, slow, register to register   -0.017 ns    -0.238, +0.038   +0.321 to +0.234 ns
+Hold, fast, from input ports        -0.032 ns    -0.041, +0.001   +0.120 to +0.085 ns
+Hold, fast, to output ports         +0.044 ns    +0.023, +0.059   +0.556 to +0.578 ns
 ==================================  ===========  ===============  ======================
+
+With release 1.5.1's fill (run r31) the outputs' setup had moved by
+-0.160 to -0.060 ns and the inputs' hold by -0.040 to +0.001 ns.
 
 The fill slows the clock tree as well as the data, so the output ports
 lose setup and the input ports gain it, and the input ports lose a
 little hold. With the fill the worst setup path of the macro is the
 output ``sync_guard[1]``. The views give the ports without the fill, so
-the chip should allow up to 0.16 ns of setup on the macro's outputs at
+the chip should allow up to 0.17 ns of setup on the macro's outputs at
 the slow corner and 0.04 ns of hold on its inputs at the fast corner.
 The flow's extraction and the sign-off's differ net by net (section 11),
 and the fill's effect was not measured with the sign-off's extraction.
@@ -649,7 +680,7 @@ and the fill's effect was not measured with the sign-off's extraction.
 =====================
 
 The views for the chip are listed below. ``make handoff`` writes release
-1.5.1's into ``build/flow/handoff/`` from the routed database as it stands,
+1.5.2's into ``build/flow/handoff/`` from the routed database as it stands,
 which a clean checkout builds first with ``make finish`` and ``make gds``.
 ``make signoff`` runs the sign-off at both grades and ends with the
 project's own checks on that layout, among them the hand-off views, their

@@ -1938,16 +1938,26 @@ shapes of 2 to 5 um a side on Metal1 to Metal5, 0.6 um apart, 0.42 um
 from other metal and 0.5 um inside the outline, and shapes of 5 and
 10 um on TopMetal1, 3 um from everything. TopMetal2 stays the chip's.
 Every 800 x 800 um window of these layers then holds at least 25% of
-metal and fill, the kit's local density rule; over the outline Metal2
-and Metal3 stay under the chip's global 35% (run r31, integration notes,
-section 10).
+metal and fill, the kit's local density rule.
+
+Metal1, Metal4, Metal5 and TopMetal1 take squares on one grid per
+layer. From release 1.5.2 Metal2 and Metal3 take rectangles between the
+wires instead (``flow/channel_fill.py``): every pair of sides from 5 to
+2 um in steps of 0.25 um, the larger first, each pass aligned to every
+free polygon on its own, and kept 1.0 um from the wires of the clock
+tree's trunk, the 467 clock nets that drive no register or gate. Over
+the outline Metal2 then reaches 37.97% and Metal3 35.72%, above the
+kit's global 35%, where the grid left 29.2% and 30.4% (runs r31 and
+r33; integration notes, section 10).
 
 The sign-off's extraction and the hand-off's read no fill. The flow's
 final report extracts with it, and ``make fill-timing`` holds that
 report to met setup and hold in both modes: at 150 MHz the worst setup
-slack falls from +0.321 to +0.231 ns, now at the output ``sync_guard[1]``,
+slack falls from +0.321 to +0.222 ns, at the output ``sync_guard[1]``,
 since the fill slows the clock tree as well as the data, and hold reads
-+0.086 ns (run r31; integration notes, section 10).
++0.085 ns (run r33; integration notes, section 10). Without the space to
+the clock trunk the root buffer ``clkbuf_1_0__f_clk`` drove 0.302 pF in
+that extraction, over its limit of 0.300 pF (run r33b).
 
 =======================================
 11 Power Grid and IR Drop
