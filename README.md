@@ -17,22 +17,29 @@ interpolator, puts a channel estimate beside every carrier. The block holds
 five kit SRAMs and a 16-entry standard-cell register file with four read
 and two write ports.
 
-![Routed layout, run r29 (release 1.5; release 1.5.1's cells and wires are the same, and the picture leaves the fill out)](runs/r29_routed.png)
+![Routed layout, run r29 (release 1.5; the cells and wires of releases 1.5.1 and 1.5.2 are the same, and the picture leaves the fill out)](runs/r29_routed.png)
 
-![Metal2 in grey with its fill in orange, run r31 (release 1.5.1)](runs/r31_metal2_fill.png)
+![Metal2 in grey with its fill in orange, run r33 (release 1.5.2)](runs/r33_metal2_fill.png)
 
-**Release 1.5.1** adds metal fill to release 1.5's layout. The flow's
-last stage fills Metal1 to Metal5 and TopMetal1 inside the outline, and
-every 800 x 800 um window of these layers then meets the kit's local
-density rule; the cells, wires and vias, the RTL and every hand-off view
-but the GDS are release 1.5's (integration notes, sections 1.6 and 10).
-The release commit is 1bd7020. From a clean checkout of it, `make
-signoff` and `make signoff-release` gave SIGNOFF PASS under both
-configurations with every project check passed (run r31), and every
-figure below comes from that run unless a row names another. The
-sign-off's extraction reads no fill, so its figures are release 1.5's
-to the last digit; the timing with the fill comes from the flow's own
-extraction (`make fill-timing`).
+**Release 1.5.2** fills Metal2 and Metal3 between the wires. The flow's
+last stage lays rectangles of 2 to 5 um along the channels of those two
+layers, kept 1.0 um from the clock tree's trunk, in place of the one-grid
+squares of release 1.5.1, so that over the outline Metal2 reaches 37.97%
+and Metal3 35.72%, above the kit's global 35%, and the chip no longer
+has to make those layers up elsewhere. The cells, wires and vias, the
+RTL, the other layers' fill and every hand-off view but the GDS are
+release 1.5's (integration notes, sections 1.7 and 10). The release
+commit is 05548a0. From a clean checkout of it, `make signoff` and `make
+signoff-release` gave SIGNOFF PASS under both configurations with every
+project check passed (run r33), and every figure below comes from that
+run unless a row names another. The sign-off's extraction reads no fill,
+so its figures are release 1.5's to the last digit; the timing with the
+fill comes from the flow's own extraction (`make fill-timing`).
+
+Release 1.5.1 (release commit 1bd7020, run r31) added the first metal
+fill to release 1.5's layout: every 800 x 800 um window of Metal1 to
+Metal5 and TopMetal1 meets the kit's local density rule, with Metal2 and
+Metal3 at 29.2% and 30.4% over the outline.
 
 **Release 1.5** adds the 150 MHz grade. The same function, in release
 1.0's footprint, is laid out once against the 150 MHz grade's constraints
@@ -66,38 +73,54 @@ tags: check out these commits by their hashes.
 ## Targets and results
 
 The table gives every target of the customer's requirements and of the
-150 MHz grade against the figures of run r31, or of the run named, with
+150 MHz grade against the figures of run r33, or of the run named, with
 release 1.4's (run r25f, at 137.5 MHz) beside them. Where one figure
 stands for both grades, the layout gives the same value under both
 configurations.
 
-| Target | Requirement | Release 1.5.1, 137.5 MHz | Release 1.5.1, 150 MHz | Release 1.4 | Run |
+| Target | Requirement | Release 1.5.2, 137.5 MHz | Release 1.5.2, 150 MHz | Release 1.4 | Run |
 |---|---|---|---|---|---|
-| Setup, slow corner, OCV, 0.22 ns uncertainty | met at the grade's period | +0.685 ns | +0.371 ns | +0.206 ns | r31 |
-| Hold, fast corner, 0.05 ns uncertainty | met | +0.077 ns (both grades, both modes) | | +0.073 ns | r31 |
-| Scan shift at 25 MHz | setup and hold met | +18.71 ns setup, +0.102 ns hold | | +18.36, +0.073 ns | r31 |
-| `fft_ready` output (FFT link, 4.73 and 4.34 ns outside) | met | +0.754 ns | +0.540 ns | +0.206 ns | r31 |
-| Port budgets through the hand-off models | each port group meets its grade's budget | met, `make handoff-check` | met, `scan_en` the tightest (+0.181 ns) | met | r31 |
-| Port registers' clock window | within 0.5 ns of their mean at every corner | 286 registers within 0.216 ns; `fft_ready`'s register a listed offset, 0.78 ns ahead in the flow's final report (0.74 ns without the fill) | | 287 within 0.337 ns | r31, `make port-clock` |
-| Clock insertion delay, slow corner | | 1.678 ns; slew 61.6 ps (limit 150 ps); 1,513 buffers | | 1.754 ns, 64.6 ps, 1,527 | r31 |
-| Power, sign-off's workload (12,532 cycles) | at most 50.0 mW | 32.03 mW | 34.93 mW | 32.02 mW | r31 |
-| Static IR drop | at most 3% per rail | 0.074% VDD, 0.064% VSS | 0.081%, 0.070% | 0.120%, 0.114% | r31 |
-| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | 432 | r31, bench workload |
-| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | the same cycles | 16 (17) | r31, bench and gatesim |
-| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | 12 of 12 at 6.666 ns | 12 of 12 | r31, bench and gatesim |
-| Gates during reset, test pins | a register behind a gate leaves reset as in silicon | every gate open while the internal reset is low; random starts, seeds 1 to 20, pass; the gate test-pin bench checks every gate cell | | the same, without the test-pin bench | r31, `make random-start` |
-| Register-file paths | no exception, both corners, both grades | met | met | met at 137.5 MHz | r31, `make regfile-paths` |
-| Register file borders the execution units | one region beside them | 0.0 um from the complex multiplier and the reciprocal unit, 0.0 and 18.9 um from the two multiply-accumulate units (bound 147 um) | | 0.0, 0.0, 40.7, 66.8 um | r31, floorplan check |
-| Outline and pins | release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and 270 pin shapes equal to release 1.0's LEF (`make footprint-check`) | | equal | r31 |
-| Utilization | 53% at the outline's freeze | 52.3% start, 65% routed | | 51.8%, 62.4% | r31 |
-| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | | 0, clean, 0 | r31 |
-| Metal density, kit's deck, every 800 x 800 um window | at least 25% (chip rule, MnFil.h) | met on Metal1 to Metal5 and TopMetal1; over the outline Metal2 29.2%, Metal3 30.4% (the chip's global rule is 35%) | | no fill | r31 |
-| Timing with the metal fill, flow's extraction | met | | +0.231 ns setup, +0.086 ns hold (+0.321, +0.084 without the fill) | n/a | r31, `make fill-timing` |
-| Cells | about 32,000 | 47,457 logic cells (synthesis 49,088) | | 46,256 (48,083) | r31 |
-| Coverage, mutants | at least release 1.3's 29 of 30 | 99.9% lines, 99.7% branches; 29 of 30, control 18 of 20 (28 and 18 at the release bars) | | 99.9%, 99.7%; 28 of 30, 18 of 20 | r31 |
+| Setup, slow corner, OCV, 0.22 ns uncertainty | met at the grade's period | +0.685 ns | +0.371 ns | +0.206 ns | r33 |
+| Hold, fast corner, 0.05 ns uncertainty | met | +0.077 ns (both grades, both modes) | | +0.073 ns | r33 |
+| Scan shift at 25 MHz | setup and hold met | +18.71 ns setup, +0.102 ns hold | | +18.36, +0.073 ns | r33 |
+| `fft_ready` output (FFT link, 4.73 and 4.34 ns outside) | met | +0.754 ns | +0.540 ns | +0.206 ns | r33 |
+| Port budgets through the hand-off models | each port group meets its grade's budget | met, `make handoff-check` | met, `scan_en` the tightest (+0.181 ns) | met | r33 |
+| Port registers' clock window | within 0.5 ns of their mean at every corner | 286 registers within 0.216 ns; `fft_ready`'s register a listed offset, 0.78 ns ahead in the flow's final report (0.74 ns without the fill) | | 287 within 0.337 ns | r33, `make port-clock` |
+| Clock insertion delay, slow corner | | 1.678 ns; slew 61.6 ps (limit 150 ps); 1,513 buffers | | 1.754 ns, 64.6 ps, 1,527 | r33 |
+| Power, sign-off's workload (12,532 cycles) | at most 50.0 mW | 32.03 mW | 34.93 mW | 32.02 mW | r33 |
+| Static IR drop | at most 3% per rail | 0.074% VDD, 0.064% VSS | 0.081%, 0.070% | 0.120%, 0.114% | r33 |
+| Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | 432 | r33, bench workload |
+| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | the same cycles | 16 (17) | r33, bench and gatesim |
+| Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | 12 of 12 at 6.666 ns | 12 of 12 | r33, bench and gatesim |
+| Gates during reset, test pins | a register behind a gate leaves reset as in silicon | every gate open while the internal reset is low; random starts, seeds 1 to 20, pass; the gate test-pin bench checks every gate cell | | the same, without the test-pin bench | r33, `make random-start` |
+| Register-file paths | no exception, both corners, both grades | met | met | met at 137.5 MHz | r33, `make regfile-paths` |
+| Register file borders the execution units | one region beside them | 0.0 um from the complex multiplier and the reciprocal unit, 0.0 and 18.9 um from the two multiply-accumulate units (bound 147 um) | | 0.0, 0.0, 40.7, 66.8 um | r33, floorplan check |
+| Outline and pins | release 1.0's site | die 1,892.16 x 1,183.14 um, 222 pins and 270 pin shapes equal to release 1.0's LEF (`make footprint-check`) | | equal | r33 |
+| Utilization | 53% at the outline's freeze | 52.3% start, 65% routed | | 51.8%, 62.4% | r33 |
+| DRC (extra rules included), LVS, antennas | clean | 0, clean, 0 | | 0, clean, 0 | r33 |
+| Metal density, kit's deck, every 800 x 800 um window | at least 25% (chip rule, MnFil.h) | met on Metal1 to Metal5 and TopMetal1; over the outline Metal2 37.97%, Metal3 35.72%, the chip's global 35% met (29.2% and 30.4% in release 1.5.1) | | no fill | r33 |
+| Timing with the metal fill, flow's extraction | met | | +0.222 ns setup, +0.085 ns hold (+0.321, +0.084 without the fill; +0.231, +0.086 in release 1.5.1) | n/a | r33, `make fill-timing` |
+| Cells | about 32,000 | 47,457 logic cells (synthesis 49,088) | | 46,256 (48,083) | r33 |
+| Coverage, mutants | at least release 1.3's 29 of 30 | 99.9% lines, 99.7% branches; 29 of 30, control 18 of 20 (28 and 18 at the release bars) | | 99.9%, 99.7%; 28 of 30, 18 of 20 | r33 |
 | Doppler tracking, TU6 at 80 Hz, mode 3, 25 dB | follows 80 Hz | unchanged model and bit-exact RTL: -19.1 to -13.0 dB over a run | | same | r10, model study |
 
 ## Closed and open
+
+Closed in release 1.5.2:
+
+- Global metal density of Metal2 and Metal3. The flow's last stage now
+  fills those layers with rectangles between the wires
+  (`flow/channel_fill.py`, from `flow/finish.tcl`), in passes from 5 x 5
+  down to 2 x 2 um in steps of 0.25 um, each aligned to every free
+  polygon on its own. The kit's density deck gives Metal2 37.97% and
+  Metal3 35.72% over the outline, above its global 35%, and reports only
+  TM2.c, TopMetal2 being the chip's (run r33). The flow's grid fill could
+  not reach 35% with any list of shapes tried (run r33a).
+- The fill keeps 1.0 um from the clock tree's trunk, the clock nets that
+  drive no register or gate. Without that space the root buffer
+  `clkbuf_1_0__f_clk` drove 0.302 pF against its limit of 0.300 pF in the
+  flow's extraction with the fill (run r33b); with it the flow's final
+  report has no capacitance violation.
 
 Closed in release 1.5.1:
 
@@ -206,15 +229,15 @@ Open:
 - `scan_mode` has no arc in the Liberty models: it is a static input that
   the chip sets only with the clock stopped (integration notes, section
   7.3).
-- Over the outline Metal2 reaches 29.2% and Metal3 30.4% with the fill,
-  under the kit's global rule of 35%, which holds for the whole chip: the
-  chip's Metal2 and Metal3 outside the macro must make up the difference
-  (integration notes, section 10). The sign-off's density check was not
-  run, since its global rules and TopMetal2's judge a chip.
+- The sign-off's density check (`decks.density`) was not run, since
+  TopMetal2 over the macro is the chip's and its rule TM2.c judges a
+  chip; the kit's deck was run instead (run r33). No check of the
+  project holds the global density, so a later layout could take Metal3
+  under 35% (0.72 points above it now) without a failing check.
 - The sign-off and the hand-off views are extracted without the fill. In
-  the flow's extraction the fill takes 0.06 to 0.16 ns of setup from the
-  outputs at the slow corner (the worst path becomes the output
-  `sync_guard[1]`, +0.231 ns at 150 MHz) and up to 0.04 ns of hold from
+  the flow's extraction the fill takes 0.065 to 0.174 ns of setup from
+  the outputs at the slow corner (the worst path becomes the output
+  `sync_guard[1]`, +0.222 ns at 150 MHz) and up to 0.041 ns of hold from
   the inputs at the fast corner, which the views do not hold; the fill's
   effect was not measured with the sign-off's extraction (integration
   notes, section 10).
@@ -248,9 +271,9 @@ broken-input test, and the stalls run on release 1.2's load condition
 grade's constraints with its floorplan checks, the equivalence proof of
 the placed netlist, the early constraint check on the placed layout under
 both configurations and the scan shift and four-state simulations. It
-took 7.1 minutes alone in a fresh clone of the release commit 1bd7020,
-with an empty HOME. In run r31 `make signoff` took 38 minutes and `make
-signoff-release` 17.
+took 7.7 minutes alone in a fresh clone of the release commit 05548a0, with an
+empty HOME. In run r33 `make signoff` took 47 minutes and `make
+signoff-release` 21.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off under both configurations side by side
