@@ -158,7 +158,9 @@ and 976 s, and gave, at the release bars::
 with the record check among the passed items of all four runs and every
 project check passed after each. At the release bars the mutant check
 reads 28 of 30 and 18 of 20, with survivors 14, 21, 95 and 104, as in
-runs r29 and r31.
+runs r29 and r31. CI (``.ci/run``, which runs ``make ci``) passed in
+463 s alone in a fresh clone of commit 05548a0 with an empty HOME; it
+stops at placement, so the fill does not reach it.
 
 The routed DEF before the fill, written by the routed ECO, has release
 1.5's checksum, and the final DEF equals run r33c's::
