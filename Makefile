@@ -961,6 +961,32 @@ stall-test:
 	    --expect-fail '+test=stalls +seed=1' 'correction word [0-9]+ mismatch'
 	@echo "stall-test: the stalls run failed on release 1.2's load condition, and no other run did"
 
+.PHONY: link-timing-probe lock-draw
+
+PROBE_WORK := build/probe
+
+# Edge counts of the FFT, estimate, status and sample links in directed
+# traffic, which the interface description's rules give (run r34). A
+# measurement that judges nothing: it fails only where a run does not
+# reach its end.
+link-timing-probe:
+	mkdir -p $(PROBE_WORK)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["bench"] = {"top": "link_timing_probe", "files": ["tb/probe/link_timing_probe.sv"], "timescale": "1ns/1ps"}; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(RUN_DESIGN) $(PROBE_WORK)/design.json
+	$(SIMULATE_RUN) $(PROBE_WORK) fft $(PROBE_WORK)/design.json - +scenario=fft
+	$(SIMULATE_RUN) $(PROBE_WORK) samples $(PROBE_WORK)/design.json - +scenario=samples
+	$(SIMULATE_RUN) $(PROBE_WORK) pair $(PROBE_WORK)/design.json - +scenario=pair +pair_gap=28
+	@for run in fft samples pair; do \
+	    grep -q '^PROBE done' $(PROBE_WORK)/$$run.log || { echo "link-timing-probe: run $$run did not finish"; exit 1; }; \
+	    grep '^PROBE' $(PROBE_WORK)/$$run.log; \
+	done
+
+# Streams of the lock study's description with other seeds (specification,
+# section 4.2; run r34), through the model. A study: no rate is promised.
+lock-draw:
+	python3 scripts/lock_draw.py
+
 # The flow through placement, failing on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply
 ci-flow: synth place check-floorplan check-floorplan-test
