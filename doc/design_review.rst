@@ -1227,15 +1227,21 @@ in the following table.
        port-clock-test`` (run r27f: the other 286 port flip-flops within
        0.216 ns of their mean at sign-off, ``fft_ready`` listed).
    * - S2
-     - The latency reserve was stated as 4 cycles from 16, but the
-       packets run already measures 17 against the locked bar of 20, so
-       four added stages give 21 there and the locked testbench fails.
+     - The latency reserve was stated as 4 cycles from 16, but a
+       configuration word discarded inside a burst adds to the 16. The
+       packets run measures 17, and a word discarded just before carrier
+       K-1 gives 18 against the limit of 20, so three added stages give 21
+       there.
      - minor
-     - The reserve is 3 cycles, and every stage between the FFT port
+     - The reserve is 2 cycles, counted from the 18 cycles of a word
+       discarded just before K-1, and every stage between the FFT port
        register and the east port register counts against it
        (specification, section 6). The plan adds none.
      - ``FIGURE estimate_latency_cycles`` of every run that holds
-       ``est_ready`` high, against the locked bar of 20.
+       ``est_ready`` high, against the locked bar of 20. No bench run
+       discards a word just before K-1: ``make link-timing-probe``
+       measures that case (18 cycles, run r34) and judges nothing, so a
+       third added stage would pass the bench at 20.
    * - S3
      - The estimate buffer's depth follows only the tracker's delay. Two
        stages elsewhere (a third interpolation stage and one before the

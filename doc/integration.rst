@@ -29,9 +29,10 @@ layout (base commit 2869463), signed off with it from a clean checkout in
 run r24. Release 1.2 (RTL frozen at commit 7c4df44, release commit
 2869463) passed the whole sign-off and the project's checks from a clean
 checkout (run r22). Release 1.1 stays at commit 6428581 (RTL 0239aa3, run
-r19) and release 1.0 at commit b737524 (run r08). Sections 2 to 7 give
-release 1.0's figures where they name run r06 or r08; sections 1.1 to 1.7
-say what changed for the chip.
+r19) and release 1.0 at commit b737524 (run r08). Sections 2 to 5 and 7.2
+give release 1.0's figures where they name run r06 or r08, and sections 6,
+7.3 and 9 give those of release 1.5.2's views and netlist from a rebuild of
+the release (run r34); sections 1.1 to 1.7 say what changed for the chip.
 
 1.1 Changes for the chip in release 1.1
 =======================================
@@ -60,9 +61,8 @@ configuration words. For the chip:
   clock reaches the port registers 1.497 ns after the clock pin at the slow
   corner on average (1.414 ns in release 1.0), and ``fft_ready``'s register
   0.155 ns earlier than that mean, which the Liberty models carry.
-  Sections 6 and 7 give release 1.0's figures (run r06), which the chip
-  budgets do not depend on; ``make handoff-check`` checks release 1.1's
-  models against the same budgets.
+  ``make handoff-check`` checks release 1.1's models against the same
+  budgets.
 
 1.2 Changes for the chip in release 1.2
 =======================================
@@ -185,9 +185,11 @@ the chip:
   section 6), so the time from a carrier to its estimate follows the
   grade. The RTL's pipeline is release 1.4's, and the sign-off's bench
   check of run r27 measures the same latency: 16 cycles in the workload
-  run and 17 at most over all runs (a discarded word inside a burst),
+  run and 17 at most over all runs (a word discarded inside a burst),
   which is 116.3 and 123.6 ns at 7.27 ns and 106.7 and 113.3 ns at
-  6.666 ns.
+  6.666 ns. The worst latency is 18 cycles, with a word discarded just
+  before carrier K-1 (interface description, section 3.2), which is
+  130.9 ns at 7.27 ns and 120.0 ns at 6.666 ns (run r34).
 * Release 1.5 has no metal fill, and its Metal2 to Metal5 fall short of
   the kit's local density rule inside the outline (section 10).
 
@@ -358,21 +360,25 @@ The models give the clock pin a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` table, which span the earliest to the latest clock
 pin inside, the SRAMs included, without the 5% derates. Their values at the
 slew that an ``sg13g2_buf_4`` driver gives the pin are listed below, from
-``make handoff-check`` on the r06 database, beside the mean arrival at the
-287 port registers and the port registers' largest distance from it in run
-r06.
+``make handoff-check`` on release 1.5.2's views (run r34), beside the
+sign-off's mean arrival at the port registers and the largest distance
+from it of the 286 port registers other than ``fft_ready``'s.
 
 =======  ============  ===========  ===========  ===============  ===============
 Corner   Slew at pin   Model min    Model max    Port registers,  Port registers,
-         (ns)          (ns)         (ns)         r06 mean (ns)    from mean (ns)
+         (ns)          (ns)         (ns)         mean (ns)        from mean (ns)
 =======  ============  ===========  ===========  ===============  ===============
-slow     0.091         1.073        1.501        1.414            0.079
-fast     0.040         0.461        0.636        0.609            0.040
+slow     0.0915        0.837        1.755        1.678            0.216
+fast     0.0379        0.367        0.757        0.732            0.073
 =======  ============  ===========  ===========  ===============  ===============
 
-The clock pin presents 18 fF in the slow model and 20 fF in the fast one.
-The models' minimum period is 7.122 ns at the slow corner and 3.003 ns at
-the fast corner, against the 7.27 ns period.
+``fft_ready``'s register is clocked early, as the sign-off's one listed
+timing offset (specification, section 12.2): 0.781 ns ahead of the mean
+at the slow corner and 0.302 ns at the fast corner in the flow's final
+report (``make port-clock``, run r34). The clock pin presents 18 fF in the
+slow model and 17 fF in the fast one. The models' minimum period is 6.297
+ns at the slow corner and 2.729 ns at the fast corner, within both grades'
+periods of 7.27 and 6.666 ns.
 
 =================
 7 Port Timing
@@ -430,7 +436,7 @@ nominal wire capacitance, and resistance stays nominal. Each corner's SPEF
 therefore carries its factor in the capacitance unit (``*C_UNIT 1.12 PF``
 and ``*C_UNIT 0.88 PF``), which every SPEF reader applies to each value.
 ``make handoff-check`` found both files equal to the sign-off's SPEF of run
-r06, with 485.8 pF of wire at the slow corner and 381.7 pF at the fast
+r34, with 518.4 pF of wire at the slow corner and 407.4 pF at the fast
 corner.
 
 Each Liberty model is written from its corner's SPEF in a session that
@@ -452,37 +458,62 @@ port. Each model says so in a comment.
 The worst slack of each port group through the models, with the budgets
 above and the macro's clock edge at its pin, is listed below beside flat
 timing and the sign-off. The figures come from ``make handoff-check`` on
-the r06 database. Flat timing is that of the routed database with the
-sign-off's parasitics, and it covers every port. The sign-off column is the
-slack of run r06 at the ports where an endpoint's worst path starts or
+release 1.5.2's views, once for each grade against that grade's sign-off
+(run r34). Flat timing is that of the routed database with the sign-off's
+parasitics, and it covers every port. The sign-off column is the slack of
+the grade's sign-off at the ports where an endpoint's worst path starts or
 ends, and none marks a group without such a port or without the check.
-Setup is at the slow corner and hold at the fast corner, in ns. Flat timing
-agreed with the sign-off within 1 ps in every group.
+Setup is at the slow corner and hold at the fast corner, in ns. Flat
+timing agreed with the sign-off within 1 ps in every group but the hold
+of ``corr_ready``, where the sign-off's figure is 16 ps above it. The
+137.5 MHz grade's figures are listed below.
 
 =================================  ======  ========  ========  ========  ========  ========  ========
 Ports                              Budget  Setup,    Setup,    Setup,    Hold,     Hold,     Hold,
-                                   (ns)    model     flat      r06       model     flat      r06
+                                   (ns)    model     flat      sign-off  model     flat      sign-off
 =================================  ======  ========  ========  ========  ========  ========  ========
-``fft_*`` inputs                   4.73    +0.175    +0.189    +0.189    +0.223    +0.239    +0.239
-``fft_ready``                      4.73    +0.150    +0.166    +0.166    +0.767    +0.782    +0.782
-``sample_*`` inputs                2.90    +0.924    +0.939    +0.939    +0.225    +0.241    +0.241
-``sample_ready``                   2.90    +1.983    +2.001    +2.002    +0.755    +0.769    +0.769
-``est_ready``                      3.30    +0.202    +0.216    +0.216    +0.263    +0.279    +0.279
-``est_*`` outputs                  3.30    +1.445    +1.464    +1.464    +0.743    +0.756    +0.756
-``corr_ready``                     3.60    +0.531    +0.545    +0.545    +0.249    +0.265    +0.265
-``corr_*``, ``sync_*`` outputs     3.60    +0.259    +0.277    +0.277    +0.712    +0.726    +0.726
-``scan_en``                        3.60    +0.190    +0.204    none      +0.204    +0.220    none
-``scan_in``                        3.60    +1.648    +1.662    +1.661    +0.241    +0.257    +0.257
-``scan_out``                       3.60    +0.699    +0.717    +0.718    +0.753    +0.766    +0.766
-``rst_n``                          3.67    +2.958    +3.187    +3.187    none      none      none
+``fft_*`` inputs                   4.73    +0.732    +0.747    +0.748    +0.101    +0.116    +0.117
+``fft_ready``                      4.73    +0.735    +0.754    +0.754    +0.544    +0.558    +0.558
+``sample_*`` inputs                2.90    +1.482    +1.496    +1.496    +0.264    +0.279    +0.279
+``sample_ready``                   2.90    +1.763    +1.782    +1.782    +0.831    +0.844    +0.844
+``est_ready``                      3.30    +0.735    +0.749    +0.749    +0.118    +0.134    +0.135
+``est_*`` outputs                  3.30    +1.022    +1.040    +1.041    +0.850    +0.863    +0.863
+``corr_ready``                     3.60    +0.842    +0.856    +0.856    +0.150    +0.166    +0.182
+``corr_*``, ``sync_*`` outputs     3.60    +0.666    +0.684    +0.685    +0.847    +0.860    +0.860
+``scan_en``                        3.60    +0.495    +0.509    none      +0.095    +0.110    none
+``scan_in``                        3.60    +1.271    +1.285    +1.286    +0.248    +0.264    +0.264
+``scan_out``                       3.60    +0.717    +0.736    +0.736    +0.862    +0.876    +0.876
+``rst_n``                          3.67    +2.675    +2.937    +2.937    none      none      none
 =================================  ======  ========  ========  ========  ========  ========  ========
 
-Every port meets its budget through both models. The check compared 435
-port figures with flat timing and 389 with the sign-off, and at none of
-them is the slow model's setup slack or the fast model's hold slack larger.
-Apart from ``rst_n``, the group worsts through the models lie 13 to 19 ps
-below flat timing. The fast model's setup slack is at least +1.399 ns and
-the slow model's hold slack at least +0.694 ns.
+The 150 MHz grade's setup figures are listed below. Its hold figures
+equal those above, since hold does not depend on the period.
+
+=================================  ======  ========  ========  ========
+Ports                              Budget  Setup,    Setup,    Setup,
+                                   (ns)    model     flat      sign-off
+=================================  ======  ========  ========  ========
+``fft_*`` inputs                   4.34    +0.518    +0.533    +0.534
+``fft_ready``                      4.34    +0.521    +0.540    +0.540
+``sample_*`` inputs                2.66    +1.118    +1.132    +1.132
+``sample_ready``                   2.66    +1.399    +1.418    +1.418
+``est_ready``                      3.03    +0.401    +0.415    +0.415
+``est_*`` outputs                  3.03    +0.688    +0.706    +0.707
+``corr_ready``                     3.31    +0.528    +0.542    +0.542
+``corr_*``, ``sync_*`` outputs     3.31    +0.352    +0.370    +0.371
+``scan_en``                        3.31    +0.181    +0.195    none
+``scan_in``                        3.31    +0.957    +0.971    +0.972
+``scan_out``                       3.31    +0.403    +0.422    +0.422
+``rst_n``                          3.356   +2.361    +2.623    +2.623
+=================================  ======  ========  ========  ========
+
+Every port meets its budget through both models at both grades. Each
+grade's check compared 435 port figures with flat timing and 407 with the
+sign-off, and at none of them is the slow model's setup slack or the fast
+model's hold slack larger. Apart from ``rst_n``, the group worsts through
+the models lie 13 to 19 ps below flat timing. The fast model's setup
+slack is at least +1.644 ns at 137.5 MHz and +1.430 ns at 150 MHz, and
+the slow model's hold slack at least +0.366 ns, at ``scan_en``.
 
 ``scan_en`` is held at 0 in the sign-off's functional mode, so its figures
 come from the models and the flat timing alone. ``scan_mode`` has no arc in
@@ -497,9 +528,9 @@ other arc. The model figure in the table is therefore the slack against
 the bound less the model's latest clock tree arrival. A chip that bounds
 ``rst_n`` the same way must subtract that arrival as well.
 
-The shift mode has no model. Its constraints are handed over, and run r06
-met them flat with +17.394 ns of setup at the slow corner and +0.079 ns of
-hold at the fast corner.
+The shift mode has no model. Its constraints are handed over, and the
+sign-off of run r34 met them with +18.712 ns of setup at the slow corner
+and +0.102 ns of hold at the fast corner, at both grades.
 
 ===========
 8 Reset
@@ -536,10 +567,11 @@ second stage resolves a release next to the edge. The chip treats
 =========
 
 The macro has full scan in eight chains from ``scan_in[k]`` to
-``scan_out[k]``. The 7,760 flip-flops form chains of 970 flip-flops,
-except chain 0, which has 969, and chain 3, which has 971. The chains are
-stitched by location after the first global placement, and no chain ends on
-the first stage of the reset synchronizer. The test-mode inputs are listed below.
+``scan_out[k]``. The 8,026 flip-flops of the delivered netlist form
+chains of 1,003 flip-flops, except chains 3 and 7, which have 1,004, so
+a chain is loaded in 1,004 shift cycles (``make scan-shift``, run r34).
+The chains are stitched by location after the first global placement, and
+no chain ends on the first stage of the reset synchronizer. The test-mode inputs are listed below.
 
 =============  ========  =========  ================================================
 Input          Shift     Function   Effect at 1
@@ -554,7 +586,7 @@ The chains shift at 25 MHz (40 ns) with both inputs at 1. The chip must
 hold both at 0 in function, because the functional timing of the macro is
 closed only for that case. In scan mode the tester controls the reset of
 every register through ``rst_n``. ``make scan-shift`` flushed every chain
-through the routed netlist of run r06.
+through the routed netlist of run r34.
 
 Scan does not test the SRAMs, which are outside the chains with their
 enables held off and their BIST inputs tied off inside the macro. The SRAM

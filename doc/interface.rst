@@ -150,21 +150,44 @@ neither lost nor repeated, and a word can be taken at every edge.
 Carriers of one burst are normally offered in consecutive cycles, from the
 word with ``fft_first`` high to carrier K-1. ``fft_ready`` is high in every
 cycle of a burst unless the estimate buffer has no credit left (section 3.4),
-so with ``est_ready`` high a mode-3 burst of 432 carriers is accepted at 432
-consecutive edges. Gaps in ``fft_valid`` inside a burst are allowed, but they
-delay the estimates (specification, section 6).
+or, after an idle cycle before carrier K-1, in every other cycle until K-1 is
+taken. With ``est_ready`` high a mode-3 burst of 432 carriers offered in
+consecutive cycles is therefore accepted at 432 consecutive edges. Gaps in
+``fft_valid`` inside a burst are allowed, but they delay the estimates
+(specification, section 6).
+
+While only carrier K-1 is still to come, the framing logic decides
+``fft_ready`` as if a word arrived under it in every cycle, so that no word
+of the next burst is taken before the settle time. After an idle cycle there
+it is low at every other edge until K-1 is taken, and a K-1 offered in a low
+cycle waits one more edge. A configuration word discarded just before K-1
+counts as such an idle cycle. The following sketch shows the edges when
+carrier K-2 is taken at edge a and K-1 is offered from the cycle after edge
+a+1::
+
+    edge       a     a+1   a+2   a+3
+    fft_valid  1     0     1     1
+    fft_ready  1     1     0     1
+    transfer   K-2   -     -     K-1
+
+With two idle cycles K-1 is offered at a+3 and taken there. With three it is
+offered at a+4, where ``fft_ready`` is low, and taken at a+5.
 
 After the edge that accepts a burst's last carrier or a packet's LAST word,
-``fft_ready`` is low so that the next word is accepted 26 edges later at the
-earliest. This settle time is SETTLE_CYCLES = 24 cycles in the framing logic.
-The following sketch shows the edges after the last carrier of a burst::
+``fft_ready`` is low at the next 25 edges. This settle time is
+SETTLE_CYCLES = 24 cycles in the framing logic. At the 26th edge
+``fft_ready`` is high unless the estimate buffer has no credit left, and
+that edge accepts the next word if it is offered. The following sketch
+shows the edges after the last carrier of a burst::
 
     edge       a     a+1   a+2   ...   a+25   a+26
     fft_ready  1     0     0     ...   0      1
     transfer   K-1   -     -     ...   -      next word
 
-``fft_ready`` also stays low before a burst until the tracker has
-prefetched the states of the burst's first positions.
+The tracker's prefetch never holds ``fft_ready``. The tracker restarts it at
+the fourth edge after a burst's last carrier, and at the second or third
+edge after a LAST word whose packet changes its settings or clears it,
+inside the settle time.
 
 After reset, carriers are discarded until a complete configuration packet
 has been accepted, and then until the next carrier with ``fft_first`` high
@@ -179,7 +202,24 @@ carries at most one sample every two cycles. The front end delivers about
 one sample every 270 cycles (512 samples per 1,008 us in mode 3).
 ``sample_ready`` is also low while a correlator clear is waiting for the
 samples already accepted to leave the correlator pipeline and for the last
-period's angle. The hold lasts at most about 30 cycles.
+block's angle. The samples accepted up to the second edge after the edge
+that accepts the packet's LAST word belong to the old setting (section 7),
+and ``sample_ready`` is loaded low at that second edge. It is loaded high
+again at the fourth edge after the LAST word when no sample is left in the
+correlator pipeline. Otherwise it is loaded high at the 15th edge after the
+last sample of the old setting, at the 30th when that sample ends a block,
+because the clear waits for the block's angle, and at an edge in between
+while an earlier block's angle is still being formed. A clear therefore
+holds ``sample_ready`` low at no more than 30 edges in a row, the pacing
+cycle after the last sample included, and it is high again by the 32nd
+edge after the LAST word. An offered sample is accepted at most 31 edges
+after the last one.
+
+A second packet whose clear reaches the correlator in the cycle after that
+release, with its LAST word accepted 28 edges after the last sample, starts
+a new wait with nothing left in the pipeline. ``sample_ready`` is then
+loaded high at the fourth edge after that LAST word, and the two holds join
+into 32 edges in a row.
 
 3.4 Estimate link and credits
 =============================
@@ -189,9 +229,12 @@ whatever ``est_ready`` does. ``est_valid`` may stay high across edges at
 which ``est_ready`` is low, and the word then stays unchanged. The block
 counts every carrier in flight against a buffer of 18 entries and lowers
 ``fft_ready`` before that count would exceed the buffer, so back-pressure on
-the east link reaches the FFT link without loss. With ``est_ready`` held high
-and a burst offered in consecutive cycles, every estimate is taken exactly 16
-edges after its carrier was accepted (specification, section 6).
+the east link reaches the FFT link without loss. With ``est_ready`` low, at
+most 19 carriers are accepted on the FFT link and not yet taken on the
+estimate link: the 18 entries and the east port register. With
+``est_ready`` held high and a burst offered in consecutive cycles, every
+estimate is taken exactly 16 edges after its carrier was accepted
+(specification, section 6).
 
 3.5 Correction link
 ===================
@@ -231,7 +274,8 @@ The pulses therefore depend only on the order of the samples. They can come
 before ``sync_locked`` rises, which waits for the locking block's angle.
 
 ``sync_mode`` and ``sync_guard`` follow the configuration registers and
-change only at a packet's LAST word.
+change only at a packet's LAST word, at the first edge after the edge that
+accepts it.
 
 ==========================
 4 Configuration Packets
@@ -336,8 +380,13 @@ clear act before the tracker prefetches the next burst's first positions.
 
 ``sync_error`` holds four sticky bits. Each is set within two cycles of its
 event and stays set until a packet with CONTROL[1] is accepted or the block
-is reset. An event in the same cycle as the clear sets its bit. The bits are
-listed below.
+is reset. An event in the same cycle as the clear sets its bit. A clear of
+``sync_error`` clears bits 0 and 1 at the second edge after the edge that
+accepts the LAST word and bits 2 and 3 at the third. The clears act together
+inside the block (section 4.3), but bits 2 and 3 are registered copies of
+flags in the correction loops and the correlator, so the port shows them
+cleared one edge later and the word partly cleared for one cycle. The bits
+are listed below.
 
 =====  ===================  ================================================  ===============
 Bit    Name                 Set when                                          Data effect

@@ -899,9 +899,12 @@ of 74 bits, ahead of the east port register. ``est_ready`` drives only the
 port register's load enable and the buffer's read pointer. ``carrier_input``
 counts every carrier that has been framed, is held in its port register or
 can still arrive under the registered ``fft_ready``, less the estimates
-delivered to the east port register. It lowers ``fft_ready`` when that count
-would reach 18, so the buffer never overflows and nothing is lost or
-reordered when ``est_ready`` falls. Section 12.4 derives the depth and the
+delivered to the east port register. It lowers ``fft_ready`` before that
+count would exceed 18, so the count is at most 18, the buffer never
+overflows and nothing is lost or reordered when ``est_ready`` falls. With
+``est_ready`` low, at most 19 carriers are accepted and not yet taken on
+the estimate link: the 18 entries and the east port register (interface
+description, section 3.4). Section 12.4 derives the depth and the
 credits from the whole distance between the framing register and the east
 port register.
 
@@ -1115,6 +1118,13 @@ The one that misses in mode 3 at guard 1/32 has the candidates 284, 285, 84,
 candidates restarts the hunt (84 and 456, then 285 and 408, then the last
 two), so the counter is 0 at the end of the lock time.
 
+The bar holds for these 12 streams. It is not a rate for other streams of
+that description, which lock less often in mode 3 at guard 1/32. Streams 12
+to 203 of the study's generator, 192 at each mode and guard at 30 dB
+(``make lock-draw``, run r34), locked within the lock time 161 times in mode
+3 at guard 1/32 (84%), and 186 to 192 times (at least 96.9%) at every other
+mode and guard. No requirement gives a lock rate.
+
 The lock bar has its own negative test. The same 12 streams of mode 1 at
 guard 1/32, searched in blocks of one period, lock fewer than 11 times, and
 the lock-rate test checks that they fail the bar.
@@ -1182,6 +1192,8 @@ arrives::
     alpha = rs(sum_i phi_i * A, 16, 16)
     beta  = rs(sum_i phi_i * C_i, 16, 16)
 
+phi_i is taken as signed, -32768 to 32767, in both sums.
+
 One multiplier forms each product in four steps. One CORDIC takes the angle,
 and a shift-and-add over the 16 angle bits adds phi_i * A and phi_i * C_i to
 the sums before the next angle is ready. A pair leaves the queue within 21
@@ -1211,17 +1223,21 @@ carriers and drives the timing loop.
 ============
 
 Each ``pi_loop`` steps once per (alpha, beta) pair, with error e and the
-shifts kp and ki of LOOP_GAINS::
+shifts kp and ki of LOOP_GAINS. The frequency loop's error e is alpha and
+the timing loop's is beta::
 
     I   <- sat(I + rsh(e * 256, ki), 24)
     out =  sat(rsh(I, 8) + rsh(e, kp), 16)      with the new I
 
 The two outputs form one correction word {``corr_frequency``,
-``corr_timing``}. One LSB of ``corr_frequency`` is one LSB of alpha, a
-common phase step of 2 pi / 2^16 per symbol, and one LSB of ``corr_timing``
-is one LSB of beta, a phase slope of 2 pi / 2^16 per 256 carriers. The pole
-figures below assume that the front end applies each word with unit gain in
-these units, so that the next error sees the whole correction. A front-end
+``corr_timing``}. The front end subtracts each word, so the next alpha
+measures the remaining offset less ``corr_frequency``, and the next beta
+the remaining slope less ``corr_timing``. One LSB of ``corr_frequency`` is
+one LSB of alpha, a common phase step of 2 pi / 2^16 per symbol, and one
+LSB of ``corr_timing`` is one LSB of beta, a phase slope of 2 pi / 2^16
+per 256 carriers. The pole figures below assume that the front end
+applies each word with unit gain in these units, so that the next error
+sees the whole correction. A front-end
 gain above 1 scales Kp and Ki and must keep the stability condition below.
 A step uses the gains in force during its burst.
 A reacquire that arrives while a step is pending clears the integrators
@@ -1291,18 +1307,26 @@ Carrier 3m+1 needs position m+1, whose carrier 3m+3 arrives two cycles
 later, so every carrier waits in the interpolator until the carrier two
 places later has arrived. The last two carriers of a burst are pushed out
 without waiting, at the same latency. A gap of g cycles inside a burst
-therefore delays the two carriers before the gap by g cycles. A
-configuration word discarded inside a burst is such a gap of one cycle, and
-the packets run measures 17 cycles for that reason. The
-customer's requirements deliver a symbol's carriers at one per cycle, and
-the latency limit applies to such bursts.
+therefore delays the two carriers before the gap by g cycles. A gap just
+before carrier K-1 can cost one cycle more than its length, because
+``fft_ready`` is then high only at every other edge until K-1 is taken
+(interface description, section 3.2). A gap of an odd number of cycles
+there delays K-1, and carriers K-3 and K-2 with it, by one more cycle. A
+configuration word discarded inside a burst is a gap of one cycle. The
+packets run discards its words away from K-1 and measures 17 cycles, and a
+word discarded just before K-1 gives 18 cycles for carriers K-3 and K-2
+(run r34). The customer's requirements deliver a symbol's carriers at one
+per cycle, and the latency limit applies to such bursts.
 
-The latency reserve is therefore 3 cycles, measured from the packets run's
-17 and not from the nominal 16. Every stage added between the FFT port
-register (edge 0) and the east port register (edge 15) counts against it,
-in whichever unit, so a fourth added stage would take the packets run to
-21 and fail the limit. Such a stage also lengthens the distance that sets
-the estimate buffer's depth and credits (section 12.4).
+The latency reserve is therefore 2 cycles, counted from the 18 cycles of a
+word discarded just before K-1 and not from the nominal 16. Every stage
+added between the FFT port register (edge 0) and the east port register
+(edge 15) counts against it, in whichever unit, so a third added stage, not
+a fourth, would take that case to 21 cycles and exceed the limit. No bench
+run discards a word just before K-1, so the testbench would not see that
+third stage: the packets run would measure 20. Such a stage also lengthens
+the distance that sets the estimate buffer's depth and credits (section
+12.4).
 
 The settle time of 24 cycles covers the deepest dependence between two
 bursts. The next word after a burst's last carrier is accepted 26 edges
@@ -1312,7 +1336,12 @@ of a burst (at most carrier K-3) and the first pilot of the next burst
 schedule plus TRACKER_DELAY (19 cycles). Every carrier of the previous burst
 has also left the interpolator (edge 14) before the first carrier of the next
 one enters it. After a packet, the settle time lets the registered clears
-reach every unit before the tracker's prefetch starts in WAIT_FIRST.
+and settings reach every unit before the next burst. The tracker restarts
+its prefetch from them at the second or third edge after the LAST word, and
+at the fourth edge after a burst's last carrier, both inside the settle
+time. The framing logic's input for the tracker's readiness is tied high,
+so the prefetch never holds ``fft_ready`` (interface description, section
+3.2).
 
 At one carrier per cycle a mode-3 burst of 432 carriers is accepted in 432
 consecutive cycles (``FIGURE symbol_accept_cycles``). In operation bursts
@@ -1337,6 +1366,8 @@ used before it has been written. The configuration registers return to
 their reset values (interface description, section 4.2) and
 ``carrier_input`` returns to UNCONFIGURED, so carriers are discarded until a
 complete packet has been accepted and then until the next ``fft_first``.
+Reset also clears both PI integrators, drops the words staged by an
+incomplete packet and sets the symbol phase of the next burst to 0.
 
 The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low. The
 flip-flops clear when ``rst_n`` falls, so the length is set by the
@@ -1526,9 +1557,11 @@ this block together.
 
 ``clk`` is the only clock. Its tree starts at the south centre pin and keeps
 the kit's fanout limit of 8. The arrival at every port flip-flop stays within
-500 ps of the mean, and the ``fft_ready`` flip-flop may be clocked early
-within that window. In run r06 the port flip-flops are clocked within
-0.079 ns of their mean at the slow corner (integration notes, section 6).
+500 ps of the mean, except at the ``fft_ready`` flip-flop, which is clocked
+early as the sign-off's one listed timing offset (section 12.2). In the
+sign-off of release 1.5.2 the other 286 port flip-flops are clocked within
+0.216 ns of their mean of 1.678 ns at the slow corner (run r34, integration
+notes, section 6).
 Clock gates come only from ``clock_gate`` (an ``sg13g2_slgcp_1``, whose
 SCE pin is the test enable): one per register-file entry and one per
 enabled group of pipeline registers.
@@ -1586,7 +1619,8 @@ shift   1            1         40 ns     scan shift at 25 MHz
 
 Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``, balanced
 by length and stitched by location after the first global placement. The
-7,760 flip-flops of the netlist of run r06 form chains of 969 to 971. The
+8,026 flip-flops of the delivered netlist form chains of 1,003, except
+chains 3 and 7, which have 1,004 (run r34). The
 flip-flops are replaced by scan flip-flops after the floorplan, so
 ``scan_out`` is tied low in the RTL. No chain ends on the first stage of the
 reset synchronizer, and the SRAMs are outside the chains. ``scan_mode``
