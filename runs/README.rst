@@ -74,6 +74,8 @@ r33a   grid fill shapes          (r33a)      n/a     n/a     n/a     n/a       n
 r33b   channel fill, flow        (r33b)      +0.216  0.000   +0.083  0         n/a    n/a          ``r33_channel_fill``
 r33c   clock space, decks        (r33c)      +0.222  0.000   +0.085  0         0      n/a          ``r33_channel_fill``
 r33    release 1.5.2, PASS       05548a0     +0.371  0.000   +0.077  0         0      47,457       ``r33_channel_fill``
+r34a   link probe, lock draw     42bab72     n/a     n/a     n/a     n/a       n/a    n/a          ``r34_documents``
+r34    release rebuild, PASS     6503d11     +0.371  0.000   +0.077  0         0      47,457       ``r34_documents``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -122,4 +124,8 @@ and with the space to the clock trunk; their slack columns are the
 flow's final report at 150 MHz, which reads the fill, and r33c also ran
 the kit's density deck and the sign-off's DRC and LVS. Run r33 signs the
 layout with that fill off as release 1.5.2 from a clean checkout; its
-slack columns are the sign-off's, equal to run r31's.
+slack columns are the sign-off's, equal to run r31's. Run r34a measured
+the links' edge counts in the RTL with a probe and drew streams outside
+the lock study through the model, and run r34 rebuilt release 1.5.2 from
+a clean checkout whose layout sources are the release commit's, for the
+hand-off figures of the integration notes; its figures equal run r33's.
