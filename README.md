@@ -36,6 +36,20 @@ run unless a row names another. The sign-off's extraction reads no fill,
 so its figures are release 1.5's to the last digit; the timing with the
 fill comes from the flow's own extraction (`make fill-timing`).
 
+After the release commit only documents, a probe of the links and a
+study of the lock rate were added or changed (commits 42bab72 on, run
+r34); the layout sources, and so the figures below, are the release
+commit's. The interface description, the specification, the integration notes
+and the design review now state the FFT link's ready rule at a burst's
+last carrier and the worst latency it gives, the credit rule, the
+delivered scan chains and hand-off figures, and rules of the loops, the
+reset, the status ports and the sample link's hold that they had left
+out. `make link-timing-probe` and `make lock-draw` give the figures
+that these rules rest on. A rebuild of the release from a clean checkout
+of commit 6503d11, whose layout sources are the release commit's, gave
+SIGNOFF PASS under both configurations with every project check passed
+and the release's figures (run r34).
+
 Release 1.5.1 (release commit 1bd7020, run r31) added the first metal
 fill to release 1.5's layout: every 800 x 800 um window of Metal1 to
 Metal5 and TopMetal1 meets the kit's local density rule, with Metal2 and
@@ -90,7 +104,7 @@ configurations.
 | Power, sign-off's workload (12,532 cycles) | at most 50.0 mW | 32.03 mW | 34.93 mW | 32.02 mW | r33 |
 | Static IR drop | at most 3% per rail | 0.074% VDD, 0.064% VSS | 0.081%, 0.070% | 0.120%, 0.114% | r33 |
 | Mode-3 burst of 432 carriers accepted | 432 cycles | 432 | 432 | 432 | r33, bench workload |
-| Estimate latency, worst carrier | at most 20 cycles | 16 (17 with a discarded word inside a burst) | the same cycles | 16 (17) | r33, bench and gatesim |
+| Estimate latency, worst carrier | at most 20 cycles | 16; 17 in the packets run (a word discarded inside a burst); 18 (130.9 ns) with a word discarded just before carrier K-1 | the same cycles; 18 is 120.0 ns | 16 (17) | r33, bench and gatesim; r34, `make link-timing-probe` for 18 |
 | Bit-exact against the reference model | every run | 12 of 12 runs, RTL and both netlists | 12 of 12 at 6.666 ns | 12 of 12 | r33, bench and gatesim |
 | Gates during reset, test pins | a register behind a gate leaves reset as in silicon | every gate open while the internal reset is low; random starts, seeds 1 to 20, pass; the gate test-pin bench checks every gate cell | | the same, without the test-pin bench | r33, `make random-start` |
 | Register-file paths | no exception, both corners, both grades | met | met | met at 137.5 MHz | r33, `make regfile-paths` |
@@ -105,6 +119,29 @@ configurations.
 | Doppler tracking, TU6 at 80 Hz, mode 3, 25 dB | follows 80 Hz | unchanged model and bit-exact RTL: -19.1 to -13.0 dB over a run | | same | r10, model study |
 
 ## Closed and open
+
+Closed after release 1.5.2, in the documents (run r34):
+
+- `fft_ready` after an idle cycle before carrier K-1: low at every other
+  edge until K-1 is taken, so a word discarded just before K-1 gives an
+  estimate latency of 18 cycles, and the latency reserve is 2 cycles
+  (interface description, section 3.2; specification, section 6; design
+  review, S2).
+- The settle time ends at exactly the 26th edge when a credit is left,
+  and the tracker's prefetch never holds `fft_ready`.
+- The credit count is at most 18, and at most 19 carriers are accepted
+  and not yet taken with `est_ready` low.
+- `sample_ready`'s hold after a correlator clear: at most 30 edges in a
+  row, 32 when a second clear follows just after, and high again by the
+  32nd edge after the LAST word.
+- The edges at which a packet shows on `sync_mode`, `sync_guard` and
+  `sync_error`; the loops' errors and the front end's sign; phi's sign;
+  what reset does to the integrators, the staged words and the symbol
+  phase; what the lock bar covers (161 of 192 other streams lock in
+  mode 3 at guard 1/32).
+- The integration notes' scan chains, clock figures and port slacks are
+  the delivered netlist's and views', from run r34's `make scan-shift`
+  and `make handoff-check`.
 
 Closed in release 1.5.2:
 
@@ -249,6 +286,13 @@ Open:
 - The gate wrapper's assertion does not judge an edge at which the test
   enable changes inside the cycle, such as a scan-mode reset released at
   a falling edge.
+- No bench run discards a configuration word just before carrier K-1,
+  where the latency is 18 cycles, so the bench would pass a third added
+  pipeline stage at 20 cycles; only `make link-timing-probe` measures
+  that case, and it judges nothing. The rules of `fft_ready` near K-1,
+  of the settle time's last edge, of `sample_ready`'s hold and of the
+  edges at the status ports rest on that probe and on reading the RTL;
+  no bench checks them.
 - Coverage counts the branches with the reciprocal unit's unreachable
   downward correction excluded (an exhaustive unit run takes it for
   none).
@@ -300,6 +344,14 @@ decap-budget-test` shows it failing on broken inputs. `make clock-report`
 prints the clock tree's buffers, insertion delay, each gate's arrival and
 the gating checks of the last layout stage.
 
+`make link-timing-probe` simulates the RTL in directed traffic and
+prints the FFT link's edges around a burst's last carrier, the settle
+time, every carrier's latency, the carriers in flight with `est_ready`
+low, a packet's edges at the status ports and `sample_ready`'s hold at
+correlator clears; it judges nothing. `make lock-draw` runs 192 streams
+of the lock study's description with other seeds through the model at
+every mode and guard.
+
 `make power-table` sums the sign-off's power of the workload by unit and
 class of cell, by register group with the share of cycles in which each
 group is clocked and loaded, and by clock gate, into
@@ -310,7 +362,7 @@ failing on broken copies of that run's files.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench; unit benches in `tb/unit/` |
+| `tb/` | top-level testbench; unit benches in `tb/unit/`; the links' probe in `tb/probe/` |
 | `model/` | reference model and test-case generator |
 | `tests/` | generated test cases and the model's tests |
 | `constraints/` | SDC of the functional mode at each grade and of the scan shift mode |
