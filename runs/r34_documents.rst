@@ -197,3 +197,7 @@ the specification (section 8) now give come from this run:
 
 ``make signoff-release`` was not run again; run r33 ran it on the same
 layout.
+
+CI (``.ci/run``, which runs ``make ci``) passed in 373 s alone in a fresh
+clone of commit d3538f5, which holds this record's documents, with an
+empty HOME.
