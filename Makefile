@@ -966,9 +966,9 @@ stall-test:
 PROBE_WORK := build/probe
 
 # Edge counts of the FFT, estimate, status and sample links in directed
-# traffic, which the interface description's rules give (run r34). A
-# measurement that judges nothing: it fails only where a run does not
-# reach its end.
+# traffic, which the interface description's rules give (runs r34 and
+# r37). A measurement that judges nothing: it fails only where a run does
+# not reach its end.
 link-timing-probe:
 	mkdir -p $(PROBE_WORK)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
@@ -977,7 +977,9 @@ link-timing-probe:
 	$(SIMULATE_RUN) $(PROBE_WORK) fft $(PROBE_WORK)/design.json - +scenario=fft
 	$(SIMULATE_RUN) $(PROBE_WORK) samples $(PROBE_WORK)/design.json - +scenario=samples
 	$(SIMULATE_RUN) $(PROBE_WORK) pair $(PROBE_WORK)/design.json - +scenario=pair +pair_gap=28
-	@for run in fft samples pair; do \
+	$(SIMULATE_RUN) $(PROBE_WORK) joined1 $(PROBE_WORK)/design.json - +scenario=joined +second_words=1 +gap_step=7
+	$(SIMULATE_RUN) $(PROBE_WORK) joined2 $(PROBE_WORK)/design.json - +scenario=joined +second_words=2 +gap_step=7
+	@for run in fft samples pair joined1 joined2; do \
 	    grep -q '^PROBE done' $(PROBE_WORK)/$$run.log || { echo "link-timing-probe: run $$run did not finish"; exit 1; }; \
 	    grep '^PROBE' $(PROBE_WORK)/$$run.log; \
 	done

@@ -9,9 +9,14 @@
 // takes place there. "+scenario=fft" runs the FFT link cases,
 // "+scenario=samples" 400 correlator clears at shifting distances from
 // the block ends, and "+scenario=pair +pair_gap=G" the first 54 of them
-// and a second clear G idle cycles after the last. Besides the ports it
-// reads three internal signals: the correlator's block end, the framing
-// logic's credit count and the tracker sequencer's restart.
+// and a second clear G idle cycles after the last. "+scenario=joined
+// +second_words=N +gap_base=G +gap_step=S" runs 400 guard changes at
+// shifting distances from the block ends (G + (S * c mod 400) idle
+// cycles before change c), each followed, as soon as fft_ready rises, by a packet of N
+// words (1: MODE_GUARD; 2: MODE_GUARD, then CONTROL) that changes the
+// guard back. Besides the ports it reads four internal signals: the
+// correlator's block end and period length, the framing logic's credit
+// count and the tracker sequencer's restart.
 
 `timescale 1ns/1ps
 
@@ -114,6 +119,8 @@ module link_timing_probe;
     bit   sample_at [MAX_EDGES];
     bit   block_end_at [MAX_EDGES];
     bit   restart_at [MAX_EDGES];
+    logic [9:0] period_at [MAX_EDGES];
+    logic [1:0] guard_at [MAX_EDGES];
     logic [1:0] mode_at [MAX_EDGES];
     logic [3:0] error_at [MAX_EDGES];
     int   fft_item = 0;
@@ -135,6 +142,8 @@ module link_timing_probe;
             block_end_at[edge_n]    = dut.u_prefix_correlator.block_end === 1'b1;
             restart_at[edge_n]      = dut.u_doppler_tracker.u_tracker_sequencer.restart === 1'b1;
             mode_at[edge_n]         = sync_mode;
+            guard_at[edge_n]        = sync_guard;
+            period_at[edge_n]       = dut.u_prefix_correlator.period_length;
             error_at[edge_n]        = sync_error;
         end
         if (rst_n) begin
@@ -226,19 +235,23 @@ module link_timing_probe;
     int est_window_burst;
     int clear_item;
     int mode_item_1, mode_item_2;
+    int burst_first_item[$];
     int burst_last_item[$];
 
     function automatic void add_burst(int gap_first, int k, int special, int special_gap, int config_before,
-                                      int first_at, string tag);
+                                      int first_at, string tag, int config_count = 1);
         // special: index that waits special_gap idle cycles; config_before:
-        // index before which a discarded configuration word is offered
+        // index before which config_count discarded configuration words
+        // are offered back to back
+        burst_first_item.push_back(items.size());
         for (int i = 0; i < k; i++) begin
             int gap;
             gap = (i == 0) ? gap_first : 0;
             if (i == special)
                 gap = special_gap;
             if (i == config_before)
-                add_config(0, 1'b0, 7, 0, "discarded");
+                for (int w = 0; w < config_count; w++)
+                    add_config(0, 1'b0, 7, 0, "discarded");
             add_carrier(gap, burst_count, i, i == 0 || i == first_at, tag);
         end
         burst_last_item.push_back(items.size() - 1);
@@ -274,8 +287,12 @@ module link_timing_probe;
                 continue;
             a = accept_edge[b][k - 4];
             line = "";
-            for (int d = 1; d <= 9; d++)
+            for (int d = 1; d <= 11; d++)
                 line = {line, $sformatf(" a+%0d:%0d", d, ready_at[a + d])};
+            for (int i = burst_first_item[b]; i <= burst_last_item[b]; i++)
+                if (items[i].config_word && i < item_edge.size())
+                    line = {line, item_edge[i] >= a ? $sformatf("; discarded word taken at a+%0d", item_edge[i] - a)
+                                                    : $sformatf("; discarded word taken at a-%0d", a - item_edge[i])};
             $display("PROBE burst %0d: K-4 taken at edge a=%0d, K-3, K-2, K-1 at a+%0d, a+%0d, a+%0d; fft_ready%s; worst latency %0d",
                      b, a, accept_edge[b][k - 3] - a, accept_edge[b][k - 2] - a, accept_edge[b][k - 1] - a, line,
                      latency_max.exists(b) ? latency_max[b] : -1);
@@ -363,11 +380,101 @@ module link_timing_probe;
     endtask
 
     // ------------------------------------------------------------
+    // Joined scenario: a second clear during or at the end of a wait
+    // ------------------------------------------------------------
+
+    int joined_first[$];
+    int joined_second[$];
+
+    task automatic report_joined();
+        int joined = 0, separate = 0;
+        int after_second_joined [int];
+        int after_second_separate [int];
+        int low_run = 0, low_run_max = 0;
+        for (int p = 0; p < joined_first.size(); p++) begin
+            int a, a2, s_old, s_block, s_next, r, between;
+            if (joined_second[p] >= item_edge.size())
+                continue;
+            a  = item_edge[joined_first[p]];
+            a2 = item_edge[joined_second[p]];
+            // the first clear's last sample and the latest block end among its samples
+            s_old = -1;
+            s_block = -1;
+            for (int e = a - 4; e <= a + 2; e++)
+                if (sample_at[e]) begin
+                    s_old = e;
+                    if (block_end_at[e + 11])
+                        s_block = e;
+                end
+            between = 0;
+            for (int e = a + 3; e <= a2 + 2; e++)
+                if (sample_at[e])
+                    between++;
+            if (between == 0) begin
+                // no sample between the two packets: the holds join
+                s_next = -1;
+                for (int e = a + 3; e < a2 + 80 && e < MAX_EDGES; e++)
+                    if (sample_at[e]) begin
+                        s_next = e;
+                        break;
+                    end
+                if (s_next < 0) begin
+                    $display("PROBE joined: pair %0d, no sample within 80 edges of the second LAST word", p);
+                    continue;
+                end
+                r = s_next - 1;
+                joined++;
+                if (!after_second_joined.exists(r - a2)) after_second_joined[r - a2] = 0;
+                after_second_joined[r - a2]++;
+                $display("PROBE joined: pair %0d, LAST words at a=%0d and a+%0d, last old sample a+%0d, block-ending sample %s, sample_ready loaded high at a+%0d = second LAST+%0d, next sample a+%0d, then sync_guard=%0d period=%0d",
+                         p, a, a2 - a, s_old - a,
+                         s_block < 0 ? "none" : s_block >= a ? $sformatf("a+%0d", s_block - a) : $sformatf("a-%0d", a - s_block),
+                         r - a, r - a2, s_next - a, guard_at[s_next + 2], period_at[s_next + 2]);
+            end else begin
+                // the second clear waits on its own
+                int s_last;
+                s_last = -1;
+                s_next = -1;
+                for (int e = a + 3; e < a2 + 80 && e < MAX_EDGES; e++)
+                    if (sample_at[e]) begin
+                        if (e > a2 && s_last >= 0 && e - s_last > 2) begin
+                            s_next = e;
+                            break;
+                        end
+                        s_last = e;
+                    end
+                if (s_next < 0) begin
+                    $display("PROBE joined: pair %0d, second clear: no gap in the samples within 80 edges", p);
+                    continue;
+                end
+                separate++;
+                r = s_next - 1;
+                if (!after_second_separate.exists(r - a2)) after_second_separate[r - a2] = 0;
+                after_second_separate[r - a2]++;
+            end
+        end
+        for (int e = 1; e < edge_n && e < MAX_EDGES; e++) begin
+            if (samples_on && !sample_ready_at[e]) low_run++;
+            else low_run = 0;
+            if (low_run > low_run_max) low_run_max = low_run;
+        end
+        $display("PROBE joined: %0d pairs whose second clear ends with the first, %0d that wait on their own", joined, separate);
+        foreach (after_second_joined[d])
+            $display("PROBE joined: holds joined, sample_ready loaded high at the second LAST word's edge +%0d in %0d pairs", d, after_second_joined[d]);
+        foreach (after_second_separate[d])
+            $display("PROBE joined: waits apart, sample_ready loaded high at the second LAST word's edge +%0d in %0d pairs", d, after_second_separate[d]);
+        $display("PROBE joined: sample_ready low at most %0d edges in a row", low_run_max);
+    endtask
+
+    // ------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------
 
     string scenario;
     int    pair_gap;
+    int    second_words;
+    int    gap_base;
+    int    gap_step;
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
@@ -394,6 +501,8 @@ module link_timing_probe;
             add_burst(0, 216, 215, 4, -1, -1, "four idle cycles before K-1");
             add_burst(0, 216, -1, 0, 101, -1, "word discarded before carrier 101");
             add_burst(0, 216, -1, 0, -1, 50, "fft_first on carrier 50");
+            add_burst(0, 216, -1, 0, 215, -1, "two words discarded before K-1", 2);
+            add_burst(0, 216, -1, 0, 215, -1, "three words discarded before K-1", 3);
             est_window_burst = burst_count;
             add_burst(0, 216, -1, 0, -1, -1, "est_ready low for 120 cycles");
             // Clear the errors, from the cycle after the burst's end
@@ -411,6 +520,27 @@ module link_timing_probe;
             add_config(0, 1'b1, 0, 16'h000d, "mode 1, guard 1/4");
             for (int c = 0; c < 400; c++)
                 add_config(600 + c, 1'b1, 6, 16'h0001, "reacquire");
+        end else if (scenario == "joined") begin
+            // Mode 1, guard 1/4; guard 1/8 and back, 400 times
+            if (!$value$plusargs("second_words=%d", second_words))
+                second_words = 2;
+            if (!$value$plusargs("gap_base=%d", gap_base))
+                gap_base = 600;
+            if (!$value$plusargs("gap_step=%d", gap_step))
+                gap_step = 1;
+            add_config(0, 1'b1, 0, 16'h000d, "mode 1, guard 1/4");
+            for (int c = 0; c < 400; c++) begin
+                joined_first.push_back(items.size());
+                add_config(gap_base + (gap_step * c) % 400, 1'b1, 0, 16'h0009, "guard 1/8");
+                if (second_words == 2) begin
+                    add_config(0, 1'b0, 0, 16'h000d, "guard 1/4, not LAST");
+                    joined_second.push_back(items.size());
+                    add_config(0, 1'b1, 6, 16'h0000, "CONTROL");
+                end else begin
+                    joined_second.push_back(items.size());
+                    add_config(0, 1'b1, 0, 16'h000d, "guard 1/4");
+                end
+            end
         end else begin
             // The samples scenario's first 54 reacquires, the last of
             // which comes just after a block's last sample, then a second
@@ -438,6 +568,10 @@ module link_timing_probe;
             report_packet(mode_item_1, "mode 2 packet");
             report_packet(clear_item, "error clear packet");
             report_packet(mode_item_2, "mode 3 packet");
+        end else if (scenario == "joined") begin
+            wait (fft_item >= items.size());
+            repeat (200) @(negedge clk);
+            report_joined();
         end else begin
             wait (fft_item >= items.size());
             repeat (200) @(negedge clk);
