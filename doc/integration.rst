@@ -187,9 +187,10 @@ the chip:
   check of run r27 measures the same latency: 16 cycles in the workload
   run and 17 at most over all runs (a word discarded inside a burst),
   which is 116.3 and 123.6 ns at 7.27 ns and 106.7 and 113.3 ns at
-  6.666 ns. The worst latency is 18 cycles, with a word discarded just
-  before carrier K-1 (interface description, section 3.2), which is
-  130.9 ns at 7.27 ns and 120.0 ns at 6.666 ns (run r34).
+  6.666 ns. The latency is 18 cycles with one word discarded just before
+  carrier K-1, and two more for each further word there (interface
+  description, section 3.2; runs r34 and r37). 18 cycles are 130.9 ns at
+  7.27 ns and 120.0 ns at 6.666 ns.
 * Release 1.5 has no metal fill, and its Metal2 to Metal5 fall short of
   the kit's local density rule inside the outline (section 10).
 

@@ -160,10 +160,11 @@ While only carrier K-1 is still to come, the framing logic decides
 ``fft_ready`` as if a word arrived under it in every cycle, so that no word
 of the next burst is taken before the settle time. After an idle cycle there
 it is low at every other edge until K-1 is taken, and a K-1 offered in a low
-cycle waits one more edge. A configuration word discarded just before K-1
-counts as such an idle cycle. The following sketch shows the edges when
-carrier K-2 is taken at edge a and K-1 is offered from the cycle after edge
-a+1::
+cycle waits one more edge. A configuration word offered there is discarded
+and takes the next edge at which ``fft_ready`` is high, like a carrier, so
+one word just before K-1 counts as such an idle cycle, and n words there
+delay K-1 by 2n cycles. The following sketch shows the edges when carrier
+K-2 is taken at edge a and K-1 is offered from the cycle after edge a+1::
 
     edge       a     a+1   a+2   a+3
     fft_valid  1     0     1     1
@@ -171,7 +172,10 @@ a+1::
     transfer   K-2   -     -     K-1
 
 With two idle cycles K-1 is offered at a+3 and taken there. With three it is
-offered at a+4, where ``fft_ready`` is low, and taken at a+5.
+offered at a+4, where ``fft_ready`` is low, and taken at a+5. With two
+words offered back to back from the cycle after edge a, and K-1 after
+them, the words are taken at a+1 and a+3 and K-1 at a+5; with three words
+K-1 is taken at a+7.
 
 After the edge that accepts a burst's last carrier or a packet's LAST word,
 ``fft_ready`` is low at the next 25 edges. This settle time is
@@ -215,11 +219,17 @@ cycle after the last sample included, and it is high again by the 32nd
 edge after the LAST word. An offered sample is accepted at most 31 edges
 after the last one.
 
-A second packet whose clear reaches the correlator in the cycle after that
-release, with its LAST word accepted 28 edges after the last sample, starts
-a new wait with nothing left in the pipeline. ``sample_ready`` is then
-loaded high at the fourth edge after that LAST word, and the two holds join
-into 32 edges in a row.
+A clear that reaches the correlator while an earlier clear still waits, or
+in the cycle in which that wait ends, ends with it. The correlator restarts
+once, with the settings then in force, which are the later packet's, and no
+sample is accepted in between. With its LAST word accepted three edges
+before that release, ``sample_ready`` is loaded high at the third edge after
+the LAST word; with its LAST word accepted earlier in the wait, at the
+fourth to sixth edge after it. A second packet whose clear reaches the
+correlator in the cycle after that release, with its LAST word accepted 28
+edges after the last sample, starts a new wait with nothing left in the
+pipeline. ``sample_ready`` is then loaded high at the fourth edge after that
+LAST word, and the two holds join into 32 edges in a row.
 
 3.4 Estimate link and credits
 =============================

@@ -1143,7 +1143,10 @@ bound while ``sync_frequency`` stays within it.
 
 A clear is applied only after every sample accepted before it has left the
 correlator pipeline and the block's angle is out. ``sample_ready`` stays low
-meanwhile, so every sample belongs wholly to one setting.
+meanwhile, so every sample belongs wholly to one setting. A clear that
+arrives while another waits, or in the cycle in which that wait ends, is
+applied with it: the correlator restarts once, with the settings then in
+force (interface description, section 3.3).
 
 4.3 CORDIC angle
 ================
@@ -1312,13 +1315,17 @@ before carrier K-1 can cost one cycle more than its length, because
 ``fft_ready`` is then high only at every other edge until K-1 is taken
 (interface description, section 3.2). A gap of an odd number of cycles
 there delays K-1, and carriers K-3 and K-2 with it, by one more cycle. A
-configuration word discarded inside a burst is a gap of one cycle. The
-packets run discards its words away from K-1 and measures 17 cycles, and a
-word discarded just before K-1 gives 18 cycles for carriers K-3 and K-2
-(run r34). The customer's requirements deliver a symbol's carriers at one
-per cycle, and the latency limit applies to such bursts.
+configuration word discarded inside a burst is a gap of one cycle. While
+only K-1 is to come, each discarded word takes the next edge at which
+``fft_ready`` is high, so n words there delay K-1, and carriers K-3 and K-2
+with it, by 2n cycles. The packets run discards its words away from K-1
+and measures 17 cycles. A word discarded just before K-1 gives 18 cycles
+for carriers K-3 and K-2, two words 20 and three 22 (runs r34 and r37).
+Words inside a burst are a framing error (``sync_error[0]``). The
+customer's requirements deliver a symbol's carriers at one per cycle, and
+the latency limit applies to such bursts.
 
-The latency reserve is therefore 2 cycles, counted from the 18 cycles of a
+The latency reserve is therefore 2 cycles, counted from the 18 cycles of one
 word discarded just before K-1 and not from the nominal 16. Every stage
 added between the FFT port register (edge 0) and the east port register
 (edge 15) counts against it, in whichever unit, so a third added stage, not
