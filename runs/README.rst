@@ -76,6 +76,7 @@ r33c   clock space, decks        (r33c)      +0.222  0.000   +0.085  0         0
 r33    release 1.5.2, PASS       05548a0     +0.371  0.000   +0.077  0         0      47,457       ``r33_channel_fill``
 r34a   link probe, lock draw     42bab72     n/a     n/a     n/a     n/a       n/a    n/a          ``r34_documents``
 r34    release rebuild, PASS     6503d11     +0.371  0.000   +0.077  0         0      47,457       ``r34_documents``
+r37    link probe, two cases     d7900b8     n/a     n/a     n/a     n/a       n/a    n/a          ``r37_documents``
 =====  ========================  ==========  ======  ======  ======  ========  =====  ===========  ======================
 
 Synthesis counts in the cells column for r01 include synthesis buffers and
@@ -129,3 +130,6 @@ the links' edge counts in the RTL with a probe and drew streams outside
 the lock study through the model, and run r34 rebuilt release 1.5.2 from
 a clean checkout whose layout sources are the release commit's, for the
 hand-off figures of the integration notes; its figures equal run r33's.
+Run r37 measured two more link cases with the probe: several
+configuration words discarded just before carrier K-1, and a second
+correlator clear that arrives while a clear waits or as its wait ends.

@@ -37,15 +37,18 @@ so its figures are release 1.5's to the last digit; the timing with the
 fill comes from the flow's own extraction (`make fill-timing`).
 
 After the release commit only documents, a probe of the links and a
-study of the lock rate were added or changed (commits 42bab72 on, run
-r34); the layout sources, and so the figures below, are the release
-commit's. The interface description, the specification, the integration notes
+study of the lock rate were added or changed (commits 42bab72 on, runs
+r34 and r37); the layout sources, and so the figures below, are the
+release commit's. The interface description, the specification, the integration notes
 and the design review now state the FFT link's ready rule at a burst's
 last carrier and the worst latency it gives, the credit rule, the
 delivered scan chains and hand-off figures, and rules of the loops, the
 reset, the status ports and the sample link's hold that they had left
-out. `make link-timing-probe` and `make lock-draw` give the figures
-that these rules rest on. A rebuild of the release from a clean checkout
+out. They also state how a correlator clear that arrives while another
+waits releases `sample_ready`, and what several configuration words
+discarded just before carrier K-1 cost (run r37). `make
+link-timing-probe` and `make lock-draw` give the figures that these
+rules rest on. A rebuild of the release from a clean checkout
 of commit 6503d11, whose layout sources are the release commit's, gave
 SIGNOFF PASS under both configurations with every project check passed
 and the release's figures (run r34).
@@ -119,6 +122,19 @@ configurations.
 | Doppler tracking, TU6 at 80 Hz, mode 3, 25 dB | follows 80 Hz | unchanged model and bit-exact RTL: -19.1 to -13.0 dB over a run | | same | r10, model study |
 
 ## Closed and open
+
+Closed after release 1.5.2, in the documents (run r37):
+
+- A correlator clear that reaches the correlator while another waits, or
+  in the cycle in which that wait ends, ends with it: `sample_ready` is
+  loaded high at the third edge after its LAST word when that word came
+  three edges before the release, else at the fourth to sixth
+  (interface description, section 3.3; specification, section 4.2).
+- Each configuration word discarded while only carrier K-1 is to come
+  delays K-1, and carriers K-3 and K-2 with it, by two cycles: 18 cycles
+  with one word, 20 with two, 22 with three, outside the latency limit's
+  bursts at one carrier per cycle (specification, section 6; integration
+  notes, section 1.5).
 
 Closed after release 1.5.2, in the documents (run r34):
 
@@ -289,10 +305,13 @@ Open:
 - No bench run discards a configuration word just before carrier K-1,
   where the latency is 18 cycles, so the bench would pass a third added
   pipeline stage at 20 cycles; only `make link-timing-probe` measures
-  that case, and it judges nothing. The rules of `fft_ready` near K-1,
-  of the settle time's last edge, of `sample_ready`'s hold and of the
-  edges at the status ports rest on that probe and on reading the RTL;
-  no bench checks them.
+  that case, and it judges nothing. The rules of `fft_ready` near K-1
+  (words discarded there included), of the settle time's last edge, of
+  `sample_ready`'s hold (a clear joined to an earlier one included) and
+  of the edges at the status ports rest on that probe and on reading the
+  RTL; no bench checks them. In the probe's joined clears only
+  `sync_guard` and the correlator's period were compared with the later
+  packet's setting, not the status outputs bit for bit.
 - Coverage counts the branches with the reciprocal unit's unreachable
   downward correction excluded (an exhaustive unit run takes it for
   none).
@@ -348,7 +367,8 @@ the gating checks of the last layout stage.
 prints the FFT link's edges around a burst's last carrier, the settle
 time, every carrier's latency, the carriers in flight with `est_ready`
 low, a packet's edges at the status ports and `sample_ready`'s hold at
-correlator clears; it judges nothing. `make lock-draw` runs 192 streams
+correlator clears, single or joined to an earlier one; it judges
+nothing. `make lock-draw` runs 192 streams
 of the lock study's description with other seeds through the model at
 every mode and guard.
 
