@@ -84,3 +84,9 @@ probe compares no other output; the bit-exact status outputs of a joined
 pair were not checked.
 
 The samples and pair cases printed the same figures as run r34a.
+
+3 CI
+====
+
+``.ci/run`` passed in 388 s in a fresh clone of commit da8cc9d with an
+empty HOME.

@@ -334,9 +334,10 @@ broken-input test, and the stalls run on release 1.2's load condition
 grade's constraints with its floorplan checks, the equivalence proof of
 the placed netlist, the early constraint check on the placed layout under
 both configurations and the scan shift and four-state simulations. It
-took 7.7 minutes alone in a fresh clone of the release commit 05548a0, with an
-empty HOME, and 6.2 minutes in a fresh clone of commit d3538f5 (run r34). In run r33 `make signoff` took 47 minutes and `make
-signoff-release` 21.
+took 7.7 minutes alone in a fresh clone of the release commit 05548a0,
+with an empty HOME, 6.2 minutes in a fresh clone of commit d3538f5 (run
+r34) and 6.5 minutes in one of commit da8cc9d (run r37). In run r33
+`make signoff` took 47 minutes and `make signoff-release` 21.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off under both configurations side by side
